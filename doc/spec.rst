@@ -1,0 +1,596 @@
+.. ------------------------------------------------------------------
+.. spec.rst  Funafuti-FSW functional specification
+.. ------------------------------------------------------------------
+
+==========================================
+Funafuti-FSW frame switch: specification
+==========================================
+
+1 Design
+========
+
+Funafuti-FSW is the frame switch for two optical inter-satellite links of a
+constellation router payload ASIC. It is built on IHP SG13G2 with its core clock
+at 115 MHz (8.695 ns). Each link (A and B) arrives as two 8b/10b lanes from
+SerDes macros outside the block, and the block joins the two links and the chip
+fabric (the local port) through a 3x3 crossbar of 64-bit words into three output
+queues. Frames are fixed at 256 bytes, carry an 8-bit sequence number and a
+CRC-32, and are retried go-back-N from a 16-frame replay window. Each link has
+``NUM_VC`` virtual channels (VCs) with flow-control credit, priority and
+bandwidth credit.
+
+The block is one flat level named ``fsw``. Port names and edges are in
+doc/interface.rst, and the floorplan and clock structure in section 11.
+
+2 Sizes and rates
+=================
+
+The main sizes follow from the line rate and the frame size, as derived in the
+table below.
+
+===============================  ==============================================
+Quantity                         Value
+===============================  ==============================================
+Lane word                        16 bits and 2 control flags per 8 ns
+Link word                        64 bits, two words of each of two lanes
+Link word rate                   62.5 M/s, 0.544 per core cycle
+Frame                            32 link words (256 bytes), 512 ns
+Frame time in core cycles        512 / 8.695 = 58.9
+Replay window                    16 frames (8.2 us of line)
+Acknowledgment round trip        up to 6.0 us
+Credit loop                      6.0 + 0.51 + 0.26 + 0.26 = 7.0 us, 13.7 frames
+Queue                            32 slots of 32 words in two 512x64 banks
+Region                           floor(32 / NUM_VC) slots, 8 at NUM_VC = 4
+===============================  ==============================================
+
+``NUM_VC`` may be 2, 3 or 4. Field widths allow 6, but the credit budget of
+section 6.4 holds only up to 4.
+
+3 Lane layer
+============
+
+3.1 Lane words
+--------------
+
+Each receive lane delivers one lane word per rising edge of its recovered clock
+(``rx_data{L}[15:0]`` with ``rx_k{L}[1:0]``). Byte 0 is bits 7:0, and bit ``k[i]``
+marks byte i as a control character. Two lane words are special, as listed
+below. Every other lane word is data or part of a link control word.
+
+===========  ===========  ======  ===============================================
+Lane word    Data         k       Use
+===========  ===========  ======  ===============================================
+SKIP         16'h1C1C     2'b11   Clock compensation and line idle (K28.0 twice)
+ALIGN        16'hBCBC     2'b11   Lane alignment (K28.5 twice)
+===========  ===========  ======  ===============================================
+
+3.2 Mapping of a link word onto two lanes
+-----------------------------------------
+
+A link word is 64 data bits and 8 control flags, one per byte. It is sent as two
+lane words on each lane of its link, in the same two lane-word times. The first
+lane of a link (lane 0 for link A, lane 2 for link B) carries bits 31:0 and the
+second lane (lane 1 or 3) carries bits 63:32, low half first, as the table shows.
+
+==============  ==================  =================
+Lane word time  First lane          Second lane
+==============  ==================  =================
+first           data[15:0], k[1:0]  data[47:32], k[5:4]
+second          data[31:16], k[3:2] data[63:48], k[7:6]
+==============  ==================  =================
+
+3.3 Skip words and clock compensation
+-------------------------------------
+
+Every transmitter sends a SKIP pair (two SKIP lane words, in the same word times
+on both lanes of its link) at least once every 2,048 lane words, and sends SKIP
+pairs whenever it has no link word to send. A receiver drops every SKIP lane
+word wherever it stands, before pairing. A lane whose clock runs 200 ppm faster
+than its partner's carries one more SKIP word about every 5,000 words, and the
+data words of both lanes stay in step.
+
+3.4 Pairing and elastic buffer
+------------------------------
+
+``lane_rx`` captures each lane word in a register at the pins, drops SKIP words
+and pairs the remaining words into 36-bit entries ``{k[3:0], data[31:0]}``, the
+first word in bits 15:0. An ALIGN word always starts a pair. An ALIGN word found
+in the second position drops the word before it, so that the pairing phase
+follows the transmitter's.
+
+Each lane has an elastic buffer of 16 entries (32 lane words), written on the
+recovered clock and read on ``core_clk``, with Gray-coded 5-bit write and read
+pointers passed through two-stage synchronizers. A write to a full buffer is
+dropped and raises the lane's overrun flag, which drops the link's alignment.
+
+3.5 Lane alignment
+------------------
+
+``lane_align`` reads the two buffers of a link and forms link words. It has two
+states.
+
+* Searching: each lane is read on its own, and entries are discarded until the
+  entry at the head is an ALIGN pair. A lane that holds an ALIGN pair waits for
+  the other. When both heads are ALIGN pairs, both are read in the same cycle and
+  the link is aligned. This absorbs up to 12 lane words (6 entries) of skew.
+  A lane that waits with an ALIGN pair at its head drops that pair once 12
+  entries stand behind it, because its partner's ALIGN pair was lost (for
+  example in the partner's reset) and the next one must be found.
+* Aligned: both buffers are read in the same cycle whenever both hold an entry,
+  and the two entries form one link word (first lane in bits 31:0).
+
+Alignment is lost, and searching starts again, when an ALIGN pair is read from
+one lane together with a non-ALIGN entry from the other, when either lane
+overruns, when either lane's reset is asserted, or when one buffer holds 12
+entries or more while the other is empty. The ALIGN link word itself is not
+passed on. A transmitter sends an ALIGN link word at least every 4,096 link
+words and between frames only.
+
+4 Link words
+============
+
+4.1 Kinds
+---------
+
+A link word whose control flags are all 0 is a frame word. A link word with
+``k = 8'h01`` is a control word, whose byte 0 gives its type. ``k = 8'hFF`` with
+all bytes 8'hBC is the ALIGN word. Any other flag pattern is a line error: the
+word is dropped and counted as a control-word error.
+
+4.2 Frame
+---------
+
+A frame is 32 consecutive frame words. Control words may stand between any two
+words of a frame and do not count towards its length. The layout is in the
+table below.
+
+======  ==========================================================
+Word    Content
+======  ==========================================================
+0       Header (section 4.3)
+1..30   Payload, 240 bytes, not interpreted
+31      Trailer: bits 31:0 CRC-32 over words 0 to 30, bits 63:32 zero
+======  ==========================================================
+
+4.3 Header
+----------
+
+The header word has the fields below. Bits not listed are sent as 0 and ignored
+on receipt.
+
+=========  ======  ===========================================================
+Bits       Field   Meaning
+=========  ======  ===========================================================
+5:0        vcid    VC-ID, the routing key
+15:8       ack     The sender's receive side next expected sequence number
+23:16      seq     Sequence number of this frame
+26:24      vc      Virtual channel, 0 to NUM_VC-1
+55:32      credit  Free promised slots, 4 bits per VC, VC v in bits 35+4v:32+4v
+=========  ======  ===========================================================
+
+The ack and credit fields of a header are applied only after the frame's CRC
+passes.
+
+4.4 Control words
+-----------------
+
+Every control word has the layout below. The CRC-8 protects it against line
+errors, since the lanes deliver no code-error flag. A control word whose CRC-8
+fails is dropped whole and counted.
+
+=========  ==========  =====================================================
+Bits       Field       Meaning
+=========  ==========  =====================================================
+7:0        type        Control character, table below (k[0] = 1)
+15:8       ack         The sender's receive side next expected sequence number
+23:16      seq         INIT and INIT_ACK: the sender's oldest unacknowledged
+                       sequence number. Others: 0
+24         restart     INIT and INIT_ACK: the sender's numbers are not valid
+                       (set by a core reset). Others: 0
+55:32      credit      As in the header
+63:56      crc8        CRC-8 over bits 55:0 (section 4.5)
+=========  ==========  =====================================================
+
+The types are listed below. Every type carries valid ack and credit fields, and
+a receiver that is up applies them the same way whatever the type.
+
+========  =======  ==============================================================
+Type      Code     Sent
+========  =======  ==============================================================
+IDLE      8'h3C    Every 256 core cycles in which no other word was sent
+ACK       8'h5C    When the ack to send has changed and no frame is being sent
+CREDIT    8'hF7    When only the credit to send has changed and no frame is being sent
+NACK      8'h7C    At once on a receive error (section 5.3), also inside a frame
+INIT      8'h9C    During initialization, every 32 core cycles after an ALIGN word
+INIT_ACK  8'hDC    Once in reply to each INIT received, also inside a frame
+ABORT     8'hFC    To cut the frame being sent, before a replay
+========  =======  ==============================================================
+
+4.5 CRCs
+--------
+
+Both CRCs are computed bit-serially as follows, and the parallel forms in the RTL
+and the testbench must equal this. The register starts at the initial value.
+For each data bit d, taken from bit 0 upwards of each word and word by word, the
+feedback is ``f = crc[msb] ^ d``, the register shifts left by one, and if f is 1
+it is XORed with the polynomial. No final XOR or reflection is applied.
+
+========  =============  ===========  ==========  ==============================
+CRC       Polynomial     Initial      Width       Covers
+========  =============  ===========  ==========  ==============================
+CRC-32    32'h04C11DB7   32'hFFFFFFFF 32          frame words 0 to 30, 1,984 bits
+CRC-8     8'h07          8'hFF        8           control word bits 55:0
+========  =============  ===========  ==========  ==============================
+
+5 Link protocol
+===============
+
+5.1 Numbering and window
+------------------------
+
+Each transmitter numbers new frames with an 8-bit sequence number and keeps the
+last 16 unacknowledged frames in its replay SRAM, frame ``s`` in slot ``s mod 16``.
+It holds three numbers: ``base`` (oldest unacknowledged), ``next`` (next new
+number) and ``send`` (next number to send, below ``next`` during a replay). At most
+16 frames may be outstanding (``next - base <= 16``, modulo 256).
+
+Each receiver holds ``expected``, its next expected sequence number, which it
+sends as ack in every header and control word.
+
+5.2 Acknowledgment
+------------------
+
+An ack value ``a`` is cumulative: every frame before ``a`` has been received.
+A transmitter that is up accepts ``a`` when ``(a - base) mod 256 <= (next - base)
+mod 256`` and then sets ``base = a``, releasing the frames before it. An ack
+outside that range is ignored, and so is the credit field of the same word.
+
+5.3 Receiving a frame
+---------------------
+
+A receiver that is not up drops every frame word and sends no NACK. A receiver
+that is up decides on each frame at its header word.
+
+* ``seq == expected``: the frame is in sequence. Its VC-ID is looked up in the
+  route table. If the entry is invalid, names the link the frame arrived on, or
+  the VC is ``NUM_VC`` or more, the frame is received without being stored. If
+  the destination queue has a promised slot for this link in region ``vc``
+  (section 6.4), a slot is taken and the frame is written as it arrives.
+  Otherwise the frame is received without being stored, as a credit violation.
+* Any other ``seq``: the frame is received without being stored.
+
+At the trailer word the CRC-32 is checked, and the outcomes are as follows.
+
+==================  ========  =================================================
+Frame               CRC       Outcome
+==================  ========  =================================================
+in sequence         good      stored frame committed, else discarded and counted.
+                              ``expected`` advances, header ack and credit are
+                              applied, and ``nack_pending`` is cleared. A credit
+                              violation is the exception: it is rewound as a
+                              bad frame, and ``expected`` does not advance.
+in sequence         bad       slot freed, NACK(expected) sent, ``nack_pending``
+                              set
+behind (duplicate)  good      ACK sent again, frame dropped
+ahead (gap)         good      NACK(expected) sent unless ``nack_pending``,
+                              then ``nack_pending`` set
+out of sequence     bad       NACK(expected) sent unless ``nack_pending``,
+                              then ``nack_pending`` set
+==================  ========  =================================================
+
+A frame is behind when ``(expected - seq) mod 256`` lies in 1 to 128, and ahead
+otherwise. A credit violation is treated as an in-sequence frame with a bad
+CRC. An ABORT word ends the frame in progress without a NACK and frees its
+slot. No other control word ends a frame.
+
+5.4 Transmitting and replay
+---------------------------
+
+A transmitter sends replayed frames before new ones. A new frame is started
+only when fewer than 16 frames are outstanding and its VC has credit (section
+6.4). A new frame takes number ``next``, and ``next`` advances when its last word
+has been written. A NACK(n) is first taken as an ack of ``n``. If ``send`` is then
+past ``n``, the frame being sent is cut with an ABORT word, and ``send = n``. A new
+frame that is cut is sent again later from its queue, under the same number. A
+replayed frame is read from the replay SRAM with its header's ack and credit
+fields refreshed, and its CRC is generated again.
+
+A replay time-out starts a replay from ``base`` when frames are outstanding and
+``base`` has not moved for ``TIMEOUT`` core cycles (register 0x50, 2,048 after
+reset). The timer restarts when ``base`` moves or a replay starts.
+
+5.5 Initialization
+------------------
+
+A link is down while its lanes are not aligned, initializing once they are,
+and up after the handshake below. A core reset sets ``expected``, ``base``,
+``next`` and ``send`` to 0 and sets the link's ``restart`` flag.
+
+* Down and initializing: the transmitter sends an ALIGN word and an INIT word
+  every 32 core cycles, and no frames.
+* Every INIT received is answered by one INIT_ACK, in any state.
+* An INIT_ACK received while initializing makes the link up.
+* An INIT received while up does not change the state.
+
+On every INIT or INIT_ACK received, its fields (``p_ack``, ``p_seq``, ``p_restart``)
+are applied in this order.
+
+1. If the own restart flag is set: unless ``p_restart`` is set, ``expected = p_seq``
+   and ``base = next = send = p_ack``. The own restart flag is then cleared.
+2. Else, if ``p_restart`` is set: ``send = base`` (replay from base).
+3. Else: ``p_ack`` is applied as an ack, and ``send = base``.
+
+So a loss of alignment or a lane reset delivers every frame exactly once, since
+the far end replays from the receiver's ``expected`` and the receiver keeps it.
+After a core reset the reset side takes its numbers from the far end, and the
+far end replays its unacknowledged frames. Frames that had been committed into
+the reset side's queues but not yet delivered are lost, and frames that it had
+delivered but not yet acknowledged can be delivered twice.
+
+6 Switch
+========
+
+6.1 Route table
+---------------
+
+The route table has 64 entries, one per VC-ID, each a 2-bit port: 0 link A,
+1 link B, 2 local, 3 none. All entries are 3 after a core reset. A frame keeps
+its VC through the switch, so the table names only the output port. A frame
+whose entry is 3, or names the port it arrived on, is discarded and counted.
+
+6.2 Crossbar and queue sources
+------------------------------
+
+Each output queue has two sources, as the table shows. A frame routed to the
+port it came from is never written.
+
+=========  ===========  ==================  ==================
+Queue      Reader       Source 0            Source 1
+=========  ===========  ==================  ==================
+queue A    link_tx A    link B receive      local ingress
+queue B    link_tx B    link A receive      local ingress
+queue L    local egress link A receive      link B receive
+=========  ===========  ==================  ==================
+
+6.3 Output queue
+----------------
+
+A queue has 32 frame slots of 32 words in two banks, word ``w`` of slot ``s`` at
+address ``16 s + w / 2`` of bank ``w mod 2``. Region ``v`` is slots
+``R v`` to ``R v + R - 1``, where ``R = floor(32 / NUM_VC)``. Words 0 to 30 of a
+frame are stored, the header with bits 63:9 cleared except the vc field.
+
+A frame takes a free slot of its region on its first word, is written as it
+arrives, and is committed or freed at its end. Committed frames of one region
+and one source are read in the order of their commits. A frame joins its
+region's read order when its last word has reached its bank, a few cycles
+after the commit, so two frames of different sources committed within those
+cycles may be read in either order. A link source is never held off: each
+queue accepts every word that a link delivers, through a two-word skid buffer
+for each source. Bank cycles go first to link writes, then to the reader of a
+link queue, then to local ingress writes, and the local egress reader takes the
+rest. The reader reads ahead from whichever bank is free through a four-word
+reorder window.
+
+6.4 Shares and credit
+---------------------
+
+Each region of each queue is shared between its two sources in fixed parts,
+listed below, and a source never holds more slots than its share.
+
+=================  ===================  ======================
+Queue              Link source          Local ingress
+=================  ===================  ======================
+queue A, queue B   R - 2                2
+queue L            R / 2 for each link  none
+=================  ===================  ======================
+
+For link L and VC v, the promise in queue q is the share of L in region v of q
+less the frames of L that q holds there committed and not yet read out. The
+credit that L's receiver sends for v is the smaller of its promises in the two
+queues that L can reach. A frame in reception is not counted, so the field is
+exact once the frame is acknowledged.
+
+A transmitter may start a new frame of VC v when the last credit received for
+v exceeds the number of its frames of VC v from ``base`` to ``next``. At NUM_VC = 4
+the credit is 4 frames per VC, 16 frames over all VCs against the 13.7 that the
+loop needs. One VC alone gets at most 4 frames per loop, about 29% of line rate.
+
+6.5 Link output scheduling
+--------------------------
+
+A link output picks, among the VCs with a committed frame and credit, the one
+with the highest priority value, then the largest bandwidth credit, then the
+lowest number. It never preempts a frame. Each VC of each link output has a
+priority (0 to 7) and a weight (0 to 255). When a new frame is started, every
+VC with a committed frame adds its weight to its bandwidth credit, and the
+chosen VC subtracts 256. Bandwidth credits are signed 12-bit values that
+saturate, and are 0 after a core reset.
+
+7 Local port
+============
+
+7.1 Ingress
+-----------
+
+A local frame is 31 words, the header and 30 payload words, with
+``loc_in_last`` on the 31st. The header's vcid and vc fields are used, and the
+trailer is added by the link. ``loc_in_ready`` is low while the core logic is in
+reset. A transfer happens in each cycle in which ``loc_in_valid`` and
+``loc_in_ready`` are both high.
+
+The header is held until the route is known and the destination region has a
+free local share slot, and ``loc_in_ready`` stays low while it waits. A frame
+whose route is none, local, or out of range is accepted at full rate and
+discarded. A frame whose ``loc_in_last`` comes before the 31st word is freed and
+counted as a length error. Words after the 31st up to ``loc_in_last`` are dropped,
+and the frame, which has then already been committed, is counted too.
+
+7.2 Egress
+----------
+
+Egress frames are 31 words with ``loc_out_last`` on the 31st, and the header has
+bits 63:9 cleared except vc. ``loc_out_valid`` stays high and the word stays
+unchanged until accepted by ``loc_out_ready``. The egress takes configuration
+responses first, then the VCs of queue L in round-robin order, a whole frame
+at a time.
+
+7.3 Configuration packets
+-------------------------
+
+A local frame with VC-ID 63 is a configuration packet, whatever its route
+entry. Each of its 30 payload words is a command, executed in order, in the
+format below.
+
+=========  ======  ===============================================
+Bits       Field   Meaning
+=========  ======  ===============================================
+63:62      op      0 none, 1 write, 2 read, 3 none
+39:32      addr    Register address (section 8)
+31:0       data    Write data
+=========  ======  ===============================================
+
+Every configuration packet gives one response frame of 31 words on the
+egress: a header with VC-ID 63 and vc 0, then one word for each command, with
+bits 63:32 copied from the command and bits 31:0 holding the register's value
+after the command for a read or a write, and the command's data for none.
+A packet that ends early is answered with zero words in place of the missing
+commands.
+
+Commands are executed as their response words are sent, so a configuration
+packet's words are taken from the ingress only while the egress sends its
+response. The ingress therefore waits while the egress finishes a frame or is
+held by ``loc_out_ready``. A frame that follows a configuration packet on the
+ingress sees the routes that the packet wrote.
+
+8 Registers
+===========
+
+The registers are listed below. Unlisted addresses read 0, and writes to them
+or to read-only registers have no effect. A write takes effect in the cycle
+after the command, so a frame header looked up in the same cycle sees the old
+value. A counter read in the cycle that it counts returns the value before the
+count.
+
+=============  ======  =========================================================
+Address        Access  Content
+=============  ======  =========================================================
+8'h00 - 8'h3F  RW      Route entry of VC-ID 0 to 63, bits 1:0, reset 3
+8'h40 - 8'h45  RW      Link A output, VC 0 to 5: bits 2:0 priority, bits 15:8 weight,
+                       reset priority 0 and weight 64
+8'h48 - 8'h4D  RW      Link B output, likewise
+8'h50          RW      Replay time-out in core cycles, bits 15:0, reset 2,048
+8'h51          RO      Link state: bits 1:0 link A, bits 3:2 link B (0 down,
+                       1 initializing, 2 up)
+8'h52          RO      NUM_VC
+8'h80 - 8'h8C  RO      Link A counters, 32 bits, table below
+8'h90 - 8'h9C  RO      Link B counters
+8'hA0 - 8'hA4  RO      Local port counters
+=============  ======  =========================================================
+
+The counters wrap, and are cleared only by a core reset. Their offsets from the
+link base are listed below.
+
+=======  ==================================================================
+Offset   Count
+=======  ==================================================================
+0        Frames received in sequence with a good CRC
+1        Frames committed into a queue
+2        Frames with a bad CRC
+3        Control words dropped (CRC-8 or flag pattern)
+4        NACKs sent
+5        NACKs received and accepted
+6        Replays started (NACK, time-out or initialization)
+7        Replay time-outs
+8        Frames discarded for their route or VC
+9        Duplicate frames received
+10       New frames sent
+11       Alignment losses
+12       Credit violations
+=======  ==================================================================
+
+The local port counters are: 8'hA0 frames accepted into a queue, 8'hA1 frames
+discarded for their route, 8'hA2 frames of any kind whose length is not 31
+words, 8'hA3 queue L frames delivered at the egress (responses not counted),
+8'hA4 configuration packets.
+
+The VC registers of VCs ``NUM_VC`` and above read 0 and ignore writes.
+
+9 Clocks, resets and modes
+==========================
+
+9.1 Clocks
+----------
+
+The six functional clocks (``core_clk``, ``rx_clk0`` to ``rx_clk3``, ``tx_clk``) are
+asynchronous to each other. Each passes a test-clock mux that selects
+``scan_clk`` when ``test_mode`` is 1.
+
+9.2 Resets
+----------
+
+Each domain has an active-low reset, asserted asynchronously and released
+through a two-stage synchronizer in its domain. A domain's reset is also
+synchronized into each domain that it crosses to, where it clears that side of
+the crossing. ``test_mode`` holds every internal reset inactive. The table below
+states what each reset alone does.
+
+==============  ================================================================
+Reset           Effect
+==============  ================================================================
+rx_rst_n{L}     Lane L's capture and elastic buffer are cleared on both sides,
+                and its link loses alignment. The link initializes again, with
+                no loss or duplication of frames.
+tx_rst_n        Both transmit FIFOs are cleared on both sides and the lanes send
+                SKIP words while it is asserted. Both links go back to
+                initializing without the restart flag, and the far end replays
+                or is replayed to as in section 5.5.
+core_rst_n      All queues, the replay windows, route table, settings and
+                counters are cleared, and both links go down with the restart
+                flag set. ``loc_in_ready`` is low. The other domains' sides of
+                every crossing are cleared too.
+==============  ================================================================
+
+9.3 Modes
+---------
+
+The modes are listed below.
+
+=======  ==========================  =================================
+Mode     Case analysis               Timed clocks
+=======  ==========================  =================================
+func     test_mode 0, scan_en 0      core_clk, rx_clk0 to 3, tx_clk
+shift    test_mode 1                 scan_clk on all six roots
+=======  ==========================  =================================
+
+In shift mode ``scan_en`` is left free in the constraints, so that capture paths
+between the roots are timed on ``scan_clk`` too.
+
+10 Replay loop
+==============
+
+From a NACK word leaving a receive elastic buffer to the first replayed word
+entering the transmit FIFO takes at most 8 core cycles, as below.
+
+=======  ==========================================================
+Cycle    Stage
+=======  ==========================================================
+1        Elastic buffer read into lane_align
+2        Two lanes merged into a link word
+3        Control word checked (CRC-8) and decoded as NACK
+4        Frame in progress cut, replay address registered at the SRAM
+5        SRAM access
+6        SRAM output register, header refreshed
+7        Word written into tx_fifo
+=======  ==========================================================
+
+link_tx stops writing frame words while fewer than three tx_fifo entries are
+free, so the ABORT word, one pending control word and the first replayed word
+always have room. An assertion checks the bound.
+
+11 Floorplan and clocking
+=========================
+
+This section is completed with the layout. The outline is a 3:1 rectangle
+fixed at RTL freeze from 52% starting utilization, between the SerDes row
+(north) and the payload fabric (south).
