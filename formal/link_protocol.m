@@ -1,0 +1,981 @@
+-- ------------------------------------------------------------------
+-- link_protocol.m  Go-back-N link protocol with credit and initialization
+-- ------------------------------------------------------------------
+
+-- ==================================================================
+-- Sizes and rule options
+-- ==================================================================
+
+const
+  M            : 4;       -- sequence modulus
+  W            : 2;       -- replay window, frames
+  NV           : 1;       -- virtual channels
+  S            : 2;       -- slots of a region for this link
+  NF           : 3;       -- frames offered by the source
+  C            : 3;       -- words a channel holds
+  MAX_FAULTS   : 1;       -- corrupted, lost or dropped words
+  MAX_EVENTS   : 1;       -- alignment losses and core resets
+  MAX_RESETS   : 1;       -- core resets among the events
+  FIX_ABORT    : false;   -- every replay starts with ABORT, INIT ends a frame
+  FIX_RESTART  : 0;       -- 1 ignores stale handshake words, 2 also INIT
+  REVERSE      : true;    -- B sends frames that carry ack and credit
+
+-- ==================================================================
+-- Types
+-- ==================================================================
+
+type
+  Seq       : 0..M-1;
+  Vc        : 0..NV-1;
+  Cred      : 0..S;
+  Id        : 0..NF-1;
+  IdCount   : 0..NF;
+  Slot      : 0..W-1;
+  Index     : 0..C-1;
+  Count     : 0..C;
+
+  Kind      : enum { HDR, TRL, ABORT, ALIGN, INIT, INIT_ACK, ACK, NACK, RHDR, RTRL };
+  LinkState : enum { DOWN, INITIALIZING, UP };
+  Class     : enum { INSEQ, BEHIND, AHEAD, GARBAGE };
+
+  Word : record
+    kind    : Kind;
+    seq     : Seq;
+    ack     : Seq;
+    credit  : array [Vc] of Cred;
+    restart : boolean;
+    stale   : boolean;
+    stale_reply : boolean;
+    id      : Id;
+    vc      : Vc;
+    bad     : boolean;
+    replay  : boolean;
+  end;
+
+  Channel : record
+    count : Count;
+    words : array [Index] of Word;
+  end;
+
+  Region : record
+    count : 0..S;
+    ids   : array [0..S-1] of Id;
+  end;
+
+-- ==================================================================
+-- State
+-- ==================================================================
+
+var
+  -- channels
+  ab            : Channel;
+  ba            : Channel;
+
+  -- end A, frame sender
+  a_aligned     : boolean;
+  a_state       : LinkState;
+  a_restart     : boolean;
+  a_base        : Seq;
+  a_next        : Seq;
+  a_send        : Seq;
+  a_in_frame    : boolean;
+  a_current     : Seq;
+  a_current_id  : Id;
+  a_window      : array [Slot] of Id;
+  a_credit      : array [Vc] of Cred;
+  a_source      : IdCount;
+  a_abort_due   : boolean;
+  a_iack_count  : 0..2;
+  a_iack_stale  : array [0..1] of boolean;
+  a_replay_mark : boolean;
+  a_rx_valid    : boolean;
+  a_rx_ack      : Seq;
+  a_rx_credit   : array [Vc] of Cred;
+
+  -- end B, frame receiver
+  b_aligned     : boolean;
+  b_state       : LinkState;
+  b_restart     : boolean;
+  b_expected    : Seq;
+  b_nack_pend   : boolean;
+  b_nack_due    : boolean;
+  b_iack_count  : 0..2;
+  b_iack_stale  : array [0..1] of boolean;
+  b_tx_in_frame : boolean;
+  b_in_frame    : boolean;
+  b_class       : Class;
+  b_stored      : boolean;
+  b_seq         : Seq;
+  b_id          : Id;
+  b_vc          : Vc;
+  b_queue       : array [Vc] of Region;
+
+  -- checking
+  g_next        : IdCount;
+  g_slack       : boolean;
+  g_low         : IdCount;
+  g_high        : IdCount;
+  g_skew_ok     : boolean;
+  g_tail_lost   : boolean;
+  g_faults      : 0..MAX_FAULTS;
+  g_events      : 0..MAX_EVENTS;
+  g_resets      : 0..MAX_RESETS;
+
+-- ==================================================================
+-- Functions
+-- ==================================================================
+
+function distance(first : Seq; last : Seq) : Seq;
+begin
+  return (last + M - first) % M;
+end;
+
+function vc_of(id : Id) : Vc;
+begin
+  return id % NV;
+end;
+
+function outstanding(v : Vc) : 0..W;
+var n : 0..W;
+begin
+  n := 0;
+  for s : Slot do
+    if distance(a_base, (a_base + s) % M) < distance(a_base, a_next) then
+      if vc_of(a_window[(a_base + s) % W]) = v then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function held(v : Vc) : 0..S+1;
+begin
+  if b_in_frame & b_stored & b_vc = v then
+    return b_queue[v].count + 1;
+  end;
+  return b_queue[v].count;
+end;
+
+function credit_out(v : Vc) : Cred;
+begin
+  return S - b_queue[v].count;
+end;
+
+procedure push(var ch : Channel; w : Word);
+begin
+  assert ch.count < C "channel overflow";
+  ch.words[ch.count] := w;
+  ch.count := ch.count + 1;
+end;
+
+procedure remove(var ch : Channel; i : Index);
+begin
+  for j : Index do
+    if j >= i & j < ch.count - 1 then
+      ch.words[j] := ch.words[j + 1];
+    end;
+  end;
+  ch.count := ch.count - 1;
+  undefine ch.words[ch.count];
+end;
+
+procedure empty(var ch : Channel);
+begin
+  ch.count := 0;
+  undefine ch.words;
+end;
+
+-- Handshake words in flight at a core reset, and replies to them, are
+-- ignored by the end that was reset.
+procedure mark_stale(var towards : Channel; var away : Channel);
+begin
+  for j : Index do
+    if j < towards.count then
+      if towards.words[j].kind = INIT | towards.words[j].kind = INIT_ACK then
+        towards.words[j].stale := true;
+      end;
+    end;
+    if j < away.count then
+      if away.words[j].kind = INIT then
+        away.words[j].stale_reply := true;
+      end;
+    end;
+  end;
+end;
+
+-- word builders
+
+function control_b(k : Kind) : Word;
+var w : Word;
+begin
+  undefine w;
+  w.kind := k;
+  w.ack := b_expected;
+  for v : Vc do
+    w.credit[v] := credit_out(v);
+  end;
+  return w;
+end;
+
+function simple(k : Kind) : Word;
+var w : Word;
+begin
+  undefine w;
+  w.kind := k;
+  return w;
+end;
+
+-- ==================================================================
+-- End A, transmit side
+-- ==================================================================
+
+procedure a_replay(n : Seq);
+begin
+  -- mark the first header of a replay that no ABORT word precedes
+  a_replay_mark := !(a_in_frame | FIX_ABORT);
+  if a_in_frame | FIX_ABORT then
+    a_abort_due := true;
+  end;
+  a_in_frame := false;
+  undefine a_current;
+  undefine a_current_id;
+  a_send := n;
+end;
+
+procedure a_apply_ack(ack : Seq; credit : array [Vc] of Cred; var accepted : boolean);
+begin
+  accepted := distance(a_base, ack) <= distance(a_base, a_next);
+  if accepted then
+    if distance(a_base, a_send) < distance(a_base, ack) then
+      a_send := ack;
+    end;
+    for s : Slot do
+      if distance(a_base, (a_base + s) % M) < distance(a_base, ack) then
+        undefine a_window[(a_base + s) % W];
+      end;
+    end;
+    a_base := ack;
+    a_credit := credit;
+  end;
+end;
+
+procedure a_fields(w : Word);
+var accepted : boolean;
+begin
+  if a_restart then
+    if !w.restart then
+      a_base := w.ack;
+      a_next := w.ack;
+      a_send := w.ack;
+      undefine a_window;
+      a_credit := w.credit;
+    end;
+    a_restart := false;
+  elsif w.restart then
+    a_replay(a_base);
+  else
+    a_apply_ack(w.ack, w.credit, accepted);
+    a_replay(a_base);
+  end;
+end;
+
+procedure a_going_down();
+begin
+  if a_in_frame then
+    if distance(a_base, a_current) <= distance(a_base, a_next) then
+      a_send := a_current;
+    else
+      a_send := a_base;
+    end;
+  end;
+  a_in_frame := false;
+  undefine a_current;
+  undefine a_current_id;
+  a_abort_due := false;
+  a_replay_mark := false;
+  a_rx_valid := false;
+  undefine a_rx_ack;
+  undefine a_rx_credit;
+end;
+
+-- ==================================================================
+-- End B, receive side
+-- ==================================================================
+
+procedure b_end_frame();
+begin
+  b_in_frame := false;
+  undefine b_class;
+  undefine b_stored;
+  undefine b_seq;
+  undefine b_id;
+  undefine b_vc;
+end;
+
+procedure b_nack(always : boolean);
+begin
+  if always | !b_nack_pend then
+    b_nack_due := true;
+  end;
+  b_nack_pend := true;
+end;
+
+procedure b_commit(id : Id; v : Vc);
+begin
+  if id = g_next then
+    g_next := id + 1;
+  elsif g_slack & id >= g_low & id <= g_high then
+    g_next := id + 1;
+    g_slack := false;
+  else
+    error "frame committed out of order, twice or after a loss";
+  end;
+  b_queue[v].ids[b_queue[v].count] := id;
+  b_queue[v].count := b_queue[v].count + 1;
+  b_expected := (b_expected + 1) % M;
+  b_nack_pend := false;
+end;
+
+procedure b_going_down();
+begin
+  b_end_frame();
+  b_nack_due := false;
+  b_tx_in_frame := false;
+end;
+
+-- Word at the header position of the receiver's word count.
+procedure b_header(w : Word; garbage_in_sequence : boolean);
+begin
+  if w.kind = HDR & !w.bad then
+    b_seq := w.seq;
+    b_id := w.id;
+    b_vc := w.vc;
+    if w.seq = b_expected then
+      b_class := INSEQ;
+      b_stored := held(w.vc) < S;
+    elsif distance(w.seq, b_expected) >= 1 & distance(w.seq, b_expected) <= M / 2 then
+      b_class := BEHIND;
+      b_stored := false;
+    else
+      b_class := AHEAD;
+      b_stored := false;
+    end;
+  else
+    if w.kind = TRL & !g_skew_ok then
+      error "trailer word where a header was expected";
+    end;
+    b_class := GARBAGE;
+    b_stored := false;
+    if garbage_in_sequence then
+      b_seq := b_expected;
+    else
+      b_seq := (b_expected + 1) % M;
+    end;
+  end;
+  b_in_frame := true;
+end;
+
+-- Word at the trailer position of the receiver's word count.
+procedure b_trailer(w : Word);
+var good : boolean;
+begin
+  if w.kind = HDR then
+    if w.replay then
+      error "replay without ABORT begins inside a frame";
+    end;
+    if !g_skew_ok then
+      error "header word where a trailer was expected";
+    end;
+  end;
+  good := w.kind = TRL & !w.bad & b_class != GARBAGE;
+  if good then
+    good := w.id = b_id & w.seq = b_seq;
+  end;
+  switch b_class
+  case INSEQ:
+    if good & b_stored then
+      b_commit(b_id, b_vc);
+    elsif good then
+      error "in-sequence frame arrived without a promised slot";
+    else
+      b_nack(true);
+    end;
+  case BEHIND:
+    if !good then
+      b_nack(false);
+    end;
+  case AHEAD:
+    b_nack(false);
+  case GARBAGE:
+    b_nack(b_seq = b_expected);
+  end;
+  b_end_frame();
+end;
+
+-- ==================================================================
+-- Start state
+-- ==================================================================
+
+startstate "both ends after core reset"
+begin
+  undefine ab;
+  undefine ba;
+  empty(ab);
+  empty(ba);
+
+  a_aligned := false;
+  a_state := DOWN;
+  a_restart := true;
+  a_base := 0;
+  a_next := 0;
+  a_send := 0;
+  a_in_frame := false;
+  undefine a_current;
+  undefine a_current_id;
+  undefine a_window;
+  for v : Vc do a_credit[v] := 0; end;
+  a_source := 0;
+  a_abort_due := false;
+  a_iack_count := 0;
+  undefine a_iack_stale;
+  a_replay_mark := false;
+  a_rx_valid := false;
+  undefine a_rx_ack;
+  undefine a_rx_credit;
+
+  b_aligned := false;
+  b_state := DOWN;
+  b_restart := true;
+  b_expected := 0;
+  b_nack_pend := false;
+  b_nack_due := false;
+  b_iack_count := 0;
+  undefine b_iack_stale;
+  b_tx_in_frame := false;
+  b_in_frame := false;
+  undefine b_class;
+  undefine b_stored;
+  undefine b_seq;
+  undefine b_id;
+  undefine b_vc;
+  for v : Vc do
+    b_queue[v].count := 0;
+    undefine b_queue[v].ids;
+  end;
+
+  g_next := 0;
+  g_slack := false;
+  g_low := 0;
+  g_high := 0;
+  g_skew_ok := false;
+  g_tail_lost := false;
+  g_faults := 0;
+  g_events := 0;
+  g_resets := 0;
+end;
+
+-- ==================================================================
+-- End A rules
+-- ==================================================================
+
+rule "A sends ABORT"
+  a_state = UP & a_abort_due & ab.count < C
+==>
+var w : Word;
+begin
+  w := simple(ABORT);
+  w.bad := false;
+  push(ab, w);
+  a_abort_due := false;
+end;
+
+rule "A sends INIT_ACK"
+  a_iack_count > 0 & ab.count < C
+==>
+var w : Word;
+begin
+  w := simple(INIT_ACK);
+  w.seq := a_base;
+  w.restart := a_restart;
+  w.stale := a_iack_stale[0];
+  push(ab, w);
+  if a_iack_count = 2 then
+    a_iack_stale[0] := a_iack_stale[1];
+  end;
+  undefine a_iack_stale[a_iack_count - 1];
+  a_iack_count := a_iack_count - 1;
+end;
+
+rule "A sends ALIGN and INIT"
+  a_state != UP & ab.count < C - 1
+==>
+var w : Word;
+begin
+  w := simple(ALIGN);
+  push(ab, w);
+  w := simple(INIT);
+  w.seq := a_base;
+  w.restart := a_restart;
+  w.stale := false;
+  w.stale_reply := false;
+  push(ab, w);
+end;
+
+-- Sent only while it can matter, to keep the state space small.
+rule "A sends ALIGN between frames"
+  a_state = UP & !a_in_frame & !a_abort_due & !b_aligned & ab.count < C
+==>
+var w : Word;
+begin
+  w := simple(ALIGN);
+  push(ab, w);
+end;
+
+rule "A sends a header"
+  a_state = UP & !a_in_frame & !a_abort_due & a_iack_count = 0 & ab.count < C
+  & (a_send != a_next
+     | (distance(a_base, a_next) < W & a_source < NF
+        & a_credit[vc_of(a_source)] > outstanding(vc_of(a_source))))
+==>
+var w : Word;
+begin
+  w := simple(HDR);
+  w.seq := a_send;
+  if a_send = a_next then
+    a_window[a_next % W] := a_source;
+  end;
+  w.id := a_window[a_send % W];
+  w.vc := vc_of(w.id);
+  w.bad := false;
+  w.replay := a_replay_mark;
+  push(ab, w);
+  a_replay_mark := false;
+  a_in_frame := true;
+  a_current := a_send;
+  a_current_id := w.id;
+  a_send := (a_send + 1) % M;
+end;
+
+rule "A sends a trailer"
+  a_state = UP & a_in_frame & !a_abort_due & a_iack_count = 0 & ab.count < C
+==>
+var w : Word;
+begin
+  w := simple(TRL);
+  w.seq := a_current;
+  w.id := a_current_id;
+  w.bad := false;
+  push(ab, w);
+  if a_current = a_next then
+    a_next := (a_next + 1) % M;
+    a_source := a_source + 1;
+  end;
+  a_in_frame := false;
+  undefine a_current;
+  undefine a_current_id;
+end;
+
+-- The time-out is longer than a full window of frames, so the
+-- sender is always between frames when it fires.
+rule "A replay time-out"
+  a_state = UP & a_base != a_next & !a_in_frame & !a_abort_due
+==>
+begin
+  a_replay(a_base);
+end;
+
+-- ==================================================================
+-- End A receives
+-- ==================================================================
+
+ruleset apply_reverse : boolean do
+rule "A receives a word"
+  ba.count > 0
+  & (apply_reverse | ba.words[0].kind = RTRL)
+==>
+var w : Word; accepted : boolean;
+begin
+  w := ba.words[0];
+  remove(ba, 0);
+  if !a_aligned then
+    if w.kind = ALIGN then
+      a_aligned := true;
+      a_state := INITIALIZING;
+    end;
+  else
+    switch w.kind
+    case ACK:
+      if a_state = UP then
+        a_apply_ack(w.ack, w.credit, accepted);
+      end;
+    case NACK:
+      if a_state = UP then
+        a_apply_ack(w.ack, w.credit, accepted);
+        if accepted & distance(w.ack, a_send) >= 1 & distance(w.ack, a_send) <= W + 1 then
+          a_replay(w.ack);
+        end;
+      end;
+    case INIT:
+      if a_iack_count < 2 then
+        a_iack_stale[a_iack_count] := w.stale_reply;
+        a_iack_count := a_iack_count + 1;
+      end;
+      if !((FIX_RESTART >= 1 & w.stale) | (FIX_RESTART >= 2 & a_restart)) then
+        a_fields(w);
+      end;
+    case INIT_ACK:
+      if !(FIX_RESTART >= 1 & w.stale) then
+        if a_state = INITIALIZING then
+          a_state := UP;
+        end;
+        a_fields(w);
+      end;
+    case RHDR:
+      if a_state = UP then
+        a_rx_valid := true;
+        a_rx_ack := w.ack;
+        a_rx_credit := w.credit;
+      end;
+    case RTRL:
+      if a_state = UP & a_rx_valid & apply_reverse then
+        a_apply_ack(a_rx_ack, a_rx_credit, accepted);
+      end;
+      a_rx_valid := false;
+      undefine a_rx_ack;
+      undefine a_rx_credit;
+    else
+    end;
+  end;
+end;
+end;
+
+-- ==================================================================
+-- End B rules
+-- ==================================================================
+
+rule "B sends NACK"
+  b_state = UP & b_nack_due & ba.count < C
+==>
+var w : Word;
+begin
+  w := control_b(NACK);
+  push(ba, w);
+  b_nack_due := false;
+end;
+
+rule "B sends INIT_ACK"
+  b_iack_count > 0 & ba.count < C
+==>
+var w : Word;
+begin
+  w := control_b(INIT_ACK);
+  w.restart := b_restart;
+  w.stale := b_iack_stale[0];
+  push(ba, w);
+  if b_iack_count = 2 then
+    b_iack_stale[0] := b_iack_stale[1];
+  end;
+  undefine b_iack_stale[b_iack_count - 1];
+  b_iack_count := b_iack_count - 1;
+end;
+
+rule "B sends ALIGN and INIT"
+  b_state != UP & ba.count < C - 1
+==>
+var w : Word;
+begin
+  w := simple(ALIGN);
+  push(ba, w);
+  w := control_b(INIT);
+  w.restart := b_restart;
+  w.stale := false;
+  w.stale_reply := false;
+  push(ba, w);
+end;
+
+rule "B sends ALIGN between frames"
+  b_state = UP & !b_tx_in_frame & !a_aligned & ba.count < C
+==>
+var w : Word;
+begin
+  w := simple(ALIGN);
+  push(ba, w);
+end;
+
+-- ACK, CREDIT and IDLE carry the same fields and act alike.
+rule "B sends ACK"
+  b_state = UP & !b_tx_in_frame & !b_nack_due & ba.count < C
+  & (ba.count = 0 | ba.words[ba.count - 1].kind != ACK)
+==>
+var w : Word;
+begin
+  w := control_b(ACK);
+  push(ba, w);
+end;
+
+rule "B starts a reverse frame"
+  REVERSE & b_state = UP & !b_tx_in_frame & !b_nack_due & b_iack_count = 0 & ba.count < C
+==>
+var w : Word;
+begin
+  w := control_b(RHDR);
+  push(ba, w);
+  b_tx_in_frame := true;
+end;
+
+rule "B ends a reverse frame"
+  b_state = UP & b_tx_in_frame & !b_nack_due & b_iack_count = 0 & ba.count < C
+==>
+var w : Word;
+begin
+  w := simple(RTRL);
+  push(ba, w);
+  b_tx_in_frame := false;
+end;
+
+ruleset v : Vc do
+rule "B delivers a frame"
+  b_queue[v].count > 0
+==>
+begin
+  for i : 0..S-2 do
+    if i + 1 < b_queue[v].count then
+      b_queue[v].ids[i] := b_queue[v].ids[i + 1];
+    end;
+  end;
+  b_queue[v].count := b_queue[v].count - 1;
+  undefine b_queue[v].ids[b_queue[v].count];
+end;
+end;
+
+-- ==================================================================
+-- End B receives
+-- ==================================================================
+
+ruleset garbage_in_sequence : boolean do
+rule "B receives a word"
+  ab.count > 0
+  & (!garbage_in_sequence
+     | (b_aligned & b_state = UP & !b_in_frame
+        & (ab.words[0].kind = TRL | (ab.words[0].kind = HDR & ab.words[0].bad))))
+==>
+var w : Word;
+begin
+  w := ab.words[0];
+  remove(ab, 0);
+  if !b_aligned then
+    if w.kind = ALIGN then
+      b_aligned := true;
+      b_state := INITIALIZING;
+    end;
+  else
+    switch w.kind
+    case INIT:
+      if b_iack_count < 2 then
+        b_iack_stale[b_iack_count] := w.stale_reply;
+        b_iack_count := b_iack_count + 1;
+      end;
+      if FIX_ABORT & b_state = UP then
+        b_end_frame();
+      end;
+      if b_restart & FIX_RESTART < 2 & !(FIX_RESTART >= 1 & w.stale) then
+        if !w.restart then
+          b_expected := w.seq;
+        end;
+        b_restart := false;
+      end;
+    case INIT_ACK:
+      if !(FIX_RESTART >= 1 & w.stale) then
+        if b_state = INITIALIZING then
+          b_state := UP;
+          b_end_frame();
+          b_nack_pend := false;
+        end;
+        if b_restart then
+          if !w.restart then
+            b_expected := w.seq;
+          end;
+          b_restart := false;
+        end;
+      end;
+    case ABORT:
+      if b_state = UP then
+        b_end_frame();
+        if !w.bad then
+          g_skew_ok := false;
+        end;
+      end;
+    case HDR, TRL:
+      if b_state = UP then
+        if b_in_frame then
+          b_trailer(w);
+        else
+          b_header(w, garbage_in_sequence);
+        end;
+      end;
+    else
+    end;
+  end;
+end;
+end;
+
+-- ==================================================================
+-- Faults
+-- ==================================================================
+
+ruleset i : Index do
+rule "word A to B corrupted"
+  g_faults < MAX_FAULTS & i < ab.count
+==>
+begin
+  g_faults := g_faults + 1;
+  if ab.words[i].kind = HDR | ab.words[i].kind = TRL then
+    ab.words[i].bad := true;
+  else
+    if ab.words[i].kind = ABORT then
+      g_skew_ok := true;
+      for j : Index do
+        if j < i & ab.words[j].kind = ABORT then
+          ab.words[j].bad := true;
+        end;
+      end;
+    end;
+    remove(ab, i);
+  end;
+end;
+
+rule "frame word A to B dropped"
+  g_faults < MAX_FAULTS & i < ab.count
+  & (ab.words[i].kind = HDR | ab.words[i].kind = TRL)
+==>
+begin
+  g_faults := g_faults + 1;
+  g_skew_ok := true;
+  -- an ABORT ahead of the lost word does not restore the word count
+  for j : Index do
+    if j < i & ab.words[j].kind = ABORT then
+      ab.words[j].bad := true;
+    end;
+  end;
+  remove(ab, i);
+end;
+
+rule "word B to A corrupted"
+  g_faults < MAX_FAULTS & i < ba.count
+==>
+begin
+  g_faults := g_faults + 1;
+  remove(ba, i);
+end;
+end;
+
+-- ==================================================================
+-- Link events
+-- ==================================================================
+
+rule "A loses alignment"
+  g_events < MAX_EVENTS & a_aligned
+==>
+begin
+  g_events := g_events + 1;
+  a_aligned := false;
+  a_state := DOWN;
+  a_going_down();
+end;
+
+rule "B loses alignment"
+  g_events < MAX_EVENTS & b_aligned
+==>
+begin
+  g_events := g_events + 1;
+  b_aligned := false;
+  b_state := DOWN;
+  b_going_down();
+end;
+
+rule "A core reset"
+  g_events < MAX_EVENTS & g_resets < MAX_RESETS
+==>
+begin
+  g_events := g_events + 1;
+  g_resets := g_resets + 1;
+  a_aligned := false;
+  a_state := DOWN;
+  a_going_down();
+  a_restart := true;
+  a_base := 0;
+  a_next := 0;
+  a_send := 0;
+  undefine a_window;
+  for v : Vc do a_credit[v] := 0; end;
+  a_iack_count := 0;
+  undefine a_iack_stale;
+  mark_stale(ba, ab);
+  for j : 0..1 do
+    if j < b_iack_count then
+      b_iack_stale[j] := true;
+    end;
+  end;
+  -- frames held by A are lost, later frames must not be
+  g_slack := true;
+  g_low := g_next;
+  g_high := NF - 1;
+  g_tail_lost := a_source = NF;
+end;
+
+rule "B core reset"
+  g_events < MAX_EVENTS & g_resets < MAX_RESETS
+==>
+var low : IdCount;
+begin
+  g_events := g_events + 1;
+  g_resets := g_resets + 1;
+  b_aligned := false;
+  b_state := DOWN;
+  b_going_down();
+  b_restart := true;
+  b_expected := 0;
+  b_nack_pend := false;
+  b_iack_count := 0;
+  undefine b_iack_stale;
+  mark_stale(ab, ba);
+  for j : 0..1 do
+    if j < a_iack_count then
+      a_iack_stale[j] := true;
+    end;
+  end;
+  for v : Vc do
+    b_queue[v].count := 0;
+    undefine b_queue[v].ids;
+  end;
+  -- frames not yet acknowledged at A may come again
+  if a_base = a_next then
+    low := a_source;
+  else
+    low := a_window[a_base % W];
+  end;
+  g_slack := true;
+  g_low := low;
+  g_high := g_next;
+end;
+
+-- ==================================================================
+-- Properties
+-- ==================================================================
+
+invariant "window within its size"
+  distance(a_base, a_next) <= W
+  & (a_in_frame
+     | distance(a_base, a_send) <= distance(a_base, a_next));
+
+invariant "receiver inside the sender's window"
+  (a_state = UP & !a_restart & b_state = UP & !b_restart)
+  -> distance(a_base, b_expected) <= distance(a_base, a_next);
+
+invariant "region never over-filled"
+  forall v : Vc do held(v) <= S end;
+
+liveness "every frame delivered and the link up"
+  (g_next = NF | g_tail_lost) & a_source = NF & a_base = a_next
+  & a_state = UP & b_state = UP;
