@@ -281,7 +281,9 @@ out of sequence     bad       NACK(expected) sent unless ``nack_pending``,
 A frame is behind when ``(expected - seq) mod 256`` lies in 1 to 128, and ahead
 otherwise. A credit violation is treated as an in-sequence frame with a bad
 CRC. An ABORT word ends the frame in progress without a NACK and frees its
-slot. No other control word ends a frame.
+slot. A received INIT or INIT_ACK ends the frame in progress in the same way,
+because the far end has then lost its frame position. No other control word
+ends a frame.
 
 5.4 Transmitting and replay
 ---------------------------
@@ -290,7 +292,10 @@ A transmitter sends replayed frames before new ones. A new frame is started
 only when fewer than 16 frames are outstanding and its VC has credit (section
 6.4). A new frame takes number ``next``, and ``next`` advances when its last word
 has been written. A NACK(n) is first taken as an ack of ``n``. If ``send`` is then
-past ``n``, the frame being sent is cut with an ABORT word, and ``send = n``. A new
+past ``n``, the frame being sent is cut, and ``send = n``. Every replay, whether
+started by a NACK, a time-out or an INIT or INIT_ACK, is preceded by an ABORT
+word, even between frames, so that the receiver restarts its word count
+whatever words were lost. A new
 frame that is cut is sent again later from its queue, under the same number. A
 replayed frame is read from the replay SRAM with its header's ack and credit
 fields refreshed, and its CRC is generated again.
@@ -311,12 +316,20 @@ and up after the handshake below. A core reset sets ``expected``, ``base``,
 * Every INIT received is answered by one INIT_ACK, in any state.
 * An INIT_ACK received while initializing makes the link up.
 * An INIT received while up does not change the state.
+* For 2,048 core cycles after a core reset, INIT and INIT_ACK words are
+  answered but their fields are ignored and they change no state. Words that
+  the far end sent before it saw the reset are then off the line, since the
+  acknowledgment round trip is at most 6 us (690 cycles).
 
 On every INIT or INIT_ACK received, its fields (``p_ack``, ``p_seq``, ``p_restart``)
 are applied in this order.
 
-1. If the own restart flag is set: unless ``p_restart`` is set, ``expected = p_seq``
-   and ``base = next = send = p_ack``. The own restart flag is then cleared.
+1. If the own restart flag is set, only an INIT_ACK is applied: unless
+   ``p_restart`` is set, ``expected = p_seq`` and ``base = next = send = p_ack``.
+   The own restart flag is then cleared. An INIT is answered but its fields
+   are not applied, because frames that this side sent before its reset may
+   still be on the line behind it, and only a reply to this side's own INIT
+   counts them.
 2. Else, if ``p_restart`` is set: ``send = base`` (replay from base).
 3. Else: ``p_ack`` is applied as an ack, and ``send = base``.
 
@@ -584,9 +597,40 @@ Cycle    Stage
 7        Word written into tx_fifo
 =======  ==========================================================
 
-link_tx stops writing frame words while fewer than three tx_fifo entries are
-free, so the ABORT word, one pending control word and the first replayed word
-always have room. An assertion checks the bound.
+link_tx stops writing frame words, and control words other than ABORT, while
+fewer than three tx_fifo entries are free, so the ABORT word and the first
+replayed word always have room. From the cut until it is written, the first
+replayed word goes ahead of every control word but the ABORT. An ALIGN word
+that is due waits until the first replayed word has been written. An
+assertion checks the bound.
+
+link_rx registers its decode, so a NACK word read from the elastic buffer in
+cycle 1 reaches link_retry at the end of cycle 3, and the first replayed word
+is written in cycle 7 or 8. There is no spare cycle.
+
+10.1 Protocol models
+--------------------
+
+The rules of sections 5 and 10 were checked with two explicit-state models
+(formal/README.rst): a message model of the link protocol (sequence numbers
+modulo 4 with a window of 2, one VC, one line fault and one link event per
+run), and a cycle model of the replay loop. They found five cases, each now
+fixed in the rules above and run as a testbench case.
+
+====  =========================================================  ==================
+Case  Failing sequence                                           Rule
+====  =========================================================  ==================
+L1    A trailer is lost, and a time-out replay between frames     ABORT before every
+      is taken as the old frame's trailer                        replay
+L2    After a core reset, a stale INIT_ACK that answers an INIT   2,048-cycle guard
+      sent before the reset brings the link up with wrong numbers after a core reset
+L3    A reset side takes its numbers from an INIT that does not   numbers from
+      count the frames it sent before the reset                  INIT_ACK only
+P1    Two control words after the ABORT push the first replayed   replayed word ahead
+      word past cycle 8                                          of control words
+P2    Control words written just before the cut use the entries   control words keep
+      meant for the ABORT and the replayed word                  the reserve too
+====  =========================================================  ==================
 
 11 Floorplan and clocking
 =========================
