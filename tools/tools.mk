@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------
+# tools.mk  Command lines of synthesis, layout and proof
+# ------------------------------------------------------------------
+
+SYNTHESIS   := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIVALENCE := eqcheck
+
+# Cells that synthesis must not choose: the flow swaps in scan flops and
+# lockup latches itself, and fill, decap and antenna cells are placed.
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* \
+                  sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*
+
+# ==================================================================
+# Synthesis
+# ==================================================================
+
+SYNTH_COMMAND = DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1
+
+# ==================================================================
+# Layout
+# ==================================================================
+
+# layout_command STAGE
+layout_command = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1
+
+# ==================================================================
+# Equivalence
+# ==================================================================
+
+EQUIV_REFERENCE_COMMAND = $(SYNTHESIS) ref --top fsw --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    --lib $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    --remove-port scan_out --ignore-assertions -o $(EQUIV_DIR)/work/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+# The checker refuses paths through a link, and build/ is one.
+EQUIV_COMMAND = ( cd "$$(realpath $(EQUIV_DIR))" && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 )
