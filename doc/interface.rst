@@ -146,7 +146,8 @@ Requests                                    Outcome
 ==========================================  ==============================================
 Register write and a header lookup of the   The lookup sees the old entry; the write
 same route entry in one cycle               applies from the next cycle
-Counter read and a count in one cycle       The read returns the value before the count
+Counter read in the cycle of its event or   The read returns the value before the count
+the cycle after
 Two commands of one packet on one address   Executed in packet order
 Two sources taking slots of one region      Both succeed within their shares; which
 in one cycle                                slot each gets is free

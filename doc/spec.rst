@@ -482,8 +482,8 @@ ingress sees the routes that the packet wrote.
 The registers are listed below. Unlisted addresses read 0, and writes to them
 or to read-only registers have no effect. A write takes effect in the cycle
 after the command, so a frame header looked up in the same cycle sees the old
-value. A counter read in the cycle that it counts returns the value before the
-count.
+value. A counter counts in the cycle after its event, so a read in the cycle
+of the event or the cycle after returns the value before the count.
 
 =============  ======  =========================================================
 Address        Access  Content

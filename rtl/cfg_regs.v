@@ -136,10 +136,10 @@ module cfg_regs #(
     // Counters
     // ==================================================================
 
-    // The count pulses are registered first, since several come from far
-    // units or straight from loc_out_ready, so every count lands one cycle
-    // after its event.
-    // link A at 0 to 12, link B at 13 to 25, local port at 26 to 30
+    // Count pulses
+    // They are registered first, because several come from far units or
+    // straight from loc_out_ready. Every count lands one cycle after its
+    // event. Link A is at 0 to 12, link B at 13 to 25, local port at 26 to 30.
     reg  [COUNTERS-1:0] pulses;
     wire [COUNTERS-1:0] count_select;
     wire [COUNTERS-1:0] count_column [0:31];
@@ -196,8 +196,9 @@ module cfg_regs #(
     // ==================================================================
 
     // A write returns the value written, as the register keeps it. A
-    // counter returns its value before a count in the same cycle. The
-    // selects are exclusive, so the read value is an OR of masked words.
+    // counter read in the cycle of its event, or in the cycle after,
+    // returns its value before the count. The selects are exclusive, so
+    // the read value is an OR of masked words.
     wire [31:0] route_word   = {30'd0, (write ? reg_wdata[1:0] : route_rd_port)};
     wire [31:0] vc_written   = {16'd0, reg_wdata[15:8], 5'd0, reg_wdata[2:0]};
     wire [31:0] timeout_word = {16'd0, (write ? reg_wdata[15:0] : replay_timeout)};
