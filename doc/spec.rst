@@ -202,7 +202,7 @@ ACK       8'h5C    When the ack to send has changed and no frame is being sent
 CREDIT    8'hF7    When only the credit to send has changed and no frame is being sent
 NACK      8'h7C    At once on a receive error (section 5.3), also inside a frame
 INIT      8'h9C    During initialization, every 32 core cycles after an ALIGN word
-INIT_ACK  8'hDC    Once in reply to each INIT received, also inside a frame
+INIT_ACK  8'hDC    Once in reply to each INIT received, after cutting the frame being sent
 ABORT     8'hFC    To cut the frame being sent, before a replay
 ========  =======  ==============================================================
 
@@ -601,8 +601,12 @@ link_tx stops writing frame words, and control words other than ABORT, while
 fewer than three tx_fifo entries are free, so the ABORT word and the first
 replayed word always have room. From the cut until it is written, the first
 replayed word goes ahead of every control word but the ABORT. An ALIGN word
-that is due waits until the first replayed word has been written. An
-assertion checks the bound.
+that is due waits until the first replayed word has been written. A replay
+started by an INIT or INIT_ACK is the exception: the INIT_ACK reply and a due
+ALIGN go first, because the far end counts frame words only after the
+INIT_ACK, and a far end that has lost alignment sends INIT every 32 cycles
+and would otherwise never see an ALIGN. The 8-cycle bound applies to NACK
+replays. An assertion checks the bound.
 
 link_rx registers its decode, so a NACK word read from the elastic buffer in
 cycle 1 reaches link_retry at the end of cycle 3, and the first replayed word

@@ -82,6 +82,8 @@ Signal                    Dir    Meaning
 ========================  =====  ==============================================
 rd_entry[35:0]            out    head entry {k[3:0], data[31:0]}, valid when
                                  rd_count is not 0
+rd_align                  out    head entry is an ALIGN pair (flag written with
+                                 the entry on the lane side)
 rd_count[4:0]             out    entries held, from the synchronized pointer
 rd_en                     in     pop the head entry this cycle
 lane_ready                out    core side of the lane is out of reset
@@ -144,14 +146,24 @@ rd_release                in     pulse, frame done: slot freed
 rd_abort                  in     pulse, stop; the frame stays at the head
 ========================  =====  ==============================================
 
+The queue gives ``rd_index[4:0]`` with each word. ``frame_ready`` excludes the
+frame being read, so ``rd_start`` may come in the same cycle as ``rd_release``
+or ``rd_abort``. ``rd_start`` names only a region whose ``frame_ready`` is set.
+The out_queue parameters ``SOURCE1_LINK`` and ``READER_LINK`` say whether source
+1 is a link or the local ingress and whether the reader is a link or the
+local egress. Queue L's ``rd_abort`` is tied to 0.
+
 3.5 Queue write ports
 ---------------------
 
 Each queue has two source ports with the signals of section 3.3 (valid, first,
 vc, data, commit, rewind), and a ``src1_ready`` output on the local ingress
-source of queues A and B. The queue gives ``promise0[4NV-1:0]`` and
-``promise1[4NV-1:0]``, the free share of each source per region, where a frame
-in reception is not counted (section 6.4 of the specification).
+source of queues A and B (tied to 1 for a link source). The queue gives
+``promise0[4NV-1:0]`` and ``promise1[4NV-1:0]``, the free share of each source
+per region, where a frame in reception is not counted (section 6.4 of the
+specification). A commit shows in the promise in the cycle after
+``wr_commit``, and link_rx relies on this when a header follows a trailer
+directly.
 
 3.6 link_rx to link_tx and link_retry
 -------------------------------------
@@ -177,6 +189,27 @@ load_expected             in     pulse, set expected (restart adoption)
 load_value[7:0]           in
 ========================  =====  ==============================================
 
+``peer_ack_valid`` pulses for every control word with a good CRC-8 and a known
+type, and three cycles after the trailer of every in-sequence good frame.
+``peer_nack`` and the ack field of ``peer_init_fields`` are the same register
+as ``peer_ack``. ``expected`` moves in the same cycle as ``credit_out``, so that
+no header carries a new ack with an old credit. ``load_expected`` comes from
+link_retry, which holds the initialization rules beside ``base``, ``next`` and
+``send``. link_rx has a parameter ``LINK`` (0 for A, 1 for B).
+
+3.6.1 link_tx and link_retry
+----------------------------
+
+link_tx holds the link state machine, the scheduler, header refresh, CRC
+generation and control words. link_retry holds the replay SRAM, the window
+numbers, the per-slot VC table and the replay time-out. Between them,
+link_retry gives ``replay_start``, ``replay_valid``, ``replay_data``,
+``replay_first``, ``replay_last``, ``replay_pending``, ``window_full``,
+``credit_ok``, ``next_seq``, ``base_seq`` and ``restart``, and link_tx gives
+``replay_take``, ``frame_cut``, ``new_start``, ``new_vc``, ``new_open``,
+``frame_done``, ``store_valid`` and ``store_index``. link_tx's ``wr_data``
+register also drives the replay SRAM's data pins.
+
 3.7 link_tx to tx_fifo
 ----------------------
 
@@ -185,7 +218,9 @@ Signal                    Dir    Meaning
 ========================  =====  ==============================================
 wr_en                     out    write an entry
 wr_data[63:0], wr_k[7:0]  out    the link word
-free_count[4:0]           in     free entries, from the synchronized pointer
+free_count[4:0]           in     free entries, from the synchronized pointer,
+                                 0 while the FIFO is in reset
+fifo_ready                in     core side of the FIFO is out of reset
 ========================  =====  ==============================================
 
 tx_fifo sends each entry as two lane words on each of its two lanes
@@ -198,7 +233,9 @@ every 1,000 entries. Its lane outputs are registers on tx_clk, SKIP during reset
 ========================  =====  ==============================================
 Signal                    Dir    Meaning
 ========================  =====  ==============================================
-count_a[12:0]             in     link A counter pulses, bit = offset
+count_a[12:0]             in     link A counter pulses, bit = offset; link_rx
+                                 drives offsets 0 to 4, 8, 9, 11 and 12,
+                                 link_tx 5, 6, 7 and 10, and the top ORs them
 count_b[12:0]             in     link B
 count_local[4:0]          in     local port
 state_a[1:0], state_b     in     link state
