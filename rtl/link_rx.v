@@ -68,7 +68,7 @@ module link_rx #(
 
     localparam        CREDIT_BITS   = 4 * NUM_VC;
 
-    // header bits kept in the queue: vc and bits 8:0
+    // header bits kept in the queue (vc and bits 8:0)
     localparam [63:0] HEADER_KEEP   = 64'h0000_0000_0700_01FF;
 
     // ==================================================================
@@ -105,16 +105,18 @@ module link_rx #(
 
     reg  [4:0] frame_count;
 
+    // INIT and INIT_ACK end a frame as ABORT does, because their sender
+    // has lost its frame position.
     wire       receive_enable = link_up & aligned & ~align_lost;
-    wire       abort_word     = control_good & type_abort;
+    wire       end_word       = control_good & (type_abort | type_init | type_init_ack);
     wire       frame_open     = (frame_count != 5'd0);
-    wire       frame_cut      = frame_open & (abort_word | ~receive_enable);
+    wire       frame_cut      = frame_open & (end_word | ~receive_enable);
     wire       frame_accept   = frame_word & receive_enable;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             frame_count <= 5'd0;
-        else if (~receive_enable | abort_word)
+        else if (~receive_enable | end_word)
             frame_count <= 5'd0;
         else if (frame_word)
             frame_count <= frame_count + 5'd1;
