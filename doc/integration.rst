@@ -45,8 +45,8 @@ the link's promised slots of that VC in the local queue run out, and its
 credit for that VC falls to zero for every destination. Traffic on the other
 VCs keeps its rate.
 
-One VC alone is limited by its region's share to 4 frames per 7 us loop at
-``NUM_VC`` = 4, about 29% of the line rate. Full line rate at a 6 us round trip
+One VC alone is limited by its credit to 8 frames per 7 us loop at
+``NUM_VC`` = 2, about 58% of the line rate. Full line rate at a 6 us round trip
 needs traffic spread over the VCs.
 
 5 Test

@@ -95,8 +95,8 @@ data words of both lanes stay in step.
 ``lane_rx`` captures each lane word in a register at the pins, drops SKIP words
 and pairs the remaining words into 36-bit entries ``{k[3:0], data[31:0]}``, the
 first word in bits 15:0. An ALIGN word always starts a pair. An ALIGN word found
-in the second position drops the word before it, so that the pairing phase
-follows the transmitter's.
+in the second position, after a word that is not ALIGN, drops that word, so
+that the pairing phase follows the transmitter's.
 
 Each lane has an elastic buffer of 16 entries (32 lane words), written on the
 recovered clock and read on ``core_clk``, with Gray-coded 5-bit write and read
@@ -197,9 +197,9 @@ a receiver that is up applies them the same way whatever the type.
 ========  =======  ==============================================================
 Type      Code     Sent
 ========  =======  ==============================================================
-IDLE      8'h3C    Every 256 core cycles in which no other word was sent
-ACK       8'h5C    When the ack to send has changed and no frame is being sent
-CREDIT    8'hF7    When only the credit to send has changed and no frame is being sent
+IDLE      8'h3C    After 256 core cycles in which no other word was sent
+ACK       8'h5C    When the ack to send has changed and no frame can be started
+CREDIT    8'hF7    When only the credit to send has changed and no frame can be started
 NACK      8'h7C    At once on a receive error (section 5.3), also inside a frame
 INIT      8'h9C    During initialization, every 32 core cycles after an ALIGN word
 INIT_ACK  8'hDC    Once in reply to each INIT received, after cutting the frame being sent
@@ -333,6 +333,10 @@ are applied in this order.
 2. Else, if ``p_restart`` is set: ``send = base`` (replay from base).
 3. Else: ``p_ack`` is applied as an ack, and ``send = base``.
 
+Rules 2 and 3 also act on an INIT_ACK that arrives while up, in reply to an
+earlier INIT, so the first few frame times after initialization can carry
+replays. This costs line time once and loses nothing.
+
 So a loss of alignment or a lane reset delivers every frame exactly once, since
 the far end replays from the receiver's ``expected`` and the receiver keeps it.
 After a core reset the reset side takes its numbers from the far end, and the
@@ -371,7 +375,8 @@ queue L    local egress link A receive      link B receive
 A queue has 32 frame slots of 32 words in two banks, word ``w`` of slot ``s`` at
 address ``16 s + w / 2`` of bank ``w mod 2``. Region ``v`` is slots
 ``R v`` to ``R v + R - 1``, where ``R = floor(32 / NUM_VC)``. Words 0 to 30 of a
-frame are stored, the header with bits 63:9 cleared except the vc field.
+frame are stored, the header with every bit cleared but the vcid (5:0) and vc
+(26:24) fields.
 
 A frame takes a free slot of its region on its first word, is written as it
 arrives, and is committed or freed at its end. Committed frames of one region
@@ -407,7 +412,9 @@ exact once the frame is acknowledged.
 A transmitter may start a new frame of VC v when the last credit received for
 v exceeds the number of its frames of VC v from ``base`` to ``next``. At NUM_VC = 4
 the credit is 4 frames per VC, 16 frames over all VCs against the 13.7 that the
-loop needs. One VC alone gets at most 4 frames per loop, about 29% of line rate.
+loop needs. At NUM_VC = 2, the value built, it is min(R - 2, R / 2) = 8 frames
+per VC, 16 over both. One VC alone gets at most its credit per 7.0 us loop:
+8 frames, about 58% of line rate, at NUM_VC = 2 (4 frames, 29%, at NUM_VC = 4).
 
 6.5 Link output scheduling
 --------------------------
@@ -443,7 +450,7 @@ and the frame, which has then already been committed, is counted too.
 ----------
 
 Egress frames are 31 words with ``loc_out_last`` on the 31st, and the header has
-bits 63:9 cleared except vc. ``loc_out_valid`` stays high and the word stays
+every bit cleared but vcid and vc. ``loc_out_valid`` stays high and the word stays
 unchanged until accepted by ``loc_out_ready``. The egress takes configuration
 responses first, then the VCs of queue L in round-robin order, a whole frame
 at a time.
@@ -557,7 +564,9 @@ rx_rst_n{L}     Lane L's capture and elastic buffer are cleared on both sides,
 tx_rst_n        Both transmit FIFOs are cleared on both sides and the lanes send
                 SKIP words while it is asserted. Both links go back to
                 initializing without the restart flag, and the far end replays
-                or is replayed to as in section 5.5.
+                or is replayed to as in section 5.5. The reset can cut a lane
+                word pair, so the far end may drop one damaged word before the
+                next ALIGN word restores its pairing.
 core_rst_n      All queues, the replay windows, route table, settings and
                 counters are cleared, and both links go down with the restart
                 flag set. ``loc_in_ready`` is low. The other domains' sides of

@@ -68,8 +68,8 @@ module link_rx #(
 
     localparam        CREDIT_BITS   = 4 * NUM_VC;
 
-    // header bits kept in the queue (vc and bits 8:0)
-    localparam [63:0] HEADER_KEEP   = 64'h0000_0000_0700_01FF;
+    // header bits kept in the queue (vc and vcid)
+    localparam [63:0] HEADER_KEEP   = 64'h0000_0000_0700_003F;
 
     // ==================================================================
     // Word check (loop cycle 3)

@@ -62,7 +62,7 @@ module local_port #(
     localparam [2:0]   VC_LIMIT        = VC_COUNT[2:0];
 
     localparam [5:0]   CONFIG_VCID     = 6'd63;
-    localparam [63:0]  HEADER_KEEP     = 64'h0000_0000_0700_01FF;
+    localparam [63:0]  HEADER_KEEP     = 64'h0000_0000_0700_003F;
     localparam [63:0]  RESPONSE_HEADER = 64'h0000_0000_0000_003F;
 
     localparam [2:0]   IN_HEADER       = 3'd0;

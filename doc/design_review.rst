@@ -1,0 +1,121 @@
+.. ------------------------------------------------------------------
+.. design_review.rst  Findings of the plan reviews
+.. ------------------------------------------------------------------
+
+==================================
+Funafuti-FSW: design review
+==================================
+
+1 Findings
+==========
+
+The plan was reviewed twice by reading it against the requirements, working
+concrete cases through it. Each finding is listed below with its failing case,
+severity, the fix taken (or the reason for none) and the testbench run,
+assertion, model or flow run that covers it. Runs are named as in the
+testbench's plusargs (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The credit window was shorter than the 7.0 us credit loop (13.7 frames),
+       once regions were split between sources.
+     - high
+     - Every header and control word carries the credit of every VC, and
+       NUM_VC is held to 4 or below. With the fixed shares of S4 and NUM_VC
+       = 2 the credit is 8 frames per VC, 16 over both. One VC alone is capped
+       at about 58% of line rate, as the specification states.
+     - workload (FIGURE frame_cycles), backpressure (single-VC rate)
+   * - R2
+     - A frame routed to another VC, or back to its arrival link, broke the
+       credit count and lost frames.
+     - high
+     - A frame keeps its VC, and the table names only the port. Invalid and
+       hairpin entries are acknowledged, discarded and counted.
+     - config
+   * - R3
+     - Lanes of one link at opposite ppm extremes overflowed the elastic
+       buffer after about 0.6 ms.
+     - high
+     - SKIP pairs at least every 2,048 lane words, dropped before the elastic
+       buffer.
+     - lane_equal, lane_opposite
+   * - R4
+     - A reset of one domain alone left a stale Gray pointer across its
+       crossing.
+     - high
+     - Each reset clears both sides of every crossing it touches, and a lane
+       reset drops alignment.
+     - resets
+   * - R5
+     - After a core reset alone the two ends' sequence numbers disagreed and
+       the link could not recover.
+     - medium
+     - INIT and INIT_ACK with the restart flag (specification section 5.5).
+     - resets, link protocol model
+   * - R6
+     - Local backpressure stops link-to-link traffic on the same VC.
+     - medium
+     - None in the structure, since a link receiver is never stalled. Stated in
+       the specification and the integration notes.
+     - backpressure
+   * - R7
+     - Local writes could starve a link reader of its queue's bank cycles.
+     - high
+     - Bank priority: link writes, link reader, local ingress, local egress.
+     - backpressure (no SKIP inside a transmitted frame)
+   * - R8
+     - In-order reads of two banks reached only 0.54 words per cycle.
+     - medium
+     - Read-ahead from either bank through a four-word reorder window.
+     - backpressure (60% to the local port)
+   * - R9
+     - A full transmit FIFO could push the first replayed word past cycle 8.
+     - medium
+     - link_tx stops frame words while fewer than three FIFO entries are free.
+     - crc, replay-bound assertion, replay pipeline model
+   * - R10
+     - The outline arithmetic was wrong, and the bands did not fit.
+     - low
+     - Bands recomputed. The outline is fixed from the synthesized area.
+     - floorplan check at each landing
+   * - S1
+     - A replayed duplicate took a queue slot that was never promised, and could
+       overwrite a committed frame.
+     - high
+     - Only an in-sequence frame with a promise of its region takes a slot. Any
+       other frame is received without being stored.
+     - crc (duplicate into a full region)
+   * - S2
+     - A line error in a stand-alone ACK released frames that were not
+       received.
+     - high
+     - Every control word carries a CRC-8 and is dropped on a mismatch. A
+       header's ack and credit apply only after the frame's CRC passes.
+     - lostack (corrupted ACK and CREDIT words)
+   * - S3
+     - Link initialization lost or duplicated unacknowledged frames.
+     - high
+     - INIT and INIT_ACK carry the receiver's expected number, taken as a
+       cumulative ACK. Only a core reset, flagged in INIT, restarts numbering.
+     - resets (lane reset with frames in flight), link protocol model
+   * - S4
+     - Slots promised to an idle link blocked the local port and slowed the
+       other link.
+     - high
+     - Fixed shares in every region: half of queue L for each link, two slots
+       of each link queue for the local ingress.
+     - backpressure (one link idle)
+   * - S5
+     - Scan capture between clock roots had no hold check in either mode.
+     - medium
+     - The shift-mode constraints leave scan_en free and omit the functional
+       crossing exceptions, so capture paths are timed on scan_clk.
+     - shift-mode timing after the clock tree (open until routing)
