@@ -4,6 +4,7 @@
 
 SYNTHESIS   := gatesyn
 LAYOUT_TOOL := laypnr
+SIMULATOR   := poppy
 EQUIVALENCE := eqcheck
 
 # Cells that synthesis must not choose: the flow swaps in scan flops and
@@ -33,3 +34,13 @@ EQUIV_REFERENCE_COMMAND = $(SYNTHESIS) ref --top fsw --lib $(PLATFORM_DIR)/lib/s
     --remove-port scan_out --ignore-assertions -o $(EQUIV_DIR)/work/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
 # The checker refuses paths through a link, and build/ is one.
 EQUIV_COMMAND = ( cd "$$(realpath $(EQUIV_DIR))" && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 )
+
+# ==================================================================
+# Simulation and timing reports
+# ==================================================================
+
+# sim_command FILE_LIST, TOP, LOG, PLUSARGS
+sim_command = timeout 900 $(SIMULATOR) sim -f $(1) --top $(2) --timescale 1ns/1ps $(4) > $(3) 2>&1
+
+# report_command SCRIPT, LOG
+report_command = timeout 1800 $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1
