@@ -26,7 +26,12 @@ set_thread_count $::env(THREADS)
 # Design
 # ==================================================================
 
-read_rtl -top fsw -ignore_assertions {*}$::env(RTL_FILES)
+# NUM_VC from the environment overrides the RTL default (cell-count runs)
+set parameters {}
+if {[info exists ::env(NUM_VC)] && $::env(NUM_VC) ne ""} {
+    lappend parameters -parameter NUM_VC=$::env(NUM_VC)
+}
+read_rtl -top fsw {*}$parameters -ignore_assertions {*}$::env(RTL_FILES)
 
 # Registers keep their names and polarity so that the equivalence and
 # sign-off checks can pair them with the RTL.
