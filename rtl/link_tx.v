@@ -35,7 +35,7 @@ module link_tx #(
     output reg                 rd_abort,
 
     // tx_fifo
-    output reg                 wr_en,
+    output wire                wr_en,
     output reg  [63:0]         wr_data,
     output reg  [7:0]          wr_k,
     input  wire [4:0]          free_count,
@@ -176,14 +176,20 @@ module link_tx #(
     reg  replay_init;
     wire align_hold = replay_urgent & ~replay_init;
 
+    // ACK, CREDIT and IDLE words wait while a frame can start, because
+    // its header carries the same ack and credit. A busy line then stays
+    // at 32 words per frame.
+    wire frame_can_start;
+    wire line_free = ~(up & frame_can_start);
+
     // wanted words, highest priority first
     wire want_nack     = nack_request;
     wire want_init_ack = init_ack_request;
     wire want_align    = ~frame_open & ~align_hold & (align_request | align_due);
     wire want_init     = ~frame_open & ~up & init_request;
-    wire want_ack      = ~frame_open & up & ~wr_carries & (ack_request | (expected != last_ack));
-    wire want_credit   = ~frame_open & up & ~wr_carries & (credit_out != last_credit);
-    wire want_idle     = idle_count == IDLE_DUE;
+    wire want_ack      = ~frame_open & up & line_free & ~wr_carries & (ack_request | (expected != last_ack));
+    wire want_credit   = ~frame_open & up & line_free & ~wr_carries & (credit_out != last_credit);
+    wire want_idle     = line_free & (idle_count == IDLE_DUE);
 
     wire pick_nack     = want_nack;
     wire pick_init_ack = ~want_nack & want_init_ack;
@@ -347,6 +353,11 @@ module link_tx #(
                   & ~window_full & ~align_request & ~align_due & ~abort_owed & ~replay_urgent & ~cut_now
                   & ~peer_init_valid & ~init_ack_owed;
 
+    // A replay to send, a new frame begun, or a VC with a frame and
+    // credit while the window has room. The pick and credit_ok lag by a
+    // cycle or two, so an ACK word can leave a little early or late.
+    assign frame_can_start = replay_pending | new_active | (pick_valid & ~window_full);
+
     assign new_start = start_go;
     assign new_vc    = pick_vc;
     assign new_open  = new_active;
@@ -378,6 +389,7 @@ module link_tx #(
     // Write select
     // ==================================================================
 
+    reg        wr_request;
     reg        wr_en_last;
     reg        rep_active;
     reg        payload_done;
@@ -387,7 +399,7 @@ module link_tx #(
 
     // Free entries not yet counted by tx_fifo: the write now standing and
     // the one before, in case free_count lags a further cycle.
-    wire [5:0] room      = {1'b0, free_count} - {5'd0, wr_en} - {5'd0, wr_en_last};
+    wire [5:0] room      = {1'b0, free_count} - {5'd0, wr_request} - {5'd0, wr_en_last};
     wire       room_any  = fifo_ready & ~room[5] & (room[4:0] != 5'd0);
     wire       room_safe = fifo_ready & ~room[5] & (room[4:0] >= 5'd4);
 
@@ -466,9 +478,15 @@ module link_tx #(
         wr_k    <= cut_now ? 8'h01 : k_normal;
     end
 
+    // tx_rst_n clears fifo_ready without a clock edge, so a word already
+    // registered for that cycle is dropped here rather than offered to a
+    // FIFO whose core side is in reset. The link leaves up in the same
+    // cycle, which cuts the frame, and the peer replays after INIT.
+    assign wr_en = wr_request & fifo_ready;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            wr_en           <= 1'b0;
+            wr_request      <= 1'b0;
             wr_en_last      <= 1'b0;
             wr_payload      <= 1'b0;
             wr_header       <= 1'b0;
@@ -476,8 +494,8 @@ module link_tx #(
             wr_align        <= 1'b0;
             wr_carries      <= 1'b0;
         end else begin
-            wr_en           <= cut_now ? cut_wr_en : write_normal;
-            wr_en_last      <= wr_en;
+            wr_request      <= cut_now ? cut_wr_en : write_normal;
+            wr_en_last      <= wr_request;
             wr_payload      <= ~cut_now & (sel_rep_header | sel_rep_word | sel_q_head | sel_q_word);
             wr_header       <= ~cut_now & (sel_rep_header | sel_q_head);
             wr_last_payload <= ~cut_now & ((sel_rep_word & replay_last) | (sel_q_word & rd_last));
@@ -673,7 +691,7 @@ module link_tx #(
         if (!rst_n) begin
             last_ack    <= 8'd0;
             last_credit <= {CREDIT_BITS{1'b0}};
-        end else if (wr_carries) begin
+        end else if (wr_carries & fifo_ready) begin
             last_ack    <= wr_data[15:8];
             last_credit <= wr_data[32 +: CREDIT_BITS];
         end
@@ -759,7 +777,7 @@ module link_tx #(
 
     assert_replay_bound : assert property (
         @(posedge clk) disable iff (!rst_n)
-        (replay_age != 3'd4) || head_written
+        (replay_age != 3'd4) || head_written || !fifo_ready
     );
 
     one_write_source : assert property (
