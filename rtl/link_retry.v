@@ -460,11 +460,16 @@ module link_retry #(
         end
     endgenerate
 
+    // written per slot, as in route_table
+    integer table_slot;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             vc_table <= 48'd0;
-        else if (new_start & ~replay_start)
-            vc_table[3*next_seq[3:0] +: 3] <= new_vc;
+        else
+            for (table_slot = 0; table_slot < 16; table_slot = table_slot + 1)
+                if (new_start && !replay_start && next_seq[3:0] == table_slot[3:0])
+                    vc_table[3*table_slot +: 3] <= new_vc;
     end
 
     always @(posedge clk or negedge rst_n) begin

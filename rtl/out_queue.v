@@ -269,8 +269,12 @@ module out_queue #(
                     if (consume[source])
                         read_pointer <= ~read_pointer;
 
-                    if (enqueue)
-                        entry_tag[14*write_pointer +: 14] <= {enqueue_slot, enqueue_word, enqueue_region, mark_arrival};
+                    // written per entry, as in route_table
+                    if (enqueue && !write_pointer)
+                        entry_tag[13:0] <= {enqueue_slot, enqueue_word, enqueue_region, mark_arrival};
+
+                    if (enqueue && write_pointer)
+                        entry_tag[27:14] <= {enqueue_slot, enqueue_word, enqueue_region, mark_arrival};
 
                     if (mark_newest)
                         entry_tag[14*newest] <= 1'b1;

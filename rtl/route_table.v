@@ -24,12 +24,18 @@ module route_table (
 
     // 2 bits per VC-ID, 3 (none) after reset
     reg [127:0] entries;
+    integer     entry;
 
+    // The write is decoded per entry: a variable part-select write comes
+    // out of some synthesis front ends with a negative base, which some
+    // simulators read wrongly.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             entries <= {128{1'b1}};
-        else if (write_en)
-            entries[2*write_vcid +: 2] <= write_port;
+        else
+            for (entry = 0; entry < 64; entry = entry + 1)
+                if (write_en && write_vcid == entry[5:0])
+                    entries[2*entry +: 2] <= write_port;
     end
 
     assign port_a     = entries[2*vcid_a +: 2];
