@@ -39,11 +39,14 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place shift cts route eco pins picture \
-        check-floorplan test-check-floorplan early equivalence ci-flow ci clean
+.PHONY: synth floorplan pdn place shift cts global-route route gds test-gds signoff eco pins picture \
+        check-floorplan test-check-floorplan early equivalence ci-flow ci clean \
+        ci-function model
 
-SRAM_VIEW  := $(FLOW_DIR)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-FLOW_SETUP := flow/setup.tcl $(SDC_FILE) $(SRAM_VIEW)
+SRAM_VIEW      := $(FLOW_DIR)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_FAST_VIEW := $(FLOW_DIR)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+FLOW_SETUP     := flow/setup.tcl $(SDC_FILE) $(SRAM_VIEW)
+SCENES         := flow/scenes.tcl constraints/shift.sdc $(SRAM_FAST_VIEW)
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL"; exit 1; }
@@ -65,29 +68,67 @@ shift: place
 	$(call stage,$(FLOW_DIR)/shift.stamp,$(FLOW_DIR)/place.odb $(FLOW_SETUP) constraints/shift.sdc flow/shift.tcl,$(call layout_command,shift))
 	@cat $(FLOW_DIR)/shift_summary.txt
 
-# Clock tree, routing and ECO stages follow place in the same pattern,
-# each reading the database of the stage before it.
-cts route eco:
+cts: place $(SRAM_FAST_VIEW)
+	$(call stage,$(FLOW_DIR)/cts.stamp,$(FLOW_DIR)/place.odb $(FLOW_SETUP) $(SCENES) flow/cts.tcl,$(call layout_command,cts))
+	@cat $(FLOW_DIR)/cts_summary.txt
+
+global-route: cts
+	$(call stage,$(FLOW_DIR)/groute.stamp,$(FLOW_DIR)/cts.odb $(FLOW_SETUP) $(SCENES) flow/global_route.tcl,$(call layout_command,global_route))
+	@cat $(FLOW_DIR)/groute_summary.txt
+
+route: global-route
+	$(call stage,$(FLOW_DIR)/route.stamp,$(FLOW_DIR)/groute.odb $(FLOW_SETUP) $(SCENES) flow/route.tcl,$(call layout_command,route))
+	@cat $(FLOW_DIR)/route_summary.txt
+
+# GDS from the routed DEF and the kit's cell layouts
+PYTHON_EXE ?= python3
+
+gds: route
+	$(call stage,$(FLOW_DIR)/gds.stamp,$(FLOW_DIR)/final.def scripts/stream_gds.py,$(PYTHON_EXE) scripts/stream_gds.py $(FLOW_DIR)/final.def $(FLOW_DIR)/fsw.gds $(PLATFORM_DIR) > $(FLOW_DIR)/gds.log 2>&1)
+	@tail -1 $(FLOW_DIR)/gds.log
+
+# The GDS check must reject a port that lost its pin shape.
+test-gds: gds
+	@mkdir -p $(CHECK_DIR)
+	python3 tests/cases/unlabelled_pin.py $(FLOW_DIR)/final.def $(CHECK_DIR)/unlabelled_pin.def
+	@$(PYTHON_EXE) scripts/stream_gds.py $(CHECK_DIR)/unlabelled_pin.def $(CHECK_DIR)/unlabelled_pin.gds $(PLATFORM_DIR) > $(CHECK_DIR)/unlabelled_pin.txt 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then echo "test-gds: FAILED, a port without its shape passed"; exit 1; \
+	elif grep -q "ports without a label" $(CHECK_DIR)/unlabelled_pin.txt; then echo "test-gds: unlabelled port caught"; \
+	else echo "test-gds: FAILED, check failed for another reason"; exit 1; fi
+
+# Every stage again from a clean tree, then the sign-off command
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds
+	signoff run signoff/fsw.toml --out $(BUILD)/signoff/fsw
+
+eco:
 	@echo "$@: not part of this flow yet"; exit 1
 
 # ==================================================================
 # Picture
 # ==================================================================
 
+# picture_of STAGE: draws STAGE.def into STAGE.png
+picture_of = PICTURE_DEF=$(abspath $(FLOW_DIR)/$(1).def) PICTURE_PNG=$(abspath $(FLOW_DIR)/$(1).png) \
+    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) \
+    openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture_$(1).log 2>&1 && \
+    test -s $(FLOW_DIR)/$(1).png && echo "picture: $(FLOW_DIR)/$(1).png"
+
+# The routed layout is drawn too once routing has written it.
 picture: place
-	PICTURE_DEF=$(abspath $(FLOW_DIR)/place.def) PICTURE_PNG=$(abspath $(FLOW_DIR)/place.png) \
-	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) \
-	    openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1
-	@test -s $(FLOW_DIR)/place.png && echo "picture: $(FLOW_DIR)/place.png"
+	@$(call picture_of,place)
+	@if [ -f $(FLOW_DIR)/final.def ]; then $(call picture_of,final); fi
 
 # ==================================================================
 # Views and pin order
 # ==================================================================
 
-# The kit's SRAM view limits its data outputs to 6.4e-14 pF, a unit slip
+# The kit's SRAM views limit their data outputs to 6.4e-14 pF, a unit slip
 # for the 0.064 pF at the end of their delay tables. Repair works from a
 # copy with that limit, since no load meets the original.
-$(SRAM_VIEW): $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+$(FLOW_DIR)/views/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	@mkdir -p $(dir $@)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
 	@grep -q 'max_capacitance  : 0.064' $@
@@ -143,7 +184,206 @@ equivalence: place
 
 ci-flow: place shift picture check-floorplan test-check-floorplan early equivalence
 
-ci: ci-flow
+# Function checks of the sign-off command: lock, design, bench, mutants
+FUNCTION_CHECKS ?= lock,design,bench
+
+ci-function:
+	signoff run signoff/fsw.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/fsw.function
+
+ci:
+	BUILD=$(BUILD) scripts/ci_steps.sh ci-function ci-flow
+
+# ==================================================================
+# Cell count for each NUM_VC the credit budget allows (outside CI)
+# ==================================================================
+
+num-vc-counts:
+	@for n in 2 3 4; do \
+	    mkdir -p $(BUILD)/num_vc/$$n; \
+	    $(MAKE) --no-print-directory SYNTH_DIR=$(BUILD)/num_vc/$$n NUM_VC=$$n synth > /dev/null || exit 1; \
+	    printf 'NUM_VC %s  ' $$n; tr '\n' ' ' < $(BUILD)/num_vc/$$n/count.txt; echo; \
+	done
+
+# ==================================================================
+# Protocol models (outside CI)
+# ==================================================================
+
+model:
+	$(MAKE) -C formal model
+
+# ==================================================================
+# Own sign-off scripts
+# ==================================================================
+
+# Targets that the sign-off command does not measure. Each prints FIGURE
+# lines and a PASS or FAIL line, and each test-* target shows that its
+# check fails on a bad input from tests/cases/.
+REPORT_DIR  ?= $(BUILD)/report
+LIMITS      ?= scripts/limits.txt
+PDK_ROOT    ?= /opt/pdk
+KIT_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# The latest layout: final once routing has written it, else placement
+LAYOUT_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/place.v)
+LAYOUT_DEF     = $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/place.def)
+
+# limit NAME
+limit = $(shell awk '$$1 == "$(1)" { print $$2 }' $(LIMITS))
+
+# verdict LOG, NAME: prints the result lines, fails on a non-zero exit
+# (in $$status) or without a PASS line
+verdict = grep -E '^(FIGURE|PASS|FAIL)' $(1); \
+    if [ $$status -ne 0 ]; then echo "FAIL  $(2): exit $$status, see $(1)"; exit 1; fi; \
+    grep -q '^PASS' $(1) || { echo "FAIL  $(2): no verdict, see $(1)"; exit 1; }
+
+# caught NAME, LOG, PATTERN: a bad-input run must fail with PATTERN
+caught = if [ $$status -eq 0 ]; then echo "$(1): FAILED, the bad input passed"; exit 1; \
+    elif grep -q '$(3)' $(2); then grep -E '^(FIGURE|FAIL)' $(2) | head -20; echo "$(1): bad input caught"; \
+    else echo "$(1): FAILED, the check failed for another reason, see $(2)"; exit 1; fi
+
+.PHONY: own-checks test-own-checks scan-sim test-scan-sim reset-sim reset-sim-netlist test-reset-sim \
+        replay-loop test-replay-loop gray-bus test-gray-bus clock-tree test-clock-tree \
+        utilization test-utilization
+
+own-checks: scan-sim reset-sim reset-sim-netlist replay-loop gray-bus clock-tree utilization
+
+test-own-checks: test-scan-sim test-reset-sim test-replay-loop test-gray-bus test-clock-tree test-utilization
+
+# ------------------------------------------------------------------
+# Scan shift through every chain of the layout netlist
+# ------------------------------------------------------------------
+
+SCAN_DIR := $(BUILD)/scan_sim
+
+# scan_shift NETLIST, NAME: trace the chains, then shift in the simulator
+scan_shift = python3 scripts/scan_chains.py $(1) $(SCAN_DIR)/$(2).args; trace=$$?; \
+    printf '%s\n' $(1) $(KIT_MODELS) tests/scan/scan_shift_tb.sv > $(SCAN_DIR)/$(2).f; \
+    $(call sim_command,$(SCAN_DIR)/$(2).f,scan_shift_tb,$(SCAN_DIR)/$(2).log,-nospecify $$(cat $(SCAN_DIR)/$(2).args)); \
+    status=$$?; scripts/scan_verdict.sh $(SCAN_DIR)/$(2).log $$trace $$status
+
+scan-sim:
+	@test -s $(LAYOUT_NETLIST) || { echo "FAIL  scan shift: no $(LAYOUT_NETLIST), run make place"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	@echo "scan shift: $(LAYOUT_NETLIST)"
+	@$(call scan_shift,$(LAYOUT_NETLIST),design)
+
+test-scan-sim:
+	@test -s $(LAYOUT_NETLIST) || { echo "FAIL  scan shift: no $(LAYOUT_NETLIST), run make place"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	python3 tests/cases/broken_chain.py $(LAYOUT_NETLIST) $(SCAN_DIR)/broken_chain.v
+	@( $(call scan_shift,$(SCAN_DIR)/broken_chain.v,broken_chain) ) > $(SCAN_DIR)/broken_chain.txt 2>&1; \
+	status=$$?; $(call caught,test-scan-sim,$(SCAN_DIR)/broken_chain.txt,^FAIL  scan chain 5: scan_out never repeats)
+
+# ------------------------------------------------------------------
+# Four-state reset of the RTL and the layout netlist
+# ------------------------------------------------------------------
+
+RESET_DIR := $(BUILD)/reset_sim
+
+reset-sim:
+	@mkdir -p $(RESET_DIR)
+	@printf '%s\n' $(RTL_FILES) $(KIT_MODELS) tests/reset/reset_tb.sv > $(RESET_DIR)/design.f
+	@$(call sim_command,$(RESET_DIR)/design.f,reset_tb,$(RESET_DIR)/design.log,); \
+	status=$$?; $(call verdict,$(RESET_DIR)/design.log,reset)
+
+# The same bench on the layout netlist, cells from the kit without delays
+reset-sim-netlist:
+	@test -s $(LAYOUT_NETLIST) || { echo "FAIL  reset: no $(LAYOUT_NETLIST), run make place"; exit 1; }
+	@mkdir -p $(RESET_DIR)
+	@printf '%s\n' $(LAYOUT_NETLIST) $(KIT_MODELS) tests/reset/reset_tb.sv > $(RESET_DIR)/netlist.f
+	@$(call sim_command,$(RESET_DIR)/netlist.f,reset_tb,$(RESET_DIR)/netlist.log,-nospecify +level=netlist); \
+	status=$$?; $(call verdict,$(RESET_DIR)/netlist.log,reset on $(notdir $(LAYOUT_NETLIST)))
+
+test-reset-sim:
+	@mkdir -p $(RESET_DIR)
+	python3 tests/cases/lost_reset.py rtl $(RESET_DIR)/lost_reset
+	@printf '%s\n' $(RESET_DIR)/lost_reset/*.v $(KIT_MODELS) tests/reset/reset_tb.sv > $(RESET_DIR)/lost_reset.f
+	@$(call sim_command,$(RESET_DIR)/lost_reset.f,reset_tb,$(RESET_DIR)/lost_reset.log,); \
+	status=$$?; $(call caught,test-reset-sim,$(RESET_DIR)/lost_reset.log,^UNKNOWN loc_out_valid)
+
+# ------------------------------------------------------------------
+# Replay loop, measured in the testbench's error run
+# ------------------------------------------------------------------
+
+REPLAY_DIR   := $(BUILD)/replay_loop
+REPLAY_FILES  = $(KIT_MODELS) $(shell cat tb/files.f) tests/replay/replay_probe.sv tests/replay/replay_loop_tb.sv
+REPLAY_ARGS   = +test=errors +bound=$(call limit,replay_loop_cycles)
+
+replay-loop:
+	@test -s tb/files.f || { echo "FAIL  replay loop: no testbench file list tb/files.f"; exit 1; }
+	@mkdir -p $(REPLAY_DIR)
+	@printf '%s\n' $(RTL_FILES) $(REPLAY_FILES) > $(REPLAY_DIR)/design.f
+	@$(call sim_command,$(REPLAY_DIR)/design.f,replay_loop_tb,$(REPLAY_DIR)/design.log,$(REPLAY_ARGS)); \
+	status=$$?; grep '^REPLAY' $(REPLAY_DIR)/design.log; $(call verdict,$(REPLAY_DIR)/design.log,replay loop)
+
+test-replay-loop:
+	@test -s tb/files.f || { echo "FAIL  replay loop: no testbench file list tb/files.f"; exit 1; }
+	@mkdir -p $(REPLAY_DIR)
+	python3 tests/cases/late_replay.py rtl $(REPLAY_DIR)/late_replay
+	@printf '%s\n' $(REPLAY_DIR)/late_replay/*.v $(REPLAY_FILES) > $(REPLAY_DIR)/late_replay.f
+	@$(call sim_command,$(REPLAY_DIR)/late_replay.f,replay_loop_tb,$(REPLAY_DIR)/late_replay.log,$(REPLAY_ARGS)); \
+	status=$$?; $(call caught,test-replay-loop,$(REPLAY_DIR)/late_replay.log,^FAIL  replay loop: 9 cycles)
+
+# ------------------------------------------------------------------
+# Gray pointer buses and clock trees at the slow corner
+# ------------------------------------------------------------------
+
+GRAY_ENV  = REPORT=$(REPORT_DIR)/gray_bus.txt GRAY_SPREAD_NS=$(call limit,gray_spread_ns) \
+            GRAY_LAUNCH_NS=$(call limit,gray_launch_ns)
+CLOCK_ENV = REPORT=$(REPORT_DIR)/clock_tree.txt \
+            CORE_INSERTION_NS=$(call limit,core_clk_insertion_ns) CORE_SKEW_NS=$(call limit,core_clk_skew_ns) \
+            LANE_INSERTION_NS=$(call limit,lane_clk_insertion_ns) LANE_SKEW_NS=$(call limit,lane_clk_skew_ns)
+
+# A chain of 30 buffers before one pin: bit 3 of a read pointer's first
+# stage, or the clock pin of a core flop.
+GRAY_ECO  = ECO=tests/cases/buffer_chain.tcl CHAIN_LENGTH=30 CHAIN_PIN='u_lane_rx2.u_sync_rd.stage1\[3\]*/D'
+CLOCK_ECO = ECO=tests/cases/buffer_chain.tcl CHAIN_LENGTH=30 CHAIN_PIN='u_local.loc_out_valid*/CLK'
+
+gray-bus:
+	@mkdir -p $(REPORT_DIR)
+	@$(GRAY_ENV) $(call report_command,scripts/gray_bus.tcl,$(REPORT_DIR)/gray_bus.log); \
+	status=$$?; grep -E '^(gray bus|  u_)' $(REPORT_DIR)/gray_bus.log; $(call verdict,$(REPORT_DIR)/gray_bus.log,gray bus)
+
+test-gray-bus:
+	@mkdir -p $(REPORT_DIR)
+	@$(GRAY_ENV) REPORT=$(REPORT_DIR)/gray_bus_eco.txt $(GRAY_ECO) \
+	    $(call report_command,scripts/gray_bus.tcl,$(REPORT_DIR)/gray_bus_eco.log); \
+	status=$$?; $(call caught,test-gray-bus,$(REPORT_DIR)/gray_bus_eco.log,u_lane_rx2.rd_gray .*MISSED)
+
+clock-tree:
+	@mkdir -p $(REPORT_DIR)
+	@$(CLOCK_ENV) $(call report_command,scripts/clock_tree.tcl,$(REPORT_DIR)/clock_tree.log); \
+	status=$$?; grep -E '^clock tree' $(REPORT_DIR)/clock_tree.log; $(call verdict,$(REPORT_DIR)/clock_tree.log,clock tree)
+
+test-clock-tree:
+	@mkdir -p $(REPORT_DIR)
+	@$(CLOCK_ENV) REPORT=$(REPORT_DIR)/clock_tree_eco.txt $(CLOCK_ECO) \
+	    $(call report_command,scripts/clock_tree.tcl,$(REPORT_DIR)/clock_tree_eco.log); \
+	status=$$?; $(call caught,test-clock-tree,$(REPORT_DIR)/clock_tree_eco.log,^FAIL  clock tree core_clk: insertion)
+
+# ------------------------------------------------------------------
+# Utilization, from the floorplan check
+# ------------------------------------------------------------------
+
+utilization:
+	@mkdir -p $(REPORT_DIR)
+	@test -s $(LAYOUT_DEF) || { echo "FAIL  utilization: no $(LAYOUT_DEF), run make place"; exit 1; }
+	@$(call layout_check,$(LAYOUT_DEF),$(REPORT_DIR)/utilization.txt); \
+	awk '/^(PASS|FAIL)  starting utilization:/ { sub("%", "", $$4); print "FIGURE start_utilization_pct " $$4 } \
+	     /^INFO  placed utilization:/ { sub("%", "", $$4); print "FIGURE layout_utilization_pct " $$4 }' $(REPORT_DIR)/utilization.txt; \
+	grep -E '^(PASS|FAIL)  starting utilization' $(REPORT_DIR)/utilization.txt || { echo "FAIL  utilization: not reported, see $(REPORT_DIR)/utilization.txt"; exit 1; }; \
+	grep -q '^PASS  starting utilization' $(REPORT_DIR)/utilization.txt && grep -q '^INFO  placed utilization' $(REPORT_DIR)/utilization.txt \
+	    && echo "PASS  utilization: $(notdir $(LAYOUT_DEF))" || { echo "FAIL  utilization"; exit 1; }
+
+test-utilization: NETLIST = $(REPORT_DIR)/doubled_netlist.v
+test-utilization:
+	@mkdir -p $(REPORT_DIR)
+	tests/cases/doubled_netlist.sh $(SYNTH_DIR)/fsw.v $(NETLIST)
+	@$(call layout_check,$(LAYOUT_DEF),$(REPORT_DIR)/utilization_doubled.txt); \
+	status=$$?; $(call caught,test-utilization,$(REPORT_DIR)/utilization_doubled.txt,^FAIL  starting utilization)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR)

@@ -119,3 +119,27 @@ testbench's plusargs (``+test=NAME``).
      - The shift-mode constraints leave scan_en free and omit the functional
        crossing exceptions, so capture paths are timed on scan_clk.
      - shift-mode timing after the clock tree (open until routing)
+   * - A1
+     - Later change, reviewed the same way. With the SRAM strips across the
+       middle of the core as first planned, each strip spans 3,138 of 3,558 um
+       and blocks Metal1 to Metal4, so about 3,000 to 3,800 nets had to cross
+       it through three 40 um gaps with about 1,000 vertical tracks. Global
+       routing overflowed by 145,954, and fencing the logic into bands made it
+       worse.
+     - high
+     - The strips stand at the north and south core edges (north strip pins
+       south, south strip pins north) with all logic in one region between
+       them, and the lane pins pass through the north gaps in the same order.
+       Queue and replay SRAM pins face the logic.
+     - global route with no overflow, floorplan check at each landing
+   * - A2
+     - Later change. The plan puts the receive capture registers on a short
+       branch of their lane's tree, but the requirements bound each lane
+       domain's skew to 0.5 ns, and the short branch was 0.7 to 1.4 ns ahead
+       of the lane's other registers.
+     - medium
+     - The skew bound is binding. The capture registers stand in the rows
+       under their pins, and their branch ends only 0.30 to 0.39 ns ahead of
+       their lane's mean. The rest of the hold shortfall is repaired with
+       delay cells on the data, which has about 4 ns of setup slack.
+     - clock-tree report (own script), sign-off clocks check

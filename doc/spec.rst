@@ -648,6 +648,70 @@ P2    Control words written just before the cut use the entries   control words 
 11 Floorplan and clocking
 =========================
 
-This section is completed with the layout. The outline is a 3:1 rectangle
-fixed at RTL freeze from 52% starting utilization, between the SerDes row
-(north) and the payload fabric (south).
+11.1 Outline
+------------
+
+The outline is a 3:1 rectangle between the SerDes row (north) and the payload
+fabric (south), sized from the synthesized area at 52% starting utilization.
+The synthesized cells take 0.994 mm2 and the eight SRAMs 1.201 mm2, so the
+core needs (0.994 + 1.201) / 0.52 = 4.22 mm2, which at 3:1 is 3558.24 x
+1186.92 um (rounded to the 0.48 um site and the 3.78 um row). The die adds
+10.08 um on each side and 11.34 um at top and bottom. A row of four SRAMs
+needs 4 x 784.48 + 3 x 40 + 2 x 15 = 3287.9 um, which fits.
+
+11.2 SRAMs and regions
+----------------------
+
+The SRAMs stand in two strips of four at the north and south core edges,
+with their pins facing the logic between them, as the table shows. The
+width left over is shared by five equal gaps of 84 um, two of them at the
+core edges, and each SRAM has a 20 um halo. All logic shares the one region
+of about 720 um between the strips.
+
+=============  ==========================  ===========  ==============
+Strip          West to east                Orientation  Pins
+=============  ==========================  ===========  ==============
+north          replay A, queue A bank 0,   R0           south
+               queue B bank 0, replay B
+south          queue A bank 1, queue L     MX           north
+               banks 0 and 1, queue B
+               bank 1
+=============  ==========================  ===========  ==============
+
+The plan first put the strips across the core, with the logic in three
+bands. There each strip blocked Metal1 to Metal4 over 3,138 of 3,558 um, and
+global routing overflowed, because about 3,000 to 3,800 nets had to cross
+each strip through three 40 um gaps (doc/design_review.rst, A1). With the
+strips at the edges, no strip stands across the data flow. The replay SRAMs
+still face their link's logic, so the replay loop stays short.
+
+11.3 Pins
+---------
+
+The north edge holds the lanes in SerDes lane order from west to east (lane
+0, lane 1, ``tx_clk`` with ``tx_rst_n``, lane 2, lane 3), each lane's receive and
+transmit pins side by side, in the gaps of the north strip. The south edge
+holds the local port in the gaps beside the queue L banks, ``core_clk`` and
+``core_rst_n`` at the centre, and the test pins. The pin order is kept in
+``constraints/pins.txt`` and written to ``constraints/pins.tcl``.
+
+11.4 Power grid
+---------------
+
+The block's supply pins are TopMetal1 straps, which run north to south and
+feed the Metal1 cell rails through via stacks. Metal5 straps cross the SRAMs'
+Metal4 supply pins in a macro grid. Metal5 carries no core straps, because
+straps parallel to the rails blocked their via stacks. TopMetal2 is left to
+chip power.
+
+11.5 Clocks
+-----------
+
+Each of the six roots passes its test-clock mux, which is placed at the clock
+pin, and then a tree bounded to 0.45 ns of skew with at most 8 sinks a
+buffer. Each SRAM is clocked about 0.3 ns before its read register, which
+gives the read path that margin back. The receive capture registers stand in
+the rows under their lane's pins, and their branch ends 0.30 to 0.39 ns ahead
+of their lane's mean, which keeps every lane tree within its 0.5 ns bound
+while it shortens the hold repair at the pins. Clock figures of the last run
+are in the README.

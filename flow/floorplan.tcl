@@ -90,15 +90,14 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 # SRAM strips
 # ==================================================================
 
-# Bands from south to north: south band, south strip, channel, north
-# strip, north band. The height left after the strips and their halos is
-# shared 140 : 230 : 230.
-set bands       [expr {$core_height - 2 * $edge_margin - 2 * $sram_height - 4 * $halo}]
-set south_band  [expr {$bands * 140.0 / 600.0}]
-set channel     [expr {$bands * 230.0 / 600.0}]
-set south_y     [expr {$edge_margin + $south_band + $halo}]
-set north_y     [expr {$south_y + $sram_height + 2 * $halo + $channel}]
-set strip_x     [expr {($core_width - $strip_width) / 2.0}]
+# The strips stand at the south and north core edges with their pins
+# facing inward, so that all logic shares one region between them and no
+# strip stands across the data flow. The width left over is shared by
+# five equal gaps, two at the core edges, which carry the pins.
+set gap         [expr {($core_width - 4 * $sram_width) / 5.0}]
+set south_y     0.0
+set north_y     [expr {floor(($core_height - $sram_height) / $row_height) * $row_height}]
+set strip_x     $gap
 
 proc sram_named {pattern} {
     global srams
@@ -111,7 +110,7 @@ proc sram_named {pattern} {
 }
 
 # Each entry: instance pattern, slot in the strip, strip, orientation.
-# Queue pins face the channel, replay pins face their link's logic.
+# Every SRAM's pins face the logic region (R0 pins south, MX pins north).
 set south_strip {
     {*u_queue_a*u_bank1* 0 south MX}
     {*u_queue_l*u_bank0* 1 south MX}
@@ -119,10 +118,10 @@ set south_strip {
     {*u_queue_b*u_bank1* 3 south MX}
 }
 set north_strip {
-    {*u_link_a*u_replay* 0 north MX}
+    {*u_link_a*u_replay* 0 north R0}
     {*u_queue_a*u_bank0* 1 north R0}
     {*u_queue_b*u_bank0* 2 north R0}
-    {*u_link_b*u_replay* 3 north MX}
+    {*u_link_b*u_replay* 3 north R0}
 }
 set core_x0 $margin_x
 set core_y0 $margin_y
@@ -163,9 +162,18 @@ foreach strip {south north} {
 # Pins
 # ==================================================================
 
-# Gaps of the south strip, by name, for the pin anchors.
+# Gaps of the south strip, by name, for the pin anchors, and every gap
+# of the north strip from the west (north_gap0 to north_gap4).
 foreach name {gap_west gap_centre gap_east} west [lrange $strip_members(south) 0 end-1] east [lrange $strip_members(south) 1 end] {
     set anchor($name) [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2.0 / $units}]
+}
+set edges [list [expr {round($core_x0 * $units)}]]
+foreach inst $strip_members(north) {
+    lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+}
+lappend edges [expr {round(($core_x0 + $core_width) * $units)}]
+foreach {west east} $edges index {0 1 2 3 4} {
+    set anchor(north_gap$index) [expr {($west + $east) / 2.0 / $units}]
 }
 
 source [file dirname [info script]]/../constraints/pins.tcl

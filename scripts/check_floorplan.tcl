@@ -81,10 +81,10 @@ puts [format "INFO  placed utilization: %.1f%%" [expr {100.0 * $placed_area / $c
 
 # pattern, strip, slot from the west, orientation (pins north = MX)
 set expected {
-    {*u_link_a*u_replay* north 0 MX}
+    {*u_link_a*u_replay* north 0 R0}
     {*u_queue_a*u_bank0* north 1 R0}
     {*u_queue_b*u_bank0* north 2 R0}
-    {*u_link_b*u_replay* north 3 MX}
+    {*u_link_b*u_replay* north 3 R0}
     {*u_queue_a*u_bank1* south 0 MX}
     {*u_queue_l*u_bank0* south 1 MX}
     {*u_queue_l*u_bank1* south 2 MX}
@@ -113,7 +113,7 @@ foreach entry $expected {
         lappend detail "[$found getName] orientation [$found getOrient], expected $orientation"
     }
 }
-verdict $ok "SRAM orientation" [expr {$ok ? "replay MX, north queue banks R0, south strip MX" : [join $detail "; "]}]
+verdict $ok "SRAM orientation" [expr {$ok ? "north strip R0, south strip MX, pins toward the logic" : [join $detail "; "]}]
 
 set ok 1
 set detail {}
