@@ -41,7 +41,7 @@ endef
 
 .PHONY: synth floorplan pdn place shift cts global-route route gds test-gds signoff eco pins picture \
         check-floorplan test-check-floorplan early equivalence ci-flow ci clean \
-        ci-function model
+        ci-function ci-own model
 
 SRAM_VIEW      := $(FLOW_DIR)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 SRAM_FAST_VIEW := $(FLOW_DIR)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
@@ -184,14 +184,17 @@ equivalence: place
 
 ci-flow: place shift picture check-floorplan test-check-floorplan early equivalence
 
-# Function checks of the sign-off command: lock, design, bench, mutants
-FUNCTION_CHECKS ?= lock,design,bench
+# Function checks of the sign-off command, coverage and mutants from RTL freeze on
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-function:
 	signoff run signoff/fsw.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/fsw.function
 
+# The project's own checks that need no clock tree, each with its bad input
+ci-own: reset-sim replay-loop scan-sim utilization test-reset-sim test-replay-loop test-scan-sim test-utilization
+
 ci:
-	BUILD=$(BUILD) scripts/ci_steps.sh ci-function ci-flow
+	BUILD=$(BUILD) scripts/ci_steps.sh ci-function ci-flow ci-own
 
 # ==================================================================
 # Cell count for each NUM_VC the credit budget allows (outside CI)
@@ -309,7 +312,7 @@ test-reset-sim:
 # ------------------------------------------------------------------
 
 REPLAY_DIR   := $(BUILD)/replay_loop
-REPLAY_FILES  = $(KIT_MODELS) $(shell cat tb/files.f) tests/replay/replay_probe.sv tests/replay/replay_loop_tb.sv
+REPLAY_FILES  = $(KIT_MODELS) $(shell grep -v '^//' tb/files.f) tests/replay/replay_probe.sv tests/replay/replay_loop_tb.sv
 REPLAY_ARGS   = +test=errors +bound=$(call limit,replay_loop_cycles)
 
 replay-loop:

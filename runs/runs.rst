@@ -1,0 +1,30 @@
+.. ------------------------------------------------------------------
+.. runs.rst  Table of runs
+.. ------------------------------------------------------------------
+
+==============
+Table of runs
+==============
+
+Every run that decided something is listed below, failed ones too, with the
+stage it reached. Slack is at the slow corner (setup) and the worst corner
+(hold), in ns. Records of the runs that changed the design are beside this
+file.
+
+====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
+Run   Change                      Stage reached   WNS      TNS     Hold    Overflow     DRC    Cells       Record
+====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
+01    NUM_VC 2, 3, 4              synthesis       -1.15    -36.4   --      --           --     52,692      01
+02a   first integrated RTL        placement       -1.313   -29.4   --      --           --     61,281      02
+02b   RTL timing fixes            placement       +1.048   0       --      --           --     62,375      02
+03a   strips across the core      global route    +0.977   0       +0.100  145,954      --     63,400      03
+03b   bands fenced                global route    +0.447   0       +0.100  185,060      --     63,600      03
+03c   strips at the core edges    GDS             +1.434   0       +0.012  0            0      63,700      03
+03d   capture branch to lane      GDS             +1.327   0       +0.058  0            0      63,774      03
+04    first whole sign-off        sign-off        +1.327   0       +0.058  0            0      63,774      04
+====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
+
+Run 01 slack is the synthesis estimate with ideal clocks and wires by
+fan-out. Runs 02 are placed with estimated parasitics and ideal clocks. Runs
+03c, 03d and 04 are extracted; 03d and 04 are the sign-off command's figures.
+Cells are placed instances (synthesized cells for run 01).

@@ -1,0 +1,87 @@
+# Funafuti-FSW
+
+Funafuti-FSW is the frame switch for two optical inter-satellite links of a
+constellation router payload ASIC, on IHP SG13G2 with a 115 MHz core clock.
+Each link arrives as two 8b/10b lanes of 2.5 Gbaud. The block checks and
+retries 256-byte frames go-back-N from a 16-frame replay window, and switches
+them by VC-ID through a 3x3, 64-bit crossbar into three output queues (link
+A, link B and the local port), each in two 512x64 SRAM banks. It is one flat
+level named `fsw`, with eight SRAMs and `NUM_VC` = 2 virtual channels per
+link.
+
+![Placed layout](doc/layout.png)
+
+**Status: not signed off.** The RTL is frozen at commit 6aef339 and the
+layout runs to GDS. The whole sign-off run of that commit (run 04,
+`runs/04_signoff.rst`) passed 28 checks; the mutant score is open (below and
+`signoff/pending`).
+
+## Targets and results
+
+The targets of the requirements are listed against the measured figures.
+Layout figures come from run 04, the whole sign-off run on the routed layout
+of the RTL of commit 6aef339 (slow corner 1.08 V 125 C with maximum RC, fast
+corner 1.32 V -40 C with minimum RC, 5% OCV), unless marked otherwise.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| core_clk setup slack, 115 MHz, 3% uncertainty | >= 0 | +1.327 ns | sign-off `slack` |
+| Hold slack, 50 ps uncertainty, every corner and mode | >= 0 | +0.058 ns | sign-off `slack` |
+| core_clk insertion, skew | 2.7, 0.6 ns | 1.604, 0.522 ns | `make clock-tree` |
+| Lane clocks insertion, skew (worst lane) | 2.7, 0.5 ns | 1.563, 0.251 ns | `make clock-tree` |
+| tx_clk insertion, skew | 2.7, 0.5 ns | 1.430, 0.097 ns | `make clock-tree` |
+| Gray-bus bit-to-bit spread (12 buses) | 1.0 ns | 0.247 ns | `make gray-bus` |
+| Gray-bus launch to first synchronizer | 6.0 ns | 0.875 ns | `make gray-bus` |
+| Replay loop, NACK out of the elastic buffer to first replayed word in the FIFO | 8 cycles | 8 cycles (22 replays) | `make replay-loop`, RTL assertion |
+| Static IR drop per rail | 2.5% | 0.17% | sign-off `ir` (fed over the whole TopMetal1 pins) |
+| Throughput, each link direction | 59 core cycles a frame | 58.99 | bench `workload`, goal `bench_frame_cycles` |
+| Lane test, +/-100 ppm, 12 words of skew | no frame lost | none lost, 2.06 ms | bench `lane` (two phases) |
+| Starting utilization | 52% | 52.0% | `make utilization` |
+| Cells (planned 32,000, ceiling 64,000) | 64,000 | 52,556 synthesized, 63,774 placed | sign-off `size`, run 01 |
+| Scan: 8 chains shifted | all | 8 of 8 (1,588 to 1,590 flops) | `make scan-sim` |
+| Four-state reset: no control output unknown | 0 | 0 samples | `make reset-sim`, `make reset-sim-netlist` |
+| Router DRC, kit DRC (main rules), LVS | 0 | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
+| Coverage, lines and branches | 90% | 99.6%, 99.3% | sign-off `coverage` |
+| Mutants caught, all modules / control | 85% / 70% | 73% (22 of 30) / passed | sign-off `mutants`, open |
+| Power (workload) | -- | 100.1 mW | sign-off `power` |
+
+The kit's extra DRC rules were not run (`[decks] extra_rules = false`), and
+IR drop is fed over the whole TopMetal1 pins rather than at the chip's
+TopMetal2 crossings, which are not known yet. Both are open.
+
+## Running
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the sign-off command's function checks (`lock`, `design`, `bench`),
+then synthesis, floorplan, power grid and placement with scan stitching, the
+shift-mode timing, the floorplan and scan check and its expected failure on
+a turned SRAM, `signoff run --early` on the placed DEF, and the equivalence
+proof of the placed netlist against the RTL. It ends with a line
+`ci: N passed, M failed`.
+
+Other targets: `make synth floorplan pdn place` (stages rerun only when the
+content of their inputs changes), `make picture`, `make model` (the Murphi
+models, outside CI, needing Debian's `rumur`).
+
+Needed on the machine: the `signoff` command (the project's sign-off), the
+tools listed in [tools/README.rst](tools/README.rst), OpenROAD, Verilator,
+Yosys, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT` with OpenROAD flow
+scripts in `$FLOW_HOME`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | Verilog, one module per file |
+| tb/, model/ | self-checking testbench and transaction-level reference model |
+| formal/ | Murphi models of the link protocol and the replay loop |
+| constraints/ | SDC for the modes func and shift, pin order |
+| flow/ | floorplan, grid, scan, placement scripts |
+| scripts/ | floorplan and scan check, pictures, CI steps |
+| signoff/ | sign-off configuration and locked limits |
+| doc/ | specification, interface, unit interfaces, integration notes, design review |
+| runs/ | table of runs and records |
+| tools/ | command lines and versions of the synthesis, layout, simulation and equivalence tools |
