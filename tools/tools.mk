@@ -44,3 +44,10 @@ sim_command = timeout 900 $(SIMULATOR) sim -f $(1) --top $(2) --timescale 1ns/1p
 
 # report_command SCRIPT, LOG
 report_command = timeout 1800 $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1
+
+# ==================================================================
+# Hand-off views
+# ==================================================================
+
+# view_command SCRIPT, LOG
+view_command = timeout 600 $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1
