@@ -17,6 +17,31 @@ set chains 8
 set roots  {rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk core_clk}
 set stripe [expr {50 * $units}]
 
+# A synchronizer's first stage is followed in its chain by its own second
+# stage, so that its output reaches one flop of its own clock and nothing
+# else: no lockup latch and no other flop may load it.
+proc pair_synchronizers {flops} {
+    set by_name [dict create]
+    foreach flop $flops {
+        dict set by_name [[lindex $flop 2] getName] $flop
+    }
+    set taken  [dict create]
+    set result {}
+    foreach flop $flops {
+        set name [[lindex $flop 2] getName]
+        if {[dict exists $taken $name]} continue
+        if {[string match *stage2* $name] && [dict exists $by_name [string map {stage2 stage1} $name]]} continue
+        lappend result $flop
+        dict set taken $name 1
+        set second [string map {stage1 stage2} $name]
+        if {[string match *stage1* $name] && [dict exists $by_name $second]} {
+            lappend result [dict get $by_name $second]
+            dict set taken $second 1
+        }
+    }
+    return $result
+}
+
 foreach root $roots {
     set flops {}
     foreach cell [all_registers -clock $root -cells] {
@@ -27,7 +52,7 @@ foreach root $roots {
         set key  [expr {$band % 2 ? -$x : $x}]
         lappend flops [list $band $key $inst $root]
     }
-    set domain($root) [lsort -integer -index 1 [lsort -integer -index 0 $flops]]
+    set domain($root) [pair_synchronizers [lsort -integer -index 1 [lsort -integer -index 0 $flops]]]
     puts "scan: $root has [llength $flops] flops"
 }
 
@@ -46,10 +71,18 @@ foreach root [lrange $roots 0 end-1] {
 }
 set core $domain(core_clk)
 
+# A share never ends between a first stage and its second stage.
+proc boundary {items chain chains} {
+    set index [expr {$chain * [llength $items] / $chains}]
+    if {$index > 0 && $index < [llength $items] && [string match *stage1* [[lindex $items [expr {$index - 1}] 2] getName]]} {
+        incr index
+    }
+    return $index
+}
+
 proc share {items chain chains} {
-    set count [llength $items]
-    set first [expr {$chain * $count / $chains}]
-    set last  [expr {($chain + 1) * $count / $chains - 1}]
+    set first [boundary $items $chain $chains]
+    set last  [expr {[boundary $items [expr {$chain + 1}] $chains] - 1}]
     return [lrange $items $first $last]
 }
 

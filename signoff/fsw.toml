@@ -45,6 +45,28 @@ input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 # ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane_rx*.wr_gray", "u_lane_rx*.rd_gray", "u_lane_rx*.overrun_flag",
+          "u_tx_fifo_*.wr_gray", "u_tx_fifo_*.rd_gray"]
+reason = "Gray pointers of the elastic buffers and transmit FIFOs, and the sticky overrun flag, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_lane_rx*.mem", "u_tx_fifo_*.mem"]
+to     = ["u_lane_rx*.rd_word", "u_tx_fifo_*.rd_word"]
+reason = "FIFO entries, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "rx_rst_n*", "tx_rst_n"]
+reason = "asynchronous resets, released through a two-stage synchronizer in every domain they clear"
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 
@@ -66,6 +88,29 @@ reason = "lockup latches between clock roots in the scan chains"
 [[timing.macro_pin]]
 name   = ["u_*.u_macro/A_DOUT*"]
 reason = "the SRAM Liberty gives A_DOUT a maximum capacitance of 6.4e-14 pF, a unit slip for 0.064 pF that no cell meets; the SDC limits these pins instead"
+
+# ------------------------------------------------------------------
+# Mutants
+# ------------------------------------------------------------------
+
+# The kit's clock-gate and mux models drive their outputs only through
+# specify paths, which Yosys drops, so these wrappers run as written.
+[[mutants.keep]]
+module = "clk_gate"
+reason = "the kit cell's model drives its output only through specify delays"
+
+[[mutants.keep]]
+module = "clk_mux"
+reason = "the kit cell's model drives its output only through specify delays"
+
+# ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+
+# The kit's extra DRC rules run on one core and take over an hour on this
+# 4.2 mm2 die; a release of over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
 
 # ------------------------------------------------------------------
 # Power
