@@ -390,3 +390,69 @@ test-utilization:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR)
+
+# ==================================================================
+# Hand-off views
+# ==================================================================
+
+# Views for chip integration, all taken from the routed database. Each
+# timing model is written in a session that loads only its own corner,
+# because with several loaded the fast model takes the slow corner's
+# clock-to-output and hides hold misses at the chip level.
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_WORK    ?= $(BUILD)/handoff_work
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SRAM_TYP_VIEW   := $(FLOW_DIR)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+HANDOFF_COPIES  := $(FLOW_DIR)/fsw.gds constraints/func.sdc constraints/shift.sdc \
+                   constraints/pins.tcl constraints/pins.txt $(REPORT_DIR)/gray_bus.txt
+HANDOFF_ENV      = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
+
+# The extraction rules are nominal. Each corner's parasitics are the
+# nominal ones with ground and coupling capacitance scaled as the flow's
+# wire estimates are, resistance unchanged.
+HANDOFF_SCALES  := slow_1p08V_125C:1.12 typ_1p20V_25C:1.00 fast_1p32V_m40C:0.88
+
+.PHONY: handoff check-handoff test-handoff
+
+handoff: gds $(SRAM_VIEW) $(SRAM_TYP_VIEW) $(SRAM_FAST_VIEW)
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@touch $(HANDOFF_WORK)/start
+
+	@$(MAKE) --no-print-directory gray-bus || echo "handoff: the Gray-bus check failed, its report goes out as it stands"
+	@test $(REPORT_DIR)/gray_bus.txt -nt $(HANDOFF_WORK)/start || { echo "handoff: FAILED, no new Gray-bus report"; exit 1; }
+
+	@echo "handoff: abstract, netlist and nominal parasitics"
+	@$(HANDOFF_ENV) $(call view_command,flow/handoff_abstract.tcl,$(HANDOFF_WORK)/abstract.log) \
+	    || { echo "handoff: FAILED, see $(HANDOFF_WORK)/abstract.log"; exit 1; }
+
+	@for scale in $(HANDOFF_SCALES); do \
+	    python3 scripts/scale_spef.py $(HANDOFF_WORK)/fsw_nominal.spef $(HANDOFF_DIR)/fsw_$${scale%:*}.spef $${scale#*:} || exit 1; \
+	done
+
+	@for corner in $(HANDOFF_CORNERS); do \
+	    echo "handoff: timing model $$corner"; \
+	    $(HANDOFF_ENV) HANDOFF_CORNER=$$corner $(call view_command,flow/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$$corner.log) \
+	        || { echo "handoff: FAILED, see $(HANDOFF_WORK)/timing_$$corner.log"; exit 1; }; \
+	    grep -E '^(worst slack|tns)' $(HANDOFF_WORK)/timing_$$corner.log | sed 's/^/    /'; \
+	done
+
+	@cp $(HANDOFF_COPIES) $(HANDOFF_DIR)/
+	@$(MAKE) --no-print-directory check-handoff
+	@ls -l $(HANDOFF_DIR) | tail -n +2
+
+# Every view present and read back: the abstract by OpenROAD against the
+# netlist's ports, each model and each corner's parasitics by OpenSTA.
+check-handoff:
+	@mkdir -p $(HANDOFF_WORK)
+	@$(HANDOFF_ENV) timeout 600 openroad -no_init -exit scripts/check_handoff_layout.tcl > $(HANDOFF_WORK)/check_layout.log 2>&1; \
+	status=$$?; $(call verdict,$(HANDOFF_WORK)/check_layout.log,handoff layout)
+	@$(HANDOFF_ENV) timeout 600 sta -no_init -exit scripts/check_handoff_timing.tcl > $(HANDOFF_WORK)/check_timing.log 2>&1; \
+	status=$$?; $(call verdict,$(HANDOFF_WORK)/check_timing.log,handoff timing)
+
+# The hand-off check must reject a slow model whose cell lost its name.
+test-handoff:
+	@test -s $(HANDOFF_DIR)/fsw.lef || { echo "test-handoff: no $(HANDOFF_DIR), run make handoff"; exit 1; }
+	tests/cases/renamed_model.sh $(HANDOFF_DIR) $(BUILD)/handoff_renamed
+	@$(MAKE) --no-print-directory HANDOFF_DIR=$(BUILD)/handoff_renamed HANDOFF_WORK=$(BUILD)/handoff_renamed_work \
+	    check-handoff > $(BUILD)/handoff_renamed.txt 2>&1; \
+	status=$$?; $(call caught,test-handoff,$(BUILD)/handoff_renamed.txt,^FAIL  handoff fsw_slow_1p08V_125C.lib: no cell fsw)

@@ -1,0 +1,87 @@
+# ------------------------------------------------------------------
+# check_handoff_timing.tcl  Timing models and parasitics read back
+# ------------------------------------------------------------------
+
+set handoff_dir $::env(HANDOFF_DIR)
+set platform    $::env(PLATFORM_DIR)
+set corners     {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
+set failed      0
+
+proc fail {message} {
+    puts "FAIL  handoff $message"
+    incr ::failed
+}
+
+# ==================================================================
+# Netlist
+# ==================================================================
+
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_verilog $handoff_dir/fsw.v
+link_design fsw
+set ports [get_ports *]
+
+# ==================================================================
+# Parasitics
+# ==================================================================
+
+# Every driver must be annotated from each corner's file. The files are
+# kept apart by name, because a second file read plainly would leave the
+# nets it lacks annotated from the first.
+foreach corner $corners {
+    set name fsw_$corner.spef
+    if {[catch {read_spef -name $corner $handoff_dir/$name} message]} {
+        fail "$name: $message"
+        continue
+    }
+    with_output_to_variable text [list report_parasitic_annotation -name $corner]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> missing]
+        || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+        fail "$name: no annotation report"
+    } elseif {$missing || $partial} {
+        fail "$name: $missing drivers unannotated, $partial partly"
+    } else {
+        puts "INFO  $name: every driver annotated"
+    }
+}
+
+# ==================================================================
+# Timing models
+# ==================================================================
+
+# Each model must hold the cell fsw with every port of the netlist, in
+# the same direction.
+foreach corner $corners {
+    set name fsw_$corner.lib
+    if {[catch {read_liberty $handoff_dir/$name} message]} {
+        fail "$name: $message"
+        continue
+    }
+    set cell [get_lib_cells -quiet fsw_$corner/fsw]
+    if {![llength $cell]} {
+        fail "$name: no cell fsw in library fsw_$corner"
+        continue
+    }
+    set wrong 0
+    foreach port $ports {
+        set pin [get_lib_pins -quiet fsw_$corner/fsw/[get_name $port]]
+        if {![llength $pin] || [get_property $pin direction] ne [get_property $port direction]} {
+            fail "$name: port [get_name $port] missing or turned"
+            incr wrong
+        }
+    }
+    if {!$wrong} {
+        puts "INFO  $name: cell fsw with all [llength $ports] ports"
+    }
+}
+
+# ==================================================================
+# Verdict
+# ==================================================================
+
+if {$failed} {
+    puts "FAIL  handoff timing: $failed problems in $handoff_dir"
+    exit 1
+}
+puts "PASS  handoff timing: [llength $corners] models and parasitics read back"
