@@ -32,7 +32,7 @@ testbench's plusargs (``+test=NAME``).
        NUM_VC is held to 4 or below. With the fixed shares of S4 and NUM_VC
        = 2 the credit is 8 frames per VC, 16 over both. One VC alone is capped
        at about 58% of line rate, as the specification states.
-     - workload (FIGURE frame_cycles), backpressure (single-VC rate)
+     - workload (FIGURE frame_cycles), single_vc (single-VC rate against its credit)
    * - R2
      - A frame routed to another VC, or back to its arrival link, broke the
        credit count and lost frames.
@@ -46,41 +46,41 @@ testbench's plusargs (``+test=NAME``).
      - high
      - SKIP pairs at least every 2,048 lane words, dropped before the elastic
        buffer.
-     - lane_equal, lane_opposite
+     - lane (phase 0 and 1, 2.06 ms together)
    * - R4
      - A reset of one domain alone left a stale Gray pointer across its
        crossing.
      - high
      - Each reset clears both sides of every crossing it touches, and a lane
        reset drops alignment.
-     - resets
+     - reset
    * - R5
      - After a core reset alone the two ends' sequence numbers disagreed and
        the link could not recover.
      - medium
      - INIT and INIT_ACK with the restart flag (specification section 5.5).
-     - resets, link protocol model
+     - reset, link protocol model
    * - R6
      - Local backpressure stops link-to-link traffic on the same VC.
      - medium
      - None in the structure, since a link receiver is never stalled. Stated in
        the specification and the integration notes.
-     - backpressure
+     - local (loc_out_ready low for 20 us)
    * - R7
      - Local writes could starve a link reader of its queue's bank cycles.
      - high
      - Bank priority: link writes, link reader, local ingress, local egress.
-     - backpressure (no SKIP inside a transmitted frame)
+     - local (no SKIP inside a transmitted frame)
    * - R8
      - In-order reads of two banks reached only 0.54 words per cycle.
      - medium
      - Read-ahead from either bank through a four-word reorder window.
-     - backpressure (60% to the local port)
+     - local (60% to the local port)
    * - R9
      - A full transmit FIFO could push the first replayed word past cycle 8.
      - medium
      - link_tx stops frame words while fewer than three FIFO entries are free.
-     - crc, replay-bound assertion, replay pipeline model
+     - errors, replay-bound assertion, replay pipeline model, make replay-loop
    * - R10
      - The outline arithmetic was wrong, and the bands did not fit.
      - low
@@ -92,33 +92,33 @@ testbench's plusargs (``+test=NAME``).
      - high
      - Only an in-sequence frame with a promise of its region takes a slot. Any
        other frame is received without being stored.
-     - crc (duplicate into a full region)
+     - timeout (replayed duplicates while the region is full)
    * - S2
      - A line error in a stand-alone ACK released frames that were not
        received.
      - high
      - Every control word carries a CRC-8 and is dropped on a mismatch. A
        header's ack and credit apply only after the frame's CRC passes.
-     - lostack (corrupted ACK and CREDIT words)
+     - errors (damaged ACK, CREDIT and IDLE words with frames in flight)
    * - S3
      - Link initialization lost or duplicated unacknowledged frames.
      - high
      - INIT and INIT_ACK carry the receiver's expected number, taken as a
        cumulative ACK. Only a core reset, flagged in INIT, restarts numbering.
-     - resets (lane reset with frames in flight), link protocol model
+     - reset (alignment lost with frames in flight), link protocol model
    * - S4
      - Slots promised to an idle link blocked the local port and slowed the
        other link.
      - high
      - Fixed shares in every region: half of queue L for each link, two slots
        of each link queue for the local ingress.
-     - backpressure (one link idle)
+     - single_vc (link B idle)
    * - S5
      - Scan capture between clock roots had no hold check in either mode.
      - medium
      - The shift-mode constraints leave scan_en free and omit the functional
        crossing exceptions, so capture paths are timed on scan_clk.
-     - shift-mode timing after the clock tree (open until routing)
+     - sign-off slack in shift mode at every corner (run 04)
    * - A1
      - Later change, reviewed the same way. With the SRAM strips across the
        middle of the core as first planned, each strip spans 3,138 of 3,558 um

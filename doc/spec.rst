@@ -84,7 +84,9 @@ second          data[31:16], k[3:2] data[63:48], k[7:6]
 
 Every transmitter sends a SKIP pair (two SKIP lane words, in the same word times
 on both lanes of its link) at least once every 2,048 lane words, and sends SKIP
-pairs whenever it has no link word to send. A receiver drops every SKIP lane
+pairs whenever it has no link word to send. This block's transmitter sends its
+SKIP pair after every 1,000 link words (2,000 lane words) counted from the last
+SKIP pair, and never earlier while it has link words to send. A receiver drops every SKIP lane
 word wherever it stands, before pairing. A lane whose clock runs 200 ppm faster
 than its partner's carries one more SKIP word about every 5,000 words, and the
 data words of both lanes stay in step.
