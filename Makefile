@@ -98,10 +98,15 @@ test-gds: gds
 	else echo "test-gds: FAILED, check failed for another reason"; exit 1; fi
 
 # Every stage again from a clean tree, then the sign-off command
+# Everything from a clean build: layout to GDS, the sign-off command, the
+# project's own checks and the hand-off views. The own checks and views
+# run even when the sign-off command fails, and any failure fails the target.
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
-	signoff run signoff/fsw.toml --out $(BUILD)/signoff/fsw
+	signoff run signoff/fsw.toml --out $(BUILD)/signoff/fsw; status=$$?; \
+	$(MAKE) -k own-checks test-own-checks handoff || status=1; \
+	exit $$status
 
 eco:
 	@echo "$@: not part of this flow yet"; exit 1

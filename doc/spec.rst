@@ -655,6 +655,8 @@ P2    Control words written just before the cut use the entries   control words 
 
 The outline is a 3:1 rectangle between the SerDes row (north) and the payload
 fabric (south), sized from the synthesized area at 52% starting utilization.
+It was fixed at RTL freeze, on the RTL of commit 6aef339, and every later RTL
+change names the report, review finding or failing test that asks for it.
 The synthesized cells take 0.994 mm2 and the eight SRAMs 1.201 mm2, so the
 core needs (0.994 + 1.201) / 0.52 = 4.22 mm2, which at 3:1 is 3558.24 x
 1186.92 um (rounded to the 0.48 um site and the 3.78 um row). The die adds

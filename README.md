@@ -45,6 +45,14 @@ corner 1.32 V -40 C with minimum RC, 5% OCV), unless marked otherwise.
 | Mutants caught, all modules / control | 85% / 70% | 73% (22 of 30) / passed | sign-off `mutants`, open |
 | Power (workload) | -- | 100.1 mW | sign-off `power` |
 
+Placed slack per clock (`make place`, estimated parasitics, ideal clocks,
+slow corner with 5% OCV) on the same commit, before the clock tree:
+core_clk +1.333 ns, rx_clk0 +1.503, rx_clk1 +2.102, rx_clk2 +2.107, rx_clk3
++2.294, tx_clk +1.743, crossing bounds +3.156, recovery and removal +2.643,
+all with TNS 0. NUM_VC is 2, the value nearest the planned 32,000 instances
+(`runs/01_num_vc.rst`); the design is well above that plan at 52,556
+synthesized cells.
+
 The kit's extra DRC rules were not run (`[decks] extra_rules = false`), and
 IR drop is fed over the whole TopMetal1 pins rather than at the chip's
 TopMetal2 crossings, which are not known yet. Both are open.
