@@ -151,8 +151,8 @@ the cycle after
 Two commands of one packet on one address   Executed in packet order
 Two sources taking slots of one region      Both succeed within their shares; which
 in one cycle                                slot each gets is free
-Two sources committing into one region      Read out in commit order; the order of
-in one cycle                                two commits in the same cycle is free
+Two sources committing into one region      Each source's frames are read in commit
+within a few cycles                         order; the order between the two is free
 Link writes and a reader on one bank        Link writes first, then a link reader,
                                             then local ingress, then local egress
 Two link writes on one bank                 One waits in its skid buffer; order free
@@ -161,6 +161,8 @@ ready at the egress
 Two VCs of queue L ready at the egress      Round robin from the VC after the last one
 Two VCs ready at a link output              Priority, then bandwidth credit, then the
                                             lower VC
-NACK and time-out in one cycle              One replay, from the NACK's number
-INIT received while a frame is received     The frame continues; INIT_ACK is sent at once
+NACK and time-out in one cycle              One replay; whether it starts at the NACK's
+                                            number or at base is free
+INIT received while a frame is received     The frame is dropped as after an ABORT; the
+                                            frame being sent is cut, then INIT_ACK
 ==========================================  ==============================================
