@@ -21,10 +21,12 @@ Run   Change                      Stage reached   WNS      TNS     Hold    Overf
 03b   bands fenced                global route    +0.447   0       +0.100  185,060      --     63,600      03
 03c   strips at the core edges    GDS             +1.434   0       +0.012  0            0      63,700      03
 03d   capture branch to lane      GDS             +1.327   0       +0.058  0            0      63,774      03
-04    first whole sign-off        sign-off        +1.327   0       +0.058  0            0      63,774      04
+04a   first whole sign-off        sign-off        +1.327   0       +0.058  0            0      63,774      04
+04    make signoff, clean         SIGNOFF PASS    +1.333   0       +0.030  0            0      64,117      04
 ====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
 
 Run 01 slack is the synthesis estimate with ideal clocks and wires by
 fan-out. Runs 02 are placed with estimated parasitics and ideal clocks. Runs
-03c, 03d and 04 are extracted; 03d and 04 are the sign-off command's figures.
+03c, 03d, 04a and 04 are extracted; 03d, 04a and 04 are the sign-off
+command's figures. Run 04 is commit acec1bd from a clean checkout.
 Cells are placed instances (synthesized cells for run 01).
