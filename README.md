@@ -60,7 +60,9 @@ density rules were not run (`[decks] extra_rules = false`, as a release of
 over 10,000 cells does), IR drop is fed over the whole TopMetal1 pins rather
 than at the chip's TopMetal2 crossings, which are not known yet, and the
 throughput margin is 0.01 cycle (58.99 against 59). Four mutants of 30 and
-three of 20 survive (`runs/04_signoff.rst`).
+three of 20 survive (`runs/04_signoff.rst`). The local egress reaches
+about 0.79 words a cycle while both links write queue L, enough for the
+60%-to-local case of the review but below one word a cycle.
 
 ## Running
 
