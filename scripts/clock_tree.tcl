@@ -54,6 +54,7 @@ if {$stage eq "final"} {
 # earliest of the same clock. Lockup latches carry no functional data and
 # are left out.
 set rows {}
+set capture_rows {}
 set failed 0
 foreach {clock insertion_limit skew_limit} $clocks {
     set latest   -1.0
@@ -62,6 +63,7 @@ foreach {clock insertion_limit skew_limit} $clocks {
     set late_pin ""
     set early_pin ""
     set unreached 0
+    set groups [dict create capture {} tree {}]
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
         set latency [expr {[$pin arrival rise max] * 1e9}]
         if {$latency < 0.0 || $latency > 1000.0} {
@@ -72,6 +74,12 @@ foreach {clock insertion_limit skew_limit} $clocks {
             continue
         }
         incr sinks
+        set name [get_full_name $pin]
+        if {[string match *capture_data* $name] || [string match *capture_k* $name]} {
+            dict lappend groups capture [list $latency $name]
+        } else {
+            dict lappend groups tree [list $latency $name]
+        }
         if {$latency > $latest} {
             set latest $latency
             set late_pin [get_full_name $pin]
@@ -101,6 +109,31 @@ foreach {clock insertion_limit skew_limit} $clocks {
         incr failed
     }
     lappend rows [list $clock $sinks $earliest $latest $skew $insertion_limit $skew_limit $ok $early_pin $late_pin]
+
+    # Receive capture registers against the rest of their lane
+    if {[string match rx_clk* $clock]} {
+        set capture [lsort -real -index 0 [dict get $groups capture]]
+        set tree    [lsort -real -index 0 [dict get $groups tree]]
+        if {[llength $capture] == 0 || [llength $tree] == 0} {
+            puts "FAIL  clock tree $clock: [llength $capture] capture and [llength $tree] other registers found"
+            incr failed
+            continue
+        }
+        set means {}
+        foreach group [list $capture $tree] {
+            set sum 0.0
+            foreach entry $group {
+                set sum [expr {$sum + [lindex $entry 0]}]
+            }
+            lappend means [expr {$sum / [llength $group]}]
+        }
+        lassign $means capture_mean tree_mean
+        lappend capture_rows [list $clock [llength $capture] \
+            [lindex $capture 0 0] [lindex $capture end 0] $capture_mean \
+            [llength $tree] [lindex $tree 0 0] [lindex $tree end 0] $tree_mean \
+            [expr {$tree_mean - $capture_mean}] \
+            [lindex $capture 0 1] [lindex $capture end 1] [lindex $tree 0 1] [lindex $tree end 1]]
+    }
 }
 
 # ==================================================================
@@ -126,9 +159,30 @@ foreach row $rows {
     puts $report [format "%-9s %s" $clock $early_pin]
     puts $report [format "%-9s %s" "" $late_pin]
 }
+puts $report ""
+puts $report "Receive capture registers against the other registers of their lane"
+puts $report ""
+puts $report [format "%-9s %5s %8s %8s %8s %6s %8s %8s %8s %8s" \
+    clock capture min_ns max_ns mean_ns others min_ns max_ns mean_ns lead_ns]
+foreach row $capture_rows {
+    puts $report [format "%-9s %5d %8.3f %8.3f %8.3f %6d %8.3f %8.3f %8.3f %8.3f" {*}[lrange $row 0 9]]
+}
+puts $report ""
+puts $report "Earliest and latest capture and other registers"
+foreach row $capture_rows {
+    lassign $row clock
+    lassign [lrange $row 10 13] capture_early capture_late tree_early tree_late
+    puts $report [format "%-9s capture  %s" $clock $capture_early]
+    puts $report [format "%-9s capture  %s" "" $capture_late]
+    puts $report [format "%-9s others   %s" "" $tree_early]
+    puts $report [format "%-9s others   %s" "" $tree_late]
+}
 close $report
 
 puts "clock tree: $source"
+foreach row $capture_rows {
+    puts [format "FIGURE clock_%s_capture_lead_ns %.3f" [lindex $row 0] [lindex $row 9]]
+}
 foreach row $rows {
     lassign $row clock sinks earliest latest skew insertion_limit skew_limit ok
     puts [format "FIGURE clock_%s_insertion_ns %.3f" $clock $latest]
@@ -138,7 +192,7 @@ foreach row $rows {
             $clock $latest $insertion_limit $skew $skew_limit]
     }
 }
-if {[llength $rows] != 6 || $failed} {
+if {[llength $rows] != 6 || [llength $capture_rows] != 4 || $failed} {
     puts "FAIL  clock tree: [llength $rows] of 6 clocks reported, $failed failing, table in $report_file"
     exit 1
 }

@@ -82,14 +82,6 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches between clock roots in the scan chains"
 
 # ------------------------------------------------------------------
-# Macro pins
-# ------------------------------------------------------------------
-
-[[timing.macro_pin]]
-name   = ["u_*.u_macro/A_DOUT*"]
-reason = "the SRAM Liberty gives A_DOUT a maximum capacitance of 6.4e-14 pF, a unit slip for 0.064 pF that no cell meets; the SDC limits these pins instead"
-
-# ------------------------------------------------------------------
 # Mutants
 # ------------------------------------------------------------------
 
