@@ -39,7 +39,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place shift cts global-route route gds test-gds signoff eco pins picture \
+.PHONY: synth floorplan pdn place shift cts global-route route gds test-gds signoff release eco pins picture \
         check-floorplan test-check-floorplan early equivalence ci-flow ci clean \
         ci-function ci-own model
 
@@ -101,12 +101,19 @@ test-gds: gds
 # Everything from a clean build: layout to GDS, the sign-off command, the
 # project's own checks and the hand-off views. The own checks and views
 # run even when the sign-off command fails, and any failure fails the target.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
-	signoff run signoff/fsw.toml --out $(BUILD)/signoff/fsw; status=$$?; \
+	signoff run signoff/fsw.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw; status=$$?; \
 	$(MAKE) -k own-checks test-own-checks handoff || status=1; \
 	exit $$status
+
+# The release run: the same, with the sign-off command's release bars, so
+# that nothing may stand open
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 eco:
 	@echo "$@: not part of this flow yet"; exit 1
