@@ -139,7 +139,8 @@ testbench's plusargs (``+test=NAME``).
        of the lane's other registers.
      - medium
      - The skew bound is binding. The capture registers stand in the rows
-       under their pins, and their branch ends only 0.30 to 0.39 ns ahead of
-       their lane's mean. The rest of the hold shortfall is repaired with
-       delay cells on the data, which has about 4 ns of setup slack.
+       under their pins, and the clock-tree stage ends their branch only
+       0.3 ns ahead of their lane's mean. The rest of the hold shortfall is
+       repaired with delay cells on the data, which has about 4 ns of setup
+       slack. The routed lead is smaller (case C5).
      - clock-tree report (own script), sign-off clocks check

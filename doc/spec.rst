@@ -715,7 +715,10 @@ Each of the six roots passes its test-clock mux, which is placed at the clock
 pin, and then a tree bounded to 0.45 ns of skew with at most 8 sinks a
 buffer. Each SRAM is clocked about 0.3 ns before its read register, which
 gives the read path that margin back. The receive capture registers stand in
-the rows under their lane's pins, and their branch ends 0.30 to 0.39 ns ahead
-of their lane's mean, which keeps every lane tree within its 0.5 ns bound
-while it shortens the hold repair at the pins. Clock figures of the last run
-are in the README.
+the rows under their lane's pins, on a branch of their own that the clock-tree
+stage ends 0.3 ns ahead of their lane's mean with estimated parasitics. The
+lead shortens the hold repair at the pins. Once routed and extracted the lead
+is smaller, and the lane skew bound of 0.5 ns is judged over every register of
+the lane, capture registers included. The clock report (``make clock-tree``)
+lists each lane's capture registers against the others, with the earliest
+and latest of both. Clock figures of the last run are in the README.
