@@ -11,7 +11,7 @@ module cfg_regs #(
     // counter pulses and link state
     input  wire [12:0]         count_a,
     input  wire [12:0]         count_b,
-    input  wire [4:0]          count_local,
+    input  wire [6:0]          count_local,
     input  wire [1:0]          state_a,
     input  wire [1:0]          state_b,
 
@@ -40,7 +40,7 @@ module cfg_regs #(
     input  wire [1:0]          route_rd_port
 );
 
-    localparam integer COUNTERS    = 31;
+    localparam integer COUNTERS    = 33;
     localparam integer VC_COUNT    = NUM_VC;
     localparam [2:0]   VC_LIMIT    = VC_COUNT[2:0];
     localparam [7:0]   VC_REGISTER = VC_COUNT[7:0];
@@ -139,7 +139,7 @@ module cfg_regs #(
     // Count pulses
     // They are registered first, because several come from far units or
     // straight from loc_out_ready. Every count lands one cycle after its
-    // event. Link A is at 0 to 12, link B at 13 to 25, local port at 26 to 30.
+    // event. Link A is at 0 to 12, link B at 13 to 25, local port at 26 to 32.
     reg  [COUNTERS-1:0] pulses;
     wire [COUNTERS-1:0] count_select;
     wire [COUNTERS-1:0] count_column [0:31];

@@ -406,7 +406,7 @@ module fsw #(
     wire [63:0]         local_rd_data;
     wire                local_rd_last;
     wire                local_rd_release;
-    wire [4:0]          local_count;
+    wire [6:0]          local_count;
 
     // queue sources
     wire                qa_src0_valid;
@@ -1142,6 +1142,9 @@ module fsw #(
         .wr_ready      (local_wr_ready),
         .promise_a     (local_promise_a),
         .promise_b     (local_promise_b),
+        .link_up_a     (a_link_up),
+        .link_up_b     (b_link_up),
+        .wait_limit    (replay_timeout),
         .frame_ready   (local_frame_ready),
         .rd_start      (local_rd_start),
         .rd_vc         (local_rd_vc),

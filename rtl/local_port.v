@@ -37,6 +37,11 @@ module local_port #(
     input  wire [4*NUM_VC-1:0] promise_a,
     input  wire [4*NUM_VC-1:0] promise_b,
 
+    // output link state and header time-out
+    input  wire                link_up_a,
+    input  wire                link_up_b,
+    input  wire [15:0]         wait_limit,
+
     // queue L read port
     input  wire [NUM_VC-1:0]   frame_ready,
     output wire                rd_start,
@@ -55,7 +60,7 @@ module local_port #(
     input  wire [31:0]         reg_rdata,
 
     // counter pulses, bit = offset from 8'hA0
-    output wire [4:0]          count
+    output wire [6:0]          count
 );
 
     localparam integer VC_COUNT        = NUM_VC;
@@ -185,9 +190,24 @@ module local_port #(
 
     // The header waits out the end pulse of the frame before, so that
     // the queue shows that frame's commit in its promise.
-    wire       header_send    = header_ready & is_queue & (promise_dest != 4'd0) & ~wr_commit & ~wr_rewind;
+    wire       settling       = wr_commit | wr_rewind;
+    wire       share_free     = (promise_dest != 4'd0);
+    wire       dest_up        = route_value[0] ? link_up_b : link_up_a;
+
+    // A header held by a full share is discarded at once while its link
+    // is not up, and after wait_limit cycles while it is, so that a
+    // stalled link output cannot hold configuration packets and other
+    // destinations behind it.
+    reg  [15:0] wait_count;
+    wire        wait_over   = (wait_count >= wait_limit);
+    wire        header_held = header_ready & is_queue & ~share_free & ~settling;
+
+    wire       header_send    = header_ready & is_queue & share_free & ~settling;
     wire       header_config  = header_ready & is_config & ~cfg_busy;
     wire       header_discard = header_ready & is_discard;
+    wire       header_down    = header_held & ~dest_up;
+    wire       header_expire  = header_held & dest_up & wait_over;
+    wire       header_drop    = header_discard | header_down | header_expire;
 
     wire       body_valid     = (in_state == IN_BODY) & in_main_valid;
     wire       config_pop     = (in_state == IN_CONFIG) & in_main_valid & cfg_issue_ok;
@@ -204,7 +224,7 @@ module local_port #(
     wire       body_pop   = queue_pop & ~wr_first;
     wire       send_pop   = queue_pop & wr_first;
 
-    assign header_pop = send_pop | header_config | header_discard;
+    assign header_pop = send_pop | header_config | header_drop;
     assign pop        = header_pop | body_pop | config_pop | drop_pop;
 
     wire       full_length  = (in_index == 5'd30);
@@ -244,12 +264,22 @@ module local_port #(
                     in_state <= IN_BODY;
                 else if (header_config)
                     in_state <= IN_CONFIG;
-                else if (header_discard)
+                else if (header_drop)
                     in_state <= IN_DISCARD;
                 else if (full_length & (in_state != IN_DISCARD))
                     in_state <= IN_DRAIN;
             end
         end
+    end
+
+    // header wait
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            wait_count <= 16'd0;
+        else if (~(header_ready & is_queue) | header_pop)
+            wait_count <= 16'd0;
+        else
+            wait_count <= wait_count + 16'd1;
     end
 
     // ==================================================================
@@ -478,7 +508,7 @@ module local_port #(
 
     wire delivered = loc_out_valid & loc_out_ready & loc_out_last & out_main_queue;
 
-    assign count = {header_config, delivered, length_error, header_discard, wr_commit};
+    assign count = {header_expire, header_down, header_config, delivered, length_error, header_discard, wr_commit};
 
     // ==================================================================
     // Assertions
