@@ -42,8 +42,21 @@ reset sequencing. A core reset alone loses the frames that the block holds
 Local-bound VC-IDs should be kept on VCs of their own. A link receiver is
 never stalled, so when the local egress is held off (``loc_out_ready`` low),
 the link's promised slots of that VC in the local queue run out, and its
-credit for that VC falls to zero for every destination. Traffic on the other
-VCs keeps its rate.
+credit for that VC falls to zero for every destination. Link traffic on the
+other VCs keeps its rate.
+
+The local ingress is one stream taken in order, so a local frame that waits
+for a full share of its destination region holds every local frame behind
+it, configuration packets and frames to the other link included. The wait
+ends after at most ``TIMEOUT`` cycles (register 8'h50, 2,048 cycles or
+17.8 us after reset), when the frame is discarded and counted at 8'hA6.
+While a link is not up, local frames to it fill the two-slot local share of
+their VC and later ones are discarded at once and counted at 8'hA5, so the
+ingress keeps its rate. The fabric should stop sending to a link whose state
+(register 8'h51) is not up, and should keep no more than two local frames in
+flight on one VC of a link whose far end may withhold credit. A configuration
+packet is answered within the bound of specification section 7.3, to which
+each frame ahead of it adds up to 34 cycles, or ``TIMEOUT`` + 34 if it waits.
 
 One VC alone is limited by its credit to 8 frames per 7 us loop at
 ``NUM_VC`` = 2, about 58% of the line rate. Full line rate at a 6 us round trip

@@ -104,6 +104,8 @@ A frame is 31 words, the last with ``loc_in_last``. The header word uses only
 bits 5:0 (VC-ID) and 26:24 (VC). ``loc_in_ready`` is 0 during a core reset and
 until the cycle after its synchronizer releases, and it is 0 while a header
 waits for a free slot of its destination region (specification section 7.1).
+That wait ends after at most ``TIMEOUT`` cycles (register 8'h50), and at once
+while the destination link is not up, when the frame is discarded and counted.
 
 2.3 Local egress
 ----------------
@@ -127,12 +129,12 @@ Address        Access  Register                         Reset
 8'h00 - 8'h3F  RW      route entry, bits 1:0            3 (none)
 8'h40 - 8'h45  RW      link A VC priority and weight    0, 64
 8'h48 - 8'h4D  RW      link B VC priority and weight    0, 64
-8'h50          RW      replay time-out, core cycles     2,048
+8'h50          RW      TIMEOUT, core cycles             2,048
 8'h51          RO      link states                      0
 8'h52          RO      NUM_VC                           NUM_VC
 8'h80 - 8'h8C  RO      link A counters                  0
 8'h90 - 8'h9C  RO      link B counters                  0
-8'hA0 - 8'hA4  RO      local port counters              0
+8'hA0 - 8'hA6  RO      local port counters              0
 =============  ======  ===============================  ============
 
 4 Requests that meet
@@ -165,4 +167,15 @@ NACK and time-out in one cycle              One replay; whether it starts at the
                                             number or at base is free
 INIT received while a frame is received     The frame is dropped as after an ABORT; the
                                             frame being sent is cut, then INIT_ACK
+Local header waiting at a full share and    Discarded in the first cycle in which the link
+its output link leaving up                  is not up, counted at 8'hA5
+Local header with a free slot while its     Takes the slot; the frame is sent once the
+output link is not up                       link is up, ahead of later local frames of
+                                            its VC
+Local header waiting and a slot freed in    The header takes the slot
+the cycle its wait reaches TIMEOUT
+Local header waiting and a write to 8'h50   The wait is compared with the new value from
+                                            the cycle after the write
+Local frames behind a waiting header        They wait in order, configuration packets
+                                            and frames to the other link included
 ==========================================  ==============================================

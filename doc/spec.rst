@@ -441,10 +441,30 @@ trailer is added by the link. ``loc_in_ready`` is low while the core logic is in
 reset. A transfer happens in each cycle in which ``loc_in_valid`` and
 ``loc_in_ready`` are both high.
 
-The header is held until the route is known and the destination region has a
-free local share slot, and ``loc_in_ready`` stays low while it waits. A frame
-whose route is none, local, or out of range is accepted at full rate and
-discarded. A frame whose ``loc_in_last`` comes before the 31st word is freed and
+The ingress is one stream, taken in order. Each header is held until its
+route is known, which takes at most three cycles. A frame whose route is none,
+local, or out of range is then accepted at full rate and discarded. A frame
+for link A or link B takes a free slot of the local share of its destination
+region (section 6.4) and is written at full rate. While that share is full,
+the header waits with ``loc_in_ready`` low, and every frame behind it waits
+too.
+
+A waiting header is discarded, and the rest of its frame accepted at full
+rate, in the first cycle in which one of the conditions below holds. Each
+has its own counter (section 8).
+
+* Its output link is not up (section 5.5).
+* It has waited ``TIMEOUT`` cycles (register 8'h50, the replay time-out).
+
+A frame that finds a free slot is taken whether or not its link is up, and
+stays in the queue until the link is up again. A short loss of alignment
+therefore loses no local frame unless the share fills. The time-out frees the
+ingress when a link is up but its far end gives the VC no credit, or is
+silent. A frame other than a configuration packet passes the ingress within
+34 cycles of the first cycle in which its header is offered if it does not
+wait, and within ``TIMEOUT`` + 34 cycles if it does.
+
+A frame whose ``loc_in_last`` comes before the 31st word is freed and
 counted as a length error. Words after the 31st up to ``loc_in_last`` are dropped,
 and the frame, which has then already been committed, is counted too.
 
@@ -485,6 +505,15 @@ response. The ingress therefore waits while the egress finishes a frame or is
 held by ``loc_out_ready``. A frame that follows a configuration packet on the
 ingress sees the routes that the packet wrote.
 
+With ``loc_out_ready`` high, the last response word leaves at most 160 cycles
+after the first cycle in which the configuration header is offered. The header
+waits at most three cycles, the egress finishes at most one queue L frame
+(about 40 cycles while both links write queue L), and the response header and
+30 words then take about 92 cycles, one command every three cycles. Frames
+ahead of the packet add their own time from section 7.1. While a link is down,
+a packet that follows n frames to that link is therefore answered within
+34 n + 160 cycles.
+
 8 Registers
 ===========
 
@@ -501,13 +530,14 @@ Address        Access  Content
 8'h40 - 8'h45  RW      Link A output, VC 0 to 5: bits 2:0 priority, bits 15:8 weight,
                        reset priority 0 and weight 64
 8'h48 - 8'h4D  RW      Link B output, likewise
-8'h50          RW      Replay time-out in core cycles, bits 15:0, reset 2,048
+8'h50          RW      ``TIMEOUT``, replay time-out and local header wait in core
+                       cycles, bits 15:0, reset 2,048
 8'h51          RO      Link state: bits 1:0 link A, bits 3:2 link B (0 down,
                        1 initializing, 2 up)
 8'h52          RO      NUM_VC
 8'h80 - 8'h8C  RO      Link A counters, 32 bits, table below
 8'h90 - 8'h9C  RO      Link B counters
-8'hA0 - 8'hA4  RO      Local port counters
+8'hA0 - 8'hA6  RO      Local port counters
 =============  ======  =========================================================
 
 The counters wrap, and are cleared only by a core reset. Their offsets from the
@@ -534,7 +564,9 @@ Offset   Count
 The local port counters are: 8'hA0 frames accepted into a queue, 8'hA1 frames
 discarded for their route, 8'hA2 frames of any kind whose length is not 31
 words, 8'hA3 queue L frames delivered at the egress (responses not counted),
-8'hA4 configuration packets.
+8'hA4 configuration packets, 8'hA5 frames discarded at a full share because
+their output link was not up, 8'hA6 frames discarded after waiting
+``TIMEOUT`` cycles.
 
 The VC registers of VCs ``NUM_VC`` and above read 0 and ignore writes.
 

@@ -237,7 +237,7 @@ count_a[12:0]             in     link A counter pulses, bit = offset; link_rx
                                  drives offsets 0 to 4, 8, 9, 11 and 12,
                                  link_tx 5, 6, 7 and 10, and the top ORs them
 count_b[12:0]             in     link B
-count_local[4:0]          in     local port
+count_local[6:0]          in     local port
 state_a[1:0], state_b     in     link state
 priority_a[3NV-1:0]       out    VC priorities, link A output (and _b)
 weight_a[8NV-1:0]         out    VC weights (and _b)
@@ -253,3 +253,7 @@ route_wr_port[1:0]        out
 route_rd_vcid[5:0]        out    route entry read for a command
 route_rd_port[1:0]        in
 ========================  =====  ==============================================
+
+``replay_timeout`` also goes to local_port, which takes it as the limit of a
+local header's wait, together with ``link_up`` of both link_tx units
+(specification section 7.1).
