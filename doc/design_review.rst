@@ -143,3 +143,30 @@ testbench's plusargs (``+test=NAME``).
        their lane's mean. The rest of the hold shortfall is repaired with
        delay cells on the data, which has about 4 ns of setup slack.
      - clock-tree report (own script), sign-off clocks check
+
+2 Review of the changed architecture
+====================================
+
+The architecture as changed after the first full pass was reviewed the same
+way, against the requirements and the specification. Its findings are listed
+below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C2
+     - With link A down, or its far end giving VC 0 no credit, a third local
+       frame to link A VC 0 found the two-slot local share full, and its
+       header waited with no limit. The whole ingress stopped, configuration
+       packets included, until a core reset.
+     - high
+     - A waiting header is discarded and counted at once while its link is
+       not up, and after ``TIMEOUT`` cycles while it is (specification
+       section 7.1). The configuration response has a stated bound.
+     - ingress (link B rate kept, response within 160 cycles)
