@@ -101,9 +101,12 @@ test-gds: gds
 # Everything from a clean build: layout to GDS, the sign-off command, the
 # project's own checks and the hand-off views. The own checks and views
 # run even when the sign-off command fails, and any failure fails the target.
+# The supply feeds are generated again into the build, and the sign-off
+# command fails if they differ from the committed ones.
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
+	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw.feeds.toml
 	signoff run signoff/fsw.toml --out $(BUILD)/signoff/fsw; status=$$?; \
 	$(MAKE) -k own-checks test-own-checks handoff || status=1; \
 	exit $$status
@@ -196,7 +199,8 @@ ci-function:
 	signoff run signoff/fsw.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/fsw.function
 
 # The project's own checks that need no clock tree, each with its bad input
-ci-own: reset-sim replay-loop scan-sim utilization test-reset-sim test-replay-loop test-scan-sim test-utilization
+ci-own: reset-sim replay-loop scan-sim utilization test-reset-sim test-replay-loop test-scan-sim test-utilization \
+        test-power-feeds
 
 ci:
 	BUILD=$(BUILD) scripts/ci_steps.sh ci-function ci-flow ci-own
@@ -254,11 +258,12 @@ caught = if [ $$status -eq 0 ]; then echo "$(1): FAILED, the bad input passed"; 
 
 .PHONY: own-checks test-own-checks scan-sim test-scan-sim reset-sim reset-sim-netlist test-reset-sim \
         replay-loop test-replay-loop gray-bus test-gray-bus clock-tree test-clock-tree \
-        utilization test-utilization
+        utilization test-utilization power-feeds test-power-feeds
 
 own-checks: scan-sim reset-sim reset-sim-netlist replay-loop gray-bus clock-tree utilization
 
-test-own-checks: test-scan-sim test-reset-sim test-replay-loop test-gray-bus test-clock-tree test-utilization
+test-own-checks: test-scan-sim test-reset-sim test-replay-loop test-gray-bus test-clock-tree test-utilization \
+                 test-power-feeds
 
 # ------------------------------------------------------------------
 # Scan shift through every chain of the layout netlist
@@ -392,6 +397,28 @@ test-utilization:
 	tests/cases/doubled_netlist.sh $(SYNTH_DIR)/fsw.v $(NETLIST)
 	@$(call layout_check,$(LAYOUT_DEF),$(REPORT_DIR)/utilization_doubled.txt); \
 	status=$$?; $(call caught,test-utilization,$(REPORT_DIR)/utilization_doubled.txt,^FAIL  starting utilization)
+
+# ------------------------------------------------------------------
+# Supply feeds at the chip's TopMetal2 crossings
+# ------------------------------------------------------------------
+
+# The chip's TopMetal2 grid over the block, as the integration notes
+# require it: straps 16 um wide, one of each net every 100.8 um.
+FEEDS_GRID := --pitch 100.8 --width 16 --first VDD=25.2 --first VSS=75.6
+FEEDS_FILE ?= signoff/fsw.feeds.toml
+
+power-feeds:
+	@test -s $(LAYOUT_DEF) || { echo "FAIL  power feeds: no $(LAYOUT_DEF), run make route"; exit 1; }
+	@mkdir -p $(dir $(FEEDS_FILE))
+	python3 scripts/power_feeds.py $(FEEDS_GRID) $(LAYOUT_DEF) $(FEEDS_FILE)
+
+test-power-feeds:
+	@test -s $(LAYOUT_DEF) || { echo "FAIL  power feeds: no $(LAYOUT_DEF), run make place"; exit 1; }
+	@mkdir -p $(REPORT_DIR)
+	python3 tests/cases/no_top_strap.py $(LAYOUT_DEF) $(REPORT_DIR)/no_top_strap.def
+	@python3 scripts/power_feeds.py $(FEEDS_GRID) $(REPORT_DIR)/no_top_strap.def $(REPORT_DIR)/no_top_strap.toml \
+	    > $(REPORT_DIR)/no_top_strap.log 2>&1; \
+	status=$$?; $(call caught,test-power-feeds,$(REPORT_DIR)/no_top_strap.log,^FAIL  power feeds: .* no TopMetal1 strap of VSS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR)
