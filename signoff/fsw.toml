@@ -2,7 +2,7 @@
 # fsw.toml  Sign-off configuration of the frame switch
 # ------------------------------------------------------------------
 
-include = "signoff/fsw.limits.toml"
+include = ["signoff/fsw.limits.toml", "signoff/fsw.feeds.toml"]
 design  = "design.json"
 
 [files]
@@ -116,5 +116,18 @@ extra_rules = false
 # Power
 # ------------------------------------------------------------------
 
+# The supplies are fed where the chip's TopMetal2 straps cross the TopMetal1
+# pins, from signoff/fsw.feeds.toml. make signoff generates the feeds again
+# from the layout, and they must equal the committed ones.
 [power]
 workload = "test=workload"
+
+[[rebuilt]]
+committed = "signoff/fsw.feeds.toml"
+built     = "build/power/fsw.feeds.toml"
+
+# The block's own share of the 2.5% per rail. The chip grid above takes the
+# rest, since the two drops add.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.0
