@@ -20,11 +20,74 @@ west to east (lane 0, lane 1, ``tx_clk``, lane 2, lane 3), and the local port,
 2 Power
 =======
 
-The block's supply pins are its TopMetal1 straps. TopMetal2 is left to chip
-power, which must cross the TopMetal1 straps with its own straps and vias.
-The static IR-drop limit of 2.5% per rail applies to the block alone, fed
-where the chip's TopMetal2 straps cross the TopMetal1 pins. The chip's own
-grid drop adds to it, so the chip budget must allow for both.
+The block's supply pins are TopMetal1 straps 2.2 um wide that run north to
+south over the whole 1209.6 um height, one of each net every 75.6 um with VDD
+and VSS 37.8 um apart, 47 of each net. Four short straps of each net stand in
+the SRAM strips. On the sustained workload the block draws 100.5 mW at
+1.2 V (typical corner, run 04), so 83.8 mA flows in each rail. TopMetal2
+belongs to chip power. The chip must cross the TopMetal1 straps with its own
+TopMetal2 straps and place TopVia2 at every crossing with a strap of the same
+net.
+
+2.1 IR-drop budget
+------------------
+
+The static IR-drop limit is 2.5% of the supply (30 mV) per rail, from the
+chip's supply pads to any cell pin. The chip's drop and the block's drop add,
+so the limit is shared as the table below shows.
+
+==============================================  ======  =============
+Part                                            Share   Drop at 1.2 V
+==============================================  ======  =============
+Chip grid, supply pads to the block's edges     1.0%    12 mV
+TopMetal2 straps over the block, with TopVia2   0.5%    6 mV
+Block, from the crossings to the cell pins      1.0%    12 mV
+==============================================  ======  =============
+
+The block's part is signed off with feeds at the crossings of the grid in
+section 2.2 (Funafuti-FSW frame switch: specification, section 11.4).
+
+2.2 TopMetal2 grid over the block
+---------------------------------
+
+The chip's TopMetal2 grid over the block must meet the requirements below.
+
+=====================  =======================================================
+Item                   Requirement
+=====================  =======================================================
+Direction              East to west, across every TopMetal1 strap
+Width                  At least 16 um
+Pitch                  At most 100.8 um for each net, VDD and VSS alternating
+                       50.4 um apart
+Vias                   A TopVia2 array at every crossing with a strap of the
+                       same net, 8 cuts in a 2.2 x 16 um crossing
+Feeds                  Each strap joined to the chip grid at both the west and
+                       the east edge of the block
+=====================  =======================================================
+
+The block's figure assumes VDD straps centred at y = 25.2 + 100.8k um and VSS
+straps at y = 75.6 + 100.8k um (k = 0 to 11) from the die's south edge.
+
+The width follows from the 0.5% share. A strap fed at both ends that carries
+a current I spread evenly over its length L drops I x R / 8 at its middle,
+where R = rho x L / W is its resistance. The straps over the logic between the
+SRAM strips carry the most. In run 05 the densest 100.8 um of height drew
+11.95 mA, against a mean of 83.8 / 12 = 6.98 mA. TopMetal2 has 0.0145 ohm per
+square and L is 3578.4 um. With 5.8 mV for the strap and 0.2 mV for the vias,
+the width must be
+
+    W >= 11.95 mA x 0.0145 ohm x 3578.4 um / (8 x 5.8 mV) = 13.4 um,
+
+and 16 um is chosen, which also brings TopMetal2 over the block above the
+kit's 25% minimum density (2 x 16 / 100.8 = 32%). With the feed currents of
+run 05, which are not even along a strap, the worst strap drops 4.98 mV. A
+crossing holds 8 TopVia2 cuts of 2.2 ohm each (0.9 um cuts at 1.96 um pitch
+with 0.5 um enclosure), 0.275 ohm in all, and the largest current into one
+crossing, 0.33 mA, drops 0.09 mV there. The part over the block thus comes to
+5.1 mV (0.42%). Since the strap drop grows with pitch over width, a finer
+pitch with narrower straps meets the share as long as the width is at least
+16/100.8 of the pitch. A strap fed from one end only would drop four times as
+much (20 mV), which the budget does not allow.
 
 3 Clocks and resets
 ===================

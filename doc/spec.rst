@@ -702,11 +702,40 @@ holds the local port in the gaps beside the queue L banks, ``core_clk`` and
 11.4 Power grid
 ---------------
 
-The block's supply pins are TopMetal1 straps, which run north to south and
-feed the Metal1 cell rails through via stacks. Metal5 straps cross the SRAMs'
-Metal4 supply pins in a macro grid. Metal5 carries no core straps, because
-straps parallel to the rails blocked their via stacks. TopMetal2 is left to
-chip power.
+The block's supply pins are TopMetal1 straps 2.2 um wide, one of each net
+every 75.6 um, which run north to south and feed the Metal1 cell rails
+through via stacks. Metal5 straps cross the SRAMs' Metal4 supply pins in a
+macro grid. Metal5 carries no core straps, because straps parallel to the
+rails blocked their via stacks. TopMetal2 is left to chip power, whose straps
+cross the TopMetal1 straps with TopVia2 at every crossing.
+
+The static IR-drop limit of 2.5% per rail is shared with the chip grid,
+because the two drops add. The block takes 1.0% (12 mV at 1.2 V), from the
+crossings to the cell pins, and the chip 1.5%, from which the TopMetal2 grid
+over the block is derived in section 2 of Funafuti-FSW: integration notes.
+The sign-off command feeds each rail at the 574 crossings of that grid
+(16 um straps, one of each net every 100.8 um), which ``make power-feeds``
+generates from the routed DEF into ``signoff/fsw.feeds.toml``, and a goal
+holds the drop to the block's 1.0%.
+
+The drop on the workload (100.5 mW, typical corner) is listed below for that
+grid and, to show how the figure depends on the pitch, for a grid four times
+coarser.
+
+====================  ================  ================  ==================================
+TopMetal2 grid        VDD               VSS               Worst place (VDD)
+====================  ================  ================  ==================================
+100.8 um, 16 um       0.111%, 1.34 mV   0.102%, 1.22 mV   clkbuf_capture_rx0_delay_0
+                                                          (11.6, 1187.2)
+403.2 um, 10 um       0.620%, 7.43 mV   0.114%, 1.37 mV   input13290 (2654.6, 1164.6)
+====================  ================  ================  ==================================
+
+The figure therefore holds for a chip pitch of 100.8 um or finer. On that
+grid the drop comes mostly from the Metal1 rails at the west core edge, where
+the first VDD strap stands 51.4 um from the edge of the core. On the coarser
+grid the cells at the north edge are fed over up to 302 um of TopMetal1 from
+the last VDD strap (y = 907.2 um). The figures are from runs 05 and 05b, on
+the layout of run 04.
 
 11.5 Clocks
 -----------
