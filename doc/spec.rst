@@ -72,12 +72,12 @@ lane words on each lane of its link, in the same two lane-word times. The first
 lane of a link (lane 0 for link A, lane 2 for link B) carries bits 31:0 and the
 second lane (lane 1 or 3) carries bits 63:32, low half first, as the table shows.
 
-==============  ==================  =================
-Lane word time  First lane          Second lane
-==============  ==================  =================
-first           data[15:0], k[1:0]  data[47:32], k[5:4]
-second          data[31:16], k[3:2] data[63:48], k[7:6]
-==============  ==================  =================
+==============  ===================  ===================
+Lane word time  First lane           Second lane
+==============  ===================  ===================
+first           data[15:0], k[1:0]   data[47:32], k[5:4]
+second          data[31:16], k[3:2]  data[63:48], k[7:6]
+==============  ===================  ===================
 
 3.3 Skip words and clock compensation
 -------------------------------------
@@ -217,12 +217,12 @@ For each data bit d, taken from bit 0 upwards of each word and word by word, the
 feedback is ``f = crc[msb] ^ d``, the register shifts left by one, and if f is 1
 it is XORed with the polynomial. No final XOR or reflection is applied.
 
-========  =============  ===========  ==========  ==============================
-CRC       Polynomial     Initial      Width       Covers
-========  =============  ===========  ==========  ==============================
-CRC-32    32'h04C11DB7   32'hFFFFFFFF 32          frame words 0 to 30, 1,984 bits
-CRC-8     8'h07          8'hFF        8           control word bits 55:0
-========  =============  ===========  ==========  ==============================
+========  =============  ============  ==========  ===============================
+CRC       Polynomial     Initial       Width       Covers
+========  =============  ============  ==========  ===============================
+CRC-32    32'h04C11DB7   32'hFFFFFFFF  32          frame words 0 to 30, 1,984 bits
+CRC-8     8'h07          8'hFF         8           control word bits 55:0
+========  =============  ============  ==========  ===============================
 
 5 Link protocol
 ===============
@@ -363,13 +363,13 @@ whose entry is 3, or names the port it arrived on, is discarded and counted.
 Each output queue has two sources, as the table shows. A frame routed to the
 port it came from is never written.
 
-=========  ===========  ==================  ==================
-Queue      Reader       Source 0            Source 1
-=========  ===========  ==================  ==================
-queue A    link_tx A    link B receive      local ingress
-queue B    link_tx B    link A receive      local ingress
-queue L    local egress link A receive      link B receive
-=========  ===========  ==================  ==================
+=========  ============  ==================  ==================
+Queue      Reader        Source 0            Source 1
+=========  ============  ==================  ==================
+queue A    link_tx A     link B receive      local ingress
+queue B    link_tx B     link A receive      local ingress
+queue L    local egress  link A receive      link B receive
+=========  ============  ==================  ==================
 
 6.3 Output queue
 ----------------
@@ -664,20 +664,20 @@ modulo 4 with a window of 2, one VC, one line fault and one link event per
 run), and a cycle model of the replay loop. They found five cases, each now
 fixed in the rules above and run as a testbench case.
 
-====  =========================================================  ==================
-Case  Failing sequence                                           Rule
-====  =========================================================  ==================
-L1    A trailer is lost, and a time-out replay between frames     ABORT before every
-      is taken as the old frame's trailer                        replay
-L2    After a core reset, a stale INIT_ACK that answers an INIT   2,048-cycle guard
-      sent before the reset brings the link up with wrong numbers after a core reset
-L3    A reset side takes its numbers from an INIT that does not   numbers from
-      count the frames it sent before the reset                  INIT_ACK only
-P1    Two control words after the ABORT push the first replayed   replayed word ahead
-      word past cycle 8                                          of control words
-P2    Control words written just before the cut use the entries   control words keep
-      meant for the ABORT and the replayed word                  the reserve too
-====  =========================================================  ==================
+====  ==============================================================  ====================
+Case  Failing sequence                                                Rule
+====  ==============================================================  ====================
+L1    A trailer is lost, and a time-out replay between frames         ABORT before every
+      is taken as the old frame's trailer                             replay
+L2    After a core reset, a stale INIT_ACK that answers an INIT       2,048-cycle guard
+      sent before the reset brings the link up with wrong numbers     after a core reset
+L3    A reset side takes its numbers from an INIT that does not       numbers from
+      count the frames it sent before the reset                       INIT_ACK only
+P1    Two control words after the ABORT push the first replayed       replayed word ahead
+      word past cycle 8                                               of control words
+P2    Control words written just before the cut use the entries       control words keep
+      meant for the ABORT and the replayed word                       the reserve too
+====  ==============================================================  ====================
 
 11 Floorplan and clocking
 =========================
