@@ -400,64 +400,140 @@ clean:
 # Hand-off views
 # ==================================================================
 
-# Views for chip integration, all taken from the routed database. Each
-# timing model is written in a session that loads only its own corner,
-# because with several loaded the fast model takes the slow corner's
-# clock-to-output and hides hold misses at the chip level.
+# Views for chip integration, all taken from the routed database that
+# make gds left in $(FLOW_DIR). The target never rebuilds the layout: it
+# stops when the routed database or its GDS is missing.
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_WORK    ?= $(BUILD)/handoff_work
+HANDOFF_PORTS   ?= $(HANDOFF_WORK)/ports
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES   := func shift
+HANDOFF_MODELS  := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
+HANDOFF_SOURCES := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/fsw.gds $(FLOW_DIR)/gds.stamp
 SRAM_TYP_VIEW   := $(FLOW_DIR)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 HANDOFF_COPIES  := $(FLOW_DIR)/fsw.gds constraints/func.sdc constraints/shift.sdc \
                    constraints/pins.tcl constraints/pins.txt $(REPORT_DIR)/gray_bus.txt
 HANDOFF_ENV      = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
+HANDOFF_JOBS    ?= 3
 
-# The extraction rules are nominal. Each corner's parasitics are the
-# nominal ones with ground and coupling capacitance scaled as the flow's
-# wire estimates are, resistance unchanged.
+# OpenROAD extracts the parasitics from the routed DEF with the kit's
+# rules, as the sign-off timing does. The rules are nominal, and each
+# corner's file is the nominal one with ground and coupling capacitance
+# scaled as the flow's wire estimates are, resistance unchanged.
 HANDOFF_SCALES  := slow_1p08V_125C:1.12 typ_1p20V_25C:1.00 fast_1p32V_m40C:0.88
 
-.PHONY: handoff check-handoff test-handoff
+# A model arc may differ from the routed port timing by this much (ns).
+HANDOFF_TOLERANCE := 0.010
+HANDOFF_LOAD      := $(shell awk '$$1 == "set_load" { print $$2 }' constraints/func.sdc)
 
-handoff: gds $(SRAM_VIEW) $(SRAM_TYP_VIEW) $(SRAM_FAST_VIEW)
+.PHONY: handoff check-handoff port-timing compare-handoff test-handoff
+
+handoff: $(SRAM_VIEW) $(SRAM_TYP_VIEW) $(SRAM_FAST_VIEW)
+	@for file in $(HANDOFF_SOURCES); do \
+	    test -s $$file || { echo "handoff: FAILED, no $$file; the views need a routed build (make gds)"; exit 1; }; \
+	done
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@touch $(HANDOFF_WORK)/start
 
 	@$(MAKE) --no-print-directory gray-bus || echo "handoff: the Gray-bus check failed, its report goes out as it stands"
 	@test $(REPORT_DIR)/gray_bus.txt -nt $(HANDOFF_WORK)/start || { echo "handoff: FAILED, no new Gray-bus report"; exit 1; }
 
-	@echo "handoff: abstract, netlist and nominal parasitics"
+	@echo "handoff: abstract and netlist"
 	@$(HANDOFF_ENV) $(call view_command,flow/handoff_abstract.tcl,$(HANDOFF_WORK)/abstract.log) \
 	    || { echo "handoff: FAILED, see $(HANDOFF_WORK)/abstract.log"; exit 1; }
+
+	@echo "handoff: nominal parasitics"
+	@$(HANDOFF_ENV) timeout 900 openroad -no_init -exit -threads $(THREADS) flow/handoff_parasitics.tcl \
+	    > $(HANDOFF_WORK)/parasitics.log 2>&1 && test -s $(HANDOFF_WORK)/fsw_nominal.spef \
+	    || { echo "handoff: FAILED, see $(HANDOFF_WORK)/parasitics.log"; exit 1; }
 
 	@for scale in $(HANDOFF_SCALES); do \
 	    python3 scripts/scale_spef.py $(HANDOFF_WORK)/fsw_nominal.spef $(HANDOFF_DIR)/fsw_$${scale%:*}.spef $${scale#*:} || exit 1; \
 	done
 
-	@for corner in $(HANDOFF_CORNERS); do \
-	    echo "handoff: timing model $$corner"; \
-	    $(HANDOFF_ENV) HANDOFF_CORNER=$$corner $(call view_command,flow/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$$corner.log) \
-	        || { echo "handoff: FAILED, see $(HANDOFF_WORK)/timing_$$corner.log"; exit 1; }; \
-	    grep -E '^(worst slack|tns)' $(HANDOFF_WORK)/timing_$$corner.log | sed 's/^/    /'; \
+	@for model in $(HANDOFF_MODELS); do \
+	    mode=$${model%%_*}; corner=$${model#*_}; \
+	    echo "handoff: timing model $$mode $$corner"; \
+	    $(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=constraints/$$mode.sdc \
+	        $(call view_command,flow/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$$model.log) \
+	        || { echo "handoff: FAILED, see $(HANDOFF_WORK)/timing_$$model.log"; exit 1; }; \
+	    grep -E '^(worst slack|tns)' $(HANDOFF_WORK)/timing_$$model.log | sed 's/^/    /'; \
+	    python3 scripts/derate_output_arcs.py $(HANDOFF_WORK)/fsw_$$model.lib constraints/$$mode.sdc \
+	        $(HANDOFF_DIR)/fsw_$$model.lib | sed 's/^/    /'; \
+	    test -s $(HANDOFF_DIR)/fsw_$$model.lib || exit 1; \
 	done
 
 	@cp $(HANDOFF_COPIES) $(HANDOFF_DIR)/
-	@$(MAKE) --no-print-directory check-handoff
-	@ls -l $(HANDOFF_DIR) | tail -n +2
+	@{ echo "commit  $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . || echo ' with local changes')"; \
+	   for file in $(HANDOFF_SOURCES); do echo "source  $$(sha256sum $$file)"; done; } > $(HANDOFF_DIR)/fsw_source.txt
+	@( cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v '^fsw\.sha256$$') > fsw.sha256 )
+	@status=0; \
+	$(MAKE) --no-print-directory check-handoff || status=1; \
+	{ $(MAKE) --no-print-directory -j $(HANDOFF_JOBS) port-timing && $(MAKE) --no-print-directory compare-handoff; } || status=1; \
+	ls -l $(HANDOFF_DIR) | tail -n +2; exit $$status
 
-# Every view present and read back: the abstract by OpenROAD against the
-# netlist's ports, each model and each corner's parasitics by OpenSTA.
+# Every view present and read back by a tool other than its writer: the
+# GDS by gdstk, the abstract and pin order by OpenROAD, the netlist's
+# chains by the project's tracer, the models, parasitics and netlist by
+# OpenSTA.
 check-handoff:
 	@mkdir -p $(HANDOFF_WORK)
 	@$(HANDOFF_ENV) timeout 600 openroad -no_init -exit scripts/check_handoff_layout.tcl > $(HANDOFF_WORK)/check_layout.log 2>&1; \
 	status=$$?; $(call verdict,$(HANDOFF_WORK)/check_layout.log,handoff layout)
-	@$(HANDOFF_ENV) timeout 600 sta -no_init -exit scripts/check_handoff_timing.tcl > $(HANDOFF_WORK)/check_timing.log 2>&1; \
+	@timeout 600 python3 scripts/check_handoff_gds.py $(HANDOFF_DIR)/fsw.gds $(HANDOFF_DIR)/fsw.lef \
+	    $(PLATFORM_DIR)/sg13g2.map > $(HANDOFF_WORK)/check_gds.log 2>&1; \
+	status=$$?; $(call verdict,$(HANDOFF_WORK)/check_gds.log,handoff gds)
+	@timeout 600 python3 scripts/scan_chains.py $(HANDOFF_DIR)/fsw.v $(HANDOFF_WORK)/scan_chains.args \
+	    > $(HANDOFF_WORK)/check_scan.log 2>&1; \
+	status=$$?; grep -E '^(INFO|FAIL)' $(HANDOFF_WORK)/check_scan.log | tail -3; \
+	if [ $$status -ne 0 ] || grep -q '^FAIL' $(HANDOFF_WORK)/check_scan.log; then echo "FAIL  handoff fsw.v: scan chains, see $(HANDOFF_WORK)/check_scan.log"; exit 1; fi; \
+	echo "PASS  handoff fsw.v: scan chains traced"
+	@( cd $(HANDOFF_DIR) && sha256sum --quiet --strict -c fsw.sha256 ) > $(HANDOFF_WORK)/check_sums.log 2>&1; \
+	status=$$?; cat $(HANDOFF_WORK)/check_sums.log; \
+	if [ $$status -ne 0 ]; then echo "FAIL  handoff fsw.sha256: views changed since they were written"; exit 1; fi; \
+	echo "PASS  handoff fsw.sha256: every view as written"
+	@$(HANDOFF_ENV) timeout 900 sta -no_init -exit scripts/check_handoff_timing.tcl > $(HANDOFF_WORK)/check_timing.log 2>&1; \
 	status=$$?; $(call verdict,$(HANDOFF_WORK)/check_timing.log,handoff timing)
 
-# The hand-off check must reject a slow model whose cell lost its name.
+# Port timing of the routed netlist, one OpenSTA session for each mode
+# and corner, with the hand-off parasitics and SDC.
+port-timing: $(HANDOFF_MODELS:%=$(HANDOFF_PORTS)/%.txt)
+
+$(HANDOFF_PORTS)/%.txt: FORCE
+	@mkdir -p $(dir $@)
+	@model=$*; \
+	$(HANDOFF_ENV) HANDOFF_MODE=$${model%%_*} HANDOFF_CORNER=$${model#*_} FIGURES=$@.new \
+	    timeout 900 sta -no_init -exit scripts/handoff_port_timing.tcl > $(HANDOFF_PORTS)/$*.log 2>&1 \
+	    && grep -q '^port figures:' $(HANDOFF_PORTS)/$*.log && mv $@.new $@ \
+	    || { echo "FAIL  port timing $*: see $(HANDOFF_PORTS)/$*.log"; rm -f $@; exit 1; }
+	@echo "port timing $*: $$(grep -vc '^#' $@) figures"
+
+.PHONY: FORCE
+FORCE:
+
+# Each model's port arcs against the routed figures of its mode and corner
+compare-handoff:
+	@mkdir -p $(HANDOFF_WORK); status=0; \
+	for model in $(HANDOFF_MODELS); do \
+	    timeout 300 python3 scripts/compare_port_timing.py $(HANDOFF_PORTS)/$$model.txt $(HANDOFF_DIR)/fsw_$$model.lib \
+	        --load $(HANDOFF_LOAD) --tolerance $(HANDOFF_TOLERANCE) --table $(HANDOFF_WORK)/ports_$$model.txt \
+	        > $(HANDOFF_WORK)/compare_$$model.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)' $(HANDOFF_WORK)/compare_$$model.log | head -5; \
+	    grep -q '^PASS' $(HANDOFF_WORK)/compare_$$model.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL  handoff port timing"; exit 1; fi; \
+	echo "PASS  handoff port timing: $(words $(HANDOFF_MODELS)) models within $(HANDOFF_TOLERANCE) ns"
+
+# The hand-off checks must reject a slow model whose cell lost its name,
+# and the comparison a slow model as the writer left it, without the
+# derates on its clock-to-output arcs.
 test-handoff:
 	@test -s $(HANDOFF_DIR)/fsw.lef || { echo "test-handoff: no $(HANDOFF_DIR), run make handoff"; exit 1; }
 	tests/cases/renamed_model.sh $(HANDOFF_DIR) $(BUILD)/handoff_renamed
 	@$(MAKE) --no-print-directory HANDOFF_DIR=$(BUILD)/handoff_renamed HANDOFF_WORK=$(BUILD)/handoff_renamed_work \
 	    check-handoff > $(BUILD)/handoff_renamed.txt 2>&1; \
-	status=$$?; $(call caught,test-handoff,$(BUILD)/handoff_renamed.txt,^FAIL  handoff fsw_slow_1p08V_125C.lib: no cell fsw)
+	status=$$?; $(call caught,test-handoff,$(BUILD)/handoff_renamed.txt,^FAIL  handoff fsw_func_slow_1p08V_125C.lib: no cell fsw)
+	tests/cases/underated_model.sh $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/handoff_underated
+	@$(MAKE) --no-print-directory HANDOFF_DIR=$(BUILD)/handoff_underated HANDOFF_WORK=$(BUILD)/handoff_underated_work \
+	    HANDOFF_PORTS=$(HANDOFF_PORTS) compare-handoff > $(BUILD)/handoff_underated.txt 2>&1; \
+	status=$$?; $(call caught,test-handoff,$(BUILD)/handoff_underated.txt,^FAIL  port timing fsw_func_slow_1p08V_125C.lib: .* output_max against tx_clk)

@@ -51,28 +51,37 @@ foreach corner $corners {
 # ==================================================================
 
 # Each model must hold the cell fsw with every port of the netlist, in
-# the same direction.
-foreach corner $corners {
-    set name fsw_$corner.lib
-    if {[catch {read_liberty $handoff_dir/$name} message]} {
-        fail "$name: $message"
-        continue
-    }
-    set cell [get_lib_cells -quiet fsw_$corner/fsw]
-    if {![llength $cell]} {
-        fail "$name: no cell fsw in library fsw_$corner"
-        continue
-    }
-    set wrong 0
-    foreach port $ports {
-        set pin [get_lib_pins -quiet fsw_$corner/fsw/[get_name $port]]
-        if {![llength $pin] || [get_property $pin direction] ne [get_property $port direction]} {
-            fail "$name: port [get_name $port] missing or turned"
+# the same direction, and time some port against a clock.
+set models 0
+foreach mode {func shift} {
+    foreach corner $corners {
+        set library fsw_${mode}_$corner
+        set name $library.lib
+        incr models
+        if {[catch {read_liberty $handoff_dir/$name} message]} {
+            fail "$name: $message"
+            continue
+        }
+        set cell [get_lib_cells -quiet $library/fsw]
+        if {![llength $cell]} {
+            fail "$name: no cell fsw in library $library"
+            continue
+        }
+        set wrong 0
+        foreach port $ports {
+            set pin [get_lib_pins -quiet $library/fsw/[get_name $port]]
+            if {![llength $pin] || [get_property $pin direction] ne [get_property $port direction]} {
+                fail "$name: port [get_name $port] missing or turned"
+                incr wrong
+            }
+        }
+        if {![llength [get_timing_edges -of_objects $cell]]} {
+            fail "$name: no timing arcs"
             incr wrong
         }
-    }
-    if {!$wrong} {
-        puts "INFO  $name: cell fsw with all [llength $ports] ports"
+        if {!$wrong} {
+            puts "INFO  $name: cell fsw with all [llength $ports] ports and timing arcs"
+        }
     }
 }
 
@@ -84,4 +93,4 @@ if {$failed} {
     puts "FAIL  handoff timing: $failed problems in $handoff_dir"
     exit 1
 }
-puts "PASS  handoff timing: [llength $corners] models and parasitics read back"
+puts "PASS  handoff timing: $models models and [llength $corners] parasitics files read back"

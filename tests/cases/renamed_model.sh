@@ -8,7 +8,7 @@
 set -e
 source_dir=$(realpath "$1")
 target_dir=$2
-model=fsw_slow_1p08V_125C.lib
+model=fsw_func_slow_1p08V_125C.lib
 
 rm -rf "$target_dir"
 mkdir -p "$target_dir"
