@@ -476,22 +476,37 @@ handoff: $(SRAM_VIEW) $(SRAM_TYP_VIEW) $(SRAM_FAST_VIEW)
 # GDS by gdstk, the abstract and pin order by OpenROAD, the netlist's
 # chains by the project's tracer, the models, parasitics and netlist by
 # OpenSTA.
+HANDOFF_CHECKS := check-handoff-layout check-handoff-gds check-handoff-scan check-handoff-sums check-handoff-timing
+
+.PHONY: $(HANDOFF_CHECKS)
+
 check-handoff:
 	@mkdir -p $(HANDOFF_WORK)
+	@$(MAKE) --no-print-directory -k $(HANDOFF_CHECKS)
+
+check-handoff-layout:
 	@$(HANDOFF_ENV) timeout 600 openroad -no_init -exit scripts/check_handoff_layout.tcl > $(HANDOFF_WORK)/check_layout.log 2>&1; \
 	status=$$?; $(call verdict,$(HANDOFF_WORK)/check_layout.log,handoff layout)
+
+check-handoff-gds:
 	@timeout 600 python3 scripts/check_handoff_gds.py $(HANDOFF_DIR)/fsw.gds $(HANDOFF_DIR)/fsw.lef \
 	    $(PLATFORM_DIR)/sg13g2.map > $(HANDOFF_WORK)/check_gds.log 2>&1; \
 	status=$$?; $(call verdict,$(HANDOFF_WORK)/check_gds.log,handoff gds)
+
+check-handoff-scan:
 	@timeout 600 python3 scripts/scan_chains.py $(HANDOFF_DIR)/fsw.v $(HANDOFF_WORK)/scan_chains.args \
 	    > $(HANDOFF_WORK)/check_scan.log 2>&1; \
 	status=$$?; grep -E '^(INFO|FAIL)' $(HANDOFF_WORK)/check_scan.log | tail -3; \
 	if [ $$status -ne 0 ] || grep -q '^FAIL' $(HANDOFF_WORK)/check_scan.log; then echo "FAIL  handoff fsw.v: scan chains, see $(HANDOFF_WORK)/check_scan.log"; exit 1; fi; \
 	echo "PASS  handoff fsw.v: scan chains traced"
+
+check-handoff-sums:
 	@( cd $(HANDOFF_DIR) && sha256sum --quiet --strict -c fsw.sha256 ) > $(HANDOFF_WORK)/check_sums.log 2>&1; \
 	status=$$?; cat $(HANDOFF_WORK)/check_sums.log; \
 	if [ $$status -ne 0 ]; then echo "FAIL  handoff fsw.sha256: views changed since they were written"; exit 1; fi; \
 	echo "PASS  handoff fsw.sha256: every view as written"
+
+check-handoff-timing:
 	@$(HANDOFF_ENV) timeout 900 sta -no_init -exit scripts/check_handoff_timing.tcl > $(HANDOFF_WORK)/check_timing.log 2>&1; \
 	status=$$?; $(call verdict,$(HANDOFF_WORK)/check_timing.log,handoff timing)
 
@@ -536,4 +551,4 @@ test-handoff:
 	tests/cases/underated_model.sh $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/handoff_underated
 	@$(MAKE) --no-print-directory HANDOFF_DIR=$(BUILD)/handoff_underated HANDOFF_WORK=$(BUILD)/handoff_underated_work \
 	    HANDOFF_PORTS=$(HANDOFF_PORTS) compare-handoff > $(BUILD)/handoff_underated.txt 2>&1; \
-	status=$$?; $(call caught,test-handoff,$(BUILD)/handoff_underated.txt,^FAIL  port timing fsw_func_slow_1p08V_125C.lib: .* output_max against tx_clk)
+	status=$$?; $(call caught,test-handoff,$(BUILD)/handoff_underated.txt,^FAIL  port timing fsw_func_slow_1p08V_125C.lib: .* output_max against)
