@@ -82,8 +82,10 @@ commit acec1bd.
 `make signoff` rebuilds everything from a clean build to GDS, runs the
 sign-off command, the project's own checks (`make own-checks`, with
 `make test-own-checks` showing each fail on a bad input) and the hand-off
-views (`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF,
-SDC of both modes, pin order and the Gray-bus report in `build/handoff/`).
+views (`make handoff`: GDS, LEF, Liberty for both modes at three corners,
+netlist, SPEF, SDC of both modes, pin order and the Gray-bus report in
+`build/handoff/`, each read back and the models held to the routed port
+timing, as [doc/handoff.rst](doc/handoff.rst) describes).
 It took 26 minutes on 8 threads.
 
 Other targets: `make synth floorplan pdn place` (stages rerun only when the
@@ -92,7 +94,8 @@ models, outside CI, needing Debian's `rumur`).
 
 Needed on the machine: the `signoff` command (the project's sign-off), the
 tools listed in [tools/README.rst](tools/README.rst), OpenROAD, Verilator,
-Yosys, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT` with OpenROAD flow
+Yosys, KLayout, the Python package gdstk (`pip install gdstk`, for the
+hand-off GDS check) and the IHP SG13G2 PDK in `$PDK_ROOT` with OpenROAD flow
 scripts in `$FLOW_HOME`.
 
 ## Layout of the repository
