@@ -458,7 +458,7 @@ handoff: $(SRAM_VIEW) $(SRAM_TYP_VIEW) $(SRAM_FAST_VIEW)
 	        $(call view_command,flow/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$$model.log) \
 	        || { echo "handoff: FAILED, see $(HANDOFF_WORK)/timing_$$model.log"; exit 1; }; \
 	    grep -E '^(worst slack|tns)' $(HANDOFF_WORK)/timing_$$model.log | sed 's/^/    /'; \
-	    python3 scripts/derate_output_arcs.py $(HANDOFF_WORK)/fsw_$$model.lib constraints/$$mode.sdc \
+	    python3 scripts/derate_model_arcs.py $(HANDOFF_WORK)/fsw_$$model.lib constraints/$$mode.sdc \
 	        $(HANDOFF_DIR)/fsw_$$model.lib | sed 's/^/    /'; \
 	    test -s $(HANDOFF_DIR)/fsw_$$model.lib || exit 1; \
 	done
@@ -540,14 +540,29 @@ compare-handoff:
 	echo "PASS  handoff port timing: $(words $(HANDOFF_MODELS)) models within $(HANDOFF_TOLERANCE) ns"
 
 # The hand-off checks must reject a slow model whose cell lost its name,
-# and the comparison a slow model as the writer left it, without the
-# derates on its clock-to-output arcs.
+# an abstract with TopMetal1 obstructed and two pins exchanged, and a
+# Gray-bus report with a missed bus, and the comparison a slow model as
+# the writer left it, without the derates on its output and insertion arcs.
+SWAPPED_FAILS := '^FAIL  handoff fsw.lef: obstructions on' '^FAIL  handoff pins.tcl: rx_data0\[1\] lies west' \
+                 '^FAIL  handoff gray_bus.txt: 12 buses, 1 missed' '^FAIL  handoff fsw.gds: 2 pins without their text'
+
 test-handoff:
 	@test -s $(HANDOFF_DIR)/fsw.lef || { echo "test-handoff: no $(HANDOFF_DIR), run make handoff"; exit 1; }
 	tests/cases/renamed_model.sh $(HANDOFF_DIR) $(BUILD)/handoff_renamed
 	@$(MAKE) --no-print-directory HANDOFF_DIR=$(BUILD)/handoff_renamed HANDOFF_WORK=$(BUILD)/handoff_renamed_work \
 	    check-handoff > $(BUILD)/handoff_renamed.txt 2>&1; \
 	status=$$?; $(call caught,test-handoff,$(BUILD)/handoff_renamed.txt,^FAIL  handoff fsw_func_slow_1p08V_125C.lib: no cell fsw)
+	python3 tests/cases/swapped_pins.py $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/handoff_swapped
+	@mkdir -p $(BUILD)/handoff_swapped_work
+	@$(MAKE) --no-print-directory -k HANDOFF_DIR=$(BUILD)/handoff_swapped HANDOFF_WORK=$(BUILD)/handoff_swapped_work \
+	    check-handoff-layout check-handoff-gds > $(BUILD)/handoff_swapped.txt 2>&1; \
+	status=$$?; grep '^FAIL' $(BUILD)/handoff_swapped.txt; \
+	if [ $$status -eq 0 ]; then echo "test-handoff: FAILED, the bad abstract and report passed"; exit 1; fi; \
+	for pattern in $(SWAPPED_FAILS); do \
+	    grep -q "$$pattern" $(BUILD)/handoff_swapped.txt \
+	        || { echo "test-handoff: FAILED, no line $$pattern, see $(BUILD)/handoff_swapped.txt"; exit 1; }; \
+	done; \
+	echo "test-handoff: bad abstract and report caught"
 	tests/cases/underated_model.sh $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/handoff_underated
 	@$(MAKE) --no-print-directory HANDOFF_DIR=$(BUILD)/handoff_underated HANDOFF_WORK=$(BUILD)/handoff_underated_work \
 	    HANDOFF_PORTS=$(HANDOFF_PORTS) compare-handoff > $(BUILD)/handoff_underated.txt 2>&1; \

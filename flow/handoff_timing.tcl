@@ -67,7 +67,8 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# The writer leaves the SDC's derates out of the clock-to-output arcs,
-# which then read 5% short late and 5% long early. The Makefile scales
-# them with derate_output_arcs.py on the way into the hand-off.
+# The writer leaves the SDC's derates out of the clock-to-output and
+# clock insertion arcs, which then read 5% short late and 5% long early.
+# The Makefile scales them with derate_model_arcs.py on the way into the
+# hand-off.
 write_timing_model -library_name fsw_$model -cell_name fsw $work_dir/fsw_$model.lib

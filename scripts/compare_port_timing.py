@@ -167,13 +167,17 @@ def model_figures(library, load):
             elif kind == "rising_edge":
                 delays = [tables[name] for name in ("cell_rise", "cell_fall") if name in tables]
                 found = [("output_max", max(delays)), ("output_min", min(delays))]
+            elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                clock = port
+                delays = [tables[name] for name in ("cell_rise", "cell_fall") if name in tables]
+                found = [("clock_tree_min", min(delays))] if kind.startswith("min") else [("clock_tree_max", max(delays))]
             else:
                 continue
             for figure, value in found:
                 key = (port, clock, figure)
                 if key not in figures:
                     figures[key] = value
-                elif figure in ("setup", "hold", "output_max"):
+                elif figure in ("setup", "hold", "output_max", "clock_tree_max"):
                     figures[key] = max(figures[key], value)
                 else:
                     figures[key] = min(figures[key], value)
@@ -212,6 +216,7 @@ GROUPS = [
     ("scan inputs", r"scan_(in|en)"),
     ("scan outputs", r"scan_out"),
     ("resets", r"(core|tx|rx)_rst_n"),
+    ("clock pins", r"(core|tx|rx|scan)_clk"),
 ]
 
 
@@ -254,8 +259,9 @@ def main():
         row = rows.setdefault((group, label, figure),
                               {"ports": 0, "model": None, "routed": None, "apart": 0.0, "worst": "", "slack": None})
         row["ports"] += 1
-        row["slack"] = slacks[key] if row["slack"] is None else min(row["slack"], slacks[key])
-        pick = min if figure in ("output_min",) else max
+        if slacks[key] == slacks[key]:
+            row["slack"] = slacks[key] if row["slack"] is None else min(row["slack"], slacks[key])
+        pick = min if figure in ("output_min", "clock_tree_min") else max
         row["model"] = model[key] if row["model"] is None else pick(row["model"], model[key])
         row["routed"] = value if row["routed"] is None else pick(row["routed"], value)
         if abs(difference) > abs(row["apart"]):
@@ -275,7 +281,8 @@ def main():
     lines = []
     for (group, clock, figure), row in sorted(rows.items()):
         lines.append(f"{group:24s} {clock:9s} {figure:11s} {row['ports']:4d} "
-                     f"{row['model']:9.3f} {row['routed']:10.3f} {row['apart']:+9.3f} {row['slack']:9.3f}  {row['worst']}")
+                     f"{row['model']:9.3f} {row['routed']:10.3f} {row['apart']:+9.3f} "
+                     f"{'--' if row['slack'] is None else format(row['slack'], '.3f'):>9s}  {row['worst']}")
     header = (f"{'group':24s} {'clock':9s} {'figure':11s} {'ports':>4s} {'model_ns':>9s} {'netlist_ns':>10s} "
               f"{'apart_ns':>9s} {'slack_ns':>9s}  farthest apart")
     print(f"port timing {name}, tolerance {options.tolerance:.3f} ns")

@@ -86,6 +86,30 @@ foreach port [get_ports *] {
     }
 }
 
+# Insertion delay of each clock from its pin to the earliest and latest
+# register, as the model's clock tree path arcs give it
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set port [get_full_name [lindex [$clock sources] 0]]
+    sta::redirect_string_begin
+    report_clock_latency -clock $clock -digits 6
+    set text [sta::redirect_string_end]
+    set early {}
+    set late {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*$} $line -> low high]} {
+            lappend early $low
+            lappend late $high
+        }
+    }
+    if {[llength $early] != 2} {
+        error "no rise and fall latency of $name in report_clock_latency"
+    }
+    puts $file "$port $port clock_tree_min [format %.4f [tcl::mathfunc::min {*}$early]] nan"
+    puts $file "$port $port clock_tree_max [format %.4f [tcl::mathfunc::max {*}$late]] nan"
+    incr count 2
+}
+
 # The local and scan budgets count from the mean clock arrival at the
 # registers, which a chip-level SDC must add to them.
 foreach clock [all_clocks] {

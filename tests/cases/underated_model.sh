@@ -5,7 +5,8 @@
 
 # Bad input for the port timing comparison: every view is linked from
 # the real hand-off except the slow functional model, which is the
-# writer's own, without the derates on its clock-to-output arcs.
+# writer's own, without the derates on its clock-to-output and clock
+# insertion arcs.
 set -e
 source_dir=$(realpath "$1")
 work_dir=$(realpath "$2")
