@@ -35,7 +35,7 @@ LEF abstract     ``fsw.lef``                 ``make handoff``:               rel
                                                                                           layers, ports of the netlist
 Liberty          ``fsw_func_<corner>.lib``,  ``make handoff``:               release run  OpenSTA reads all six, ``make
                  ``fsw_shift_<corner>.lib``  ``handoff_timing.tcl``,                      compare-handoff`` holds every port arc
-                                             ``derate_output_arcs.py``                    to the routed timing
+                                             ``derate_model_arcs.py``                     to the routed timing
 Netlist          ``fsw.v``                   ``make handoff``:               release run  OpenSTA links it, ``scan_chains.py``
                                              ``handoff_abstract.tcl``                     traces 8 chains through every scan flop
 SPEF             ``fsw_<corner>.spef``       ``make handoff``:               release run  OpenSTA: every driver of the netlist
@@ -124,14 +124,14 @@ following:
 - Clock pins have ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
   (the block's insertion delay), ``min_pulse_width`` and ``minimum_period``.
 
-The layout tool leaves the derates out of the clock-to-output arcs, which
-then read 5% short in the late group and 5% long in the early group. Its
-setup and hold arcs carry them. ``scripts/derate_output_arcs.py`` multiplies
-the delay tables of every clock-to-output arc by the SDC's late factor (1.05)
-or early factor (0.95), and leaves the transitions as they are. Because
-every cell and net delay on such a path is derated alike, the product is
-the derated arrival. The note at the head of each model records the
-scaling.
+The layout tool leaves the derates out of the clock-to-output arcs and the
+clock insertion arcs, which then read 5% short where they are late and 5%
+long where they are early. Its setup and hold arcs carry them.
+``scripts/derate_model_arcs.py`` multiplies the delay tables of those arcs by
+the SDC's late factor (1.05) or early factor (0.95), and leaves the
+transitions as they are. Because every cell and net delay on such a path is
+derated alike, the product is the derated arrival. The note at the head of
+each model records the scaling.
 
 3.3 Budgets at the chip
 -----------------------
@@ -180,6 +180,10 @@ same slack at the pin:
   less the data delay.
 - Clock to output, late and early, is the arrival at the pin after the clock
   edge at the clock's own pin.
+- Insertion delay, least and greatest, is the clock's arrival at its earliest
+  and its latest register or latch after the edge at its pin, as OpenSTA's
+  ``report_clock_latency`` gives it. It is held to the model's
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
 ``make compare-handoff`` reads each model's tables at an ideal clock and
 data edge and at the SDC's output load of 20 fF, and fails when a figure and
@@ -199,90 +203,115 @@ The port figures were measured by ``make handoff`` on a copy of run 04's
 routed database (commit acec1bd), whose layout the design has kept since.
 Each row gives a group
 of ports. A setup or hold figure is the largest of the group, a late
-clock-to-output time the largest and an early one the smallest. The
+clock-to-output time or greatest insertion delay the largest and an early
+time or least insertion delay the smallest. The
 difference is the largest of the group between a port's model figure and its
 routed figure, and the slack is the group's worst with the SDC's budgets.
-All 3,486 figures lie within 6 ps of their arcs.
+All 3,528 figures lie within 6 ps of their arcs.
 
 The functional models are compared in the table below.
 
-=======  =====================  =========  ============  =====  ==========  ===========  ==========  ==========
-Corner   Ports                  Clock      Figure        Count  Model (ns)  Routed (ns)  Apart (ps)  Slack (ns)
-=======  =====================  =========  ============  =====  ==========  ===========  ==========  ==========
-slow     receive lane inputs    rx_clk0-3  hold          72     -0.005      0.001        -6          0.349
-slow     receive lane inputs    rx_clk0-3  setup         72     1.311       1.311        0           2.848
-slow     transmit lane outputs  tx_clk     late output   72     2.419       2.419        1           2.140
-slow     transmit lane outputs  tx_clk     early output  72     1.479       1.479        -1          1.429
-slow     local port inputs      core_clk   hold          67     1.111       1.112        5           0.359
-slow     local port inputs      core_clk   setup         67     0.589       0.589        1           2.264
-slow     local port outputs     core_clk   late output   67     3.679       3.676        3           2.539
-slow     local port outputs     core_clk   early output  67     2.224       2.225        -1          0.654
-slow     scan outputs           core_clk   late output   8      3.647       3.645        3           2.571
-slow     scan outputs           core_clk   early output  8      2.319       2.319        1           0.748
-typical  receive lane inputs    rx_clk0-3  hold          72     -0.000      0.003        -4          0.347
-typical  receive lane inputs    rx_clk0-3  setup         72     0.814       0.814        0           3.345
-typical  transmit lane outputs  tx_clk     late output   72     1.507       1.508        -1          3.051
-typical  transmit lane outputs  tx_clk     early output  72     0.962       0.962        1           0.912
-typical  local port inputs      core_clk   hold          67     0.733       0.735        2           0.195
-typical  local port inputs      core_clk   setup         67     0.260       0.260        0           3.190
-typical  local port outputs     core_clk   late output   67     2.252       2.254        -2          3.365
-typical  local port outputs     core_clk   early output  67     1.393       1.393        1           0.363
-typical  scan outputs           core_clk   late output   8      2.267       2.268        -1          3.350
-typical  scan outputs           core_clk   early output  8      1.455       1.455        1           0.426
-fast     receive lane inputs    rx_clk0-3  hold          72     -0.005      -0.003       -2          0.353
-fast     receive lane inputs    rx_clk0-3  setup         72     0.538       0.538        0           3.621
-fast     transmit lane outputs  tx_clk     late output   72     0.994       0.994        0           3.565
-fast     transmit lane outputs  tx_clk     early output  72     0.670       0.670        1           0.620
-fast     local port inputs      core_clk   hold          67     0.529       0.529        2           0.101
-fast     local port inputs      core_clk   setup         67     0.073       0.074        -1          3.709
-fast     local port outputs     core_clk   late output   67     1.456       1.456        1           3.829
-fast     local port outputs     core_clk   early output  67     0.929       0.928        1           0.199
-fast     scan outputs           core_clk   late output   8      1.493       1.492        1           3.794
-fast     scan outputs           core_clk   early output  8      0.981       0.981        1           0.251
-=======  =====================  =========  ============  =====  ==========  ===========  ==========  ==========
+=======  =====================  =========  ==================  =====  ==========  ===========  ==========  ==========
+Corner   Ports                  Clock      Figure              Count  Model (ns)  Routed (ns)  Apart (ps)  Slack (ns)
+=======  =====================  =========  ==================  =====  ==========  ===========  ==========  ==========
+slow     clock pins             core_clk   greatest insertion  1      1.820       1.821        0
+slow     clock pins             core_clk   least insertion     1      1.180       1.180        0
+slow     clock pins             rx_clk0-3  greatest insertion  4      1.689       1.690        -1
+slow     clock pins             rx_clk0-3  least insertion     4      0.699       0.699        0
+slow     clock pins             tx_clk     greatest insertion  1      1.016       1.016        0
+slow     clock pins             tx_clk     least insertion     1      0.801       0.801        0
+slow     receive lane inputs    rx_clk0-3  hold                72     -0.005      0.001        -6          0.349
+slow     receive lane inputs    rx_clk0-3  setup               72     1.311       1.311        0           2.848
+slow     transmit lane outputs  tx_clk     late output         72     2.419       2.419        1           2.140
+slow     transmit lane outputs  tx_clk     early output        72     1.479       1.479        -1          1.429
+slow     local port inputs      core_clk   hold                67     1.111       1.112        5           0.359
+slow     local port inputs      core_clk   setup               67     0.589       0.589        1           2.264
+slow     local port outputs     core_clk   late output         67     3.679       3.676        3           2.539
+slow     local port outputs     core_clk   early output        67     2.224       2.225        -1          0.654
+slow     scan outputs           core_clk   late output         8      3.647       3.645        3           2.571
+slow     scan outputs           core_clk   early output        8      2.319       2.319        1           0.748
+typical  clock pins             core_clk   greatest insertion  1      1.178       1.178        0
+typical  clock pins             core_clk   least insertion     1      0.760       0.759        0
+typical  clock pins             rx_clk0-3  greatest insertion  4      1.076       1.075        0
+typical  clock pins             rx_clk0-3  least insertion     4      0.438       0.438        0
+typical  clock pins             tx_clk     greatest insertion  1      0.685       0.684        0
+typical  clock pins             tx_clk     least insertion     1      0.542       0.541        0
+typical  receive lane inputs    rx_clk0-3  hold                72     -0.000      0.003        -4          0.347
+typical  receive lane inputs    rx_clk0-3  setup               72     0.814       0.814        0           3.345
+typical  transmit lane outputs  tx_clk     late output         72     1.507       1.508        -1          3.051
+typical  transmit lane outputs  tx_clk     early output        72     0.962       0.962        1           0.912
+typical  local port inputs      core_clk   hold                67     0.733       0.735        2           0.195
+typical  local port inputs      core_clk   setup               67     0.260       0.260        0           3.190
+typical  local port outputs     core_clk   late output         67     2.252       2.254        -2          3.365
+typical  local port outputs     core_clk   early output        67     1.393       1.393        1           0.363
+typical  scan outputs           core_clk   late output         8      2.267       2.268        -1          3.350
+typical  scan outputs           core_clk   early output        8      1.455       1.455        1           0.426
+fast     clock pins             core_clk   greatest insertion  1      0.807       0.806        0
+fast     clock pins             core_clk   least insertion     1      0.526       0.526        0
+fast     clock pins             rx_clk0-3  greatest insertion  4      0.729       0.729        -1
+fast     clock pins             rx_clk0-3  least insertion     4      0.294       0.293        0
+fast     clock pins             tx_clk     greatest insertion  1      0.497       0.496        0
+fast     clock pins             tx_clk     least insertion     1      0.398       0.397        0
+fast     receive lane inputs    rx_clk0-3  hold                72     -0.005      -0.003       -2          0.353
+fast     receive lane inputs    rx_clk0-3  setup               72     0.538       0.538        0           3.621
+fast     transmit lane outputs  tx_clk     late output         72     0.994       0.994        0           3.565
+fast     transmit lane outputs  tx_clk     early output        72     0.670       0.670        1           0.620
+fast     local port inputs      core_clk   hold                67     0.529       0.529        2           0.101
+fast     local port inputs      core_clk   setup               67     0.073       0.074        -1          3.709
+fast     local port outputs     core_clk   late output         67     1.456       1.456        1           3.829
+fast     local port outputs     core_clk   early output        67     0.929       0.928        1           0.199
+fast     scan outputs           core_clk   late output         8      1.493       1.492        1           3.794
+fast     scan outputs           core_clk   early output        8      0.981       0.981        1           0.251
+=======  =====================  =========  ==================  =====  ==========  ===========  ==========  ==========
 
 The shift models are compared in the table below.
 
-=======  =====================  ========  ============  =====  ==========  ===========  ==========  ==========
-Corner   Ports                  Clock     Figure        Count  Model (ns)  Routed (ns)  Apart (ps)  Slack (ns)
-=======  =====================  ========  ============  =====  ==========  ===========  ==========  ==========
-slow     receive lane inputs    scan_clk  hold          72     1.636       1.641        -6          0.781
-slow     receive lane inputs    scan_clk  setup         72     0.149       0.150        -1          25.918
-slow     transmit lane outputs  scan_clk  late output   72     4.082       4.082        2           27.450
-slow     transmit lane outputs  scan_clk  early output  72     2.985       2.984        -3          0.462
-slow     local port inputs      scan_clk  hold          67     2.170       2.170        5           0.252
-slow     local port inputs      scan_clk  setup         67     -0.369      -0.369       1           26.436
-slow     local port outputs     scan_clk  late output   67     4.735       4.734        -1          26.798
-slow     local port outputs     scan_clk  early output  67     3.182       3.182        1           0.660
-slow     scan inputs            scan_clk  hold          9      2.023       2.027        -6          0.394
-slow     scan inputs            scan_clk  setup         9      3.030       3.030        -1          23.038
-slow     scan outputs           scan_clk  late output   8      4.703       4.703        -1          26.830
-slow     scan outputs           scan_clk  early output  8      3.277       3.276        1           0.755
-typical  receive lane inputs    scan_clk  hold          72     1.045       1.047        -2          0.474
-typical  receive lane inputs    scan_clk  setup         72     0.068       0.070        -2          26.992
-typical  transmit lane outputs  scan_clk  late output   72     2.572       2.571        1           27.967
-typical  transmit lane outputs  scan_clk  early output  72     1.925       1.924        2           0.302
-typical  local port inputs      scan_clk  hold          67     1.390       1.389        4           0.132
-typical  local port inputs      scan_clk  setup         67     -0.334      -0.332       -2          27.394
-typical  local port outputs     scan_clk  late output   67     2.909       2.908        1           27.630
-typical  local port outputs     scan_clk  early output  67     1.987       1.985        2           0.364
-typical  scan inputs            scan_clk  hold          9      1.289       1.290        -2          0.231
-typical  scan inputs            scan_clk  setup         9      1.777       1.779        -2          25.282
-typical  scan outputs           scan_clk  late output   8      2.924       2.923        1           27.616
-typical  scan outputs           scan_clk  early output  8      2.049       2.047        3           0.426
-fast     receive lane inputs    scan_clk  hold          72     0.704       0.705        -2          0.316
-fast     receive lane inputs    scan_clk  setup         72     0.026       0.027        -1          27.589
-fast     transmit lane outputs  scan_clk  late output   72     1.719       1.719        1           28.265
-fast     transmit lane outputs  scan_clk  early output  72     1.327       1.326        1           0.205
-fast     local port inputs      scan_clk  hold          67     0.962       0.961        2           0.060
-fast     local port inputs      scan_clk  setup         67     -0.318      -0.318       -1          27.933
-fast     local port outputs     scan_clk  late output   67     1.889       1.889        1           28.096
-fast     local port outputs     scan_clk  early output  67     1.320       1.319        1           0.199
-fast     scan inputs            scan_clk  hold          9      0.905       0.906        -1          0.115
-fast     scan inputs            scan_clk  setup         9      1.015       1.016        -1          26.600
-fast     scan outputs           scan_clk  late output   8      1.925       1.924        1           28.060
-fast     scan outputs           scan_clk  early output  8      1.373       1.372        1           0.251
-=======  =====================  ========  ============  =====  ==========  ===========  ==========  ==========
+=======  =====================  ========  ==================  =====  ==========  ===========  ==========  ==========
+Corner   Ports                  Clock     Figure              Count  Model (ns)  Routed (ns)  Apart (ps)  Slack (ns)
+=======  =====================  ========  ==================  =====  ==========  ===========  ==========  ==========
+slow     clock pins             scan_clk  greatest insertion  1      2.897       2.901        -5
+slow     clock pins             scan_clk  least insertion     1      2.137       2.137        0
+slow     receive lane inputs    scan_clk  hold                72     1.636       1.641        -6          0.781
+slow     receive lane inputs    scan_clk  setup               72     0.149       0.150        -1          25.918
+slow     transmit lane outputs  scan_clk  late output         72     4.082       4.082        2           27.450
+slow     transmit lane outputs  scan_clk  early output        72     2.985       2.984        -3          0.462
+slow     local port inputs      scan_clk  hold                67     2.170       2.170        5           0.252
+slow     local port inputs      scan_clk  setup               67     -0.369      -0.369       1           26.436
+slow     local port outputs     scan_clk  late output         67     4.735       4.734        -1          26.798
+slow     local port outputs     scan_clk  early output        67     3.182       3.182        1           0.660
+slow     scan inputs            scan_clk  hold                9      2.023       2.027        -6          0.394
+slow     scan inputs            scan_clk  setup               9      3.030       3.030        -1          23.038
+slow     scan outputs           scan_clk  late output         8      4.703       4.703        -1          26.830
+slow     scan outputs           scan_clk  early output        8      3.277       3.276        1           0.755
+typical  clock pins             scan_clk  greatest insertion  1      1.874       1.874        0
+typical  clock pins             scan_clk  least insertion     1      1.354       1.352        2
+typical  receive lane inputs    scan_clk  hold                72     1.045       1.047        -2          0.474
+typical  receive lane inputs    scan_clk  setup               72     0.068       0.070        -2          26.992
+typical  transmit lane outputs  scan_clk  late output         72     2.572       2.571        1           27.967
+typical  transmit lane outputs  scan_clk  early output        72     1.925       1.924        2           0.302
+typical  local port inputs      scan_clk  hold                67     1.390       1.389        4           0.132
+typical  local port inputs      scan_clk  setup               67     -0.334      -0.332       -2          27.394
+typical  local port outputs     scan_clk  late output         67     2.909       2.908        1           27.630
+typical  local port outputs     scan_clk  early output        67     1.987       1.985        2           0.364
+typical  scan inputs            scan_clk  hold                9      1.289       1.290        -2          0.231
+typical  scan inputs            scan_clk  setup               9      1.777       1.779        -2          25.282
+typical  scan outputs           scan_clk  late output         8      2.924       2.923        1           27.616
+typical  scan outputs           scan_clk  early output        8      2.049       2.047        3           0.426
+fast     clock pins             scan_clk  greatest insertion  1      1.283       1.283        0
+fast     clock pins             scan_clk  least insertion     1      0.918       0.917        1
+fast     receive lane inputs    scan_clk  hold                72     0.704       0.705        -2          0.316
+fast     receive lane inputs    scan_clk  setup               72     0.026       0.027        -1          27.589
+fast     transmit lane outputs  scan_clk  late output         72     1.719       1.719        1           28.265
+fast     transmit lane outputs  scan_clk  early output        72     1.327       1.326        1           0.205
+fast     local port inputs      scan_clk  hold                67     0.962       0.961        2           0.060
+fast     local port inputs      scan_clk  setup               67     -0.318      -0.318       -1          27.933
+fast     local port outputs     scan_clk  late output         67     1.889       1.889        1           28.096
+fast     local port outputs     scan_clk  early output        67     1.320       1.319        1           0.199
+fast     scan inputs            scan_clk  hold                9      0.905       0.906        -1          0.115
+fast     scan inputs            scan_clk  setup               9      1.015       1.016        -1          26.600
+fast     scan outputs           scan_clk  late output         8      1.925       1.924        1           28.060
+fast     scan outputs           scan_clk  early output        8      1.373       1.372        1           0.251
+=======  =====================  ========  ==================  =====  ==========  ===========  ==========  ==========
 
 5 Parasitics
 ============
@@ -299,10 +328,10 @@ The worst port slack of each group in the hand-off timing agrees with the
 sign-off timing of run 04 to within 31 ps in both modes and at every corner.
 What is left comes from the driving cell that the block's SDC puts on every
 input, clocks included, which the sign-off timing keeps and the hand-off
-timing leaves to the chip. It makes the hand-off setup slack of inputs
-larger and their hold slack smaller, and moves the transmit outputs, whose
-clock ``tx_clk`` has the driver too. The outputs timed against a mean clock
-arrival agree exactly. The functional mode at the slow corner is shown in
+timing leaves to the chip. The driver delays each input's data and each
+clock by its own amount, which moves the slack of the inputs and of the
+transmit outputs. The outputs timed against a mean clock arrival see the
+same delay at both ends and agree exactly. The functional mode at the slow corner is shown in
 the table below.
 
 =====================  ============  ================  =================
@@ -321,12 +350,12 @@ local port outputs     hold          0.654             0.654
 6 Not covered
 =============
 
-The clock insertion and pulse-width arcs of the models and the setup arcs of
-the reset ports are not compared with the routed timing. The abstract and the
+The pulse-width and period arcs of the models and the setup arcs of the
+reset ports are not compared with the routed timing. The abstract and the
 GDS are compared with each other and with the netlist, and the GDS is the
 file that the sign-off DRC and LVS of the run read (the same SHA-256 in
 ``fsw_source.txt``), but neither DRC nor LVS runs on the hand-off itself.
 The kit's extra DRC rules and its density rules were not run. The Gray-bus
 report is taken as ``make gray-bus`` writes it, from the layout tool's own
-extraction, not from the hand-off parasitics. The GDS check needs the
-``gdstk`` package of PyPI.
+extraction, not from the hand-off parasitics. The GDS check needs the Python
+package ``gdstk``.
