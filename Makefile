@@ -109,7 +109,7 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw.feeds.toml
 	signoff run signoff/fsw.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw; status=$$?; \
-	$(MAKE) -k own-checks test-own-checks handoff || status=1; \
+	$(MAKE) -k own-checks test-own-checks handoff test-handoff || status=1; \
 	exit $$status
 
 # The release run: the same, with the sign-off command's release bars, so
