@@ -113,11 +113,22 @@ module link_retry #(
     // is applied. The flag clears only then, so a clear flag also means
     // that the guard has run out.
     reg  guard_done;
+    reg  init_run;
+
+    // Replays after INIT and INIT_ACK
+    // While up, an INIT from a restarted peer always replays, and any
+    // other INIT only when it opens a run of INITs. The peer repeats INIT
+    // every 32 cycles until our INIT_ACK reaches it, and each repeat would
+    // cut the frame again for a whole round trip. An INIT_ACK replays
+    // only as it brings the link up. Every other INIT and INIT_ACK is an
+    // ack word.
+    wire init_opens     = peer_init_valid & link_up & (init_restart | ~init_run);
+    wire init_brings_up = peer_init_ack_valid & ~link_up;
 
     wire adopt          = peer_init_ack_valid & restart & guard_done;
     wire adopt_numbers  = adopt & ~init_restart;
-    wire init_from_base = init_word & ~restart & init_restart;
-    wire init_plain     = init_word & ~restart & ~init_restart;
+    wire init_from_base = (init_opens | init_brings_up) & ~restart & init_restart;
+    wire init_plain     = (init_opens | init_brings_up) & ~restart & ~init_restart;
     wire init_ack_apply = init_plain & init_in_window;
 
     // An INIT or INIT_ACK restarts from base even when the frame being
@@ -126,7 +137,7 @@ module link_retry #(
     wire init_replay    = init_from_base | init_plain;
 
     // plain ack and credit, from headers and the other control words
-    wire ack_event  = peer_ack_valid & link_up & ~peer_nack_valid & ~init_word;
+    wire ack_event  = peer_ack_valid & link_up & ~peer_nack_valid & ~init_replay;
     wire ack_accept = ack_event & ack_in_window;
 
     // replay time-out
@@ -165,7 +176,7 @@ module link_retry #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             credit <= {CREDIT_BITS{1'b0}};
-        else if (adopt | init_from_base | init_ack_apply | nack_accept | ack_accept)
+        else if (adopt_numbers | init_ack_apply | nack_accept | ack_accept)
             credit <= peer_credit;
     end
 
@@ -239,6 +250,21 @@ module link_retry #(
             restart <= 1'b1;
         else if (adopt)
             restart <= 1'b0;
+    end
+
+    // A run of INITs ends at any other word with an ack, and INIT_ACK
+    // words within it are replies to our own INITs. The peer's first
+    // word after it comes up is the ABORT of its own replay, so a
+    // second loss of alignment after that opens a new run.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            init_run <= 1'b0;
+        else if (~link_up)
+            init_run <= 1'b0;
+        else if (peer_init_valid)
+            init_run <= ~init_restart;
+        else if (peer_ack_valid & ~peer_init_ack_valid)
+            init_run <= 1'b0;
     end
 
     // Guard after a core reset

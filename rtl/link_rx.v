@@ -378,11 +378,16 @@ module link_rx #(
     // header's are dropped, so that peer credit never steps back.
     wire header_apply = frame_accepted & ~trailer_overtaken;
 
+    // A sender whose numbers were cleared by a core reset sets restart in
+    // every control word. Its ack and credit are not applied, because an
+    // ack of 0 can lie inside our window and release frames never received.
+    wire control_ack = control_good & ~word_data[24];
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             trailer_overtaken <= 1'b0;
         else
-            trailer_overtaken <= control_good & stage1_valid & stage1_last;
+            trailer_overtaken <= control_ack & stage1_valid & stage1_last;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -396,7 +401,7 @@ module link_rx #(
             peer_seq            <= 8'd0;
             peer_restart        <= 1'b0;
         end else begin
-            peer_ack_valid      <= control_good | header_apply;
+            peer_ack_valid      <= control_ack | header_apply;
             peer_nack_valid     <= control_good & type_nack;
             peer_init_valid     <= control_good & type_init;
             peer_init_ack_valid <= control_good & type_init_ack;

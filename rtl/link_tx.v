@@ -170,6 +170,11 @@ module link_tx #(
     wire align_overdue = align_count >= ALIGN_OVERDUE;
     wire init_wrap = ~up & (init_timer == 5'd31);
 
+    // INIT only once the lanes are aligned, since the peer replays on
+    // the first INIT of a run and only an aligned receiver can take
+    // that replay. A link that is down sends ALIGN words alone.
+    wire initializing = state == STATE_INIT;
+
     // A due ALIGN waits until the first word of a replay is written,
     // unless an INIT or INIT_ACK started the replay (see sel_urgent).
     reg  replay_urgent;
@@ -186,7 +191,7 @@ module link_tx #(
     wire want_nack     = nack_request;
     wire want_init_ack = init_ack_request;
     wire want_align    = ~frame_open & ~align_hold & (align_request | align_due);
-    wire want_init     = ~frame_open & ~up & init_request;
+    wire want_init     = ~frame_open & initializing & init_request;
     wire want_ack      = ~frame_open & up & line_free & ~wr_carries & (ack_request | (expected != last_ack));
     wire want_credit   = ~frame_open & up & line_free & ~wr_carries & (credit_out != last_credit);
     wire want_idle     = line_free & (idle_count == IDLE_DUE);
@@ -224,9 +229,11 @@ module link_tx #(
                          | ({8{pick_credit}}   & TYPE_CREDIT)
                          | ({8{pick_idle}}     & TYPE_IDLE);
 
+    // Every control word carries the restart flag, the ABORT after a
+    // core reset included.
     wire        init_type   = pick_init | pick_init_ack;
-    wire [55:0] ctl_body    = {credit_field, 7'd0, init_type & restart, init_type ? base_seq : 8'd0, expected, type_code};
-    wire [55:0] abort_body  = {credit_field, 7'd0, 1'b0, 8'd0, expected, TYPE_ABORT};
+    wire [55:0] ctl_body    = {credit_field, 7'd0, restart, init_type ? base_seq : 8'd0, expected, type_code};
+    wire [55:0] abort_body  = {credit_field, 7'd0, restart, 8'd0, expected, TYPE_ABORT};
     wire [7:0]  ctl_crc;
     wire [7:0]  abort_crc;
 
@@ -403,7 +410,9 @@ module link_tx #(
     wire       room_any  = fifo_ready & ~room[5] & (room[4:0] != 5'd0);
     wire       room_safe = fifo_ready & ~room[5] & (room[4:0] >= 5'd4);
 
-    wire ctl_high = ctl_valid & (ctl_is_nack | ctl_is_init_ack);
+    // An INIT_ACK that no replay cut its way for waits for the trailer,
+    // because the peer ends its frame on it.
+    wire ctl_high = ctl_valid & (ctl_is_nack | (ctl_is_init_ack & ~frame_open));
     wire ctl_gap  = ctl_valid & (ctl_is_align | (ctl_is_init & ~up));
     wire ctl_late = ctl_valid & (ctl_is_ack | ctl_is_credit);
     wire ctl_low  = ctl_valid & ctl_is_idle;
@@ -673,7 +682,7 @@ module link_tx #(
             else if (ctl_consume & ctl_is_align)
                 align_request <= 1'b0;
 
-            if (init_wrap)
+            if (init_wrap & initializing)
                 init_request <= 1'b1;
             else if (up | (ctl_consume & ctl_is_init))
                 init_request <= 1'b0;
@@ -686,12 +695,15 @@ module link_tx #(
     end
 
     // Ack and credit last sent, taken from the written word, where
-    // headers and control words hold them in the same bits
+    // headers and control words hold them in the same bits. A word with
+    // restart set does not count, since the peer ignores its fields.
+    wire wr_restart = wr_k[0] & wr_data[24];
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             last_ack    <= 8'd0;
             last_credit <= {CREDIT_BITS{1'b0}};
-        end else if (wr_carries & fifo_ready) begin
+        end else if (wr_carries & fifo_ready & ~wr_restart) begin
             last_ack    <= wr_data[15:8];
             last_credit <= wr_data[32 +: CREDIT_BITS];
         end
