@@ -143,3 +143,40 @@ testbench's plusargs (``+test=NAME``).
        their lane's mean. The rest of the hold shortfall is repaired with
        delay cells on the data, which has about 4 ns of setup slack.
      - clock-tree report (own script), sign-off clocks check
+
+2 Review of the changed architecture
+====================================
+
+The plan as changed after the first full pass (A1, A2 and the protocol fixes
+of the second review) was reviewed again in the same way. Its findings are
+listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The far end is up with base 250 and next 4 when a core reset clears
+       our numbers. The ack 0 of our INIT, and of the ABORT after the reset,
+       lies in its window and releases frames 250 to 255, which are never
+       delivered.
+     - high
+     - Every control word sent while the restart flag is set carries restart,
+       and its ack and credit are never applied (specification sections 4.4
+       and 5.5).
+     - handshake (a reset of either end with the window across 0), link
+       protocol model (link_wrap)
+   * - C4
+     - After a realignment at a 690-cycle round trip, the 21 INIT and INIT_ACK
+       words that follow the first each restart a replay, 32 cycles apart, so
+       no frame passes for a second round trip.
+     - low
+     - INIT only once the lanes are aligned, one replay for a run of INITs,
+       and an INIT_ACK replays only as it brings the link up (section 5.5).
+       First frame within R + 120 and R + d + 120 cycles (section 5.6).
+     - handshake (switch realigning, far end initializing again)

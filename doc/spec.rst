@@ -187,14 +187,19 @@ Bits       Field       Meaning
 15:8       ack         The sender's receive side next expected sequence number
 23:16      seq         INIT and INIT_ACK: the sender's oldest unacknowledged
                        sequence number. Others: 0
-24         restart     INIT and INIT_ACK: the sender's numbers are not valid
-                       (set by a core reset). Others: 0
+24         restart     The sender's numbers are not valid: set in every
+                       control word while the sender's restart flag is set
+                       (section 5.5)
 55:32      credit      As in the header
 63:56      crc8        CRC-8 over bits 55:0 (section 4.5)
 =========  ==========  =====================================================
 
-The types are listed below. Every type carries valid ack and credit fields, and
-a receiver that is up applies them the same way whatever the type.
+The types are listed below. Every type carries valid ack and credit fields
+unless restart is set, and a receiver that is up applies them the same way
+whatever the type, within the rules of section 5.5 for INIT and INIT_ACK. The
+ack and credit of a word with restart set are never applied, because after a
+core reset its ack is 0, which can lie inside the far end's window and would
+release frames that were never received.
 
 ========  =======  ==============================================================
 Type      Code     Sent
@@ -203,8 +208,8 @@ IDLE      8'h3C    After 256 core cycles in which no other word was sent
 ACK       8'h5C    When the ack to send has changed and no frame can be started
 CREDIT    8'hF7    When only the credit to send has changed and no frame can be started
 NACK      8'h7C    At once on a receive error (section 5.3), also inside a frame
-INIT      8'h9C    During initialization, every 32 core cycles after an ALIGN word
-INIT_ACK  8'hDC    Once in reply to each INIT received, after cutting the frame being sent
+INIT      8'h9C    While initializing, every 32 core cycles after an ALIGN word
+INIT_ACK  8'hDC    Once in reply to each INIT received, between frames (section 5.5)
 ABORT     8'hFC    To cut the frame being sent, before a replay
 ========  =======  ==============================================================
 
@@ -313,18 +318,32 @@ A link is down while its lanes are not aligned, initializing once they are,
 and up after the handshake below. A core reset sets ``expected``, ``base``,
 ``next`` and ``send`` to 0 and sets the link's ``restart`` flag.
 
-* Down and initializing: the transmitter sends an ALIGN word and an INIT word
-  every 32 core cycles, and no frames.
-* Every INIT received is answered by one INIT_ACK, in any state.
+* Down: the transmitter sends an ALIGN word every 32 core cycles, and no
+  frames.
+* Initializing: the transmitter sends an ALIGN word and an INIT word every 32
+  core cycles, and no frames. INIT waits for alignment, because the far end
+  replays only for the first INIT of a run (below), and only an aligned
+  receiver can take that replay.
+* Every INIT received is answered by one INIT_ACK, in any state. The INIT_ACK
+  follows the ABORT when the INIT starts a replay, and otherwise waits until
+  the frame being sent has ended, because the receiver ends its frame on it.
 * An INIT_ACK received while initializing makes the link up.
 * An INIT received while up does not change the state.
 * For 2,048 core cycles after a core reset, INIT and INIT_ACK words are
   answered but their fields are ignored and they change no state. Words that
   the far end sent before it saw the reset are then off the line, since the
   acknowledgment round trip is at most 6 us (690 cycles).
+* While its restart flag is set, a side sets ``restart`` in every control word
+  that it sends, the ABORT that follows the reset included, and the far end
+  applies neither their ack nor their credit (section 4.4).
 
-On every INIT or INIT_ACK received, its fields (``p_ack``, ``p_seq``, ``p_restart``)
-are applied in this order.
+A run of INITs is the INIT words that a receiver takes with no other word
+that carries an ack between them (ABORT, NACK, ACK, CREDIT, IDLE, or a header
+applied at its trailer). INIT_ACK words may stand inside a run, an INIT with
+``restart`` set ends it, and so does the link leaving up.
+
+On every INIT or INIT_ACK received, its fields (``p_ack``, ``p_seq``,
+``p_restart``) are applied in this order.
 
 1. If the own restart flag is set, only an INIT_ACK is applied: unless
    ``p_restart`` is set, ``expected = p_seq`` and ``base = next = send = p_ack``.
@@ -332,12 +351,14 @@ are applied in this order.
    are not applied, because frames that this side sent before its reset may
    still be on the line behind it, and only a reply to this side's own INIT
    counts them.
-2. Else, if ``p_restart`` is set: ``send = base`` (replay from base).
-3. Else: ``p_ack`` is applied as an ack, and ``send = base``.
-
-Rules 2 and 3 also act on an INIT_ACK that arrives while up, in reply to an
-earlier INIT, so the first few frame times after initialization can carry
-replays. This costs line time once and loses nothing.
+2. Else, if ``p_restart`` is set, an INIT received while up and an INIT_ACK that
+   makes the link up start a replay from base (``send = base``). Their ack and
+   credit are ignored.
+3. Else, an INIT received while up that opens a run, and an INIT_ACK that makes
+   the link up, apply ``p_ack`` as an ack and then start a replay from base.
+4. Any other INIT or INIT_ACK received while up applies ``p_ack`` and its
+   credit as an ACK word does, and starts no replay. An INIT received while not
+   up is only answered.
 
 So a loss of alignment or a lane reset delivers every frame exactly once, since
 the far end replays from the receiver's ``expected`` and the receiver keeps it.
@@ -345,6 +366,56 @@ After a core reset the reset side takes its numbers from the far end, and the
 far end replays its unacknowledged frames. Frames that had been committed into
 the reset side's queues but not yet delivered are lost, and frames that it had
 delivered but not yet acknowledged can be delivered twice.
+
+One replay for a run is enough, and no later INIT of the run can need one. An
+initializing side repeats INIT until the first INIT_ACK reaches it, so a run
+lasts one round trip, about 22 INITs at 690 cycles. All of them leave before
+that side is up, so they carry the same ``expected``, and the replay that the
+first one started follows the first INIT_ACK, on which the side comes up.
+Replaying for each repeat would cut the far end's frame every 32 cycles, and no
+frame (59 cycles) would pass for a second round trip. An INIT_ACK received
+while up answers an INIT sent before the link came up, so it reports no loss
+either. A second loss of alignment after the side has come up always opens a
+new run, because its first word after coming up is the ABORT of its own replay
+(rule 3), which ends the run at the far end. If instead the first INIT_ACK is
+damaged, or alignment is lost again before the link is up, the side comes up on
+a later INIT_ACK, and the frames that follow it continue the far end's replay.
+Its receiver then sees a frame ahead of ``expected`` and sends NACK(expected)
+(section 5.3), or the far end's replay time-out resends from base, so the
+first frame comes up to a round trip or one time-out later and none is lost.
+
+5.6 First frame after initialization
+------------------------------------
+
+When one side initializes (after a loss of alignment, a lane reset or
+``tx_rst_n``) and the far end stays up, the first frame is accepted in each
+direction within the bounds below, counted from the moment the side's lanes
+are aligned. R is the acknowledgment round trip in core cycles, at most 690,
+and d is the one-way delay from the initializing side to the far end, at most
+R. The steps are listed in the table.
+
+======================================================  ========  ==========
+Step                                                    Toward    Away
+======================================================  ========  ==========
+ALIGN, then INIT, at the next 32-cycle mark             34        34
+INIT to the far end and its INIT_ACK back               R         R
+Far end decodes the INIT, writes ABORT and INIT_ACK     5         5
+Replayed header after the INIT_ACK (section 10)         5
+Side decodes the INIT_ACK, writes ABORT and header                10
+Frame of 32 link words at 0.544 words per cycle         59        59
+Frame to the far end                                              d
+Receiver decision at the trailer                        6         6
+Total                                                   R + 109   R + d + 114
+======================================================  ========  ==========
+
+The bounds are R + 120 cycles toward the initializing side (810 cycles, 7.0
+us, at a 6 us round trip) and R + d + 120 cycles away from it, at most 2R +
+120 (1,500 cycles, 13.0 us). The bench run ``handshake`` checks both at a 6 us
+round trip, with the line delay on the switch's transmit side (d close to R),
+once with the switch realigning and once with the far end initializing again
+with its lanes aligned. On commit 54f937f it measured 777 and 1,446 cycles in
+the first case and 766 and 783 in the second. With a replay for every INIT,
+as first specified, the first case took 1,473 and 2,147 cycles.
 
 6 Switch
 ========
@@ -615,9 +686,9 @@ replayed word goes ahead of every control word but the ABORT. An ALIGN word
 that is due waits until the first replayed word has been written. A replay
 started by an INIT or INIT_ACK is the exception: the INIT_ACK reply and a due
 ALIGN go first, because the far end counts frame words only after the
-INIT_ACK, and a far end that has lost alignment sends INIT every 32 cycles
-and would otherwise never see an ALIGN. The 8-cycle bound applies to NACK
-replays. An assertion checks the bound.
+INIT_ACK, and a far end restarted by a core reset sends INIT every 32 cycles,
+each of which starts a replay, so a waiting ALIGN would never be sent. The
+8-cycle bound applies to NACK replays. An assertion checks the bound.
 
 link_rx registers its decode, so a NACK word read from the elastic buffer in
 cycle 1 reaches link_retry at the end of cycle 3, and the first replayed word
@@ -630,22 +701,31 @@ The rules of sections 5 and 10 were checked with two explicit-state models
 (formal/README.rst): a message model of the link protocol (sequence numbers
 modulo 4 with a window of 2, one VC, one line fault and one link event per
 run), and a cycle model of the replay loop. They found five cases, each now
-fixed in the rules above and run as a testbench case.
+fixed in the rules above and run as a testbench case. Case C1 of the design
+review was added to the message model afterwards, from a start with both ends
+up and their numbers at 2, so that the window can span 0. The rules for runs
+of INITs of section 5.5 (case C4) are in the model too, which shows that they
+lose and repeat no frame, but it has no time and cannot show the cost that
+they remove.
 
-====  =========================================================  ==================
-Case  Failing sequence                                           Rule
-====  =========================================================  ==================
-L1    A trailer is lost, and a time-out replay between frames     ABORT before every
-      is taken as the old frame's trailer                        replay
-L2    After a core reset, a stale INIT_ACK that answers an INIT   2,048-cycle guard
-      sent before the reset brings the link up with wrong numbers after a core reset
-L3    A reset side takes its numbers from an INIT that does not   numbers from
-      count the frames it sent before the reset                  INIT_ACK only
-P1    Two control words after the ABORT push the first replayed   replayed word ahead
-      word past cycle 8                                          of control words
-P2    Control words written just before the cut use the entries   control words keep
-      meant for the ABORT and the replayed word                  the reserve too
-====  =========================================================  ==================
+====  ========================================================  ====================
+Case  Failing sequence                                          Rule
+====  ========================================================  ====================
+L1    A trailer is lost, and a time-out replay between frames   ABORT before every
+      is taken as the old frame's trailer                       replay
+L2    After a core reset, a stale INIT_ACK that answers an      2,048-cycle guard
+      INIT sent before the reset brings the link up with wrong  after a core reset
+      numbers
+L3    A reset side takes its numbers from an INIT that does     numbers from
+      not count the frames it sent before the reset             INIT_ACK only
+P1    Two control words after the ABORT push the first          replayed word ahead
+      replayed word past cycle 8                                of control words
+P2    Control words written just before the cut use the         control words keep
+      entries meant for the ABORT and the replayed word         the reserve too
+C1    With the far end's window across 0, the ack 0 of an INIT  no ack or credit in
+      from a side reset just before releases frames never       a word with restart
+      received                                                  set
+====  ========================================================  ====================
 
 11 Floorplan and clocking
 =========================

@@ -176,7 +176,7 @@ credit_out[4NV-1:0]       out    credit to send (smaller promise per VC)
 send_nack                 out    pulse, send NACK(expected) now
 send_ack                  out    pulse, send an ACK (duplicate received)
 peer_ack_valid            out    pulse, ack and credit from a good header or
-                                 control word
+                                 a control word with restart clear
 peer_ack[7:0]             out
 peer_credit[4NV-1:0]      out
 peer_nack_valid           out    pulse, NACK received (loop cycle 3)
@@ -189,8 +189,11 @@ load_expected             in     pulse, set expected (restart adoption)
 load_value[7:0]           in
 ========================  =====  ==============================================
 
-``peer_ack_valid`` pulses for every control word with a good CRC-8 and a known
-type, and three cycles after the trailer of every in-sequence good frame.
+``peer_ack_valid`` pulses for every control word with a good CRC-8, a known
+type and restart clear, and three cycles after the trailer of every
+in-sequence good frame. A word with restart set still gives its INIT, INIT_ACK
+or NACK pulse and its fields, but no ack pulse, so that its ack and credit are
+never applied.
 ``peer_nack`` and the ack field of ``peer_init_fields`` are the same register
 as ``peer_ack``. ``expected`` moves in the same cycle as ``credit_out``, so that
 no header carries a new ack with an old credit. ``load_expected`` comes from
@@ -209,6 +212,19 @@ link_retry gives ``replay_start``, ``replay_valid``, ``replay_data``,
 ``replay_take``, ``frame_cut``, ``new_start``, ``new_vc``, ``new_open``,
 ``frame_done``, ``store_valid`` and ``store_index``. link_tx's ``wr_data``
 register also drives the replay SRAM's data pins.
+
+The initialization rules of the specification, section 5.5, are split as
+follows. link_retry keeps the run flag (``init_run``), set by an INIT with
+restart clear while up and cleared by any other ``peer_ack_valid`` pulse but an
+INIT_ACK, by an INIT with restart set and while the link is not up. It starts
+a replay for an INIT while up only when the flag is clear or the INIT has
+restart set, and for an INIT_ACK only while the link is not up. Any other INIT
+or INIT_ACK reaches it as a plain ack. link_tx sends INIT only in the
+initializing state, places restart in every control word from its
+``restart`` input, and holds an INIT_ACK that no replay cut a frame for until
+the trailer has been written. A written word with restart set does not update
+the ack and credit last sent, so a CREDIT or ACK word follows once the link is
+up.
 
 3.7 link_tx to tx_fifo
 ----------------------
