@@ -14,6 +14,9 @@ CHECK := ./check_model.sh
 ABORT_FIX    := s/FIX_ABORT    : false/FIX_ABORT    : true/
 GUARD_FIX    := s/FIX_RESTART  : 0/FIX_RESTART  : 1/
 RESTART_FIX  := s/FIX_RESTART  : 0/FIX_RESTART  : 2/
+WORDS_FIX    := s/FIX_WORDS    : false/FIX_WORDS    : true/
+UP_START     := s/START_UP     : false/START_UP     : true/
+RUNS_FIX     := s/FIX_RUNS     : false/FIX_RUNS     : true/
 NO_FAULTS    := s/MAX_FAULTS   : 1/MAX_FAULTS   : 0/
 NO_EVENTS    := s/MAX_EVENTS   : 1/MAX_EVENTS   : 0/
 NO_RESETS    := s/MAX_RESETS   : 1/MAX_RESETS   : 0/
@@ -29,6 +32,7 @@ FRAME_ANYWAY := s/cycle <= 3)) \& free >= RESERVE then/cycle <= 3)) then/
 SKIP_A_WORD  := s/      next_read := 1;/      next_read := 2;/
 
 # deliberate faults that the checks must catch
+EARLY_ACK    := s/ \& !(FIX_RUNS \& a_in_frame)//
 CREDIT_BUG   := s/> outstanding(vc_of(a_source))/>= outstanding(vc_of(a_source))/
 SEQUENCE_BUG := s/  b_expected := (b_expected + 1) % M;/  b_expected := b_expected;/
 
@@ -44,8 +48,11 @@ link:
 	$(CHECK) link_protocol.m link_spec "replay without ABORT begins inside a frame" '$(NO_EVENTS)' '$(NO_RESETS)'
 	$(CHECK) link_protocol.m link_abort "receiver inside the sender" '$(ABORT_FIX)' '$(NO_FAULTS)'
 	$(CHECK) link_protocol.m link_guard "receiver inside the sender" '$(ABORT_FIX)' '$(GUARD_FIX)' '$(NO_FAULTS)' '$(NO_REVERSE)' '$(TWO_FRAMES)'
-	$(CHECK) link_protocol.m link_events pass '$(ABORT_FIX)' '$(RESTART_FIX)' '$(NO_FAULTS)' '$(NO_REVERSE)' '$(TWO_FRAMES)'
-	$(CHECK) link_protocol.m link_faults pass '$(ABORT_FIX)' '$(RESTART_FIX)' '$(NO_EVENTS)' '$(NO_RESETS)' '$(NO_LIVENESS)'
+	$(CHECK) link_protocol.m link_events pass '$(ABORT_FIX)' '$(RESTART_FIX)' '$(WORDS_FIX)' '$(RUNS_FIX)' '$(NO_FAULTS)' '$(NO_REVERSE)' '$(TWO_FRAMES)'
+	$(CHECK) link_protocol.m link_faults pass '$(ABORT_FIX)' '$(RESTART_FIX)' '$(WORDS_FIX)' '$(RUNS_FIX)' '$(NO_EVENTS)' '$(NO_RESETS)' '$(NO_LIVENESS)'
+	$(CHECK) link_protocol.m link_wrap "receiver inside the sender's window" '$(ABORT_FIX)' '$(RESTART_FIX)' '$(RUNS_FIX)' '$(UP_START)' '$(NO_FAULTS)' '$(NO_REVERSE)' '$(TWO_FRAMES)'
+	$(CHECK) link_protocol.m link_wrap_fixed pass '$(ABORT_FIX)' '$(RESTART_FIX)' '$(WORDS_FIX)' '$(RUNS_FIX)' '$(UP_START)' '$(NO_FAULTS)' '$(NO_REVERSE)' '$(TWO_FRAMES)'
+	$(CHECK) link_protocol.m link_early_ack "where a header was expected" '$(ABORT_FIX)' '$(RESTART_FIX)' '$(WORDS_FIX)' '$(RUNS_FIX)' '$(EARLY_ACK)' '$(UP_START)' '$(NO_FAULTS)' '$(NO_REVERSE)' '$(TWO_FRAMES)'
 	$(CHECK) link_protocol.m link_credit "without a promised slot" '$(ABORT_FIX)' '$(RESTART_FIX)' '$(CREDIT_BUG)'
 	$(CHECK) link_protocol.m link_sequence "committed out of order" '$(ABORT_FIX)' '$(RESTART_FIX)' '$(SEQUENCE_BUG)'
 

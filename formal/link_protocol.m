@@ -18,6 +18,9 @@ const
   MAX_RESETS   : 1;       -- core resets among the events
   FIX_ABORT    : false;   -- every replay starts with ABORT, INIT ends a frame
   FIX_RESTART  : 0;       -- 1 ignores stale handshake words, 2 also INIT
+  FIX_WORDS    : false;   -- restart set in every word after a reset, no ack in it
+  START_UP     : false;   -- start up, with the numbers at M - 2
+  FIX_RUNS     : false;   -- INIT once aligned, one replay for a run of INITs
   REVERSE      : true;    -- B sends frames that carry ack and credit
 
 -- ==================================================================
@@ -88,6 +91,7 @@ var
   a_iack_count  : 0..2;
   a_iack_stale  : array [0..1] of boolean;
   a_replay_mark : boolean;
+  a_init_run    : boolean;
   a_rx_valid    : boolean;
   a_rx_ack      : Seq;
   a_rx_credit   : array [Vc] of Cred;
@@ -273,6 +277,11 @@ begin
     end;
     a_restart := false;
   elsif w.restart then
+    -- Without the change of case C1 the ack and credit of every word are
+    -- applied, as the control-word rule first said.
+    if !FIX_WORDS then
+      a_apply_ack(w.ack, w.credit, accepted);
+    end;
     a_replay(a_base);
   else
     a_apply_ack(w.ack, w.credit, accepted);
@@ -294,6 +303,7 @@ begin
   undefine a_current_id;
   a_abort_due := false;
   a_replay_mark := false;
+  a_init_run := false;
   a_rx_valid := false;
   undefine a_rx_ack;
   undefine a_rx_credit;
@@ -417,37 +427,55 @@ end;
 -- Start state
 -- ==================================================================
 
-startstate "both ends after core reset"
+-- With START_UP the link starts up and idle with the numbers at M - 2,
+-- as after a long run, so that A's window can span 0 (case C1).
+startstate "both ends after core reset, or up at M - 2"
+var first : Seq;
 begin
   undefine ab;
   undefine ba;
   empty(ab);
   empty(ba);
+  if START_UP then
+    first := M - 2;
+  else
+    first := 0;
+  end;
 
-  a_aligned := false;
-  a_state := DOWN;
-  a_restart := true;
-  a_base := 0;
-  a_next := 0;
-  a_send := 0;
+  a_aligned := START_UP;
+  a_restart := !START_UP;
+  a_base := first;
+  a_next := first;
+  a_send := first;
   a_in_frame := false;
   undefine a_current;
   undefine a_current_id;
   undefine a_window;
-  for v : Vc do a_credit[v] := 0; end;
+  if START_UP then
+    a_state := UP;
+    for v : Vc do a_credit[v] := S; end;
+  else
+    a_state := DOWN;
+    for v : Vc do a_credit[v] := 0; end;
+  end;
   a_source := 0;
   a_abort_due := false;
   a_iack_count := 0;
   undefine a_iack_stale;
   a_replay_mark := false;
+  a_init_run := false;
   a_rx_valid := false;
   undefine a_rx_ack;
   undefine a_rx_credit;
 
-  b_aligned := false;
-  b_state := DOWN;
-  b_restart := true;
-  b_expected := 0;
+  b_aligned := START_UP;
+  if START_UP then
+    b_state := UP;
+  else
+    b_state := DOWN;
+  end;
+  b_restart := !START_UP;
+  b_expected := first;
   b_nack_pend := false;
   b_nack_due := false;
   b_iack_count := 0;
@@ -490,8 +518,10 @@ begin
   a_abort_due := false;
 end;
 
+-- With the C4 rules an INIT_ACK that no replay cut a frame for waits for
+-- the trailer, because the receiver ends its frame on it.
 rule "A sends INIT_ACK"
-  a_iack_count > 0 & ab.count < C
+  a_iack_count > 0 & ab.count < C & !(FIX_RUNS & a_in_frame)
 ==>
 var w : Word;
 begin
@@ -507,6 +537,7 @@ begin
   a_iack_count := a_iack_count - 1;
 end;
 
+-- With the C4 rules a side that is down sends ALIGN alone.
 rule "A sends ALIGN and INIT"
   a_state != UP & ab.count < C - 1
 ==>
@@ -514,12 +545,14 @@ var w : Word;
 begin
   w := simple(ALIGN);
   push(ab, w);
-  w := simple(INIT);
-  w.seq := a_base;
-  w.restart := a_restart;
-  w.stale := false;
-  w.stale_reply := false;
-  push(ab, w);
+  if !FIX_RUNS | a_state = INITIALIZING then
+    w := simple(INIT);
+    w.seq := a_base;
+    w.restart := a_restart;
+    w.stale := false;
+    w.stale_reply := false;
+    push(ab, w);
+  end;
 end;
 
 -- Sent only while it can matter, to keep the state space small.
@@ -558,7 +591,7 @@ begin
 end;
 
 rule "A sends a trailer"
-  a_state = UP & a_in_frame & !a_abort_due & a_iack_count = 0 & ab.count < C
+  a_state = UP & a_in_frame & !a_abort_due & (a_iack_count = 0 | FIX_RUNS) & ab.count < C
 ==>
 var w : Word;
 begin
@@ -604,6 +637,10 @@ begin
       a_state := INITIALIZING;
     end;
   else
+    -- any word with an ack but INIT and INIT_ACK ends a run of INITs
+    if w.kind != INIT & w.kind != INIT_ACK & w.kind != ALIGN then
+      a_init_run := false;
+    end;
     switch w.kind
     case ACK:
       if a_state = UP then
@@ -622,14 +659,31 @@ begin
         a_iack_count := a_iack_count + 1;
       end;
       if !((FIX_RESTART >= 1 & w.stale) | (FIX_RESTART >= 2 & a_restart)) then
-        a_fields(w);
+        if !FIX_RUNS | a_restart then
+          a_fields(w);
+        elsif a_state = UP then
+          -- only the first INIT of a run, or one from a restarted end, replays
+          if w.restart | !a_init_run then
+            a_fields(w);
+          elsif !(FIX_WORDS & w.restart) then
+            a_apply_ack(w.ack, w.credit, accepted);
+          end;
+        end;
       end;
+      a_init_run := FIX_RUNS & a_state = UP & !w.restart;
     case INIT_ACK:
       if !(FIX_RESTART >= 1 & w.stale) then
-        if a_state = INITIALIZING then
-          a_state := UP;
+        if FIX_RUNS & a_state = UP & !a_restart then
+          -- an INIT_ACK while up is an ack word
+          if !(FIX_WORDS & w.restart) then
+            a_apply_ack(w.ack, w.credit, accepted);
+          end;
+        else
+          if a_state = INITIALIZING then
+            a_state := UP;
+          end;
+          a_fields(w);
         end;
-        a_fields(w);
       end;
     case RHDR:
       if a_state = UP then
@@ -687,11 +741,13 @@ var w : Word;
 begin
   w := simple(ALIGN);
   push(ba, w);
-  w := control_b(INIT);
-  w.restart := b_restart;
-  w.stale := false;
-  w.stale_reply := false;
-  push(ba, w);
+  if !FIX_RUNS | b_state = INITIALIZING then
+    w := control_b(INIT);
+    w.restart := b_restart;
+    w.stale := false;
+    w.stale_reply := false;
+    push(ba, w);
+  end;
 end;
 
 rule "B sends ALIGN between frames"
@@ -786,6 +842,9 @@ begin
         b_restart := false;
       end;
     case INIT_ACK:
+      if FIX_RUNS & b_state = UP then
+        b_end_frame();
+      end;
       if !(FIX_RESTART >= 1 & w.stale) then
         if b_state = INITIALIZING then
           b_state := UP;
