@@ -410,7 +410,7 @@ module link_tx #(
     wire       room_any  = fifo_ready & ~room[5] & (room[4:0] != 5'd0);
     wire       room_safe = fifo_ready & ~room[5] & (room[4:0] >= 5'd4);
 
-    // An INIT_ACK that no replay cut its way for waits for the trailer,
+    // An INIT_ACK with no replay before it waits for the trailer,
     // because the peer ends its frame on it.
     wire ctl_high = ctl_valid & (ctl_is_nack | (ctl_is_init_ack & ~frame_open));
     wire ctl_gap  = ctl_valid & (ctl_is_align | (ctl_is_init & ~up));
