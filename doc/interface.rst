@@ -163,6 +163,9 @@ Two VCs ready at a link output              Priority, then bandwidth credit, the
                                             lower VC
 NACK and time-out in one cycle              One replay; whether it starts at the NACK's
                                             number or at base is free
-INIT received while a frame is received     The frame is dropped as after an ABORT; the
-                                            frame being sent is cut, then INIT_ACK
+INIT received while a frame is received     The frame is dropped as after an ABORT. When
+                                            the INIT starts a replay (specification,
+                                            section 5.5), the frame being sent is cut
+                                            and INIT_ACK follows, else INIT_ACK follows
+                                            that frame's trailer
 ==========================================  ==============================================
