@@ -351,14 +351,14 @@ On every INIT or INIT_ACK received, its fields (``p_ack``, ``p_seq``,
    are not applied, because frames that this side sent before its reset may
    still be on the line behind it, and only a reply to this side's own INIT
    counts them.
-2. Else, if ``p_restart`` is set, an INIT received while up and an INIT_ACK that
-   makes the link up start a replay from base (``send = base``). Their ack and
-   credit are ignored.
+2. Else, if ``p_restart`` is set, the word's ack and credit are ignored, and an
+   INIT received while up, or an INIT_ACK that makes the link up, starts a
+   replay from base (``send = base``).
 3. Else, an INIT received while up that opens a run, and an INIT_ACK that makes
    the link up, apply ``p_ack`` as an ack and then start a replay from base.
-4. Any other INIT or INIT_ACK received while up applies ``p_ack`` and its
-   credit as an ACK word does, and starts no replay. An INIT received while not
-   up is only answered.
+4. Else, an INIT or INIT_ACK received while up applies ``p_ack`` and its credit
+   as an ACK word does, and starts no replay. An INIT received while not up is
+   only answered.
 
 So a loss of alignment or a lane reset delivers every frame exactly once, since
 the far end replays from the receiver's ``expected`` and the receiver keeps it.
