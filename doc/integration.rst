@@ -71,7 +71,7 @@ straps at y = 75.6 + 100.8k um (k = 0 to 11) from the die's south edge.
 The width follows from the 0.5% share. A strap fed at both ends that carries
 a current I spread evenly over its length L drops I x R / 8 at its middle,
 where R = rho x L / W is its resistance. The straps over the logic between the
-SRAM strips carry the most. In run 05 the densest 100.8 um of height drew
+SRAM strips carry the most. In run 07a the densest 100.8 um of height drew
 11.95 mA, against a mean of 83.8 / 12 = 6.98 mA. TopMetal2 has 0.0145 ohm per
 square and L is 3578.4 um. With 5.8 mV for the strap and 0.2 mV for the vias,
 the width must be
@@ -80,7 +80,7 @@ the width must be
 
 and 16 um is chosen, which also brings TopMetal2 over the block above the
 kit's 25% minimum density (2 x 16 / 100.8 = 32%). With the feed currents of
-run 05, which are not even along a strap, the worst strap drops 4.98 mV. A
+run 07a, which are not even along a strap, the worst strap drops 4.98 mV. A
 crossing holds 8 TopVia2 cuts of 2.2 ohm each (0.9 um cuts at 1.96 um pitch
 with 0.5 um enclosure), 0.275 ohm in all, and the largest current into one
 crossing, 0.33 mA, drops 0.09 mV there. The part over the block thus comes to

@@ -23,14 +23,14 @@ Run   Change                      Stage reached   WNS      TNS     Hold    Overf
 03d   capture branch to lane      GDS             +1.327   0       +0.058  0            0      63,774      03
 04a   first whole sign-off        sign-off        +1.327   0       +0.058  0            0      63,774      04
 04    make signoff, clean         SIGNOFF PASS    +1.333   0       +0.030  0            0      64,117      04
-05a   IR feeds, 10 um TopMetal2   sign-off ir     --       --      --      --           --     --          05
-05b   IR feeds, 403.2 um pitch    sign-off ir     --       --      --      --           --     --          05
-05    IR feeds, 16 um TopMetal2   sign-off ir     --       --      --      --           --     --          05
+07a   IR feeds, 10 um TopMetal2   sign-off ir     --       --      --      --           --     --          07
+07b   IR feeds, 403.2 um pitch    sign-off ir     --       --      --      --           --     --          07
+07    IR feeds, 16 um TopMetal2   sign-off ir     --       --      --      --           --     --          07
 ====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
 
 Run 01 slack is the synthesis estimate with ideal clocks and wires by
 fan-out. Runs 02 are placed with estimated parasitics and ideal clocks. Runs
 03c, 03d, 04a and 04 are extracted; 03d, 04a and 04 are the sign-off
 command's figures. Run 04 is commit acec1bd from a clean checkout.
-Cells are placed instances (synthesized cells for run 01). Runs 05 judge
+Cells are placed instances (synthesized cells for run 01). Runs 07 judge
 only the IR drop, on the layout of run 04.
