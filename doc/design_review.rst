@@ -31,7 +31,7 @@ testbench's plusargs (``+test=NAME``).
      - Every header and control word carries the credit of every VC, and
        NUM_VC is held to 4 or below. With the fixed shares of S4 and NUM_VC
        = 2 the credit is 8 frames per VC, 16 over both. One VC alone is capped
-       at about 58% of line rate, as the specification states.
+       at about 54% of line rate (C3), as the specification states.
      - workload (FIGURE frame_cycles), single_vc (single-VC rate against its credit)
    * - R2
      - A frame routed to another VC, or back to its arrival link, broke the
@@ -143,3 +143,29 @@ testbench's plusargs (``+test=NAME``).
        their lane's mean. The rest of the hold shortfall is repaired with
        delay cells on the data, which has about 4 ns of setup slack.
      - clock-tree report (own script), sign-off clocks check
+
+2 Review of the changed architecture
+====================================
+
+The architecture was reviewed again after the SRAM strips moved, the capture
+branches changed and the protocol took the fixes above. The findings are
+listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C3
+     - A header's credit counts only at its frame's trailer, 0.54 us later,
+       so the credit loop is 7.57 us (14.8 frames), not 7.0 us. The margin
+       at NUM_VC = 2 falls to 1.2 frames, and one VC alone gets 54% of line
+       rate, not 58%.
+     - low
+     - Loop, margin and single-VC figure restated in the specification
+       (section 6.4) and the integration notes.
+     - single_vc (6 us round trip, reverse line busy, share against 54%)

@@ -45,9 +45,17 @@ the link's promised slots of that VC in the local queue run out, and its
 credit for that VC falls to zero for every destination. Traffic on the other
 VCs keeps its rate.
 
-One VC alone is limited by its credit to 8 frames per 7 us loop at
-``NUM_VC`` = 2, about 58% of the line rate. Full line rate at a 6 us round trip
-needs traffic spread over the VCs.
+One VC alone is limited by its credit to 8 frames per 7.57 us loop at
+``NUM_VC`` = 2, about 54% of the line rate, when the reverse line is busy,
+because a header's credit counts only at its frame's trailer. The 16 credits
+of both VCs cover the loop with 1.2 frames of margin, so full line rate at a
+6 us round trip needs traffic spread over the VCs.
+
+The local egress reads about 0.78 words per cycle (2.9 frames per us) while
+both links write the local queue at line rate. The two links together can
+therefore send about 74% of their frames to the local port at line rate.
+Beyond that, their credit for the VCs of local-bound VC-IDs falls until the
+egress keeps up.
 
 5 Test
 ======

@@ -38,7 +38,7 @@ Frame                            32 link words (256 bytes), 512 ns
 Frame time in core cycles        512 / 8.695 = 58.9
 Replay window                    16 frames (8.2 us of line)
 Acknowledgment round trip        up to 6.0 us
-Credit loop                      6.0 + 0.51 + 0.26 + 0.26 = 7.0 us, 13.7 frames
+Credit loop                      6.0 + 0.51 + 0.26 + 0.26 + 0.54 = 7.57 us, 14.8 frames
 Queue                            32 slots of 32 words in two 512x64 banks
 Region                           floor(32 / NUM_VC) slots, 8 at NUM_VC = 4
 ===============================  ==============================================
@@ -392,6 +392,23 @@ link queue, then to local ingress writes, and the local egress reader takes the
 rest. The reader reads ahead from whichever bank is free through a four-word
 reorder window.
 
+The local egress rate follows from the bank budget of queue L. While both
+links write queue L at line rate, each stores 31 of every 32 words at 0.544
+words per cycle, so link writes take 2 x 31 / 32 x 0.544 = 1.054 bank cycles
+per core cycle, 0.527 of each bank. The reader gets the other 0.473 cycles of
+each bank and reads the banks alternately, so it can take at most 0.946 words
+per cycle. A frame also costs the reader at least three idle cycles, because
+the next frame's first read is issued after the last word of the frame before
+and returns through the SRAM, its output register and the window. A 31-word
+frame then takes at least 31 / 0.946 + 3 = 35.8 cycles, which bounds the
+egress at 0.87 words per cycle. The window holds one read beyond the three in
+flight, so a bank cycle lost to a write is often lost to the reader as well.
+The testbench's local run measured 0.79 and 0.75 words per cycle with all
+frames on VC 0 and on VC 1, and the rate stated for this state is 0.78 words
+per cycle (2.9 frames per us). That covers the 60% local share of two busy links (0.63 words per cycle), but
+not more than about 74%. Beyond that the links' credit for local VC-IDs falls
+until the egress keeps up.
+
 6.4 Shares and credit
 ---------------------
 
@@ -412,11 +429,23 @@ queues that L can reach. A frame in reception is not counted, so the field is
 exact once the frame is acknowledged.
 
 A transmitter may start a new frame of VC v when the last credit received for
-v exceeds the number of its frames of VC v from ``base`` to ``next``. At NUM_VC = 4
-the credit is 4 frames per VC, 16 frames over all VCs against the 13.7 that the
-loop needs. At NUM_VC = 2, the value built, it is min(R - 2, R / 2) = 8 frames
-per VC, 16 over both. One VC alone gets at most its credit per 7.0 us loop:
-8 frames, about 58% of line rate, at NUM_VC = 2 (4 frames, 29%, at NUM_VC = 4).
+v exceeds the number of its frames of VC v from ``base`` to ``next``.
+
+A slot's credit loop runs from the start of a frame at the far end until the
+far end can use the credit of the freed slot again. It takes 0.51 us to
+receive the frame, 0.26 us to read it out, the 6.0 us acknowledgment round
+trip, 0.26 us on average until the next header leaves on a busy line, and
+0.54 us (32 link words and 3 cycles) until that header's frame trailer,
+because a header's credit counts only after its frame's CRC passes (section
+4.3). The loop is 7.57 us, or 14.8 frames. At NUM_VC = 4 the credit is 4
+frames per VC, and at NUM_VC = 2, the value built, it is min(R - 2, R / 2) = 8
+frames per VC. Either gives 16 frames over all VCs, 1.2 frames more than the
+loop needs. One VC alone gets its credit once per loop: 8 / 14.8 = 54% of line
+rate at NUM_VC = 2 (27% at NUM_VC = 4). It can never get more than its credit
+per bare loop of one frame and the round trip, 8 x 0.512 / 6.51 = 63%. On a
+quiet reverse line the credit returns in a CREDIT word, and the share lies
+between the two. The testbench's single_vc run measured 59% with the reverse
+line busy.
 
 6.5 Link output scheduling
 --------------------------
@@ -719,3 +748,31 @@ the rows under their lane's pins, and their branch ends 0.30 to 0.39 ns ahead
 of their lane's mean, which keeps every lane tree within its 0.5 ns bound
 while it shortens the hold repair at the pins. Clock figures of the last run
 are in the README.
+
+12 Verification notes
+=====================
+
+The testbench checks the figures below, each in the run named and with the
+limits given.
+
+==========  =====================================================  ========  ============
+Run         Check                                                  Figure    Limits
+==========  =====================================================  ========  ============
+local       Local egress words per cycle while both links write    0.78      0.73 to 0.83
+            queue L at line rate, one VC at a time, over 8 us
+single_vc   Share of line rate of one VC alone, 6 us round trip,   54%       49% to 63%
+            reverse line busy
+directed    First frame of a time-out replay from an odd base      ``base``  exact
+            (section 5.4)
+directed    Frames replayed after an INIT_ACK whose ack covers     0         exact
+            every outstanding frame (section 5.5, rule 3)
+directed    Replays for NACKs at every word position of a          1 each    0.8 to 1.2
+            full-rate frame toward far end B (sections 5.4, 10)
+==========  =====================================================  ========  ============
+
+Every run reads all 31 counters and compares them with its own counts, but
+no run reaches a counter's upper half. That needs 65,536 events, and most
+counters count frames, one per 59 cycles at line rate, so about 34 ms of
+traffic. The testbench drives the design only at its ports and does not
+preload a counter. The carry into bits 31:16 and their read-back are
+therefore not simulated.
