@@ -23,6 +23,7 @@ Run   Change                      Stage reached   WNS      TNS     Hold    Overf
 03d   capture branch to lane      GDS             +1.327   0       +0.058  0            0      63,774      03
 04a   first whole sign-off        sign-off        +1.327   0       +0.058  0            0      63,774      04
 04    make signoff, clean         SIGNOFF PASS    +1.333   0       +0.030  0            0      64,117      04
+05    tests for mutant survivors  mutants, bench  --       --      --      --           --     --          05
 ====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
 
 Run 01 slack is the synthesis estimate with ideal clocks and wires by

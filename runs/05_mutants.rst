@@ -1,0 +1,76 @@
+.. ------------------------------------------------------------------
+.. 05_mutants.rst  Tests for the surviving mutants
+.. ------------------------------------------------------------------
+
+=======================================
+Run 05: tests for the surviving mutants
+=======================================
+
+The mutant check of run 04 left seven survivors: two in the counters, two in
+the read order of queue L and three in the link rules. Each was answered
+with a testbench check derived from the specification, and the check was
+run again on the testbench of commit 801c551 (RTL unchanged since the
+freeze) with
+``signoff run signoff/fsw.toml --only mutants`` and ``--only bench,coverage``.
+The verdict lines were:
+
+.. code-block:: text
+
+   PASS  mutants      4 of 4 items passed, 288 s
+         all      90 % (at least 85), 27 of 30 caught
+         control  95 % (at least 70), 19 of 20 caught
+   PASS  bench        19 of 19 items passed, 103 s
+   PASS  coverage     3 of 3 items passed, 115 s
+
+The new checks are these. The local run measures the local egress while
+both links write queue L at line rate, one VC at a time, against the rate
+of specification section 6.3 (0.78 words per cycle, +/- 0.05). The
+directed run checks that a time-out replay starts at an odd base (section
+5.4), that an INIT_ACK whose ack covers every outstanding frame leaves
+nothing to replay (section 5.5, rule 3), and NACKs at every word position
+of a frame toward far end B. The single_vc run now keeps the reverse line
+busy, for review case C3. The ten runs took 17.5 s together.
+
+The table below compares the two mutant checks.
+
+===================================  ==========  ==========
+Figure                               Run 04      Run 05
+===================================  ==========  ==========
+Mutants caught, all modules          26 of 30    27 of 30
+Mutants caught, control logic        17 of 20    19 of 20
+Local egress, words per cycle        --          0.79, 0.75
+Single VC share, reverse line busy   --          0.59
+Lines, branches covered              99.6, 99.3  99.6, 99.3
+===================================  ==========  ==========
+
+The mutants caught are ``u_queue_l.odd_pair[2]`` inverted (local run, the
+egress falls to 0.54 words per cycle), ``u_link_b.init_at_base`` inverted
+(directed run, three duplicates after the INIT_ACK) and ``u_link_a``'s
+replay target with base bit 0 stuck at 0 (directed run, replay from 0
+instead of base 1).
+
+Four survive, and no testbench check can catch them:
+
+* Counter 8'h88, bit 14 of the upper half's increment stuck at 1, and the
+  read-back of bit 18 of counter 8'h96 stuck at 0. The first needs 65,536
+  route discards (about 34 ms of line), the second 262,144 replays. The
+  testbench drives the design only at its ports, so it cannot preload a
+  counter, and the specification's verification notes say so.
+* ``u_queue_l.g_order[1].ready_busy`` stuck at 0, which clears region 1's
+  ready flag while that region is being read. The egress then starts the
+  next frame of region 1 one cycle after the release instead of at it, but
+  a start at the release of its own region issues its first reads a cycle
+  later, so the bank requests and the port words are the same. With a
+  checksum of every output in every cycle, all ten runs gave the same trace
+  with and without this change. Only when a configuration response or
+  another region becomes ready in that one cycle does the order change, and
+  section 7.2 allows either order.
+* ``u_tx_b.frame_open`` stuck at 1 in the trailer select. The trailer flag
+  is set only inside an open frame and cleared with it. A model checker
+  proved this for link_tx alone, given that the replay reader offers a word
+  only while a replay is pending. The proof for link_tx and link_retry
+  together did not finish in 20 minutes, so it rests on that assumption.
+  No run's output trace changed.
+
+Not run: the gate-level runs and the whole sign-off, and seeds other than
+1 to 3 of the local run for the egress figure.
