@@ -768,6 +768,10 @@ directed    Frames replayed after an INIT_ACK whose ack covers     0         exa
             every outstanding frame (section 5.5, rule 3)
 directed    Replays for NACKs at every word position of a          1 each    0.8 to 1.2
             full-rate frame toward far end B (sections 5.4, 10)
+directed    Counters that no other run moves: link B time-outs,    counts    exact
+            link A duplicates, link B control words dropped
+directed    Credit violations on both links, with queue L's        --        at least 1
+            region full and the local egress held (section 5.3)
 ==========  =====================================================  ========  ============
 
 Every run reads all 31 counters and compares them with its own counts, but

@@ -9,18 +9,17 @@ Run 05: tests for the surviving mutants
 The mutant check of run 04 left seven survivors: two in the counters, two in
 the read order of queue L and three in the link rules. Each was answered
 with a testbench check derived from the specification, and the check was
-run again on the testbench of commit 801c551 (RTL unchanged since the
-freeze) with
+run again on commit 396e2bb (RTL unchanged since the freeze) with
 ``signoff run signoff/fsw.toml --only mutants`` and ``--only bench,coverage``.
 The verdict lines were:
 
 .. code-block:: text
 
-   PASS  mutants      4 of 4 items passed, 288 s
+   PASS  mutants      4 of 4 items passed, 244 s
          all      90 % (at least 85), 27 of 30 caught
          control  95 % (at least 70), 19 of 20 caught
-   PASS  bench        19 of 19 items passed, 103 s
-   PASS  coverage     3 of 3 items passed, 115 s
+   PASS  bench        19 of 19 items passed, 115 s
+   PASS  coverage     3 of 3 items passed, 126 s
 
 The new checks are these. The local run measures the local egress while
 both links write queue L at line rate, one VC at a time, against the rate
@@ -28,8 +27,11 @@ of specification section 6.3 (0.78 words per cycle, +/- 0.05). The
 directed run checks that a time-out replay starts at an odd base (section
 5.4), that an INIT_ACK whose ack covers every outstanding frame leaves
 nothing to replay (section 5.5, rule 3), and NACKs at every word position
-of a frame toward far end B. The single_vc run now keeps the reverse line
-busy, for review case C3. The ten runs took 17.5 s together.
+of a frame toward far end B. It also moves the counters that no other run
+moves (link B time-outs, link A duplicates, link B control words dropped and
+credit violations on both links), so every counter address reads back a
+value other than 0 in some run. The single_vc run now keeps the reverse
+line busy, for review case C3. The ten runs took 20.9 s together.
 
 The table below compares the two mutant checks.
 
