@@ -74,5 +74,7 @@ Four survive, and no testbench check can catch them:
   together did not finish in 20 minutes, so it rests on that assumption.
   No run's output trace changed.
 
-Not run: the gate-level runs and the whole sign-off, and seeds other than
-1 to 3 of the local run for the egress figure.
+The gate-level runs of the new testbench passed on the synthesized and
+routed netlists of run 04 (``--only gatesim``, 20 of 20 items, 361 s). Not
+run: the whole sign-off, and seeds other than 1 to 3 of the local run for
+the egress figure.
