@@ -139,17 +139,18 @@ testbench's plusargs (``+test=NAME``).
        of the lane's other registers.
      - medium
      - The skew bound is binding. The capture registers stand in the rows
-       under their pins, and their branch ends only 0.30 to 0.39 ns ahead of
-       their lane's mean. The rest of the hold shortfall is repaired with
-       delay cells on the data, which has about 4 ns of setup slack.
+       under their pins, and the clock-tree stage ends their branch only
+       0.3 ns ahead of their lane's mean. The rest of the hold shortfall is
+       repaired with delay cells on the data, which has about 4 ns of setup
+       slack. The routed lead is smaller (case C5).
      - clock-tree report (own script), sign-off clocks check
 
 2 Review of the changed architecture
 ====================================
 
-The architecture was reviewed again after the SRAM strips moved, the capture
-branches changed and the protocol took the fixes above. The findings are
-listed below in the same form.
+The architecture as changed after the first full pass was reviewed the same
+way, against the requirements and the specification. Its findings are listed
+below in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +161,16 @@ listed below in the same form.
      - Severity
      - Fix
      - Covered by
+   * - C2
+     - With link A down, or its far end giving VC 0 no credit, a third local
+       frame to link A VC 0 found the two-slot local share full, and its
+       header waited with no limit. The whole ingress stopped, configuration
+       packets included, until a core reset.
+     - high
+     - A waiting header is discarded and counted at once while its link is
+       not up, and after ``TIMEOUT`` cycles while it is (specification
+       section 7.1). The configuration response has a stated bound.
+     - ingress (link B rate kept, response within 160 cycles)
    * - C3
      - A header's credit counts only at its frame's trailer, 0.54 us later,
        so the credit loop is 7.57 us (14.8 frames), not 7.0 us. The margin

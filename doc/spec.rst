@@ -72,12 +72,12 @@ lane words on each lane of its link, in the same two lane-word times. The first
 lane of a link (lane 0 for link A, lane 2 for link B) carries bits 31:0 and the
 second lane (lane 1 or 3) carries bits 63:32, low half first, as the table shows.
 
-==============  ==================  =================
-Lane word time  First lane          Second lane
-==============  ==================  =================
-first           data[15:0], k[1:0]  data[47:32], k[5:4]
-second          data[31:16], k[3:2] data[63:48], k[7:6]
-==============  ==================  =================
+==============  ===================  ===================
+Lane word time  First lane           Second lane
+==============  ===================  ===================
+first           data[15:0], k[1:0]   data[47:32], k[5:4]
+second          data[31:16], k[3:2]  data[63:48], k[7:6]
+==============  ===================  ===================
 
 3.3 Skip words and clock compensation
 -------------------------------------
@@ -217,12 +217,12 @@ For each data bit d, taken from bit 0 upwards of each word and word by word, the
 feedback is ``f = crc[msb] ^ d``, the register shifts left by one, and if f is 1
 it is XORed with the polynomial. No final XOR or reflection is applied.
 
-========  =============  ===========  ==========  ==============================
-CRC       Polynomial     Initial      Width       Covers
-========  =============  ===========  ==========  ==============================
-CRC-32    32'h04C11DB7   32'hFFFFFFFF 32          frame words 0 to 30, 1,984 bits
-CRC-8     8'h07          8'hFF        8           control word bits 55:0
-========  =============  ===========  ==========  ==============================
+========  =============  ============  ==========  ===============================
+CRC       Polynomial     Initial       Width       Covers
+========  =============  ============  ==========  ===============================
+CRC-32    32'h04C11DB7   32'hFFFFFFFF  32          frame words 0 to 30, 1,984 bits
+CRC-8     8'h07          8'hFF         8           control word bits 55:0
+========  =============  ============  ==========  ===============================
 
 5 Link protocol
 ===============
@@ -363,13 +363,13 @@ whose entry is 3, or names the port it arrived on, is discarded and counted.
 Each output queue has two sources, as the table shows. A frame routed to the
 port it came from is never written.
 
-=========  ===========  ==================  ==================
-Queue      Reader       Source 0            Source 1
-=========  ===========  ==================  ==================
-queue A    link_tx A    link B receive      local ingress
-queue B    link_tx B    link A receive      local ingress
-queue L    local egress link A receive      link B receive
-=========  ===========  ==================  ==================
+=========  ============  ==================  ==================
+Queue      Reader        Source 0            Source 1
+=========  ============  ==================  ==================
+queue A    link_tx A     link B receive      local ingress
+queue B    link_tx B     link A receive      local ingress
+queue L    local egress  link A receive      link B receive
+=========  ============  ==================  ==================
 
 6.3 Output queue
 ----------------
@@ -404,10 +404,10 @@ frame then takes at least 31 / 0.946 + 3 = 35.8 cycles, which bounds the
 egress at 0.87 words per cycle. The window holds one read beyond the three in
 flight, so a bank cycle lost to a write is often lost to the reader as well.
 The testbench's local run measured 0.79 and 0.75 words per cycle with all
-frames on VC 0 and on VC 1, and the rate stated for this state is 0.78 words
-per cycle (2.9 frames per us). That covers the 60% local share of two busy links (0.63 words per cycle), but
-not more than about 74%. Beyond that the links' credit for local VC-IDs falls
-until the egress keeps up.
+frames on VC 0 and on VC 1, and the rate stated for this state is 0.78
+words per cycle (2.9 frames per us). That covers the 60% local share of two
+busy links (0.63 words per cycle), but not more than about 74%. Beyond that
+the links' credit for local VC-IDs falls until the egress keeps up.
 
 6.4 Shares and credit
 ---------------------
@@ -470,10 +470,30 @@ trailer is added by the link. ``loc_in_ready`` is low while the core logic is in
 reset. A transfer happens in each cycle in which ``loc_in_valid`` and
 ``loc_in_ready`` are both high.
 
-The header is held until the route is known and the destination region has a
-free local share slot, and ``loc_in_ready`` stays low while it waits. A frame
-whose route is none, local, or out of range is accepted at full rate and
-discarded. A frame whose ``loc_in_last`` comes before the 31st word is freed and
+The ingress is one stream, taken in order. Each header is held until its
+route is known, which takes at most three cycles. A frame whose route is none,
+local, or out of range is then accepted at full rate and discarded. A frame
+for link A or link B takes a free slot of the local share of its destination
+region (section 6.4) and is written at full rate. While that share is full,
+the header waits with ``loc_in_ready`` low, and every frame behind it waits
+too.
+
+A waiting header is discarded, and the rest of its frame accepted at full
+rate, in the first cycle in which one of the conditions below holds. Each
+has its own counter (section 8).
+
+* Its output link is not up (section 5.5).
+* It has waited ``TIMEOUT`` cycles (register 8'h50, the replay time-out).
+
+A frame that finds a free slot is taken whether or not its link is up, and
+stays in the queue until the link is up again. A short loss of alignment
+therefore loses no local frame unless the share fills. The time-out frees the
+ingress when a link is up but its far end gives the VC no credit, or is
+silent. A frame other than a configuration packet passes the ingress within
+34 cycles of the first cycle in which its header is offered if it does not
+wait, and within ``TIMEOUT`` + 34 cycles if it does.
+
+A frame whose ``loc_in_last`` comes before the 31st word is freed and
 counted as a length error. Words after the 31st up to ``loc_in_last`` are dropped,
 and the frame, which has then already been committed, is counted too.
 
@@ -514,6 +534,15 @@ response. The ingress therefore waits while the egress finishes a frame or is
 held by ``loc_out_ready``. A frame that follows a configuration packet on the
 ingress sees the routes that the packet wrote.
 
+With ``loc_out_ready`` high, the last response word leaves at most 160 cycles
+after the first cycle in which the configuration header is offered. The header
+waits at most three cycles, the egress finishes at most one queue L frame
+(about 40 cycles while both links write queue L), and the response header and
+30 words then take about 92 cycles, one command every three cycles. Frames
+ahead of the packet add their own time from section 7.1. While a link is down,
+a packet that follows n frames to that link is therefore answered within
+34 n + 160 cycles.
+
 8 Registers
 ===========
 
@@ -530,13 +559,14 @@ Address        Access  Content
 8'h40 - 8'h45  RW      Link A output, VC 0 to 5: bits 2:0 priority, bits 15:8 weight,
                        reset priority 0 and weight 64
 8'h48 - 8'h4D  RW      Link B output, likewise
-8'h50          RW      Replay time-out in core cycles, bits 15:0, reset 2,048
+8'h50          RW      ``TIMEOUT``, replay time-out and local header wait in core
+                       cycles, bits 15:0, reset 2,048
 8'h51          RO      Link state: bits 1:0 link A, bits 3:2 link B (0 down,
                        1 initializing, 2 up)
 8'h52          RO      NUM_VC
 8'h80 - 8'h8C  RO      Link A counters, 32 bits, table below
 8'h90 - 8'h9C  RO      Link B counters
-8'hA0 - 8'hA4  RO      Local port counters
+8'hA0 - 8'hA6  RO      Local port counters
 =============  ======  =========================================================
 
 The counters wrap, and are cleared only by a core reset. Their offsets from the
@@ -563,7 +593,9 @@ Offset   Count
 The local port counters are: 8'hA0 frames accepted into a queue, 8'hA1 frames
 discarded for their route, 8'hA2 frames of any kind whose length is not 31
 words, 8'hA3 queue L frames delivered at the egress (responses not counted),
-8'hA4 configuration packets.
+8'hA4 configuration packets, 8'hA5 frames discarded at a full share because
+their output link was not up, 8'hA6 frames discarded after waiting
+``TIMEOUT`` cycles.
 
 The VC registers of VCs ``NUM_VC`` and above read 0 and ignore writes.
 
@@ -661,20 +693,20 @@ modulo 4 with a window of 2, one VC, one line fault and one link event per
 run), and a cycle model of the replay loop. They found five cases, each now
 fixed in the rules above and run as a testbench case.
 
-====  =========================================================  ==================
-Case  Failing sequence                                           Rule
-====  =========================================================  ==================
-L1    A trailer is lost, and a time-out replay between frames     ABORT before every
-      is taken as the old frame's trailer                        replay
-L2    After a core reset, a stale INIT_ACK that answers an INIT   2,048-cycle guard
-      sent before the reset brings the link up with wrong numbers after a core reset
-L3    A reset side takes its numbers from an INIT that does not   numbers from
-      count the frames it sent before the reset                  INIT_ACK only
-P1    Two control words after the ABORT push the first replayed   replayed word ahead
-      word past cycle 8                                          of control words
-P2    Control words written just before the cut use the entries   control words keep
-      meant for the ABORT and the replayed word                  the reserve too
-====  =========================================================  ==================
+====  ==============================================================  ====================
+Case  Failing sequence                                                Rule
+====  ==============================================================  ====================
+L1    A trailer is lost, and a time-out replay between frames         ABORT before every
+      is taken as the old frame's trailer                             replay
+L2    After a core reset, a stale INIT_ACK that answers an INIT       2,048-cycle guard
+      sent before the reset brings the link up with wrong numbers     after a core reset
+L3    A reset side takes its numbers from an INIT that does not       numbers from
+      count the frames it sent before the reset                       INIT_ACK only
+P1    Two control words after the ABORT push the first replayed       replayed word ahead
+      word past cycle 8                                               of control words
+P2    Control words written just before the cut use the entries       control words keep
+      meant for the ABORT and the replayed word                       the reserve too
+====  ==============================================================  ====================
 
 11 Floorplan and clocking
 =========================
@@ -731,11 +763,40 @@ holds the local port in the gaps beside the queue L banks, ``core_clk`` and
 11.4 Power grid
 ---------------
 
-The block's supply pins are TopMetal1 straps, which run north to south and
-feed the Metal1 cell rails through via stacks. Metal5 straps cross the SRAMs'
-Metal4 supply pins in a macro grid. Metal5 carries no core straps, because
-straps parallel to the rails blocked their via stacks. TopMetal2 is left to
-chip power.
+The block's supply pins are TopMetal1 straps 2.2 um wide, one of each net
+every 75.6 um, which run north to south and feed the Metal1 cell rails
+through via stacks. Metal5 straps cross the SRAMs' Metal4 supply pins in a
+macro grid. Metal5 carries no core straps, because straps parallel to the
+rails blocked their via stacks. TopMetal2 is left to chip power, whose straps
+cross the TopMetal1 straps with TopVia2 at every crossing.
+
+The static IR-drop limit of 2.5% per rail is shared with the chip grid,
+because the two drops add. The block takes 1.0% (12 mV at 1.2 V), from the
+crossings to the cell pins, and the chip 1.5%, from which the TopMetal2 grid
+over the block is derived in section 2 of Funafuti-FSW: integration notes.
+The sign-off command feeds each rail at the 574 crossings of that grid
+(16 um straps, one of each net every 100.8 um), which ``make power-feeds``
+generates from the routed DEF into ``signoff/fsw.feeds.toml``, and a goal
+holds the drop to the block's 1.0%.
+
+The drop on the workload (100.5 mW, typical corner) is listed below for that
+grid and, to show how the figure depends on the pitch, for a grid four times
+coarser.
+
+====================  ================  ================  ==================================
+TopMetal2 grid        VDD               VSS               Worst place (VDD)
+====================  ================  ================  ==================================
+100.8 um, 16 um       0.111%, 1.34 mV   0.102%, 1.22 mV   clkbuf_capture_rx0_delay_0
+                                                          (11.6, 1187.2)
+403.2 um, 10 um       0.620%, 7.43 mV   0.114%, 1.37 mV   input13290 (2654.6, 1164.6)
+====================  ================  ================  ==================================
+
+The figure therefore holds for a chip pitch of 100.8 um or finer. On that
+grid the drop comes mostly from the Metal1 rails at the west core edge, where
+the first VDD strap stands 51.4 um from the edge of the core. On the coarser
+grid the cells at the north edge are fed over up to 302 um of TopMetal1 from
+the last VDD strap (y = 907.2 um). The figures are from runs 05 and 05b, on
+the layout of run 04.
 
 11.5 Clocks
 -----------
@@ -744,10 +805,13 @@ Each of the six roots passes its test-clock mux, which is placed at the clock
 pin, and then a tree bounded to 0.45 ns of skew with at most 8 sinks a
 buffer. Each SRAM is clocked about 0.3 ns before its read register, which
 gives the read path that margin back. The receive capture registers stand in
-the rows under their lane's pins, and their branch ends 0.30 to 0.39 ns ahead
-of their lane's mean, which keeps every lane tree within its 0.5 ns bound
-while it shortens the hold repair at the pins. Clock figures of the last run
-are in the README.
+the rows under their lane's pins, on a branch of their own that the clock-tree
+stage ends 0.3 ns ahead of their lane's mean with estimated parasitics. The
+lead shortens the hold repair at the pins. Once routed and extracted the lead
+is smaller, and the lane skew bound of 0.5 ns is judged over every register of
+the lane, capture registers included. The clock report (``make clock-tree``)
+lists each lane's capture registers against the others, with the earliest
+and latest of both. Clock figures of the last run are in the README.
 
 12 Verification notes
 =====================
@@ -774,7 +838,7 @@ directed    Credit violations on both links, with queue L's        --        at 
             region full and the local egress held (section 5.3)
 ==========  =====================================================  ========  ============
 
-Every run reads all 31 counters and compares them with its own counts, but
+Every run reads all counters and compares them with its own counts, but
 no run reaches a counter's upper half. That needs 65,536 events, and most
 counters count frames, one per 59 cycles at line rate, so about 34 ms of
 traffic. The testbench drives the design only at its ports and does not
