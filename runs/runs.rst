@@ -23,6 +23,8 @@ Run   Change                      Stage reached   WNS      TNS     Hold    Overf
 03d   capture branch to lane      GDS             +1.327   0       +0.058  0            0      63,774      03
 04a   first whole sign-off        sign-off        +1.327   0       +0.058  0            0      63,774      04
 04    make signoff, clean         SIGNOFF PASS    +1.333   0       +0.030  0            0      64,117      04
+05    review-case bench runs      bench           --       --      --      --           --     --          05
+06    tests for mutant survivors  mutants, bench  --       --      --      --           --     --          06
 07a   IR feeds, 10 um TopMetal2   sign-off ir     --       --      --      --           --     --          07
 07b   IR feeds, 403.2 um pitch    sign-off ir     --       --      --      --           --     --          07
 07    IR feeds, 16 um TopMetal2   sign-off ir     --       --      --      --           --     --          07
