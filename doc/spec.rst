@@ -802,7 +802,9 @@ The synthesized cells take 0.994 mm2 and the eight SRAMs 1.201 mm2, so the
 core needs (0.994 + 1.201) / 0.52 = 4.22 mm2, which at 3:1 is 3558.24 x
 1186.92 um (rounded to the 0.48 um site and the 3.78 um row). The die adds
 10.08 um on each side and 11.34 um at top and bottom. A row of four SRAMs
-needs 4 x 784.48 + 3 x 40 + 2 x 15 = 3287.9 um, which fits.
+needs 4 x 784.48 + 3 x 40 + 2 x 15 = 3287.9 um, which fits. The floorplan
+script holds these figures as fixed numbers, so later RTL changes keep the
+outline and only move the utilization.
 
 11.2 SRAMs and regions
 ----------------------

@@ -12,12 +12,13 @@ set units [$block getDbUnitsPerMicron]
 # Outline
 # ==================================================================
 
-# The core holds cells and SRAMs at 52% and is three times as wide as it
-# is high, between the SerDes row and the payload fabric.
-set utilization 0.52
-set aspect      3.0
+# The outline was fixed at RTL freeze: the frozen netlist's cells and SRAMs
+# at 52% of a core three times as wide as it is high, rounded to sites and
+# rows. Later RTL changes keep it, so the utilization is only reported.
 set site_width  0.48
 set row_height  3.78
+set core_width  3558.24
+set core_height 1186.92
 
 # Die margins of whole sites and rows keep the core on the cell grid.
 set margin_x    10.08
@@ -43,9 +44,6 @@ if {[llength $srams] != 8} {
     error "found [llength $srams] SRAMs, expected 8"
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {sqrt($core_area * $aspect)}]
-
 # SRAM strip geometry
 set sram_master [[lindex $srams 0] getMaster]
 set sram_width  [expr {[$sram_master getWidth]  / double($units)}]
@@ -55,15 +53,9 @@ set halo        20.0
 set edge_margin 15.0
 set strip_width [expr {4 * $sram_width + 3 * $gap}]
 set row_needed  [expr {$strip_width + 2 * $edge_margin}]
-
-# Both strips hold four SRAMs, so a smaller core is widened to the row
-# and the utilization falls below the target.
 if {$core_width < $row_needed} {
-    puts "WARNING: core of [format %.1f $core_width] um is narrower than an SRAM strip ([format %.1f $row_needed] um); widened, utilization below [expr {$utilization * 100}]%"
-    set core_width $row_needed
+    error "core of $core_width um is narrower than an SRAM strip ($row_needed um)"
 }
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
 
 set die_width  [expr {$core_width  + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
