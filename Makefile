@@ -39,7 +39,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place shift cts global-route route gds test-gds signoff release eco pins picture \
+.PHONY: synth floorplan pdn place shift cts global-route route gds test-gds signoff release eco pins pin-table test-pin-table picture \
         check-floorplan test-check-floorplan early equivalence ci-flow ci clean \
         ci-function ci-own model
 
@@ -139,15 +139,27 @@ picture: place
 # Views and pin order
 # ==================================================================
 
-# The kit's SRAM views limit their data outputs to 6.4e-14 pF, a unit slip
-# for the 0.064 pF at the end of their delay tables. Repair works from a
-# copy with that limit, since no load meets the original.
+# The flow platform's copies of the SRAM views limit the data outputs to
+# 6.4e-14 pF, a unit slip. The kit's own views, which sign-off reads, give
+# 0.064 pF, and the copy made here restores that value, so repair and
+# sign-off hold these pins to the same limit.
 $(FLOW_DIR)/views/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	@mkdir -p $(dir $@)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
 	@grep -q 'max_capacitance  : 0.064' $@
 
 pins: constraints/pins.tcl
+
+# Pin table of the integration notes, from the routed layout
+pin-table:
+	python3 scripts/pin_table.py constraints/pins.txt $(FLOW_DIR)/final.def doc/pin_table.rst
+
+test-pin-table:
+	@mkdir -p $(CHECK_DIR)
+	@tests/cases/unknown_pin.sh constraints/pins.txt $(CHECK_DIR)/unknown_pin.txt
+	@python3 scripts/pin_table.py $(CHECK_DIR)/unknown_pin.txt $(FLOW_DIR)/final.def $(CHECK_DIR)/unknown_pin.rst \
+	    > $(CHECK_DIR)/unknown_pin.log 2>&1; \
+	status=$$?; $(call caught,test-pin-table,$(CHECK_DIR)/unknown_pin.log,^FAIL  pin table: 1 pins of the pin-order file not in the DEF)
 
 constraints/pins.tcl: constraints/pins.txt scripts/pin_order.tcl
 	tclsh scripts/pin_order.tcl constraints/pins.txt $@
