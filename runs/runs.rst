@@ -28,6 +28,8 @@ Run   Change                      Stage reached   WNS      TNS     Hold    Overf
 07a   IR feeds, 10 um TopMetal2   sign-off ir     --       --      --      --           --     --          07
 07b   IR feeds, 403.2 um pitch    sign-off ir     --       --      --      --           --     --          07
 07    IR feeds, 16 um TopMetal2   sign-off ir     --       --      --      --           --     --          07
+08a   review-case fixes           placement       --       --      --      --           --     --          08
+08    make signoff, clean         sign-off        +1.445   0       +0.045  0            0      65,125      08
 ====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
 
 Run 01 slack is the synthesis estimate with ideal clocks and wires by
