@@ -6,16 +6,42 @@
 Funafuti-FSW: integration notes
 ==================================
 
-1 Placement in the chip
-=======================
+1 Block in the chip
+===================
+
+1.1 Outline and orientation
+---------------------------
 
 The payload ASIC carries two instances of ``fsw``, one for each pair of laser
-terminals, and joins them through the chip fabric on the local port. The block
-sits between the SerDes row on its north edge and the payload fabric on its
-south edge. The lane pins stand on the north edge in SerDes lane order from
-west to east (lane 0, lane 1, ``tx_clk``, lane 2, lane 3), and the local port,
-``core_clk`` and the test pins on the south edge. The pin-order file is
-``constraints/pins.tcl``.
+terminals, and joins them through the chip fabric on the local port. Each
+instance is a flat hard macro of 3578.40 x 1209.60 um (4.33 mm2), placed in
+orientation R0 between the SerDes row on its north edge and the payload
+fabric on its south edge. The core is 3558.24 x 1186.92 um, inset by 10.08 um
+on the west and east and 11.34 um on the north and south. The origin of the
+abstract is the lower left corner of the die.
+
+1.2 Pins
+--------
+
+Every signal pin is a Metal4 rectangle of 0.20 x 0.72 um that reaches the die
+edge. The lane pins and ``tx_clk`` stand on the north edge in SerDes lane order
+from west to east, each lane group in one of the gaps between the north SRAM
+strip's macros. The local port, ``core_clk``, the resets of the core and the
+test pins stand on the south edge. The pin-order file
+``constraints/pins.txt`` (with ``constraints/pins.tcl`` made from it) places
+the groups, and the table below gives them as the routed layout has them.
+
+.. include:: pin_table.rst
+
+1.3 Layers over the block
+-------------------------
+
+The block routes signals on Metal1 to Metal5 and builds its supply grid on
+Metal5 and TopMetal1, so the abstract obstructs Metal1 to Metal5 over the whole
+outline and TopMetal1 carries only the supply pins. The chip may route over
+the block on TopMetal2 alone, which belongs to chip power (section 2). Chip
+signals must reach the block's pins at its edges on Metal4 and must not cross
+it on any layer.
 
 2 Power
 =======
@@ -23,11 +49,11 @@ west to east (lane 0, lane 1, ``tx_clk``, lane 2, lane 3), and the local port,
 The block's supply pins are TopMetal1 straps 2.2 um wide that run north to
 south over the whole 1209.6 um height, one of each net every 75.6 um with VDD
 and VSS 37.8 um apart, 47 of each net. Four short straps of each net stand in
-the SRAM strips. On the sustained workload the block draws 100.5 mW at
-1.2 V (typical corner, run 04), so 83.8 mA flows in each rail. TopMetal2
-belongs to chip power. The chip must cross the TopMetal1 straps with its own
-TopMetal2 straps and place TopVia2 at every crossing with a strap of the same
-net.
+the SRAM strips. On the sustained workload the block draws
+@@POWER_MW@@ mW at 1.2 V (typical corner, run @@RUN@@), so
+@@RAIL_MA@@ mA flows in each rail. TopMetal2 belongs to chip power. The chip
+must cross the TopMetal1 straps with its own TopMetal2 straps and place TopVia2
+at every crossing with a strap of the same net.
 
 2.1 IR-drop budget
 ------------------
@@ -45,7 +71,8 @@ Block, from the crossings to the cell pins      1.0%    12 mV
 ==============================================  ======  =============
 
 The block's part is signed off with feeds at the crossings of the grid in
-section 2.2 (Funafuti-FSW frame switch: specification, section 11.4).
+section 2.2 (Funafuti-FSW frame switch: specification, section 11.4). In run
+@@RUN@@ it was @@IR_VDD@@% on VDD and @@IR_VSS@@% on VSS.
 
 2.2 TopMetal2 grid over the block
 ---------------------------------
@@ -89,18 +116,159 @@ pitch with narrower straps meets the share as long as the width is at least
 16/100.8 of the pitch. A strap fed from one end only would drop four times as
 much (20 mV), which the budget does not allow.
 
-3 Clocks and resets
-===================
+3 Clocks
+========
 
-``core_clk`` comes from the chip clock generator at 115 MHz. The four recovered
-clocks and ``tx_clk`` come from the SerDes macros and are asynchronous to
-``core_clk`` and to each other. Every reset is asynchronous, active low, and
-released inside the block through its own synchronizer, so the chip needs no
-reset sequencing. A core reset alone loses the frames that the block holds
-(specification section 9.2), while a lane or transmit reset alone loses none.
+3.1 Sources and jitter
+----------------------
 
-4 Traffic
-=========
+Every clock enters at its own pin and passes a test-clock mux next to it,
+which puts ``scan_clk`` on all six roots when ``test_mode`` is 1. The clocks
+are listed below. The constraints take 3% of each period as setup
+uncertainty and 50 ps as hold uncertainty. Clock skew inside the block is
+timed with the propagated tree and is not part of the uncertainty, so the
+setup uncertainty is what the source's period jitter may use, and the
+recovered clocks are timed at their fast extreme of +100 ppm.
+
+===========  ===========================  =========  ===========  =================
+Clock        Source                       Frequency  Timed (ns)   Jitter allowed
+===========  ===========================  =========  ===========  =================
+core_clk     chip clock generator         115 MHz    8.695        0.261 ns
+rx_clk0..3   SerDes receiver, per lane    125 MHz    7.999        0.240 ns
+tx_clk       SerDes transmit PLL          125 MHz    7.999        0.240 ns
+scan_clk     tester, shift mode only      25 MHz     40.0         1.2 ns
+===========  ===========================  =========  ===========  =================
+
+The jitter allowed is the period jitter, peak to peak, that the source may
+show before any path of the block loses setup margin that the sign-off did
+not count.
+
+3.2 Insertion delay
+-------------------
+
+The insertion delay of each clock, from its pin to the clock pins of its
+registers and SRAMs, is listed below at each corner (sign-off figures of run
+@@RUN@@, mean over the clock's registers). ``core_clk`` of the block must be
+balanced against the fabric's clock at the local port, so the chip's tree
+should reach the block's ``core_clk`` pin this much ahead of the fabric's
+registers that face the local port.
+
+===========  ===========  ============  ===========
+Clock        Slow (ns)    Typical (ns)  Fast (ns)
+===========  ===========  ============  ===========
+@@ARRIVALS@@
+===========  ===========  ============  ===========
+
+At the slow corner the earliest and latest register of each clock lie as
+follows (``make clock-tree``, run @@RUN@@). The receive capture registers are
+the earliest of each lane, on a branch of their own.
+
+@@CLOCK_TREE@@
+
+The Liberty models of doc/handoff.rst carry the least and greatest insertion
+delay of each clock pin as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs.
+
+4 Resets and test
+=================
+
+4.1 Resets
+----------
+
+Every reset is asynchronous and active low, and is released inside the block
+through a two-stage synchronizer in each domain that it clears, so the chip
+needs no reset sequencing and no reset timing beyond a bound on the reset
+nets. The resets are listed below (Funafuti-FSW frame switch: specification,
+section 9.2).
+
+============  ===========  ======================================================
+Reset         Domain       A reset of this port alone
+============  ===========  ======================================================
+core_rst_n    core_clk     Clears queues, replay windows, route table, settings
+                           and counters. Both links go down with the restart
+                           flag set, and frames held in the block are lost.
+                           ``loc_in_ready`` is low while it is asserted.
+rx_rst_n0..3  rx_clk0..3   Clears one lane's capture and elastic buffer. Its
+                           link realigns and initializes again and loses no
+                           frame.
+tx_rst_n      tx_clk       Clears both transmit FIFOs. Both links initialize
+                           again without the restart flag and lose no frame.
+============  ===========  ======================================================
+
+A reset takes effect as soon as it is asserted, and its release reaches the
+logic two clock edges later through the synchronizer. No port accepts a
+transfer while the logic behind it is in reset.
+
+4.2 Test ports
+--------------
+
+In functional use ``test_mode`` and ``scan_en`` must be tied to 0, and
+``scan_clk`` and ``scan_in[7:0]`` should be tied to 0. ``scan_out[7:0]``
+toggle with the core logic in functional mode and may be left open.
+
+In shift mode (``test_mode`` = 1) ``scan_clk`` drives all six clock roots,
+every internal reset is held inactive, and ``scan_en`` selects shift (1) or
+capture (0). The chains run from ``scan_in[n]`` to ``scan_out[n]``, one for each
+n from 0 to 7, and are stitched by location. A chain that changes clock root
+passes a lockup latch. The chains are listed below (run @@RUN@@).
+
+@@SCAN@@
+
+Scan shift is run at 25 MHz. Every port has a budget of 10 ns against
+``scan_clk`` in shift mode.
+
+5 Port timing
+=============
+
+5.1 Budgets
+-----------
+
+The port budgets of the specification hold at every corner and are listed
+below. Receive and transmit budgets count from the clock at the block's pin,
+and the local port budgets from ``core_clk`` at the block's registers, which
+is the clock that the fabric is balanced to (section 3.2).
+
+==================  ==========  =================================================
+Ports               Clock       Budget
+==================  ==========  =================================================
+rx_data, rx_k       rx_clk0..3  Valid from 0.4 to 3.6 ns after the clock
+tx_data, tx_k       tx_clk      Output delay of 3.2 ns to the next clock edge
+loc_in_*            core_clk    Input delay of 3.9 ns
+loc_out_*           core_clk    Output delay of 3.9 ns, 20 fF load
+scan ports          scan_clk    10 ns each way, shift mode
+==================  ==========  =================================================
+
+5.2 Measured port timing
+------------------------
+
+The worst port slack of each group in functional mode, measured on the
+hand-off netlist and parasitics of run @@RUN@@ (``make port-timing``), is
+listed below. Doc/handoff.rst gives every figure of the models.
+
+@@PORTS@@
+
+5.3 Two instances through the local port
+----------------------------------------
+
+The two instances face each other through the fabric, on one ``core_clk``:
+the local egress of one (``loc_out_*``) feeds the local ingress of the other
+(``loc_in_*``), with the fabric's logic and registers between them within the
+3.9 ns that each port leaves outside the block. Joined directly, the path
+from one instance's output register to the other's input register takes the
+late clock-to-output of the one and the setup of the other, @@DIRECT@@, with
+the wire between them. A configuration packet of the reserved VC reaches
+only the instance whose local port it enters, and its response leaves on the
+same instance's egress, so each instance is configured from its own side of
+the fabric.
+
+A frame whose route names the port that it arrived on is discarded and
+counted, so a VC-ID that one instance sends to the fabric must be routed by
+the other to one of its links. A frame that travels link A of one instance,
+the fabric and link B of the other crosses two queues and two credit loops,
+each with its own credit, so the slower of the two sets the rate.
+
+6 Traffic and known limits
+==========================
 
 Local-bound VC-IDs should be kept on VCs of their own. A link receiver is
 never stalled, so when the local egress is held off (``loc_out_ready`` low),
@@ -133,9 +301,4 @@ therefore send about 74% of their frames to the local port at line rate.
 Beyond that, their credit for the VCs of local-bound VC-IDs falls until the
 egress keeps up.
 
-5 Test
-======
-
-Scan uses 8 chains clocked by ``scan_clk`` at 25 MHz, which ``test_mode`` puts on
-all six clock roots. ``test_mode`` also holds every internal reset inactive.
-In functional use ``test_mode`` and ``scan_en`` must be tied to 0.
+@@LIMITS@@
