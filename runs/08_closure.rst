@@ -67,7 +67,7 @@ Hold slack, worst (fast)                        +0.030 ns                   +0.0
 IR drop VDD / VSS                               0.103 / 0.101%, whole pins  0.132 / 0.106%, crossings
 SRAM A_DOUT limit, worst load                   exempted                    64 fF, 9.7 fF
 Lane skew, capture registers included           0.177 to 0.206 ns           0.126 to 0.329 ns
-Capture lead against the other lane registers  0.30 to 0.39 ns (tree)      0.112 to 0.297 ns
+Capture lead against the other lane registers   0.30 to 0.39 ns (tree)      0.112 to 0.297 ns
 core_clk insertion, skew                        1.683, 0.465 ns             1.893, 0.532 ns
 Mutants, all / control                          26 of 30 / 17 of 20         26 of 30 / 17 of 20
 Power on the workload                           100.5 mW                    103.3 mW
