@@ -830,6 +830,10 @@ directed    First frame of a time-out replay from an odd base      ``base``  exa
             (section 5.4)
 directed    Frames replayed after an INIT_ACK whose ack covers     0         exact
             every outstanding frame (section 5.5, rule 3)
+directed    Time from an alignment loss to the delivery of three   5.0 us    at most 8 us
+            frames that far end B lost before it, replayed after
+            the INIT_ACK (section 5.5, rule 3), against 17.8 us
+            for a time-out replay
 directed    Replays for NACKs at every word position of a          1 each    0.8 to 1.2
             full-rate frame toward far end B (sections 5.4, 10)
 directed    Counters that no other run moves: link B time-outs,    counts    exact
