@@ -1,55 +1,59 @@
 .. ------------------------------------------------------------------
-.. 05_mutants.rst  Tests for the surviving mutants
+.. 06_mutants.rst  Tests for the surviving mutants
 .. ------------------------------------------------------------------
 
 =======================================
-Run 05: tests for the surviving mutants
+Run 06: tests for the surviving mutants
 =======================================
 
 The mutant check of run 04 left seven survivors: two in the counters, two in
 the read order of queue L and three in the link rules. Each was answered
-with a testbench check derived from the specification, and the check was
-run again on commit 396e2bb (RTL unchanged since the freeze) with
-``signoff run signoff/fsw.toml --only mutants`` and ``--only bench,coverage``.
-The verdict lines were:
+with a testbench check derived from the specification. The check was run
+again on commit 08f37d1, which also carries the local ingress change of
+review case C2, with ``signoff run signoff/fsw.toml -j 4`` and ``--only
+mutants`` and ``--only bench,coverage``. The verdict lines were:
 
 .. code-block:: text
 
-   PASS  mutants      4 of 4 items passed, 244 s
+   PASS  mutants      4 of 4 items passed, 400 s
          all      90 % (at least 85), 27 of 30 caught
          control  95 % (at least 70), 19 of 20 caught
-   PASS  bench        19 of 19 items passed, 115 s
-   PASS  coverage     3 of 3 items passed, 126 s
+   PASS  bench        20 of 20 items passed, 264 s
+   PASS  coverage     3 of 3 items passed, 265 s
 
 The new checks are these. The local run measures the local egress while
 both links write queue L at line rate, one VC at a time, against the rate
 of specification section 6.3 (0.78 words per cycle, +/- 0.05). The
 directed run checks that a time-out replay starts at an odd base (section
 5.4), that an INIT_ACK whose ack covers every outstanding frame leaves
-nothing to replay (section 5.5, rule 3), and NACKs at every word position
-of a frame toward far end B. It also moves the counters that no other run
-moves (link B time-outs, link A duplicates, link B control words dropped and
-credit violations on both links), so every counter address reads back a
-value other than 0 in some run. The single_vc run now keeps the reverse
-line busy, for review case C3. The ten runs took 20.9 s together.
+nothing to replay and that one which covers none replays at once (section
+5.5, rule 3), and NACKs at every word position of a frame toward far end
+B. It also moves the counters that no other run moves (link B time-outs,
+link A duplicates, link B control words dropped and credit violations on
+both links), so every counter address reads back a value other than 0 in
+some run. The single_vc run now keeps the reverse line busy, for review
+case C3. The eleven runs took 19.3 s together.
 
-The table below compares the two mutant checks.
+The table below compares the two mutant checks. The draw of run 06 differs
+in a few places from that of run 04, because the RTL of case C2 changed
+the local port and the counters.
 
 ===================================  ==========  ==========
-Figure                               Run 04      Run 05
+Figure                               Run 04      Run 06
 ===================================  ==========  ==========
 Mutants caught, all modules          26 of 30    27 of 30
 Mutants caught, control logic        17 of 20    19 of 20
-Local egress, words per cycle        --          0.79, 0.75
+Local egress, words per cycle        --          0.78, 0.75
 Single VC share, reverse line busy   --          0.59
 Lines, branches covered              99.6, 99.3  99.6, 99.3
 ===================================  ==========  ==========
 
-The mutants caught are ``u_queue_l.odd_pair[2]`` inverted (local run, the
-egress falls to 0.54 words per cycle), ``u_link_b.init_at_base`` inverted
-(directed run, three duplicates after the INIT_ACK) and ``u_link_a``'s
+The mutants now caught are ``u_queue_l.odd_pair[2]`` inverted (local run,
+the egress falls to 0.54 words per cycle), ``u_link_b.init_at_base``
+inverted (directed run, three duplicates after the INIT_ACK), ``u_link_a``'s
 replay target with base bit 0 stuck at 0 (directed run, replay from 0
-instead of base 1).
+instead of base 1) and, new in this draw, ``u_link_b.init_word`` stuck at 0
+(directed run, the lost frames come back only after the 17.8 us time-out).
 
 Four survive, and no testbench check can catch them:
 
@@ -63,7 +67,7 @@ Four survive, and no testbench check can catch them:
   next frame of region 1 one cycle after the release instead of at it, but
   a start at the release of its own region issues its first reads a cycle
   later, so the bank requests and the port words are the same. With a
-  checksum of every output in every cycle, all ten runs gave the same trace
+  checksum of every output in every cycle, all runs gave the same trace
   with and without this change. Only when a configuration response or
   another region becomes ready in that one cycle does the order change, and
   section 7.2 allows either order.
@@ -74,7 +78,8 @@ Four survive, and no testbench check can catch them:
   together did not finish in 20 minutes, so it rests on that assumption.
   No run's output trace changed.
 
-The gate-level runs of the new testbench passed on the synthesized and
-routed netlists of run 04 (``--only gatesim``, 20 of 20 items, 361 s). Not
-run: the whole sign-off, and seeds other than 1 to 3 of the local run for
-the egress figure.
+The gate-level runs of the testbench before the C2 merge passed on the
+synthesized and routed netlists of run 04 (``--only gatesim``, 20 of 20
+items, 361 s). Not run: the gate-level runs on the merged RTL, which has no
+netlist yet, the whole sign-off, and seeds other than 1 to 3 of the local
+run for the egress figure.
