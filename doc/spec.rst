@@ -403,8 +403,8 @@ and returns through the SRAM, its output register and the window. A 31-word
 frame then takes at least 31 / 0.946 + 3 = 35.8 cycles, which bounds the
 egress at 0.87 words per cycle. The window holds one read beyond the three in
 flight, so a bank cycle lost to a write is often lost to the reader as well.
-The testbench's local run measured 0.79 and 0.75 words per cycle with all
-frames on VC 0 and on VC 1, and the rate stated for this state is 0.78
+The testbench's local run measured 0.78 and 0.75 words per cycle with all
+frames on VC 0 and on VC 1 (run 06), and the rate stated for this state is 0.78
 words per cycle (2.9 frames per us). That covers the 60% local share of two
 busy links (0.63 words per cycle), but not more than about 74%. Beyond that
 the links' credit for local VC-IDs falls until the egress keeps up.
@@ -445,7 +445,7 @@ rate at NUM_VC = 2 (27% at NUM_VC = 4). It can never get more than its credit
 per bare loop of one frame and the round trip, 8 x 0.512 / 6.51 = 63%. On a
 quiet reverse line the credit returns in a CREDIT word, and the share lies
 between the two. The testbench's single_vc run measured 59% with the reverse
-line busy.
+line busy (run 06).
 
 6.5 Link output scheduling
 --------------------------
