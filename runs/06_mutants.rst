@@ -78,6 +78,26 @@ Four survive, and no testbench check can catch them:
   together did not finish in 20 minutes, so it rests on that assumption.
   No run's output trace changed.
 
+After review cases C1 and C4 changed link_retry and link_rx, the check was
+run once more on commit 6787254, with all twelve runs (24.8 s together).
+Bench and coverage passed (99.6% of lines, 99.3% of branches), and the
+draw moved again:
+
+.. code-block:: text
+
+   PASS  mutants      4 of 4 items passed, 596 s
+         all      86.667 % (at least 85), 26 of 30 caught
+         control  85 % (at least 70), 17 of 20 caught
+
+Besides the four survivors above, three new ones are open, with no test
+yet. ``u_link_b.init_word`` stuck at 0 now only lets a time-out fire in the
+cycle of an INIT or INIT_ACK, and the replay after the INIT_ACK no longer
+depends on it. ``u_tx_fifo_b.wr_ptr`` without its reset leaves stale entries
+after a transmit or core reset. In the reset run far end B then sent one
+NACK and saw two damaged words instead of one, which the run tolerates
+after a reset. ``u_rx_a.stage1_valid`` stuck at 0 in ``trailer_overtaken``
+was not analysed.
+
 The gate-level runs of the testbench before the C2 merge passed on the
 synthesized and routed netlists of run 04 (``--only gatesim``, 20 of 20
 items, 361 s). Not run: the gate-level runs on the merged RTL, which has no
