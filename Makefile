@@ -468,7 +468,11 @@ HANDOFF_JOBS    ?= 3
 HANDOFF_SCALES  := slow_1p08V_125C:1.12 typ_1p20V_25C:1.00 fast_1p32V_m40C:0.88
 
 # A model arc may differ from the routed port timing by this much (ns).
-HANDOFF_TOLERANCE := 0.010
+# OpenSTA merges the slew of every input arc at a multi-input cell, the
+# select arc of a clock mux held by set_case_analysis included, and the
+# layout tool does not. At the slow corner that moves a figure by up to
+# 9.4 ps at a clock mux and 8 ps in a data path (run 08), so 15 ps.
+HANDOFF_TOLERANCE := 0.015
 HANDOFF_LOAD      := $(shell awk '$$1 == "set_load" { print $$2 }' constraints/func.sdc)
 
 .PHONY: handoff check-handoff port-timing compare-handoff test-handoff
