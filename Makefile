@@ -591,7 +591,8 @@ compare-handoff:
 # The hand-off checks must reject a slow model whose cell lost its name,
 # an abstract with TopMetal1 obstructed and two pins exchanged, and a
 # Gray-bus report with a missed bus, and the comparison a slow model as
-# the writer left it, without the derates on its output and insertion arcs.
+# the writer left it, without the derates on its output and insertion arcs,
+# and a slow shift model with its hold arcs 20 ps high.
 SWAPPED_FAILS := '^FAIL  handoff fsw.lef: obstructions on' '^FAIL  handoff pins.tcl: rx_data0\[1\] lies west' \
                  '^FAIL  handoff gray_bus.txt: 12 buses, 1 missed' '^FAIL  handoff fsw.gds: 2 pins without their text'
 
@@ -616,3 +617,7 @@ test-handoff:
 	@$(MAKE) --no-print-directory HANDOFF_DIR=$(BUILD)/handoff_underated HANDOFF_WORK=$(BUILD)/handoff_underated_work \
 	    HANDOFF_PORTS=$(HANDOFF_PORTS) compare-handoff > $(BUILD)/handoff_underated.txt 2>&1; \
 	status=$$?; $(call caught,test-handoff,$(BUILD)/handoff_underated.txt,^FAIL  port timing fsw_func_slow_1p08V_125C.lib: .* output_max against)
+	python3 tests/cases/raised_hold.py $(HANDOFF_DIR) $(BUILD)/handoff_raised
+	@$(MAKE) --no-print-directory HANDOFF_DIR=$(BUILD)/handoff_raised HANDOFF_WORK=$(BUILD)/handoff_raised_work \
+	    HANDOFF_PORTS=$(HANDOFF_PORTS) compare-handoff > $(BUILD)/handoff_raised.txt 2>&1; \
+	status=$$?; $(call caught,test-handoff,$(BUILD)/handoff_raised.txt,^FAIL  port timing fsw_shift_slow_1p08V_125C.lib: .* hold against)
