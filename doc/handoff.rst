@@ -235,10 +235,10 @@ The select arcs raise OpenSTA's figures only, so a difference can reach
 +8 ps on the other. The tolerance is 15 ps. That is below a quarter of the
 smallest port slack of run 08, 0.069 ns (scan inputs, hold, shift mode, fast
 corner), and about a tenth of the 110 to 170 ps by which the underated model
-differs. The check of the
-comparison with the raised hold arcs shows that a model 20 ps off is still
-caught in most hold figures, though a port that already lies 10 ps low by
-the select arcs would pass.
+differs. With every hold arc of the slow shift model raised by 20 ps, the
+comparison fails 65 of that model's 148 hold figures. The other 83 lie 7 to
+10 ps low by the select arcs and pass, so an error of 20 ps in a single arc
+can go unseen.
 
 4.3 Results
 -----------
