@@ -236,9 +236,9 @@ The select arcs raise OpenSTA's figures only, so a difference can reach
 smallest port slack of run 08, 0.069 ns (scan inputs, hold, shift mode, fast
 corner), and about a tenth of the 110 to 170 ps by which the underated model
 differs. With every hold arc of the slow shift model raised by 20 ps, the
-comparison fails 65 of that model's 148 hold figures. The other 83 lie 7 to
-10 ps low by the select arcs and pass, so an error of 20 ps in a single arc
-can go unseen.
+comparison fails 65 of that model's 148 hold figures. The other 83 lie 5 to
+10 ps low in the model as written, mostly by the select arcs, and pass, so an
+error of 20 ps in a single arc can go unseen.
 
 4.3 Results
 -----------

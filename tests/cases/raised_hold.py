@@ -20,7 +20,7 @@ for name in os.listdir(source_dir):
 
 # Every value of a hold_rising group goes up by 20 ps, a little more than
 # the comparison allows. The hold figures that OpenSTA's clock mux slews
-# have not already pushed 7 to 10 ps apart must then fail.
+# have not already pushed 5 ps or more apart must then fail.
 number = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
 lines = open(os.path.join(source_dir, MODEL)).read().split("\n")
 in_hold = False
