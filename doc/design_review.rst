@@ -200,3 +200,15 @@ listed below in the same form.
        and an INIT_ACK replays only as it brings the link up (section 5.5).
        First frame within R + 120 and R + d + 120 cycles (section 5.6).
      - handshake (switch realigning, far end initializing again)
+   * - C5
+     - The capture branches were said to end 0.30 to 0.39 ns ahead of their
+       lane's mean while the worst lane skew was 0.206 ns, which cannot both
+       hold for one layout.
+     - medium
+     - The lead was the clock-tree stage's figure with estimated parasitics;
+       on the routed, extracted layout of run 04 it was 0.16 to 0.18 ns. The
+       clock report now lists each lane's capture registers against its
+       other registers from the routed, extracted design, and the 0.5 ns
+       lane bound is judged over all of them. No change to the tree.
+     - clock-tree report (own script) of the sign-off run, sign-off clocks
+       check
