@@ -922,6 +922,14 @@ directed    Counters that no other run moves: link B time-outs,    counts    exa
             link A duplicates, link B control words dropped
 directed    Credit violations on both links, with queue L's        --        at least 1
             region full and the local egress held (section 5.3)
+directed    Frames sent toward far end A on a VC that a CREDIT     0         exact
+            word right behind a trailer closed, while that
+            frame's header still gave credit (section 6.4)
+reset       Frame words that a far end receives from the release   0         exact
+            of tx_rst_n to the next ALIGN word (sections 5.5,
+            9.2)
+reset       Damaged words at each far end per tx_rst_n pulse       0 or 1    at most 1
+            (section 9.2)
 ==========  =====================================================  ========  ============
 
 Every run reads all counters and compares them with its own counts, but
@@ -930,3 +938,9 @@ counters count frames, one per 59 cycles at line rate, so about 34 ms of
 traffic. The testbench drives the design only at its ports and does not
 preload a counter. The carry into bits 31:16 and their read-back are
 therefore not simulated.
+
+No run checks the time-out counter in the cycle in which an INIT or INIT_ACK
+that starts a replay arrives just as the replay timer expires. The design
+counts no time-out then, because the word's replay restarts the timer. Section
+5.4 does not order the two events, and the replay from ``base`` is the same
+either way, so a time-out counted in that cycle would also meet it.

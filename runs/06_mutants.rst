@@ -98,6 +98,42 @@ NACK and saw two damaged words instead of one, which the run tolerates
 after a reset. ``u_rx_a.stage1_valid`` stuck at 0 in ``trailer_overtaken``
 was not analysed.
 
+Two of the three now have a check, each shown on the mutated RTL of that
+check by running its own run with the mutant selected. The stale FIFO
+entries of ``u_tx_fifo_b.wr_ptr`` reach the line after a transmit reset as
+old frame words, ahead of the first ALIGN word of the new initialization.
+The reset run now counts, from each release of tx_rst_n to the next ALIGN
+word, the frame words that each far end receives, which must be 0 (sections
+5.5 and 9.2), and the damaged words, at most one per far end. With the
+mutant, far end B saw 16 frame words after the first pulse and the run
+failed. Without it both counts stayed at 0 and 1.
+
+``trailer_overtaken`` lets a control word that follows a trailer directly
+win over that frame's header. With ``stage1_valid`` stuck at 0 the flag is
+never set, and the header's older ack and credit are applied after the
+newer ones. The directed run now has far end A close VC 0 while its own
+frame is on the line, so that the CREDIT word right behind the trailer
+carries 0 and the header 15. A frame of VC 0 from far end B toward far end
+A must then wait. With the mutant the switch sent it, and far end A reported
+a frame beyond its credit of 0.
+
+``u_link_b.init_word`` stuck at 0 has no check. It changes only the cycle in
+which an INIT or INIT_ACK that starts a replay arrives as the replay timer
+expires. The design then counts no time-out, and the mutant counts one,
+with the same replay from base. Section 5.4 does not order the two events,
+so both meet the specification, and the specification's verification notes
+say that no run checks this count.
+
+The bench and coverage were run again with these checks on commit 2a2eeea
+(``--only bench,coverage -j 4``):
+
+.. code-block:: text
+
+   PASS  bench        21 of 21 items passed, 364 s
+   PASS  coverage     3 of 3 items passed, 367 s
+
+Lines and branches stayed at 99.6% and 99.3%.
+
 The gate-level runs of the testbench before the C2 merge passed on the
 synthesized and routed netlists of run 04 (``--only gatesim``, 20 of 20
 items, 361 s). Not run: the gate-level runs on the merged RTL, which has no
