@@ -98,15 +98,16 @@ NACK and saw two damaged words instead of one, which the run tolerates
 after a reset. ``u_rx_a.stage1_valid`` stuck at 0 in ``trailer_overtaken``
 was not analysed.
 
-Two of the three now have a check, each shown on the mutated RTL of that
-check by running its own run with the mutant selected. The stale FIFO
+Two of the three now have a check. Each check's run was repeated on the
+mutated RTL of that mutant check with the mutant selected, and failed. The stale FIFO
 entries of ``u_tx_fifo_b.wr_ptr`` reach the line after a transmit reset as
 old frame words, ahead of the first ALIGN word of the new initialization.
 The reset run now counts, from each release of tx_rst_n to the next ALIGN
 word, the frame words that each far end receives, which must be 0 (sections
 5.5 and 9.2), and the damaged words, at most one per far end. With the
 mutant, far end B saw 16 frame words after the first pulse and the run
-failed. Without it both counts stayed at 0 and 1.
+failed. Without it, no far end saw a frame word there, and at most one
+damaged word.
 
 ``trailer_overtaken`` lets a control word that follows a trailer directly
 win over that frame's header. With ``stage1_valid`` stuck at 0 the flag is
