@@ -39,7 +39,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place shift cts global-route route gds test-gds signoff release eco pins pin-table test-pin-table picture \
+.PHONY: synth floorplan pdn place shift cts global-route route gds test-gds signoff release eco pins pin-table test-pin-table readme-picture picture \
         check-floorplan test-check-floorplan early equivalence ci-flow ci clean \
         ci-function ci-own model
 
@@ -129,6 +129,14 @@ picture_of = PICTURE_DEF=$(abspath $(FLOW_DIR)/$(1).def) PICTURE_PNG=$(abspath $
     QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) \
     openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture_$(1).log 2>&1 && \
     test -s $(FLOW_DIR)/$(1).png && echo "picture: $(FLOW_DIR)/$(1).png"
+
+# The README's picture: the routed layout, 900 pixels wide
+readme-picture:
+	@test -s $(FLOW_DIR)/final.def || { echo "readme-picture: no routed layout, run make gds"; exit 1; }
+	PICTURE_DEF=$(abspath $(FLOW_DIR)/final.def) PICTURE_PNG=$(abspath doc/layout.png) PICTURE_WIDTH=900 \
+	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) \
+	    openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture_readme.log 2>&1
+	@test -s doc/layout.png && echo "readme-picture: doc/layout.png"
 
 # The routed layout is drawn too once routing has written it.
 picture: place

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# layout_picture.tcl  Picture of a placed layout from its DEF
+# layout_picture.tcl  Picture of a layout from its DEF
 # ------------------------------------------------------------------
 
 set platform $::env(PLATFORM_DIR)
@@ -13,5 +13,9 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::fit
-save_image -resolution 2.0 $::env(PICTURE_PNG)
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+} else {
+    save_image -resolution 2.0 $::env(PICTURE_PNG)
+}
 exit
