@@ -133,7 +133,19 @@ The bench and coverage were run again with these checks on commit 2a2eeea
    PASS  bench        21 of 21 items passed, 364 s
    PASS  coverage     3 of 3 items passed, 367 s
 
-Lines and branches stayed at 99.6% and 99.3%.
+Lines and branches stayed at 99.6% and 99.3%. The mutant check on the same
+commit (``--only mutants -j 4``) caught both, by the reset and the directed
+run:
+
+.. code-block:: text
+
+   PASS  mutants      4 of 4 items passed, 426 s
+         all      86.667 % (at least 85), 26 of 30 caught
+         control  95 % (at least 70), 19 of 20 caught
+
+The survivors are the two counter bits, ``ready_busy``, ``frame_open`` and
+``init_word``, each for the reason given above. Not run: the gate-level
+runs and the whole sign-off.
 
 The gate-level runs of the testbench before the C2 merge passed on the
 synthesized and routed netlists of run 04 (``--only gatesim``, 20 of 20
