@@ -2,19 +2,27 @@ name,figure,value
 fsw,bench_backpressure_other_vc_frames_per_us,1.6
 fsw,bench_frame_cycles,58.99
 fsw,bench_idle_link_a_in_cycles,58.96
-fsw,bench_idle_link_local_frames_per_us,1.7
+fsw,bench_idle_link_local_frames_per_us,1.65
+fsw,bench_ingress_down_link_b_out_share,0.97
+fsw,bench_ingress_no_credit_link_b_out_share,0.44
 fsw,bench_local_egress_frames_per_us,2.53
-fsw,bench_single_vc_share_of_line,0.63
-fsw,cell_area_um2,1.27779e+06
+fsw,bench_local_egress_words_per_cycle_vc0,0.81
+fsw,bench_local_egress_words_per_cycle_vc1,0.76
+fsw,bench_realign_to_far_end_cycles,1446.37
+fsw,bench_realign_to_switch_cycles,777.37
+fsw,bench_reinit_to_far_end_cycles,766.17
+fsw,bench_reinit_to_switch_cycles,783.27
+fsw,bench_single_vc_share_of_line,0.59
+fsw,cell_area_um2,1.30139e+06
 fsw,core_area_um2,4.22335e+06
 fsw,die_area_um2,4.32843e+06
 fsw,excepted_endpoints,780
 fsw,exceptions,22
-fsw,hold_slack_ns,0.030191
+fsw,hold_slack_ns,0.044969
 fsw,max_delays_ns,6
 fsw,period_ns,8.695
-fsw,power_mw,100.51
-fsw,setup_slack_ns,1.33257
-fsw,synth_cells,52556
-fsw,timed_endpoints,68630
-fsw,wire_length_um,6.0862e+06
+fsw,power_mw,103.327
+fsw,setup_slack_ns,1.44484
+fsw,synth_cells,52990
+fsw,timed_endpoints,69150
+fsw,wire_length_um,6.23463e+06
