@@ -50,8 +50,8 @@ The block's supply pins are TopMetal1 straps 2.2 um wide that run north to
 south over the whole 1209.6 um height, one of each net every 75.6 um with VDD
 and VSS 37.8 um apart, 47 of each net. Four short straps of each net stand in
 the SRAM strips. On the sustained workload the block draws
-@@POWER_MW@@ mW at 1.2 V (typical corner, run @@RUN@@), so
-@@RAIL_MA@@ mA flows in each rail. TopMetal2 belongs to chip power. The chip
+103.3 mW at 1.2 V (typical corner, run 10), so
+86.1 mA flows in each rail. TopMetal2 belongs to chip power. The chip
 must cross the TopMetal1 straps with its own TopMetal2 straps and place TopVia2
 at every crossing with a strap of the same net.
 
@@ -72,7 +72,7 @@ Block, from the crossings to the cell pins      1.0%    12 mV
 
 The block's part is signed off with feeds at the crossings of the grid in
 section 2.2 (Funafuti-FSW frame switch: specification, section 11.4). In run
-@@RUN@@ it was @@IR_VDD@@% on VDD and @@IR_VSS@@% on VSS.
+10 it was 0.132% on VDD and 0.106% on VSS.
 
 2.2 TopMetal2 grid over the block
 ---------------------------------
@@ -114,7 +114,9 @@ crossing, 0.33 mA, drops 0.09 mV there. The part over the block thus comes to
 5.1 mV (0.42%). Since the strap drop grows with pitch over width, a finer
 pitch with narrower straps meets the share as long as the width is at least
 16/100.8 of the pitch. A strap fed from one end only would drop four times as
-much (20 mV), which the budget does not allow.
+much (20 mV), which the budget does not allow. The block of run 10 draws
+2.8% more than that of run 07a (103.3 against 100.5 mW), which raises the
+width needed to 13.8 um, still below the 16 um required.
 
 3 Clocks
 ========
@@ -147,27 +149,43 @@ not count.
 -------------------
 
 The insertion delay of each clock, from its pin to the clock pins of its
-registers and SRAMs, is listed below at each corner (sign-off figures of run
-@@RUN@@, mean over the clock's registers). ``core_clk`` of the block must be
-balanced against the fabric's clock at the local port, so the chip's tree
-should reach the block's ``core_clk`` pin this much ahead of the fabric's
-registers that face the local port.
+registers, latches and SRAMs, is listed below at each corner, least to
+greatest, with the 5% early and late derates. The figures are those of the
+hand-off timing of run 10 (``make port-timing``), which the Liberty
+models carry as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+``scan_clk`` is timed in shift mode, the others in functional mode.
 
-===========  ===========  ============  ===========
-Clock        Slow (ns)    Typical (ns)  Fast (ns)
-===========  ===========  ============  ===========
-@@ARRIVALS@@
-===========  ===========  ============  ===========
+==========  ==============  ==============  ==============
+Clock       Slow (ns)       Typical (ns)    Fast (ns)
+==========  ==============  ==============  ==============
+core_clk    1.303 to 1.972  0.816 to 1.237  0.539 to 0.826
+rx_clk0..3  0.870 to 1.711  0.543 to 1.093  0.364 to 0.741
+tx_clk      1.203 to 1.437  0.766 to 0.925  0.519 to 0.626
+scan_clk    2.500 to 3.308  1.583 to 2.078  1.063 to 1.398
+==========  ==============  ==============  ==============
 
-At the slow corner the earliest and latest register of each clock lie as
-follows (``make clock-tree``, run @@RUN@@). The receive capture registers are
-the earliest of each lane, on a branch of their own.
+The local port budgets count from the mean arrival of ``core_clk`` at the
+block's registers, which the sign-off of run 10 gives as 1.807, 1.134 and 0.752 ns
+at the slow, typical and fast corners. The chip's tree should reach the
+block's ``core_clk`` pin that much ahead of the fabric's registers that face
+the local port, so that both sides see one clock edge.
 
-@@CLOCK_TREE@@
+At the slow corner, with the late derate on every arrival, the earliest and
+latest register of each clock lie as follows (``make clock-tree``, run
+10), which is how the insertion and skew limits of the specification
+are judged. The receive capture
+registers are the earliest of each lane, on a branch of their own.
 
-The Liberty models of doc/handoff.rst carry the least and greatest insertion
-delay of each clock pin as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs.
+===========  ======  ========  ========  =========
+Clock        Sinks   Min (ns)  Max (ns)  Skew (ns)
+===========  ======  ========  ========  =========
+core_clk     9752    1.362     1.893     0.532
+rx_clk0      692     1.287     1.413     0.126
+rx_clk1      692     0.990     1.305     0.314
+rx_clk2      692     1.063     1.392     0.329
+rx_clk3      692     1.411     1.609     0.198
+tx_clk       282     1.288     1.324     0.036
+===========  ======  ========  ========  =========
 
 4 Resets and test
 =================
@@ -210,9 +228,22 @@ In shift mode (``test_mode`` = 1) ``scan_clk`` drives all six clock roots,
 every internal reset is held inactive, and ``scan_en`` selects shift (1) or
 capture (0). The chains run from ``scan_in[n]`` to ``scan_out[n]``, one for each
 n from 0 to 7, and are stitched by location. A chain that changes clock root
-passes a lockup latch. The chains are listed below (run @@RUN@@).
+passes a lockup latch. The chains are listed below (run 10).
 
-@@SCAN@@
+=====  ============  =============  =====  ==============
+Chain  Input         Output         Flops  Lockup latches
+=====  ============  =============  =====  ==============
+0      scan_in[0]    scan_out[0]    1599   1
+1      scan_in[1]    scan_out[1]    1599   2
+2      scan_in[2]    scan_out[2]    1599   1
+3      scan_in[3]    scan_out[3]    1600   2
+4      scan_in[4]    scan_out[4]    1599   1
+5      scan_in[5]    scan_out[5]    1599   2
+6      scan_in[6]    scan_out[6]    1599   1
+7      scan_in[7]    scan_out[7]    1600   2
+=====  ============  =============  =====  ==============
+
+The chains hold all 12,794 scan flops, 1,599 or 1,600 each.
 
 Scan shift is run at 25 MHz. Every port has a budget of 10 ns against
 ``scan_clk`` in shift mode.
@@ -242,10 +273,25 @@ scan ports          scan_clk    10 ns each way, shift mode
 ------------------------
 
 The worst port slack of each group in functional mode, measured on the
-hand-off netlist and parasitics of run @@RUN@@ (``make port-timing``), is
+hand-off netlist and parasitics of run 10 (``make port-timing``), is
 listed below. Doc/handoff.rst gives every figure of the models.
 
-@@PORTS@@
+Each entry gives the figure that a model arc holds (setup or hold requirement, or clock to output, from the clock edge at the pin) and, in parentheses, the group's worst slack against the budgets of section 5.1.
+
+=====================  ============  ==============  ==============  ==============
+Ports                  Figure        Slow (ns)       Typical (ns)    Fast (ns)
+=====================  ============  ==============  ==============  ==============
+local port inputs      hold          1.101 (0.539)   0.712 (0.300)   0.487 (0.169)
+local port inputs      setup         1.114 (1.544)   0.596 (2.761)   0.308 (3.444)
+local port outputs     late output   3.374 (3.035)   2.060 (3.651)   1.317 (3.999)
+local port outputs     early output  2.378 (0.637)   1.482 (0.370)   0.977 (0.221)
+receive lane inputs    hold          -0.046 (0.396)  -0.029 (0.379)  -0.010 (0.360)
+receive lane inputs    setup         1.199 (2.960)   0.739 (3.420)   0.478 (3.680)
+scan outputs           late output   3.957 (2.452)   2.395 (3.316)   1.511 (3.805)
+scan outputs           early output  2.672 (0.931)   1.651 (0.539)   1.086 (0.330)
+transmit lane outputs  late output   2.518 (2.041)   1.548 (3.011)   1.007 (3.552)
+transmit lane outputs  early output  1.987 (1.937)   1.240 (1.190)   0.820 (0.770)
+=====================  ============  ==============  ==============  ==============
 
 5.3 Two instances through the local port
 ----------------------------------------
@@ -255,7 +301,7 @@ the local egress of one (``loc_out_*``) feeds the local ingress of the other
 (``loc_in_*``), with the fabric's logic and registers between them within the
 3.9 ns that each port leaves outside the block. Joined directly, the path
 from one instance's output register to the other's input register takes the
-late clock-to-output of the one and the setup of the other, @@DIRECT@@, with
+late clock-to-output of the one and the setup of the other, 3.374 + 1.114 = 4.49 ns at the slow corner (section 5.2), of the 8.434 ns left after the setup uncertainty, with
 the wire between them. A configuration packet of the reserved VC reaches
 only the instance whose local port it enters, and its response leaves on the
 same instance's egress, so each instance is configured from its own side of
@@ -301,4 +347,23 @@ therefore send about 74% of their frames to the local port at line rate.
 Beyond that, their credit for the VCs of local-bound VC-IDs falls until the
 egress keeps up.
 
-@@LIMITS@@
+A far end that falls silent does not take its link down, because SKIP words
+are dropped before the elastic buffers and an empty line trips no alignment
+check. The link then stays up, and local frames to it leave the ingress only
+by the time-out. A side whose lanes lose alignment sends ALIGN words only, and
+aligns again on the far end's next ALIGN word, which a far end that is up
+sends at least every 4,096 link words (65.5 us). The time to the first frame
+after alignment is bounded in specification section 5.6.
+
+6.1 What was not run
+--------------------
+
+The kit's extra DRC rules and its density rules were not run, since the
+sign-off of a block of over 10,000 cells leaves them out, and no metal fill is
+drawn. The block's IR drop assumes the TopMetal2 grid of section 2.2, and the
+chip's own share of the drop was not computed. The hand-off's DRC and LVS are
+those of the sign-off run on the same GDS, and the pulse-width, period and
+reset arcs of the Liberty models were not compared with the routed timing
+(doc/handoff.rst, section 6). Two counter mutants of the sign-off's draw need
+65,536 events or more and are not simulated, so the carry into a counter's
+upper half and its read-back are not checked.
