@@ -27,27 +27,27 @@ scripts lie in ``flow/`` and ``scripts/``, and every check runs in
 ===============  ==========================  ==============================  ===========  ========================================
 View             Files                       Target and command              Run          Check
 ===============  ==========================  ==============================  ===========  ========================================
-GDS              ``fsw.gds``                 ``make gds``:                   release run  gdstk: one top cell, outline of the LEF,
+GDS              ``fsw.gds``                 ``make gds``:                   run 10       gdstk: one top cell, outline of the LEF,
                                              ``stream_gds.py``, copied by                 every pin drawn and labelled, nothing on
                                              ``make handoff``                             TopMetal2
-LEF abstract     ``fsw.lef``                 ``make handoff``:               release run  OpenROAD: BLOCK, obstructions on Metal1
+LEF abstract     ``fsw.lef``                 ``make handoff``:               run 10       OpenROAD: BLOCK, obstructions on Metal1
                                              ``handoff_abstract.tcl``                     to Metal5, pins on their edges and
                                                                                           layers, ports of the netlist
-Liberty          ``fsw_func_<corner>.lib``,  ``make handoff``:               release run  OpenSTA reads all six, ``make
+Liberty          ``fsw_func_<corner>.lib``,  ``make handoff``:               run 10       OpenSTA reads all six, ``make
                  ``fsw_shift_<corner>.lib``  ``handoff_timing.tcl``,                      compare-handoff`` holds every port arc
                                              ``derate_model_arcs.py``                     to the routed timing
-Netlist          ``fsw.v``                   ``make handoff``:               release run  OpenSTA links it, ``scan_chains.py``
+Netlist          ``fsw.v``                   ``make handoff``:               run 10       OpenSTA links it, ``scan_chains.py``
                                              ``handoff_abstract.tcl``                     traces 8 chains through every scan flop
-SPEF             ``fsw_<corner>.spef``       ``make handoff``:               release run  OpenSTA: every driver of the netlist
+SPEF             ``fsw_<corner>.spef``       ``make handoff``:               run 10       OpenSTA: every driver of the netlist
                                              ``handoff_parasitics.tcl``,                  annotated
                                              ``scale_spef.py``
-SDC              ``func.sdc``,               ``constraints/``, copied by     release run  OpenSTA reads each onto the netlist, no
+SDC              ``func.sdc``,               ``constraints/``, copied by     run 10       OpenSTA reads each onto the netlist, no
                  ``shift.sdc``               ``make handoff``                             query may match nothing
-Pin order        ``pins.txt``, ``pins.tcl``  ``constraints/``, ``pins.tcl``  release run  OpenROAD: every pin on its edge in the
+Pin order        ``pins.txt``, ``pins.tcl``  ``constraints/``, ``pins.tcl``  run 10       OpenROAD: every pin on its edge in the
                                              by ``pin_order.tcl``                         order of the file
-Gray-bus report  ``gray_bus.txt``            ``make gray-bus``:              release run  from ``final.odb``, 12 buses, all met
+Gray-bus report  ``gray_bus.txt``            ``make gray-bus``:              run 10       from ``final.odb``, 12 buses, all met
                                              ``gray_bus.tcl``
-Checksums        ``fsw.sha256``,             ``make handoff``                release run  every view as written
+Checksums        ``fsw.sha256``,             ``make handoff``                run 10       every view as written
                  ``fsw_source.txt``
 ===============  ==========================  ==============================  ===========  ========================================
 
@@ -244,7 +244,9 @@ error of 20 ps in a single arc can go unseen.
 -----------
 
 The port figures were measured by ``make handoff`` on a copy of run 08's
-routed database (commit 4aa53fe). Each row gives a group of ports. A setup
+routed database (commit 4aa53fe). The release run 10 rebuilt the same
+layout, with the same checksums of the DEF and the GDS, and its comparison
+passed with the same figures. Each row gives a group of ports. A setup
 or hold figure is the largest of the group, a late clock-to-output time or
 greatest insertion delay the largest and an early time or least insertion
 delay the smallest. The difference is the largest of the group between a

@@ -30,6 +30,9 @@ Run   Change                      Stage reached   WNS      TNS     Hold    Overf
 07    IR feeds, 16 um TopMetal2   sign-off ir     --       --      --      --           --     --          07
 08a   review-case fixes           placement       --       --      --      --           --     --          08
 08    make signoff, clean         sign-off        +1.445   0       +0.045  0            0      65,125      08
+09a   release and record at once  flow, own       --       --      --      0            0      65,125      10
+09b   sign-off, --record          SIGNOFF PASS    +1.445   0       +0.045  0            0      65,125      10
+10    make release, clean         SIGNOFF PASS    +1.445   0       +0.045  0            0      65,125      10
 ====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
 
 Run 01 slack is the synthesis estimate with ideal clocks and wires by
@@ -37,4 +40,6 @@ fan-out. Runs 02 are placed with estimated parasitics and ideal clocks. Runs
 03c, 03d, 04a and 04 are extracted; 03d, 04a and 04 are the sign-off
 command's figures. Run 04 is commit acec1bd from a clean checkout.
 Cells are placed instances (synthesized cells for run 01). Runs 07 judge
-only the IR drop, on the layout of run 04.
+only the IR drop, on the layout of run 04. Runs 08 to 10 have the same
+layout (the same checksums of the routed DEF and the GDS), and run 10 is
+commit 5239b4b from a clean checkout with the release bars.
