@@ -205,10 +205,10 @@ listed below in the same form.
        lane's mean while the worst lane skew was 0.206 ns, which cannot both
        hold for one layout.
      - medium
-     - The lead was the clock-tree stage's figure with estimated parasitics;
-       on the routed, extracted layout of run 04 it was 0.16 to 0.18 ns. The
-       clock report now lists each lane's capture registers against its
-       other registers from the routed, extracted design, and the 0.5 ns
-       lane bound is judged over all of them. No change to the tree.
-     - clock-tree report (own script) of the sign-off run, sign-off clocks
-       check
+     - The capture lead was the clock-tree stage's figure with estimated
+       parasitics. On the routed, extracted layout of run 04 it was 0.16 to
+       0.18 ns. The clock report now lists each lane's capture registers
+       against its other registers from the routed, extracted design, and
+       the 0.5 ns lane bound is judged over all of them (run 10: lead 0.112
+       to 0.297 ns, worst lane skew 0.329 ns). No change to the tree.
+     - clock-tree report (own script) of run 10, sign-off clocks check
