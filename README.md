@@ -113,7 +113,7 @@ its expected failure on a turned SRAM, `signoff run --early` on the placed
 DEF, the equivalence proof of the placed netlist against the RTL, and the
 project's own checks that need no clock tree, each with its bad input. It
 ends with a line `ci: N passed, M failed`; on this machine it took
-9 minutes 15 seconds for commit 197273e.
+8 minutes 6 seconds for commit 0aa3018.
 
 `make signoff` rebuilds everything from a clean build to GDS, generates the
 supply feeds again, runs the sign-off command, the project's own checks
