@@ -7,6 +7,9 @@ LAYOUT_TOOL := laypnr
 SIMULATOR   := poppy
 EQUIVALENCE := eqcheck
 
+# Commands that a full build checks for before it starts
+TOOL_COMMANDS := $(SYNTHESIS) $(LAYOUT_TOOL) $(SIMULATOR) $(EQUIVALENCE)
+
 # Cells that synthesis must not choose: the flow swaps in scan flops and
 # lockup latches itself, and fill, decap and antenna cells are placed.
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* \
