@@ -7,6 +7,7 @@ SYNTH_DIR    ?= $(BUILD)/synth
 FLOW_DIR     ?= $(BUILD)/flow
 EQUIV_DIR    ?= $(BUILD)/equivalence
 CHECK_DIR    ?= $(BUILD)/check
+ECO_BUILD    ?= $(BUILD)/eco
 RTL_FILES    ?= $(sort $(wildcard rtl/*.v))
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -97,25 +98,52 @@ test-gds: gds
 	elif grep -q "ports without a label" $(CHECK_DIR)/unlabelled_pin.txt; then echo "test-gds: unlabelled port caught"; \
 	else echo "test-gds: FAILED, check failed for another reason"; exit 1; fi
 
-# Everything from a clean build: layout to GDS, the sign-off command, the
-# project's own checks and the hand-off views. The own checks and views
-# run even when the sign-off command fails, and any failure fails the target.
-# The supply feeds are generated again into the build, and the sign-off
-# command fails if they differ from the committed ones.
+# Everything from a clean build: release 1.0 to GDS, ECO 1 on its routed
+# database, the sign-off command on both, the project's own checks on both
+# layouts and the hand-off views of both releases. The own checks and views
+# run even when the sign-off command fails, and any failure fails the
+# target. The supply feeds are generated again from each layout, and the
+# sign-off command fails if they differ from the committed ones.
 SIGNOFF_FLAGS ?=
 
-signoff:
+signoff: prerequisites
 	$(MAKE) clean
 	$(MAKE) gds
 	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw.feeds.toml
-	signoff run signoff/fsw.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw; status=$$?; \
+	$(MAKE) eco
+	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw_eco1.feeds.toml LAYOUT_DEF=$(ECO_BUILD)/flow/final.def
+	status=0; \
+	signoff run signoff/fsw.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw || status=1; \
+	signoff run signoff/fsw_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw_eco1 || status=1; \
 	$(MAKE) -k own-checks test-own-checks handoff test-handoff || status=1; \
+	$(MAKE) -k eco-own-checks eco-handoff test-compare-releases || status=1; \
 	exit $$status
 
 # The release run: the same, with the sign-off command's release bars, so
 # that nothing may stand open
-release:
+release: prerequisites
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+# ------------------------------------------------------------------
+# Prerequisites of a full build, as the README lists them
+# ------------------------------------------------------------------
+
+PREREQUISITES  = --command signoff --command openroad --command sta --command verilator --command yosys \
+                 --command klayout --command tclsh \
+                 $(foreach tool,$(TOOL_COMMANDS),--command $(tool)) \
+                 --module python3:gdstk --module $(PYTHON_EXE):klayout.db \
+                 --folder $(PDK_ROOT)/ihp-sg13g2 --folder $(PLATFORM_DIR)
+
+.PHONY: prerequisites test-prerequisites
+
+prerequisites:
+	@scripts/prerequisites.sh $(PREREQUISITES)
+
+# A module that no machine has must stop the check by name.
+test-prerequisites:
+	@mkdir -p $(CHECK_DIR)
+	@scripts/prerequisites.sh $(PREREQUISITES) --module python3:no_such_module > $(CHECK_DIR)/prerequisites.txt 2>&1; \
+	status=$$?; $(call caught,test-prerequisites,$(CHECK_DIR)/prerequisites.txt,^FAIL  prerequisites: Python module no_such_module)
 
 eco:
 	@echo "$@: not part of this flow yet"; exit 1
@@ -226,7 +254,7 @@ ci-function:
 
 # The project's own checks that need no clock tree, each with its bad input
 ci-own: reset-sim replay-loop scan-sim utilization test-reset-sim test-replay-loop test-scan-sim test-utilization \
-        test-power-feeds
+        test-power-feeds test-prerequisites
 
 ci:
 	BUILD=$(BUILD) scripts/ci_steps.sh ci-function ci-flow ci-own
@@ -347,19 +375,24 @@ test-reset-sim:
 # Replay loop, measured in the testbench's error run
 # ------------------------------------------------------------------
 
+# SOURCE_ROOT is the tree whose testbench the checks run: this checkout, or
+# the patched copy of an ECO.
+SOURCE_ROOT  ?= .
+BENCH_LIST   := $(SOURCE_ROOT)/tb/files.f
 REPLAY_DIR   := $(BUILD)/replay_loop
-REPLAY_FILES  = $(KIT_MODELS) $(shell grep -v '^//' tb/files.f) tests/replay/replay_probe.sv tests/replay/replay_loop_tb.sv
+REPLAY_FILES  = $(KIT_MODELS) $(addprefix $(SOURCE_ROOT)/,$(shell grep -v '^//' $(BENCH_LIST))) \
+                tests/replay/replay_probe.sv tests/replay/replay_loop_tb.sv
 REPLAY_ARGS   = +test=errors +bound=$(call limit,replay_loop_cycles)
 
 replay-loop:
-	@test -s tb/files.f || { echo "FAIL  replay loop: no testbench file list tb/files.f"; exit 1; }
+	@test -s $(BENCH_LIST) || { echo "FAIL  replay loop: no testbench file list $(BENCH_LIST)"; exit 1; }
 	@mkdir -p $(REPLAY_DIR)
 	@printf '%s\n' $(RTL_FILES) $(REPLAY_FILES) > $(REPLAY_DIR)/design.f
 	@$(call sim_command,$(REPLAY_DIR)/design.f,replay_loop_tb,$(REPLAY_DIR)/design.log,$(REPLAY_ARGS)); \
 	status=$$?; grep '^REPLAY' $(REPLAY_DIR)/design.log; $(call verdict,$(REPLAY_DIR)/design.log,replay loop)
 
 test-replay-loop:
-	@test -s tb/files.f || { echo "FAIL  replay loop: no testbench file list tb/files.f"; exit 1; }
+	@test -s $(BENCH_LIST) || { echo "FAIL  replay loop: no testbench file list $(BENCH_LIST)"; exit 1; }
 	@mkdir -p $(REPLAY_DIR)
 	python3 tests/cases/late_replay.py rtl $(REPLAY_DIR)/late_replay
 	@printf '%s\n' $(REPLAY_DIR)/late_replay/*.v $(REPLAY_FILES) > $(REPLAY_DIR)/late_replay.f
@@ -447,7 +480,7 @@ test-power-feeds:
 	status=$$?; $(call caught,test-power-feeds,$(REPORT_DIR)/no_top_strap.log,^FAIL  power feeds: .* no TopMetal1 strap of VSS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR) $(ECO_BUILD)
 
 # ==================================================================
 # Hand-off views
@@ -629,3 +662,41 @@ test-handoff:
 	@$(MAKE) --no-print-directory HANDOFF_DIR=$(BUILD)/handoff_raised HANDOFF_WORK=$(BUILD)/handoff_raised_work \
 	    HANDOFF_PORTS=$(HANDOFF_PORTS) compare-handoff > $(BUILD)/handoff_raised.txt 2>&1; \
 	status=$$?; $(call caught,test-handoff,$(BUILD)/handoff_raised.txt,^FAIL  port timing fsw_shift_slow_1p08V_125C.lib: .* hold against)
+
+# ==================================================================
+# Release 1.1: own checks and views of the ECO layout
+# ==================================================================
+
+# The ECO's patched sources, its netlist and layout all stand under
+# $(ECO_BUILD), so the checks and views of release 1.0 run on it with
+# that build folder and the patched RTL and testbench.
+ECO_SOURCE  = $(ECO_BUILD)/src
+ECO_CHECKS  = BUILD=$(ECO_BUILD) SOURCE_ROOT=$(ECO_SOURCE) RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.v)"
+
+.PHONY: eco-own-checks eco-handoff compare-releases test-compare-releases
+
+eco-own-checks:
+	@test -s $(ECO_BUILD)/flow/final.def || { echo "FAIL  eco own checks: no ECO layout, run make eco"; exit 1; }
+	@$(MAKE) --no-print-directory -k $(ECO_CHECKS) own-checks
+
+eco-handoff:
+	@test -s $(ECO_BUILD)/flow/final.def || { echo "FAIL  eco handoff: no ECO layout, run make eco"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory $(ECO_CHECKS) handoff || status=1; \
+	$(MAKE) --no-print-directory compare-releases || status=1; \
+	exit $$status
+
+# Release 1.1 keeps the abstract and the pins of release 1.0.
+RELEASE_VIEWS = $(BUILD)/handoff/fsw.lef $(ECO_BUILD)/handoff/fsw.lef $(FLOW_DIR)/final.def $(ECO_BUILD)/flow/final.def
+
+compare-releases:
+	@python3 scripts/compare_releases.py $(RELEASE_VIEWS) > $(ECO_BUILD)/compare_releases.txt 2>&1; \
+	status=$$?; $(call verdict,$(ECO_BUILD)/compare_releases.txt,release views)
+
+# The comparison must reject the abstract with two pins exchanged that
+# test-handoff writes.
+test-compare-releases:
+	@test -s $(BUILD)/handoff_swapped/fsw.lef || { echo "test-compare-releases: no swapped abstract, run make test-handoff"; exit 1; }
+	@python3 scripts/compare_releases.py $(BUILD)/handoff/fsw.lef $(BUILD)/handoff_swapped/fsw.lef \
+	    $(FLOW_DIR)/final.def $(ECO_BUILD)/flow/final.def > $(ECO_BUILD)/compare_swapped.txt 2>&1; \
+	status=$$?; $(call caught,test-compare-releases,$(ECO_BUILD)/compare_swapped.txt,^FAIL  release views: fsw.lef differs)

@@ -347,13 +347,21 @@ therefore send about 74% of their frames to the local port at line rate.
 Beyond that, their credit for the VCs of local-bound VC-IDs falls until the
 egress keeps up.
 
-A far end that falls silent does not take its link down, because SKIP words
-are dropped before the elastic buffers and an empty line trips no alignment
-check. The link then stays up, and local frames to it leave the ingress only
-by the time-out. A side whose lanes lose alignment sends ALIGN words only, and
-aligns again on the far end's next ALIGN word, which a far end that is up
-sends at least every 4,096 link words (65.5 us). The time to the first frame
-after alignment is bounded in specification section 5.6.
+In release 1.0 a far end that falls silent does not take its link down,
+because SKIP words are dropped before the elastic buffers and an empty line
+trips no alignment check. The link then stays up, and local frames to it
+leave the ingress only by the time-out. Release 1.1 takes the link down after
+1,024 core cycles without a link word (section 7).
+
+A side whose lanes lose alignment sends ALIGN words only, and aligns again on
+the far end's next ALIGN word. A far end that is up sends ALIGN once it has
+written 3,072 link words since the last one, and only between frames. On an
+idle line it writes one IDLE word every 257 cycles, so a side that lost
+alignment can wait 3,072 x 257 = 789,504 cycles (6.87 ms) for it. Under load
+the wait is about 3,100 link words, 3,072 and the rest of a frame, which is
+49.6 us at the line's 62.5 million words per second. The time to the first
+frame after alignment is then bounded in specification section 5.6. This wait
+stands in both releases.
 
 6.1 What was not run
 --------------------
