@@ -117,7 +117,33 @@ signoff:
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-eco:
+# ==================================================================
+# ECO 1
+# ==================================================================
+
+# The release 1.0 sources stay as they are. The ECO patch is applied to a
+# fresh copy, which is synthesized with the release script, and the ECO
+# script edits the release 1.0 routed database.
+ECO_DIR       ?= $(BUILD)/eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_PATCH     := eco/fsw_eco1.patch
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_FLOW_DIR  := $(ECO_DIR)/flow
+ECO_NETLIST   := $(ECO_SYNTH_DIR)/fsw.v
+
+.PHONY: eco-src eco-synth
+
+eco-src:
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model tests design.json $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	@python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_SRC)/design.json
+
+# RTL_FILES is expanded in the sub-make, once the copy exists.
+eco-synth: eco-src
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES='$$(sort $$(wildcard $(ECO_SRC)/rtl/*.v))'
+
+eco: gds eco-synth
 	@echo "$@: not part of this flow yet"; exit 1
 
 # ==================================================================
