@@ -25,6 +25,10 @@ SYNTH_COMMAND = DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(SYNTHESIS) tools/synth.tcl 
 # layout_command STAGE
 layout_command = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1
 
+# The ECO script edits the release database into ECO_FLOW_DIR.
+ECO_COMMAND = ECO_FLOW_DIR=$(ECO_FLOW_DIR) ECO_CONE=$(ECO_CONE) \
+    $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/eco.tcl > $(ECO_FLOW_DIR)/eco.log 2>&1
+
 # ==================================================================
 # Equivalence
 # ==================================================================
