@@ -1,0 +1,304 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# eco_cone.py  Changed register cones between two netlists
+# ------------------------------------------------------------------
+
+import re
+import sys
+from collections import Counter
+
+from scan_chains import read_netlist
+
+# Registers, latches, clock gates and macros end a cone.
+SEQUENTIAL = re.compile(r"^(sg13g2_(s?df|dl[lh]|s?lgcp)|RM_)")
+
+# Synthesis maps flops without scan, the layout uses their scan twins.
+SCAN_TWIN = {
+    "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
+    "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
+    "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
+    "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
+}
+
+# Pins of a new flop that the layout connects itself: the clock, reset and
+# scan enable go to nets of the flops beside it, and the scan data joins
+# a chain.
+LAYOUT_PINS = {"CLK", "RESET_B", "SCE", "SCD"}
+
+PREFIX = "eco1_"
+
+
+# ==================================================================
+# Netlists and layout
+# ==================================================================
+
+def output_pins(lef_paths):
+    outputs = {}
+    for path in lef_paths:
+        with open(path) as file:
+            text = file.read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            outputs[match.group(1)] = set(re.findall(r"PIN (\S+)\s+DIRECTION OUTPUT", match.group(2)))
+    return outputs
+
+
+def locations(def_path):
+    found = {}
+    component = re.compile(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+    with open(def_path) as file:
+        inside = False
+        for line in file:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = component.match(line)
+                if match:
+                    found[match.group(1)] = (int(match.group(3)), int(match.group(4)))
+    if not found:
+        raise ValueError(f"{def_path}: no placed components")
+    return found
+
+
+def layout_name(name):
+    """Name as the layout database keeps it, with escaped brackets."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+# ==================================================================
+# Cones
+# ==================================================================
+
+class Netlist:
+    def __init__(self, path, outputs):
+        self.masters, self.pins, self.sinks = read_netlist(path)
+        self.outputs = outputs
+        self.driver = {}
+        for inst, pins in self.pins.items():
+            master = self.masters[inst]
+            if master not in outputs:
+                raise ValueError(f"{path}: no LEF view of {master}")
+            for pin, net in pins.items():
+                if pin in outputs[master]:
+                    self.driver[net] = (inst, pin)
+
+    def sequential(self, inst):
+        return bool(SEQUENTIAL.match(self.masters[inst]))
+
+    def inputs(self, inst):
+        master = self.masters[inst]
+        return [(pin, net) for pin, net in self.pins[inst].items() if pin not in self.outputs[master]]
+
+    def data_nets(self, register):
+        """Nets into a register, a latch, a clock gate or a macro, its clock aside."""
+        return [net for pin, net in self.inputs(register)
+                if "CLK" not in pin and pin not in ("GATE_N", "RESET_B")]
+
+    def root(self, net):
+        """Net ahead of any buffers, the same signal for every load."""
+        while net in self.driver and self.masters[self.driver[net][0]].startswith("sg13g2_buf_"):
+            net = self.pins[self.driver[net][0]]["A"]
+        return net
+
+    def cone(self, register):
+        """Gates and leaf nets of a register's data inputs, back to registers and ports."""
+        gates = set()
+        leaves = set()
+        todo = self.data_nets(register)
+        seen = set()
+        while todo:
+            net = todo.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = self.driver.get(net)
+            if driver is None or self.sequential(driver[0]):
+                leaves.add(net)
+                continue
+            gates.add(driver[0])
+            todo.extend(net for pin, net in self.inputs(driver[0]))
+        return gates, leaves
+
+
+def main():
+    if len(sys.argv) < 6:
+        print("usage: eco_cone.py OLD_NETLIST OLD_DEF NEW_NETLIST OUT_TCL LEF...")
+        print("FAIL  eco cone: bad arguments")
+        return 1
+    old_path, def_path, new_path, out_path = sys.argv[1:5]
+    try:
+        outputs = output_pins(sys.argv[5:])
+        old = Netlist(old_path, outputs)
+        new = Netlist(new_path, outputs)
+        placed = locations(def_path)
+    except (OSError, ValueError) as error:
+        print(f"FAIL  eco cone: {error}")
+        return 1
+
+    # Registers by name. Every register of the new netlist must be in the
+    # layout, or be new.
+    registers = sorted(inst for inst in new.masters if new.sequential(inst))
+    added = [inst for inst in registers if inst not in old.masters]
+    for inst in added:
+        if new.masters[inst] not in SCAN_TWIN:
+            print(f"FAIL  eco cone: new register {inst} is a {new.masters[inst]}, which has no scan twin")
+            return 1
+
+    # A register changes when it is new or when its cone reads a new one.
+    # The RTL change adds state and feeds it into existing next-state
+    # logic, so no other register can differ.
+    new_outputs = {net for inst in added for net in new.pins[inst].values()
+                   if new.driver.get(net, (None,))[0] == inst}
+    changed = []
+    cones = {}
+    for inst in registers:
+        gates, leaves = new.cone(inst)
+        cones[inst] = (gates, leaves)
+        if inst in added or leaves & new_outputs:
+            if "D" not in new.pins[inst] or len(new.data_nets(inst)) != 1:
+                print(f"FAIL  eco cone: changed register {inst} is a {new.masters[inst]}, not a flop")
+                return 1
+            changed.append(inst)
+    if not added:
+        print("FAIL  eco cone: the new netlist adds no register")
+        return 1
+
+    gates = set()
+    leaves = set()
+    for inst in changed:
+        gates |= cones[inst][0]
+        leaves |= cones[inst][1]
+
+    # Every leaf is a register output of the layout or of a new register.
+    leaf_of = {}
+    for net in sorted(leaves):
+        driver = new.driver.get(net)
+        if driver is None:
+            print(f"FAIL  eco cone: leaf net {net} has no register driver (a port or constant)")
+            return 1
+        inst, pin = driver
+        if inst not in added and inst not in old.masters:
+            print(f"FAIL  eco cone: leaf register {inst} is not in the layout")
+            return 1
+        leaf_of[net] = (inst, pin)
+
+    # ------------------------------------------------------------------
+    # Seed locations
+    # ------------------------------------------------------------------
+
+    # Each new cell starts at the mean of the cells that it connects to,
+    # found by relaxation from the existing registers of its cone. The
+    # detailed placer takes it from there to a free site.
+    neighbours = {inst: set() for inst in gates | set(added)}
+    for net in {net for inst in neighbours for net in new.pins[inst].values()}:
+        ends = {inst for inst, pin in new.sinks.get(net, [])}
+        driver = new.driver.get(net)
+        if driver:
+            ends.add(driver[0])
+        for inst in ends:
+            if inst in neighbours:
+                neighbours[inst] |= ends - {inst}
+
+    fixed = {}
+    for inst in {i for i, _ in leaf_of.values()} | set(changed):
+        if inst not in added:
+            name = layout_name(inst)
+            if name not in placed:
+                print(f"FAIL  eco cone: {inst} has no place in the layout")
+                return 1
+            fixed[inst] = placed[name]
+
+    start = {}
+    for inst in neighbours:
+        group = inst.split(".")[0] if "." in inst else ""
+        near = [fixed[i] for i in fixed if i.startswith(group + ".") and i in changed] or list(fixed.values())
+        start[inst] = (sum(x for x, _ in near) / len(near), sum(y for _, y in near) / len(near))
+    seed = dict(start)
+    for _ in range(60):
+        for inst in neighbours:
+            points = [fixed.get(i) or seed.get(i) for i in neighbours[inst] if i in fixed or i in seed]
+            if points:
+                seed[inst] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+    # ------------------------------------------------------------------
+    # Tcl data for the layout
+    # ------------------------------------------------------------------
+
+    def net_name(net):
+        driver = leaf_of.get(net)
+        if driver and driver[0] not in added:
+            return None
+        if driver:
+            return layout_name(net)
+        return PREFIX + net.strip("_")
+
+    cell_lines = []
+    pin_lines = []
+    for inst in sorted(gates) + added:
+        master = new.masters[inst]
+        if inst in added:
+            name = layout_name(inst)
+            master = SCAN_TWIN[master]
+        else:
+            name = PREFIX + inst.strip("_")
+        x, y = seed[inst]
+        cell_lines.append(f"    {{{{{name}}} {master} {round(x)} {round(y)}}}")
+        for pin, net in sorted(new.pins[inst].items()):
+            if inst in added and pin in LAYOUT_PINS:
+                continue
+            target = net_name(net)
+            if target is None:
+                leaf, leaf_pin = leaf_of[net]
+                pin_lines.append(f"    {{{{{name}}} {pin} leaf {{{layout_name(leaf)}}} {leaf_pin}}}")
+            else:
+                pin_lines.append(f"    {{{{{name}}} {pin} net {{{target}}} {{}}}}")
+
+    # The existing registers that change take a new data input.
+    data_lines = []
+    for inst in changed:
+        if inst in added:
+            continue
+        target = net_name(new.pins[inst]["D"])
+        if target is None:
+            print(f"FAIL  eco cone: {inst} reads a register output directly, which needs no cone")
+            return 1
+        data_lines.append(f"    {{{{{layout_name(inst)}}} {{{target}}}}}")
+
+    # The clock and reset of a new flop come from the nets of existing
+    # flops of its own instance that share its clock and reset roots.
+    peer_lines = []
+    for inst in added:
+        group = inst.split(".")[0] + "."
+        for pin in ("CLK", "RESET_B"):
+            root = new.root(new.pins[inst][pin])
+            peers = [other for other in registers
+                     if other.startswith(group) and other not in added
+                     and pin in new.pins[other] and new.root(new.pins[other][pin]) == root]
+            if not peers:
+                print(f"FAIL  eco cone: no existing flop shares the {pin} of {inst}")
+                return 1
+            names = " ".join(f"{{{layout_name(other)}}}" for other in peers)
+            peer_lines.append(f"    {{{{{layout_name(inst)}}} {pin} {{{names}}}}}")
+
+    count = Counter(new.masters[inst] for inst in gates)
+    with open(out_path, "w") as out:
+        out.write(f"# Cones of {len(changed)} changed registers, {len(added)} of them new\n")
+        out.write("set eco_cells {\n" + "\n".join(cell_lines) + "\n}\n\n")
+        out.write("set eco_pins {\n" + "\n".join(pin_lines) + "\n}\n\n")
+        out.write("set eco_data {\n" + "\n".join(data_lines) + "\n}\n\n")
+        out.write("set eco_new_flops {\n" + "\n".join(f"    {{{layout_name(i)}}}" for i in added) + "\n}\n\n")
+        out.write("set eco_peers {\n" + "\n".join(peer_lines) + "\n}\n")
+
+    print(f"INFO  changed registers {len(changed)}, new {len(added)}")
+    for inst in changed:
+        print(f"INFO  changed {inst}{'  (new)' if inst in added else ''}")
+    print(f"INFO  cone gates {len(gates)}, leaf nets {len(leaves)}")
+    print("INFO  gates by cell: " + ", ".join(f"{master} {n}" for master, n in count.most_common()))
+    print(f"FIGURE eco_cone_cells {len(gates) + len(added)}")
+    print(f"PASS  eco cone: {out_path}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
