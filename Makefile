@@ -131,7 +131,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_FLOW_DIR  := $(ECO_DIR)/flow
 ECO_NETLIST   := $(ECO_SYNTH_DIR)/fsw.v
 
-.PHONY: eco-src eco-synth
+.PHONY: eco-src eco-synth test-eco-cone
 
 eco-src:
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
@@ -154,6 +154,14 @@ eco: gds eco-synth
 	$(call stage,$(ECO_FLOW_DIR)/gds.stamp,$(ECO_FLOW_DIR)/final.def scripts/stream_gds.py,$(PYTHON_EXE) scripts/stream_gds.py $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/fsw.gds $(PLATFORM_DIR) > $(ECO_FLOW_DIR)/gds.log 2>&1)
 	@tail -1 $(ECO_FLOW_DIR)/gds.log
 	@cat $(ECO_FLOW_DIR)/eco_summary.txt
+
+# The cone list must refuse a new netlist that adds no register: the
+# release 1.0 netlist against its own layout.
+test-eco-cone: gds
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/eco_cone.py $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(NETLIST) $(CHECK_DIR)/same_cone.tcl $(ECO_LEFS) \
+	    > $(CHECK_DIR)/same_cone.log 2>&1; \
+	status=$$?; $(call caught,test-eco-cone,$(CHECK_DIR)/same_cone.log,^FAIL  eco cone: the new netlist adds no register)
 
 # ==================================================================
 # Picture
