@@ -33,6 +33,8 @@ Run   Change                      Stage reached   WNS      TNS     Hold    Overf
 09a   release and record at once  flow, own       --       --      --      0            0      65,125      10
 09b   sign-off, --record          SIGNOFF PASS    +1.445   0       +0.045  0            0      65,125      10
 10    make release, clean         SIGNOFF PASS    +1.445   0       +0.045  0            0      65,125      10
+11a   ECO 1, first edit           sign-off equiv  --       --      --      --           0      65,322      11
+11    ECO 1, clock and reset fix  sign-off, part  +1.445   0       +0.047  --           0      65,324      11
 ====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
 
 Run 01 slack is the synthesis estimate with ideal clocks and wires by
@@ -42,4 +44,6 @@ command's figures. Run 04 is commit acec1bd from a clean checkout.
 Cells are placed instances (synthesized cells for run 01). Runs 07 judge
 only the IR drop, on the layout of run 04. Runs 08 to 10 have the same
 layout (the same checksums of the routed DEF and the GDS), and run 10 is
-commit 5239b4b from a clean checkout with the release bars.
+commit 5239b4b from a clean checkout with the release bars. Runs 11 edit
+the layout of run 10 by the ECO script, and run 11 passed the sign-off
+command's logic and layout checks, not a whole run.
