@@ -7,7 +7,6 @@ SYNTH_DIR    ?= $(BUILD)/synth
 FLOW_DIR     ?= $(BUILD)/flow
 EQUIV_DIR    ?= $(BUILD)/equivalence
 CHECK_DIR    ?= $(BUILD)/check
-ECO_BUILD    ?= $(BUILD)/eco
 RTL_FILES    ?= $(sort $(wildcard rtl/*.v))
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -42,7 +41,7 @@ endef
 
 .PHONY: synth floorplan pdn place shift cts global-route route gds test-gds signoff release eco pins pin-table test-pin-table readme-picture picture \
         check-floorplan test-check-floorplan early equivalence ci-flow ci clean \
-        ci-function ci-own model
+        ci-function ci-eco ci-own model
 
 SRAM_VIEW      := $(FLOW_DIR)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 SRAM_FAST_VIEW := $(FLOW_DIR)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
@@ -111,7 +110,7 @@ signoff: prerequisites
 	$(MAKE) gds
 	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw.feeds.toml
 	$(MAKE) eco
-	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw_eco1.feeds.toml LAYOUT_DEF=$(ECO_BUILD)/flow/final.def
+	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw_eco1.feeds.toml LAYOUT_DEF=$(ECO_DIR)/flow/final.def
 	status=0; \
 	signoff run signoff/fsw.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw || status=1; \
 	signoff run signoff/fsw_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw_eco1 || status=1; \
@@ -145,8 +144,51 @@ test-prerequisites:
 	@scripts/prerequisites.sh $(PREREQUISITES) --module python3:no_such_module > $(CHECK_DIR)/prerequisites.txt 2>&1; \
 	status=$$?; $(call caught,test-prerequisites,$(CHECK_DIR)/prerequisites.txt,^FAIL  prerequisites: Python module no_such_module)
 
-eco:
-	@echo "$@: not part of this flow yet"; exit 1
+# ==================================================================
+# ECO 1
+# ==================================================================
+
+# The release 1.0 sources stay as they are. The ECO patch is applied to a
+# fresh copy, which is synthesized with the release script, and the ECO
+# script edits the release 1.0 routed database.
+ECO_DIR       ?= $(BUILD)/eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_PATCH     := eco/fsw_eco1.patch
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_FLOW_DIR  := $(ECO_DIR)/flow
+ECO_NETLIST   := $(ECO_SYNTH_DIR)/fsw.v
+
+.PHONY: eco-src eco-synth test-eco-cone
+
+eco-src:
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model tests design.json $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	@python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_SRC)/design.json
+
+# RTL_FILES is expanded in the sub-make, once the copy exists.
+eco-synth: eco-src
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES='$$(sort $$(wildcard $(ECO_SRC)/rtl/*.v))'
+
+# The cone list compares the new netlist with the release 1.0 layout.
+ECO_CONE := $(ECO_FLOW_DIR)/cone.tcl
+ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+eco: gds eco-synth
+	$(call stage,$(ECO_FLOW_DIR)/cone.stamp,$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(ECO_NETLIST) scripts/eco_cone.py scripts/scan_chains.py,python3 scripts/eco_cone.py $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(ECO_NETLIST) $(ECO_CONE) $(ECO_LEFS) > $(ECO_FLOW_DIR)/cone.log 2>&1)
+	@grep -E '^(FIGURE|FAIL)' $(ECO_FLOW_DIR)/cone.log
+	$(call stage,$(ECO_FLOW_DIR)/eco.stamp,$(FLOW_DIR)/final.odb $(ECO_CONE) $(FLOW_SETUP) $(SCENES) flow/eco.tcl,$(ECO_COMMAND))
+	$(call stage,$(ECO_FLOW_DIR)/gds.stamp,$(ECO_FLOW_DIR)/final.def scripts/stream_gds.py,$(PYTHON_EXE) scripts/stream_gds.py $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/fsw.gds $(PLATFORM_DIR) > $(ECO_FLOW_DIR)/gds.log 2>&1)
+	@tail -1 $(ECO_FLOW_DIR)/gds.log
+	@cat $(ECO_FLOW_DIR)/eco_summary.txt
+
+# The cone list must refuse a new netlist that adds no register: the
+# release 1.0 netlist against its own layout.
+test-eco-cone: gds
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/eco_cone.py $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(NETLIST) $(CHECK_DIR)/same_cone.tcl $(ECO_LEFS) \
+	    > $(CHECK_DIR)/same_cone.log 2>&1; \
+	status=$$?; $(call caught,test-eco-cone,$(CHECK_DIR)/same_cone.log,^FAIL  eco cone: the new netlist adds no register)
 
 # ==================================================================
 # Picture
@@ -256,8 +298,14 @@ ci-function:
 ci-own: reset-sim replay-loop scan-sim utilization test-reset-sim test-replay-loop test-scan-sim test-utilization \
         test-power-feeds test-prerequisites
 
+# The ECO's function checks on its patched copy of the sources
+ECO_FUNCTION_CHECKS ?= lock,design,bench
+
+ci-eco: eco-src
+	signoff run signoff/fsw_eco1.toml --only $(ECO_FUNCTION_CHECKS) --out $(BUILD)/signoff/fsw_eco1.function
+
 ci:
-	BUILD=$(BUILD) scripts/ci_steps.sh ci-function ci-flow ci-own
+	BUILD=$(BUILD) scripts/ci_steps.sh ci-function ci-eco ci-flow ci-own
 
 # ==================================================================
 # Cell count for each NUM_VC the credit budget allows (outside CI)
@@ -480,7 +528,7 @@ test-power-feeds:
 	status=$$?; $(call caught,test-power-feeds,$(REPORT_DIR)/no_top_strap.log,^FAIL  power feeds: .* no TopMetal1 strap of VSS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR) $(ECO_BUILD)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR) $(ECO_DIR)
 
 # ==================================================================
 # Hand-off views
@@ -668,35 +716,34 @@ test-handoff:
 # ==================================================================
 
 # The ECO's patched sources, its netlist and layout all stand under
-# $(ECO_BUILD), so the checks and views of release 1.0 run on it with
+# $(ECO_DIR), so the checks and views of release 1.0 run on it with
 # that build folder and the patched RTL and testbench.
-ECO_SOURCE  = $(ECO_BUILD)/src
-ECO_CHECKS  = BUILD=$(ECO_BUILD) SOURCE_ROOT=$(ECO_SOURCE) RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.v)"
+ECO_CHECKS = BUILD=$(ECO_DIR) SOURCE_ROOT=$(ECO_SRC) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.v)"
 
 .PHONY: eco-own-checks eco-handoff compare-releases test-compare-releases
 
 eco-own-checks:
-	@test -s $(ECO_BUILD)/flow/final.def || { echo "FAIL  eco own checks: no ECO layout, run make eco"; exit 1; }
+	@test -s $(ECO_DIR)/flow/final.def || { echo "FAIL  eco own checks: no ECO layout, run make eco"; exit 1; }
 	@$(MAKE) --no-print-directory -k $(ECO_CHECKS) own-checks
 
 eco-handoff:
-	@test -s $(ECO_BUILD)/flow/final.def || { echo "FAIL  eco handoff: no ECO layout, run make eco"; exit 1; }
+	@test -s $(ECO_DIR)/flow/final.def || { echo "FAIL  eco handoff: no ECO layout, run make eco"; exit 1; }
 	@status=0; \
 	$(MAKE) --no-print-directory $(ECO_CHECKS) handoff || status=1; \
 	$(MAKE) --no-print-directory compare-releases || status=1; \
 	exit $$status
 
 # Release 1.1 keeps the abstract and the pins of release 1.0.
-RELEASE_VIEWS = $(BUILD)/handoff/fsw.lef $(ECO_BUILD)/handoff/fsw.lef $(FLOW_DIR)/final.def $(ECO_BUILD)/flow/final.def
+RELEASE_VIEWS = $(BUILD)/handoff/fsw.lef $(ECO_DIR)/handoff/fsw.lef $(FLOW_DIR)/final.def $(ECO_DIR)/flow/final.def
 
 compare-releases:
-	@python3 scripts/compare_releases.py $(RELEASE_VIEWS) > $(ECO_BUILD)/compare_releases.txt 2>&1; \
-	status=$$?; $(call verdict,$(ECO_BUILD)/compare_releases.txt,release views)
+	@python3 scripts/compare_releases.py $(RELEASE_VIEWS) > $(ECO_DIR)/compare_releases.txt 2>&1; \
+	status=$$?; $(call verdict,$(ECO_DIR)/compare_releases.txt,release views)
 
 # The comparison must reject the abstract with two pins exchanged that
 # test-handoff writes.
 test-compare-releases:
 	@test -s $(BUILD)/handoff_swapped/fsw.lef || { echo "test-compare-releases: no swapped abstract, run make test-handoff"; exit 1; }
 	@python3 scripts/compare_releases.py $(BUILD)/handoff/fsw.lef $(BUILD)/handoff_swapped/fsw.lef \
-	    $(FLOW_DIR)/final.def $(ECO_BUILD)/flow/final.def > $(ECO_BUILD)/compare_swapped.txt 2>&1; \
-	status=$$?; $(call caught,test-compare-releases,$(ECO_BUILD)/compare_swapped.txt,^FAIL  release views: fsw.lef differs)
+	    $(FLOW_DIR)/final.def $(ECO_DIR)/flow/final.def > $(ECO_DIR)/compare_swapped.txt 2>&1; \
+	status=$$?; $(call caught,test-compare-releases,$(ECO_DIR)/compare_swapped.txt,^FAIL  release views: fsw.lef differs)
