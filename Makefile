@@ -148,8 +148,8 @@ ECO_CONE := $(ECO_FLOW_DIR)/cone.tcl
 ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 eco: gds eco-synth
-	$(call stage,$(ECO_FLOW_DIR)/cone.stamp,$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(ECO_NETLIST) scripts/eco_cone.py scripts/scan_chains.py,python3 scripts/eco_cone.py $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(ECO_NETLIST) $(ECO_CONE) $(ECO_LEFS) > $(ECO_FLOW_DIR)/cone.log 2>&1)
-	@grep -E '^(FIGURE|FAIL)' $(ECO_FLOW_DIR)/cone.log
+	$(call stage,$(ECO_FLOW_DIR)/cone.stamp,$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(NETLIST) $(ECO_NETLIST) scripts/eco_cone.py scripts/scan_chains.py,python3 scripts/eco_cone.py $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(NETLIST) $(ECO_NETLIST) $(ECO_CONE) $(ECO_LEFS) > $(ECO_FLOW_DIR)/cone.log 2>&1)
+	@grep -E '^(FIGURE|FAIL)|gates reused' $(ECO_FLOW_DIR)/cone.log
 	$(call stage,$(ECO_FLOW_DIR)/eco.stamp,$(FLOW_DIR)/final.odb $(ECO_CONE) $(FLOW_SETUP) $(SCENES) flow/eco.tcl,$(ECO_COMMAND))
 	$(call stage,$(ECO_FLOW_DIR)/gds.stamp,$(ECO_FLOW_DIR)/final.def scripts/stream_gds.py,$(PYTHON_EXE) scripts/stream_gds.py $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/fsw.gds $(PLATFORM_DIR) > $(ECO_FLOW_DIR)/gds.log 2>&1)
 	@tail -1 $(ECO_FLOW_DIR)/gds.log
@@ -159,7 +159,7 @@ eco: gds eco-synth
 # release 1.0 netlist against its own layout.
 test-eco-cone: gds
 	@mkdir -p $(CHECK_DIR)
-	@python3 scripts/eco_cone.py $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(NETLIST) $(CHECK_DIR)/same_cone.tcl $(ECO_LEFS) \
+	@python3 scripts/eco_cone.py $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(NETLIST) $(NETLIST) $(CHECK_DIR)/same_cone.tcl $(ECO_LEFS) \
 	    > $(CHECK_DIR)/same_cone.log 2>&1; \
 	status=$$?; $(call caught,test-eco-cone,$(CHECK_DIR)/same_cone.log,^FAIL  eco cone: the new netlist adds no register)
 

@@ -129,12 +129,14 @@ foreach cell $eco_cells {
     dict set added_names $name 1
 }
 
-set leaf_nets {}
+# Inputs that the cone shares with the layout, register outputs and the
+# outputs of reused gates, connect to the net of that existing pin.
+set existing_nets {}
 foreach connection $eco_pins {
     lassign $connection name pin kind target target_pin
-    if {$kind eq "leaf"} {
+    if {$kind eq "existing"} {
         set net [pin_net [find_inst $target] $target_pin]
-        lappend leaf_nets $net
+        lappend existing_nets $net
     } else {
         set net [eco_net $target]
     }
@@ -196,15 +198,15 @@ while {[llength $dead]} {
 puts "eco: [llength $added] cone cells added, [llength $removed] gates swept"
 
 # ==================================================================
-# Fanout of the cone's leaves
+# Fanout of existing nets
 # ==================================================================
 
-# The Liberty fanout limit is 8. Where the cone's loads take a register
-# output past it, they move behind a buffer of their own, which leaves
-# the existing loads and their wires as they were.
+# The Liberty fanout limit is 8. Where the cone's loads take an existing
+# net past it, they move behind a buffer of their own, which leaves the
+# existing loads and their wires as they were.
 set max_fanout 8
 set buffers 0
-foreach net [lsort -unique $leaf_nets] {
+foreach net [lsort -unique $existing_nets] {
     if {[loads $net] <= $max_fanout} continue
     set name "eco1_fanout_buffer_[incr buffers]"
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
@@ -524,6 +526,7 @@ foreach inst $added {
 
 set summary [open $eco_dir/eco_summary.txt w]
 puts $summary [format "%-28s %d: %d flops, %d fanout buffers" "cells added" [llength $added] $flops $buffers]
+puts $summary [format "%-28s %d" "cone gates reused" $eco_reused]
 puts $summary [format "%-28s %d" "gates swept" [llength $removed]]
 puts $summary [format "%-28s %d" "fillers under new cells" $dropped]
 puts $summary [format "%-28s %d" "nets with new wires" $rerouted]

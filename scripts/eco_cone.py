@@ -27,6 +27,11 @@ LAYOUT_PINS = {"CLK", "RESET_B", "SCE", "SCD"}
 
 PREFIX = "eco1_"
 
+# Gates whose inputs may be taken in any order, and those whose inputs
+# of one letter may (A1 and A2 of an and-or-invert).
+SYMMETRIC = re.compile(r"^sg13g2_(n?and|n?or|xn?or)\d$")
+GROUPED = re.compile(r"^sg13g2_[ao]\d+(oi|ai|a|o)?$")
+
 
 # ==================================================================
 # Netlists and layout
@@ -59,6 +64,11 @@ def locations(def_path):
     if not found:
         raise ValueError(f"{def_path}: no placed components")
     return found
+
+
+def function(master):
+    """Cell name without its drive strength."""
+    return re.sub(r"_\d+$", "", master)
 
 
 def layout_name(name):
@@ -101,6 +111,20 @@ class Netlist:
             net = self.pins[self.driver[net][0]]["A"]
         return net
 
+    def key(self, inst, mapped):
+        """Function and input signals of a gate, None if an input is unknown."""
+        cell = function(self.masters[inst])
+        inputs = []
+        for pin, net in sorted(self.inputs(inst)):
+            if net not in mapped:
+                return None
+            inputs.append((pin, mapped[net]))
+        if SYMMETRIC.match(cell):
+            inputs = [("", net) for net in sorted(net for _, net in inputs)]
+        elif GROUPED.match(cell):
+            inputs = sorted((pin.rstrip("0123456789"), net) for pin, net in inputs)
+        return (cell, tuple(inputs))
+
     def cone(self, register):
         """Gates and leaf nets of a register's data inputs, back to registers and ports."""
         gates = set()
@@ -122,14 +146,15 @@ class Netlist:
 
 
 def main():
-    if len(sys.argv) < 6:
-        print("usage: eco_cone.py OLD_NETLIST OLD_DEF NEW_NETLIST OUT_TCL LEF...")
+    if len(sys.argv) < 7:
+        print("usage: eco_cone.py OLD_NETLIST OLD_DEF OLD_SYNTH NEW_NETLIST OUT_TCL LEF...")
         print("FAIL  eco cone: bad arguments")
         return 1
-    old_path, def_path, new_path, out_path = sys.argv[1:5]
+    old_path, def_path, synth_path, new_path, out_path = sys.argv[1:6]
     try:
-        outputs = output_pins(sys.argv[5:])
+        outputs = output_pins(sys.argv[6:])
         old = Netlist(old_path, outputs)
+        synth = Netlist(synth_path, outputs)
         new = Netlist(new_path, outputs)
         placed = locations(def_path)
     except (OSError, ValueError) as error:
@@ -184,13 +209,80 @@ def main():
         leaf_of[net] = (inst, pin)
 
     # ------------------------------------------------------------------
+    # Reuse of existing gates
+    # ------------------------------------------------------------------
+
+    # A cone gate is copied only if no gate of the release synthesized
+    # netlist computes the same function of the same signals. Signals
+    # start at the register outputs, which keep their names, and are
+    # taken ahead of any buffer on both sides. A match is kept only if
+    # the layout still has that instance with the same function, because
+    # the layout flow may have removed or remapped it.
+    mapped = {}
+    source = {}
+    for net in leaves:
+        inst, pin = leaf_of[net]
+        if inst in added:
+            continue
+        source[net] = (inst, pin)
+        if inst in synth.masters and pin in synth.pins[inst]:
+            mapped[net] = synth.root(synth.pins[inst][pin])
+
+    existing = {}
+    for inst in synth.masters:
+        if synth.sequential(inst) or synth.masters[inst].startswith("sg13g2_buf_"):
+            continue
+        key = synth.key(inst, {net: synth.root(net) for _, net in synth.inputs(inst)})
+        existing.setdefault(key, []).append(inst)
+
+    order = []
+    done = set()
+
+    def visit(inst):
+        if inst in done:
+            return
+        done.add(inst)
+        for _, net in new.inputs(inst):
+            driver = new.driver.get(net)
+            if driver and driver[0] in gates:
+                visit(driver[0])
+        order.append(inst)
+
+    for inst in sorted(gates):
+        visit(inst)
+
+    reused = {}
+    collisions = 0
+    for inst in order:
+        (pin, net), = [(pin, net) for pin, net in new.pins[inst].items() if pin in outputs[new.masters[inst]]]
+        if new.masters[inst].startswith("sg13g2_buf_"):
+            if new.pins[inst]["A"] in mapped:
+                mapped[net] = mapped[new.pins[inst]["A"]]
+                source[net] = source[new.pins[inst]["A"]]
+                reused[inst] = source[net][0]
+            continue
+        key = new.key(inst, mapped)
+        candidates = existing.get(key, [])
+        if len(candidates) > 1:
+            collisions += 1
+        for match in sorted(candidates):
+            in_layout = old.masters.get(match)
+            if in_layout and function(in_layout) == function(synth.masters[match]):
+                match_pin, = [p for p in synth.pins[match] if p in outputs[synth.masters[match]]]
+                mapped[net] = synth.pins[match][match_pin]
+                source[net] = (match, match_pin)
+                reused[inst] = match
+                break
+    copied = gates - set(reused)
+
+    # ------------------------------------------------------------------
     # Seed locations
     # ------------------------------------------------------------------
 
     # Each new cell starts at the mean of the cells that it connects to,
-    # found by relaxation from the existing registers of its cone. The
-    # detailed placer takes it from there to a free site.
-    neighbours = {inst: set() for inst in gates | set(added)}
+    # found by relaxation from the existing registers and reused gates of
+    # its cone. The detailed placer takes it from there to a free site.
+    neighbours = {inst: set() for inst in copied | set(added)}
     for net in {net for inst in neighbours for net in new.pins[inst].values()}:
         ends = {inst for inst, pin in new.sinks.get(net, [])}
         driver = new.driver.get(net)
@@ -208,6 +300,8 @@ def main():
                 print(f"FAIL  eco cone: {inst} has no place in the layout")
                 return 1
             fixed[inst] = placed[name]
+    for inst, match in reused.items():
+        fixed[inst] = placed[layout_name(match)]
 
     start = {}
     for inst in neighbours:
@@ -226,16 +320,15 @@ def main():
     # ------------------------------------------------------------------
 
     def net_name(net):
-        driver = leaf_of.get(net)
-        if driver and driver[0] not in added:
+        if net in source:
             return None
-        if driver:
+        if net in leaf_of:
             return layout_name(net)
         return PREFIX + net.strip("_")
 
     cell_lines = []
     pin_lines = []
-    for inst in sorted(gates) + added:
+    for inst in sorted(copied) + added:
         master = new.masters[inst]
         if inst in added:
             name = layout_name(inst)
@@ -249,8 +342,8 @@ def main():
                 continue
             target = net_name(net)
             if target is None:
-                leaf, leaf_pin = leaf_of[net]
-                pin_lines.append(f"    {{{{{name}}} {pin} leaf {{{layout_name(leaf)}}} {leaf_pin}}}")
+                leaf, leaf_pin = source[net]
+                pin_lines.append(f"    {{{{{name}}} {pin} existing {{{layout_name(leaf)}}} {leaf_pin}}}")
             else:
                 pin_lines.append(f"    {{{{{name}}} {pin} net {{{target}}} {{}}}}")
 
@@ -261,7 +354,7 @@ def main():
             continue
         target = net_name(new.pins[inst]["D"])
         if target is None:
-            print(f"FAIL  eco cone: {inst} reads a register output directly, which needs no cone")
+            print(f"FAIL  eco cone: the new data input of {inst} is existing logic, so it would not change")
             return 1
         data_lines.append(f"    {{{{{layout_name(inst)}}} {{{target}}}}}")
 
@@ -281,9 +374,10 @@ def main():
             names = " ".join(f"{{{layout_name(other)}}}" for other in peers)
             peer_lines.append(f"    {{{{{layout_name(inst)}}} {pin} {{{names}}}}}")
 
-    count = Counter(new.masters[inst] for inst in gates)
+    count = Counter(new.masters[inst] for inst in copied)
     with open(out_path, "w") as out:
         out.write(f"# Cones of {len(changed)} changed registers, {len(added)} of them new\n")
+        out.write(f"set eco_reused {len(reused)}\n\n")
         out.write("set eco_cells {\n" + "\n".join(cell_lines) + "\n}\n\n")
         out.write("set eco_pins {\n" + "\n".join(pin_lines) + "\n}\n\n")
         out.write("set eco_data {\n" + "\n".join(data_lines) + "\n}\n\n")
@@ -294,8 +388,12 @@ def main():
     for inst in changed:
         print(f"INFO  changed {inst}{'  (new)' if inst in added else ''}")
     print(f"INFO  cone gates {len(gates)}, leaf nets {len(leaves)}")
-    print("INFO  gates by cell: " + ", ".join(f"{master} {n}" for master, n in count.most_common()))
+    print(f"INFO  gates reused {len(reused)}, copied {len(copied)}, keys with several gates {collisions}")
+    for inst in sorted(reused):
+        print(f"INFO  reused {inst} as {reused[inst]}")
+    print("INFO  copied gates by cell: " + ", ".join(f"{master} {n}" for master, n in count.most_common()))
     print(f"FIGURE eco_cone_cells {len(gates) + len(added)}")
+    print(f"FIGURE eco_copied_cells {len(copied) + len(added)}")
     print(f"PASS  eco cone: {out_path}")
     return 0
 
