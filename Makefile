@@ -131,7 +131,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_FLOW_DIR  := $(ECO_DIR)/flow
 ECO_NETLIST   := $(ECO_SYNTH_DIR)/fsw.v
 
-.PHONY: eco-src eco-synth test-eco-cone
+.PHONY: eco-src eco-synth eco-frozen test-eco-cone
 
 eco-src:
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
@@ -154,6 +154,10 @@ eco: gds eco-synth
 	$(call stage,$(ECO_FLOW_DIR)/gds.stamp,$(ECO_FLOW_DIR)/final.def scripts/stream_gds.py,$(PYTHON_EXE) scripts/stream_gds.py $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/fsw.gds $(PLATFORM_DIR) > $(ECO_FLOW_DIR)/gds.log 2>&1)
 	@tail -1 $(ECO_FLOW_DIR)/gds.log
 	@cat $(ECO_FLOW_DIR)/eco_summary.txt
+
+# The frozen except list names the cells that the last ECO run removed.
+eco-frozen:
+	@python3 scripts/eco_frozen.py signoff/fsw_eco1.toml $(ECO_FLOW_DIR)/removed.txt
 
 # The cone list must refuse a new netlist that adds no register: the
 # release 1.0 netlist against its own layout.

@@ -21,15 +21,16 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # of both lane alignments are new flops, hung on existing core_clk clock
 # leaves. The gates below fed only the old loss term of aligned,
 # align_lost and word_valid, and are swept once the new cones feed those
-# registers (build/eco/flow/removed.txt lists them after each run).
+# registers. make eco-frozen rewrites the list below from the removed
+# cells of the last ECO run, and keeps the watch_count entries.
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_align_a.watch_count*", "u_align_b.watch_count*",
-          "_041221_", "_044017_", "_044018_", "_044019_", "_050209_", "_050213_",
-          "_050219_", "_060382_", "_060383_", "_060384_", "_069547_", "_075859_",
-          "_075987_", "_078482_", "_078922_", "_078923_", "_078924_", "_078925_",
-          "_080138_", "_080139_", "_080140_", "_080141_"]
+          "_050209_", "_050213_", "_050219_", "_060382_", "_060383_",
+          "_060384_", "_069547_", "_075859_", "_075987_", "_078482_",
+          "_078922_", "_078923_", "_078924_", "_078925_", "_080138_",
+          "_080139_", "_080140_", "_080141_"]
 reason = "ECO 1 adds the watch_count flops of u_align_a and u_align_b as new core_clk sinks, and removes the gates of the old loss term that no register reads any more"
 
 # ------------------------------------------------------------------
