@@ -131,7 +131,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_FLOW_DIR  := $(ECO_DIR)/flow
 ECO_NETLIST   := $(ECO_SYNTH_DIR)/fsw.v
 
-.PHONY: eco-src eco-synth eco-frozen test-eco-cone
+.PHONY: eco-src eco-synth eco-frozen test-eco-cone test-eco-reuse
 
 eco-src:
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
@@ -166,6 +166,15 @@ test-eco-cone: gds
 	@python3 scripts/eco_cone.py $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(NETLIST) $(NETLIST) $(CHECK_DIR)/same_cone.tcl $(ECO_LEFS) \
 	    > $(CHECK_DIR)/same_cone.log 2>&1; \
 	status=$$?; $(call caught,test-eco-cone,$(CHECK_DIR)/same_cone.log,^FAIL  eco cone: the new netlist adds no register)
+
+# The cone list must refuse a layout netlist in which a reused gate reads
+# other signals: a gate of the last run's reuse list rewired.
+test-eco-reuse: eco
+	@mkdir -p $(CHECK_DIR)
+	@python3 tests/cases/rewired_gate.py $(ECO_FLOW_DIR)/cone.log $(FLOW_DIR)/final.v $(CHECK_DIR)/rewired_final.v
+	@python3 scripts/eco_cone.py $(CHECK_DIR)/rewired_final.v $(FLOW_DIR)/final.def $(NETLIST) $(ECO_NETLIST) $(CHECK_DIR)/rewired_cone.tcl $(ECO_LEFS) \
+	    > $(CHECK_DIR)/rewired_cone.log 2>&1; \
+	status=$$?; $(call caught,test-eco-reuse,$(CHECK_DIR)/rewired_cone.log,^FAIL  eco cone: .* reads other signals in the layout)
 
 # ==================================================================
 # Picture

@@ -32,6 +32,9 @@ PREFIX = "eco1_"
 SYMMETRIC = re.compile(r"^sg13g2_(n?and|n?or|xn?or)\d$")
 GROUPED = re.compile(r"^sg13g2_[ao]\d+(oi|ai|a|o)?$")
 
+# Cells that pass a signal unchanged, including the layout's hold delays
+BUFFER = re.compile(r"^sg13g2_(buf_|dlygate)")
+
 
 # ==================================================================
 # Netlists and layout
@@ -71,6 +74,15 @@ def function(master):
     return re.sub(r"_\d+$", "", master)
 
 
+def in_order(cell, inputs):
+    """Input pins and signals of a gate, sorted where the pins are alike."""
+    if SYMMETRIC.match(cell):
+        return tuple(("", net) for net in sorted(net for _, net in inputs))
+    if GROUPED.match(cell):
+        return tuple(sorted((pin.rstrip("0123456789"), net) for pin, net in inputs))
+    return tuple(inputs)
+
+
 def layout_name(name):
     """Name as the layout database keeps it, with escaped brackets."""
     return name.replace("[", "\\[").replace("]", "\\]")
@@ -107,7 +119,7 @@ class Netlist:
 
     def root(self, net):
         """Net ahead of any buffers, the same signal for every load."""
-        while net in self.driver and self.masters[self.driver[net][0]].startswith("sg13g2_buf_"):
+        while net in self.driver and BUFFER.match(self.masters[self.driver[net][0]]):
             net = self.pins[self.driver[net][0]]["A"]
         return net
 
@@ -119,11 +131,16 @@ class Netlist:
             if net not in mapped:
                 return None
             inputs.append((pin, mapped[net]))
-        if SYMMETRIC.match(cell):
-            inputs = [("", net) for net in sorted(net for _, net in inputs)]
-        elif GROUPED.match(cell):
-            inputs = sorted((pin.rstrip("0123456789"), net) for pin, net in inputs)
-        return (cell, tuple(inputs))
+        return (cell, in_order(cell, inputs))
+
+    def source_key(self, inst):
+        """Function of a gate and the cells that drive its inputs."""
+        cell = function(self.masters[inst])
+        inputs = []
+        for pin, net in sorted(self.inputs(inst)):
+            net = self.root(net)
+            inputs.append((pin, self.driver.get(net, (net, ""))))
+        return (cell, in_order(cell, inputs))
 
     def cone(self, register):
         """Gates and leaf nets of a register's data inputs, back to registers and ports."""
@@ -217,7 +234,9 @@ def main():
     # start at the register outputs, which keep their names, and are
     # taken ahead of any buffer on both sides. A match is kept only if
     # the layout still has that instance with the same function, because
-    # the layout flow may have removed or remapped it.
+    # the layout flow may have removed or remapped it. Its inputs in the
+    # layout must come from the same cells, or the two netlists are not
+    # of one release.
     mapped = {}
     source = {}
     for net in leaves:
@@ -230,7 +249,7 @@ def main():
 
     existing = {}
     for inst in synth.masters:
-        if synth.sequential(inst) or synth.masters[inst].startswith("sg13g2_buf_"):
+        if synth.sequential(inst) or BUFFER.match(synth.masters[inst]):
             continue
         key = synth.key(inst, {net: synth.root(net) for _, net in synth.inputs(inst)})
         existing.setdefault(key, []).append(inst)
@@ -255,7 +274,7 @@ def main():
     collisions = 0
     for inst in order:
         (pin, net), = [(pin, net) for pin, net in new.pins[inst].items() if pin in outputs[new.masters[inst]]]
-        if new.masters[inst].startswith("sg13g2_buf_"):
+        if BUFFER.match(new.masters[inst]):
             if new.pins[inst]["A"] in mapped:
                 mapped[net] = mapped[new.pins[inst]["A"]]
                 source[net] = source[new.pins[inst]["A"]]
@@ -267,12 +286,16 @@ def main():
             collisions += 1
         for match in sorted(candidates):
             in_layout = old.masters.get(match)
-            if in_layout and function(in_layout) == function(synth.masters[match]):
-                match_pin, = [p for p in synth.pins[match] if p in outputs[synth.masters[match]]]
-                mapped[net] = synth.pins[match][match_pin]
-                source[net] = (match, match_pin)
-                reused[inst] = match
-                break
+            if not in_layout or function(in_layout) != function(synth.masters[match]):
+                continue
+            if old.source_key(match) != synth.source_key(match):
+                print(f"FAIL  eco cone: {match} reads other signals in the layout than in the synthesized netlist")
+                return 1
+            match_pin, = [p for p in synth.pins[match] if p in outputs[synth.masters[match]]]
+            mapped[net] = synth.pins[match][match_pin]
+            source[net] = (match, match_pin)
+            reused[inst] = match
+            break
     copied = gates - set(reused)
 
     # ------------------------------------------------------------------
