@@ -158,7 +158,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_FLOW_DIR  := $(ECO_DIR)/flow
 ECO_NETLIST   := $(ECO_SYNTH_DIR)/fsw.v
 
-.PHONY: eco-src eco-synth test-eco-cone
+.PHONY: eco-src eco-synth eco-frozen test-eco-cone test-eco-reuse
 
 eco-src:
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
@@ -175,20 +175,33 @@ ECO_CONE := $(ECO_FLOW_DIR)/cone.tcl
 ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 eco: gds eco-synth
-	$(call stage,$(ECO_FLOW_DIR)/cone.stamp,$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(ECO_NETLIST) scripts/eco_cone.py scripts/scan_chains.py,python3 scripts/eco_cone.py $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(ECO_NETLIST) $(ECO_CONE) $(ECO_LEFS) > $(ECO_FLOW_DIR)/cone.log 2>&1)
-	@grep -E '^(FIGURE|FAIL)' $(ECO_FLOW_DIR)/cone.log
+	$(call stage,$(ECO_FLOW_DIR)/cone.stamp,$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(NETLIST) $(ECO_NETLIST) scripts/eco_cone.py scripts/scan_chains.py,python3 scripts/eco_cone.py $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(NETLIST) $(ECO_NETLIST) $(ECO_CONE) $(ECO_LEFS) > $(ECO_FLOW_DIR)/cone.log 2>&1)
+	@grep -E '^(FIGURE|FAIL)|gates reused' $(ECO_FLOW_DIR)/cone.log
 	$(call stage,$(ECO_FLOW_DIR)/eco.stamp,$(FLOW_DIR)/final.odb $(ECO_CONE) $(FLOW_SETUP) $(SCENES) flow/eco.tcl,$(ECO_COMMAND))
 	$(call stage,$(ECO_FLOW_DIR)/gds.stamp,$(ECO_FLOW_DIR)/final.def scripts/stream_gds.py,$(PYTHON_EXE) scripts/stream_gds.py $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/fsw.gds $(PLATFORM_DIR) > $(ECO_FLOW_DIR)/gds.log 2>&1)
 	@tail -1 $(ECO_FLOW_DIR)/gds.log
 	@cat $(ECO_FLOW_DIR)/eco_summary.txt
 
+# The frozen except list names the cells that the last ECO run removed.
+eco-frozen:
+	@python3 scripts/eco_frozen.py signoff/fsw_eco1.toml $(ECO_FLOW_DIR)/removed.txt
+
 # The cone list must refuse a new netlist that adds no register: the
 # release 1.0 netlist against its own layout.
 test-eco-cone: gds
 	@mkdir -p $(CHECK_DIR)
-	@python3 scripts/eco_cone.py $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(NETLIST) $(CHECK_DIR)/same_cone.tcl $(ECO_LEFS) \
+	@python3 scripts/eco_cone.py $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(NETLIST) $(NETLIST) $(CHECK_DIR)/same_cone.tcl $(ECO_LEFS) \
 	    > $(CHECK_DIR)/same_cone.log 2>&1; \
 	status=$$?; $(call caught,test-eco-cone,$(CHECK_DIR)/same_cone.log,^FAIL  eco cone: the new netlist adds no register)
+
+# The cone list must refuse a layout netlist in which a reused gate reads
+# other signals: a gate of the last run's reuse list rewired.
+test-eco-reuse: eco
+	@mkdir -p $(CHECK_DIR)
+	@python3 tests/cases/rewired_gate.py $(ECO_FLOW_DIR)/cone.log $(FLOW_DIR)/final.v $(CHECK_DIR)/rewired_final.v
+	@python3 scripts/eco_cone.py $(CHECK_DIR)/rewired_final.v $(FLOW_DIR)/final.def $(NETLIST) $(ECO_NETLIST) $(CHECK_DIR)/rewired_cone.tcl $(ECO_LEFS) \
+	    > $(CHECK_DIR)/rewired_cone.log 2>&1; \
+	status=$$?; $(call caught,test-eco-reuse,$(CHECK_DIR)/rewired_cone.log,^FAIL  eco cone: .* reads other signals in the layout)
 
 # ==================================================================
 # Picture

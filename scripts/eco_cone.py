@@ -27,6 +27,14 @@ LAYOUT_PINS = {"CLK", "RESET_B", "SCE", "SCD"}
 
 PREFIX = "eco1_"
 
+# Gates whose inputs may be taken in any order, and those whose inputs
+# of one letter may (A1 and A2 of an and-or-invert).
+SYMMETRIC = re.compile(r"^sg13g2_(n?and|n?or|xn?or)\d$")
+GROUPED = re.compile(r"^sg13g2_[ao]\d+(oi|ai|a|o)?$")
+
+# Cells that pass a signal unchanged, including the layout's hold delays
+BUFFER = re.compile(r"^sg13g2_(buf_|dlygate)")
+
 
 # ==================================================================
 # Netlists and layout
@@ -59,6 +67,20 @@ def locations(def_path):
     if not found:
         raise ValueError(f"{def_path}: no placed components")
     return found
+
+
+def function(master):
+    """Cell name without its drive strength."""
+    return re.sub(r"_\d+$", "", master)
+
+
+def in_order(cell, inputs):
+    """Input pins and signals of a gate, sorted where the pins are alike."""
+    if SYMMETRIC.match(cell):
+        return tuple(("", net) for net in sorted(net for _, net in inputs))
+    if GROUPED.match(cell):
+        return tuple(sorted((pin.rstrip("0123456789"), net) for pin, net in inputs))
+    return tuple(inputs)
 
 
 def layout_name(name):
@@ -97,9 +119,28 @@ class Netlist:
 
     def root(self, net):
         """Net ahead of any buffers, the same signal for every load."""
-        while net in self.driver and self.masters[self.driver[net][0]].startswith("sg13g2_buf_"):
+        while net in self.driver and BUFFER.match(self.masters[self.driver[net][0]]):
             net = self.pins[self.driver[net][0]]["A"]
         return net
+
+    def key(self, inst, mapped):
+        """Function and input signals of a gate, None if an input is unknown."""
+        cell = function(self.masters[inst])
+        inputs = []
+        for pin, net in sorted(self.inputs(inst)):
+            if net not in mapped:
+                return None
+            inputs.append((pin, mapped[net]))
+        return (cell, in_order(cell, inputs))
+
+    def source_key(self, inst):
+        """Function of a gate and the cells that drive its inputs."""
+        cell = function(self.masters[inst])
+        inputs = []
+        for pin, net in sorted(self.inputs(inst)):
+            net = self.root(net)
+            inputs.append((pin, self.driver.get(net, (net, ""))))
+        return (cell, in_order(cell, inputs))
 
     def cone(self, register):
         """Gates and leaf nets of a register's data inputs, back to registers and ports."""
@@ -122,14 +163,15 @@ class Netlist:
 
 
 def main():
-    if len(sys.argv) < 6:
-        print("usage: eco_cone.py OLD_NETLIST OLD_DEF NEW_NETLIST OUT_TCL LEF...")
+    if len(sys.argv) < 7:
+        print("usage: eco_cone.py OLD_NETLIST OLD_DEF OLD_SYNTH NEW_NETLIST OUT_TCL LEF...")
         print("FAIL  eco cone: bad arguments")
         return 1
-    old_path, def_path, new_path, out_path = sys.argv[1:5]
+    old_path, def_path, synth_path, new_path, out_path = sys.argv[1:6]
     try:
-        outputs = output_pins(sys.argv[5:])
+        outputs = output_pins(sys.argv[6:])
         old = Netlist(old_path, outputs)
+        synth = Netlist(synth_path, outputs)
         new = Netlist(new_path, outputs)
         placed = locations(def_path)
     except (OSError, ValueError) as error:
@@ -184,13 +226,86 @@ def main():
         leaf_of[net] = (inst, pin)
 
     # ------------------------------------------------------------------
+    # Reuse of existing gates
+    # ------------------------------------------------------------------
+
+    # A cone gate is copied only if no gate of the release synthesized
+    # netlist computes the same function of the same signals. Signals
+    # start at the register outputs, which keep their names, and are
+    # taken ahead of any buffer on both sides. A match is kept only if
+    # the layout still has that instance with the same function, because
+    # the layout flow may have removed or remapped it. Its inputs in the
+    # layout must come from the same cells, or the two netlists are not
+    # of one release.
+    mapped = {}
+    source = {}
+    for net in leaves:
+        inst, pin = leaf_of[net]
+        if inst in added:
+            continue
+        source[net] = (inst, pin)
+        if inst in synth.masters and pin in synth.pins[inst]:
+            mapped[net] = synth.root(synth.pins[inst][pin])
+
+    existing = {}
+    for inst in synth.masters:
+        if synth.sequential(inst) or BUFFER.match(synth.masters[inst]):
+            continue
+        key = synth.key(inst, {net: synth.root(net) for _, net in synth.inputs(inst)})
+        existing.setdefault(key, []).append(inst)
+
+    order = []
+    done = set()
+
+    def visit(inst):
+        if inst in done:
+            return
+        done.add(inst)
+        for _, net in new.inputs(inst):
+            driver = new.driver.get(net)
+            if driver and driver[0] in gates:
+                visit(driver[0])
+        order.append(inst)
+
+    for inst in sorted(gates):
+        visit(inst)
+
+    reused = {}
+    collisions = 0
+    for inst in order:
+        (pin, net), = [(pin, net) for pin, net in new.pins[inst].items() if pin in outputs[new.masters[inst]]]
+        if BUFFER.match(new.masters[inst]):
+            if new.pins[inst]["A"] in mapped:
+                mapped[net] = mapped[new.pins[inst]["A"]]
+                source[net] = source[new.pins[inst]["A"]]
+                reused[inst] = source[net][0]
+            continue
+        key = new.key(inst, mapped)
+        candidates = existing.get(key, [])
+        if len(candidates) > 1:
+            collisions += 1
+        for match in sorted(candidates):
+            in_layout = old.masters.get(match)
+            if not in_layout or function(in_layout) != function(synth.masters[match]):
+                continue
+            if old.source_key(match) != synth.source_key(match):
+                print(f"FAIL  eco cone: {match} reads other signals in the layout than in the synthesized netlist")
+                return 1
+            match_pin, = [p for p in synth.pins[match] if p in outputs[synth.masters[match]]]
+            mapped[net] = synth.pins[match][match_pin]
+            source[net] = (match, match_pin)
+            reused[inst] = match
+            break
+    copied = gates - set(reused)
+
+    # ------------------------------------------------------------------
     # Seed locations
     # ------------------------------------------------------------------
 
     # Each new cell starts at the mean of the cells that it connects to,
-    # found by relaxation from the existing registers of its cone. The
-    # detailed placer takes it from there to a free site.
-    neighbours = {inst: set() for inst in gates | set(added)}
+    # found by relaxation from the existing registers and reused gates of
+    # its cone. The detailed placer takes it from there to a free site.
+    neighbours = {inst: set() for inst in copied | set(added)}
     for net in {net for inst in neighbours for net in new.pins[inst].values()}:
         ends = {inst for inst, pin in new.sinks.get(net, [])}
         driver = new.driver.get(net)
@@ -208,6 +323,8 @@ def main():
                 print(f"FAIL  eco cone: {inst} has no place in the layout")
                 return 1
             fixed[inst] = placed[name]
+    for inst, match in reused.items():
+        fixed[inst] = placed[layout_name(match)]
 
     start = {}
     for inst in neighbours:
@@ -226,16 +343,15 @@ def main():
     # ------------------------------------------------------------------
 
     def net_name(net):
-        driver = leaf_of.get(net)
-        if driver and driver[0] not in added:
+        if net in source:
             return None
-        if driver:
+        if net in leaf_of:
             return layout_name(net)
         return PREFIX + net.strip("_")
 
     cell_lines = []
     pin_lines = []
-    for inst in sorted(gates) + added:
+    for inst in sorted(copied) + added:
         master = new.masters[inst]
         if inst in added:
             name = layout_name(inst)
@@ -249,8 +365,8 @@ def main():
                 continue
             target = net_name(net)
             if target is None:
-                leaf, leaf_pin = leaf_of[net]
-                pin_lines.append(f"    {{{{{name}}} {pin} leaf {{{layout_name(leaf)}}} {leaf_pin}}}")
+                leaf, leaf_pin = source[net]
+                pin_lines.append(f"    {{{{{name}}} {pin} existing {{{layout_name(leaf)}}} {leaf_pin}}}")
             else:
                 pin_lines.append(f"    {{{{{name}}} {pin} net {{{target}}} {{}}}}")
 
@@ -261,7 +377,7 @@ def main():
             continue
         target = net_name(new.pins[inst]["D"])
         if target is None:
-            print(f"FAIL  eco cone: {inst} reads a register output directly, which needs no cone")
+            print(f"FAIL  eco cone: the new data input of {inst} is existing logic, so it would not change")
             return 1
         data_lines.append(f"    {{{{{layout_name(inst)}}} {{{target}}}}}")
 
@@ -281,9 +397,10 @@ def main():
             names = " ".join(f"{{{layout_name(other)}}}" for other in peers)
             peer_lines.append(f"    {{{{{layout_name(inst)}}} {pin} {{{names}}}}}")
 
-    count = Counter(new.masters[inst] for inst in gates)
+    count = Counter(new.masters[inst] for inst in copied)
     with open(out_path, "w") as out:
         out.write(f"# Cones of {len(changed)} changed registers, {len(added)} of them new\n")
+        out.write(f"set eco_reused {len(reused)}\n\n")
         out.write("set eco_cells {\n" + "\n".join(cell_lines) + "\n}\n\n")
         out.write("set eco_pins {\n" + "\n".join(pin_lines) + "\n}\n\n")
         out.write("set eco_data {\n" + "\n".join(data_lines) + "\n}\n\n")
@@ -294,8 +411,12 @@ def main():
     for inst in changed:
         print(f"INFO  changed {inst}{'  (new)' if inst in added else ''}")
     print(f"INFO  cone gates {len(gates)}, leaf nets {len(leaves)}")
-    print("INFO  gates by cell: " + ", ".join(f"{master} {n}" for master, n in count.most_common()))
+    print(f"INFO  gates reused {len(reused)}, copied {len(copied)}, keys with several gates {collisions}")
+    for inst in sorted(reused):
+        print(f"INFO  reused {inst} as {reused[inst]}")
+    print("INFO  copied gates by cell: " + ", ".join(f"{master} {n}" for master, n in count.most_common()))
     print(f"FIGURE eco_cone_cells {len(gates) + len(added)}")
+    print(f"FIGURE eco_copied_cells {len(copied) + len(added)}")
     print(f"PASS  eco cone: {out_path}")
     return 0
 
