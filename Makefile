@@ -731,7 +731,7 @@ test-handoff:
 # The ECO's patched sources, its netlist and layout all stand under
 # $(ECO_DIR), so the checks and views of release 1.0 run on it with
 # that build folder and the patched RTL and testbench.
-ECO_CHECKS = BUILD=$(ECO_DIR) SOURCE_ROOT=$(ECO_SRC) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.v)"
+ECO_CHECKS = BUILD=$(ECO_DIR) SOURCE_ROOT=$(ECO_SRC) RTL_FILES='$$(sort $$(wildcard $(ECO_SRC)/rtl/*.v))'
 
 .PHONY: eco-own-checks eco-handoff compare-releases test-compare-releases
 

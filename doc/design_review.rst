@@ -212,3 +212,67 @@ listed below in the same form.
        the 0.5 ns lane bound is judged over all of them (run 10: lead 0.112
        to 0.297 ns, worst lane skew 0.329 ns). No change to the tree.
      - clock-tree report (own script) of run 10, sign-off clocks check
+
+3 Review of ECO 1
+=================
+
+ECO 1 takes a link down when its far end falls silent behind SKIP words
+(specification section 3.5, release 1.1). Its plan was reviewed in the same
+way before any work, by reading it against the requirements and the
+specification. The findings are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Both links up and idle. A count cleared only by ALIGN words would
+       reach its end long before the far end's next ALIGN, which comes only
+       after 3,072 words written, about 790,000 cycles (6.9 ms) on an idle
+       line with an IDLE word every 257 cycles. Healthy links would drop and
+       realign about every 8,900 cycles against a patched far end, and below
+       about 70% of line rate under load.
+     - high
+     - The count is cleared by every link word read, ALIGN words included,
+       and ``ALIGN_WATCH`` is 1,024 cycles, over three times the healthy gap
+       of about 260 cycles that the IDLE rule gives. No transmitter change,
+       so far ends of release 1.0 stay compatible.
+     - @E1@
+   * - E2
+     - The new flops stitched into the chain that passes nearest the lane
+       alignment could land in an rx_clk0 segment, adding two changes of
+       clock root without lockup latches. In shift mode the rx_clk0 data
+       would reach the new flop about 0.8 ns inside its hold window.
+     - medium
+     - The new flops are stitched between two core_clk flops of a core_clk
+       segment, so that no change of root is added.
+     - @E2@
+   * - E3
+     - The plan said every local frame for a link that is down is discarded
+       at once. The ingress still takes frames into free slots of the local
+       share and holds them, and only a header waiting at a full share is
+       discarded at once (8'hA5), so a check written from the plan would
+       miscount two frames per VC.
+     - low
+     - The plan states the release 1.0 rule unchanged.
+     - @E3@
+   * - E4
+     - The margin argument was reversed (a slower core clock counts fewer
+       cycles over the same gap), and a 13-bit count was said to end at
+       8,192.
+     - low
+     - Superseded by E1's derivation from the IDLE interval, which both ends
+       count in core cycles. The terminal count, 1,023 cycles after the last
+       link word read, is stated.
+     - @E4@
+   * - E5
+     - The plan's replay-loop section claimed a spare cycle and a reserve for
+       one pending control word, which the specification had removed.
+     - low
+     - The plan restated from the specification. No design change.
+     - replay-loop assertion and ``make replay-loop`` on the ECO netlist's RTL (@E5@)
