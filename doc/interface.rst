@@ -137,6 +137,11 @@ Address        Access  Register                         Reset
 8'hA0 - 8'hA6  RO      local port counters              0
 =============  ======  ===============================  ============
 
+In release 1.1 the alignment-loss counters (offset 11 of each link) also count
+the loss of a far end that sends no link word for ``ALIGN_WATCH`` cycles
+(specification, section 3.6). Release 1.0 keeps such a link up and does not
+count it.
+
 4 Requests that meet
 ====================
 
@@ -170,6 +175,8 @@ INIT received while a frame is received     The frame is dropped as after an ABO
                                             section 5.5), the frame being sent is cut
                                             and INIT_ACK follows, else INIT_ACK follows
                                             that frame's trailer
+Link word read in the cycle that ends an    Alignment is lost and the word is dropped
+``ALIGN_WATCH`` wait (release 1.1)
 Local header waiting at a full share and    Discarded in the first cycle in which the link
 its output link leaving up                  is not up, counted at 8'hA5
 Local header with a free slot while its     Takes the slot; the frame is sent once the

@@ -128,6 +128,93 @@ entries or more while the other is empty. The ALIGN link word itself is not
 passed on. A transmitter sends an ALIGN link word at least every 4,096 link
 words and between frames only.
 
+Release 1.1 (ECO 1) adds one more loss condition, described in section 3.6.
+Release 1.0 does not have it, and there a far end that sends only SKIP words
+keeps the link up, because SKIP words are dropped before the buffers and none
+of the conditions above fires on an empty line.
+
+3.6 Silent far end (release 1.1)
+--------------------------------
+
+In release 1.1 each link counts the core cycles since its last pair read
+while it is aligned. Every pair read clears the count, the ALIGN pair read on
+alignment included, so every link word counts. When ``ALIGN_WATCH`` = 1,024
+cycles pass without a pair read, that is in the cycle in which the count holds
+1,023 after the last read, alignment is lost exactly as for the other
+conditions of section 3.5. ``align_lost`` pulses, the link's alignment-loss
+counter (offset 11) counts, the link goes down and searching starts again. A
+pair read in that cycle is dropped with the rest. A far end that has fallen
+silent is therefore detected within 1,024 cycles (8.9 us) of the last link word
+read, whether the link was up or initializing. No port, register or counter is
+added.
+
+A healthy far end never leaves the line without link words for long. One that
+is up sends an IDLE word after 256 core cycles in which it sent no other word
+(section 4.4), and one that is down or initializing sends an ALIGN word every
+32 cycles (section 5.5). The ALIGN spacing of 4,096 link words is counted in
+words, so on an idle line it stretches to milliseconds and cannot bound the
+count. The longest gap between two pair reads of a healthy link is derived in
+the table below, in core cycles of the receiving side.
+
+======================================================  =======
+Part of the gap                                         Cycles
+======================================================  =======
+IDLE interval of the far end                            256.0
+Far-end core clock 100 ppm slow                         0.03
+IDLE word as two lane words, and its lane clock edge    2.8
+Far-end transmit FIFO, 16 words at two lane clocks      29.4
+Receive synchronizer phase                              1.0
+Lane skew change, 12 lane words                         11.0
+Total                                                   300.2
+======================================================  =======
+
+``ALIGN_WATCH`` is over three times that gap. A third of it, 341 cycles, is
+the limit on the gap that the testbench measures at the receive pins (section
+12). The pins show the first three parts of the table. The margin from 341 to
+1,023 cycles covers the rest, which the pins cannot show: the read jitter of
+the elastic buffers and synchronizers (one core cycle), a change of lane skew
+(11 cycles), and a far end whose transmit path spreads words more than the
+testbench's far end does (its FIFO alone up to 29 cycles). The IDLE interval
+is counted in core cycles too, so the count needs no change at another core
+clock as long as both ends of a link run the same one.
+
+While the link is down, the rules of release 1.0 apply. A local frame for it
+that finds a free slot of its local share is taken and held until the link is
+up again (counted at 8'hA0 when taken), and a header that waits at a full share
+is discarded at once and counted at 8'hA5 (section 7.1). The replay timer runs
+only while the link is up with frames outstanding, and it is cleared while the
+link is down, so no replay time-out (offset 7) and no replay is counted while
+the link is down. The timer starts from 0 when the link is up again. Before the
+loss, while the silent far end still holds the link up, a time-out fires as in
+release 1.0 if ``base`` has stood still for ``TIMEOUT`` cycles.
+
+The link is aligned again by the far end's next ALIGN word and comes up through
+the handshake of section 5.5, which delivers every frame exactly once. A far
+end that restarts is down or initializing and sends ALIGN every 32 cycles. A
+far end that stayed up sends its next ALIGN only at its ALIGN spacing, which
+can take milliseconds on an idle line, and the link stays down until then.
+
+Seen at the pins, the loss shows as the first of the ALIGN words that a link
+that is down sends every 32 cycles, the first ALIGN that another ALIGN follows.
+The latencies below bound the time between the pins and the count. The
+testbench subtracts only their least values from the interval that it sees at
+the pins, so its figure bounds the time from the last pair read to the loss
+from above. The two clock crossings leave up to one core cycle and two lane
+clock periods (2.8 cycles) that the pins cannot place, and a link that was
+initializing sends its first ALIGN at its next 32-cycle mark, up to 31 cycles
+later.
+
+======================================================  ==========================
+Path                                                    Least latency
+======================================================  ==========================
+Last lane word captured at a receive pin, to the end    3 core cycles and 2 lane
+of its pair read                                        clock periods (4.8 cycles)
+Loss of a link that was up, to the first ALIGN word     36 core cycles and 3 lane
+launched at the transmit pins                           clock periods (38.8 cycles)
+Loss of a link that was initializing, likewise          3 core cycles and 3 lane
+                                                        clock periods (5.8 cycles)
+======================================================  ==========================
+
 4 Link words
 ============
 
@@ -931,6 +1018,90 @@ reset       Frame words that a far end receives from the release   0         exa
 reset       Damaged words at each far end per tx_rst_n pulse       0 or 1    at most 1
             (section 9.2)
 ==========  =====================================================  ========  ============
+
+The checks of release 1.1 (section 3.6) are listed below. The figures were
+measured on commit 0f68201, and those of the exact read gaps on commit
+a6b83d8. In every run both far ends send IDLE words exactly
+as section 4.4 states and no other filler, except at most one ALIGN word in
+answer to each ALIGN word of the switch, which lets a link that is down align
+again.
+
+==========  =====================================================  =========  ============
+Run         Check                                                  Figure     Limits
+==========  =====================================================  =========  ============
+every       Longest gap between link words of a healthy far end    256.7 to   at most 341
+            at the receive pins, in core cycles, over the whole    258.5
+            run (``FIGURE healthy_gap_cycles``)
+every       Alignment losses (offset 11) of each link at the end   counts     exact
+            of the run, against the losses that the run caused
+every       Far-end receivers with the loss rule of section 3.6    0          exact
+            that lose alignment on the switch's words
+ingress     The gap above with both far ends 100 ppm slow, on an   256.7      at most 341
+            idle line for 25 us and with frames 5 us apart
+ingress,    Far end A (ingress) or B (timeout) silent in           1,024.7,   1,022.5 to
+timeout     mid-traffic: cycles from the last link word read to    1,024.5    1,025.8
+            the loss, bounded from above at the pins
+            (``FIGURE silent_detect_bound_cycles``)
+ingress,    Alignment losses of the silent link, of the other      1, 0       exact
+timeout     link
+ingress,    Replay time-outs and replays of the silent link over   0          exact
+timeout     ``TIMEOUT`` + 200 cycles down, with 3 frames of the
+            switch unacknowledged at the loss
+ingress,    Local frames for the silent link while it is down:     2, 1       exact
+timeout     taken and held, then discarded (8'hA5)
+ingress,    Local frames accepted (8'hA0) and discarded (8'hA5,    counts     exact
+timeout     8'hA6) over the run, with the ingress at rest
+ingress,    Configuration response while the link is down,         96, 128    at most 160
+timeout     cycles (section 7.3)
+ingress,    Other link's input and output rate over 30 us while    1.0 to     at least 0.9
+timeout     the link is down, against the 15 us before             1.1
+ingress,    Held local frames delivered and every frame delivered  --         exact
+timeout     once after the far end resumes (section 5.5)
+handshake   Far end A silent on lane 1 of an idle link: cycles     1,023.6    1,022.5 to
+            from the last link word read to the loss                          1,025.8
+handshake   Single link words out of a silence of link A, read     kept at    exact
+            1,022 or 1,023 cycles after the last read, with the    1,022,
+            read cycle found from the clock and lane pins and the  lost at
+            loss from offset 11                                    1,023
+handshake   Cycles from the last pair read until the link is       1,024      at most 1,024
+            down, one more than the shortest read gap that lost
+            it, exact (``FIGURE silent_detect_cycles``)
+handshake   Far end B silent while the switch initializes, the     1,045.4    1,022.5 to
+            first ALIGN at the next 32-cycle mark                             1,056.8
+==========  =====================================================  =========  ============
+
+The detection figures subtract only the least latencies of section 3.6 from
+the interval at the pins, so each bounds the internal time from above. The
+internal time is 1,023 cycles from the last pair read to the cycle of the loss,
+and the figure exceeds it by the clock phases that the pins cannot place, up to
+2.8 cycles, and while initializing by up to 31 more cycles to the ALIGN mark.
+The limits are these bounds. Seeds 2 to 6 of the three runs gave 1,023.5 to
+1,025.3 cycles for a link that was up. A change of the terminal count by one
+cycle is seen by the detection figure only when those phases happen to fall
+near one end of their range, so run handshake also checks the terminal count
+exactly. A link word's read cycle follows from the pins: its entry is written
+two lane clock edges after its last lane word is captured, passes the two
+synchronizer stages at the next two core clock edges, and is read in the
+cycle after them. Four words are sent out of a silence so that their reads
+fall 1,022 or 1,023 cycles after the last one. Seeds 1 to 8 met both gaps in
+six of eight runs, seed 1 twice each, and every read at 1,022 cycles kept the
+link while every read at 1,023 lost it. The figure ``silent_detect_cycles``
+is printed only when the longest gap that kept the link and the shortest that
+lost it are one cycle apart, so it is exact, and the sign-off configuration of
+release 1.1 holds it to 1,024 cycles.
+
+On the release 1.0 RTL the same testbench fails runs ingress, timeout and
+handshake at these checks only, and the other nine runs pass. Neither far end
+that falls silent in mid-traffic is seen down within 4,096 cycles, its link
+stays up, replay time-outs and replays follow while it is silent, and the
+local frames for it are not treated as for a link that is down. The silent
+lane is found only after 3,081 cycles, by the 12-entry rule of section 3.5,
+and the link that initializes never loses alignment.
+
+A far end that loses its acknowledgments on the line (runs timeout and
+directed) sends them with a failing CRC-8, which the switch drops and counts
+(offset 3). In release 1.1 a line that delivers no link word at all is a
+silent far end.
 
 Every run reads all counters and compares them with its own counts, but
 no run reaches a counter's upper half. That needs 65,536 events, and most

@@ -129,14 +129,14 @@ extra_rules = false
 # ------------------------------------------------------------------
 
 # The ECO leaves the grid as it is, so the supply feeds of release 1.0
-# hold. make signoff generates them again from the layout, and they must
-# equal the committed ones.
+# hold. make signoff generates them again from the ECO layout, and they
+# must equal the committed ones.
 [power]
 workload = "test=workload"
 
 [[rebuilt]]
 committed = "signoff/fsw.feeds.toml"
-built     = "build/power/fsw.feeds.toml"
+built     = "build/power/fsw_eco1.feeds.toml"
 
 # The block's own share of the 2.5% per rail. The chip grid above takes the
 # rest, since the two drops add.
@@ -153,3 +153,15 @@ max    = 1.0
 [[goal]]
 figure = "cells_added"
 max    = 438
+
+# A silent far end takes its link down within ALIGN_WATCH = 1,024 cycles
+# of the last link word read (specification section 3.6).
+[[goal]]
+figure = "bench_max_silent_detect_cycles"
+max    = 1024
+
+# The longest gap between link words of a healthy far end, in every run,
+# stays within a third of ALIGN_WATCH (specification section 3.6).
+[[goal]]
+figure = "bench_max_healthy_gap_cycles"
+max    = 341
