@@ -242,7 +242,7 @@ specification. The findings are listed below in the same form.
        and ``ALIGN_WATCH`` is 1,024 cycles, over three times the healthy gap
        of about 260 cycles that the IDLE rule gives. No transmitter change,
        so far ends of release 1.0 stay compatible.
-     - @E1@
+     - every run (longest healthy gap at most 341 cycles, alignment losses only where caused), ingress (far ends 100 ppm slow, idle line and low load), ingress and timeout (silent far end in mid-traffic), sign-off goals of ``fsw_eco1`` (run 12)
    * - E2
      - The new flops stitched into the chain that passes nearest the lane
        alignment could land in an rx_clk0 segment, adding two changes of
@@ -251,7 +251,7 @@ specification. The findings are listed below in the same form.
      - medium
      - The new flops are stitched between two core_clk flops of a core_clk
        segment, so that no change of root is added.
-     - @E2@
+     - ``make scan-sim`` on the ECO netlist (chains 1 and 6, no lockup latch added), sign-off shift-mode hold and crossings of ``fsw_eco1`` (run 12)
    * - E3
      - The plan said every local frame for a link that is down is discarded
        at once. The ingress still takes frames into free slots of the local
@@ -260,7 +260,7 @@ specification. The findings are listed below in the same form.
        miscount two frames per VC.
      - low
      - The plan states the release 1.0 rule unchanged.
-     - @E3@
+     - ingress and timeout (two frames taken and held, one discarded at 8'hA5, held frames delivered after the far end resumes)
    * - E4
      - The margin argument was reversed (a slower core clock counts fewer
        cycles over the same gap), and a 13-bit count was said to end at
@@ -269,10 +269,10 @@ specification. The findings are listed below in the same form.
      - Superseded by E1's derivation from the IDLE interval, which both ends
        count in core cycles. The terminal count, 1,023 cycles after the last
        link word read, is stated.
-     - @E4@
+     - handshake (read gaps of 1,022 cycles keep the link, 1,023 lose it; ``silent_detect_cycles`` 1,024)
    * - E5
      - The plan's replay-loop section claimed a spare cycle and a reserve for
        one pending control word, which the specification had removed.
      - low
      - The plan restated from the specification. No design change.
-     - replay-loop assertion and ``make replay-loop`` on the ECO netlist's RTL (@E5@)
+     - replay-loop assertion and ``make replay-loop`` on the ECO netlist's RTL (run 12)

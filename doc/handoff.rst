@@ -413,3 +413,32 @@ The kit's extra DRC rules and its density rules were not run. The Gray-bus
 report is taken as ``make gray-bus`` writes it, from the layout tool's own
 extraction, not from the hand-off parasitics. The GDS check needs the Python
 package ``gdstk``.
+
+7 Release 1.1
+=============
+
+The views of release 1.1 are written by ``make eco-handoff`` into
+``build/eco/handoff`` from the ECO layout in ``build/eco/flow``, with the
+same commands and checks as those of release 1.0 (sections 1 to 5), and
+``make compare-releases`` then holds the abstract, the outline and the pins
+of the routed layout to those of release 1.0. The views are listed below
+against release 1.0.
+
+===============  ================================================================
+View             Release 1.1 against release 1.0
+===============  ================================================================
+GDS              new: 147 cells added and 18 removed by ECO 1, every other cell
+                 and the grid in place
+LEF abstract     the same file (``compare_releases.py``)
+Liberty          written again; every port arc held to the routed timing of
+                 the ECO layout within 0.015 ns
+Netlist          new: scan chains 1 and 6 hold 1,609 flops
+SPEF             extracted again from the ECO layout
+SDC              the same files
+Pin order        the same files, and every pin of the routed layout in the
+                 same place (``compare_releases.py``)
+Gray-bus report  from the ECO layout, 12 buses, all met
+===============  ================================================================
+
+``make test-compare-releases`` shows the comparison failing on the abstract
+with two pins exchanged that ``make test-handoff`` writes.

@@ -375,3 +375,40 @@ reset arcs of the Liberty models were not compared with the routed timing
 (doc/handoff.rst, section 6). Two counter mutants of the sign-off's draw need
 65,536 events or more and are not simulated, so the carry into a counter's
 upper half and its read-back are not checked.
+
+7 Release 1.1
+=============
+
+Release 1.1 is release 1.0 with ECO 1, which takes a link down when its far
+end falls silent behind SKIP words (specification section 3.6). The link is
+then down within 1,024 core cycles (8.9 us) of the last link word read,
+register 8'h51 shows it, and the alignment-loss counter of the link (offset
+11) counts the loss. It comes up again through the handshake once the far
+end's words return, and the realignment wait of section 6 applies. A far end
+of release 1.0 works with one of release 1.1, since no transmitter rule
+changed.
+
+The ECO was made on the routed layout of release 1.0, so the outline, the
+pins and their order, the supply grid and its feeds, the clock trees and
+the place of every existing cell are those of release 1.0. The LEF abstract
+is the same file, and the SDC of both modes and the pin-order file are
+unchanged. The items below differ for chip integration.
+
+=====================  ======================================================
+Item                   Release 1.1
+=====================  ======================================================
+GDS and netlist        147 cells added (20 scan flops, 125 gates, 2
+                       buffers) and 18 removed, 65,254 placed cells, 358
+                       nets routed again, every other cell in its place
+Scan chains            chains 1 and 6 hold 1,609 flops (10 more each), the
+                       others as in section 4.2, 12,814 scan flops in all,
+                       no lockup latch added
+Liberty and SPEF       written again from the ECO layout; the 3,528 port
+                       timing figures of both modes and three corners equal
+                       those of release 1.0
+Power                  103.2 mW on the workload (run 12)
+IR drop                0.131% on the worse rail (run 12)
+=====================  ======================================================
+
+The views of release 1.1 are written by ``make eco-handoff`` and listed in
+doc/handoff.rst, section 7.

@@ -26,3 +26,35 @@ fsw,setup_slack_ns,1.44484
 fsw,synth_cells,52990
 fsw,timed_endpoints,69150
 fsw,wire_length_um,6.23463e+06
+fsw_eco1,bench_backpressure_other_vc_frames_per_us,1.6
+fsw_eco1,bench_frame_cycles,58.99
+fsw_eco1,bench_healthy_gap_cycles,256.7
+fsw_eco1,bench_idle_link_a_in_cycles,58.96
+fsw_eco1,bench_idle_link_local_frames_per_us,1.65
+fsw_eco1,bench_ingress_down_link_b_out_share,0.97
+fsw_eco1,bench_ingress_no_credit_link_b_out_share,0.44
+fsw_eco1,bench_ingress_silent_a_link_b_out_share,1.1
+fsw_eco1,bench_ingress_silent_b_link_a_out_share,1.02
+fsw_eco1,bench_local_egress_frames_per_us,2.53
+fsw_eco1,bench_local_egress_words_per_cycle_vc0,0.81
+fsw_eco1,bench_local_egress_words_per_cycle_vc1,0.76
+fsw_eco1,bench_realign_to_far_end_cycles,1446.37
+fsw_eco1,bench_realign_to_switch_cycles,777.37
+fsw_eco1,bench_reinit_to_far_end_cycles,766.17
+fsw_eco1,bench_reinit_to_switch_cycles,783.27
+fsw_eco1,bench_silent_detect_bound_cycles,1024.5
+fsw_eco1,bench_silent_detect_cycles,1024
+fsw_eco1,bench_single_vc_share_of_line,0.59
+fsw_eco1,cell_area_um2,1.30365e+06
+fsw_eco1,core_area_um2,4.22335e+06
+fsw_eco1,die_area_um2,4.32843e+06
+fsw_eco1,excepted_endpoints,780
+fsw_eco1,exceptions,22
+fsw_eco1,hold_slack_ns,0.048142
+fsw_eco1,max_delays_ns,6
+fsw_eco1,period_ns,8.695
+fsw_eco1,power_mw,103.224
+fsw_eco1,setup_slack_ns,1.44484
+fsw_eco1,synth_cells,53064
+fsw_eco1,timed_endpoints,69270
+fsw_eco1,wire_length_um,6.26375e+06
