@@ -14,6 +14,10 @@ found 26 changed registers in the two lane alignments: the 20 new
 watch_count flops, and aligned, align_lost and word_valid, whose cones read
 them. Their cones hold 199 gates, so the synthesized change is 219 cells.
 
+Release 1.0 placed no spare cells, so the ECO adds cells to the base
+layers and is not a metal-only change: new standard cells stand where fill
+cells stood, and every other cell keeps its place.
+
 The ECO script then edited the routed database. The lines of its summary
 are the following.
 
