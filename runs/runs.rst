@@ -35,6 +35,8 @@ Run   Change                      Stage reached   WNS      TNS     Hold    Overf
 10    make release, clean         SIGNOFF PASS    +1.445   0       +0.045  0            0      65,125      10
 11a   ECO 1, first edit           sign-off equiv  --       --      --      --           0      65,322      11
 11    ECO 1, clock and reset fix  sign-off, part  +1.445   0       +0.047  --           0      65,324      11
+11b   ECO 1, gates reused         sign-off, part  +1.445   0       +0.048  --           0      65,254      11
+12    ECO 1 sign-off, --record    SIGNOFF PASS    +1.445   0       +0.048  --           0      65,254      12
 ====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
 
 Run 01 slack is the synthesis estimate with ideal clocks and wires by
@@ -45,5 +47,7 @@ Cells are placed instances (synthesized cells for run 01). Runs 07 judge
 only the IR drop, on the layout of run 04. Runs 08 to 10 have the same
 layout (the same checksums of the routed DEF and the GDS), and run 10 is
 commit 5239b4b from a clean checkout with the release bars. Runs 11 edit
-the layout of run 10 by the ECO script, and run 11 passed the sign-off
-command's logic and layout checks, not a whole run.
+the layout of run 10 by the ECO script, and runs 11 and 11b passed the
+sign-off command's logic and layout checks, not a whole run. Run 12 is the
+whole sign-off of the layout of run 11b with the ECO's testbench, commit
+aaae18f.
