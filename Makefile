@@ -730,14 +730,20 @@ test-handoff:
 
 # The ECO's patched sources, its netlist and layout all stand under
 # $(ECO_DIR), so the checks and views of release 1.0 run on it with
-# that build folder and the patched RTL and testbench.
-ECO_CHECKS = BUILD=$(ECO_DIR) SOURCE_ROOT=$(ECO_SRC) RTL_FILES='$$(sort $$(wildcard $(ECO_SRC)/rtl/*.v))'
+# that build folder and the patched RTL and testbench. The folders that
+# this Makefile exports are named on the command line too, since an
+# exported value would win over the sub-make's own default.
+ECO_CHECKS = BUILD=$(ECO_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) FLOW_DIR=$(ECO_FLOW_DIR) SOURCE_ROOT=$(ECO_SRC) \
+             RTL_FILES='$$(sort $$(wildcard $(ECO_SRC)/rtl/*.v))'
 
-.PHONY: eco-own-checks eco-handoff compare-releases test-compare-releases
+.PHONY: views eco-own-checks eco-handoff compare-releases test-compare-releases
+
+# The kit views of the SRAM that the timing reports read from the layout's folder
+views: $(SRAM_VIEW) $(SRAM_TYP_VIEW) $(SRAM_FAST_VIEW)
 
 eco-own-checks:
 	@test -s $(ECO_DIR)/flow/final.def || { echo "FAIL  eco own checks: no ECO layout, run make eco"; exit 1; }
-	@$(MAKE) --no-print-directory -k $(ECO_CHECKS) own-checks
+	@$(MAKE) --no-print-directory -k $(ECO_CHECKS) views own-checks
 
 eco-handoff:
 	@test -s $(ECO_DIR)/flow/final.def || { echo "FAIL  eco handoff: no ECO layout, run make eco"; exit 1; }
