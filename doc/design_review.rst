@@ -242,7 +242,7 @@ specification. The findings are listed below in the same form.
        and ``ALIGN_WATCH`` is 1,024 cycles, over three times the healthy gap
        of about 260 cycles that the IDLE rule gives. No transmitter change,
        so far ends of release 1.0 stay compatible.
-     - every run (longest healthy gap at most 341 cycles, alignment losses only where caused), ingress (far ends 100 ppm slow, idle line and low load), ingress and timeout (silent far end in mid-traffic), sign-off goals of ``fsw_eco1`` (run 12)
+     - every run (longest healthy gap at most 341 cycles, alignment losses only where caused), ingress (far ends 100 ppm slow, idle line and low load), ingress and timeout (silent far end in mid-traffic), sign-off goals of ``fsw_eco1`` (runs 12 and 14)
    * - E2
      - The new flops stitched into the chain that passes nearest the lane
        alignment could land in an rx_clk0 segment, adding two changes of
@@ -251,7 +251,7 @@ specification. The findings are listed below in the same form.
      - medium
      - The new flops are stitched between two core_clk flops of a core_clk
        segment, so that no change of root is added.
-     - ``make scan-sim`` on the ECO netlist (chains 1 and 6, no lockup latch added), sign-off shift-mode hold and crossings of ``fsw_eco1`` (run 12)
+     - ``make eco-own-checks``, scan shift through every chain of the ECO netlist (run 14: chains 1 and 6 at 1,609 flops, no lockup latch added), sign-off shift-mode hold and crossings of ``fsw_eco1`` (runs 12 and 14)
    * - E3
      - The plan said every local frame for a link that is down is discarded
        at once. The ingress still takes frames into free slots of the local
@@ -275,4 +275,4 @@ specification. The findings are listed below in the same form.
        one pending control word, which the specification had removed.
      - low
      - The plan restated from the specification. No design change.
-     - replay-loop assertion and ``make replay-loop`` on the ECO netlist's RTL (run 12)
+     - replay-loop assertion, and ``make eco-own-checks`` on the patched RTL (run 14: 54 replays, at most 8 cycles)

@@ -403,11 +403,14 @@ GDS and netlist        147 cells added (20 scan flops, 125 gates, 2
 Scan chains            chains 1 and 6 hold 1,609 flops (10 more each), the
                        others as in section 4.2, 12,814 scan flops in all,
                        no lockup latch added
-Liberty and SPEF       written again from the ECO layout; the 3,528 port
-                       timing figures of both modes and three corners equal
-                       those of release 1.0
-Power                  103.2 mW on the workload (run 12)
-IR drop                0.131% on the worse rail (run 12)
+Liberty and SPEF       written again from the ECO layout; of the 3,528 port
+                       timing figures of both modes and three corners, 2,494
+                       moved by up to 25 ps against release 1.0 (run 14),
+                       the largest on ``loc_out_data[57]``, whose register's
+                       output net lost 9 fF as the router moved wires beyond
+                       the nets that the ECO touched
+Power                  103.2 mW on the workload (run 14)
+IR drop                0.131% VDD, 0.106% VSS (run 14)
 =====================  ======================================================
 
 The views of release 1.1 are written by ``make eco-handoff`` and listed in

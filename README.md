@@ -9,13 +9,43 @@ A, link B and the local port), each in two 512x64 SRAM banks. It is one flat
 level named `fsw`, with eight SRAMs and `NUM_VC` = 2 virtual channels per
 link.
 
-![Routed layout](doc/layout.png)
+![Routed layout of release 1.1](doc/layout.png)
 
-**Status: signed off, release 1.0.** `make signoff` with the sign-off
-command's release bars, from a clean checkout of commit 5239b4b, rebuilt
-the design to GDS and ended in `SIGNOFF PASS fsw: 31 passed`; the project's own checks, the
-hand-off views and their checks passed after it (run 10,
-`runs/10_release.rst`). Nothing is pending.
+**Status: signed off, releases 1.0 and 1.1.** `make release`, from a clean
+checkout of commit 7992195, rebuilt release 1.0 to GDS, applied ECO 1 to
+its routed database, and ended in `SIGNOFF PASS fsw: 31 passed` and
+`SIGNOFF PASS fsw_eco1: 32 passed` with the sign-off command's release
+bars. The project's own checks on both layouts, the hand-off views of both
+releases and their checks passed after it (run 14,
+`runs/13_release_1_1.rst`). Nothing is pending.
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with ECO 1, built by run 14 from commit
+7992195. In release 1.0 a link stays up while its far end sends only SKIP
+words, with no acknowledgments or credits, so its replay time-out fires
+without end and local frames for it leave the ingress one time-out at a
+time. In release 1.1 each link's lane alignment counts the core cycles since
+its last link word read and loses alignment at `ALIGN_WATCH` = 1,024, which
+is over three times the longest gap of a healthy far end (specification
+section 3.6). The link then goes down, its alignment-loss counter counts
+once, and it comes up through the handshake when the far end's words
+return.
+
+The change is a patch in `eco/`, RTL and testbench, that `make eco` applies
+to a copy of the sources. The copy is synthesized by the release synthesis
+script, and `flow/eco.tcl` edits the routed database of release 1.0, which
+`make` still rebuilds unchanged: the changed registers' cones are copied in
+where no existing gate computes the same, 18 dead gates are swept, the 20
+new flops join two core_clk segments of scan chains 1 and 6, and the 147
+new cells are placed with every existing cell locked and routed
+incrementally. Release 1.0 placed no spare cells, so the ECO changes the
+base layers. The sign-off configuration `signoff/fsw_eco1.toml` holds the
+same limits and supply feeds as release 1.0, and its frozen check keeps the
+ports, pins, pin order, outline, placement and clock tree of release 1.0
+with the new flops and removed gates excepted. The abstract, the pin order
+and the SDC are the same files in both releases (`doc/integration.rst`,
+section 7, and `doc/handoff.rst`, section 7).
 
 ## Release 1.0
 
@@ -28,75 +58,106 @@ the hand-off views that `make handoff` writes from the routed database
 netlist, SPEF at three corners, SDC of both modes, pin order and the
 Gray-bus report), each read back by another tool and the models held to the
 routed port timing (`doc/handoff.rst`). Chip integration is described in
-`doc/integration.rst`. The lane test (four recovered clocks at +/-100 ppm
-extremes and 12 words of lane skew) passed in run 10 with no frame lost.
+`doc/integration.rst`. The same sources on later commits rebuild the same
+layout (run 14).
 
 ## Targets and results
 
-The targets of the requirements are listed against the measured figures,
-all from run 10 on commit 5239b4b: the sign-off command on the routed
-layout (slow corner 1.08 V 125 C with maximum RC, fast corner 1.32 V -40 C
-with minimum RC, 5% OCV) and the project's own checks that `make signoff`
-runs after it.
+The targets of the requirements and of ECO 1 are listed against the
+measured figures of run 14 (commit 7992195): the sign-off command on each
+routed layout (slow corner 1.08 V 125 C with maximum RC, fast corner 1.32 V
+-40 C with minimum RC, 5% OCV) and the project's own checks that `make
+signoff` runs after it.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| core_clk setup slack, 115 MHz, 3% uncertainty | >= 0 | +1.445 ns | sign-off `slack` |
-| Hold slack, 50 ps uncertainty, every corner and mode | >= 0 | +0.045 ns | sign-off `slack` |
-| Shift-mode setup slack, 25 MHz | >= 0 | +17.43 ns | sign-off `slack` |
-| core_clk insertion, skew | 2.7, 0.6 ns | 1.893, 0.532 ns | `make clock-tree` |
-| Lane clocks insertion, skew over all registers, capture registers included (worst lane) | 2.7, 0.5 ns | 1.609, 0.329 ns | `make clock-tree` |
-| tx_clk insertion, skew | 2.7, 0.5 ns | 1.324, 0.036 ns | `make clock-tree` |
-| Gray-bus bit-to-bit spread (12 buses) | 1.0 ns | 0.432 ns | `make gray-bus` |
-| Gray-bus launch to first synchronizer | 6.0 ns | 1.010 ns | `make gray-bus` |
-| Replay loop, NACK out of the elastic buffer to first replayed word in the FIFO | 8 cycles | 8 cycles (54 replays) | `make replay-loop`, RTL assertion |
-| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2.5% (block's share 1.0%) | 0.132% VDD, 0.106% VSS | sign-off `ir`, goal `ir_drop_pct` |
-| Throughput, each link direction | 59 core cycles a frame | 58.99 | bench `workload`, goal `bench_frame_cycles` |
-| Lane test, +/-100 ppm, 12 words of skew | no frame lost | none lost | bench `lane` (two phases) |
-| Die area, outline fixed at RTL freeze | 4,328,500 um2 | 4,328,433 um2 (3578.40 x 1209.60 um) | goal `die_area_um2` |
-| Starting utilization | 52% | 52.1% | `make utilization` |
-| Cells (planned 32,000) | -- | 52,990 synthesized, 65,125 placed | sign-off `size` |
-| Scan: 8 chains shifted | all | 8 of 8 (1,599 to 1,600 flops) | `make scan-sim` |
-| Four-state reset: no control output unknown | 0 | 0 samples (RTL and netlist) | `make reset-sim`, `make reset-sim-netlist` |
-| Router DRC, kit DRC (main rules), LVS | 0 | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
-| SRAM read-data load | 64 fF | 9.7 fF worst (typical corner) | sign-off `electrical`, no exemption |
-| Coverage, lines and branches | 90% | 99.6%, 99.3% | sign-off `coverage` |
-| Mutants caught, all modules / control | 85% / 70% | 26 of 30 / 19 of 20 | sign-off `mutants` |
-| Power (workload, typical corner) | -- | 103.3 mW | sign-off `power` |
+| Target | Limit | Release 1.0 | Release 1.1 | Source |
+|---|---|---|---|---|
+| core_clk setup slack, 115 MHz, 3% uncertainty | >= 0 | +1.445 ns | +1.445 ns | sign-off `slack` |
+| Hold slack, 50 ps uncertainty, every corner and mode | >= 0 | +0.045 ns | +0.048 ns | sign-off `slack` |
+| Shift-mode setup slack, 25 MHz | >= 0 | +17.43 ns | +17.42 ns | sign-off `slack` |
+| core_clk insertion, skew | 2.7, 0.6 ns | 1.893, 0.532 ns | 1.893, 0.532 ns | `make clock-tree` |
+| Lane clocks insertion, skew over all registers, capture registers included (worst lane) | 2.7, 0.5 ns | 1.609, 0.329 ns | 1.609, 0.333 ns | `make clock-tree` |
+| tx_clk insertion, skew | 2.7, 0.5 ns | 1.324, 0.036 ns | 1.324, 0.036 ns | `make clock-tree` |
+| Gray-bus bit-to-bit spread, launch to first synchronizer (12 buses) | 1.0, 6.0 ns | 0.432, 1.010 ns | 0.432, 1.010 ns | `make gray-bus` |
+| Replay loop, NACK out of the elastic buffer to first replayed word in the FIFO | 8 cycles | 8 cycles (54 replays) | 8 cycles (54 replays) | `make replay-loop`, RTL assertion |
+| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2.5% (block's share 1.0%) | 0.132% VDD, 0.106% VSS | 0.131% VDD, 0.106% VSS | sign-off `ir`, goal `ir_drop_pct` |
+| Throughput, each link direction | 59 core cycles a frame | 58.99 | 58.99 | bench `workload`, goal `bench_frame_cycles` |
+| Lane test, +/-100 ppm, 12 words of skew | no frame lost | none lost | none lost | bench `lane` (two phases) |
+| Silent far end: cycles from the last link word read until the link is down | 1,024 | -- (stays up) | 1,024 (exact) | bench `handshake`, goal `bench_max_silent_detect_cycles` |
+| Longest gap between link words of a healthy far end, every run | 341 (a third of `ALIGN_WATCH`) | -- | 258.5 cycles | bench, goal `bench_max_healthy_gap_cycles` |
+| Cells added by the ECO | 438 (twice the synthesized cone of 219) | -- | 147 (18 removed) | sign-off `frozen`, goal `cells_added` |
+| Die area, outline fixed at RTL freeze | 4,328,500 um2 | 4,328,433 um2 | 4,328,433 um2 | goal `die_area_um2` |
+| Starting utilization | 52% | 52.1% | 52.2% | `make utilization` |
+| Cells (planned 32,000): synthesized, placed | -- | 52,990, 65,125 | 53,064, 65,254 | sign-off `size`, `placement` |
+| Scan: chains shifted | 8 | 8 (1,599 to 1,600 flops) | 8 (1,599 to 1,609 flops) | `make scan-sim` |
+| Four-state reset: no control output unknown | 0 | 0 (RTL and netlist) | 0 (RTL and netlist) | `make reset-sim`, `make reset-sim-netlist` |
+| Router DRC, kit DRC (main rules), LVS | 0 | 0, 0, pass | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
+| SRAM read-data load | 64 fF | 9.7 fF worst (typical corner) | 9.7 fF worst (typical corner) | sign-off `electrical`, no exemption |
+| Coverage, lines and branches | 90% | 99.6%, 99.3% | 99.6%, 99.3% | sign-off `coverage` |
+| Mutants caught, all modules / control | 85% / 70% | 26 of 30 / 19 of 20 | 26 of 30 / 19 of 20 | sign-off `mutants` |
+| Power (workload, typical corner) | -- | 103.3 mW | 103.2 mW | sign-off `power` |
 
 ## Closed and open
 
-Closed in this release: the review cases C1 to C5 of the changed
-architecture, each with its bench run or report (`runs/05_review_cases.rst`,
+Closed in release 1.1: a silent far end takes its link down (ECO 1), with
+the review cases E1 to E5 of its plan (`doc/design_review.rst`, section 3),
+each covered by a bench run or a sign-off check (`runs/11_eco1_layout.rst`,
+`runs/12_eco1_signoff.rst`); `make signoff` and `make release` check the
+prerequisites that this README lists before they start, and stop within
+seconds naming a missing one. Closed in release 1.0: the review cases C1 to
+C5 of the changed architecture (`runs/05_review_cases.rst`,
 `runs/08_closure.rst`); the SRAM read-data pins held to their Liberty limit
 of 64 fF without an exemption; the IR drop fed at the crossings of the
 TopMetal2 grid that the integration notes require of the chip
-(`runs/07_ir_feeds.rst`); the lane skew judged over every register,
-capture registers included; bench checks for the mutant survivors of run 04
+(`runs/07_ir_feeds.rst`); the lane skew judged over every register, capture
+registers included; bench checks for the mutant survivors of run 04
 (`runs/06_mutants.rst`); and the hand-off views with their checks.
 
 Open, though outside the sign-off verdict:
 
+- Realignment between two switches is slow. A side that lost alignment
+  aligns again on the far end's next ALIGN word, and a far end that is up
+  sends one only after 3,072 link words written, between frames. On an idle
+  line, with one IDLE word every 257 cycles, that is up to 3,072 x 257 =
+  789,504 cycles (6.87 ms); under load about 3,100 words (49.6 us). Release
+  1.1 does not change it, and in release 1.1 a side stays down that long
+  after its far end fell silent and resumed without a restart. The bench's
+  far end answers each ALIGN word of the switch with one of its own, which
+  the RTL's own transmitter does not, so no run shows this wait
+  (integration notes, section 6).
+- The ECO adds 147 cells against the plan's estimate of 60 to 100. Of the
+  125 copied gates, 56 read only existing registers but were mapped by
+  synthesis to gates that release 1.0 does not hold; matching them by
+  function rather than by structure was not done (`runs/11_eco1_layout.rst`).
+- The detection figure at the pins of the mid-traffic cases bounds the
+  internal time from above and reads up to 1,024.73 cycles, by clock phases
+  that the pins cannot place. The goal judges the exact figure of run
+  handshake (specification section 12).
+- Of the 3,528 port timing figures of the hand-off, 2,494 moved by up to
+  25 ps between the releases. The router moved wires of 358 nets against
+  the 261 that the ECO script touched, and the largest move, on
+  `loc_out_data[57]`, comes from its register's output net, which lost
+  9 fF. Both releases' models are held to their own routed timing.
 - The kit's extra DRC rules and its density rules were not run
   (`[decks] extra_rules = false`, as a release of over 10,000 cells does),
   and no metal fill is drawn.
 - The IR drop assumes the chip's TopMetal2 grid of the integration notes;
   the chip's own share was not computed.
-- Five mutants of the sign-off's draw survive, each with its reason in
-  `runs/06_mutants.rst` and specification section 12: two counter bits
-  that need 65,536 and 262,144 events (about 34 ms of line and more) and a
-  bench that drives only the ports; queue L's `ready_busy` of region 1, and
-  link B's `frame_open` in the trailer select, which change no output in
-  any cycle of any run (the second proved for link_tx alone, given its
-  replay input); and link B's `init_word`, which only decides whether a
-  time-out is counted in the cycle an INIT starts a replay, where the
-  specification allows either.
+- Five mutants of the sign-off's draw survive in both releases, each with
+  its reason in `runs/06_mutants.rst` and specification section 12: two
+  counter bits that need 65,536 and 262,144 events (about 34 ms of line and
+  more) and a bench that drives only the ports; queue L's `ready_busy` of
+  region 1, and link B's `frame_open` in the trailer select, which change no
+  output in any cycle of any run; and link B's `init_word`, which only
+  decides whether a time-out is counted in the cycle an INIT starts a
+  replay, where the specification allows either.
 - The throughput margin is 0.01 cycle (58.99 against 59 cycles a frame).
   The local egress reads about 0.78 words a cycle while both links write
   queue L, as the bank schedule gives (specification section 6.3).
-- A far end that falls silent does not take its link down, so local frames
-  to it leave the ingress only by the time-out; the bench's far end answers
-  ALIGN words that the RTL's own link does not (`runs/05_review_cases.rst`).
+- The testbench measured an ingress pass time from clock edges without
+  rounding. On seed 6 of the patched testbench a legal 34-cycle pass read as
+  just over 34 and failed, and the testbench of release 1.1 rounds it. The
+  release 1.0 testbench keeps the unrounded measure; sign-off runs seed 1,
+  and other seeds were not run on it.
 - The hand-off comparison's raised-hold case fails only part of the shifted
   hold figures (`doc/handoff.rst`, section 6).
 
@@ -107,23 +168,29 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's function checks (`lock`, `design`, `bench`,
-`coverage`, `mutants`), then synthesis, floorplan, power grid and placement
-with scan stitching, the shift-mode timing, the floorplan and scan check and
-its expected failure on a turned SRAM, `signoff run --early` on the placed
-DEF, the equivalence proof of the placed netlist against the RTL, and the
-project's own checks that need no clock tree, each with its bad input. It
-ends with a line `ci: N passed, M failed`; on this machine it took
-8 minutes 6 seconds for commit 0aa3018.
+`coverage`, `mutants`) of release 1.0, the ECO patch applied to a copy of
+the sources with the `lock`, `design` and `bench` checks of
+`signoff/fsw_eco1.toml`, then synthesis, floorplan, power grid and
+placement with scan stitching, the shift-mode timing, the floorplan and
+scan check and its expected failure on a turned SRAM, `signoff run --early`
+on the placed DEF, the equivalence proof of the placed netlist against the
+RTL, and the project's own checks that need no clock tree, each with its
+bad input. It ends with a line `ci: N passed, M failed`; on this machine it
+took @CI@.
 
-`make signoff` rebuilds everything from a clean build to GDS, generates the
-supply feeds again, runs the sign-off command, the project's own checks
-(`make own-checks`, with `make test-own-checks` showing each fail on a bad
-input) and the hand-off views with their checks (`make handoff
-test-handoff`). `make release` does the same with the release bars. Run 10
-took 26 minutes 52 seconds on 8 threads.
+`make signoff` first checks the prerequisites below, then rebuilds release
+1.0 from a clean build to GDS, runs ECO 1 on its routed database (`make
+eco`), generates the supply feeds of both layouts again, runs the sign-off
+command on `signoff/fsw.toml` and `signoff/fsw_eco1.toml`, the project's own
+checks on both layouts (`make own-checks`, `make eco-own-checks`, with
+`make test-own-checks` showing each fail on a bad input) and the hand-off
+views of both releases with their checks (`make handoff test-handoff`,
+`make eco-handoff test-compare-releases`). `make release` does the same
+with the release bars. Run 14 took @T14@ on 8 threads.
 
 Other targets: `make synth floorplan pdn place cts global-route route gds`
-(stages rerun only when the content of their inputs changes), `make
+and `make eco` (stages rerun only when the content of their inputs
+changes), `make
 picture`, `make pin-table` (the pin table of the integration notes),
 `make power-feeds`, `make model` (the Murphi models, outside CI, needing
 Debian's `rumur`).
@@ -138,11 +205,12 @@ scripts in `$FLOW_HOME`.
 
 | Folder | Contents |
 |---|---|
-| rtl/ | Verilog, one module per file |
+| rtl/ | Verilog, one module per file (release 1.0) |
+| eco/ | patch of ECO 1 (release 1.1): RTL, testbench and reference model |
 | tb/, model/ | self-checking testbench and transaction-level reference model |
 | formal/ | Murphi models of the link protocol and the replay loop |
 | constraints/ | SDC for the modes func and shift, pin order |
-| flow/ | floorplan, grid, scan, placement, clock tree, routing and hand-off scripts |
+| flow/ | floorplan, grid, scan, placement, clock tree, routing, ECO and hand-off scripts |
 | scripts/ | own checks, pictures, GDS merge, supply feeds, pin table, CI steps |
 | signoff/ | sign-off configuration, locked limits, generated supply feeds |
 | doc/ | specification, interface, unit interfaces, integration notes, hand-off views, design review |
