@@ -373,9 +373,9 @@ caught = if [ $$status -eq 0 ]; then echo "$(1): FAILED, the bad input passed"; 
 
 .PHONY: own-checks test-own-checks scan-sim test-scan-sim reset-sim reset-sim-netlist test-reset-sim \
         replay-loop test-replay-loop gray-bus test-gray-bus clock-tree test-clock-tree \
-        utilization test-utilization power-feeds test-power-feeds
+        utilization test-utilization power-feeds test-power-feeds floorplan-check
 
-own-checks: scan-sim reset-sim reset-sim-netlist replay-loop gray-bus clock-tree utilization
+own-checks: scan-sim reset-sim reset-sim-netlist replay-loop gray-bus clock-tree utilization floorplan-check
 
 test-own-checks: test-scan-sim test-reset-sim test-replay-loop test-gray-bus test-clock-tree test-utilization \
                  test-power-feeds
@@ -510,6 +510,16 @@ utilization:
 	grep -E '^(PASS|FAIL)  starting utilization' $(REPORT_DIR)/utilization.txt || { echo "FAIL  utilization: not reported, see $(REPORT_DIR)/utilization.txt"; exit 1; }; \
 	grep -q '^PASS  starting utilization' $(REPORT_DIR)/utilization.txt && grep -q '^INFO  placed utilization' $(REPORT_DIR)/utilization.txt \
 	    && echo "PASS  utilization: $(notdir $(LAYOUT_DEF))" || { echo "FAIL  utilization"; exit 1; }
+
+# Floorplan and scan targets held on the latest layout, every line judged
+floorplan-check:
+	@mkdir -p $(REPORT_DIR)
+	@test -s $(LAYOUT_DEF) || { echo "FAIL  floorplan: no $(LAYOUT_DEF), run make place"; exit 1; }
+	@$(call layout_check,$(LAYOUT_DEF),$(REPORT_DIR)/floorplan.txt); \
+	status=$$?; grep -E '^(PASS|FAIL)' $(REPORT_DIR)/floorplan.txt; \
+	if [ $$status -ne 0 ] || grep -q '^FAIL' $(REPORT_DIR)/floorplan.txt || ! grep -q '^PASS  scan chains' $(REPORT_DIR)/floorplan.txt; then \
+	    echo "FAIL  floorplan: $(LAYOUT_DEF), see $(REPORT_DIR)/floorplan.txt"; exit 1; fi; \
+	echo "PASS  floorplan: $(LAYOUT_DEF)"
 
 test-utilization: NETLIST = $(REPORT_DIR)/doubled_netlist.v
 test-utilization:

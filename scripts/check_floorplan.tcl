@@ -366,7 +366,7 @@ proc scan_successor {net} {
             if {$pin eq "D" && [string match sg13g2_dllrq_* $master]} {
                 return [list latch $inst]
             }
-            if {$pin eq "A" && [regexp {^sg13g2_(buf|inv)_} $master]} {
+            if {$pin eq "A" && [regexp {^sg13g2_(buf|inv|dlygate[0-9a-z]*)_} $master]} {
                 lappend pending [[$inst getFirstOutput] getNet]
             }
         }
