@@ -242,39 +242,98 @@ foreach net [lsort -unique $existing_nets] {
 # New flops on the clock, reset and scan enable
 # ==================================================================
 
-# A new flop joins the nearest net that still has room under the fanout
-# limit, among the nets of existing flops of its own lane alignment: a
-# core_clk clock leaf and a reset net that synthesis gave the same root,
-# and the scan enable. No buffer is added to any tree.
+# A new flop joins a net of the same tree as its peers, the existing
+# flops that synthesis gave the same clock, reset or scan enable net: a
+# net is of that tree when the plain buffers above it lead to the same
+# root (a clock mux or gate, a reset synchronizer, a port). Of those nets
+# with room under the fanout limit, it joins the one with a pin nearest
+# to it, so that its wire stays short. The peer's own net may lie far
+# from the seed of the new flop: in the first version of this rule it
+# did, and a clock leaf and a reset net each gained a wire of about
+# 450 um. No buffer is added to any tree.
 set align_flops [dict create]
+set pin_nets [dict create CLK {} RESET_B {} SCE {}]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match u_align_?.* $name] && [string match sg13g2_sdf* [[$inst getMaster] getName]]
-            && ![dict exists $added_names $name]} {
+    if {[dict exists $added_names $name] || ![sequential $inst]} continue
+    if {[string match u_align_?.* $name] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
         dict lappend align_flops [lindex [split $name .] 0] $inst
+    }
+    foreach pin {CLK RESET_B SCE} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        dict set pin_nets $pin [[$iterm getNet] getName] [$iterm getNet]
     }
 }
 
+set roots [dict create]
+proc tree_root {net} {
+    set path {}
+    set root ""
+    while {$root eq ""} {
+        if {[dict exists $::roots [$net getName]]} {
+            set root [dict get $::roots [$net getName]]
+            break
+        }
+        lappend path [$net getName]
+        if {[llength $path] > 200} {
+            error "eco: no root above [lindex $path 0]"
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                break
+            }
+        }
+        if {$driver eq ""} {
+            set root "port [$net getName]"
+            break
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
+            set root "[$inst getName]/[[$driver getMTerm] getName]"
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    foreach name $path {
+        dict set ::roots $name $root
+    }
+    return $root
+}
+
 proc nearest_net {inst pin peers} {
+    set peer_roots [dict create]
+    foreach other $peers {
+        set net [[$other findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+            dict set peer_roots [tree_root $net] 1
+        }
+    }
+    if {![dict size $peer_roots]} {
+        error "eco: no $pin net among the peers of [$inst getName]"
+    }
     lassign [$inst getLocation] x y
     set best ""
     set best_distance 0
-    set seen [dict create]
-    foreach other $peers {
-        set net [[$other findITerm $pin] getNet]
-        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        if {[loads $net] >= $::max_fanout} continue
-        lassign [$other getLocation] ox oy
-        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+    dict for {name net} [dict get $::pin_nets $pin] {
+        if {![dict exists $peer_roots [tree_root $net]] || [loads $net] >= $::max_fanout} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            lassign [[$iterm getInst] getLocation] ox oy
+            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
         }
     }
     if {$best eq ""} {
         error "eco: no $pin net with room near [$inst getName]"
     }
+    puts [format "eco: %s/%s joins %s, %.1f um from its nearest pin" [$inst getName] $pin \
+        [$best getName] [expr {double($best_distance) / $::units}]]
     return $best
 }
 
