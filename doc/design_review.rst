@@ -251,7 +251,7 @@ specification. The findings are listed below in the same form.
      - medium
      - The new flops are stitched between two core_clk flops of a core_clk
        segment, so that no change of root is added.
-     - ``make eco-own-checks``, scan shift through every chain of the ECO netlist (run 14: chains 1 and 6 at 1,609 flops, no lockup latch added), sign-off shift-mode hold and crossings of ``fsw_eco1`` (runs 12 and 14)
+     - ``make eco-own-checks``, scan shift through every chain of the ECO netlist (run 16: chains 1 and 6 at 1,609 flops, no lockup latch added), sign-off shift-mode hold and crossings of ``fsw_eco1`` (runs 12 and 16)
    * - E3
      - The plan said every local frame for a link that is down is discarded
        at once. The ingress still takes frames into free slots of the local
@@ -275,4 +275,4 @@ specification. The findings are listed below in the same form.
        one pending control word, which the specification had removed.
      - low
      - The plan restated from the specification. No design change.
-     - replay-loop assertion, and ``make eco-own-checks`` on the patched RTL (run 14: 54 replays, at most 8 cycles)
+     - replay-loop assertion, and ``make eco-own-checks`` on the patched RTL (run 16: 54 replays, at most 8 cycles)

@@ -431,8 +431,8 @@ GDS              new: 147 cells added and 18 removed by ECO 1, every other cell
                  and the grid in place
 LEF abstract     the same file (``compare_releases.py``)
 Liberty          written again; every port arc held to the routed timing of
-                 the ECO layout within 0.015 ns; 2,494 of the 3,528 routed
-                 port figures moved, by at most 25 ps
+                 the ECO layout within 0.015 ns; 2,393 of the 3,528 routed
+                 port figures differ, by at most 30.1 ps (run 16)
 Netlist          new: scan chains 1 and 6 hold 1,609 flops
 SPEF             extracted again from the ECO layout
 SDC              the same files

@@ -398,19 +398,20 @@ unchanged. The items below differ for chip integration.
 Item                   Release 1.1
 =====================  ======================================================
 GDS and netlist        147 cells added (20 scan flops, 125 gates, 2
-                       buffers) and 18 removed, 65,254 placed cells, 358
+                       buffers) and 18 removed, 65,254 placed cells, 366
                        nets routed again, every other cell in its place
 Scan chains            chains 1 and 6 hold 1,609 flops (10 more each), the
                        others as in section 4.2, 12,814 scan flops in all,
                        no lockup latch added
 Liberty and SPEF       written again from the ECO layout; of the 3,528 port
-                       timing figures of both modes and three corners, 2,494
-                       moved by up to 25 ps against release 1.0 (run 14),
-                       the largest on ``loc_out_data[57]``, whose register's
-                       output net lost 9 fF as the router moved wires beyond
-                       the nets that the ECO touched
-Power                  103.2 mW on the workload (run 14)
-IR drop                0.131% VDD, 0.106% VSS (run 14)
+                       timing figures of both modes and three corners, 2,393
+                       differ from release 1.0 and 195 by more than 1 ps
+                       (run 16); the largest, 30.1 ps on
+                       ``loc_out_data[57]``, comes from its register's
+                       output net, which lost 9.7 fF as the router moved
+                       wires beyond the nets that the ECO touched
+Power                  103.2 mW on the workload (run 16)
+IR drop                0.131% VDD, 0.106% VSS (run 16)
 =====================  ======================================================
 
 The views of release 1.1 are written by ``make eco-handoff`` and listed in

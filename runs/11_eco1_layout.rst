@@ -45,7 +45,10 @@ under the fanout limit, and 15 of them landed on the tie-high nets of the
 stage registers, which have no reset. The cone list now names, for the
 clock and the reset of each new flop, the existing flops whose nets have
 the same root in the patched netlist, and the script picks only among
-those. The same run had aligned at a fanout of 10 and 9 against the limit
+those. (Run 14 later showed that the net of the nearest such flop can
+end far from the new one; since commit 1783be2 the script picks among every
+net whose tree has the same root as the peers' nets, by the distance to
+its nearest pin, record 13.) The same run had aligned at a fanout of 10 and 9 against the limit
 of 8, so the cone's loads of a register output over the limit now get a
 buffer of their own. A second attempt named that buffer and its output net
 alike, which the sign-off netlist reader refused, and the net was renamed.

@@ -37,6 +37,13 @@ Run   Change                      Stage reached   WNS      TNS     Hold    Overf
 11    ECO 1, clock and reset fix  sign-off, part  +1.445   0       +0.047  --           0      65,324      11
 11b   ECO 1, gates reused         sign-off, part  +1.445   0       +0.048  --           0      65,254      11
 12    ECO 1 sign-off, --record    SIGNOFF PASS    +1.445   0       +0.048  --           0      65,254      12
+13    make release, clean         SIGNOFF PASS    +1.445   0       +0.048  --           0      65,254      13
+14a   make release, stopped       flow            --       --      --      --           --     --          13
+14b   make release, cut off       sign-off fsw    +1.445   0       +0.045  0            0      65,125      13
+14c   make release, no lock       sign-off fsw    +1.445   0       +0.045  0            0      65,125      13
+14    make release, clean         SIGNOFF PASS    +1.445   0       +0.048  --           0      65,254      13
+15    ECO flop connection rule    sign-off, part  +1.445   0       +0.047  --           0      65,254      13
+16    make release, clean         SIGNOFF PASS    +1.445   0       +0.047  --           0      65,254      13
 ====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
 
 Run 01 slack is the synthesis estimate with ideal clocks and wires by
@@ -50,4 +57,9 @@ commit 5239b4b from a clean checkout with the release bars. Runs 11 edit
 the layout of run 10 by the ECO script, and runs 11 and 11b passed the
 sign-off command's logic and layout checks, not a whole run. Run 12 is the
 whole sign-off of the layout of run 11b with the ECO's testbench, commit
-aaae18f.
+aaae18f. Runs 13, 14 and 16 are ``make release`` from a clean checkout
+of commits bad3587, bb3a81e and 1783be2; run 13 checked the ECO's own
+checks on the wrong layout, and runs 14a to 14c were cut short (record 13).
+Run 15 is the ECO with the new flop connection rule on the release 1.0
+database of run 14, with five sign-off checks. Rows 14b and 14c give the
+figures of release 1.0, the others from 11 on those of the ECO layout.

@@ -12,17 +12,17 @@ link.
 ![Routed layout of release 1.1](doc/layout.png)
 
 **Status: signed off, releases 1.0 and 1.1.** `make release`, from a clean
-checkout of commit 7992195, rebuilt release 1.0 to GDS, applied ECO 1 to
+checkout of commit 1783be2, rebuilt release 1.0 to GDS, applied ECO 1 to
 its routed database, and ended in `SIGNOFF PASS fsw: 31 passed` and
 `SIGNOFF PASS fsw_eco1: 32 passed` with the sign-off command's release
 bars. The project's own checks on both layouts, the hand-off views of both
-releases and their checks passed after it (run 14,
+releases and their checks passed after it (run 16,
 `runs/13_release_1_1.rst`). Nothing is pending.
 
 ## Release 1.1
 
-Release 1.1 is release 1.0 with ECO 1, built by run 14 from commit
-7992195. In release 1.0 a link stays up while its far end sends only SKIP
+Release 1.1 is release 1.0 with ECO 1, built by run 16 from commit
+1783be2. In release 1.0 a link stays up while its far end sends only SKIP
 words, with no acknowledgments or credits, so its replay time-out fires
 without end and local frames for it leave the ingress one time-out at a
 time. In release 1.1 each link's lane alignment counts the core cycles since
@@ -37,9 +37,14 @@ to a copy of the sources. The copy is synthesized by the release synthesis
 script, and `flow/eco.tcl` edits the routed database of release 1.0, which
 `make` still rebuilds unchanged: the changed registers' cones are copied in
 where no existing gate computes the same, 18 dead gates are swept, the 20
-new flops join two core_clk segments of scan chains 1 and 6, and the 147
-new cells are placed with every existing cell locked and routed
-incrementally. Release 1.0 placed no spare cells, so the ECO changes the
+new flops join two core_clk segments of scan chains 1 and 6 and the
+clock, reset and scan-enable nets of their peers' trees nearest to them,
+and the 147 new cells are placed with every existing cell locked and
+routed incrementally. The first release run of the ECO (run 14) had joined
+each new flop to the net of its nearest peer flop, which left wires of
+about 450 um on a clock leaf and a reset net (clock slew 106.9 ps, core
+reset recovery slack 2.50 ns); with the rule of commit 1783be2 they read
+65.8 ps and 2.90 ns (`runs/13_release_1_1.rst`). Release 1.0 placed no spare cells, so the ECO changes the
 base layers. The sign-off configuration `signoff/fsw_eco1.toml` holds the
 same limits and supply feeds as release 1.0, and its frozen check keeps the
 ports, pins, pin order, outline, placement and clock tree of release 1.0
@@ -59,12 +64,12 @@ netlist, SPEF at three corners, SDC of both modes, pin order and the
 Gray-bus report), each read back by another tool and the models held to the
 routed port timing (`doc/handoff.rst`). Chip integration is described in
 `doc/integration.rst`. The same sources on later commits rebuild the same
-layout (run 14).
+layout (runs 14 and 16).
 
 ## Targets and results
 
 The targets of the requirements and of ECO 1 are listed against the
-measured figures of run 14 (commit 7992195): the sign-off command on each
+measured figures of run 16 (commit 1783be2): the sign-off command on each
 routed layout (slow corner 1.08 V 125 C with maximum RC, fast corner 1.32 V
 -40 C with minimum RC, 5% OCV) and the project's own checks that `make
 signoff` runs after it.
@@ -72,11 +77,12 @@ signoff` runs after it.
 | Target | Limit | Release 1.0 | Release 1.1 | Source |
 |---|---|---|---|---|
 | core_clk setup slack, 115 MHz, 3% uncertainty | >= 0 | +1.445 ns | +1.445 ns | sign-off `slack` |
-| Hold slack, 50 ps uncertainty, every corner and mode | >= 0 | +0.045 ns | +0.048 ns | sign-off `slack` |
-| Shift-mode setup slack, 25 MHz | >= 0 | +17.43 ns | +17.42 ns | sign-off `slack` |
+| Hold slack, 50 ps uncertainty, every corner and mode | >= 0 | +0.045 ns | +0.047 ns | sign-off `slack` |
+| Shift-mode setup slack, 25 MHz | >= 0 | +17.426 ns | +17.425 ns | sign-off `slack` |
 | core_clk insertion, skew | 2.7, 0.6 ns | 1.893, 0.532 ns | 1.893, 0.532 ns | `make clock-tree` |
-| Lane clocks insertion, skew over all registers, capture registers included (worst lane) | 2.7, 0.5 ns | 1.609, 0.329 ns | 1.609, 0.333 ns | `make clock-tree` |
+| Lane clocks insertion, skew over all registers, capture registers included (worst lane) | 2.7, 0.5 ns | 1.609, 0.329 ns | 1.612, 0.330 ns | `make clock-tree` |
 | tx_clk insertion, skew | 2.7, 0.5 ns | 1.324, 0.036 ns | 1.324, 0.036 ns | `make clock-tree` |
+| Clock slew at the registers, typical corner | 150 ps | 53.0 ps | 65.8 ps | sign-off `clocks` |
 | Gray-bus bit-to-bit spread, launch to first synchronizer (12 buses) | 1.0, 6.0 ns | 0.432, 1.010 ns | 0.432, 1.010 ns | `make gray-bus` |
 | Replay loop, NACK out of the elastic buffer to first replayed word in the FIFO | 8 cycles | 8 cycles (54 replays) | 8 cycles (54 replays) | `make replay-loop`, RTL assertion |
 | Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2.5% (block's share 1.0%) | 0.132% VDD, 0.106% VSS | 0.131% VDD, 0.106% VSS | sign-off `ir`, goal `ir_drop_pct` |
@@ -132,11 +138,12 @@ Open, though outside the sign-off verdict:
   internal time from above and reads up to 1,024.73 cycles, by clock phases
   that the pins cannot place. The goal judges the exact figure of run
   handshake (specification section 12).
-- Of the 3,528 port timing figures of the hand-off, 2,494 moved by up to
-  25 ps between the releases. The router moved wires of 358 nets against
-  the 261 that the ECO script touched, and the largest move, on
-  `loc_out_data[57]`, comes from its register's output net, which lost
-  9 fF. Both releases' models are held to their own routed timing.
+- Of the 3,528 port timing figures of the hand-off, 2,393 differ between
+  the releases, 195 by more than 1 ps and none by more than 30.1 ps. The
+  router moved wires of 366 nets against the 265 that the ECO script
+  touched, and the largest change, on `loc_out_data[57]`, comes from its
+  register's output net, which lost 9.7 fF. Both releases' models are held
+  to their own routed timing.
 - The kit's extra DRC rules and its density rules were not run
   (`[decks] extra_rules = false`, as a release of over 10,000 cells does),
   and no metal fill is drawn.
@@ -186,7 +193,7 @@ checks on both layouts (`make own-checks`, `make eco-own-checks`, with
 `make test-own-checks` showing each fail on a bad input) and the hand-off
 views of both releases with their checks (`make handoff test-handoff`,
 `make eco-handoff test-compare-releases`). `make release` does the same
-with the release bars. Run 14 took @T14@ on 8 threads.
+with the release bars. Run 16 took 88 minutes 27 seconds on 8 threads.
 
 Other targets: `make synth floorplan pdn place cts global-route route gds`
 and `make eco` (stages rerun only when the content of their inputs
