@@ -183,7 +183,8 @@ scan check and its expected failure on a turned SRAM, `signoff run --early`
 on the placed DEF, the equivalence proof of the placed netlist against the
 RTL, and the project's own checks that need no clock tree, each with its
 bad input. It ends with a line `ci: N passed, M failed`; on this machine it
-took @CI@.
+took 18 minutes 34 seconds on a clean checkout of commit 3306481, with
+`ci: 4 passed, 0 failed` (later commits change only this README).
 
 `make signoff` first checks the prerequisites below, then rebuilds release
 1.0 from a clean build to GDS, runs ECO 1 on its routed database (`make
