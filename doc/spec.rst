@@ -126,7 +126,9 @@ one lane together with a non-ALIGN entry from the other, when either lane
 overruns, when either lane's reset is asserted, or when one buffer holds 12
 entries or more while the other is empty. The ALIGN link word itself is not
 passed on. A transmitter sends an ALIGN link word at least every 4,096 link
-words and between frames only.
+words and between frames only. In release 1.2 a side that is up also answers
+a far end that is down or initializing, and writes no two ALIGN words less
+than 128 cycles apart (section 3.7).
 
 Release 1.1 (ECO 1) adds one more loss condition, described in section 3.6.
 Release 1.0 does not have it, and there a far end that sends only SKIP words
@@ -191,8 +193,9 @@ release 1.0 if ``base`` has stood still for ``TIMEOUT`` cycles.
 The link is aligned again by the far end's next ALIGN word and comes up through
 the handshake of section 5.5, which delivers every frame exactly once. A far
 end that restarts is down or initializing and sends ALIGN every 32 cycles. A
-far end that stayed up sends its next ALIGN only at its ALIGN spacing, which
-can take milliseconds on an idle line, and the link stays down until then.
+far end of release 1.0 or 1.1 that stayed up sends its next ALIGN only at its
+ALIGN spacing, which can take milliseconds on an idle line, and the link
+stays down until then. A far end of release 1.2 answers (section 3.7).
 
 Seen at the pins, the loss shows as the first of the ALIGN words that a link
 that is down sends every 32 cycles, the first ALIGN that another ALIGN follows.
@@ -214,6 +217,255 @@ launched at the transmit pins                           clock periods (38.8 cycl
 Loss of a link that was initializing, likewise          3 core cycles and 3 lane
                                                         clock periods (5.8 cycles)
 ======================================================  ==========================
+
+3.7 ALIGN answer (release 1.2)
+------------------------------
+
+In releases 1.0 and 1.1 a side whose receiver has lost alignment aligns again
+only on the far end's next ALIGN word. A far end that stays up sends one only
+after 3,072 link words, between frames. On an idle line such a far end writes
+its IDLE words in pairs every 260 cycles (section 3.10), so that takes up to
+399,360 cycles (3.47 ms), and meanwhile the far end's frames to this side are
+lost and replayed at every time-out. In
+release 1.2 a side that is up answers a far end that is down or initializing
+with one ALIGN word. The rules are as follows.
+
+* A side that is down or initializing sends an ALIGN word every 32 core cycles
+  (section 5.5), as before, and owes no answer.
+* A side that is up never writes two ALIGN words less than ``ALIGN_GUARD`` =
+  128 core cycles apart. Its periodic ALIGN words are always further apart, so
+  the guard holds back only answers.
+* While a link is aligned, its lane alignment times the ALIGN words that it
+  reads. Two ALIGN words read at least 8 and at most ``ALIGN_PAIR`` = 64
+  cycles apart form a pair, which comes from a far end that is down or
+  initializing (section 3.8), and a side that is up then owes the far end one
+  ALIGN word. Further pairs add nothing while the answer is owed, except a
+  pair completed in the cycle in which the answer is taken, which owes one
+  more.
+* An owed answer holds back nothing until ``ALIGN_GUARD`` has passed since
+  this side's last ALIGN word. From then on it is called like a due ALIGN.
+  It is sent at the next point between frames, and no new frame starts while
+  it is called. The first replayed word of a replay started by a NACK or a
+  time-out goes before it, and it goes before the header of a replay started
+  by INIT or INIT_ACK, as section 10 states for a due ALIGN.
+* An answer restarts the count of 3,072 link words, so ALIGN words still
+  leave at least every 4,096 link words.
+* An owed answer is dropped when the side leaves up.
+
+The lower bound of 8 cycles keeps the doubled ALIGN word of a far end of
+release 1.0 or 1.1 (section 3.10) from drawing an answer.
+
+A side that comes up still reads the 32-cycle ALIGN words that the far end
+wrote while it was initializing, for up to one line delay, and the side that
+stayed up through a realignment reads the last ALIGN words of the realigned
+side likewise. Each can therefore send a few answers after it is up, at most
+one every 128 cycles, about R / 128 + 1 of them (R as in section 5.6). These
+answers are single ALIGN words of a side that is up and draw none. An answer
+to a pair that the far end wrote while it was up never occurs.
+
+3.8 Pair window and guard (release 1.2)
+---------------------------------------
+
+The pair rule must tell a far end that is down or initializing from one that
+is up by the spacing at which it reads their ALIGN words, counted in core
+cycles of the reading side. Three spacings matter: the 32-cycle ALIGN words
+of a side that is down or initializing, the ALIGN words of a side that is up,
+and the doubled ALIGN word of a far end of release 1.0 or 1.1.
+
+The parts below recur in the tables. An entry of the transmit FIFO leaves in
+one link word time (16 ns, 1.84 cycles), and a SKIP pair takes the same. The
+write pointer reaches the lane clock through a synchronizer, and an entry
+leaves at the next fetch of its FIFO, so the crossing varies by two lane
+clocks (1.84 cycles). The read side varies by one core cycle, the phase of
+its synchronizer. The two lanes of a link change their skew only when one
+lane drops a SKIP word that the other does not carry, at most once in 5,000
+lane words at the 200 ppm of section 3.3, so by one lane word (0.92 cycles)
+between two ALIGN words less than 200 cycles apart.
+
+A side that is down or initializing times its ALIGN words with its own
+32-cycle counter. In 32 cycles it writes at most an ALIGN, an INIT and an
+INIT_ACK, and an ABORT once after it leaves up or is reset. These words can
+delay one ALIGN word against the one before, and the most by which it can be
+read late is derived in the table below.
+
+=========================================================  ========
+Part                                                       Cycles
+=========================================================  ========
+Core clock of the sending side 100 ppm slow, 32 cycles     0.00
+INIT_ACK (2 cycles) and ABORT (1) chosen first             3.00
+INIT, INIT_ACK and ABORT ahead in the transmit FIFO        5.52
+SKIP pair ahead (one per 1,000 entries)                    1.84
+Transmit FIFO crossing, two lane clocks                    1.84
+Receive synchronizer phase                                 1.00
+Lane skew change, one lane word                            0.92
+Total                                                      14.12
+=========================================================  ========
+
+Two ALIGN words of a side that is down or initializing are therefore read
+17.88 to 46.12 cycles apart. The longest spacing is 17.88 cycles inside
+``ALIGN_PAIR`` and the shortest 9.88 cycles above the lower bound of 8, so
+every such pair draws an answer from a side that is up.
+
+A side that is up writes its ALIGN words at least ``ALIGN_GUARD`` apart. The
+most by which the first of two can be read late against the second is
+derived below. It takes the whole transmit FIFO and the whole 12-word skew
+range from the healthy-gap table of section 3.6 as margin.
+
+=========================================================  ========
+Part                                                       Cycles
+=========================================================  ========
+Core clock of the sending side 100 ppm fast, 128 cycles    0.01
+Transmit FIFO full ahead of the first, 16 words            29.44
+SKIP pair ahead of the first                               1.84
+Transmit FIFO crossing, two lane clocks                    1.84
+Receive synchronizer phase                                 1.00
+Lane skew change, 12 lane words                            11.04
+Total                                                      45.17
+=========================================================  ========
+
+Two ALIGN words of a side that is up, answers included, are therefore read
+at least 128 - 45.17 = 82.83 cycles apart, 18.83 cycles beyond
+``ALIGN_PAIR``. They never form a pair at the far end, so answers never draw
+answers.
+
+A far end of release 1.0 or 1.1 that is up writes its periodic ALIGN word
+twice, two cycles apart and in consecutive FIFO entries (section 3.10). Its
+FIFO fetches one entry per link word time, so the two words leave at most
+two link word times apart. Both lanes of that far end run on one transmit
+clock and carry their SKIP words together, so the skew does not change
+between them. The longest read spacing is derived below.
+
+=========================================================  ========
+Part                                                       Cycles
+=========================================================  ========
+Two link word times between the fetches                    3.68
+SKIP pair between them                                     1.84
+Receive synchronizer phase                                 1.00
+Total                                                      6.52
+=========================================================  ========
+
+The doubled ALIGN word is therefore read at most 6 cycles after the first,
+below the lower bound of 8, and draws no answer. The three spacings leave
+the margins listed below.
+
+======================================================  ==========  ==========
+Condition                                               Spacing     Margin
+======================================================  ==========  ==========
+Down or initializing, longest, within ``ALIGN_PAIR``    46.12       17.88
+Down or initializing, shortest, at least 8              17.88       9.88
+Up, shortest, beyond ``ALIGN_PAIR``                     82.83       18.83
+Doubled ALIGN of release 1.0 or 1.1, below 8            6.52        1.48
+======================================================  ==========  ==========
+
+3.9 Realignment time (release 1.2)
+----------------------------------
+
+With the far end up, a side that loses alignment for any condition of
+sections 3.5 and 3.6, or after a lane reset or a core reset is released,
+aligns again as follows. The side sends ALIGN every 32 cycles, the far end
+reads two of them as a pair and answers after at most the frame that it is
+sending, and the side aligns on the answer. The steps are listed below, with
+X the side that lost alignment and Y the far end. R here is the two one-way
+line delays together, from the launch of a lane word at a transmit pin to its
+capture at the far receive pin. The round trip of section 5.6 also holds the
+paths inside both switches, so this R never exceeds that one, and the bound
+below holds with either. Every other part is counted at its largest, and the two line delays appear as
+d(XY) and d(YX). A transmit crossing takes at most 6 lane clocks from the
+write of a word into the FIFO to the launch of its second lane word, and a
+receive path at most 2 lane clocks and 4 core cycles from the capture of
+that lane word to the end of its read.
+
+=========================================================  ==========
+Step                                                       Cycles
+=========================================================  ==========
+Loss to X's first ALIGN written, and the second 32 later   68.00
+SKIP pair ahead of it in X's transmit FIFO                 1.84
+X's transmit crossing, write to the second lane word       5.52
+Line X to Y                                                d(XY)
+Later lane behind, 12 lane words of skew                   11.04
+Y's receive path, capture to the end of the pair read      5.84
+Pair staged, ``far_down``, answer owed, ALIGN written      5.00
+Frame in progress at Y, 32 link words                      58.88
+Y's transmit FIFO full ahead of the answer, 16 words       29.44
+ABORT of a time-out replay that cuts that frame            1.84
+SKIP pair ahead of the answer                              1.84
+Y's transmit crossing, write to the second lane word       5.52
+Line Y to X                                                d(YX)
+Later lane behind, 12 lane words of skew                   11.04
+X's receive path, capture until it is aligned              5.84
+Core clocks 100 ppm apart                                  0.09
+Total                                                      R + 211.73
+=========================================================  ==========
+
+X is aligned again at most R + 212 cycles after the loss, 902 cycles (7.84
+us) at R = 690, against up to 399,360 cycles in release 1.1. The bound holds
+while ``TIMEOUT`` (section 5.4) exceeds 100 cycles, so that at most one
+time-out replay cuts Y's frame in that time. At its reset value of 2,048 it
+does.
+
+The answer does not wait for Y's guard in these steps. An ALIGN word that Y
+wrote less than 128 cycles before its answer is due reaches X after the loss
+whenever R is 40 cycles or more, and X aligns on that word instead. A side
+that was initializing when it lost alignment has drawn answers from Y all
+along, at most the guard and one frame apart, and aligns on the next one at
+most 224 cycles after the loss. For any R the bound is the larger of R + 212
+and 224 cycles.
+
+The first frame then follows within the bounds of section 5.6, counted from
+the moment of alignment. An answer of Y can stand between its INIT_ACK and
+the replayed header, which adds 2 cycles toward X, within the bound of R +
+120. From the loss, the first frame therefore takes at most 2R + 332 cycles
+toward X (1,712 cycles, 14.9 us, at R = 690) and 2R + d + 332 away from it.
+
+3.10 Releases on one link
+-------------------------
+
+A side of release 1.2 answers a far end of any release, and a side of
+release 1.0 or 1.1 answers none. The outcomes of a loss of alignment with
+the far end up are listed below.
+
+=============================  =============================================
+Far end that stays up          Side that lost alignment, of any release
+=============================  =============================================
+release 1.0 or 1.1             aligns on the far end's next periodic ALIGN
+                               word, up to 399,360 cycles on an idle line
+release 1.2                    aligns within the bound of section 3.9
+=============================  =============================================
+
+With both sides up, a side of release 1.2 reads the doubled ALIGN word of a
+far end of release 1.0 or 1.1 at most 6 cycles apart and does not answer it
+(section 3.8). A side of release 1.0 or 1.1 takes the single ALIGN and IDLE
+words of release 1.2, answers included, like any other, since an ALIGN word
+is not passed on and every IDLE carries the current ack and credit. The
+silent-far-end rule of section 3.6 holds in releases 1.1 and 1.2 against a
+far end of any release, because each release sends an IDLE word after 256
+cycles with no other word.
+
+Releases 1.0 and 1.1 have a known defect, fixed in release 1.2. They write
+every periodic ALIGN word and every IDLE word twice, two cycles apart. The
+transmitter builds each control word a cycle ahead, and the ALIGN and IDLE
+requests clear only a cycle after the word is written, so the same request
+is chosen again and a second word follows while the line is free. ACK and
+CREDIT words are held off in that cycle, ALIGN and IDLE words are not. The
+second IDLE breaks the IDLE rule of section 4.4, and each extra word takes a
+link word time from the line. On an idle line the IDLE pairs come every 260
+cycles, and the periodic ALIGN word after 3,072 link words every 399,360
+cycles. No frame is lost. Release 1.2 holds a chosen ALIGN or IDLE word off
+in the cycle of its own write, so each is written once. An ALIGN word chosen
+in the last cycle before a side comes up is not written once it is up, as an
+INIT word already was not, so that the guard of section 3.7 holds from the
+first cycle up.
+
+Releases 1.0 and 1.1 have a second defect, also fixed in release 1.2. A far
+end may write the replayed header right behind its INIT_ACK (section 10),
+and the receiver can read the two in consecutive cycles, about one time in
+six at the lane word time of 1.84 cycles. A receiver of release 1.0 or 1.1
+comes up two cycles after it reads the INIT_ACK and drops the header, so the
+frame is received out of position, a NACK follows and the first frame comes
+a round trip late (1,577 cycles against the bound of R + 120 in the
+two-switch testbench, section 12). No frame is lost. A receiver of release
+1.2 takes frame words from the cycle in which the INIT_ACK that makes it up
+is applied (section 5.3), against a far end of any release.
 
 4 Link words
 ============
@@ -292,6 +544,7 @@ release frames that were never received.
 Type      Code     Sent
 ========  =======  ==============================================================
 IDLE      8'h3C    After 256 core cycles in which no other word was sent
+                   (twice in releases 1.0 and 1.1, section 3.10)
 ACK       8'h5C    When the ack to send has changed and no frame can be started
 CREDIT    8'hF7    When only the credit to send has changed and no frame can be started
 NACK      8'h7C    At once on a receive error (section 5.3), also inside a frame
@@ -342,7 +595,9 @@ outside that range is ignored, and so is the credit field of the same word.
 5.3 Receiving a frame
 ---------------------
 
-A receiver that is not up drops every frame word and sends no NACK. A receiver
+A receiver that is not up drops every frame word and sends no NACK. In
+release 1.2 a receiver takes frame words from the cycle in which it applies
+the INIT_ACK that makes it up, one cycle before it is up (section 3.10). A receiver
 that is up decides on each frame at its header word.
 
 * ``seq == expected``: the frame is in sequence. Its VC-ID is looked up in the
@@ -503,6 +758,12 @@ once with the switch realigning and once with the far end initializing again
 with its lanes aligned. On commit 54f937f it measured 777 and 1,446 cycles in
 the first case and 766 and 783 in the second. With a replay for every INIT,
 as first specified, the first case took 1,473 and 2,147 cycles.
+
+In release 1.2 the far end still reads the initializing side's 32-cycle ALIGN
+words and answers them (section 3.7). One answer can stand between its
+INIT_ACK and the replayed header, which adds 2 cycles toward the initializing
+side, within R + 120. An answer whose guard is still running holds back
+neither the header nor the replay.
 
 6 Switch
 ========
@@ -836,7 +1097,9 @@ started by an INIT or INIT_ACK is the exception: the INIT_ACK reply and a due
 ALIGN go first, because the far end counts frame words only after the
 INIT_ACK, and a far end restarted by a core reset sends INIT every 32 cycles,
 each of which starts a replay, so a waiting ALIGN would never be sent. The
-8-cycle bound applies to NACK replays. An assertion checks the bound.
+8-cycle bound applies to NACK replays. An assertion checks the bound. In
+release 1.2 an owed answer counts as a due ALIGN only once its guard has
+passed (section 3.7).
 
 link_rx registers its decode, so a NACK word read from the elastic buffer in
 cycle 1 reaches link_retry at the end of cycle 3, and the first replayed word
@@ -874,6 +1137,30 @@ C1    With the far end's window across 0, the ack 0 of an INIT  no ack or credit
       from a side reset just before releases frames never       a word with restart
       received                                                  set
 ====  ========================================================  ====================
+
+Release 1.2 adds the ALIGN answer of section 3.7 to the message model,
+written before its RTL. The model has no time, so each ALIGN word carries
+what the derivation of section 3.8 lets the far end tell from it. An ALIGN
+word written while not up after another written while not up is read as a
+pair, and any other ALIGN word is read as a pair only while the guard of the
+one before still runs. From both ends up with one alignment loss or core
+reset, and from a core reset of both ends, the model shows that an end that
+is down facing one that is up aligns again on answers alone, that no end
+that is up answers a pair that the far end wrote while it was up, so answers
+never draw answers, and that every frame is still delivered exactly once.
+Without the answer, the end that lost alignment never aligns again, and
+without the guard an answer draws an answer.
+
+The model leaves out the following:
+
+* the timing itself, so the bounds of 8, 64 and 128 cycles rest on section
+  3.8 alone,
+* the periodic ALIGN word of an end that is up,
+* far ends of releases 1.0 and 1.1, with their doubled ALIGN word,
+* line faults together with the answer, so no ALIGN word is lost on the
+  line, and frames from the receiving end,
+* the number of answers after a bring-up and the realignment time of section
+  3.9, which the testbench measures.
 
 11 Floorplan and clocking
 =========================

@@ -107,6 +107,37 @@ eb_read                   out    pulse, entries popped this cycle (replay-loop
                                  two cycles later)
 ========================  =====  ==============================================
 
+3.2.1 lane_align to link_tx
+---------------------------
+
+========================  =====  ==============================================
+Signal                    Dir    Meaning
+========================  =====  ==============================================
+aligned                   out    level, as to link_rx
+far_down                  out    pulse (release 1.2), an ALIGN word read while
+                                 aligned 8 to 64 cycles after the one before
+========================  =====  ==============================================
+
+``far_down`` carries the pair rule of the specification, section 3.7.
+lane_align marks a staged pair of entries that are both ALIGN pairs, an
+ALIGN word, and ``pair_gap`` counts the cycles from the last one, from 1 up to 64, after which
+it returns to 0. It is 0 while the link is not aligned, so the ALIGN word on
+which the link aligns starts no count. ``far_down`` is registered, one cycle after
+the staged pair.
+
+link_tx keeps the answer in ``answer_owed``, set by ``far_down`` while up and
+cleared when an ALIGN word is taken from the control word register or the
+link leaves up. ``guard_left`` is loaded with 126 at every ALIGN taken, in any
+state, and counts down to 0. A word chosen once it is 0 is taken a cycle later
+at the earliest and written the cycle after that, so two ALIGN writes of a
+side that is up are at least 128 cycles apart. While up, ``align_call`` is the
+guard's end together with a due or owed ALIGN, and it takes the place of the
+ALIGN request in the word choice, in the frame start and in the wait of a
+replay started by INIT or INIT_ACK. While not up it is the 32-cycle request
+or a due ALIGN, as in release 1.1. A chosen ALIGN or IDLE word is not chosen
+again in the cycle of its own write (``wr_align``, ``wr_en``), so each is
+written once.
+
 3.3 link_rx to the switch
 -------------------------
 

@@ -23,6 +23,9 @@ NO_RESETS    := s/MAX_RESETS   : 1/MAX_RESETS   : 0/
 NO_REVERSE   := s/REVERSE      : true/REVERSE      : false/
 TWO_FRAMES   := s/NF           : 3/NF           : 2/
 NO_LIVENESS  := /^liveness/,$$d
+NO_ANSWER    := s/ANSWER       : 0/ANSWER       : 1/
+ANSWER_RULE  := s/ANSWER       : 0/ANSWER       : 2/
+NO_GUARD     := s/ANSWER       : 0/ANSWER       : 3/
 
 HEADER_FIX   := s/HEADER_FIRST : false/HEADER_FIRST : true/
 CONTROL_FIX  := s/CONTROL_WAIT : false/CONTROL_WAIT : true/
@@ -40,9 +43,11 @@ SEQUENCE_BUG := s/  b_expected := (b_expected + 1) % M;/  b_expected := b_expect
 # Runs
 # ==================================================================
 
-.PHONY: model link pipeline
+ECO2_RULES   := '$(ABORT_FIX)' '$(RESTART_FIX)' '$(WORDS_FIX)' '$(RUNS_FIX)' '$(NO_FAULTS)' '$(NO_REVERSE)' '$(TWO_FRAMES)'
 
-model: link pipeline
+.PHONY: model link answer pipeline
+
+model: link answer pipeline
 
 link:
 	$(CHECK) link_protocol.m link_spec "replay without ABORT begins inside a frame" '$(NO_EVENTS)' '$(NO_RESETS)'
@@ -55,6 +60,14 @@ link:
 	$(CHECK) link_protocol.m link_early_ack "where a header was expected" '$(ABORT_FIX)' '$(RESTART_FIX)' '$(WORDS_FIX)' '$(RUNS_FIX)' '$(EARLY_ACK)' '$(UP_START)' '$(NO_FAULTS)' '$(NO_REVERSE)' '$(TWO_FRAMES)'
 	$(CHECK) link_protocol.m link_credit "without a promised slot" '$(ABORT_FIX)' '$(RESTART_FIX)' '$(CREDIT_BUG)'
 	$(CHECK) link_protocol.m link_sequence "committed out of order" '$(ABORT_FIX)' '$(RESTART_FIX)' '$(SEQUENCE_BUG)'
+
+# The answer runs prove progress over some 6 to 14 million states.
+answer: export MODEL_LIMIT ?= 900
+answer:
+	$(CHECK) link_protocol.m answer_none 'the link up" violated' $(ECO2_RULES) '$(NO_ANSWER)' '$(UP_START)'
+	$(CHECK) link_protocol.m answer_bringup pass $(ECO2_RULES) '$(ANSWER_RULE)' '$(NO_EVENTS)'
+	$(CHECK) link_protocol.m answer_realign pass $(ECO2_RULES) '$(ANSWER_RULE)' '$(UP_START)'
+	$(CHECK) link_protocol.m answer_no_guard "answer to a pair written while the far end was up" $(ECO2_RULES) '$(NO_GUARD)' '$(NO_EVENTS)'
 
 pipeline:
 	$(CHECK) replay_pipeline.m pipe_spec "first replayed word later than the bound"

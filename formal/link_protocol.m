@@ -22,6 +22,8 @@ const
   START_UP     : false;   -- start up, with the numbers at M - 2
   FIX_RUNS     : false;   -- INIT once aligned, one replay for a run of INITs
   REVERSE      : true;    -- B sends frames that carry ack and credit
+  ANSWER       : 0;       -- ALIGN from an up end: 0 whenever the far end is
+                          -- not aligned, 1 none, 2 answer rule, 3 no guard
 
 -- ==================================================================
 -- Types
@@ -53,6 +55,8 @@ type
     vc      : Vc;
     bad     : boolean;
     replay  : boolean;
+    close   : boolean;
+    up_sent : boolean;
   end;
 
   Channel : record
@@ -63,6 +67,14 @@ type
   Region : record
     count : 0..S;
     ids   : array [0..S-1] of Id;
+  end;
+
+  -- ALIGN spacing as each end can tell it from the words it reads
+  AlignTrack : record
+    chain  : boolean;   -- last ALIGN written while not up
+    guard  : boolean;   -- last ALIGN written within ALIGN_GUARD
+    seen   : boolean;   -- an ALIGN read since the receiver aligned
+    owed   : boolean;   -- answer owed
   end;
 
 -- ==================================================================
@@ -95,6 +107,7 @@ var
   a_rx_valid    : boolean;
   a_rx_ack      : Seq;
   a_rx_credit   : array [Vc] of Cred;
+  a_align       : AlignTrack;
 
   -- end B, frame receiver
   b_aligned     : boolean;
@@ -113,6 +126,7 @@ var
   b_id          : Id;
   b_vc          : Vc;
   b_queue       : array [Vc] of Region;
+  b_align       : AlignTrack;
 
   -- checking
   g_next        : IdCount;
@@ -230,6 +244,49 @@ begin
   return w;
 end;
 
+-- ALIGN pairs and answers (release 1.2)
+-- An end that is not up writes ALIGN every 32 cycles, so the far end
+-- reads two of them as a pair. One that is up waits for its guard, and
+-- the far end reads its ALIGN words too far apart for a pair. An ALIGN
+-- word written within the guard of the one before, across a change of
+-- state or by an end without the guard, is taken as a pair, and one
+-- written after it as none.
+procedure send_align(var ch : Channel; var t : AlignTrack; up : boolean);
+var w : Word;
+begin
+  w := simple(ALIGN);
+  if ANSWER >= 2 then
+    w.up_sent := up;
+    w.close := t.guard | (t.chain & !up);
+    t.chain := !up;
+    t.guard := true;
+  end;
+  push(ch, w);
+end;
+
+-- The ALIGN that completes a pair read while aligned makes an up end
+-- owe one answer.
+procedure read_align(var t : AlignTrack; state : LinkState; w : Word);
+begin
+  if ANSWER >= 2 then
+    if t.seen & w.close & state = UP then
+      if w.up_sent then
+        error "answer to a pair written while the far end was up";
+      end;
+      t.owed := true;
+    end;
+    t.seen := true;
+  end;
+end;
+
+procedure clear_align(var t : AlignTrack);
+begin
+  t.chain := false;
+  t.guard := false;
+  t.seen := false;
+  t.owed := false;
+end;
+
 -- ==================================================================
 -- End A, transmit side
 -- ==================================================================
@@ -304,6 +361,8 @@ begin
   a_abort_due := false;
   a_replay_mark := false;
   a_init_run := false;
+  a_align.seen := false;
+  a_align.owed := false;
   a_rx_valid := false;
   undefine a_rx_ack;
   undefine a_rx_credit;
@@ -352,6 +411,8 @@ begin
   b_end_frame();
   b_nack_due := false;
   b_tx_in_frame := false;
+  b_align.seen := false;
+  b_align.owed := false;
 end;
 
 -- Word at the header position of the receiver's word count.
@@ -467,6 +528,7 @@ begin
   a_rx_valid := false;
   undefine a_rx_ack;
   undefine a_rx_credit;
+  clear_align(a_align);
 
   b_aligned := START_UP;
   if START_UP then
@@ -491,6 +553,7 @@ begin
     b_queue[v].count := 0;
     undefine b_queue[v].ids;
   end;
+  clear_align(b_align);
 
   g_next := 0;
   g_slack := false;
@@ -543,8 +606,7 @@ rule "A sends ALIGN and INIT"
 ==>
 var w : Word;
 begin
-  w := simple(ALIGN);
-  push(ab, w);
+  send_align(ab, a_align, false);
   if !FIX_RUNS | a_state = INITIALIZING then
     w := simple(INIT);
     w.seq := a_base;
@@ -557,12 +619,31 @@ end;
 
 -- Sent only while it can matter, to keep the state space small.
 rule "A sends ALIGN between frames"
-  a_state = UP & !a_in_frame & !a_abort_due & !b_aligned & ab.count < C
+  ANSWER = 0 & a_state = UP & !a_in_frame & !a_abort_due & !b_aligned & ab.count < C
 ==>
 var w : Word;
 begin
   w := simple(ALIGN);
   push(ab, w);
+end;
+
+-- Frames may go ahead of a called answer, which covers every order.
+rule "A answers with ALIGN"
+  ANSWER >= 2 & a_state = UP & a_align.owed & (ANSWER = 3 | !a_align.guard)
+  & !a_in_frame & !a_abort_due & ab.count < C
+==>
+begin
+  send_align(ab, a_align, true);
+  a_align.owed := false;
+end;
+
+-- Time passes. Along a chain of 32-cycle ALIGN words the guard does not
+-- matter, so it is left to run out later.
+rule "A guard runs out"
+  ANSWER >= 2 & a_align.guard & (a_state = UP | !a_align.chain)
+==>
+begin
+  a_align.guard := false;
 end;
 
 rule "A sends a header"
@@ -681,6 +762,7 @@ begin
         else
           if a_state = INITIALIZING then
             a_state := UP;
+            a_align.chain := false;
           end;
           a_fields(w);
         end;
@@ -691,6 +773,8 @@ begin
         a_rx_ack := w.ack;
         a_rx_credit := w.credit;
       end;
+    case ALIGN:
+      read_align(a_align, a_state, w);
     case RTRL:
       if a_state = UP & a_rx_valid & apply_reverse then
         a_apply_ack(a_rx_ack, a_rx_credit, accepted);
@@ -739,8 +823,7 @@ rule "B sends ALIGN and INIT"
 ==>
 var w : Word;
 begin
-  w := simple(ALIGN);
-  push(ba, w);
+  send_align(ba, b_align, false);
   if !FIX_RUNS | b_state = INITIALIZING then
     w := control_b(INIT);
     w.restart := b_restart;
@@ -751,12 +834,28 @@ begin
 end;
 
 rule "B sends ALIGN between frames"
-  b_state = UP & !b_tx_in_frame & !a_aligned & ba.count < C
+  ANSWER = 0 & b_state = UP & !b_tx_in_frame & !a_aligned & ba.count < C
 ==>
 var w : Word;
 begin
   w := simple(ALIGN);
   push(ba, w);
+end;
+
+rule "B answers with ALIGN"
+  ANSWER >= 2 & b_state = UP & b_align.owed & (ANSWER = 3 | !b_align.guard)
+  & !b_tx_in_frame & ba.count < C
+==>
+begin
+  send_align(ba, b_align, true);
+  b_align.owed := false;
+end;
+
+rule "B guard runs out"
+  ANSWER >= 2 & b_align.guard & (b_state = UP | !b_align.chain)
+==>
+begin
+  b_align.guard := false;
 end;
 
 -- ACK, CREDIT and IDLE carry the same fields and act alike.
@@ -848,6 +947,7 @@ begin
       if !(FIX_RESTART >= 1 & w.stale) then
         if b_state = INITIALIZING then
           b_state := UP;
+          b_align.chain := false;
           b_end_frame();
           b_nack_pend := false;
         end;
@@ -865,6 +965,8 @@ begin
           g_skew_ok := false;
         end;
       end;
+    case ALIGN:
+      read_align(b_align, b_state, w);
     case HDR, TRL:
       if b_state = UP then
         if b_in_frame then
@@ -963,6 +1065,7 @@ begin
   a_state := DOWN;
   a_going_down();
   a_restart := true;
+  clear_align(a_align);
   a_base := 0;
   a_next := 0;
   a_send := 0;
@@ -994,6 +1097,7 @@ begin
   b_state := DOWN;
   b_going_down();
   b_restart := true;
+  clear_align(b_align);
   b_expected := 0;
   b_nack_pend := false;
   b_iack_count := 0;
