@@ -137,6 +137,14 @@ replay started by INIT or INIT_ACK. While not up it is the 32-cycle request
 or a due ALIGN, as in release 1.1. A chosen ALIGN or IDLE word is not chosen
 again in the cycle of its own write (``wr_align``, ``wr_en``), so each is
 written once.
+An ALIGN word chosen while initializing is not taken in the first cycle up
+unless the guard has ended, as an INIT word is not taken once up.
+
+Release 1.2 also adds ``up_next`` from link_tx to link_rx. It is set in the
+cycle in which an INIT_ACK is applied to a link that is initializing, aligned
+and has its FIFO ready, so the state is up in the next cycle. link_rx takes
+frame words while ``link_up`` or ``up_next`` is set, so that a replayed
+header read right behind the INIT_ACK is not dropped.
 
 3.3 link_rx to the switch
 -------------------------
