@@ -28,9 +28,10 @@ SYNTH_COMMAND = DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(SYNTHESIS) tools/synth.tcl 
 # layout_command STAGE
 layout_command = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1
 
-# The ECO script edits the release database into ECO_FLOW_DIR.
-ECO_COMMAND = ECO_FLOW_DIR=$(ECO_FLOW_DIR) ECO_CONE=$(ECO_CONE) \
-    $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/eco.tcl > $(ECO_FLOW_DIR)/eco.log 2>&1
+# eco_command FLOW_DIR, CONE, START_DB, PREFIX, FILLER_PREFIX, JOIN: the
+# ECO script edits the routed database START_DB into FLOW_DIR.
+eco_command = ECO_FLOW_DIR=$(1) ECO_CONE=$(2) ECO_START=$(3) ECO_PREFIX=$(4) ECO_FILLER_PREFIX=$(5) ECO_JOIN=$(6) \
+    $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/eco.tcl > $(1)/eco.log 2>&1
 
 # ==================================================================
 # Equivalence
@@ -48,6 +49,10 @@ EQUIV_COMMAND = ( cd "$$(realpath $(EQUIV_DIR))" && $(EQUIVALENCE) --config job.
 
 # sim_command FILE_LIST, TOP, LOG, PLUSARGS
 sim_command = timeout 900 $(SIMULATOR) sim -f $(1) --top $(2) --timescale 1ns/1ps $(4) > $(3) 2>&1
+
+# sim_timed_command FILE_LIST, TOP, LOG, PLUSARGS, SECONDS: one thread
+sim_timed_command = timeout $(5) $(SIMULATOR) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads 1 --build-threads 1 \
+    $(4) > $(3) 2>&1
 
 # report_command SCRIPT, LOG
 report_command = timeout 1800 $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1
