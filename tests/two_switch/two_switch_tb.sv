@@ -1,0 +1,667 @@
+// ------------------------------------------------------------------
+// two_switch_tb.sv  Two switches joined link to link
+// ------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module two_switch_tb;
+
+    import two_switch_pkg::*;
+
+    // ==================================================================
+    // Run settings
+    // ==================================================================
+
+    // +delays=long puts nearly all of the round trip R on the line from
+    // west to east, +delays=none puts none on either line. The lines of
+    // the long case and the switches together stay within R = 690
+    // cycles.
+    string delays        = "long";
+    string label         = "";
+    real   realign_bound = 1000.0;
+    int    realign_extra = 212;
+    int    realign_floor = 224;
+    int    round_trip    = 690;
+    int    wait_cycles   = 20000;
+    int    steady        = 1;
+    int    loaded_events = 1;
+    int    idle_events   = 1;
+    int    second_reset  = 0;
+    int    limit_us      = 20000;
+    int    only          = -1;
+    int    event_number  = 0;
+
+    // +before=1 marks a run on the release 1.1 sources: its figures are
+    // before figures, and a long wait or a broken transmitter rule is no
+    // error there.
+    int    release_before = 0;
+
+    localparam real LINE_NS = 5400.0;
+
+    // Round trip through both switches beyond the lines, lane skew
+    // included, as measured from INIT to link up at no line delay
+    localparam int PIPELINE_CYCLES = 60;
+
+    initial begin
+        void'($value$plusargs("delays=%s", delays));
+        void'($value$plusargs("realign_extra=%d", realign_extra));
+        void'($value$plusargs("realign_floor=%d", realign_floor));
+        void'($value$plusargs("wait_cycles=%d", wait_cycles));
+        void'($value$plusargs("steady=%d", steady));
+        void'($value$plusargs("loaded=%d", loaded_events));
+        void'($value$plusargs("idle=%d", idle_events));
+        void'($value$plusargs("second_reset=%d", second_reset));
+        void'($value$plusargs("limit_us=%d", limit_us));
+        void'($value$plusargs("before=%d", release_before));
+        void'($value$plusargs("only=%d", only));
+        label = release_before ? "before_" : "";
+    end
+
+    // ==================================================================
+    // Switches and lines
+    // ==================================================================
+
+    // Link A of west is joined to link B of east: west lanes 0 and 1 to
+    // east lanes 2 and 3, and back.
+    logic        west_core_clk, west_tx_clk, east_core_clk, east_tx_clk;
+    logic [15:0] west_tx_data [4];
+    logic [1:0]  west_tx_k [4];
+    logic [15:0] east_tx_data [4];
+    logic [1:0]  east_tx_k [4];
+    logic        west_rx_clk0, west_rx_clk1, east_rx_clk2, east_rx_clk3;
+    logic [15:0] west_rx_data0, west_rx_data1, east_rx_data2, east_rx_data3;
+    logic [1:0]  west_rx_k0, west_rx_k1, east_rx_k2, east_rx_k3;
+
+    two_switch_side #(.SIDE(0), .LINK(0), .NAME("west")) west (
+        .core_clk (west_core_clk),
+        .tx_clk   (west_tx_clk),
+        .rx_clk0  (west_rx_clk0),
+        .rx_data0 (west_rx_data0),
+        .rx_k0    (west_rx_k0),
+        .rx_clk1  (west_rx_clk1),
+        .rx_data1 (west_rx_data1),
+        .rx_k1    (west_rx_k1),
+        .rx_clk2  (east_tx_clk),
+        .rx_data2 (16'h1C1C),
+        .rx_k2    (2'b11),
+        .rx_clk3  (east_tx_clk),
+        .rx_data3 (16'h1C1C),
+        .rx_k3    (2'b11),
+        .tx_data0 (west_tx_data[0]),
+        .tx_k0    (west_tx_k[0]),
+        .tx_data1 (west_tx_data[1]),
+        .tx_k1    (west_tx_k[1]),
+        .tx_data2 (west_tx_data[2]),
+        .tx_k2    (west_tx_k[2]),
+        .tx_data3 (west_tx_data[3]),
+        .tx_k3    (west_tx_k[3])
+    );
+
+    two_switch_side #(.SIDE(1), .LINK(1), .NAME("east")) east (
+        .core_clk (east_core_clk),
+        .tx_clk   (east_tx_clk),
+        .rx_clk0  (west_tx_clk),
+        .rx_data0 (16'h1C1C),
+        .rx_k0    (2'b11),
+        .rx_clk1  (west_tx_clk),
+        .rx_data1 (16'h1C1C),
+        .rx_k1    (2'b11),
+        .rx_clk2  (east_rx_clk2),
+        .rx_data2 (east_rx_data2),
+        .rx_k2    (east_rx_k2),
+        .rx_clk3  (east_rx_clk3),
+        .rx_data3 (east_rx_data3),
+        .rx_k3    (east_rx_k3),
+        .tx_data0 (east_tx_data[0]),
+        .tx_k0    (east_tx_k[0]),
+        .tx_data1 (east_tx_data[1]),
+        .tx_k1    (east_tx_k[1]),
+        .tx_data2 (east_tx_data[2]),
+        .tx_k2    (east_tx_k[2]),
+        .tx_data3 (east_tx_data[3]),
+        .tx_k3    (east_tx_k[3])
+    );
+
+    two_switch_line #(.SENDER(0), .RECEIVER(1)) west_to_east (
+        .tx_clk   (west_tx_clk),
+        .tx_data0 (west_tx_data[0]),
+        .tx_k0    (west_tx_k[0]),
+        .tx_data1 (west_tx_data[1]),
+        .tx_k1    (west_tx_k[1]),
+        .rx_clk0  (east_rx_clk2),
+        .rx_clk1  (east_rx_clk3),
+        .rx_data0 (east_rx_data2),
+        .rx_k0    (east_rx_k2),
+        .rx_data1 (east_rx_data3),
+        .rx_k1    (east_rx_k3)
+    );
+
+    two_switch_line #(.SENDER(1), .RECEIVER(0)) east_to_west (
+        .tx_clk   (east_tx_clk),
+        .tx_data0 (east_tx_data[2]),
+        .tx_k0    (east_tx_k[2]),
+        .tx_data1 (east_tx_data[3]),
+        .tx_k1    (east_tx_k[3]),
+        .rx_clk0  (west_rx_clk0),
+        .rx_clk1  (west_rx_clk1),
+        .rx_data0 (west_rx_data0),
+        .rx_k0    (west_rx_k0),
+        .rx_data1 (west_rx_data1),
+        .rx_k1    (west_rx_k1)
+    );
+
+    // Transmitter rules at the pins of both ends of the link
+    tx_monitor #(.CORE_NS(8.695)) west_monitor (
+        .tx_clk   (west_tx_clk),
+        .tx_data0 (west_tx_data[0]),
+        .tx_k0    (west_tx_k[0]),
+        .tx_data1 (west_tx_data[1]),
+        .tx_k1    (west_tx_k[1])
+    );
+
+    tx_monitor #(.CORE_NS(8.695 / (1.0 + 100.0e-6))) east_monitor (
+        .tx_clk   (east_tx_clk),
+        .tx_data0 (east_tx_data[2]),
+        .tx_k0    (east_tx_k[2]),
+        .tx_data1 (east_tx_data[3]),
+        .tx_k1    (east_tx_k[3])
+    );
+
+    initial begin
+        west_monitor.name = "west transmit pins";
+        east_monitor.name = "east transmit pins";
+    end
+
+    // ==================================================================
+    // Helpers
+    // ==================================================================
+
+    localparam int CAUSE_LANE_RESET = 0;
+    localparam int CAUSE_OVERRUN    = 1;
+    localparam int CAUSE_SILENT     = 2;
+
+    string cause_names [3] = '{"lane_reset", "overrun", "silent"};
+    string side_names [2]  = '{"west", "east"};
+
+    real   line_ns [2];
+    real   worst_realign = 0.0;
+    int    realign_over  = 0;
+    int    realign_runs  = 0;
+    int    first_frame_over = 0;
+    int    unexpected_losses = 0;
+    int    caused_losses [2] = '{0, 0};
+
+    function automatic real core_ns_of(int side);
+        return side == 0 ? west.core_ns : east.core_ns;
+    endfunction
+
+    function automatic int losses_of(int side);
+        return side == 0 ? west.losses : east.losses;
+    endfunction
+
+    function automatic void figure(string name, real value);
+        $display("FIGURE %s%s %0.1f", label, name, value);
+    endfunction
+
+    task automatic wait_up(real limit_ns, string what);
+        real start_ns;
+        start_ns = $realtime;
+        while (west.link_state != STATE_UP || east.link_state != STATE_UP) begin
+            #(100.0);
+            if ($realtime - start_ns > limit_ns) begin
+                bench_error($sformatf("%s: link not up after %0.0f us (west %0d, east %0d)", what, limit_ns / 1000.0,
+                                      west.link_state, east.link_state));
+                return;
+            end
+        end
+        // the sides note the state at their next clock edge
+        #(20.0);
+    endtask
+
+    task automatic set_traffic(bit on);
+        west.traffic = on;
+        east.traffic = on;
+    endtask
+
+    // Every frame sent is delivered and both links quiet
+    task automatic drain(real limit_ns);
+        real start_ns;
+        set_traffic(0);
+        start_ns = $realtime;
+        while (board.outstanding() != 0 || west.current != null || east.current != null) begin
+            #(500.0);
+            if ($realtime - start_ns > limit_ns) begin
+                bench_error($sformatf("not drained after %0.0f us: %0d frames outstanding", limit_ns / 1000.0,
+                                      board.outstanding()));
+                return;
+            end
+        end
+        #(2.0 * (line_ns[0] + line_ns[1]) + 5000.0);
+    endtask
+
+    task automatic routes();
+        int addresses [$];
+        int values [$];
+        logic [31:0] results [$];
+        for (int vcid = 0; vcid < 63; vcid++) begin
+            addresses.push_back(vcid);
+            values.push_back(vcid <= 30 ? 0 : (vcid >= 32 ? 2 : 3));
+        end
+        fork
+            west.write_registers(addresses, values);
+            begin
+                int east_values [$];
+                for (int vcid = 0; vcid < 63; vcid++) east_values.push_back(vcid <= 30 ? 2 : (vcid >= 32 ? 1 : 3));
+                east.write_registers(addresses, east_values);
+            end
+        join
+        addresses.delete();
+        addresses.push_back(8'h52);
+        addresses.push_back(8'h50);
+        west.read_registers(addresses, results);
+        west.num_vc = int'(results[0]);
+        west.timeout_cycles = int'(results[1]);
+        east.read_registers(addresses, results);
+        east.num_vc = int'(results[0]);
+        east.timeout_cycles = int'(results[1]);
+        if (west.num_vc < 1 || west.num_vc > 6 || east.num_vc != west.num_vc) begin
+            bench_error($sformatf("NUM_VC reads %0d and %0d", west.num_vc, east.num_vc));
+            west.num_vc = 2;
+            east.num_vc = 2;
+        end
+    endtask
+
+    // Both switches from a core reset released in the same instant
+    task automatic bring_up(string what);
+        int losses_before [2];
+        west.watching = 0;
+        east.watching = 0;
+        if (west_monitor.up) west_monitor.loss_expected();
+        if (east_monitor.up) east_monitor.loss_expected();
+        west.hold_reset();
+        east.hold_reset();
+        west_to_east.sender_reset();
+        east_to_west.sender_reset();
+        #(200.0);
+        west.release_reset();
+        east.release_reset();
+        west.watching = 1;
+        east.watching = 1;
+        routes();
+        wait_up(200000.0, what);
+        $display("INFO  %0.1f us  %s: both links up", $realtime / 1000.0, what);
+    endtask
+
+    // ==================================================================
+    // Loss of alignment at one side
+    // ==================================================================
+
+    task automatic realign(int cause, int down, bit loaded);
+        int    far;
+        string name;
+        real   down_ns;
+        real   start_ns;
+        real   loss_ns;
+        real   aligned_ns;
+        real   cycles;
+        real   toward_ns;
+        real   away_ns;
+        real   up_ns;
+        real   limit_ns;
+        real   d_cycles;
+        int    far_losses;
+        int    down_losses;
+
+        event_number++;
+        if (only >= 0 && event_number != only) return;
+        far = 1 - down;
+        down_ns = core_ns_of(down);
+        name = $sformatf("%s_%s_%s_%s", delays, cause_names[cause], side_names[down], loaded ? "loaded" : "idle");
+
+        // Under load the event follows a periodic ALIGN of the far end
+        // once that has reached this side, so that the far end's next
+        // periodic ALIGN, about 5,700 cycles later, cannot shorten the
+        // realignment.
+        if (loaded) begin
+            int  periodic;
+            real wait_ns;
+            set_traffic(1);
+            #(25000.0);
+            periodic = far == 0 ? west.align_written[KIND_PERIODIC] : east.align_written[KIND_PERIODIC];
+            wait_ns = $realtime;
+            while ((far == 0 ? west.align_written[KIND_PERIODIC] : east.align_written[KIND_PERIODIC]) == periodic &&
+                   $realtime - wait_ns < 200000.0) #(100.0);
+            if ((far == 0 ? west.align_written[KIND_PERIODIC] : east.align_written[KIND_PERIODIC]) == periodic) begin
+                bench_error($sformatf("%s: no periodic ALIGN of the far end in 200 us", name));
+            end
+            #(line_ns[far] + 2000.0);
+        end else begin
+            drain(100000.0);
+        end
+        wait_up(100000.0, name);
+
+        far_losses = losses_of(far);
+        down_losses = losses_of(down);
+        start_ns = $realtime;
+        case (cause)
+            CAUSE_LANE_RESET: begin
+                if (down == 0) west.lane_reset(0, 40.0);
+                else east.lane_reset(2, 40.0);
+            end
+            CAUSE_OVERRUN: begin
+                if (down == 0) east_to_west.burst = 1;
+                else west_to_east.burst = 1;
+                #(600.0);
+                east_to_west.burst = 0;
+                west_to_east.burst = 0;
+            end
+            CAUSE_SILENT: begin
+                if (down == 0) east_to_west.mute = 1;
+                else west_to_east.mute = 1;
+                while (losses_of(down) == down_losses && $realtime - start_ns < 2000.0 * down_ns) #(1.0);
+                east_to_west.mute = 0;
+                west_to_east.mute = 0;
+            end
+        endcase
+
+        while (losses_of(down) == down_losses && $realtime - start_ns < 2000.0 * down_ns) #(10.0);
+        if (losses_of(down) == down_losses) begin
+            bench_error($sformatf("%s: no loss of alignment", name));
+            return;
+        end
+        caused_losses[down]++;
+        if (down == 0) west_monitor.loss_expected();
+        else east_monitor.loss_expected();
+        loss_ns = down == 0 ? west.loss_ns : east.loss_ns;
+        if ((down == 0 ? west.loss_cause : east.loss_cause) != {" ", cause_names[cause]}) begin
+            bench_error($sformatf("%s: alignment lost by%s", name, down == 0 ? west.loss_cause : east.loss_cause));
+        end
+
+        limit_ns = loss_ns + real'(wait_cycles) * down_ns;
+        while ((down == 0 ? west.aligned_ns : east.aligned_ns) <= loss_ns && $realtime < limit_ns) #(50.0);
+        aligned_ns = down == 0 ? west.aligned_ns : east.aligned_ns;
+        realign_runs++;
+        if (aligned_ns <= loss_ns) begin
+            cycles = real'(wait_cycles);
+            realign_over++;
+            $display("INFO  %s: not aligned again within %0d cycles", name, wait_cycles);
+            if (!release_before) bench_error($sformatf("%s: not aligned again within %0d cycles", name, wait_cycles));
+            figure($sformatf("realign_cycles_%s", name), cycles);
+            if (cycles > worst_realign) worst_realign = cycles;
+        end else begin
+            cycles = (aligned_ns - loss_ns) / down_ns;
+            figure($sformatf("realign_cycles_%s", name), cycles);
+            if (cycles > worst_realign) worst_realign = cycles;
+            if (cycles > realign_bound) realign_over++;
+        end
+
+        // First frame each way, counted from the alignment. R is the
+        // round trip of both lines and both switches, d the one-way delay
+        // from the realigned side with half the switches' part.
+        wait_up(real'(wait_cycles) * down_ns + 100000.0, name);
+        if (loaded && aligned_ns > loss_ns) begin
+            real round;
+            real toward;
+            real away;
+            round = (line_ns[0] + line_ns[1]) / down_ns + PIPELINE_CYCLES;
+            d_cycles = line_ns[down] / down_ns + PIPELINE_CYCLES / 2.0;
+            up_ns = down == 0 ? west.up_ns : east.up_ns;
+            $display("INFO  %s: R %0.1f and d %0.1f cycles; INIT written %0.1f cycles after alignment, link up %0.1f cycles after it",
+                     name, round, d_cycles,
+                     ((down == 0 ? west.first_init_after(aligned_ns) : east.first_init_after(aligned_ns)) - aligned_ns) / down_ns,
+                     (up_ns - aligned_ns) / down_ns);
+            #(3.0 * real'(round_trip) * down_ns + 2000.0);
+            toward_ns = down == 0 ? west.first_accept_after(aligned_ns) : east.first_accept_after(aligned_ns);
+            away_ns = down == 0 ? east.first_accept_after(up_ns + line_ns[down]) :
+                                  west.first_accept_after(up_ns + line_ns[down]);
+            if (toward_ns < 0.0 || away_ns < 0.0) begin
+                bench_error($sformatf("%s: no frame accepted after alignment (toward %0.1f, away %0.1f)", name,
+                                      toward_ns, away_ns));
+            end else begin
+                toward = (toward_ns - aligned_ns) / down_ns;
+                away = (away_ns - aligned_ns) / down_ns;
+                figure($sformatf("first_frame_toward_cycles_%s", name), toward);
+                figure($sformatf("first_frame_away_cycles_%s", name), away);
+                if (toward > round + 120.0) begin
+                    first_frame_over++;
+                    if (!release_before) bench_error($sformatf("%s: first frame toward the realigned side after %0.1f cycles, bound R + 120 = %0.1f",
+                                                               name, toward, round + 120.0));
+                end
+                if (away > round + d_cycles + 120.0) begin
+                    first_frame_over++;
+                    if (!release_before) bench_error($sformatf("%s: first frame away from the realigned side after %0.1f cycles, bound R + d + 120 = %0.1f",
+                                                               name, away, round + d_cycles + 120.0));
+                end
+            end
+        end
+        #(5000.0);
+        if (losses_of(far) != far_losses) begin
+            unexpected_losses += losses_of(far) - far_losses;
+            bench_error($sformatf("%s: the far end lost alignment too", name));
+        end
+        if (losses_of(down) != down_losses + 1) begin
+            unexpected_losses += losses_of(down) - down_losses - 1;
+            bench_error($sformatf("%s: %0d losses of alignment at the realigned side", name, losses_of(down) - down_losses));
+        end
+    endtask
+
+    // ==================================================================
+    // Counters and frames at the end of a run between resets
+    // ==================================================================
+
+    int discards_read = 0;
+
+    task automatic read_counters(string what);
+        int          addresses [$];
+        logic [31:0] west_values [$];
+        logic [31:0] east_values [$];
+        addresses.push_back(8'h8B);
+        addresses.push_back(8'h9B);
+        addresses.push_back(8'hA5);
+        addresses.push_back(8'hA6);
+        west.read_registers(addresses, west_values);
+        east.read_registers(addresses, east_values);
+        $display("INFO  %s: alignment losses west %0d, east %0d; ingress discards link down %0d + %0d, wait %0d + %0d",
+                 what, west_values[0], east_values[1], west_values[2], east_values[2], west_values[3], east_values[3]);
+        if (west_values[0] != caused_losses[0] || east_values[1] != caused_losses[1]) begin
+            bench_error($sformatf("%s: alignment loss counters %0d and %0d, losses caused %0d and %0d", what,
+                                  west_values[0], east_values[1], caused_losses[0], caused_losses[1]));
+        end
+        discards_read += west_values[2] + east_values[2] + west_values[3] + east_values[3];
+        caused_losses = '{0, 0};
+    endtask
+
+    // ==================================================================
+    // Run
+    // ==================================================================
+
+    initial begin
+        #(real'(limit_us) * 1000.0);
+        bench_error($sformatf("run not finished after %0d us", limit_us));
+        finish();
+    end
+
+    initial begin
+        #(0.01);
+        west.ppm = 0.0;
+        east.ppm = 100.0;
+        east.start_ns = 3.3;
+        void'($value$plusargs("east_start_ns=%f", east.start_ns));
+        east.seed = 7;
+        west.vcid_low = 0;
+        west.vcid_high = 30;
+        east.vcid_low = 32;
+        east.vcid_high = 62;
+        west_to_east.skew_words = '{0, 12};
+        east_to_west.skew_words = '{12, 0};
+        if (delays == "long") begin
+            west_to_east.delay_words = int'(LINE_NS / 8.0);
+            east_to_west.delay_words = 1;
+        end else begin
+            west_to_east.delay_words = 1;
+            east_to_west.delay_words = 1;
+        end
+        line_ns[0] = west_to_east.delay_words * 8.0;
+        line_ns[1] = east_to_west.delay_words * 8.0 / (1.0 + 100.0e-6);
+        // The realignment bound counts R as both lines from transmit pin
+        // to receive capture, a lane word more than the line's delay.
+        realign_bound = (line_ns[0] + line_ns[1] + 16.0) / 8.695 + realign_extra;
+        if (realign_bound < realign_floor) realign_bound = realign_floor;
+        $display("INFO  realignment bound %0.1f cycles: R %0.1f + %0d, at least %0d", realign_bound,
+                 (line_ns[0] + line_ns[1] + 16.0) / 8.695, realign_extra, realign_floor);
+        if ((line_ns[0] + line_ns[1]) / 8.695 + PIPELINE_CYCLES > round_trip) begin
+            bench_error($sformatf("lines of %0.0f ns leave a round trip above %0d cycles", line_ns[0] + line_ns[1], round_trip));
+        end
+        $display("INFO  delays %s: west to east %0d lane words, east to west %0d, lane skew 12 words, east clocks +100 ppm",
+                 delays, west_to_east.delay_words, east_to_west.delay_words);
+        west.clocks_on = 1;
+        east.clocks_on = 1;
+        #(1.0);
+        west_to_east.sender_core_ns = west.core_ns;
+        east_to_west.sender_core_ns = east.core_ns;
+
+        bring_up("bring-up");
+
+        // Both up under load for more than three periodic ALIGN intervals
+        if (steady) begin
+            real start_ns;
+            int  periodic [2];
+            int  answers [2];
+            int  delivered;
+            periodic = '{west.align_written[KIND_PERIODIC], east.align_written[KIND_PERIODIC]};
+            delivered = board.delivered_count;
+            answers = '{aligns.answers[0], aligns.answers[1]};
+            set_traffic(1);
+            start_ns = $realtime;
+            while ((west.align_written[KIND_PERIODIC] - periodic[0] < 4 ||
+                    east.align_written[KIND_PERIODIC] - periodic[1] < 4) && $realtime - start_ns < 600000.0) begin
+                #(1000.0);
+            end
+            $display("INFO  %0.1f us  steady: %0.1f us under load, periodic ALIGN west %0d, east %0d, answers west %0d, east %0d",
+                     $realtime / 1000.0, ($realtime - start_ns) / 1000.0,
+                     west.align_written[KIND_PERIODIC] - periodic[0], east.align_written[KIND_PERIODIC] - periodic[1],
+                     aligns.answers[0] - answers[0], aligns.answers[1] - answers[1]);
+            if (west.align_written[KIND_PERIODIC] - periodic[0] < 4 || east.align_written[KIND_PERIODIC] - periodic[1] < 4) begin
+                bench_error("steady: fewer than three periodic ALIGN intervals in 600 us");
+            end
+            figure("steady_periodic_align_words", west.align_written[KIND_PERIODIC] - periodic[0] +
+                                                   east.align_written[KIND_PERIODIC] - periodic[1]);
+            figure("steady_answers", aligns.answers[0] - answers[0] + aligns.answers[1] - answers[1]);
+            figure("steady_cycles_per_frame", 2.0 * ($realtime - start_ns) / west.core_ns /
+                                              real'(board.delivered_count - delivered + 1));
+            if (west.losses + east.losses != 0) bench_error("steady: alignment lost");
+        end
+
+        // A lane's overrun flag stays set until its lane reset, so each
+        // overrun at a side comes after a lane reset of that side's first
+        // lane.
+        if (loaded_events) begin
+            for (int cause = 0; cause < 3; cause++) begin
+                for (int down = 0; down < 2; down++) realign(cause, down, 1);
+            end
+        end
+        if (idle_events) begin
+            for (int cause = 0; cause < 3; cause++) begin
+                for (int down = 0; down < 2; down++) realign(cause, down, 0);
+            end
+        end
+
+        drain(100000.0);
+        read_counters("before any second reset");
+
+        if (second_reset) begin
+            bring_up("second bring-up");
+            set_traffic(1);
+            #(40000.0);
+            drain(100000.0);
+            read_counters("after the second bring-up");
+        end
+        finish();
+    end
+
+    // ==================================================================
+    // Verdict
+    // ==================================================================
+
+    task automatic finish();
+        int lost_allowed;
+        int align_total;
+        int up_pair;
+        int unexplained;
+        int answers;
+        int mixed;
+        lost_allowed = board.final_check();
+        if (lost_allowed != discards_read) begin
+            bench_error($sformatf("%0d frames not delivered that the ingress may have discarded, counters show %0d",
+                                  lost_allowed, discards_read));
+        end
+        align_total = 0;
+        for (int kind = 0; kind < 5; kind++) align_total += west.align_written[kind] + east.align_written[kind];
+        answers = aligns.answers[0] + aligns.answers[1];
+        up_pair = aligns.up_pair_answers[0] + aligns.up_pair_answers[1];
+        mixed = aligns.mixed_pair_answers[0] + aligns.mixed_pair_answers[1];
+        unexplained = aligns.unexplained[0] + aligns.unexplained[1];
+
+        $display("SUMMARY frames sent west %0d, east %0d; delivered %0d; discarded by the ingress %0d",
+                 west.sent_frames, east.sent_frames, board.delivered_count, lost_allowed);
+        for (int side = 0; side < 2; side++) begin
+            int written [5];
+            written = side == 0 ? west.align_written : east.align_written;
+            $display("SUMMARY %s ALIGN written: down %0d, init %0d, up periodic %0d, answers %0d, doubled %0d; pins %0d",
+                     side_names[side], written[KIND_DOWN], written[KIND_INIT], written[KIND_PERIODIC],
+                     written[KIND_ANSWER], written[KIND_DOUBLED],
+                     side == 0 ? west_to_east.pin_align_words : east_to_west.pin_align_words);
+        end
+        $display("SUMMARY IDLE written west %0d, east %0d; shortest ALIGN spacing of an up side written %0d, %0d cycles, at the pins %0.1f, %0.1f",
+                 west.idle_written, east.idle_written, west.align_gap_min, east.align_gap_min,
+                 west_to_east.pin_align_gap_min, east_to_west.pin_align_gap_min);
+
+        figure("align_words", align_total);
+        figure("align_answers", answers);
+        figure("align_answers_to_up_pairs", up_pair);
+        figure("align_answers_without_pair", unexplained);
+        figure("align_answers_across_bring_up", mixed);
+        figure("align_guard_breaks", west.guard_short + east.guard_short);
+        figure("align_guard_short_at_pins", west_to_east.pin_guard_short + east_to_west.pin_guard_short);
+        figure("idle_doubled", west.idle_doubled + east.idle_doubled + west_to_east.pin_idle_doubled +
+                               east_to_west.pin_idle_doubled);
+        figure("idle_early", west.idle_early + east.idle_early + west_to_east.pin_idle_early + east_to_west.pin_idle_early);
+        figure("align_spacing_breaks", west.spacing_long + east.spacing_long + west_to_east.pin_spacing_long +
+                                       east_to_west.pin_spacing_long);
+        west_monitor.report();
+        east_monitor.report();
+        figure("tx_monitor_violations", west_monitor.violations() + east_monitor.violations());
+        figure("tx_monitor_doubled_words", west_monitor.doubled_words + east_monitor.doubled_words);
+        figure("realign_cycles_worst", worst_realign);
+        figure("realign_cycles_bound", realign_bound);
+        figure("alignment_losses_not_caused", unexpected_losses);
+        figure("frame_words_dropped_after_init_ack", west.init_ack_drops + east.init_ack_drops);
+        figure("frames_delivered", board.delivered_count);
+        figure("frames_doubled", board.doubles);
+        figure("frames_out_of_order", board.out_of_order);
+        figure("frames_missing", board.missing);
+
+        // Release 1.1 sends no answers, but an ALIGN requested while
+        // initializing can leave after the link is up.
+        if (!release_before && up_pair != 0) bench_error($sformatf("%0d ALIGN answers to pairs that the far end wrote while up", up_pair));
+        if (!release_before && unexplained != 0) bench_error($sformatf("%0d ALIGN words of an up side neither periodic nor after a pair", unexplained));
+        if (board.delivered_count == 0) bench_error("no frame delivered");
+
+        $display("SUMMARY simulated %0.1f us, %0d errors, %0d transmit rule breaks", $realtime / 1000.0, error_count, rule_count);
+        if (release_before) begin
+            if (error_count == 0) $display("PASS  two switch before (release 1.1, %s delays): %0d realignments, worst %0.1f cycles, %0d beyond %0.1f; figures are before figures",
+                                           delays, realign_runs, worst_realign, realign_over, realign_bound);
+            else $display("FAIL  two switch before (release 1.1, %s delays): %0d errors", delays, error_count);
+        end else if (error_count != 0 || rule_count != 0 || realign_over != 0 || first_frame_over != 0 ||
+                     west_monitor.violations() + east_monitor.violations() != 0) begin
+            $display("FAIL  two switch (%s delays): %0d errors, %0d transmit rule breaks, %0d at the monitor, %0d realignments beyond %0.1f cycles",
+                     delays, error_count, rule_count, west_monitor.violations() + east_monitor.violations(), realign_over,
+                     realign_bound);
+        end else begin
+            $display("PASS  two switch (%s delays): %0d realignments, worst %0.1f cycles, bound %0.1f; %0d answers, none to an up pair",
+                     delays, realign_runs, worst_realign, realign_bound, answers);
+        end
+        $finish;
+    endtask
+
+endmodule
