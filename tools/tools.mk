@@ -28,9 +28,9 @@ SYNTH_COMMAND = DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(SYNTHESIS) tools/synth.tcl 
 # layout_command STAGE
 layout_command = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1
 
-# eco_command FLOW_DIR, CONE, START_DB, PREFIX, FILLER_PREFIX, JOIN: the
-# ECO script edits the routed database START_DB into FLOW_DIR.
-eco_command = ECO_FLOW_DIR=$(1) ECO_CONE=$(2) ECO_START=$(3) ECO_PREFIX=$(4) ECO_FILLER_PREFIX=$(5) ECO_JOIN=$(6) \
+# eco_command FLOW_DIR, CONE, START_DB, PREFIX, FILLER_PREFIX, JOIN, REPAIR:
+# the ECO script edits the routed database START_DB into FLOW_DIR.
+eco_command = ECO_FLOW_DIR=$(1) ECO_CONE=$(2) ECO_START=$(3) ECO_PREFIX=$(4) ECO_FILLER_PREFIX=$(5) ECO_JOIN=$(6) ECO_REPAIR=$(7) \
     $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/eco.tcl > $(1)/eco.log 2>&1
 
 # ==================================================================
