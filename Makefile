@@ -98,11 +98,12 @@ test-gds: gds
 	else echo "test-gds: FAILED, check failed for another reason"; exit 1; fi
 
 # Everything from a clean build: release 1.0 to GDS, ECO 1 on its routed
-# database, the sign-off command on both, the project's own checks on both
-# layouts and the hand-off views of both releases. The own checks and views
-# run even when the sign-off command fails, and any failure fails the
-# target. The supply feeds are generated again from each layout, and the
-# sign-off command fails if they differ from the committed ones.
+# database and ECO 2 on ECO 1's, the sign-off command on all three, the
+# project's own checks on the three layouts and the hand-off views of the
+# three releases. The own checks and views run even when the sign-off
+# command fails, and any failure fails the target. The supply feeds are
+# generated again from each layout, and the sign-off command fails if
+# they differ from the committed ones.
 SIGNOFF_FLAGS ?=
 
 signoff: prerequisites
@@ -111,11 +112,16 @@ signoff: prerequisites
 	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw.feeds.toml
 	$(MAKE) eco
 	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw_eco1.feeds.toml LAYOUT_DEF=$(ECO_DIR)/flow/final.def
+	$(MAKE) eco2
+	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw_eco2.feeds.toml LAYOUT_DEF=$(ECO2_DIR)/flow/final.def
 	status=0; \
 	signoff run signoff/fsw.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw || status=1; \
 	signoff run signoff/fsw_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw_eco1 || status=1; \
+	signoff run signoff/fsw_eco2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw_eco2 || status=1; \
 	$(MAKE) -k own-checks test-own-checks handoff test-handoff || status=1; \
 	$(MAKE) -k eco-own-checks eco-handoff test-compare-releases || status=1; \
+	$(MAKE) -k eco2-own-checks eco2-handoff test-eco-rectify test-eco-proof || status=1; \
+	$(MAKE) -k two-switch two-switch-before test-two-switch || status=1; \
 	exit $$status
 
 # The release run: the same, with the sign-off command's release bars, so
@@ -175,9 +181,9 @@ ECO_CONE := $(ECO_FLOW_DIR)/cone.tcl
 ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 eco: gds eco-synth
-	$(call stage,$(ECO_FLOW_DIR)/cone.stamp,$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(NETLIST) $(ECO_NETLIST) scripts/eco_cone.py scripts/scan_chains.py,python3 scripts/eco_cone.py $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(NETLIST) $(ECO_NETLIST) $(ECO_CONE) $(ECO_LEFS) > $(ECO_FLOW_DIR)/cone.log 2>&1)
+	$(call stage,$(ECO_FLOW_DIR)/cone.stamp,$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(NETLIST) $(ECO_NETLIST) scripts/eco_cone.py scripts/scan_chains.py,python3 scripts/eco_cone.py --prefix eco1_ $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(NETLIST) $(ECO_NETLIST) $(ECO_CONE) $(ECO_LEFS) > $(ECO_FLOW_DIR)/cone.log 2>&1)
 	@grep -E '^(FIGURE|FAIL)|gates reused' $(ECO_FLOW_DIR)/cone.log
-	$(call stage,$(ECO_FLOW_DIR)/eco.stamp,$(FLOW_DIR)/final.odb $(ECO_CONE) $(FLOW_SETUP) $(SCENES) flow/eco.tcl,$(ECO_COMMAND))
+	$(call stage,$(ECO_FLOW_DIR)/eco.stamp,$(FLOW_DIR)/final.odb $(ECO_CONE) $(FLOW_SETUP) $(SCENES) flow/eco.tcl,$(call eco_command,$(ECO_FLOW_DIR),$(ECO_CONE),$(FLOW_DIR)/final.odb,eco1_,ECO_FILLER_,nearest))
 	$(call stage,$(ECO_FLOW_DIR)/gds.stamp,$(ECO_FLOW_DIR)/final.def scripts/stream_gds.py,$(PYTHON_EXE) scripts/stream_gds.py $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/fsw.gds $(PLATFORM_DIR) > $(ECO_FLOW_DIR)/gds.log 2>&1)
 	@tail -1 $(ECO_FLOW_DIR)/gds.log
 	@cat $(ECO_FLOW_DIR)/eco_summary.txt
@@ -190,7 +196,7 @@ eco-frozen:
 # release 1.0 netlist against its own layout.
 test-eco-cone: gds
 	@mkdir -p $(CHECK_DIR)
-	@python3 scripts/eco_cone.py $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(NETLIST) $(NETLIST) $(CHECK_DIR)/same_cone.tcl $(ECO_LEFS) \
+	@python3 scripts/eco_cone.py --prefix eco1_ $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(NETLIST) $(NETLIST) $(CHECK_DIR)/same_cone.tcl $(ECO_LEFS) \
 	    > $(CHECK_DIR)/same_cone.log 2>&1; \
 	status=$$?; $(call caught,test-eco-cone,$(CHECK_DIR)/same_cone.log,^FAIL  eco cone: the new netlist adds no register)
 
@@ -199,9 +205,77 @@ test-eco-cone: gds
 test-eco-reuse: eco
 	@mkdir -p $(CHECK_DIR)
 	@python3 tests/cases/rewired_gate.py $(ECO_FLOW_DIR)/cone.log $(FLOW_DIR)/final.v $(CHECK_DIR)/rewired_final.v
-	@python3 scripts/eco_cone.py $(CHECK_DIR)/rewired_final.v $(FLOW_DIR)/final.def $(NETLIST) $(ECO_NETLIST) $(CHECK_DIR)/rewired_cone.tcl $(ECO_LEFS) \
+	@python3 scripts/eco_cone.py --prefix eco1_ $(CHECK_DIR)/rewired_final.v $(FLOW_DIR)/final.def $(NETLIST) $(ECO_NETLIST) $(CHECK_DIR)/rewired_cone.tcl $(ECO_LEFS) \
 	    > $(CHECK_DIR)/rewired_cone.log 2>&1; \
 	status=$$?; $(call caught,test-eco-reuse,$(CHECK_DIR)/rewired_cone.log,^FAIL  eco cone: .* reads other signals in the layout)
+
+# ==================================================================
+# ECO 2
+# ==================================================================
+
+# The second patch applies to the sources as ECO 1's patch left them, and
+# the ECO script edits the release 1.1 routed database that make eco
+# rebuilds.
+ECO2_DIR       ?= $(BUILD)/eco2
+ECO2_SRC       := $(ECO2_DIR)/src
+ECO2_PATCH     := eco/fsw_eco2.patch
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+ECO2_FLOW_DIR  := $(ECO2_DIR)/flow
+ECO2_NETLIST   := $(ECO2_SYNTH_DIR)/fsw.v
+ECO2_CONE      := $(ECO2_FLOW_DIR)/cone.tcl
+
+.PHONY: eco2 eco2-src eco2-synth eco2-frozen
+
+# The patch is made against ECO 1's copy, whose design description
+# already points into that copy.
+eco2-src: eco-src
+	@rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_DIR)
+	@cp -r $(ECO_SRC) $(ECO2_SRC)
+	patch -p1 -s -d $(ECO2_SRC) < $(ECO2_PATCH)
+	@python3 scripts/eco_design.py $(ECO2_SRC)/design.json $(ECO2_SRC) $(ECO2_SRC)/design.json $(ECO_SRC)
+
+eco2-synth: eco2-src
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO2_SYNTH_DIR) RTL_FILES='$$(sort $$(wildcard $(ECO2_SRC)/rtl/*.v))'
+
+# The answer and guard reach the transmitter's word selection and frame
+# start, whose next-state logic spreads over the link units, and the
+# release 1.1 netlist was synthesized whole, so its gates rarely match the
+# new netlist's by structure. The register, clock-gate and macro inputs
+# that change are found by a proof against the release 1.1 layout
+# netlist, the nets of their new cones that equal layout nets are proved
+# so too, and only the rest is copied (runs/14_release_1_2.rst).
+ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO2_PATCH_INPUTS := $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.def $(ECO_NETLIST) $(ECO2_NETLIST) $(ECO_LIBERTY) \
+                     scripts/eco_distinguish.py scripts/eco_match.py scripts/eco_rectify.py scripts/eco_cone.py \
+                     scripts/scan_chains.py
+ECO2_CHANGES := $(ECO2_FLOW_DIR)/changes
+ECO2_PATCH_COMMAND = python3 scripts/eco_distinguish.py $(ECO_FLOW_DIR)/final.v $(ECO2_NETLIST) $(ECO_LIBERTY) \
+        $(ECO2_CHANGES) $(ECO2_CHANGES)/cases.txt $(ECO_LEFS) > $(ECO2_FLOW_DIR)/changes.log 2>&1 && \
+    python3 scripts/eco_match.py --states $(ECO2_CHANGES)/cases.txt.names@$(ECO2_CHANGES)/cases.txt \
+        $(ECO_FLOW_DIR)/final.v $(ECO2_NETLIST) $(ECO_LIBERTY) $(ECO2_FLOW_DIR)/changes.log $(ECO2_FLOW_DIR)/match \
+        $(ECO2_FLOW_DIR)/matches.txt $(ECO_LEFS) > $(ECO2_FLOW_DIR)/match.log 2>&1 && \
+    python3 scripts/eco_cone.py --prefix eco2_ --endpoints --changes $(ECO2_FLOW_DIR)/changes.log \
+        --matches $(ECO2_FLOW_DIR)/matches.txt $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.def $(ECO_NETLIST) \
+        $(ECO2_NETLIST) $(ECO2_CONE) $(ECO_LEFS) > $(ECO2_FLOW_DIR)/cone.log 2>&1
+
+# proof DIR, NETLIST: every register, clock-gate and macro input of the
+# netlist proved equal to the ECO netlist
+eco_proof = python3 scripts/eco_distinguish.py --prove $(2) $(ECO2_NETLIST) $(ECO_LIBERTY) $(1) $(1)/cases.txt $(ECO_LEFS)
+
+eco2: eco eco2-synth
+	@mkdir -p $(ECO2_FLOW_DIR)
+	$(call stage,$(ECO2_FLOW_DIR)/cone.stamp,$(ECO2_PATCH_INPUTS),$(ECO2_PATCH_COMMAND))
+	@grep -hE '^(FIGURE|FAIL|PASS)' $(ECO2_FLOW_DIR)/changes.log $(ECO2_FLOW_DIR)/match.log $(ECO2_FLOW_DIR)/cone.log
+	$(call stage,$(ECO2_FLOW_DIR)/eco.stamp,$(ECO_FLOW_DIR)/final.odb $(ECO2_CONE) $(FLOW_SETUP) $(SCENES) flow/eco.tcl,$(call eco_command,$(ECO2_FLOW_DIR),$(ECO2_CONE),$(ECO_FLOW_DIR)/final.odb,eco2_,ECO2_FILLER_,leaves,1))
+	$(call stage,$(ECO2_FLOW_DIR)/proof.stamp,$(ECO2_FLOW_DIR)/final.v $(ECO2_NETLIST) scripts/eco_distinguish.py,$(call eco_proof,$(ECO2_FLOW_DIR)/proof,$(ECO2_FLOW_DIR)/final.v) > $(ECO2_FLOW_DIR)/proof.log 2>&1)
+	@grep -E '^(FIGURE|FAIL|PASS)' $(ECO2_FLOW_DIR)/proof.log
+	$(call stage,$(ECO2_FLOW_DIR)/gds.stamp,$(ECO2_FLOW_DIR)/final.def scripts/stream_gds.py,$(PYTHON_EXE) scripts/stream_gds.py $(ECO2_FLOW_DIR)/final.def $(ECO2_FLOW_DIR)/fsw.gds $(PLATFORM_DIR) > $(ECO2_FLOW_DIR)/gds.log 2>&1)
+	@tail -1 $(ECO2_FLOW_DIR)/gds.log
+	@cat $(ECO2_FLOW_DIR)/eco_summary.txt
+
+# The frozen except list of ECO 2 from the cells that its last run removed
+eco2-frozen:
+	@python3 scripts/eco_frozen.py signoff/fsw_eco2.toml $(ECO2_FLOW_DIR)/removed.txt
 
 # ==================================================================
 # Picture
@@ -311,14 +385,41 @@ ci-function:
 ci-own: reset-sim replay-loop scan-sim utilization test-reset-sim test-replay-loop test-scan-sim test-utilization \
         test-power-feeds test-prerequisites
 
-# The ECO's function checks on its patched copy of the sources
+# The ECOs' function checks on their patched copies of the sources
 ECO_FUNCTION_CHECKS ?= lock,design,bench
 
 ci-eco: eco-src
 	signoff run signoff/fsw_eco1.toml --only $(ECO_FUNCTION_CHECKS) --out $(BUILD)/signoff/fsw_eco1.function
 
+ci-eco2: eco2-src
+	signoff run signoff/fsw_eco2.toml --only $(ECO_FUNCTION_CHECKS) --out $(BUILD)/signoff/fsw_eco2.function
+
+# The function checks of the three releases side by side, each in its own
+# output folder and log. The source copies are made first, because each
+# ECO's source step empties its copy.
+FUNCTION_RUNS := fsw:$(FUNCTION_CHECKS) fsw_eco1:$(ECO_FUNCTION_CHECKS) fsw_eco2:$(ECO_FUNCTION_CHECKS)
+
+ci-functions: eco2-src
+	@mkdir -p $(BUILD)/ci
+	@pids=""; \
+	for run in $(FUNCTION_RUNS); do \
+	    name=$${run%%:*}; \
+	    signoff run signoff/$$name.toml --only $${run#*:} --out $(BUILD)/signoff/$$name.function \
+	        > $(BUILD)/ci/function_$$name.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in $(FUNCTION_RUNS); do \
+	    name=$${run%%:*}; \
+	    grep -E '^(PASS|FAIL|ERROR)  ' $(BUILD)/ci/function_$$name.log | sed "s/^/$$name  /"; \
+	    grep '^SIGNOFF' $(BUILD)/ci/function_$$name.log \
+	        || { echo "FAIL  $$name: no verdict, see $(BUILD)/ci/function_$$name.log"; status=1; }; \
+	done; \
+	exit $$status
+
 ci:
-	BUILD=$(BUILD) scripts/ci_steps.sh ci-function ci-eco ci-flow ci-own
+	BUILD=$(BUILD) scripts/ci_steps.sh ci-functions ci-flow ci-own
 
 # ==================================================================
 # Cell count for each NUM_VC the credit budget allows (outside CI)
@@ -461,6 +562,12 @@ test-replay-loop:
 	status=$$?; $(call caught,test-replay-loop,$(REPLAY_DIR)/late_replay.log,^FAIL  replay loop: 9 cycles)
 
 # ------------------------------------------------------------------
+# Two switches joined link to link
+# ------------------------------------------------------------------
+
+include tests/two_switch/two_switch.mk
+
+# ------------------------------------------------------------------
 # Gray pointer buses and clock trees at the slow corner
 # ------------------------------------------------------------------
 
@@ -551,7 +658,7 @@ test-power-feeds:
 	status=$$?; $(call caught,test-power-feeds,$(REPORT_DIR)/no_top_strap.log,^FAIL  power feeds: .* no TopMetal1 strap of VSS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR) $(ECO_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR) $(ECO_DIR) $(ECO2_DIR)
 
 # ==================================================================
 # Hand-off views
@@ -762,12 +869,14 @@ eco-handoff:
 	$(MAKE) --no-print-directory compare-releases || status=1; \
 	exit $$status
 
-# Release 1.1 keeps the abstract and the pins of release 1.0.
-RELEASE_VIEWS = $(BUILD)/handoff/fsw.lef $(ECO_DIR)/handoff/fsw.lef $(FLOW_DIR)/final.def $(ECO_DIR)/flow/final.def
+# Releases 1.1 and 1.2 keep the abstract and the pins of release 1.0.
+# RELEASE_DIR is the ECO build folder compared.
+RELEASE_DIR  ?= $(ECO_DIR)
+RELEASE_VIEWS = $(BUILD)/handoff/fsw.lef $(RELEASE_DIR)/handoff/fsw.lef $(FLOW_DIR)/final.def $(RELEASE_DIR)/flow/final.def
 
 compare-releases:
-	@python3 scripts/compare_releases.py $(RELEASE_VIEWS) > $(ECO_DIR)/compare_releases.txt 2>&1; \
-	status=$$?; $(call verdict,$(ECO_DIR)/compare_releases.txt,release views)
+	@python3 scripts/compare_releases.py $(RELEASE_VIEWS) > $(RELEASE_DIR)/compare_releases.txt 2>&1; \
+	status=$$?; $(call verdict,$(RELEASE_DIR)/compare_releases.txt,release views)
 
 # The comparison must reject the abstract with two pins exchanged that
 # test-handoff writes.
@@ -776,3 +885,38 @@ test-compare-releases:
 	@python3 scripts/compare_releases.py $(BUILD)/handoff/fsw.lef $(BUILD)/handoff_swapped/fsw.lef \
 	    $(FLOW_DIR)/final.def $(ECO_DIR)/flow/final.def > $(ECO_DIR)/compare_swapped.txt 2>&1; \
 	status=$$?; $(call caught,test-compare-releases,$(ECO_DIR)/compare_swapped.txt,^FAIL  release views: fsw.lef differs)
+
+# ==================================================================
+# Release 1.2: own checks and views of the ECO 2 layout
+# ==================================================================
+
+ECO2_CHECKS = BUILD=$(ECO2_DIR) SYNTH_DIR=$(ECO2_SYNTH_DIR) FLOW_DIR=$(ECO2_FLOW_DIR) SOURCE_ROOT=$(ECO2_SRC) \
+              RTL_FILES='$$(sort $$(wildcard $(ECO2_SRC)/rtl/*.v))'
+
+.PHONY: eco2-own-checks eco2-handoff test-eco-rectify test-eco-proof
+
+eco2-own-checks:
+	@test -s $(ECO2_DIR)/flow/final.def || { echo "FAIL  eco2 own checks: no ECO 2 layout, run make eco2"; exit 1; }
+	@$(MAKE) --no-print-directory -k $(ECO2_CHECKS) views own-checks
+
+eco2-handoff:
+	@test -s $(ECO2_DIR)/flow/final.def || { echo "FAIL  eco2 handoff: no ECO 2 layout, run make eco2"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory $(ECO2_CHECKS) handoff || status=1; \
+	$(MAKE) --no-print-directory compare-releases RELEASE_DIR=$(ECO2_DIR) || status=1; \
+	exit $$status
+
+# The patch search must refuse a new netlist that adds no register: the
+# release 1.1 layout netlist against itself.
+# The proof must refuse the release 1.1 layout netlist against the ECO 2
+# netlist.
+test-eco-proof: eco eco2-synth
+	@mkdir -p $(CHECK_DIR)
+	@$(call eco_proof,$(CHECK_DIR)/unpatched_proof,$(ECO_FLOW_DIR)/final.v) > $(CHECK_DIR)/unpatched_proof.log 2>&1; \
+	status=$$?; $(call caught,test-eco-proof,$(CHECK_DIR)/unpatched_proof.log,^FAIL  eco distinguish: [0-9]* pins differ)
+
+test-eco-rectify: eco
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/eco_rectify.py --prefix eco2_ $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v \
+	    $(ECO_LIBERTY) $(CHECK_DIR)/same_patch.tcl $(ECO_LEFS) > $(CHECK_DIR)/same_patch.log 2>&1; \
+	status=$$?; $(call caught,test-eco-rectify,$(CHECK_DIR)/same_patch.log,^FAIL  eco rectify: the new netlist adds no register)

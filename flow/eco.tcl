@@ -1,14 +1,20 @@
 # ------------------------------------------------------------------
-# eco.tcl  ECO 1 on the release 1.0 routed database
+# eco.tcl  Functional ECO on a routed release database
 # ------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
 set start [clock seconds]
-load_stage final
+
+# The start database is the routed one of the release before, which
+# need not lie in the folder of the views.
+read_db $::env(ECO_START)
+source $platform/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set ::clock_tree_built 1
 source [file dirname [info script]]/scenes.tcl
 
 set eco_dir    $::env(ECO_FLOW_DIR)
+set prefix     $::env(ECO_PREFIX)
 set report_dir $eco_dir/reports
 file mkdir $report_dir
 
@@ -147,15 +153,20 @@ foreach connection $eco_pins {
 # Changed registers
 # ==================================================================
 
-# Each changed register takes its data from the new cone, and the gates
+# Each changed pin takes its signal from the new cone, and the gates
 # that fed it alone are swept.
 set removed {}
 set dead {}
 foreach change $eco_data {
-    lassign $change name target
+    lassign $change name pin kind target target_pin
     set inst [find_inst $name]
-    lappend dead [[[$inst findITerm D] getNet] getName]
-    connect $inst D [eco_net $target]
+    lappend dead [[[$inst findITerm $pin] getNet] getName]
+    if {$kind eq "existing"} {
+        set net [pin_net [find_inst $target] $target_pin]
+    } else {
+        set net [eco_net $target]
+    }
+    connect $inst $pin $net
 }
 
 while {[llength $dead]} {
@@ -207,35 +218,133 @@ puts "eco: [llength $added] cone cells added, [llength $removed] gates swept"
 set max_fanout 8
 set buffers 0
 foreach net [lsort -unique $existing_nets] {
-    if {[loads $net] <= $max_fanout} continue
-    set name "eco1_fanout_buffer_[incr buffers]"
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
-    set output [odb::dbNet_create $block "eco1_fanout_$buffers"]
-    set moved {}
+  # A net with more than 64 cone loads takes a second level of buffers
+  # in a further pass, with the first buffers as its cone loads.
+  while {[loads $net] > $max_fanout} {
+    set cone {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [dict exists $added_names [[$iterm getInst] getName]]} {
-            lappend moved $iterm
+            lappend cone $iterm
         }
     }
-    if {[llength $moved] > $max_fanout} {
-        error "eco: [llength $moved] cone loads on [$net getName]"
-    }
+
+    # The cone loads go behind buffers of eight loads at most, and where
+    # the net would then still pass the limit, its existing loads nearest
+    # the cone follow them.
     set sum_x 0
     set sum_y 0
-    foreach iterm $moved {
+    foreach iterm $cone {
         lassign [[$iterm getInst] getLocation] x y
         incr sum_x $x
         incr sum_y $y
-        $iterm disconnect
-        $iterm connect $output
     }
-    $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    lappend added $buffer
-    dict set added_names $name 1
-    puts "eco: [llength $moved] loads of [$net getName] behind $name"
+    set center_x [expr {$sum_x / [llength $cone]}]
+    set center_y [expr {$sum_y / [llength $cone]}]
+    set nearest {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [lsearch -exact $cone $iterm] >= 0} continue
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend nearest [list [expr {abs($x - $center_x) + abs($y - $center_y)}] $iterm]
+    }
+    if {![llength $cone]} {
+        error "eco: [$net getName] has [loads $net] loads, none of them new"
+    }
+    set staying [expr {[loads $net] - [llength $cone]}]
+    set group_count [expr {([llength $cone] + $max_fanout - 1) / $max_fanout}]
+    while {1} {
+        set extra [expr {min([llength $nearest], max(0, $staying + $group_count - $max_fanout))}]
+        if {[llength $cone] + $extra <= $max_fanout * $group_count} break
+        incr group_count
+    }
+    set moved $cone
+    foreach item [lrange [lsort -integer -index 0 $nearest] 0 [expr {$extra - 1}]] {
+        lappend moved [lindex $item 1]
+    }
+    if {$group_count > 1} {
+        set by_x {}
+        foreach iterm $moved {
+            lappend by_x [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+        }
+        set moved {}
+        foreach item [lsort -integer -index 0 $by_x] {
+            lappend moved [lindex $item 1]
+        }
+    }
+    set size [expr {([llength $moved] + $group_count - 1) / $group_count}]
+    set groups {}
+    for {set first 0} {$first < [llength $moved]} {incr first $size} {
+        lappend groups [lrange $moved $first [expr {$first + $size - 1}]]
+    }
+
+    foreach moved $groups {
+        set name "${prefix}fanout_buffer_[incr buffers]"
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
+        set output [odb::dbNet_create $block "${prefix}fanout_$buffers"]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $moved {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set center_x [expr {$sum_x / [llength $moved]}]
+        set center_y [expr {$sum_y / [llength $moved]}]
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $buffer setLocation $center_x $center_y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        lappend added $buffer
+        dict set added_names $name 1
+        puts "eco: [llength $moved] loads of [$net getName] behind $name"
+    }
+  }
+}
+
+# Moved loads can take a new net past the limit, where the layout had
+# split the old net behind buffers. The loads then go behind buffers of
+# their own, eight neighbours each.
+foreach inst [lrange $added 0 end] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [loads $net] <= $max_fanout} continue
+        set moved {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                lassign [[$load getInst] getLocation] x y
+                lappend moved [list $x $y $load]
+            }
+        }
+        set moved [lsort -integer -index 0 $moved]
+        for {set first 0} {$first < [llength $moved]} {incr first $max_fanout} {
+            set group [lrange $moved $first [expr {$first + $max_fanout - 1}]]
+            set name "${prefix}fanout_buffer_[incr buffers]"
+            set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] $name]
+            set output [odb::dbNet_create $block "${prefix}fanout_$buffers"]
+            set sum_x 0
+            set sum_y 0
+            foreach entry $group {
+                lassign $entry x y load
+                incr sum_x $x
+                incr sum_y $y
+                $load disconnect
+                $load connect $output
+            }
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            lappend added $buffer
+            dict set added_names $name 1
+            touch $net
+            touch $output
+        }
+        puts "eco: [llength $moved] loads of [$net getName] behind [expr {([llength $moved] + $max_fanout - 1) / $max_fanout}] buffers"
+    }
 }
 
 # ==================================================================
@@ -251,13 +360,20 @@ foreach net [lsort -unique $existing_nets] {
 # from the seed of the new flop: in the first version of this rule it
 # did, and a clock leaf and a reset net each gained a wire of about
 # 450 um. No buffer is added to any tree.
-set align_flops [dict create]
+set eco_units {}
+foreach name $eco_new_flops {
+    lappend eco_units [lindex [split $name .] 0]
+}
+set eco_units [lsort -unique $eco_units]
+
+set unit_flops [dict create]
 set pin_nets [dict create CLK {} RESET_B {} SCE {}]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $added_names $name] || ![sequential $inst]} continue
-    if {[string match u_align_?.* $name] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        dict lappend align_flops [lindex [split $name .] 0] $inst
+    set unit [lindex [split $name .] 0]
+    if {$unit in $eco_units && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        dict lappend unit_flops $unit $inst
     }
     foreach pin {CLK RESET_B SCE} {
         set iterm [$inst findITerm $pin]
@@ -303,6 +419,25 @@ proc tree_root {net} {
     return $root
 }
 
+# A net of the tree that also drives tree buffers or clock gates is
+# clocked earlier than the leaves of flops. A new flop on it would skew
+# against its scan neighbours (0.30 ns and a hold miss of 33 ps in the
+# first ECO 2 run, on a clock net of the SRAM queues' gates), so with
+# ECO_JOIN = leaves it joins only nets whose loads are flops. ECO 1 keeps
+# the rule that it was released with (ECO_JOIN = nearest).
+proc flop_leaf {net} {
+    if {$::env(ECO_JOIN) ne "leaves"} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} continue
+        if {![regexp {^sg13g2_(s?df|antennanp)} [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc nearest_net {inst pin peers} {
     set peer_roots [dict create]
     foreach other $peers {
@@ -318,7 +453,7 @@ proc nearest_net {inst pin peers} {
     set best ""
     set best_distance 0
     dict for {name net} [dict get $::pin_nets $pin] {
-        if {![dict exists $peer_roots [tree_root $net]] || [loads $net] >= $::max_fanout} continue
+        if {![dict exists $peer_roots [tree_root $net]] || [loads $net] >= $::max_fanout || ![flop_leaf $net]} continue
         foreach iterm [$net getITerms] {
             if {[$iterm getInst] eq $inst} continue
             lassign [[$iterm getInst] getLocation] ox oy
@@ -351,25 +486,25 @@ foreach peer $eco_peers {
     connect $flop $pin [nearest_net $flop $pin $peers]
 }
 foreach flop $new_flops {
-    set prefix [lindex [split [$flop getName] .] 0]
-    connect $flop SCE [nearest_net $flop SCE [dict get $align_flops $prefix]]
+    connect $flop SCE [nearest_net $flop SCE [dict get $unit_flops [lindex [split [$flop getName] .] 0]]]
 }
 
 # ==================================================================
 # Scan chain splice
 # ==================================================================
 
-# The new flops of each lane alignment go between two of its own flops
-# that follow each other in a chain. Both neighbours are core_clk flops,
-# so the chain gains no change of clock root and no lockup latch. A
-# synchronizer's first stage keeps its own second stage as successor.
+# The new flops of each unit go between two of its own flops that follow
+# each other in a chain. Lane alignment and the transmitter run on
+# core_clk alone, so both neighbours are core_clk flops and the chain
+# gains no change of clock root and no lockup latch. A synchronizer's
+# first stage keeps its own second stage as successor.
 set splices {}
-foreach prefix {u_align_a u_align_b} {
+foreach unit $eco_units {
     set flops {}
     set sum_x 0
     set sum_y 0
     foreach flop $new_flops {
-        if {[string match $prefix.* [$flop getName]]} {
+        if {[string match $unit.* [$flop getName]]} {
             lappend flops $flop
             lassign [$flop getLocation] x y
             incr sum_x $x
@@ -381,12 +516,12 @@ foreach prefix {u_align_a u_align_b} {
     set centre_y [expr {$sum_y / [llength $flops]}]
 
     set best ""
-    foreach inst [dict get $align_flops $prefix] {
+    foreach inst [dict get $unit_flops $unit] {
         if {[string match *stage1* [$inst getName]]} continue
         set net [[$inst findITerm Q] getNet]
         foreach iterm [$net getITerms] {
             set next [$iterm getInst]
-            if {[[$iterm getMTerm] getName] ne "SCD" || ![string match $prefix.* [$next getName]]
+            if {[[$iterm getMTerm] getName] ne "SCD" || ![string match $unit.* [$next getName]]
                     || [dict exists $added_names [$next getName]]} continue
             lassign [$inst getLocation] x y
             set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
@@ -397,7 +532,7 @@ foreach prefix {u_align_a u_align_b} {
         }
     }
     if {$best eq ""} {
-        error "eco: no chain link between two $prefix flops"
+        error "eco: no chain link between two $unit flops"
     }
     lassign $best first last
 
@@ -441,6 +576,41 @@ foreach inst $added {
     dict set seeds [$inst getName] [$inst getLocation]
 }
 detailed_placement
+
+# A patch that copies long cones onto existing nets is repaired for slew,
+# load and setup on its own cells and nets, with every existing cell held
+# as it is. The cells that repair adds join the new ones.
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1"} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+        if {![dict exists $added_names [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    estimate_parasitics -placement
+    repair_design
+    repair_timing -setup -setup_margin 0.1
+    set kept $added_names
+    set added {}
+    set added_names [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        $inst setDoNotTouch 0
+        if {[dict exists $kept $name] || ![dict exists $before $name]} {
+            lappend added $inst
+            dict set added_names $name 1
+            if {![dict exists $seeds $name]} {
+                dict set seeds $name [$inst getLocation]
+            }
+            foreach iterm [$inst getITerms] {
+                touch [$iterm getNet]
+            }
+        }
+    }
+    detailed_placement
+}
+
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $statuses $name]} {
@@ -532,7 +702,7 @@ foreach filler $fillers {
     $inst setPlacementStatus PLACED
     incr restored
 }
-filler_placement -prefix ECO_FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement -prefix $::env(ECO_FILLER_PREFIX) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 puts "fill: $restored fillers back, $dropped under new cells"
 
 add_global_connection -net VDD -pin_pattern {^VDD$}       -power
@@ -566,9 +736,9 @@ foreach scene $scenes {
     report_checks -scenes $scene -path_delay max -group_path_count 3 -format full_clock_expanded > $report_dir/eco_${scene}_setup.txt
     report_checks -scenes $scene -path_delay min -group_path_count 3 -format full_clock_expanded > $report_dir/eco_${scene}_hold.txt
 }
-report_checks -path_delay max -through [get_pins -of_objects [get_cells eco1_*]] -group_path_count 5 \
+report_checks -path_delay max -through [get_pins -of_objects [get_cells ${prefix}*]] -group_path_count 5 \
     -format full_clock_expanded > $report_dir/eco_cone_setup.txt
-report_checks -path_delay min -through [get_pins -of_objects [get_cells eco1_*]] -group_path_count 5 \
+report_checks -path_delay min -through [get_pins -of_objects [get_cells ${prefix}*]] -group_path_count 5 \
     -format full_clock_expanded > $report_dir/eco_cone_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
 detailed_route -check_only -output_drc $report_dir/eco_check.rpt -verbose 0

@@ -25,7 +25,6 @@ SCAN_TWIN = {
 # a chain.
 LAYOUT_PINS = {"CLK", "RESET_B", "SCE", "SCD"}
 
-PREFIX = "eco1_"
 
 # Gates whose inputs may be taken in any order, and those whose inputs
 # of one letter may (A1 and A2 of an and-or-invert).
@@ -117,6 +116,11 @@ class Netlist:
         return [net for pin, net in self.inputs(register)
                 if "CLK" not in pin and pin not in ("GATE_N", "RESET_B")]
 
+    def data_pins(self, inst):
+        """Pins and nets into a register, a latch, a clock gate or a macro, its clock aside."""
+        return [(pin, net) for pin, net in self.inputs(inst)
+                if "CLK" not in pin and pin not in ("GATE_N", "RESET_B")]
+
     def root(self, net):
         """Net ahead of any buffers, the same signal for every load."""
         while net in self.driver and BUFFER.match(self.masters[self.driver[net][0]]):
@@ -162,14 +166,279 @@ class Netlist:
         return gates, leaves
 
 
+# ==================================================================
+# Patch by endpoint
+# ==================================================================
+
+def endpoint_patch(prefix, old, synth, new, placed, outputs, registers, added, out_path,
+                   changes_log=None, matches_path=None):
+    """Every register, clock-gate and macro input whose new function is not
+    built by the same gates as in the layout takes a copy of its cone."""
+
+    # Structural map of the new netlist onto the release synthesized one,
+    # from the register outputs and ports on. A gate maps where the
+    # synthesized netlist has a gate of the same function on the same
+    # signals, and the layout still holds it, reading the same cells.
+    mapped = {}
+    source = {}
+    for inst in registers:
+        if inst in added or inst not in synth.masters:
+            continue
+        for pin, net in new.pins[inst].items():
+            if pin in outputs[new.masters[inst]] and pin in synth.pins[inst]:
+                mapped[net] = synth.root(synth.pins[inst][pin])
+                source[net] = (inst, pin)
+
+    # A port reaches the layout's logic through its input buffer.
+    ports = set()
+    for net in new.sinks:
+        if net in new.driver or net in mapped:
+            continue
+        mapped[net] = net
+        loads = old.sinks.get(net, [])
+        if len(loads) == 1 and BUFFER.match(old.masters[loads[0][0]]) and loads[0][1] == "A":
+            source[net] = (loads[0][0], "X" if "X" in old.pins[loads[0][0]] else "Y")
+        else:
+            ports.add(net)
+
+    existing = {}
+    for inst in synth.masters:
+        if synth.sequential(inst) or BUFFER.match(synth.masters[inst]):
+            continue
+        key = synth.key(inst, {net: synth.root(net) for _, net in synth.inputs(inst)})
+        existing.setdefault(key, []).append(inst)
+
+    order = []
+    done = set()
+    for start in sorted(inst for inst in new.masters if not new.sequential(inst)):
+        stack = [(start, False)]
+        while stack:
+            inst, ready = stack.pop()
+            if ready:
+                order.append(inst)
+                continue
+            if inst in done:
+                continue
+            done.add(inst)
+            stack.append((inst, True))
+            for _, net in new.inputs(inst):
+                driver = new.driver.get(net)
+                if driver and driver[0] not in done and not new.sequential(driver[0]):
+                    stack.append((driver[0], False))
+
+    for inst in order:
+        found = [(pin, net) for pin, net in new.pins[inst].items() if pin in outputs[new.masters[inst]]]
+        if len(found) != 1:
+            continue
+        (pin, net), = found
+        if BUFFER.match(new.masters[inst]):
+            if new.pins[inst]["A"] in mapped:
+                mapped[net] = mapped[new.pins[inst]["A"]]
+                source[net] = source.get(new.pins[inst]["A"])
+                if source[net] is None:
+                    del source[net]
+            continue
+        key = new.key(inst, mapped)
+        for match in sorted(existing.get(key, [])):
+            in_layout = old.masters.get(match)
+            if not in_layout or function(in_layout) != function(synth.masters[match]):
+                continue
+            if old.source_key(match) != synth.source_key(match):
+                continue
+            match_pin, = [p for p in synth.pins[match] if p in outputs[synth.masters[match]]]
+            mapped[net] = synth.pins[match][match_pin]
+            source[net] = (match, match_pin)
+            break
+
+    # Nets proved equal to a layout net by eco_match.py
+    if matches_path:
+        with open(matches_path) as file:
+            for line in file:
+                net, inst, pin = line.split()
+                if net not in source:
+                    mapped[net] = ("layout", inst, pin)
+                    source[net] = (inst, pin)
+
+    # Endpoints whose new net does not map onto the net the layout gives
+    # them change, or those that a proof found to differ. The new
+    # registers are built whole.
+    proved_changes = None
+    if changes_log:
+        proved_changes = set()
+        with open(changes_log) as file:
+            for line in file:
+                match = re.match(r"^INFO  differs (.*)/(\w+)$", line.rstrip("\n"))
+                if match:
+                    proved_changes.add((match.group(1), match.group(2)))
+    changes = []
+    for inst in registers:
+        if inst in added:
+            continue
+        if inst not in synth.masters or inst not in old.masters:
+            print(f"FAIL  eco cone: {inst} is not in the release netlists")
+            return 1
+        for pin, net in new.data_pins(inst):
+            if pin not in synth.pins[inst]:
+                print(f"FAIL  eco cone: {inst}/{pin} is not connected in the release netlist")
+                return 1
+            if proved_changes is not None:
+                if (inst, pin) in proved_changes:
+                    changes.append((inst, pin, net))
+                continue
+            if net in mapped and synth.root(mapped[net]) == synth.root(synth.pins[inst][pin]):
+                continue
+            changes.append((inst, pin, net))
+    roots = [net for _, _, net in changes] + [net for inst in added for _, net in new.data_pins(inst)]
+
+    gates = set()
+    seen = set()
+    todo = list(roots)
+    while todo:
+        net = todo.pop()
+        if net in seen or net in mapped:
+            continue
+        seen.add(net)
+        driver = new.driver.get(net)
+        if driver is None:
+            print(f"FAIL  eco cone: net {net} has no driver")
+            return 1
+        if new.sequential(driver[0]):
+            if driver[0] not in added:
+                print(f"FAIL  eco cone: register output {net} of {driver[0]} has no place in the layout")
+                return 1
+            continue
+        gates.add(driver[0])
+        todo.extend(net for _, net in new.inputs(driver[0]))
+
+    # A changed pin behind a chain of buffers or delay cells that feed it
+    # alone takes the new signal at the head of the chain, so that the
+    # hold delays of the layout stay in its path.
+    def chain_head(inst, pin):
+        net = old.pins[inst][pin]
+        while True:
+            driver = old.driver.get(net)
+            if not driver or not BUFFER.match(old.masters[driver[0]]) or len(old.sinks.get(net, [])) != 1:
+                return inst, pin
+            inst, pin = driver[0], "A"
+            net = old.pins[inst]["A"]
+
+    # Seeds: the mean of the placed cells each new cell connects to
+    neighbours = {inst: set() for inst in gates | set(added)}
+    for net in {net for inst in neighbours for net in new.pins[inst].values()}:
+        ends = {inst for inst, pin in new.sinks.get(net, [])}
+        driver = new.driver.get(net)
+        if driver:
+            ends.add(driver[0])
+        for inst in ends:
+            if inst in neighbours:
+                neighbours[inst] |= ends - {inst}
+    fixed = {}
+    for inst in {inst for inst, _ in source.values()} | {inst for inst, _, _ in changes}:
+        name = layout_name(inst)
+        if name in placed:
+            fixed[inst] = placed[name]
+    changed_insts = {inst for inst, _, _ in changes}
+    seed = {}
+    for inst in neighbours:
+        group = inst.split(".")[0] if "." in inst else ""
+        near = [fixed[i] for i in neighbours[inst] if i in fixed] \
+            or [fixed[i] for i in changed_insts if i.startswith(group + ".") and i in fixed] \
+            or list(fixed.values())
+        seed[inst] = (sum(x for x, _ in near) / len(near), sum(y for _, y in near) / len(near))
+    for _ in range(60):
+        for inst in neighbours:
+            points = [fixed.get(i) or seed.get(i) for i in neighbours[inst] if i in fixed or i in seed]
+            if points:
+                seed[inst] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+    def reference(net):
+        if net in source:
+            inst, pin = source[net]
+            return f"existing {{{layout_name(inst)}}} {pin}"
+        if net in ports:
+            return f"net {{{layout_name(net)}}} {{}}"
+        driver = new.driver.get(net)
+        if driver and driver[0] in added:
+            return f"net {{{layout_name(net)}}} {{}}"
+        return f"net {{{prefix + net.strip('_')}}} {{}}"
+
+    cell_lines = []
+    pin_lines = []
+    for inst in sorted(gates) + added:
+        master = new.masters[inst]
+        if inst in added:
+            name = layout_name(inst)
+            master = SCAN_TWIN[master]
+        else:
+            name = prefix + inst.strip("_")
+        x, y = seed[inst]
+        cell_lines.append(f"    {{{{{name}}} {master} {round(x)} {round(y)}}}")
+        for pin, net in sorted(new.pins[inst].items()):
+            if inst in added and pin in LAYOUT_PINS:
+                continue
+            pin_lines.append(f"    {{{{{name}}} {pin} {reference(net)}}}")
+
+    data_lines = []
+    for inst, pin, net in changes:
+        target, target_pin = chain_head(inst, pin)
+        data_lines.append(f"    {{{{{layout_name(target)}}} {target_pin} {reference(net)}}}")
+
+    peer_lines = []
+    for inst in added:
+        group = inst.split(".")[0] + "."
+        for pin in ("CLK", "RESET_B"):
+            root = new.root(new.pins[inst][pin])
+            peers = [other for other in registers
+                     if other.startswith(group) and other not in added
+                     and pin in new.pins[other] and new.root(new.pins[other][pin]) == root]
+            if not peers:
+                print(f"FAIL  eco cone: no existing flop shares the {pin} of {inst}")
+                return 1
+            names = " ".join(f"{{{layout_name(other)}}}" for other in peers)
+            peer_lines.append(f"    {{{{{layout_name(inst)}}} {pin} {{{names}}}}}")
+
+    with open(out_path, "w") as out:
+        out.write(f"# Cones of {len(changes)} changed pins and {len(added)} new registers\n")
+        out.write("set eco_reused 0\n\n")
+        out.write("set eco_cells {\n" + "\n".join(cell_lines) + "\n}\n\n")
+        out.write("set eco_pins {\n" + "\n".join(pin_lines) + "\n}\n\n")
+        out.write("set eco_data {\n" + "\n".join(data_lines) + "\n}\n\n")
+        out.write("set eco_new_flops {\n" + "\n".join(f"    {{{layout_name(i)}}}" for i in added) + "\n}\n\n")
+        out.write("set eco_peers {\n" + "\n".join(peer_lines) + "\n}\n")
+
+    count = Counter(new.masters[inst] for inst in gates)
+    kinds = Counter("macro" if new.masters[inst].startswith("RM_") else
+                    "clock gate" if "lgcp" in new.masters[inst] else "register" for inst, _, _ in changes)
+    print(f"INFO  changed pins {len(changes)} ({', '.join(f'{n} {k}' for k, n in sorted(kinds.items()))}), new registers {len(added)}")
+    for inst, pin, _ in changes:
+        print(f"INFO  changed {inst}/{pin}")
+    print(f"INFO  gates mapped onto the layout {sum(1 for net in source if new.driver.get(net) and not new.sequential(new.driver[net][0]))}")
+    print("INFO  copied gates by cell: " + ", ".join(f"{master} {n}" for master, n in count.most_common()))
+    print(f"FIGURE eco_cone_cells {len(gates) + len(added)}")
+    print(f"FIGURE eco_copied_cells {len(gates) + len(added)}")
+    print(f"PASS  eco cone: {out_path}")
+    return 0
+
+
 def main():
-    if len(sys.argv) < 7:
-        print("usage: eco_cone.py OLD_NETLIST OLD_DEF OLD_SYNTH NEW_NETLIST OUT_TCL LEF...")
+    arguments = sys.argv[1:]
+    by_endpoint = "--endpoints" in arguments
+    if by_endpoint:
+        arguments.remove("--endpoints")
+    extra = {}
+    for option in ("--changes", "--matches"):
+        if option in arguments:
+            at = arguments.index(option)
+            extra[option[2:]] = arguments[at + 1]
+            del arguments[at:at + 2]
+    if len(arguments) < 8 or arguments[0] != "--prefix":
+        print("usage: eco_cone.py --prefix NAME [--endpoints] OLD_NETLIST OLD_DEF OLD_SYNTH NEW_NETLIST OUT_TCL LEF...")
         print("FAIL  eco cone: bad arguments")
         return 1
-    old_path, def_path, synth_path, new_path, out_path = sys.argv[1:6]
+    prefix = arguments[1]
+    old_path, def_path, synth_path, new_path, out_path = arguments[2:7]
     try:
-        outputs = output_pins(sys.argv[6:])
+        outputs = output_pins(arguments[7:])
         old = Netlist(old_path, outputs)
         synth = Netlist(synth_path, outputs)
         new = Netlist(new_path, outputs)
@@ -187,9 +456,14 @@ def main():
             print(f"FAIL  eco cone: new register {inst} is a {new.masters[inst]}, which has no scan twin")
             return 1
 
+    if by_endpoint:
+        return endpoint_patch(prefix, old, synth, new, placed, outputs, registers, added, out_path,
+                              extra.get("changes"), extra.get("matches"))
+
     # A register changes when it is new or when its cone reads a new one.
     # The RTL change adds state and feeds it into existing next-state
-    # logic, so no other register can differ.
+    # logic, so no other register can differ. A change of existing logic
+    # alone needs eco_rectify.py.
     new_outputs = {net for inst in added for net in new.pins[inst].values()
                    if new.driver.get(net, (None,))[0] == inst}
     changed = []
@@ -347,7 +621,7 @@ def main():
             return None
         if net in leaf_of:
             return layout_name(net)
-        return PREFIX + net.strip("_")
+        return prefix + net.strip("_")
 
     cell_lines = []
     pin_lines = []
@@ -357,7 +631,7 @@ def main():
             name = layout_name(inst)
             master = SCAN_TWIN[master]
         else:
-            name = PREFIX + inst.strip("_")
+            name = prefix + inst.strip("_")
         x, y = seed[inst]
         cell_lines.append(f"    {{{{{name}}} {master} {round(x)} {round(y)}}}")
         for pin, net in sorted(new.pins[inst].items()):
@@ -379,7 +653,7 @@ def main():
         if target is None:
             print(f"FAIL  eco cone: the new data input of {inst} is existing logic, so it would not change")
             return 1
-        data_lines.append(f"    {{{{{layout_name(inst)}}} {{{target}}}}}")
+        data_lines.append(f"    {{{{{layout_name(inst)}}} D net {{{target}}} {{}}}}")
 
     # The clock and reset of a new flop come from the nets of existing
     # flops of its own instance that share its clock and reset roots.

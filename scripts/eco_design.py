@@ -7,30 +7,36 @@ import json
 import sys
 
 # Folders that the ECO source step copies. Paths into them are moved
-# into the copy, every other path keeps pointing at the repository.
+# into the copy, every other path keeps pointing at the repository. A
+# copy made from an earlier ECO's copy also moves that copy's paths.
 COPIED = ("rtl/", "tb/", "model/", "tests/")
 
 
-def moved(path, copy):
-    if isinstance(path, str) and path.startswith(COPIED):
+def moved(path, copy, earlier=None):
+    if not isinstance(path, str):
+        return path
+    if earlier and path.startswith(earlier + "/"):
+        path = path[len(earlier) + 1:]
+    if path.startswith(COPIED):
         return f"{copy}/{path}"
     return path
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: eco_design.py DESIGN_JSON COPY_DIR OUT_JSON")
+    if len(sys.argv) not in (4, 5):
+        print("usage: eco_design.py DESIGN_JSON COPY_DIR OUT_JSON [EARLIER_COPY_DIR]")
         return 1
-    source, copy, target = sys.argv[1:]
+    source, copy, target = sys.argv[1:4]
+    earlier = sys.argv[4] if len(sys.argv) == 5 else None
     with open(source) as file:
         design = json.load(file)
 
-    design["files"] = [moved(path, copy) for path in design["files"]]
-    design["inc"] = [moved(path, copy) for path in design["inc"]]
-    design["model"] = moved(design["model"], copy)
+    design["files"] = [moved(path, copy, earlier) for path in design["files"]]
+    design["inc"] = [moved(path, copy, earlier) for path in design["inc"]]
+    design["model"] = moved(design["model"], copy, earlier)
     bench = design["bench"]
     for key in ("files", "inc", "data"):
-        bench[key] = [moved(path, copy) for path in bench[key]]
+        bench[key] = [moved(path, copy, earlier) for path in bench[key]]
 
     for path in design["files"] + bench["files"]:
         if not path.startswith(copy):
