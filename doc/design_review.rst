@@ -276,3 +276,71 @@ specification. The findings are listed below in the same form.
      - low
      - The plan restated from the specification. No design change.
      - replay-loop assertion, and ``make eco-own-checks`` on the patched RTL (run 16: 54 replays, at most 8 cycles)
+
+4 Review of ECO 2
+=================
+
+ECO 2 makes a link that is up answer a far end that is down with one ALIGN
+word (specification sections 3.7 to 3.10, release 1.2). Its plan was
+reviewed in the same way before any work, by reading it against the
+requirements, the specification and the transmitter and lane alignment RTL.
+The findings are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The transmitter builds each control word a cycle ahead, and the ALIGN
+       and IDLE requests clear only a cycle after the write, so every
+       periodic ALIGN and every IDLE is written twice. A doubled periodic
+       ALIGN would read as a pair under the answer rule, and two switches of
+       release 1.2 would exchange doubled answers without end.
+     - high
+     - A chosen ALIGN or IDLE is not chosen again in the cycle of its own
+       write, the owed answer and the guard are taken when the ALIGN is
+       taken, and the guard holds every ALIGN written while up. Pairs read
+       less than 8 cycles apart draw no answer, so the doubled ALIGN of a far
+       end of release 1.0 or 1.1 is ignored.
+     - transmit-pin monitor in every run (``tx_rule_violations`` 0 on the patched RTL; 24 to 369 a run on the release 1.1 RTL), directed (far end of release 1.1 rules, no answer), ``make two-switch`` (ALIGN words counted, no doubled IDLE, no guard break), sign-off goal ``bench_max_tx_rule_violations`` of ``fsw_eco2`` (run 18)
+   * - F2
+     - After every bring-up and realignment the side that is up still reads
+       the far end's 32-cycle ALIGN words for up to a line delay and sends a
+       few answers, so a goal of no answer while both sides are up fails in
+       every two-switch run.
+     - medium
+     - The specification states the transient (section 3.7), and the goal
+       counts only answers to a pair that the far end wrote while it was up.
+     - every run (``answers_to_up_pairs`` 0), ``make two-switch`` (both switches up for four periodic ALIGN intervals and brought up together after core resets, every answer recorded with the far end's state), sign-off goal ``bench_max_answers_to_up_pairs`` (run 18)
+   * - F3
+     - Taking the stretch of the 32-cycle ALIGN spacing from the healthy-gap
+       table gives 44.2 cycles, beyond ``ALIGN_PAIR`` - 32, and widening
+       ``ALIGN_PAIR`` to 80 leaves too little below ``ALIGN_GUARD``.
+     - medium
+     - The stretch is derived from the down side's own traffic (14.1 cycles)
+       and the compression from the healthy-gap parts with a SKIP pair (45.2
+       cycles), so ``ALIGN_PAIR`` = 64 and ``ALIGN_GUARD`` = 128 stay
+       (section 3.8).
+     - handshake (every down far end draws an answer, no up side does, far ends 100 ppm apart with 12 words of skew), ``make two-switch`` (clocks 100 ppm apart, 12 lane words of skew)
+   * - F4
+     - An owed answer that counted as a due ALIGN while its guard ran would
+       hold back the header of an INIT replay by up to 128 cycles, putting
+       the first frame toward an initializing side at about R + 237 cycles,
+       over the bound of R + 120.
+     - medium
+     - An owed answer becomes an ALIGN request only once its guard has
+       passed and holds back nothing before that.
+     - handshake (first frames 766.6 and 1,440.8 cycles against 810 and 1,500), ``make two-switch`` (first frames toward and away after each realignment against section 5.6)
+   * - F5
+     - Line delays of up to R on each line model gave a round trip of 2R, twice
+       the one for which the replay window and credit loop are sized, and a
+       realignment near 2R + 300 against the bound of R + 300.
+     - low
+     - The two one-way delays together stay within R, one case nearly all on
+       one line and one with none.
+     - ``make two-switch`` (624 cycles on one line and one lane word on the other, and one lane word on each)

@@ -1308,10 +1308,10 @@ reset       Damaged words at each far end per tx_rst_n pulse       0 or 1    at 
 
 The checks of release 1.1 (section 3.6) are listed below. The figures were
 measured on commit 0f68201, and those of the exact read gaps on commit
-a6b83d8. In every run both far ends send IDLE words exactly
-as section 4.4 states and no other filler, except at most one ALIGN word in
-answer to each ALIGN word of the switch, which lets a link that is down align
-again.
+a6b83d8. In every run of the release 1.1 testbench both far ends send IDLE words
+exactly as section 4.4 states and no other filler, except at most one ALIGN
+word in answer to each ALIGN word of the switch, which lets a link that is
+down align again.
 
 ==========  =====================================================  =========  ============
 Run         Check                                                  Figure     Limits
@@ -1384,6 +1384,64 @@ stays up, replay time-outs and replays follow while it is silent, and the
 local frames for it are not treated as for a link that is down. The silent
 lane is found only after 3,081 cycles, by the 12-entry rule of section 3.5,
 and the link that initializes never loses alignment.
+
+The testbench of release 1.2 replaces that filler by the transmitter rules
+themselves. Each far end writes ALIGN, IDLE and answers by the rules of the
+release under test (section 3.7 for release 1.2, with the doubled words of
+section 3.10 for release 1.1), and writes its ABORT ahead of its INIT_ACK
+with the replayed header right behind. A monitor at the switch's transmit
+pins checks every run against the transmitter rules: an IDLE word only after
+256 cycles with no other word, an ALIGN word at least every 4,096 link
+words, and no two ALIGN words of a side that is up less than ``ALIGN_GUARD``
+apart. At the pins a word can appear early against the one before by one
+link word time for each word that stood ahead of the earlier one in the
+transmit FIFO, at most 16, so the monitor allows 1.84 cycles for each. The
+switch counts as up from its first frame word, ACK, CREDIT or IDLE, and as
+down from an INIT or a loss of alignment that the run caused. The checks of
+release 1.2 are listed below, measured on the patch of commit b24529c.
+
+==========  =====================================================  =========  ============
+Run         Check                                                  Figure     Limits
+==========  =====================================================  =========  ============
+every       Transmitter rule violations at the switch's pins       0          0
+            (``FIGURE tx_rule_violations``)
+every       ALIGN words of the switch that answer a pair written   0          0
+            while the far end was up (``FIGURE
+            answers_to_up_pairs``)
+handshake   Cycles from the switch's loss of alignment to aligned  749.5 to   at most 902
+            again with far end A up, by a lane reset, an overrun   797.7
+            and the silent-far-end count, idle and loaded, R =
+            690 (``FIGURE realign_cycles``)
+handshake   First frame after those realignments toward and away   751 to     810, 1,500
+            from the switch (section 5.6)                          767,
+                                                                   1,436 to
+                                                                   1,452
+handshake   Far end A's receiver loses alignment with the switch   742.5      at most 902
+            up: answers drawn, idle and loaded, and cycles to
+            aligned again (``FIGURE far_realign_cycles``)
+directed    Far end B of release 1.1 rules: answers to its         0
+            doubled ALIGN words, and the switch's realignment      1,024
+            wait for its next periodic ALIGN, at the testbench's
+            shortened spacing of 8 link words
+workload    Cycles per frame (``FIGURE frame_cycles``)             58.97      at most 59
+==========  =====================================================  =========  ============
+
+The realignment figures take the loss at its earliest and the alignment at
+its latest time that the pins allow, so each bounds the internal time from
+above. On the release 1.1 RTL the same testbench counts 24 to 369 transmitter
+rule violations in each run, nearly all doubled IDLE words, and fails the two
+far-end-down cases, where the switch never answers.
+
+Two switches of release 1.2 joined link to link (``make two-switch``) check
+what one switch against a model cannot: west link A to east link B through
+line models with 12 lane words of skew, clocks 100 ppm apart, the two line
+delays together 624 cycles nearly all on one line, or one lane word on each.
+Each side loses alignment by each cause, loaded and idle. Every frame is
+delivered once and in order, both sides stay up longer than three periodic
+ALIGN intervals, and both come up together after core resets. Every ALIGN
+word at the pins is counted and every answer is recorded with the far end's
+state when it wrote the pair. The same runs on the release 1.1 sources
+(``make two-switch-before``) give the figures of that release.
 
 A far end that loses its acknowledgments on the line (runs timeout and
 directed) sends them with a failing CRC-8, which the switch drops and counts
