@@ -354,14 +354,15 @@ leave the ingress only by the time-out. Release 1.1 takes the link down after
 1,024 core cycles without a link word (section 7).
 
 A side whose lanes lose alignment sends ALIGN words only, and aligns again on
-the far end's next ALIGN word. A far end that is up sends ALIGN once it has
-written 3,072 link words since the last one, and only between frames. On an
-idle line it writes one IDLE word every 257 cycles, so a side that lost
-alignment can wait 3,072 x 257 = 789,504 cycles (6.87 ms) for it. Under load
-the wait is about 3,100 link words, 3,072 and the rest of a frame, which is
-49.6 us at the line's 62.5 million words per second. The time to the first
-frame after alignment is then bounded in specification section 5.6. This wait
-stands in both releases.
+the far end's next ALIGN word. A far end of release 1.0 or 1.1 that is up
+sends ALIGN once it has written 3,072 link words since the last one, and
+only between frames. On an idle line it writes two IDLE words every 260
+cycles, so a side that lost alignment can wait 399,360 cycles (3.47 ms) for
+it. Under load the wait is about 3,100 link words, 3,072 and the rest of a
+frame, which is 49.6 us at the line's 62.5 million words per second. A far
+end of release 1.2 answers the side's ALIGN words instead, and the side is
+aligned again within R + 212 cycles (section 8). The time to the first frame
+after alignment is then bounded in specification section 5.6.
 
 6.1 What was not run
 --------------------

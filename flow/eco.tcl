@@ -588,9 +588,14 @@ if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1"} {
             $inst setDoNotTouch 1
         }
     }
+    # Repair runs on one thread, so that its result does not depend on the
+    # thread count of the run.
+    set threads [thread_count]
+    set_thread_count 1
     estimate_parasitics -placement
     repair_design
     repair_timing -setup -setup_margin 0.1
+    set_thread_count $threads
     set kept $added_names
     set added {}
     set added_names [dict create]
