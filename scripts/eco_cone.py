@@ -322,9 +322,10 @@ def endpoint_patch(prefix, old, synth, new, placed, outputs, registers, added, o
             inst, pin = driver[0], "A"
             net = old.pins[inst]["A"]
 
-    # Seeds: the mean of the placed cells each new cell connects to
-    neighbours = {inst: set() for inst in gates | set(added)}
-    for net in {net for inst in neighbours for net in new.pins[inst].values()}:
+    # Seeds: the mean of the placed cells each new cell connects to. Sets
+    # are walked in sorted order, so that the seeds repeat from run to run.
+    neighbours = {inst: set() for inst in sorted(gates | set(added))}
+    for net in sorted({net for inst in neighbours for net in new.pins[inst].values()}):
         ends = {inst for inst, pin in new.sinks.get(net, [])}
         driver = new.driver.get(net)
         if driver:
@@ -333,21 +334,21 @@ def endpoint_patch(prefix, old, synth, new, placed, outputs, registers, added, o
             if inst in neighbours:
                 neighbours[inst] |= ends - {inst}
     fixed = {}
-    for inst in {inst for inst, _ in source.values()} | {inst for inst, _, _ in changes}:
+    for inst in sorted({inst for inst, _ in source.values()} | {inst for inst, _, _ in changes}):
         name = layout_name(inst)
         if name in placed:
             fixed[inst] = placed[name]
-    changed_insts = {inst for inst, _, _ in changes}
+    changed_insts = sorted({inst for inst, _, _ in changes})
     seed = {}
     for inst in neighbours:
         group = inst.split(".")[0] if "." in inst else ""
-        near = [fixed[i] for i in neighbours[inst] if i in fixed] \
+        near = [fixed[i] for i in sorted(neighbours[inst]) if i in fixed] \
             or [fixed[i] for i in changed_insts if i.startswith(group + ".") and i in fixed] \
             or list(fixed.values())
         seed[inst] = (sum(x for x, _ in near) / len(near), sum(y for _, y in near) / len(near))
     for _ in range(60):
         for inst in neighbours:
-            points = [fixed.get(i) or seed.get(i) for i in neighbours[inst] if i in fixed or i in seed]
+            points = [fixed.get(i) or seed.get(i) for i in sorted(neighbours[inst]) if i in fixed or i in seed]
             if points:
                 seed[inst] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
