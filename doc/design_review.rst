@@ -307,7 +307,7 @@ The findings are listed below in the same form.
        taken, and the guard holds every ALIGN written while up. Pairs read
        less than 8 cycles apart draw no answer, so the doubled ALIGN of a far
        end of release 1.0 or 1.1 is ignored.
-     - transmit-pin monitor in every run (``tx_rule_violations`` 0 on the patched RTL; 24 to 369 a run on the release 1.1 RTL), directed (far end of release 1.1 rules, no answer), ``make two-switch`` (ALIGN words counted, no doubled IDLE, no guard break), sign-off goal ``bench_max_tx_rule_violations`` of ``fsw_eco2`` (run 18)
+     - transmit-pin monitor in every run (``tx_rule_violations`` 0 on the patched RTL; 24 to 369 a run on the release 1.1 RTL), directed (far end of release 1.1 rules, no answer), ``make two-switch`` (ALIGN words counted, no doubled IDLE, no guard break), sign-off goal ``bench_max_tx_rule_violations`` of ``fsw_eco2`` (run 17e)
    * - F2
      - After every bring-up and realignment the side that is up still reads
        the far end's 32-cycle ALIGN words for up to a line delay and sends a
@@ -316,7 +316,7 @@ The findings are listed below in the same form.
      - medium
      - The specification states the transient (section 3.7), and the goal
        counts only answers to a pair that the far end wrote while it was up.
-     - every run (``answers_to_up_pairs`` 0), ``make two-switch`` (both switches up for four periodic ALIGN intervals and brought up together after core resets, every answer recorded with the far end's state), sign-off goal ``bench_max_answers_to_up_pairs`` (run 18)
+     - every run (``answers_to_up_pairs`` 0), ``make two-switch`` (both switches up for four periodic ALIGN intervals and brought up together after core resets, every answer recorded with the far end's state), sign-off goal ``bench_max_answers_to_up_pairs`` (run 17e)
    * - F3
      - Taking the stretch of the 32-cycle ALIGN spacing from the healthy-gap
        table gives 44.2 cycles, beyond ``ALIGN_PAIR`` - 32, and widening

@@ -443,3 +443,33 @@ Gray-bus report  from the ECO layout, 12 buses, all met
 
 ``make test-compare-releases`` shows the comparison failing on the abstract
 with two pins exchanged that ``make test-handoff`` writes.
+
+8 Release 1.2
+=============
+
+The views of release 1.2 are written by ``make eco2-handoff`` into
+``build/eco2/handoff`` from the ECO 2 layout in ``build/eco2/flow``, with
+the same commands and checks as those of release 1.0 (sections 1 to 5), and
+``make compare-releases`` then holds the abstract, the outline and the pins
+of the routed layout to those of release 1.0. The views are listed below
+against release 1.0.
+
+===============  ================================================================
+View             Release 1.2 against release 1.0
+===============  ================================================================
+GDS              new: 147 cells added and 18 removed by ECO 1, 4,117 added
+                 and 2,781 removed by ECO 2, every other cell and the grid in
+                 place
+LEF abstract     the same file (``compare_releases.py``)
+Liberty          written again; every port arc held to the routed timing of
+                 the ECO 2 layout within 0.015 ns; 3,049 of the 3,528 routed
+                 port figures differ, 2,895 by more than 1 ps, at most
+                 134.7 ps outside the scan outputs and 393 ps on
+                 ``scan_out[1]`` (run 17e)
+Netlist          new: scan chains 2 and 6 hold 1,623 and 1,617 flops
+SPEF             extracted again from the ECO 2 layout
+SDC              the same files
+Pin order        the same files, and every pin of the routed layout in the
+                 same place (``compare_releases.py``)
+Gray-bus report  from the ECO 2 layout, 12 buses, all met
+===============  ================================================================

@@ -417,3 +417,64 @@ IR drop                0.131% VDD, 0.106% VSS (run 16)
 
 The views of release 1.1 are written by ``make eco-handoff`` and listed in
 doc/handoff.rst, section 7.
+
+8 Release 1.2
+=============
+
+Release 1.2 is release 1.1 with ECO 2 (specification sections 3.7 to 3.10).
+A link that is up answers a far end that is down or initializing with one
+ALIGN word, so a side that loses alignment against a far end of release
+1.2 is aligned again within R + 212 core cycles, 902 cycles (7.8 us) at a 6
+us round trip, and its first frame follows within the bounds of
+specification section 5.6. Every periodic ALIGN and every IDLE word is
+written once, where releases 1.0 and 1.1 write both twice, and a replayed
+header read right behind an INIT_ACK is taken, where releases 1.0 and 1.1
+drop it and lose a round trip. The outcomes of the releases on one link are
+listed below.
+
+====================  ===================================  ====================
+Far end, staying up   Side that lost alignment             Time to aligned
+====================  ===================================  ====================
+release 1.0 or 1.1    any release                          up to 399,360 cycles
+                                                           on an idle line,
+                                                           about 3,100 link
+                                                           words under load
+release 1.2           any release                          R + 212 cycles
+====================  ===================================  ====================
+
+A far end of release 1.0 or 1.1 takes the single ALIGN and IDLE words and
+the answers of release 1.2 like any other words, and a side of release 1.2
+draws no answer from the doubled ALIGN of an older far end. No register or
+counter changed, and a far end sees no other difference.
+
+The ECO was made on the routed layout of release 1.1, so the outline, the
+pins and their order, the supply grid and its feeds, the clock trees and
+the place of every existing cell are those of releases 1.0 and 1.1. The LEF
+abstract is the same file, and the SDC of both modes and the pin-order file
+are unchanged. The items below differ for chip integration.
+
+=====================  ======================================================
+Item                   Release 1.2
+=====================  ======================================================
+GDS and netlist        4,117 cells added (32 scan flops, 3,045
+                       copied gates, 127 fanout buffers and the cells of
+                       repair) and 2,781 removed, 66,590 placed cells,
+                       11,898 nets routed again, every other cell in its
+                       place (run 17e)
+Scan chains            chains 2 and 6 hold 1,623 and 1,617 flops, chain 1
+                       1,609 as in release 1.1, the others as in section
+                       4.2, 12,846 scan flops in all, no lockup latch added
+Timing                 setup slack +0.785 ns (+1.445 ns in release 1.1),
+                       hold +0.052 ns, at sign-off (run 17e)
+Liberty and SPEF       written again from the ECO layout; of the 3,528 port
+                       timing figures, 3,049 differ from release 1.0, 2,895
+                       by more than 1 ps; the largest outside the scan
+                       outputs is 134.7 ps (``tx_data1[7]``, slow corner),
+                       and ``scan_out[1]`` moved by up to 393 ps in shift
+                       mode
+Power                  104.4 mW on the workload (run 17e)
+IR drop                0.131% VDD, 0.106% VSS (run 17e)
+=====================  ======================================================
+
+The views of release 1.2 are written by ``make eco2-handoff`` and listed in
+doc/handoff.rst, section 8.

@@ -12,8 +12,8 @@ the cycle in which an INIT_ACK is applied (specification sections 3.7 to
 3.10 and 5.3). Its patch, ``eco/fsw_eco2.patch``, applies to the copy that
 ECO 1's patch made, and ``make eco2`` edits the routed database of release
 1.1 that ``make eco`` rebuilds. Runs 17 were made on the working build of
-run 16's databases with 8 threads, run 18 is ``make release`` from a clean
-checkout.
+run 16's databases with 8 threads, runs 18 and 19 are ``make release`` from
+a clean checkout.
 
 Function
 ========
@@ -23,18 +23,17 @@ patched copy, commit b24529c) passed 21 of 21 items. Its new figures are
 listed below with those of the same bench on the release 1.1 RTL, where
 the far end follows the rules of release 1.2 and answers the switch.
 
-=============================  =================  ==================
-Figure (every run unless       Release 1.2 RTL    Release 1.1 RTL
-named)
-=============================  =================  ==================
-``tx_rule_violations``         0                  24 to 369 a run
-``answers_to_up_pairs``        0                  not read
-``realign_cycles`` (handshake) 797.68 (bound 902) 805.71
-``far_realign_cycles``         742.5              far end not up
-                                                  again (fail)
-``old_far_end_realign_cycles`` 1,024              1,024
-``frame_cycles`` (workload)    58.97              58.99
-=============================  =================  ==================
+=================================  ==================  ==================
+Figure (every run unless named)    Release 1.2 RTL     Release 1.1 RTL
+=================================  ==================  ==================
+``tx_rule_violations``             0                   24 to 369 a run
+``answers_to_up_pairs``            0                   not read
+``realign_cycles``, handshake      797.68 (bound 902)  805.71
+``far_realign_cycles``             742.5               far end not up
+                                                       again (fail)
+``old_far_end_realign_cycles``     1,024               1,024
+``frame_cycles``, workload         58.97               58.99
+=================================  ==================  ==================
 
 The release 1.1 counts are nearly all the doubled IDLE words of review
 case F1, with 20 doubled periodic ALIGN pairs a link in the lane runs. The
@@ -152,7 +151,68 @@ was proved.
 ECO 2 changes the base layers, as ECO 1 did, since the layout has no spare
 cells.
 
-Run 18: release
-===============
+Run 17e: sign-off of release 1.2
+================================
 
-@RUN18@
+Run 17e edited the release 1.1 database of the working build with the patch
+script of commit 02f7619, whose seeds no longer depend on the order of
+Python's sets, and ran the whole sign-off of ``signoff/fsw_eco2.toml`` with
+``--record`` (36 min 34 s). It ended in ``SIGNOFF PASS fsw_eco2: 31 passed;
+not applicable: levels, faults, record`` and wrote the 37 figures of
+``runs/signoff.csv`` (commit 066a31b). Its main figures are listed below
+against those of release 1.1 in run 16.
+
+==========================================  ================  ================
+Figure                                      Release 1.1       Release 1.2
+==========================================  ================  ================
+Setup slack, func, slow corner              +1.445 ns         +0.785 ns
+Hold slack, worst corner and mode           +0.047 ns         +0.052 ns
+Shift-mode setup slack                      +17.425 ns        +17.414 ns
+Clock slew at the registers, typical        65.8 ps           79.3 ps
+Cells added, removed (against the start)    147, 18           4,117, 2,781
+Nets rerouted                               366               11,898
+Placed cells                                65,254            66,590
+IR drop, VDD and VSS                        0.131%, 0.106%    0.131%, 0.106%
+Power, workload, typical corner             103.2 mW          104.4 mW
+Coverage, lines and branches                99.6%, 99.3%      99.8%, 99.5%
+Mutants, all and control                    26 of 30, 19/20   26 of 30, 19/20
+==========================================  ================  ================
+
+The worst setup path of release 1.2 runs from ``u_rx_a.peer_ack[0]`` to
+``u_tx_a.wr_data[4]`` through copied logic, and the worst hold paths are
+those of release 1.0 into the SRAM inputs. Every goal passed:
+``bench_max_realign_cycles`` 797.68 (at most 902),
+``bench_max_answers_to_up_pairs`` and ``bench_max_tx_rule_violations`` 0,
+``bench_max_silent_detect_cycles`` 1,024, ``bench_max_healthy_gap_cycles``
+258.54, ``cells_added`` 4,117 (at most 12,348), ``ir_drop_pct`` 0.131. The
+frozen check found the ports, pins, pin order, outline, placement and clock
+tree of release 1.1 unchanged, but for the 32 new flops and the 2,781 swept
+gates that ``[frozen] except`` lists.
+
+On the same layout ``make eco2-own-checks`` passed: scan shift through 8
+chains of 1,599 to 1,623 flops (chains 2 and 6 hold the 32 new flops),
+four-state reset of RTL and netlist with no unknown output, replay loop at
+most 8 cycles over 54 replays, Gray buses 0.457 ns spread and 1.010 ns
+launch, clock trees (core_clk 1.935 ns insertion and 0.527 ns skew), 52.2%
+starting utilization, floorplan and scan targets. ``make eco2-handoff``
+wrote the views of release 1.2 and passed their checks, with every port arc
+of the six models within 0.015 ns of the routed timing, and the abstract,
+outline and pins equal to those of release 1.0. ``make two-switch`` passed
+on the twice-patched copy.
+
+Runs 18 and 19: release runs
+============================
+
+Run 18, ``make release`` from a clean checkout of commit 59ba9b3, rebuilt
+release 1.0 and ECO 1 to the routed DEF of runs 10 and 16 (cbff0397 and
+a75c902f) and was stopped by hand during the sign-off of release 1.0. Two
+faults had come to light: ``fsw_eco2`` had no record, which the release
+bars require, and the clean build had placed the ECO 2 cells from other
+seeds than the working build (4,108 cells added against 4,088), although
+the netlists, the changed inputs and the proved pairs were the same. The
+patch script had walked Python's sets, whose order changes from run to run,
+in its seed relaxation. Commit 02f7619 sorts them, and two runs with other
+hash seeds then wrote the same patch. Run 17e then made the record.
+
+Run 19, ``make release`` from a clean checkout of commit 066a31b for all
+three releases, had not ended when this record was written.

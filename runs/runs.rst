@@ -44,6 +44,13 @@ Run   Change                      Stage reached   WNS      TNS     Hold    Overf
 14    make release, clean         SIGNOFF PASS    +1.445   0       +0.048  --           0      65,254      13
 15    ECO flop connection rule    sign-off, part  +1.445   0       +0.047  --           0      65,254      13
 16    make release, clean         SIGNOFF PASS    +1.445   0       +0.047  --           0      65,254      13
+17a   ECO 2, patch on patterns    sign-off equiv  +0.940   0       +0.048  --           0      --          14
+17b   ECO 2, outputs reused only  sign-off, part  --       0       --      --           0      --          14
+17c   ECO 2, counterexamples      own proof       +0.887   0       +0.070  --           0      --          14
+17d   ECO 2, proved patch         sign-off, part  +0.838   0       +0.052  --           0      66,561      14
+18    make release, stopped       sign-off fsw    --       --      --      --           --     --          14
+17e   ECO 2, --record             SIGNOFF PASS    +0.785   0       +0.052  --           0      66,590      14
+19    make release, clean         in progress     --       --      --      --           --     --          14
 ====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
 
 Run 01 slack is the synthesis estimate with ideal clocks and wires by
@@ -63,3 +70,9 @@ checks on the wrong layout, and runs 14a to 14c were cut short (record 13).
 Run 15 is the ECO with the new flop connection rule on the release 1.0
 database of run 14, with five sign-off checks. Rows 14b and 14c give the
 figures of release 1.0, the others from 11 on those of the ECO layout.
+Runs 17 edit the release 1.1 layout of the working build with ECO 2: 17a to
+17c with patches found on patterns, which the proof refused, 17d with the
+proved patch and twelve sign-off checks, and 17e, commit 02f7619, with the
+whole sign-off and ``--record``. Run 18, on commit 59ba9b3, was stopped
+during the sign-off of release 1.0, and run 19 is ``make release`` of commit
+066a31b (record 14).
