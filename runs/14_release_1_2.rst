@@ -215,4 +215,8 @@ in its seed relaxation. Commit 02f7619 sorts them, and two runs with other
 hash seeds then wrote the same patch. Run 17e then made the record.
 
 Run 19, ``make release`` from a clean checkout of commit 066a31b for all
-three releases, had not ended when this record was written.
+three releases, rebuilt the routed DEF of release 1.0 (cbff0397), release
+1.1 (a75c902f) and release 1.2 (0a4b1bd8, the layout of run 17e), and the
+ECO 2 proof passed at all 12,952 inputs. It had not ended when this record
+was written. CI on a clean checkout of the same commit took 13 min 58 s and
+ended in ``ci: 3 passed, 0 failed``.

@@ -179,7 +179,10 @@ Open:
   18) was stopped during the sign-off of release 1.0: `fsw_eco2` had no
   record yet, and the clean build had placed the ECO 2 cells from other
   seeds than the working build, because the patch script walked sets in an
-  order that changed from run to run (fixed in commit 02f7619).
+  order that changed from run to run (fixed in commit 02f7619). Run 19
+  rebuilt the three layouts to the routed DEF of runs 16 and 17e (SHA-256
+  cbff0397, a75c902f and 0a4b1bd8), so the figures of run 17e are those of
+  the layout that the release run signs off.
 - Against a far end of release 1.0 or 1.1, which answers nothing, a side of
   any release that lost alignment still waits for the far end's periodic
   ALIGN word: up to 399,360 cycles (3.47 ms) on an idle line, about 3,100
@@ -267,10 +270,9 @@ stitching, the shift-mode timing, the floorplan and scan check and its
 expected failure on a turned SRAM, `signoff run --early` on the placed DEF,
 the equivalence proof of the placed netlist against the RTL, and the
 project's own checks that need no clock tree, each with its bad input. It
-ends with a line `ci: N passed, M failed`; on this machine it took 18
-minutes 13 seconds on a clean checkout of commit 59ba9b3, with `ci: 3
-passed, 0 failed`. Later commits changed the ECO scripts, which CI does not
-run, the record of `fsw_eco2` and the documents.
+ends with a line `ci: N passed, M failed`; on this machine it took 13
+minutes 58 seconds on a clean checkout of commit 066a31b, with `ci: 3
+passed, 0 failed` (later commits change only the documents).
 
 `make signoff` first checks the prerequisites below, then rebuilds release
 1.0 from a clean build to GDS, runs ECO 1 on its routed database (`make
