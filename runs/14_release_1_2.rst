@@ -217,6 +217,12 @@ hash seeds then wrote the same patch. Run 17e then made the record.
 Run 19, ``make release`` from a clean checkout of commit 066a31b for all
 three releases, rebuilt the routed DEF of release 1.0 (cbff0397), release
 1.1 (a75c902f) and release 1.2 (0a4b1bd8, the layout of run 17e), and the
-ECO 2 proof passed at all 12,952 inputs. It had not ended when this record
-was written. CI on a clean checkout of the same commit took 13 min 58 s and
+ECO 2 proof passed at all 12,952 inputs. With the release bars it ended
+in ``SIGNOFF PASS fsw: 31 passed; not applicable: frozen, levels, faults``,
+``SIGNOFF PASS fsw_eco1: 32 passed; not applicable: levels, faults`` and
+``SIGNOFF PASS fsw_eco2: 32 passed; not applicable: levels, faults``, the
+last with its record of run 17e compared. The own checks and hand-off views
+of release 1.0 passed after it, with each bad input caught. Those of
+releases 1.1 and 1.2 and the two-switch testbench were still running when
+this record was written. CI on a clean checkout of the same commit took 13 min 58 s and
 ended in ``ci: 3 passed, 0 failed``.

@@ -50,7 +50,7 @@ Run   Change                      Stage reached   WNS      TNS     Hold    Overf
 17d   ECO 2, proved patch         sign-off, part  +0.838   0       +0.052  --           0      66,561      14
 18    make release, stopped       sign-off fsw    --       --      --      --           --     --          14
 17e   ECO 2, --record             SIGNOFF PASS    +0.785   0       +0.052  --           0      66,590      14
-19    make release, clean         in progress     --       --      --      --           --     --          14
+19    make release, clean         SIGNOFF PASS    +0.785   0       +0.052  --           0      66,590      14
 ====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
 
 Run 01 slack is the synthesis estimate with ideal clocks and wires by

@@ -11,19 +11,15 @@ link.
 
 ![Routed layout of release 1.2](doc/layout.png)
 
-**Status: releases 1.0 and 1.1 signed off; release 1.2 signed off on the
-working build, its release run from a clean checkout in progress.** `make
-release`, from a clean checkout of commit 1783be2, ended in `SIGNOFF PASS
-fsw: 31 passed` and `SIGNOFF PASS fsw_eco1: 32 passed` with the release
-bars, and the own checks and hand-off views of both layouts passed (run 16,
-`runs/13_release_1_1.rst`). Both layouts rebuild to the same routed DEF on
-later commits. Release 1.2 (ECO 2) ended in `SIGNOFF PASS fsw_eco2: 31
-passed; not applicable: levels, faults, record` in run 17e, the whole
-sign-off with `--record` on the working build of commit 02f7619, and its own
-checks, two-switch testbench and hand-off views passed on the same layout
-(`runs/14_release_1_2.rst`). Run 19, `make release` from a clean checkout
-of commit 066a31b for all three releases, had not ended when this README
-was written.
+**Status: signed off, releases 1.0, 1.1 and 1.2.** `make release`, from a
+clean checkout of commit 066a31b (run 19), rebuilt the three layouts and
+ended in `SIGNOFF PASS fsw: 31 passed`, `SIGNOFF PASS fsw_eco1: 32 passed`
+and `SIGNOFF PASS fsw_eco2: 32 passed` with the sign-off command's release
+bars. Its own checks and hand-off views of release 1.0 passed, and it was
+still running those of releases 1.1 and 1.2 and the two-switch testbench
+when this README was written. The same checks passed on byte-identical
+layouts in run 16 (releases 1.0 and 1.1, `runs/13_release_1_1.rst`) and
+run 17e (release 1.2, `runs/14_release_1_2.rst`).
 
 ## Release 1.2
 
@@ -173,16 +169,16 @@ registers included; bench checks for the mutant survivors of run 04
 
 Open:
 
-- The release run of release 1.2 from a clean checkout (run 19, commit
-  066a31b) had not ended when this README was written, so release 1.2 is
-  signed off only by run 17e on the working build. A first release run (run
+- Run 19 had not finished the own checks and hand-off views of releases 1.1
+  and 1.2 and the two-switch testbench when this README was written. A
+  first release run (run
   18) was stopped during the sign-off of release 1.0: `fsw_eco2` had no
   record yet, and the clean build had placed the ECO 2 cells from other
   seeds than the working build, because the patch script walked sets in an
   order that changed from run to run (fixed in commit 02f7619). Run 19
   rebuilt the three layouts to the routed DEF of runs 16 and 17e (SHA-256
   cbff0397, a75c902f and 0a4b1bd8), so the figures of run 17e are those of
-  the layout that the release run signs off.
+  the layout that the release run signed off.
 - Against a far end of release 1.0 or 1.1, which answers nothing, a side of
   any release that lost alignment still waits for the far end's periodic
   ALIGN word: up to 399,360 cycles (3.47 ms) on an idle line, about 3,100
