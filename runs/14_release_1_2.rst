@@ -222,7 +222,10 @@ in ``SIGNOFF PASS fsw: 31 passed; not applicable: frozen, levels, faults``,
 ``SIGNOFF PASS fsw_eco1: 32 passed; not applicable: levels, faults`` and
 ``SIGNOFF PASS fsw_eco2: 32 passed; not applicable: levels, faults``, the
 last with its record of run 17e compared. The own checks and hand-off views
-of release 1.0 passed after it, with each bad input caught. Those of
-releases 1.1 and 1.2 and the two-switch testbench were still running when
-this record was written. CI on a clean checkout of the same commit took 13 min 58 s and
+of the three releases, the comparison of the release views, the bad inputs
+of the ECO 2 proof (``test-eco-proof``, ``test-eco-rectify``) and the
+two-switch runs passed after it, each bad input caught, and the run ended
+with exit 0 after 2 h 7 min 33 s on 8 threads. Its figures of release 1.2
+equal those of run 17e. The two-switch runs gave the figures above, and on
+the release 1.1 sources worst realignments of 13,114 and 12,494 cycles. CI on a clean checkout of the same commit took 13 min 58 s and
 ended in ``ci: 3 passed, 0 failed``.

@@ -15,11 +15,11 @@ link.
 clean checkout of commit 066a31b (run 19), rebuilt the three layouts and
 ended in `SIGNOFF PASS fsw: 31 passed`, `SIGNOFF PASS fsw_eco1: 32 passed`
 and `SIGNOFF PASS fsw_eco2: 32 passed` with the sign-off command's release
-bars. Its own checks and hand-off views of release 1.0 passed, and it was
-still running those of releases 1.1 and 1.2 and the two-switch testbench
-when this README was written. The same checks passed on byte-identical
-layouts in run 16 (releases 1.0 and 1.1, `runs/13_release_1_1.rst`) and
-run 17e (release 1.2, `runs/14_release_1_2.rst`).
+bars. The project's own checks on the three layouts, the hand-off views of
+the three releases with their checks, the bad inputs of the ECO 2 proof and
+the two-switch testbench passed after it, and the run ended with exit 0
+after 2 hours 7 minutes 33 seconds on 8 threads (`runs/14_release_1_2.rst`).
+Nothing is pending.
 
 ## Release 1.2
 
@@ -169,16 +169,13 @@ registers included; bench checks for the mutant survivors of run 04
 
 Open:
 
-- Run 19 had not finished the own checks and hand-off views of releases 1.1
-  and 1.2 and the two-switch testbench when this README was written. A
-  first release run (run
-  18) was stopped during the sign-off of release 1.0: `fsw_eco2` had no
+- A first release run (run 18) was stopped during the sign-off of release 1.0: `fsw_eco2` had no
   record yet, and the clean build had placed the ECO 2 cells from other
   seeds than the working build, because the patch script walked sets in an
   order that changed from run to run (fixed in commit 02f7619). Run 19
   rebuilt the three layouts to the routed DEF of runs 16 and 17e (SHA-256
   cbff0397, a75c902f and 0a4b1bd8), so the figures of run 17e are those of
-  the layout that the release run signed off.
+  the layout that the release run signed off, and its figures equal them.
 - Against a far end of release 1.0 or 1.1, which answers nothing, a side of
   any release that lost alignment still waits for the far end's periodic
   ALIGN word: up to 399,360 cycles (3.47 ms) on an idle line, about 3,100
