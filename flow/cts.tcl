@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 set start [clock seconds]
-load_stage place
+load_stage $::env(CTS_START)
 source [file dirname [info script]]/scenes.tcl
 
 set block [ord::get_db_block]

@@ -78,6 +78,20 @@ proc check_constraints {} {
     with_output_to_variable text {
         check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
     }
+
+    # Spare flops have their clock pins tied low until an ECO uses them.
+    set lines {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s+spare_[^/]+/CLK$} $line]} {
+            lappend lines $line
+        }
+    }
+    set kept {}
+    foreach line $lines next [lrange $lines 1 end] {
+        if {[string match "Warning: There are * unclocked register/latch pins." $line] && ![regexp {^\s+\S} $next]} continue
+        lappend kept $line
+    }
+    set text [join $kept "\n"]
     if {[string trim $text] ne ""} {
         puts $text
         error "check_setup found unconstrained or unclocked timing points"
