@@ -39,9 +39,9 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place shift cts global-route route gds test-gds signoff release eco pins pin-table test-pin-table readme-picture picture \
+.PHONY: synth floorplan pdn place spares shift cts global-route route gds test-gds signoff release eco pins pin-table test-pin-table readme-picture picture \
         check-floorplan test-check-floorplan early equivalence ci-flow ci clean \
-        ci-function ci-eco ci-own model
+        ci-function ci-eco ci-own ci-release2 model
 
 SRAM_VIEW      := $(FLOW_DIR)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 SRAM_FAST_VIEW := $(FLOW_DIR)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
@@ -68,8 +68,22 @@ shift: place
 	$(call stage,$(FLOW_DIR)/shift.stamp,$(FLOW_DIR)/place.odb $(FLOW_SETUP) constraints/shift.sdc flow/shift.tcl,$(call layout_command,shift))
 	@cat $(FLOW_DIR)/shift_summary.txt
 
-cts: place $(SRAM_FAST_VIEW)
-	$(call stage,$(FLOW_DIR)/cts.stamp,$(FLOW_DIR)/place.odb $(FLOW_SETUP) $(SCENES) flow/cts.tcl,$(call layout_command,cts))
+# Release 2.0 (SPARES=1) places its spare cells after placement, and the
+# tree starts from the database that step wrote.
+SPARES ?= 0
+ifeq ($(SPARES),1)
+CTS_START := spares
+else
+CTS_START := place
+endif
+export CTS_START
+
+spares: place
+	$(call stage,$(FLOW_DIR)/spares.stamp,$(FLOW_DIR)/place.odb $(FLOW_SETUP) flow/spares.tcl,$(call layout_command,spares))
+	@cat $(FLOW_DIR)/spares_summary.txt
+
+cts: $(CTS_START) $(SRAM_FAST_VIEW)
+	$(call stage,$(FLOW_DIR)/cts.stamp,$(FLOW_DIR)/$(CTS_START).odb $(FLOW_SETUP) $(SCENES) flow/cts.tcl,$(call layout_command,cts))
 	@cat $(FLOW_DIR)/cts_summary.txt
 
 global-route: cts
@@ -98,16 +112,35 @@ test-gds: gds
 	else echo "test-gds: FAILED, check failed for another reason"; exit 1; fi
 
 # Everything from a clean build: release 1.0 to GDS, ECO 1 on its routed
-# database and ECO 2 on ECO 1's, the sign-off command on all three, the
-# project's own checks on the three layouts and the hand-off views of the
-# three releases. The own checks and views run even when the sign-off
-# command fails, and any failure fails the target. The supply feeds are
+# database and ECO 2 on ECO 1's, and beside that chain release 2.0 from
+# synthesis to GDS. Then the sign-off command on all four, the project's
+# own checks on the four layouts and the hand-off views of the four
+# releases. The own checks and views run even when the sign-off command
+# fails, and any failure fails the target. The supply feeds are
 # generated again from each layout, and the sign-off command fails if
-# they differ from the committed ones.
+# they differ from the committed ones. Each chain writes its own log,
+# printed when both have ended.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS  := $(BUILD)/logs
 
 signoff: prerequisites
 	$(MAKE) clean
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: release 1.x chain and release 2.0 side by side, logs in $(SIGNOFF_LOGS)"
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-releases-1 > $(SIGNOFF_LOGS)/releases_1.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory signoff-release-2 > $(SIGNOFF_LOGS)/release_2.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	$(MAKE) --no-print-directory -k r2-compare-releases r2-port-changes test-port-changes > $(SIGNOFF_LOGS)/compare_2.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/releases_1.log $(SIGNOFF_LOGS)/release_2.log $(SIGNOFF_LOGS)/compare_2.log; \
+	echo "signoff: verdicts"; \
+	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/releases_1.log $(SIGNOFF_LOGS)/release_2.log; \
+	exit $$status
+
+.PHONY: signoff-releases-1 signoff-release-2
+
+signoff-releases-1:
 	$(MAKE) gds
 	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw.feeds.toml
 	$(MAKE) eco
@@ -122,6 +155,16 @@ signoff: prerequisites
 	$(MAKE) -k eco-own-checks eco-handoff test-compare-releases || status=1; \
 	$(MAKE) -k eco2-own-checks eco2-handoff test-eco-rectify test-eco-proof || status=1; \
 	$(MAKE) -k two-switch two-switch-before test-two-switch || status=1; \
+	exit $$status
+
+# Release 2.0's views are compared with release 1.0's once both chains
+# have ended.
+signoff-release-2:
+	$(MAKE) r2-gds
+	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw2.feeds.toml LAYOUT_DEF=$(R2_FLOW_DIR)/final.def
+	status=0; \
+	signoff run signoff/fsw2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw2 || status=1; \
+	$(MAKE) -k r2-own-checks r2-handoff r2-spare-checks || status=1; \
 	exit $$status
 
 # The release run: the same, with the sign-off command's release bars, so
@@ -278,6 +321,82 @@ eco2-frozen:
 	@python3 scripts/eco_frozen.py signoff/fsw_eco2.toml $(ECO2_FLOW_DIR)/removed.txt
 
 # ==================================================================
+# Release 2.0: the release 1.2 function on a new layout with spares
+# ==================================================================
+
+# Release 2.0 lays the sources of release 1.2 out again from synthesis,
+# with the release 1.0 outline, pins, SRAM places and grid, and places
+# spare cells after global placement (flow/spares.tcl). Its copy of the
+# sources is its own, so that it can run beside the release 1.x chain,
+# whose source steps empty theirs. ECO 2's patch is written against ECO
+# 1's copy, whose paths it names, so the copy takes those paths between
+# the two patches.
+R2_DIR       ?= $(BUILD)/release2
+R2_SRC       := $(R2_DIR)/src
+R2_SYNTH_DIR := $(R2_DIR)/synth
+R2_FLOW_DIR  := $(R2_DIR)/flow
+R2_NETLIST   := $(R2_SYNTH_DIR)/fsw.v
+# Release 2.0 runs on its own pinned thread count beside the 1.x chain.
+R2_THREADS   ?= 6
+R2_BUILD      = BUILD=$(R2_DIR) SYNTH_DIR=$(R2_SYNTH_DIR) FLOW_DIR=$(R2_FLOW_DIR) SOURCE_ROOT=$(R2_SRC) \
+                RTL_FILES='$$(sort $$(wildcard $(R2_SRC)/rtl/*.v))' THREADS=$(R2_THREADS) SPARES=1
+
+.PHONY: r2-src r2-synth r2-place r2-gds
+
+r2-src:
+	@rm -rf $(R2_SRC) && mkdir -p $(R2_SRC)
+	@cp -r rtl tb model tests design.json $(R2_SRC)/
+	patch -p1 -s -d $(R2_SRC) < $(ECO_PATCH)
+	@python3 scripts/eco_design.py $(R2_SRC)/design.json $(ECO_SRC) $(R2_SRC)/design.json
+	patch -p1 -s -d $(R2_SRC) < $(ECO2_PATCH)
+	@python3 scripts/eco_design.py $(R2_SRC)/design.json $(R2_SRC) $(R2_SRC)/design.json $(ECO_SRC)
+
+r2-synth: r2-src
+	@$(MAKE) --no-print-directory $(R2_BUILD) synth
+
+r2-place: r2-synth
+	@$(MAKE) --no-print-directory $(R2_BUILD) spares
+
+r2-gds: r2-synth
+	@$(MAKE) --no-print-directory $(R2_BUILD) gds
+
+# Own checks, spare checks and hand-off views of the release 2.0 layout.
+# The hand-off carries the spare table too.
+.PHONY: r2-own-checks r2-spare-checks r2-handoff r2-compare-releases
+
+r2-own-checks:
+	@test -s $(R2_FLOW_DIR)/final.def || { echo "FAIL  release 2.0 own checks: no layout, run make r2-gds"; exit 1; }
+	@$(MAKE) --no-print-directory -k $(R2_BUILD) CHECK_SPARES=1 views own-checks
+
+r2-spare-checks:
+	@test -s $(R2_FLOW_DIR)/final.def || { echo "FAIL  release 2.0 spare checks: no layout, run make r2-gds"; exit 1; }
+	@$(MAKE) --no-print-directory -k $(R2_BUILD) CHECK_SPARES=1 spare-table test-spare-check
+
+r2-handoff:
+	@test -s $(R2_FLOW_DIR)/final.def || { echo "FAIL  release 2.0 handoff: no layout, run make r2-gds"; exit 1; }
+	@$(MAKE) --no-print-directory $(R2_BUILD) spare-table
+	@$(MAKE) --no-print-directory $(R2_BUILD) HANDOFF_EXTRA='$(R2_DIR)/report/spare_table.csv' handoff
+
+r2-compare-releases:
+	@$(MAKE) --no-print-directory compare-releases RELEASE_DIR=$(R2_DIR)
+
+# Port timing of release 2.0 against release 1.2, from the hand-off work
+# folders of both. A figure file with a line it cannot read must fail.
+R2_PORT_CHANGES = python3 scripts/port_changes.py $(ECO2_DIR)/handoff_work/ports
+
+.PHONY: r2-port-changes test-port-changes
+
+r2-port-changes:
+	@$(R2_PORT_CHANGES) $(R2_DIR)/handoff_work/ports > $(R2_DIR)/port_changes.txt 2>&1; \
+	status=$$?; $(call verdict,$(R2_DIR)/port_changes.txt,port changes)
+
+test-port-changes:
+	@mkdir -p $(CHECK_DIR)
+	python3 tests/cases/garbled_ports.py $(R2_DIR)/handoff_work/ports $(CHECK_DIR)/garbled_ports
+	@$(R2_PORT_CHANGES) $(CHECK_DIR)/garbled_ports > $(CHECK_DIR)/garbled_ports.txt 2>&1; \
+	status=$$?; $(call caught,test-port-changes,$(CHECK_DIR)/garbled_ports.txt,^FAIL  port changes: .* unparsed line)
+
+# ==================================================================
 # Picture
 # ==================================================================
 
@@ -418,8 +537,14 @@ ci-functions: eco2-src
 	done; \
 	exit $$status
 
+# Release 2.0 through placement with its spares, the floorplan, scan and
+# spare check of that placement, and its early sign-off
+ci-release2: r2-place
+	@$(MAKE) --no-print-directory $(R2_BUILD) CHECK_SPARES=1 LAYOUT_DEF=$(R2_FLOW_DIR)/spares.def floorplan-check
+	signoff run signoff/fsw2.toml --early $(R2_FLOW_DIR)/spares.def --out $(BUILD)/signoff/fsw2.early
+
 ci:
-	BUILD=$(BUILD) scripts/ci_steps.sh ci-functions ci-flow ci-own
+	BUILD=$(BUILD) scripts/ci_steps.sh ci-functions ci-flow ci-release2 ci-own
 
 # ==================================================================
 # Cell count for each NUM_VC the credit budget allows (outside CI)
@@ -628,6 +753,37 @@ floorplan-check:
 	    echo "FAIL  floorplan: $(LAYOUT_DEF), see $(REPORT_DIR)/floorplan.txt"; exit 1; fi; \
 	echo "PASS  floorplan: $(LAYOUT_DEF)"
 
+# The spare section must reject a grid group moved by 150 um, a grid
+# group missing, a column of groups missing, which leaves cells at the
+# west edge out of reach, and an unused spare input on a signal net.
+# spare_case NAME, PATTERN
+spare_case = CHECK_SPARES=1 $(call layout_check,$(CHECK_DIR)/$(1).def,$(CHECK_DIR)/$(1).txt); \
+    status=$$?; $(call caught,test-spare-check,$(CHECK_DIR)/$(1).txt,$(2))
+
+.PHONY: test-spare-check spare-table
+
+test-spare-check:
+	@test -s $(LAYOUT_DEF) || { echo "FAIL  spare check: no $(LAYOUT_DEF), run make spares"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	python3 tests/cases/moved_group.py $(LAYOUT_DEF) $(CHECK_DIR)/moved_group.def r1c05 150
+	@$(call spare_case,moved_group,^FAIL  spare places: .*r1c05)
+	python3 tests/cases/missing_groups.py $(LAYOUT_DEF) $(CHECK_DIR)/missing_group.def r0c03
+	@$(call spare_case,missing_group,^FAIL  spare groups: 1 of [0-9]* planned groups missing (r0c03))
+	python3 tests/cases/missing_groups.py $(LAYOUT_DEF) $(CHECK_DIR)/coverage_hole.def r0c00 r1c00 r2c00
+	@$(call spare_case,coverage_hole,^FAIL  spare coverage: [1-9][0-9]* of)
+	python3 tests/cases/spare_on_signal.py $(LAYOUT_DEF) $(CHECK_DIR)/spare_on_signal.def spare_r1c07_nand0 A
+	@$(call spare_case,spare_on_signal,^FAIL  spare ties: .*spare_r1c07_nand0/A on _)
+
+# Spare cells of the latest layout, one row each, and their counts by
+# type and near each link unit. SPARE_USED names the spares that an ECO
+# used.
+spare-table:
+	@test -s $(LAYOUT_DEF) || { echo "FAIL  spare table: no $(LAYOUT_DEF), run make spares"; exit 1; }
+	@mkdir -p $(REPORT_DIR)
+	@python3 scripts/spare_table.py $(if $(SPARE_USED),--used $(SPARE_USED)) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(LAYOUT_DEF) $(REPORT_DIR)/spare_table.csv $(REPORT_DIR)/spare_summary.txt > $(REPORT_DIR)/spare_table.log 2>&1; \
+	status=$$?; grep -Ev '^(FIGURE|PASS|FAIL)' $(REPORT_DIR)/spare_table.log; $(call verdict,$(REPORT_DIR)/spare_table.log,spare table)
+
 test-utilization: NETLIST = $(REPORT_DIR)/doubled_netlist.v
 test-utilization:
 	@mkdir -p $(REPORT_DIR)
@@ -658,7 +814,7 @@ test-power-feeds:
 	status=$$?; $(call caught,test-power-feeds,$(REPORT_DIR)/no_top_strap.log,^FAIL  power feeds: .* no TopMetal1 strap of VSS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR) $(ECO_DIR) $(ECO2_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR) $(ECO_DIR) $(ECO2_DIR) $(R2_DIR)
 
 # ==================================================================
 # Hand-off views
@@ -675,8 +831,9 @@ HANDOFF_MODES   := func shift
 HANDOFF_MODELS  := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
 HANDOFF_SOURCES := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/fsw.gds $(FLOW_DIR)/gds.stamp
 SRAM_TYP_VIEW   := $(FLOW_DIR)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+HANDOFF_EXTRA   ?=
 HANDOFF_COPIES  := $(FLOW_DIR)/fsw.gds constraints/func.sdc constraints/shift.sdc \
-                   constraints/pins.tcl constraints/pins.txt $(REPORT_DIR)/gray_bus.txt
+                   constraints/pins.tcl constraints/pins.txt $(REPORT_DIR)/gray_bus.txt $(HANDOFF_EXTRA)
 HANDOFF_ENV      = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
 HANDOFF_JOBS    ?= 3
 
@@ -869,10 +1026,13 @@ eco-handoff:
 	$(MAKE) --no-print-directory compare-releases || status=1; \
 	exit $$status
 
-# Releases 1.1 and 1.2 keep the abstract and the pins of release 1.0.
-# RELEASE_DIR is the ECO build folder compared.
+# Releases 1.1, 1.2 and 2.0 keep the abstract, pins, SRAM places, supply
+# grid, constraints and pin order of release 1.0. RELEASE_DIR is the build
+# folder of the release compared.
 RELEASE_DIR  ?= $(ECO_DIR)
-RELEASE_VIEWS = $(BUILD)/handoff/fsw.lef $(RELEASE_DIR)/handoff/fsw.lef $(FLOW_DIR)/final.def $(RELEASE_DIR)/flow/final.def
+RELEASE_FILES = func.sdc shift.sdc pins.tcl pins.txt
+RELEASE_VIEWS = $(BUILD)/handoff/fsw.lef $(RELEASE_DIR)/handoff/fsw.lef $(FLOW_DIR)/final.def $(RELEASE_DIR)/flow/final.def \
+                $(foreach file,$(RELEASE_FILES),--same $(BUILD)/handoff/$(file) $(RELEASE_DIR)/handoff/$(file))
 
 compare-releases:
 	@python3 scripts/compare_releases.py $(RELEASE_VIEWS) > $(RELEASE_DIR)/compare_releases.txt 2>&1; \

@@ -27,6 +27,12 @@ proc verdict {ok target detail} {
     }
 }
 
+proc finish {} {
+    global failed passed
+    puts "check_floorplan: $passed of [expr {$passed + $failed}] targets met"
+    exit [expr {$failed ? 1 : 0}]
+}
+
 proc um {value} {
     global units
     return [format %.2f [expr {double($value) / $units}]]
@@ -379,14 +385,17 @@ proc scan_successor {net} {
     return $port
 }
 
+# Spare flops stay off the chains until an ECO uses them, so they are
+# counted apart, and the spare section judges any that a chain reaches.
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }
 set chain_errors {}
 set chained 0
+set chained_spares {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -418,6 +427,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
             set last_flop $item
             set latched 0
             incr flops
+            if {[string match spare_* [$item getName]]} {
+                lappend chained_spares [$item getName]
+            } else {
+                incr chained
+            }
             set net [[$item findITerm Q] getNet]
         } else {
             set latched 1
@@ -434,13 +448,16 @@ for {set chain 0} {$chain < 8} {incr chain} {
     } elseif {[string match *stage1* [$last_flop getName]]} {
         lappend chain_errors "chain $chain ends on synchronizer stage [$last_flop getName]"
     }
-    incr chained $flops
 }
 if {$chained != $scan_flops} {
     lappend chain_errors "$chained of $scan_flops scan flops are on a chain"
 }
+set stitched "8 chains stitched, $chained flops"
+if {[llength $chained_spares]} {
+    append stitched " and [llength $chained_spares] spare flops"
+}
 verdict [expr {![llength $chain_errors]}] "scan chains" \
-    [expr {[llength $chain_errors] ? [join [lrange $chain_errors 0 5] "; "] : "8 chains stitched, $chained flops"}]
+    [expr {[llength $chain_errors] ? [join [lrange $chain_errors 0 5] "; "] : $stitched}]
 
 # scan_en reaches every scan enable through a buffer tree of fanout 8
 # at most
@@ -508,8 +525,467 @@ verdict [expr {![llength $bad]}] "layers in the layout" \
     [expr {[llength $bad] ? [join [lrange $bad 0 5] "; "] : "nothing on TopMetal2, supply pins on TopMetal1"}]
 
 # ==================================================================
+# Spare cells
+# ==================================================================
+
+# cell, master, kind, level of its tied inputs
+set spare_types {
+    inv0    sg13g2_inv_1          gate  low
+    inv1    sg13g2_inv_1          gate  low
+    nand0   sg13g2_nand2_1        gate  low
+    nand1   sg13g2_nand2_1        gate  low
+    nor0    sg13g2_nor2_1         gate  high
+    nor1    sg13g2_nor2_1         gate  high
+    aoi     sg13g2_a21oi_1        gate  low
+    oai     sg13g2_o21ai_1        gate  low
+    mux     sg13g2_mux2_1         gate  low
+    xor     sg13g2_xor2_1         xor   low
+    xnor    sg13g2_xnor2_1        xor   low
+    buf     sg13g2_buf_4          gate  low
+    dly     sg13g2_dlygate4sd3_1  gate  low
+    dff0    sg13g2_sdfrbp_1       flop  low
+    dff1    sg13g2_sdfrbp_1       flop  low
+    diode   sg13g2_antennanp      none  low
+    tiehi   sg13g2_tiehi          tie   -
+    tielo0  sg13g2_tielo          tie   -
+    tielo1  sg13g2_tielo          tie   -
+    tielo2  sg13g2_tielo          tie   -
+    tielo3  sg13g2_tielo          tie   -
+}
+foreach {cell master kind level} $spare_types {
+    set spare_master($cell) $master
+    set spare_kind($cell)   $kind
+    set spare_level($cell)  $level
+}
+set group_size [array size spare_master]
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+set spares {}
+set strangers {}
+array set members {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    if {![regexp {^spare_([a-z0-9]+)_([a-z0-9]+)$} $name -> group cell] || ![info exists spare_master($cell)]} {
+        lappend strangers $name
+        continue
+    }
+    lappend spares $inst
+    lappend members($group) $inst
+    set group_of($name) $group
+    set cell_of($name)  $cell
+}
+
+# A layout without spares ends the check here, unless CHECK_SPARES=1
+# requires them.
+if {![llength $spares] && ![llength $strangers]} {
+    if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) eq "1"} {
+        verdict 0 "spare cells" "no spare_ instance in the layout"
+    } else {
+        puts "INFO  spare cells: none in the layout, spare targets not held"
+    }
+    finish
+}
+
+# ------------------------------------------------------------------
+# Used spares and cell types
+# ------------------------------------------------------------------
+
+# A spare that an ECO used is exempt from the tie, chain and tree rules.
+set used_count 0
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set list_file $::env(SPARE_USED)
+    if {[catch {open $list_file} input]} {
+        verdict 0 "spare used list" "cannot read $list_file"
+    } else {
+        set unknown {}
+        while {[gets $input line] >= 0} {
+            set line [string trim $line]
+            if {$line eq "" || [string index $line 0] eq "#"} continue
+            if {[info exists cell_of($line)]} {
+                set used($line) 1
+            } else {
+                lappend unknown $line
+            }
+        }
+        close $input
+        set used_count [array size used]
+        verdict [expr {![llength $unknown]}] "spare used list" \
+            [expr {[llength $unknown] ? "no such spare in the layout: [join [lrange $unknown 0 4] {, }] ([llength $unknown] in all)" :
+                   "$used_count spares used, listed in [file tail $list_file]"}]
+    }
+}
+
+set wrong $strangers
+foreach inst $spares {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$master ne $spare_master($cell_of($name))} {
+        lappend wrong "$name is $master"
+    }
+}
+verdict [expr {![llength $wrong]}] "spare cell types" \
+    [expr {[llength $wrong] ? "unknown cells or wrong types: [join [lrange $wrong 0 4] {; }] ([llength $wrong] in all)" :
+           "[llength $spares] spares, each of its cell's type, $used_count used"}]
+
+# ------------------------------------------------------------------
+# Planned groups
+# ------------------------------------------------------------------
+
+# Grid of 3 rows and 14 columns over the logic region between the SRAM
+# halos, and one group in every strip gap.
+set rows    3
+set columns 14
+set middle  [expr {([$core yMin] + [$core yMax]) / 2}]
+set strips  [dict create south {} north {}]
+foreach inst $srams {
+    set box [$inst getBBox]
+    set strip [expr {([$box yMin] + [$box yMax]) / 2 < $middle ? "south" : "north"}]
+    dict lappend strips $strip [list [$box xMin] $inst]
+}
+
+set planned {}
+if {[llength [dict get $strips south]] && [llength [dict get $strips north]]} {
+    set region_y0 -1e12
+    foreach entry [dict get $strips south] {
+        set region_y0 [expr {max($region_y0, [[[lindex $entry 1] getBBox] yMax] + $halo)}]
+    }
+    set region_y1 1e12
+    foreach entry [dict get $strips north] {
+        set region_y1 [expr {min($region_y1, [[[lindex $entry 1] getBBox] yMin] - $halo)}]
+    }
+    set core_width [expr {double([$core xMax] - [$core xMin])}]
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            lappend planned [list [format r%dc%02d $row $column] \
+                [expr {[$core xMin] + ($column + 0.5) * $core_width / $columns}] \
+                [expr {$region_y0 + ($row + 0.5) * ($region_y1 - $region_y0) / $rows}]]
+        }
+    }
+    foreach {strip prefix} {south gs north gn} {
+        set low 1e12
+        set high -1e12
+        foreach entry [dict get $strips $strip] {
+            set box [[lindex $entry 1] getBBox]
+            set low  [expr {min($low, [$box yMin])}]
+            set high [expr {max($high, [$box yMax])}]
+        }
+        set y [expr {($low + $high) / 2.0}]
+        set west [$core xMin]
+        set gap 0
+        foreach entry [lsort -integer -index 0 [dict get $strips $strip]] {
+            set box [[lindex $entry 1] getBBox]
+            lappend planned [list $prefix$gap [expr {($west + [$box xMin] - $halo) / 2.0}] $y]
+            set west [expr {[$box xMax] + $halo}]
+            incr gap
+        }
+        lappend planned [list $prefix$gap [expr {($west + [$core xMax]) / 2.0}] $y]
+    }
+}
+
+set missing {}
+set partial {}
+set grid_groups 0
+set gap_groups 0
+foreach entry $planned {
+    set group [lindex $entry 0]
+    set planned_group($group) 1
+    if {![info exists members($group)]} {
+        lappend missing $group
+        continue
+    }
+    if {[string index $group 0] eq "r"} {
+        incr grid_groups
+    } else {
+        incr gap_groups
+    }
+}
+set link_groups 0
+set unplanned {}
+foreach group [lsort [array names members]] {
+    if {[llength $members($group)] != $group_size} {
+        set present {}
+        foreach inst $members($group) {
+            lappend present $cell_of([$inst getName])
+        }
+        set absent {}
+        foreach {cell master kind level} $spare_types {
+            if {$cell ni $present} {
+                lappend absent $cell
+            }
+        }
+        lappend partial "$group without [join $absent {, }]"
+    }
+    if {[info exists planned_group($group)]} continue
+    if {[regexp {^link[ab][0-9]+$} $group]} {
+        incr link_groups
+    } else {
+        lappend unplanned $group
+    }
+}
+set group_errors {}
+if {![llength $planned]} {
+    lappend group_errors "no SRAM strips to place the grid by"
+}
+if {[llength $missing]} {
+    lappend group_errors "[llength $missing] of [llength $planned] planned groups missing ([join [lrange $missing 0 7] {, }])"
+}
+if {[llength $partial]} {
+    lappend group_errors "incomplete [join [lrange $partial 0 3] {; }] ([llength $partial] in all)"
+}
+if {[llength $unplanned]} {
+    lappend group_errors "unplanned groups [join [lrange $unplanned 0 7] {, }]"
+}
+verdict [expr {![llength $group_errors]}] "spare groups" \
+    [expr {[llength $group_errors] ? [join $group_errors "; "] :
+           "$grid_groups grid, $gap_groups gap and $link_groups link groups of $group_size cells"}]
+
+# ------------------------------------------------------------------
+# Group places
+# ------------------------------------------------------------------
+
+# Legalization moves a spare by a few rows from its target at most, and a
+# group centre moves less, so 25 um is ample and still far below the
+# 254 um grid pitch.
+set place_tolerance [expr {25 * $units}]
+foreach group [array names members] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members($group) {
+        lassign [centre $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $members($group)]
+    set group_centre($group) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+set worst 0.0
+set worst_group {}
+set displaced {}
+foreach entry $planned {
+    lassign $entry group target_x target_y
+    if {![info exists group_centre($group)]} continue
+    lassign $group_centre($group) x y
+    set distance [expr {hypot($x - $target_x, $y - $target_y)}]
+    if {$distance > $worst} {
+        set worst $distance
+        set worst_group $group
+    }
+    if {$distance > $place_tolerance} {
+        lappend displaced "$group [um $distance] um from ([um $target_x], [um $target_y])"
+    }
+}
+verdict [expr {[llength $planned] && ![llength $displaced]}] "spare places" \
+    [expr {[llength $displaced] ? "over 25 um off target: [join [lrange $displaced 0 4] {; }] ([llength $displaced] in all)" :
+           "[expr {$grid_groups + $gap_groups}] grid and gap groups within 25 um of target, worst $worst_group at [um $worst] um"}]
+
+# ------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------
+
+# Every logic cell lies within 200 um of a group centre. Fill, decap, tap
+# and antenna cells carry no logic and are left out.
+set reach [expr {200 * $units}]
+set centres {}
+foreach group [array names group_centre] {
+    lappend centres {*}$group_centre($group)
+}
+set worst 0.0
+set worst_cell {}
+set uncovered 0
+set logic_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [string match spare_* [$inst getName]]} continue
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    incr logic_cells
+    lassign [centre $inst] x y
+    set nearest 1e30
+    foreach {group_x group_y} $centres {
+        set square [expr {($x - $group_x) ** 2 + ($y - $group_y) ** 2}]
+        if {$square < $nearest} {
+            set nearest $square
+        }
+    }
+    set nearest [expr {sqrt($nearest)}]
+    if {$nearest > $reach} {
+        incr uncovered
+    }
+    if {$nearest > $worst} {
+        set worst $nearest
+        set worst_cell [$inst getName]
+    }
+}
+verdict [expr {[llength $centres] && !$uncovered}] "spare coverage" \
+    "$uncovered of $logic_cells logic cells beyond 200 um of a group, worst $worst_cell at [um $worst] um"
+
+# ------------------------------------------------------------------
+# Link units
+# ------------------------------------------------------------------
+
+# Spares within 200 um of each unit's centroid, counted by kind. Spares
+# that an ECO used still count, since the rule holds the pool as placed.
+set link_units {u_align_a u_align_b u_tx_a u_tx_b u_rx_a u_rx_b}
+foreach unit $link_units {
+    set unit_sum($unit) {0.0 0.0 0}
+}
+foreach inst [$block getInsts] {
+    if {![regexp {^(u_(?:align|tx|rx)_[ab])\.} [$inst getName] -> unit]} continue
+    lassign [centre $inst] x y
+    lassign $unit_sum($unit) sum_x sum_y count
+    set unit_sum($unit) [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+}
+set need {flop 12 xor 10 gate 60}
+foreach unit $link_units {
+    lassign $unit_sum($unit) sum_x sum_y count
+    if {!$count} {
+        verdict 0 "spare reach $unit" "no cell named $unit.*"
+        continue
+    }
+    set unit_x [expr {$sum_x / $count}]
+    set unit_y [expr {$sum_y / $count}]
+    set found {flop 0 xor 0 gate 0}
+    set taken 0
+    foreach inst $spares {
+        set name [$inst getName]
+        set kind $spare_kind($cell_of($name))
+        if {![dict exists $found $kind]} continue
+        lassign [centre $inst] x y
+        if {hypot($x - $unit_x, $y - $unit_y) <= $reach} {
+            dict incr found $kind
+            if {[info exists used($name)]} {
+                incr taken
+            }
+        }
+    }
+    set ok 1
+    dict for {kind least} $need {
+        if {[dict get $found $kind] < $least} {
+            set ok 0
+        }
+    }
+    verdict $ok "spare reach $unit" [format "%d flops, %d XOR or XNOR, %d other gates within 200 um of (%s, %s), %d used (at least %d, %d, %d)" \
+        [dict get $found flop] [dict get $found xor] [dict get $found gate] [um $unit_x] [um $unit_y] $taken \
+        [dict get $need flop] [dict get $need xor] [dict get $need gate]]
+}
+
+# ------------------------------------------------------------------
+# Unused spares: ties, outputs, chains and clock trees
+# ------------------------------------------------------------------
+
+# Nets that a clock tree reaches, from the clock ports through buffers,
+# inverters, delay cells, clock muxes and clock gates
+set pending {}
+foreach bterm [$block getBTerms] {
+    if {[string match *clk* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        lappend pending [$bterm getNet]
+    }
+}
+while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[info exists clock_net([$net getName])]} continue
+    set clock_net([$net getName]) 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf|inv|dlygate4sd[0-9]|mux2|slgcp|lgcp)_} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+}
+
+set tie_errors {}
+set output_errors {}
+set tree_errors {}
+set inputs 0
+set unused 0
+foreach inst $spares {
+    set name [$inst getName]
+    if {[info exists used($name)]} continue
+    incr unused
+    set group $group_of($name)
+    set cell  $cell_of($name)
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            incr inputs
+            if {$net eq "NULL"} {
+                lappend tie_errors "$name/$pin open"
+                continue
+            }
+            if {[info exists clock_net([$net getName])]} {
+                lappend tree_errors "$name/$pin on [$net getName]"
+            }
+            set level {}
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set tie [$driver getInst]
+                if {![string match spare_${group}_tie* [$tie getName]]} continue
+                switch [[$tie getMaster] getName] {
+                    sg13g2_tiehi { set level high }
+                    sg13g2_tielo { set level low }
+                }
+            }
+            if {$level eq ""} {
+                lappend tie_errors "$name/$pin on [$net getName]"
+            } elseif {$level ne $spare_level($cell)} {
+                lappend tie_errors "$name/$pin tied $level"
+            }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+            set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            if {$spare_kind($cell) ne "tie"} {
+                if {$loads} {
+                    lappend output_errors "$name/$pin drives [$net getName]"
+                }
+                continue
+            }
+
+            # tie cells feed their own group only, 8 loads at most
+            set outsiders 0
+            foreach load [$net getITerms] {
+                if {[$load getInst] ne $inst && ![string match spare_${group}_* [[$load getInst] getName]]} {
+                    incr outsiders
+                }
+            }
+            if {$outsiders || [llength [$net getBTerms]]} {
+                lappend tie_errors "$name drives [$net getName] beyond its group"
+            } elseif {$loads > 8} {
+                lappend tie_errors "$name drives $loads loads"
+            }
+        }
+    }
+}
+verdict [expr {![llength $tie_errors]}] "spare ties" \
+    [expr {[llength $tie_errors] ? "unused spares off their ties: [join [lrange $tie_errors 0 4] {; }] ([llength $tie_errors] in all)" :
+           "$inputs inputs of $unused unused spares on their group's tie nets"}]
+verdict [expr {![llength $output_errors]}] "spare outputs" \
+    [expr {[llength $output_errors] ? "unused spare outputs in use: [join [lrange $output_errors 0 4] {; }] ([llength $output_errors] in all)" :
+           "every output of the $unused unused spares open"}]
+
+set chain_spares {}
+foreach name $chained_spares {
+    if {![info exists used($name)]} {
+        lappend chain_spares $name
+    }
+}
+verdict [expr {![llength $chain_spares]}] "spare chains" \
+    [expr {[llength $chain_spares] ? "unused spare flops on a chain: [join [lrange $chain_spares 0 4] {, }] ([llength $chain_spares] in all)" :
+           "no unused spare flop on a chain, [llength $chained_spares] used ones on chains"}]
+verdict [expr {![llength $tree_errors]}] "spare clock trees" \
+    [expr {[llength $tree_errors] ? "unused spare inputs on clock nets: [join [lrange $tree_errors 0 4] {; }] ([llength $tree_errors] in all)" :
+           "no input of an unused spare on any of [array size clock_net] clock nets"}]
+
+# ==================================================================
 # Verdict
 # ==================================================================
 
-puts "check_floorplan: $passed of [expr {$passed + $failed}] targets met"
-exit [expr {$failed ? 1 : 0}]
+finish

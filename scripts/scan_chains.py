@@ -165,7 +165,8 @@ def main():
               f"  {'inverting' if inverted else 'true'}")
         arguments.append(f"+length{chain}={len(flops)}")
 
-    scan_flops = {name for name, master in masters.items() if is_scan_flop(master)}
+    # Spare flops stay off the chains until an ECO uses them.
+    scan_flops = {name for name, master in masters.items() if is_scan_flop(master) and not name.startswith("spare_")}
     missing = scan_flops - on_chain
     if missing:
         print(f"FAIL  scan flops off every chain: {len(missing)}, e.g. {sorted(missing)[0]}")
