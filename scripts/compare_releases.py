@@ -3,6 +3,7 @@
 # compare_releases.py  Abstract and pins of two releases compared
 # ------------------------------------------------------------------
 
+import os
 import sys
 
 
@@ -27,6 +28,12 @@ def def_section(path, start, end):
     return lines
 
 
+def sram_lines(path):
+    """Placement of every SRAM in the COMPONENTS section."""
+    return sorted(line for line in def_section(path, "COMPONENTS", "END COMPONENTS")
+                  if "RM_IHPSG13_1P_512x64_c2_bm_bist" in line)
+
+
 def first_difference(old, new):
     for number, (a, b) in enumerate(zip(old, new), 1):
         if a != b:
@@ -35,10 +42,15 @@ def first_difference(old, new):
 
 
 def main():
-    if len(sys.argv) != 5:
-        print("FAIL  release views: usage compare_releases.py OLD.lef NEW.lef OLD.def NEW.def")
+    arguments = sys.argv[1:]
+    pairs = []
+    while len(arguments) > 4 and arguments[-3] == "--same":
+        pairs.insert(0, (arguments[-2], arguments[-1]))
+        arguments = arguments[:-3]
+    if len(arguments) != 4:
+        print("FAIL  release views: usage compare_releases.py OLD.lef NEW.lef OLD.def NEW.def [--same OLD NEW ...]")
         return 2
-    old_lef, new_lef, old_def, new_def = sys.argv[1:]
+    old_lef, new_lef, old_def, new_def = arguments
     failed = False
 
     # Abstract
@@ -67,9 +79,42 @@ def main():
         else:
             print(f"INFO  {label}: {len(old)} DEF lines equal")
 
+    # SRAM places and orientations, and the supply grid
+    old, new = sram_lines(old_def), sram_lines(new_def)
+    if len(old) != 8 or old != new:
+        print(f"FAIL  release views: SRAM places differ ({len(old)} and {len(new)} SRAMs)")
+        failed = True
+    else:
+        print(f"INFO  SRAMs: {len(old)} places and orientations equal")
+    old, new = def_section(old_def, "SPECIALNETS", "END SPECIALNETS"), def_section(new_def, "SPECIALNETS", "END SPECIALNETS")
+    if not old or not new:
+        print("FAIL  release views: no supply grid in one of the DEFs")
+        failed = True
+    elif old != new:
+        number, a, b = first_difference(old, new)
+        print(f"FAIL  release views: supply grids differ from line {number}: '{a[:80]}' against '{b[:80]}'")
+        failed = True
+    else:
+        print(f"INFO  supply grid: {len(old)} DEF lines equal")
+
+    # Constraints and pin order as handed off
+    for old_file, new_file in pairs:
+        name = os.path.basename(new_file)
+        try:
+            old, new = lef_lines(old_file), lef_lines(new_file)
+        except OSError as error:
+            print(f"FAIL  release views: {error}")
+            failed = True
+            continue
+        if not old or old != new:
+            print(f"FAIL  release views: {name} differs or is empty")
+            failed = True
+        else:
+            print(f"INFO  {name}: {len(old)} lines equal")
+
     if failed:
         return 1
-    print("PASS  release views: abstract, outline and pins of both releases equal")
+    print("PASS  release views: abstract, outline, pins, SRAM places, supply grid and handed-off files of both releases equal")
     return 0
 
 
