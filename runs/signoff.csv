@@ -26,6 +26,43 @@ fsw,setup_slack_ns,1.44484
 fsw,synth_cells,52990
 fsw,timed_endpoints,69150
 fsw,wire_length_um,6.23463e+06
+fsw2,bench_answers_to_up_pairs,0
+fsw2,bench_backpressure_other_vc_frames_per_us,1.6
+fsw2,bench_far_realign_cycles,742.5
+fsw2,bench_frame_cycles,58.97
+fsw2,bench_healthy_gap_cycles,256.7
+fsw2,bench_idle_link_a_in_cycles,58.97
+fsw2,bench_idle_link_local_frames_per_us,1.65
+fsw2,bench_ingress_down_link_b_out_share,0.97
+fsw2,bench_ingress_no_credit_link_b_out_share,0.44
+fsw2,bench_ingress_silent_a_link_b_out_share,1.1
+fsw2,bench_ingress_silent_b_link_a_out_share,1.04
+fsw2,bench_local_egress_frames_per_us,2.53
+fsw2,bench_local_egress_words_per_cycle_vc0,0.78
+fsw2,bench_local_egress_words_per_cycle_vc1,0.75
+fsw2,bench_old_far_end_realign_cycles,1024
+fsw2,bench_realign_cycles,797.68
+fsw2,bench_realign_to_far_end_cycles,1440.85
+fsw2,bench_realign_to_switch_cycles,766.64
+fsw2,bench_reinit_to_far_end_cycles,764.33
+fsw2,bench_reinit_to_switch_cycles,781.27
+fsw2,bench_silent_detect_bound_cycles,1024.5
+fsw2,bench_silent_detect_cycles,1024
+fsw2,bench_single_vc_share_of_line,0.59
+fsw2,bench_tx_rule_violations,0
+fsw2,cell_area_um2,1.31497e+06
+fsw2,core_area_um2,4.22335e+06
+fsw2,die_area_um2,4.32843e+06
+fsw2,excepted_endpoints,780
+fsw2,exceptions,22
+fsw2,hold_slack_ns,0.04149
+fsw2,max_delays_ns,6
+fsw2,period_ns,8.695
+fsw2,power_mw,100.138
+fsw2,setup_slack_ns,1.36562
+fsw2,synth_cells,53214
+fsw2,timed_endpoints,69462
+fsw2,wire_length_um,6.18264e+06
 fsw_eco1,bench_backpressure_other_vc_frames_per_us,1.6
 fsw_eco1,bench_frame_cycles,58.99
 fsw_eco1,bench_healthy_gap_cycles,256.7
