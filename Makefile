@@ -372,13 +372,20 @@ r2-spare-checks:
 	@test -s $(R2_FLOW_DIR)/final.def || { echo "FAIL  release 2.0 spare checks: no layout, run make r2-gds"; exit 1; }
 	@$(MAKE) --no-print-directory -k $(R2_BUILD) CHECK_SPARES=1 spare-table test-spare-check
 
+# The layout tool times the a22oi_1 on the path from loc_in_valid 29 ps
+# faster than OpenSTA does on the same parasitics, so the model's hold
+# arc of that port stands up to 27 ps above the routed figure, on the
+# safe side (doc/handoff.rst, section 9).
+R2_PESSIMISTIC := loc_in_valid:hold:0.030
+
 r2-handoff:
 	@test -s $(R2_FLOW_DIR)/final.def || { echo "FAIL  release 2.0 handoff: no layout, run make r2-gds"; exit 1; }
 	@$(MAKE) --no-print-directory $(R2_BUILD) spare-table
-	@$(MAKE) --no-print-directory $(R2_BUILD) HANDOFF_EXTRA='$(R2_DIR)/report/spare_table.csv' handoff
+	@$(MAKE) --no-print-directory $(R2_BUILD) HANDOFF_EXTRA='$(R2_DIR)/report/spare_table.csv' \
+	    HANDOFF_PESSIMISTIC='$(R2_PESSIMISTIC)' handoff
 
 r2-compare-releases:
-	@$(MAKE) --no-print-directory compare-releases RELEASE_DIR=$(R2_DIR)
+	@$(MAKE) --no-print-directory compare-releases RELEASE_DIR=$(R2_DIR) RELEASE_OPTIONS=--new-layout
 
 # Port timing of release 2.0 against release 1.2, from the hand-off work
 # folders of both. A figure file with a line it cannot read must fail.
@@ -849,6 +856,9 @@ HANDOFF_SCALES  := slow_1p08V_125C:1.12 typ_1p20V_25C:1.00 fast_1p32V_m40C:0.88
 # layout tool does not. At the slow corner that moves a figure by up to
 # 9.4 ps at a clock mux and 8 ps in a data path (run 08), so 15 ps.
 HANDOFF_TOLERANCE := 0.015
+
+# Figures listed as PORT:FIGURE:NS may lie up to NS on the safe side.
+HANDOFF_PESSIMISTIC ?=
 HANDOFF_LOAD      := $(shell awk '$$1 == "set_load" { print $$2 }' constraints/func.sdc)
 
 .PHONY: handoff check-handoff port-timing compare-handoff test-handoff
@@ -957,6 +967,7 @@ compare-handoff:
 	for model in $(HANDOFF_MODELS); do \
 	    timeout 300 python3 scripts/compare_port_timing.py $(HANDOFF_PORTS)/$$model.txt $(HANDOFF_DIR)/fsw_$$model.lib \
 	        --load $(HANDOFF_LOAD) --tolerance $(HANDOFF_TOLERANCE) --table $(HANDOFF_WORK)/ports_$$model.txt \
+	        $(foreach item,$(HANDOFF_PESSIMISTIC),--pessimistic $(item)) \
 	        > $(HANDOFF_WORK)/compare_$$model.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL)' $(HANDOFF_WORK)/compare_$$model.log | head -5; \
 	    grep -q '^PASS' $(HANDOFF_WORK)/compare_$$model.log || status=1; \
@@ -965,6 +976,7 @@ compare-handoff:
 	echo "PASS  handoff port timing: $(words $(HANDOFF_MODELS)) models within $(HANDOFF_TOLERANCE) ns"
 
 # The hand-off checks must reject a slow model whose cell lost its name,
+# a slow SPEF without the net of one cell output,
 # an abstract with TopMetal1 obstructed and two pins exchanged, and a
 # Gray-bus report with a missed bus, and the comparison a slow model as
 # the writer left it, without the derates on its output and insertion arcs,
@@ -978,6 +990,11 @@ test-handoff:
 	@$(MAKE) --no-print-directory HANDOFF_DIR=$(BUILD)/handoff_renamed HANDOFF_WORK=$(BUILD)/handoff_renamed_work \
 	    check-handoff > $(BUILD)/handoff_renamed.txt 2>&1; \
 	status=$$?; $(call caught,test-handoff,$(BUILD)/handoff_renamed.txt,^FAIL  handoff fsw_func_slow_1p08V_125C.lib: no cell fsw)
+	python3 tests/cases/dropped_net.py $(HANDOFF_DIR) $(BUILD)/handoff_dropped
+	@mkdir -p $(BUILD)/handoff_dropped_work
+	@$(MAKE) --no-print-directory HANDOFF_DIR=$(BUILD)/handoff_dropped HANDOFF_WORK=$(BUILD)/handoff_dropped_work \
+	    check-handoff-timing > $(BUILD)/handoff_dropped.txt 2>&1; \
+	status=$$?; $(call caught,test-handoff,$(BUILD)/handoff_dropped.txt,^FAIL  handoff fsw_slow_1p08V_125C.spef: 1 drivers unannotated)
 	python3 tests/cases/swapped_pins.py $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/handoff_swapped
 	@mkdir -p $(BUILD)/handoff_swapped_work
 	@$(MAKE) --no-print-directory -k HANDOFF_DIR=$(BUILD)/handoff_swapped HANDOFF_WORK=$(BUILD)/handoff_swapped_work \
@@ -1034,8 +1051,10 @@ RELEASE_FILES = func.sdc shift.sdc pins.tcl pins.txt
 RELEASE_VIEWS = $(BUILD)/handoff/fsw.lef $(RELEASE_DIR)/handoff/fsw.lef $(FLOW_DIR)/final.def $(RELEASE_DIR)/flow/final.def \
                 $(foreach file,$(RELEASE_FILES),--same $(BUILD)/handoff/$(file) $(RELEASE_DIR)/handoff/$(file))
 
+RELEASE_OPTIONS ?=
+
 compare-releases:
-	@python3 scripts/compare_releases.py $(RELEASE_VIEWS) > $(RELEASE_DIR)/compare_releases.txt 2>&1; \
+	@python3 scripts/compare_releases.py $(RELEASE_OPTIONS) $(RELEASE_VIEWS) > $(RELEASE_DIR)/compare_releases.txt 2>&1; \
 	status=$$?; $(call verdict,$(RELEASE_DIR)/compare_releases.txt,release views)
 
 # The comparison must reject the abstract with two pins exchanged that

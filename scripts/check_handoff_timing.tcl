@@ -35,14 +35,40 @@ foreach corner $corners {
         fail "$name: $message"
         continue
     }
-    with_output_to_variable text [list report_parasitic_annotation -name $corner]
-    if {![regexp {Found (\d+) unannotated drivers} $text -> missing]
+    with_output_to_variable text [list report_parasitic_annotation -name $corner -report_unannotated]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> listed]
         || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
         fail "$name: no annotation report"
+        continue
+    }
+
+    # An output left open, as on an unused spare cell, has no wire to annotate.
+    set missing 0
+    set open 0
+    set inside 0
+    foreach line [split $text "\n"] {
+        if {[string match "Found * unannotated drivers*" $line]} {
+            set inside 1
+            continue
+        }
+        if {[string match "Found *" $line]} {
+            set inside 0
+        }
+        set pin_name [string trim $line]
+        if {!$inside || $pin_name eq ""} continue
+        set pin [sta::find_pin $pin_name]
+        if {$pin eq "NULL" || [string first / $pin_name] < 0 || [$pin net] ne "NULL"} {
+            incr missing
+        } else {
+            incr open
+        }
+    }
+    if {$missing + $open != $listed} {
+        fail "$name: $listed unannotated drivers reported, [expr {$missing + $open}] read"
     } elseif {$missing || $partial} {
         fail "$name: $missing drivers unannotated, $partial partly"
     } else {
-        puts "INFO  $name: every driver annotated"
+        puts "INFO  $name: every driver annotated, $open open outputs"
     }
 }
 
