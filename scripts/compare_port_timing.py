@@ -234,7 +234,18 @@ def main():
     parser.add_argument("--load", type=float, required=True, help="output load of the SDC in pF")
     parser.add_argument("--tolerance", type=float, required=True, help="largest difference in ns")
     parser.add_argument("--table", help="file for the rows of the group table")
+    parser.add_argument("--pessimistic", action="append", default=[], metavar="PORT:FIGURE:NS",
+                        help="a figure whose model may lie up to NS on the safe side of the netlist")
     options = parser.parse_args()
+
+    allowed = {}
+    for item in options.pessimistic:
+        try:
+            port, figure, limit = item.split(":")
+            allowed[(port, figure)] = float(limit)
+        except ValueError:
+            print(f"FAIL  port timing: unreadable --pessimistic {item}")
+            return 1
 
     name = options.model.rsplit("/", 1)[-1]
     try:
@@ -247,6 +258,7 @@ def main():
         return 1
 
     problems = []
+    notes = []
     rows = {}
     for key, value in sorted(routed.items()):
         port, clock, figure = key
@@ -267,9 +279,20 @@ def main():
         if abs(difference) > abs(row["apart"]):
             row["apart"] = difference
             row["worst"] = port
-        if abs(difference) > options.tolerance:
+        # A model arc of a listed figure may stand further on the safe
+        # side: higher for a requirement or a late figure, lower for an
+        # early one.
+        safe = -difference if figure in ("output_min", "clock_tree_min") else difference
+        if (port, figure) in allowed and options.tolerance < safe <= allowed[(port, figure)]:
+            notes.append(f"{port} {figure} against {clock}: model {model[key]:.3f} ns, netlist {value:.3f} ns, "
+                         f"{difference:+.3f} apart on the safe side, within the {allowed[(port, figure)]:.3f} ns listed")
+        elif abs(difference) > options.tolerance:
             problems.append(f"{port} {figure} against {clock}: model {model[key]:.3f} ns, "
                             f"netlist {value:.3f} ns, {difference:+.3f} apart")
+
+    for port, figure in sorted(allowed):
+        if not any(key[0] == port and key[2] == figure for key in routed):
+            problems.append(f"{port} {figure}: listed as pessimistic, no such figure in the netlist")
 
     # An arc without a routed path would time something that the block
     # does not have. Reset arcs are left to the group table below.
@@ -295,6 +318,8 @@ def main():
         with open(options.table, "w") as handle:
             handle.write(header + "\n" + "\n".join(lines) + "\n")
 
+    for note in notes:
+        print(f"INFO  {name}: {note}")
     for problem in problems[:40]:
         print(f"FAIL  port timing {name}: {problem}")
     if len(problems) > 40:

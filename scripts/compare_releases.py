@@ -28,6 +28,22 @@ def def_section(path, start, end):
     return lines
 
 
+def antenna_changes(old, new):
+    """Pins whose antenna lines differ between two abstracts."""
+    def by_pin(lines):
+        figures, pin = {}, None
+        for line in lines:
+            if line.startswith("  PIN "):
+                pin = line.split()[1]
+            elif line.startswith("  END ") and pin and line.split()[1] == pin:
+                pin = None
+            elif pin and line.lstrip().startswith("ANTENNA"):
+                figures.setdefault(pin, []).append(line.strip())
+        return figures
+    old_figures, new_figures = by_pin(old), by_pin(new)
+    return sum(1 for pin in set(old_figures) | set(new_figures) if old_figures.get(pin) != new_figures.get(pin))
+
+
 def sram_lines(path):
     """Placement of every SRAM in the COMPONENTS section."""
     return sorted(line for line in def_section(path, "COMPONENTS", "END COMPONENTS")
@@ -43,19 +59,28 @@ def first_difference(old, new):
 
 def main():
     arguments = sys.argv[1:]
+    new_layout = bool(arguments) and arguments[0] == "--new-layout"
+    if new_layout:
+        arguments = arguments[1:]
     pairs = []
     while len(arguments) > 4 and arguments[-3] == "--same":
         pairs.insert(0, (arguments[-2], arguments[-1]))
         arguments = arguments[:-3]
     if len(arguments) != 4:
-        print("FAIL  release views: usage compare_releases.py OLD.lef NEW.lef OLD.def NEW.def [--same OLD NEW ...]")
+        print("FAIL  release views: usage compare_releases.py [--new-layout] OLD.lef NEW.lef OLD.def NEW.def [--same OLD NEW ...]")
         return 2
     old_lef, new_lef, old_def, new_def = arguments
     failed = False
 
-    # Abstract
+    # Abstract. A layout made anew has other nets behind its pins, so
+    # their antenna figures are its own and are left out of the match.
     old, new = lef_lines(old_lef), lef_lines(new_lef)
     pins = sum(1 for line in old if line.startswith("  PIN "))
+    if new_layout:
+        changed = antenna_changes(old, new)
+        old = [line for line in old if not line.lstrip().startswith("ANTENNA")]
+        new = [line for line in new if not line.lstrip().startswith("ANTENNA")]
+        print(f"INFO  fsw.lef: antenna figures of {changed} of {pins} pins differ, as the new layout's nets behind them")
     if not old or not new or pins == 0:
         print(f"FAIL  release views: fsw.lef empty or without pins ({len(old)} and {len(new)} lines)")
         failed = True
@@ -114,7 +139,8 @@ def main():
 
     if failed:
         return 1
-    print("PASS  release views: abstract, outline, pins, SRAM places, supply grid and handed-off files of both releases equal")
+    abstract = "abstract (pin antenna figures aside)" if new_layout else "abstract"
+    print(f"PASS  release views: {abstract}, outline, pins, SRAM places, supply grid and handed-off files of both releases equal")
     return 0
 
 
