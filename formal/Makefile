@@ -20,6 +20,9 @@ RUNS_FIX     := s/FIX_RUNS     : false/FIX_RUNS     : true/
 NO_FAULTS    := s/MAX_FAULTS   : 1/MAX_FAULTS   : 0/
 NO_EVENTS    := s/MAX_EVENTS   : 1/MAX_EVENTS   : 0/
 NO_RESETS    := s/MAX_RESETS   : 1/MAX_RESETS   : 0/
+NO_LOSSES    := s/LOSSES       : true/LOSSES       : false/
+NO_RESET_A   := s/RESET_A      : true/RESET_A      : false/
+NO_RESET_B   := s/RESET_B      : true/RESET_B      : false/
 NO_REVERSE   := s/REVERSE      : true/REVERSE      : false/
 TWO_FRAMES   := s/NF           : 3/NF           : 2/
 NO_LIVENESS  := /^liveness/,$$d
@@ -45,35 +48,79 @@ SEQUENCE_BUG := s/  b_expected := (b_expected + 1) % M;/  b_expected := b_expect
 
 ECO2_RULES   := '$(ABORT_FIX)' '$(RESTART_FIX)' '$(WORDS_FIX)' '$(RUNS_FIX)' '$(NO_FAULTS)' '$(NO_REVERSE)' '$(TWO_FRAMES)'
 
-.PHONY: model link answer pipeline
+# The link event of a run from both ends up: an alignment loss of either
+# end, a core reset of A, or a core reset of B. One run with all three
+# took 308 s, so each has its own run.
+LOSS_ONLY    := '$(NO_RESETS)'
+RESET_A_ONLY := '$(NO_LOSSES)' '$(NO_RESET_B)'
+RESET_B_ONLY := '$(NO_LOSSES)' '$(NO_RESET_A)'
+
+# Each variant is a target of its own, so that make -j runs several at
+# once. The longest runs come first.
+LINK_RUNS     := link_events link_faults link_spec link_abort link_guard \
+                 link_wrap link_wrap_fixed link_early_ack link_credit link_sequence
+ANSWER_RUNS   := answer_realign answer_bringup answer_reset_a answer_reset_b \
+                 answer_none answer_none_reset_a answer_none_reset_b answer_no_guard
+PIPELINE_RUNS := pipe_spec pipe_header pipe_control pipe_fixed pipe_reserve \
+                 pipe_overflow pipe_order
+
+.PHONY: model link answer pipeline $(LINK_RUNS) $(ANSWER_RUNS) $(PIPELINE_RUNS)
 
 model: link answer pipeline
+link: $(LINK_RUNS)
+answer: $(ANSWER_RUNS)
+pipeline: $(PIPELINE_RUNS)
 
-link:
-	$(CHECK) link_protocol.m link_spec "replay without ABORT begins inside a frame" '$(NO_EVENTS)' '$(NO_RESETS)'
-	$(CHECK) link_protocol.m link_abort "receiver inside the sender" '$(ABORT_FIX)' '$(NO_FAULTS)'
-	$(CHECK) link_protocol.m link_guard "receiver inside the sender" '$(ABORT_FIX)' '$(GUARD_FIX)' '$(NO_FAULTS)' '$(NO_REVERSE)' '$(TWO_FRAMES)'
-	$(CHECK) link_protocol.m link_events pass '$(ABORT_FIX)' '$(RESTART_FIX)' '$(WORDS_FIX)' '$(RUNS_FIX)' '$(NO_FAULTS)' '$(NO_REVERSE)' '$(TWO_FRAMES)'
-	$(CHECK) link_protocol.m link_faults pass '$(ABORT_FIX)' '$(RESTART_FIX)' '$(WORDS_FIX)' '$(RUNS_FIX)' '$(NO_EVENTS)' '$(NO_RESETS)' '$(NO_LIVENESS)'
-	$(CHECK) link_protocol.m link_wrap "receiver inside the sender's window" '$(ABORT_FIX)' '$(RESTART_FIX)' '$(RUNS_FIX)' '$(UP_START)' '$(NO_FAULTS)' '$(NO_REVERSE)' '$(TWO_FRAMES)'
-	$(CHECK) link_protocol.m link_wrap_fixed pass '$(ABORT_FIX)' '$(RESTART_FIX)' '$(WORDS_FIX)' '$(RUNS_FIX)' '$(UP_START)' '$(NO_FAULTS)' '$(NO_REVERSE)' '$(TWO_FRAMES)'
-	$(CHECK) link_protocol.m link_early_ack "where a header was expected" '$(ABORT_FIX)' '$(RESTART_FIX)' '$(WORDS_FIX)' '$(RUNS_FIX)' '$(EARLY_ACK)' '$(UP_START)' '$(NO_FAULTS)' '$(NO_REVERSE)' '$(TWO_FRAMES)'
-	$(CHECK) link_protocol.m link_credit "without a promised slot" '$(ABORT_FIX)' '$(RESTART_FIX)' '$(CREDIT_BUG)'
-	$(CHECK) link_protocol.m link_sequence "committed out of order" '$(ABORT_FIX)' '$(RESTART_FIX)' '$(SEQUENCE_BUG)'
+link_spec:
+	$(CHECK) link_protocol.m $@ "replay without ABORT begins inside a frame" '$(NO_EVENTS)' '$(NO_RESETS)'
+link_abort:
+	$(CHECK) link_protocol.m $@ "receiver inside the sender" '$(ABORT_FIX)' '$(NO_FAULTS)'
+link_guard:
+	$(CHECK) link_protocol.m $@ "receiver inside the sender" '$(ABORT_FIX)' '$(GUARD_FIX)' '$(NO_FAULTS)' '$(NO_REVERSE)' '$(TWO_FRAMES)'
+link_events:
+	$(CHECK) link_protocol.m $@ pass '$(ABORT_FIX)' '$(RESTART_FIX)' '$(WORDS_FIX)' '$(RUNS_FIX)' '$(NO_FAULTS)' '$(NO_REVERSE)' '$(TWO_FRAMES)'
+link_faults:
+	$(CHECK) link_protocol.m $@ pass '$(ABORT_FIX)' '$(RESTART_FIX)' '$(WORDS_FIX)' '$(RUNS_FIX)' '$(NO_EVENTS)' '$(NO_RESETS)' '$(NO_LIVENESS)'
+link_wrap:
+	$(CHECK) link_protocol.m $@ "receiver inside the sender's window" '$(ABORT_FIX)' '$(RESTART_FIX)' '$(RUNS_FIX)' '$(UP_START)' '$(NO_FAULTS)' '$(NO_REVERSE)' '$(TWO_FRAMES)'
+link_wrap_fixed:
+	$(CHECK) link_protocol.m $@ pass '$(ABORT_FIX)' '$(RESTART_FIX)' '$(WORDS_FIX)' '$(RUNS_FIX)' '$(UP_START)' '$(NO_FAULTS)' '$(NO_REVERSE)' '$(TWO_FRAMES)'
+link_early_ack:
+	$(CHECK) link_protocol.m $@ "where a header was expected" '$(ABORT_FIX)' '$(RESTART_FIX)' '$(WORDS_FIX)' '$(RUNS_FIX)' '$(EARLY_ACK)' '$(UP_START)' '$(NO_FAULTS)' '$(NO_REVERSE)' '$(TWO_FRAMES)'
+link_credit:
+	$(CHECK) link_protocol.m $@ "without a promised slot" '$(ABORT_FIX)' '$(RESTART_FIX)' '$(CREDIT_BUG)'
+link_sequence:
+	$(CHECK) link_protocol.m $@ "committed out of order" '$(ABORT_FIX)' '$(RESTART_FIX)' '$(SEQUENCE_BUG)'
 
-# The answer runs prove progress over some 6 to 14 million states.
-answer: export MODEL_LIMIT ?= 900
-answer:
-	$(CHECK) link_protocol.m answer_none 'the link up" violated' $(ECO2_RULES) '$(NO_ANSWER)' '$(UP_START)'
-	$(CHECK) link_protocol.m answer_bringup pass $(ECO2_RULES) '$(ANSWER_RULE)' '$(NO_EVENTS)'
-	$(CHECK) link_protocol.m answer_realign pass $(ECO2_RULES) '$(ANSWER_RULE)' '$(UP_START)'
-	$(CHECK) link_protocol.m answer_no_guard "answer to a pair written while the far end was up" $(ECO2_RULES) '$(NO_GUARD)' '$(NO_EVENTS)'
+# Every answer run proves progress over at most 6 million states.
+answer_none:
+	$(CHECK) link_protocol.m $@ 'the link up" violated' $(ECO2_RULES) '$(NO_ANSWER)' '$(UP_START)' $(LOSS_ONLY)
+answer_none_reset_a:
+	$(CHECK) link_protocol.m $@ 'the link up" violated' $(ECO2_RULES) '$(NO_ANSWER)' '$(UP_START)' $(RESET_A_ONLY)
+answer_none_reset_b:
+	$(CHECK) link_protocol.m $@ 'the link up" violated' $(ECO2_RULES) '$(NO_ANSWER)' '$(UP_START)' $(RESET_B_ONLY)
+answer_bringup:
+	$(CHECK) link_protocol.m $@ pass $(ECO2_RULES) '$(ANSWER_RULE)' '$(NO_EVENTS)'
+answer_realign:
+	$(CHECK) link_protocol.m $@ pass $(ECO2_RULES) '$(ANSWER_RULE)' '$(UP_START)' $(LOSS_ONLY)
+answer_reset_a:
+	$(CHECK) link_protocol.m $@ pass $(ECO2_RULES) '$(ANSWER_RULE)' '$(UP_START)' $(RESET_A_ONLY)
+answer_reset_b:
+	$(CHECK) link_protocol.m $@ pass $(ECO2_RULES) '$(ANSWER_RULE)' '$(UP_START)' $(RESET_B_ONLY)
+answer_no_guard:
+	$(CHECK) link_protocol.m $@ "answer to a pair written while the far end was up" $(ECO2_RULES) '$(NO_GUARD)' '$(NO_EVENTS)'
 
-pipeline:
-	$(CHECK) replay_pipeline.m pipe_spec "first replayed word later than the bound"
-	$(CHECK) replay_pipeline.m pipe_header "first replayed word later than the bound" '$(HEADER_FIX)'
-	$(CHECK) replay_pipeline.m pipe_control "first replayed word later than the bound" '$(CONTROL_FIX)'
-	$(CHECK) replay_pipeline.m pipe_fixed pass '$(HEADER_FIX)' '$(CONTROL_FIX)' '$(SLOW_SYNC)'
-	$(CHECK) replay_pipeline.m pipe_reserve "first replayed word later than the bound" '$(HEADER_FIX)' '$(CONTROL_FIX)' '$(RESERVE_ONE)'
-	$(CHECK) replay_pipeline.m pipe_overflow "written while full" '$(HEADER_FIX)' '$(CONTROL_FIX)' '$(FRAME_ANYWAY)'
-	$(CHECK) replay_pipeline.m pipe_order "out of order" '$(HEADER_FIX)' '$(CONTROL_FIX)' '$(SKIP_A_WORD)'
+pipe_spec:
+	$(CHECK) replay_pipeline.m $@ "first replayed word later than the bound"
+pipe_header:
+	$(CHECK) replay_pipeline.m $@ "first replayed word later than the bound" '$(HEADER_FIX)'
+pipe_control:
+	$(CHECK) replay_pipeline.m $@ "first replayed word later than the bound" '$(CONTROL_FIX)'
+pipe_fixed:
+	$(CHECK) replay_pipeline.m $@ pass '$(HEADER_FIX)' '$(CONTROL_FIX)' '$(SLOW_SYNC)'
+pipe_reserve:
+	$(CHECK) replay_pipeline.m $@ "first replayed word later than the bound" '$(HEADER_FIX)' '$(CONTROL_FIX)' '$(RESERVE_ONE)'
+pipe_overflow:
+	$(CHECK) replay_pipeline.m $@ "written while full" '$(HEADER_FIX)' '$(CONTROL_FIX)' '$(FRAME_ANYWAY)'
+pipe_order:
+	$(CHECK) replay_pipeline.m $@ "out of order" '$(HEADER_FIX)' '$(CONTROL_FIX)' '$(SKIP_A_WORD)'

@@ -13,6 +13,12 @@ shift 3
 
 build=${MODEL_BUILD:-../build/model}
 threads=${MODEL_THREADS:-4}
+# A run that must fail stops at the first error that any thread finds, so
+# with more threads it may report another error than the one expected.
+# One thread searches breadth first and always finds the same one.
+if [ "$expect" != pass ]; then
+    threads=1
+fi
 limit=${MODEL_LIMIT:-300}
 mkdir -p "$build"
 
@@ -47,7 +53,7 @@ if [ "$expect" = pass ]; then
     exit 1
 fi
 if grep -q "$expect" "$build/$name.log"; then
-    echo "PASS $name: counterexample found as expected ($expect), $seconds s"
+    echo "PASS $name: counterexample found as expected ($expect), $states states, $seconds s"
     exit 0
 fi
 echo "FAIL $name: expected \"$expect\", see $build/$name.log"

@@ -16,6 +16,9 @@ const
   MAX_FAULTS   : 1;       -- corrupted, lost or dropped words
   MAX_EVENTS   : 1;       -- alignment losses and core resets
   MAX_RESETS   : 1;       -- core resets among the events
+  LOSSES       : true;    -- alignment losses among the events
+  RESET_A      : true;    -- core resets of A among the events
+  RESET_B      : true;    -- core resets of B among the events
   FIX_ABORT    : false;   -- every replay starts with ABORT, INIT ends a frame
   FIX_RESTART  : 0;       -- 1 ignores stale handshake words, 2 also INIT
   FIX_WORDS    : false;   -- restart set in every word after a reset, no ack in it
@@ -1036,7 +1039,7 @@ end;
 -- ==================================================================
 
 rule "A loses alignment"
-  g_events < MAX_EVENTS & a_aligned
+  LOSSES & g_events < MAX_EVENTS & a_aligned
 ==>
 begin
   g_events := g_events + 1;
@@ -1046,7 +1049,7 @@ begin
 end;
 
 rule "B loses alignment"
-  g_events < MAX_EVENTS & b_aligned
+  LOSSES & g_events < MAX_EVENTS & b_aligned
 ==>
 begin
   g_events := g_events + 1;
@@ -1056,7 +1059,7 @@ begin
 end;
 
 rule "A core reset"
-  g_events < MAX_EVENTS & g_resets < MAX_RESETS
+  RESET_A & g_events < MAX_EVENTS & g_resets < MAX_RESETS
 ==>
 begin
   g_events := g_events + 1;
@@ -1087,7 +1090,7 @@ begin
 end;
 
 rule "B core reset"
-  g_events < MAX_EVENTS & g_resets < MAX_RESETS
+  RESET_B & g_events < MAX_EVENTS & g_resets < MAX_RESETS
 ==>
 var low : IdCount;
 begin
