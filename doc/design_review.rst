@@ -344,3 +344,100 @@ The findings are listed below in the same form.
      - The two one-way delays together stay within R, one case nearly all on
        one line and one with none.
      - ``make two-switch`` (624 cycles on one line and one lane word on the other, and one lane word on each)
+
+5 Review of release 2.0
+=======================
+
+Release 2.0 lays the function of release 1.2 out again from synthesis,
+with spare cells for a metal-only ECO (specification section 11.6). Its
+plan was reviewed in the same way before any work, by reading it against
+the requirements, the floorplan, clock-tree, placement and ECO scripts, the
+run records and the sign-off command's notes. No flow was run for the
+review. The findings are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The planned pool of 70 groups, each with 2 flops, one XOR2 and 12
+       other gates, put 2 to 4 groups within 200 um of any point, so 4 to 8
+       flops and 2 to 4 XOR2. ECO 1 added 10 flops to each ``lane_align``
+       and about 9 XOR-type cells for its count alone, so a change of that
+       size would not fit within reach of one link, and one of ECO 2's
+       size not in the whole block. The ECO script copies cones mapped onto
+       the whole library, and most of the library's cell types have no
+       spare.
+     - high
+     - Link groups placed from the cells of each link's lane alignment,
+       transmitter and receiver give each of the six units at least 12
+       flops, 10 XOR or XNOR and 60 other gates within 200 um, and every
+       group gains an XNOR2. A change of ECO 2's size stays a base-layer
+       ECO, and a metal-only ECO maps its patch onto the spare cell types
+       only (specification section 11.6.4).
+     - spare reach of the floorplan and scan check (``make
+       r2-own-checks``, run 20: at least 12 flops, 12 XOR or XNOR and 66
+       other gates at every unit, up to 18, 18 and 99 at ``u_tx_a``), the
+       spare table (``make spare-table``, run 20: the same counts, 1,554
+       spares in 74 groups), and the run record of the first metal-only
+       ECO, which has not been made
+   * - G2
+     - The grid was drawn on the three-band floorplan that was given up
+       before release 1.0. The built floorplan has one logic region between
+       the SRAM strips (core y 211 to 974 um), so 42 of the 70 groups had
+       nowhere to stand, the 28 left in two rows left cells 229 um from a
+       group, and cells in the strip gaps, such as the capture registers
+       and the ``core_clk`` mux, lay 209 um or more from any row.
+     - medium
+     - Three rows of 14 groups over the logic region (254 um pitch, 180 um
+       at most from a group) and one group in each of the ten strip gaps.
+       The planned change to the clock tree was withdrawn, and the tree
+       keeps the structure of specification section 11.5.
+     - spare coverage and places of the floorplan and scan check on the
+       routed layout (run 20: 0 of 64,853 logic cells beyond 200 um, worst
+       179.35 um, 52 grid and gap groups within 25 um of their targets)
+   * - G3
+     - Spare flops marked against every repair before the clock tree stop
+       the tree builder, as the sign-off command's notes record.
+     - medium
+     - The spare gates, diodes, tie cells and tie nets are marked. The
+       spare flops are only held in place (FIRM), with every input tied.
+     - the release 2.0 clock-tree stage on the placement with spares
+       (working build of commit b4f3a1f, 2,352 tree cells), the spare
+       clock trees check (run 20: no input of an unused spare on any of
+       2,409 clock nets), and the sign-off of run 20 (clocks 25 of 25 and
+       slack 36 of 36 items passed)
+   * - G4
+     - The check requires every spare input on a tie net and no spare in a
+       chain or a tree, and make runs the same checks on every ECO layout.
+       A metal-only ECO that uses a spare flop puts its clock on a
+       ``core_clk`` leaf, its reset on the core reset and its scan pins in
+       a chain, and takes its gate inputs off the tie nets, so the check
+       would fail on exactly the cells used.
+     - medium
+     - The tie, output, chain and tree rules apply to unused spares only.
+       An ECO lists the spares that it used in the ``SPARE_USED`` file,
+       which the check and the spare table read, and a used spare keeps
+       its cell type and place, which that ECO's base-layers check holds.
+     - ``make test-spare-check`` on the layout of run 20: a grid group
+       moved by 150 um, a grid group missing, a column of three groups missing (2,071
+       cells out of reach) and an unused spare input on a signal net each
+       fail the check. The check and the spare table read the
+       ``SPARE_USED`` list, which no run has given them yet. No metal-only
+       ECO has been run, so the check has not run on a layout with used
+       spares.
+   * - G5
+     - The release bars need each configuration's record, and a release
+       run cannot write one. Run 18 stopped for this on ``fsw_eco2``, and
+       ``fsw2`` would stop the same way.
+     - low
+     - A whole sign-off of ``fsw2`` with ``--record`` on a working build
+       comes before the first release run.
+     - run 20, the whole sign-off of ``fsw2`` with ``--record`` on the
+       working build of commit b4f3a1f (``SIGNOFF PASS fsw2: 30 passed``, 37 figures
+       recorded), made before the first release run of release 2.0

@@ -473,3 +473,84 @@ Pin order        the same files, and every pin of the routed layout in the
                  same place (``compare_releases.py``)
 Gray-bus report  from the ECO 2 layout, 12 buses, all met
 ===============  ================================================================
+
+9 Release 2.0
+=============
+
+The views of release 2.0 are written by ``make r2-handoff`` into
+``build/release2/handoff`` from the new layout in ``build/release2/flow``,
+with the same commands and checks as those of release 1.0 (sections 1 to
+5). The target first writes the spare table (``make spare-table``), which
+goes out with the views as ``spare_table.csv`` and is listed in the
+checksums. The scan check (``scan_chains.py``) leaves the spare flops out,
+since they stand on no chain. ``make r2-compare-releases`` holds the
+abstract, the outline, the pins, the SRAM places and orientations, the
+supply grid (the DEF's special nets) and the handed-off ``func.sdc``,
+``shift.sdc``, ``pins.tcl`` and ``pins.txt`` to those of release 1.0, and
+``make r2-port-changes`` compares every routed port figure with that of
+release 1.2. ``make signoff`` runs both once the views of every release
+are written. The views are listed below against release 1.0.
+
+===============  ================================================================
+View             Release 2.0 against release 1.0
+===============  ================================================================
+GDS              new: every cell placed again, with 1,554 spare cells in 74
+                 groups, the SRAMs and the grid in the places of release 1.0
+LEF abstract     written again: outline, pins, layers and obstructions equal,
+                 antenna figures of 273 of the 311 pins differ
+Liberty          written again, and every port arc held to the routed timing
+                 of the new layout within 0.015 ns, the listed hold of
+                 ``loc_in_valid`` within 0.030 ns on the safe side. All 3,528 routed port figures differ from
+                 release 1.2, 3,512 by more than 1 ps, by up to 896.1 ps
+                 outside the scan ports, 1,090.9 ps on ``scan_en`` and
+                 716.8 ps on ``scan_out[5]``.
+Netlist          new: 8 chains of 1,605 to 1,607 flops, the spare cells
+                 included with their flops on no chain
+SPEF             extracted from the new layout
+SDC              the same files (``compare_releases.py``)
+Pin order        the same files, and every pin of the routed layout in the
+                 same place (``compare_releases.py``)
+Gray-bus report  from the new layout, 12 buses, all met
+Spare table      new: ``spare_table.csv``, 1,554 spares, none used
+===============  ================================================================
+
+The figures are those of ``make r2-handoff`` on the layout of run 20 (the
+working build of commit b4f3a1f), with ``make r2-compare-releases`` and
+``make r2-port-changes`` run on its views. Every check passed, with the
+three points below.
+
+=======================  ==========================================================
+Check                    Result on the views of release 2.0
+=======================  ==========================================================
+Release comparison       passed with ``--new-layout``: the abstract's outline,
+                         pins, layers and obstructions equal release 1.0's
+                         (2,801 lines), and the antenna figures of 273 of the
+                         311 pins differ, since a new layout has other nets
+                         behind them. The routed pins, SRAM places, supply
+                         grid (73,359 DEF lines), both SDC files and the pin
+                         order are equal.
+SPEF annotation          passed at every corner. The 1,258 open outputs of the
+                         unused spares (17 in each group) have no wire and are
+                         counted apart, and every other driver is annotated.
+                         ``make test-handoff`` shows the check failing on a slow
+                         SPEF without the net of one cell output.
+Port timing comparison   passed, 584 and 592 figures a model within 0.015 ns but
+                         the hold of ``loc_in_valid``, which is listed to stand
+                         up to 0.030 ns on the safe side and stands 15 to 27 ps
+                         above the routed figure at the slow and typical
+                         corners of both modes.
+=======================  ==========================================================
+
+The path of that hold runs from the port's input buffer over a 75 fF net
+through a NAND2 and an a22oi_1 (``_046261_``) to ``u_local.expect_header``.
+Read with the same SPEF, the same SDC and the same Liberty tables, the
+layout tool gives the a22oi_1 arc a derated delay of 0.128 ns and OpenSTA
+0.157 ns, at an input slew of 0.202 ns in both. The model is written by the
+layout tool, so its hold requirement stands up to 27 ps above the routed
+figure of OpenSTA, which sign-off uses. A hold arc above the routed figure
+asks more of the chip than the block needs, so the model errs on the safe
+side. Every other port figure of release 2.0, and every figure of releases
+1.0 to 1.2, lies within the 0.015 ns of section 4.2, and the listed figure
+is still held to that tolerance on the unsafe side. ``make
+test-port-changes`` shows the port timing comparison of two releases
+failing on a figure file with a line cut short.

@@ -478,3 +478,95 @@ IR drop                0.131% VDD, 0.106% VSS (run 17e)
 
 The views of release 1.2 are written by ``make eco2-handoff`` and listed in
 doc/handoff.rst, section 8.
+
+9 Release 2.0
+=============
+
+Release 2.0 is the function of release 1.2 laid out again from synthesis
+for the next tape-out of the chip, with spare cells for a metal-only ECO
+(specification section 11.6). Its sources are those of release 1.2, and its
+synthesized netlist is the same file. A far end sees release 1.2 (section
+8), and no port, register or counter changed.
+
+The chip keeps the block's place and outline. The outline, the pins and
+their order, the SRAM places and orientations, the supply grid and its
+feeds, and the SDC of both modes are those of release 1.0. The LEF abstract
+is written again from the new layout. Its outline, pins, layers and
+obstructions equal release 1.0's, but the antenna figures of 273 of its 311
+pins differ, since they describe the nets behind the pins, which were
+routed anew. The chip's antenna check must therefore read the abstract of
+the release that it places. The release comparison (``make
+r2-compare-releases``) finds the abstract apart from those antenna figures,
+the pins of the routed layout, the SRAM places, the supply grid, both SDC
+files and the pin order equal to release 1.0's. The supply feeds
+generated from the release 2.0 layout equal the committed ones (sign-off
+check ``rebuilt``, run 20), so the TopMetal2 grid of section 2.2 serves
+every release.
+
+Every cell was placed anew, so the GDS, the netlist, the Liberty models and
+the SPEF are new files, and the hand-off adds the spare table
+(``spare_table.csv``), one row for each spare cell with its place, its tie
+nets and whether an ECO used it. The items below differ for chip
+integration.
+
+=====================  ======================================================
+Item                   Release 2.0
+=====================  ======================================================
+Cells                  53,214 synthesized, as in release 1.2, and 66,407
+                       placed, of which 1,554 are spare cells in 74 groups
+                       (2.34%) (run 20)
+Scan chains            8 chains of 1,605 to 1,607 flops, 12,846 scan flops,
+                       1 or 2 lockup latches in each chain as in section
+                       4.2, no spare flop on a chain
+Timing                 setup slack +1.366 ns (+0.785 ns in release 1.2),
+                       hold +0.041 ns (+0.052 ns), at sign-off (run 20)
+Clock trees            ``core_clk`` 1.164 to 1.655 ns with 0.491 ns of
+                       skew, worst lane skew 0.248 ns (``rx_clk0``) and
+                       ``tx_clk`` skew 0.038 ns at the slow corner (``make
+                       clock-tree``, layout of run 20)
+Clock balance          mean arrival of ``core_clk`` at the registers 1.590,
+                       1.017 and 0.696 ns at the slow, typical and fast
+                       corners (run 20), which the chip's tree must use in
+                       place of the figures of section 3.2
+Liberty and SPEF       written again from the new layout
+Port timing            all 3,528 port timing figures differ from release
+                       1.2, 3,512 by more than 1 ps, by up to 896.1 ps in
+                       functional mode (``loc_out_data[25]``, late output,
+                       slow corner), 1,090.9 ps in shift mode (``scan_en``
+                       setup) and 716.8 ps on the scan outputs
+                       (``scan_out[5]``) (``make r2-port-changes``, layout
+                       of run 20)
+Port slack             smallest functional port slack 0.120 ns (local port
+                       input hold, fast corner), against 0.172 ns in
+                       release 1.2
+Power                  100.1 mW on the workload (run 20)
+IR drop                0.111% VDD, 0.108% VSS (run 20)
+=====================  ======================================================
+
+The insertion delay of each clock changed with the new tree. The Liberty
+models of release 2.0 carry the figures below as ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs (``make r2-handoff``, on the layout of run
+20), in the form of section 3.2.
+
+==========  ==============  ==============  ==============
+Clock       Slow (ns)       Typical (ns)    Fast (ns)
+==========  ==============  ==============  ==============
+core_clk    1.105 to 1.783  0.713 to 1.143  0.486 to 0.777
+rx_clk0..3  0.621 to 1.988  0.389 to 1.259  0.259 to 0.838
+tx_clk      0.892 to 1.121  0.580 to 0.746  0.406 to 0.527
+scan_clk    2.316 to 3.285  1.461 to 2.067  0.980 to 1.372
+==========  ==============  ==============  ==============
+
+The spares take 2.34% of the placed cells, against the 1.7% first
+estimated, because every group needs five tie cells for the kit's fanout
+limit of 8 and the link logic needed 22 link groups (specification section
+11.6). A later fix that fits the spares changes the block's metal layers
+only. Such an ECO can take a change of ECO 1's size in each link (a 10-bit
+count with its clear and compare, 10 flops and about 9 XOR-type cells in
+each lane alignment), but not one of ECO 2's size, which stays a
+base-layer ECO with a new GDS of every layer. A metal-only ECO keeps the
+outline, the pins and the place of every cell, and the spare table then
+marks the spares that it used.
+
+The views of release 2.0 are written by ``make r2-handoff`` and listed in
+section 9 of Funafuti-FSW: hand-off views.

@@ -97,8 +97,96 @@ removed gates excepted (runs/14_release_1_2.rst). The abstract, the pin
 order and the SDC are the same files in all three releases
 (doc/integration.rst, section 8).
 
-4 Closed items
+4 Release 2.0
+=============
+
+Release 2.0 is the function of release 1.2, laid out again from synthesis
+for the next tape-out of the chip, which takes new base layers. Its layout
+carries spare cells, so that a later fix can change metal masks only
+(specification section 11.6). ``make r2-gds`` copies release 1.0's
+``rtl/`` into ``build/release2/src`` and applies both ECO patches, and the
+synthesized netlist of that copy is byte for byte the netlist of release
+1.2. The copy is laid out with the floorplan, pins, SRAM places, grid and
+constraints of release 1.0. The layout flow adds one stage,
+``flow/spares.tcl``, between placement and the clock tree, and runs on 6
+threads (``R2_THREADS``), so that it can run beside the release 1.x chain
+on 8. The new layout also drops what ECO 2 cost in release 1.2 (4,117 cells
+added, 11,898 nets routed again and 0.66 ns of setup slack).
+
+The spare stage adds 74 groups of 21 cells, 1,554 cells in all. Of these,
+42 stand on a grid of three rows of 14 over the logic region between the
+SRAM strips, 10 in the gaps of the strips, and 22 near the lane alignment,
+transmitter and receiver of each link (10 for link A and 12 for link B),
+placed from the centres of those units' cells after global placement. The
+first estimate had 18 cells in a group, with one tie cell of each level.
+The kit's Liberty limits every net to a fanout of 8, which the sign-off
+electrical check holds, so a group's 36 tied inputs need one tie-high and
+four tie-low cells. The three units of a link lie 214 to 931 um apart in
+this layout, so most link groups serve one unit, and 22 were needed
+instead of about 12. The spares are 2.34% of the 66,407 placed cells
+(run 20), against 1.7% first estimated, and neither the synthesized
+netlist, the ``cells`` limit nor the starting utilization counts them. The
+gates and tie cells are marked against every repair. The flops are only
+held in place, because a marked flop stops the tree builder, and the
+flow's check of unclocked registers leaves their clock pins out.
+
+The sign-off configuration ``signoff/fsw2.toml`` holds the locked limits
+and supply feeds, the release 1.2 design files, the new layout, and the
+goals of releases 1.1 and 1.2 with ``ir_drop_pct`` at most 1.0. It has no
+frozen check, since the layout is new. Run 20, the whole sign-off of
+``fsw2`` with ``--record`` on the working build of commit b4f3a1f, ended
+in ``SIGNOFF PASS fsw2: 30 passed`` and recorded 37 figures for the
+release bars. Its main figures are listed below with those of release 1.2
+(run 17e).
+
+===========================================  ===============  ===============
+Figure                                       Release 1.2      Release 2.0
+===========================================  ===============  ===============
+Setup slack, slow corner                     +0.785 ns        +1.366 ns
+Hold slack, every corner and mode            +0.052 ns        +0.041 ns
+Shift-mode setup slack                       +17.414 ns       +17.081 ns
+Cells, synthesized and placed                53,214, 66,590   53,214, 66,407
+Power on the workload, typical corner        104.4 mW         100.1 mW
+IR drop, VDD and VSS                         0.131%, 0.106%   0.111%, 0.108%
+Clock slew at the registers, typical corner  79.3 ps          64.1 ps
+Cycles a frame, workload                     58.97            58.97
+Realignment with the far end up, R = 690     797.7 cycles     797.7 cycles
+===========================================  ===============  ===============
+
+Setup slack came back to within 79 ps of release 1.0's +1.445 ns (run 10).
+In both layouts the worst path is an SRAM read, from ``A_DOUT`` to the read
+register that stands in the pin row, whose slack follows how far the
+SRAM's clock leads that register's (specification section 11.5). The
+clock-tree stage of release 2.0 clocks queue A bank 1 only 0.12 ns ahead of
+its read registers (1.38 against 1.50 ns) and queue B bank 1 0.14 ns,
+against 0.17 ns at release 1.0's worst SRAM, queue B bank 1, and 0.25 to
+0.35 ns at the other six SRAMs of release 2.0, so the read path of queue A
+bank 1 binds at +1.366 ns. Release 1.2 lost 0.66 ns
+to the cells and reroutes of ECO 2, which the new layout does not have.
+
+The project's own checks on the same layout passed. The floorplan and scan
+check met its 26 targets, with every logic cell within 179.35 um of a
+spare group and 12 to 18 flops, 12 to 18 XOR or XNOR and 66 to 99 other
+gates within 200 um of each link unit. The 8 scan chains of 1,605 to
+1,607 flops shifted, no control output was unknown after reset in RTL or
+netlist, the replay loop took at most 8 cycles in 54 replays, the 12 Gray
+buses spread by at most 0.150 ns, and ``core_clk`` reached its registers
+in 1.164 to 1.655 ns with 0.491 ns of skew. ``make test-spare-check``
+showed the spare check failing on each of its four bad inputs. The
+hand-off views of release 2.0 and their checks are described in section 9
+of the hand-off views, and what differs for chip integration in section 9
+of the integration notes. A metal-only ECO on this layout can take a change
+of ECO 1's size in each link, and a change of ECO 2's size stays a
+base-layer ECO. No release run of release 2.0 has been made yet.
+
+5 Closed items
 ==============
+
+Closed in release 2.0, before its first release run: the setup slack that
+ECO 2 cost (+1.366 ns against +0.785 ns in release 1.2), and the review
+cases G1 to G5 of its plan (design review, section 5), each covered by the
+spare check, the spare table or run 20, except the parts of G1 and G4 that
+need a metal-only ECO.
 
 Closed in release 1.2: a link that is up answers a far end that is down
 (ECO 2), with the review cases F1 to F5 of its plan (doc/design_review.rst,
@@ -122,10 +210,10 @@ every register, capture registers included; bench checks for the mutant
 survivors of run 04 (runs/06_mutants.rst); and the hand-off views with their
 checks.
 
-5 Open items
+6 Open items
 ============
 
-5.1 Release runs 18 and 19
+6.1 Release runs 18 and 19
 --------------------------
 
 A first release run (run 18) was stopped during the sign-off of release
@@ -137,7 +225,7 @@ commit 02f7619). Run 19 rebuilt the three layouts to the routed DEF of runs
 17e are those of the layout that the release run signed off, and its
 figures equal them (runs/14_release_1_2.rst, runs 18 and 19).
 
-5.2 Far ends of releases 1.0 and 1.1
+6.2 Far ends of releases 1.0 and 1.1
 ------------------------------------
 
 Against a far end of release 1.0 or 1.1, which answers nothing, a side of
@@ -151,7 +239,7 @@ and every IDLE word is written twice, two cycles apart, and a replayed
 header read right behind its INIT_ACK is dropped, about one realignment in
 six, which costs a NACK round trip (specification section 3.10).
 
-5.3 Size of the ECOs
+6.3 Size of the ECOs
 --------------------
 
 ECO 2 adds 4,117 cells and removes 2,781 against the plan's estimate of
@@ -171,7 +259,7 @@ copied gates, 56 read only existing registers but were mapped by synthesis
 to gates that release 1.0 does not hold; matching them by function rather
 than by structure was not done (runs/11_eco1_layout.rst).
 
-5.4 Port timing of the hand-off
+6.4 Port timing of the hand-off
 -------------------------------
 
 Of the 3,528 port timing figures of the hand-off, 3,049 differ between
@@ -192,7 +280,7 @@ section 7).
 The hand-off comparison's raised-hold case fails only part of the shifted
 hold figures (doc/handoff.rst, sections 4 and 6).
 
-5.5 Testbenches
+6.5 Testbenches
 ---------------
 
 The two-switch testbench reads internal state that both releases have
@@ -214,7 +302,7 @@ just over 34 and failed, and the testbench of release 1.1 rounds it. The
 release 1.0 testbench keeps the unrounded measure; sign-off runs seed 1,
 and other seeds were not run on it.
 
-5.6 What was not run
+6.6 What was not run
 --------------------
 
 The kit's extra DRC rules and its density rules were not run (``[decks]
@@ -223,7 +311,7 @@ metal fill is drawn. The IR drop assumes the chip's TopMetal2 grid of the
 integration notes; the chip's own share was not computed
 (doc/integration.rst, section 6.1).
 
-5.7 Surviving mutants
+6.7 Surviving mutants
 ---------------------
 
 Five mutants of the sign-off's draw survive in all three releases, each
@@ -236,7 +324,7 @@ decides whether a time-out is counted in the cycle an INIT starts a replay,
 where the specification allows either. The draw on the release 1.2 RTL put
 only two mutants into ECO 2 logic, and no other seed was run.
 
-5.8 Throughput margin
+6.8 Throughput margin
 ---------------------
 
 The throughput margin is 0.01 cycle in releases 1.0 and 1.1 (58.99 against
@@ -244,7 +332,45 @@ The throughput margin is 0.01 cycle in releases 1.0 and 1.1 (58.99 against
 reads about 0.78 words a cycle while both links write queue L, as the bank
 schedule gives (specification section 6.3).
 
-6 Running
+6.9 Release 2.0
+---------------
+
+No release run of release 2.0 has been made. Run 20 signed off a working
+build with ``--record``, which the release bars need (review case G5), and
+the next ``make release`` is the first to build release 2.0 from a clean
+checkout.
+
+The spares are 2.34% of the placed cells, not the 1.7% first estimated,
+because every group holds five tie cells for the fanout limit of 8 and the
+link logic took 22 link groups instead of about 12. The link units lie 214
+to 931 um apart, so a group near one unit seldom counts for another. At
+four of the six units (``u_align_b``, ``u_tx_b``, ``u_rx_a``, ``u_rx_b``)
+the spares within 200 um hold exactly the 12 flops required, so a fix that
+needs more flops at one of them must reach further.
+
+No metal-only ECO has been run, and no script yet maps a patch onto the
+spare cells. The check has therefore not run on a layout with used spares
+(the second test of review case G4), and neither the check nor the spare
+table has been given a ``SPARE_USED`` list.
+
+The abstract of release 2.0 equals release 1.0's but for the antenna
+figures of 273 of its 311 pins, which describe the nets behind the pins of
+the new layout, so the release comparison leaves them out for a new layout
+(``--new-layout``) and the chip must read them from the release 2.0 LEF.
+The hold arc of ``loc_in_valid`` in the release 2.0 models stands 15 to 27
+ps above the routed figure, on the safe side, because the layout tool,
+which writes the models, times the a22oi_1 on that path 29 ps faster than
+OpenSTA on the same parasitics. The port comparison lists that one figure
+with an allowance of 30 ps on the safe side (hand-off views, section 9).
+
+Every port timing figure of the hand-off differs from release 1.2, by up
+to 896.1 ps in functional mode, and the mean arrival of ``core_clk`` at the
+registers fell from 1.807 ns (release 1.0) to 1.590 ns at the slow corner
+(integration notes, section 9). The chip must take the models and clock
+figures of release 2.0. The hold slack of +0.041 ns (fast corner, a queue
+SRAM's data input) is the smallest of the four releases.
+
+7 Running
 =========
 
 The test command, which CI runs, is ``make ci``. It runs the sign-off
@@ -257,13 +383,19 @@ with scan stitching, the shift-mode timing, the floorplan and scan check
 and its expected failure on a turned SRAM, ``signoff run --early`` on the
 placed DEF, the equivalence proof of the placed netlist against the RTL,
 and the project's own checks that need no clock tree, each with its bad
-input. It ends with a line ``ci: N passed, M failed``; on this machine it
-took 13 minutes 58 seconds on a clean checkout of commit 066a31b, with
-``ci: 3 passed, 0 failed`` (later commits change only the documents).
+input. A fourth step (``ci-release2``) synthesizes release 2.0, places it
+with its spare cells, holds that placement to the floorplan, scan and spare
+check, and runs ``signoff run --early`` on it.
+CI ends with a line ``ci: N passed, M failed``. On this machine it took 13
+minutes 58 seconds on a clean checkout of commit 066a31b, with ``ci: 3
+passed, 0 failed``, before the release 2.0 step was added, and has not
+been timed with it.
 
-``make signoff`` first checks the prerequisites of the README, then
-rebuilds release 1.0 from a clean build to GDS, runs ECO 1 on its routed
-database (``make eco``) and ECO 2 on that of release 1.1 (``make eco2``),
+``make signoff`` first checks the prerequisites of the README and cleans
+the build. It then runs two chains side by side, each with its own log in
+``build/logs``. The release 1.x chain (``signoff-releases-1``) rebuilds
+release 1.0 to GDS, runs ECO 1 on its routed database (``make eco``) and
+ECO 2 on that of release 1.1 (``make eco2``),
 generates the supply feeds of the three layouts again, and runs the
 sign-off command on ``signoff/fsw.toml``, ``signoff/fsw_eco1.toml`` and
 ``signoff/fsw_eco2.toml``. It then runs the project's own checks on the
@@ -274,17 +406,28 @@ input), the hand-off views of the three releases with their checks
 test-compare-releases``, ``make eco2-handoff``), the bad inputs of the
 ECO 2 proof (``make test-eco-proof``, ``make test-eco-rectify``) and the
 two-switch testbench (``make two-switch two-switch-before
-test-two-switch``). ``make release`` does the same with the release bars.
-Run 16, for two releases, took 88 minutes 27 seconds on 8 threads, and run
-19, for three, 2 hours 7 minutes 33 seconds.
+test-two-switch``). The release 2.0 chain (``signoff-release-2``) builds
+release 2.0 to GDS (``make r2-gds``), generates its supply feeds, runs the
+sign-off command on ``signoff/fsw2.toml``, and then its own checks, its
+hand-off views and the spare table and check with their bad inputs
+(``make r2-own-checks r2-handoff r2-spare-checks``). Once both chains have
+ended, the release 2.0 views are compared with release 1.0's and its port
+timing with release 1.2's (``make r2-compare-releases r2-port-changes
+test-port-changes``). ``make release`` does the same with the release
+bars. Run 16, for two releases, took 88 minutes 27 seconds on 8 threads,
+and run 19, for three, 2 hours 7 minutes 33 seconds. No run of the four
+releases has been timed yet.
 
 Other targets: ``make synth floorplan pdn place cts global-route route
 gds``, ``make eco`` and ``make eco2`` (stages rerun only when the content
-of their inputs changes), ``make picture``, ``make pin-table`` (the pin
-table of the integration notes), ``make power-feeds``, ``make model`` (the
-Murphi models, outside CI, needing Debian's ``rumur``).
+of their inputs changes), ``make r2-synth r2-place r2-gds`` (release 2.0,
+``R2_THREADS`` threads), ``make spare-table`` and ``make
+test-spare-check`` (on the layout that ``LAYOUT_DEF`` names), ``make
+picture``, ``make pin-table`` (the pin table of the integration notes),
+``make power-feeds``, ``make model`` (the Murphi models, outside CI,
+needing Debian's ``rumur``).
 
-7 Folders of the repository
+8 Folders of the repository
 ===========================
 
 ==================  ================================================================
@@ -292,12 +435,12 @@ Folder              Contents
 ==================  ================================================================
 rtl/                Verilog, one module per file (release 1.0)
 eco/                patches of ECO 1 (release 1.1) and ECO 2 (release 1.2): RTL,
-                    testbench and reference model
+                    testbench and reference model, both applied for release 2.0
 tb/, model/         self-checking testbench and transaction-level reference model
 formal/             Murphi models of the link protocol and the replay loop
 constraints/        SDC for the modes func and shift, pin order
-flow/               floorplan, grid, scan, placement, clock tree, routing, ECO and
-                    hand-off scripts
+flow/               floorplan, grid, scan, placement, spare cells, clock tree,
+                    routing, ECO and hand-off scripts
 scripts/            own checks, pictures, GDS merge, supply feeds, pin table, CI
                     steps
 signoff/            sign-off configuration, locked limits, generated supply feeds

@@ -1148,8 +1148,22 @@ reset, and from a core reset of both ends, the model shows that an end that
 is down facing one that is up aligns again on answers alone, that no end
 that is up answers a pair that the far end wrote while it was up, so answers
 never draw answers, and that every frame is still delivered exactly once.
-Without the answer, the end that lost alignment never aligns again, and
-without the guard an answer draws an answer.
+Without the answer, the end that lost alignment or was reset never aligns
+again, and without the guard an answer draws an answer.
+
+The run from both ends up (``answer_realign``) first took any one link event
+and ran 308 s over 13.9 million states on 2 threads, past the five-minute
+limit of a model run. It is split by the kind of its event into three runs,
+each on 2 threads: an alignment loss of either end (``answer_realign``, 5.6
+million states, 116 s), a core reset of A (``answer_reset_a``, 4.1 million,
+72 s) and a core reset of B (``answer_reset_b``, 4.3 million, 92 s). A run
+holds one link event, so the three together reach every state of the single
+run, each proves progress within its own kind of event, and none of its
+behaviour is left out. Two link events in one run, such as an alignment loss
+during the realignment after a core reset, were outside the single run as
+well. The variant without the answer fails with the sizes of each of the
+three. Every model run finishes within five minutes, the longest in 122 s
+on 2 threads (``link_events``).
 
 The model leaves out the following:
 
@@ -1268,6 +1282,170 @@ is smaller, and the lane skew bound of 0.5 ns is judged over every register of
 the lane, capture registers included. The clock report (``make clock-tree``)
 lists each lane's capture registers against the others, with the earliest
 and latest of both. Clock figures of the last run are in the README.
+Release 2.0 keeps the outline, SRAM places, pins and grid of sections 11.1
+to 11.4 and this clock structure, and its tree is built on the placement
+with spare cells of section 11.6.
+
+11.6 Spare cells (release 2.0)
+------------------------------
+
+Release 2.0 is the function of release 1.2, laid out again from synthesis
+for the next tape-out of the chip, which takes new base layers. After that
+tape-out a small fix should change metal masks only, so the layout carries
+groups of unused cells that a metal-only ECO can wire into the logic.
+Releases 1.0 to 1.2 have none. The spares are added after global
+placement, so the synthesized netlist, the ``cells`` limit and the starting
+utilization of section 11.1 do not count them.
+
+Every group holds the 21 cells listed below. The name is the last part of
+the instance name, and the last column gives the tie level of the cell's
+inputs.
+
+================  ======================  =====  ===========
+Name              Cell                    Count  Inputs tied
+================  ======================  =====  ===========
+inv0, inv1        sg13g2_inv_1            2      low
+nand0, nand1      sg13g2_nand2_1          2      low
+nor0, nor1        sg13g2_nor2_1           2      high
+aoi               sg13g2_a21oi_1          1      low
+oai               sg13g2_o21ai_1          1      low
+mux               sg13g2_mux2_1           1      low
+xor               sg13g2_xor2_1           1      low
+xnor              sg13g2_xnor2_1          1      low
+buf               sg13g2_buf_4            1      low
+dly               sg13g2_dlygate4sd3_1    1      low
+dff0, dff1        sg13g2_sdfrbp_1         2      low
+diode             sg13g2_antennanp        1      low
+tiehi             sg13g2_tiehi            1      --
+tielo0 to tielo3  sg13g2_tielo            4      --
+================  ======================  =====  ===========
+
+The flops are scan flops with an asynchronous reset. The kit's Liberty
+limits every net to a fanout of 8, which the sign-off electrical check
+holds, so the 36 tied inputs of a group need five tie cells. The four NOR2
+inputs are tied to the tie-high cell and the other 32 inputs to the four
+tie-low cells, eight to each.
+
+11.6.1 Placement
+~~~~~~~~~~~~~~~~
+
+Every placed logic cell must lie within 200 um of a group, centre to
+centre. The groups stand in three kinds of place, which their names give,
+as the table below shows.
+
+================  =========  =====================================================
+Groups            Count      Place
+================  =========  =====================================================
+r0c00 to r2c13    42         Grid of 3 rows and 14 columns over the logic region
+                             between the SRAM halos (core y 211.34 to 974.14 um),
+                             one group at the centre of each grid cell, row 0
+                             south
+gs0 to gs4,       10         One in each gap of the south (gs) and north (gn)
+gn0 to gn4                   strip, west to east with the gaps at the core edges,
+                             at the strip's mid-height
+linka<n>,         as needed  Near the link units, from the centres of their cells
+linkb<n>                     after global placement
+================  =========  =====================================================
+
+A grid cell is 3558.24 / 14 = 254.16 um wide and 762.80 / 3 = 254.27 um
+tall, so its farthest point lies half its diagonal, 179.8 um, from its
+group. That leaves 20 um of the reach for the spread of a group's cells
+and of the logic cell itself. The strip gaps hold the receive capture
+registers, the clock muxes and the local port buffers, which lie over
+200 um from every grid group, so each gap has a group of its own.
+
+A fix in a link lies in its lane alignment (``u_align_a``, ``u_align_b``),
+transmitter (``u_tx_a``, ``u_tx_b``) or receiver (``u_rx_a``, ``u_rx_b``).
+Within 200 um of the centre of the cells of each of these six units there
+must be at least 12 spare flops, 10 XOR or XNOR gates and 60 other gates,
+which a change of ECO 1's size needs (section 11.6.4). Six groups hold 12
+flops, 12 XOR or XNOR and 66 other gates. After global placement the
+layout step therefore adds link groups until every unit has at least six
+group targets within 175 um of its centre, since legalization spreads a
+group's cells by up to about 21 um. A new group stands where it serves
+most of the units still short, at a unit's centre, midway between two or
+at the middle of three. The n-th group of a link is moved from that point
+by the n-th of a fixed list of offsets of up to 135 um, so that the groups
+of a link do not fall on one place. The three units of a link can lie
+several hundred micrometres apart, so most link groups serve one unit, and
+their number follows from the placement.
+
+The cells of a group are set in three short rows round the group's target,
+legalized by detailed placement and then held in place. Fill cells are
+placed after routing, around the spares.
+
+11.6.2 Ties and marks
+~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare is on its group's tie nets, and every output is
+open. The flops have D, SCD, SCE and CLK tied low and RESET_B tied low, so
+they are held in reset, and they stay out of the scan chains and the clock
+trees. The gates, the diode and the tie cells, and the tie nets, are marked
+so that no repair step sizes, buffers, moves or removes them. The flops are
+only held in place (FIRM), because the tree builder stops on a marked
+flop. A spare flop's clock pin has no clock, and the layout flow's check of
+unclocked registers leaves out the clock pins of spare instances by name.
+
+Spare instances are named ``spare_<group>_<name>`` (for example
+``spare_r1c07_nand0``), and the tie nets ``spare_<group>_hi`` and
+``spare_<group>_lo0`` to ``spare_<group>_lo3``. Checks and a later ECO find
+the spares by these names, and the ECO finds its cone by the register names
+of the synthesized netlist, which the flow keeps.
+
+11.6.3 Spare check and table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan and scan check holds the routed layout to the rules below
+(``make r2-own-checks``). An ECO that uses spares lists them in a file,
+one instance a line, which the check reads from ``SPARE_USED``. The rules
+on unused spares leave the listed ones out.
+
+=================  =============================================================
+Check              Rule
+=================  =============================================================
+spare cell types   Every ``spare_`` instance has a name of the group table and
+                   that name's cell.
+spare groups       Every grid and gap group is present with its 21 cells, link
+                   groups are named ``linka<n>`` or ``linkb<n>``, and there is
+                   no other group.
+spare places       The centre of every grid and gap group lies within 25 um of
+                   its target. Legalization moves a centre by a few
+                   micrometres, far below the 254 um pitch.
+spare coverage     Every placed logic cell lies within 200 um of a group
+                   centre. Fill, tap and antenna cells are left out.
+spare reach        Within 200 um of the centre of each link unit's cells stand
+                   at least 12 spare flops, 10 XOR or XNOR and 60 other gates,
+                   used ones included, since the rule holds the pool as
+                   placed.
+spare ties         Every input of an unused spare is on a tie net of its own
+                   group at the level of the group table, and a tie cell
+                   drives cells of its own group only, 8 at most.
+spare outputs      Every output of an unused spare is open.
+spare chains       No unused spare flop is on a scan chain.
+spare clock trees  No input of an unused spare is on a net of a clock tree.
+spare used list    Every name in the ``SPARE_USED`` file is a spare of the
+                   layout.
+=================  =============================================================
+
+A spare that an ECO used keeps its cell type and place. The type, group
+and place rules above still apply to it, and the base-layers check of that
+ECO's sign-off holds it too. ``make spare-table`` writes the spare table,
+one row for each spare with its instance, group, cell, place, orientation,
+input and output nets and whether an ECO used it, and a summary of the
+spares by cell and within 200 um of each link unit. The table goes out
+with the hand-off views and is the list from which an ECO picks its cells.
+
+11.6.4 What a metal-only ECO can take
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only ECO maps its patch onto the cell types of the group table
+only, because the cones that synthesis maps onto the whole library use
+types of which no spare exists. It can take a change of ECO 1's size in
+each link, a 10-bit count with its clear and compare, which needs 10 flops
+and about 9 XOR-type cells in each ``lane_align``. A change of ECO 2's size
+(about 30 flops and over 150 gates across both links, and 3,045 copied
+gates as ECO 2 was made) exceeds the spares within reach and stays a
+base-layer ECO.
 
 12 Verification notes
 =====================

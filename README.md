@@ -9,18 +9,17 @@ A, link B and the local port), each in two 512x64 SRAM banks. It is one flat
 level named `fsw`, with eight SRAMs and `NUM_VC` = 2 virtual channels per
 link.
 
-![Routed layout of release 1.2](doc/layout.png)
+![Routed layout of release 2.0](doc/layout.png)
 
-**Status: signed off, releases 1.0, 1.1 and 1.2.** `make release`, from a
-clean checkout of commit 066a31b (run 19), rebuilt the three layouts and
+**Status: releases 1.0, 1.1 and 1.2 signed off; release 2.0 signed off
+on its working build (run 20, `SIGNOFF PASS fsw2: 30 passed`), its
+release run pending.** `make release`, from a clean checkout of commit
+066a31b (run 19), rebuilt the three layouts of releases 1.0 to 1.2 and
 ended in `SIGNOFF PASS fsw: 31 passed`, `SIGNOFF PASS fsw_eco1: 32 passed`
-and `SIGNOFF PASS fsw_eco2: 32 passed` with the release bars; the own
-checks, hand-off views, ECO 2 proof bad inputs and two-switch testbench
-passed after it, and the run ended with exit 0 after 2 hours 7 minutes 33
-seconds on 8 threads (`runs/14_release_1_2.rst`). Nothing is pending.
-Release 2.0 is being built.
+and `SIGNOFF PASS fsw_eco2: 32 passed` with the release bars
+(`runs/14_release_1_2.rst`).
 
-## Releases (how each was made and what it closed: `doc/releases.rst`, 1 to 4)
+## Releases (how each was made and what it closed: `doc/releases.rst`, 1 to 5)
 
 - **1.0**: the design of commit 5239b4b as run 10 built it, with the fixes for
   review cases C1, C2 and C4 (`doc/design_review.rst`) and the hand-off views
@@ -39,70 +38,89 @@ Release 2.0 is being built.
   (specification sections 3.7 to 3.10). The ECO edits the routed layout of
   release 1.1: 4,117 cells added, 2,781 removed; no port, register or
   counter is added.
-- **2.0**: the release 1.2 function on a new layout with spare cells, in progress.
+- **2.0**: the release 1.2 function laid out again from synthesis for the
+  next tape-out, with the outline, pins, SRAM places, grid, supply feeds and
+  constraints of release 1.0 and 1,554 spare cells in 74 groups for a
+  metal-only ECO (specification section 11.6). The spares are 2.34% of the
+  placed cells, not the 1.7% first estimated, because a group needs five tie
+  cells for the kit's fanout limit of 8 and the link units lie far apart, and
+  neither the synthesized size, the `cells` limit nor the starting
+  utilization counts them. A metal-only ECO can take a change of ECO 1's size
+  in each link, not one of ECO 2's, which stays a base-layer ECO. Setup slack
+  is +1.366 ns against release 1.0's +1.445 ns, both on an SRAM read path.
+  The LEF equals release 1.0's but for its pins' antenna figures, and the
+  Liberty, SPEF and spare table are new (`doc/integration.rst`, section 9).
 
 ## Targets and results
 
 The targets of the requirements and of ECOs 1 and 2, one column per release,
 with the figures of run 16 (commit 1783be2) for 1.0 and 1.1, of run 17e
-(commit 02f7619) for 1.2 and none yet for 2.0: the sign-off command on each
-routed layout (slow corner 1.08 V 125 C with maximum RC, fast corner 1.32 V
--40 C with minimum RC, 5% OCV) and the own checks that `make signoff` runs
-on the same layout after it.
+(commit 02f7619) for 1.2 and of run 20 (working build of commit b4f3a1f)
+for 2.0: the sign-off command on each routed layout (slow corner 1.08 V
+125 C with maximum RC, fast corner 1.32 V -40 C with minimum RC, 5% OCV)
+and the own checks that `make signoff` runs on the same layout after it.
 
 | Target | Limit | 1.0 | 1.1 | 1.2 | 2.0 | Source |
 |---|---|---|---|---|---|---|
-| core_clk setup slack, 115 MHz, 3% uncertainty | >= 0 | +1.445 ns | +1.445 ns | +0.785 ns | -- | sign-off `slack` |
-| Hold slack, 50 ps uncertainty, every corner and mode | >= 0 | +0.045 ns | +0.047 ns | +0.052 ns | -- | sign-off `slack` |
-| Shift-mode setup slack, 25 MHz | >= 0 | +17.426 ns | +17.425 ns | +17.414 ns | -- | sign-off `slack` |
-| core_clk insertion, skew | 2.7, 0.6 ns | 1.893, 0.532 ns | 1.893, 0.532 ns | 1.935, 0.527 ns | -- | `make clock-tree` |
-| Lane clocks insertion, skew over all registers, capture registers included (worst lane) | 2.7, 0.5 ns | 1.609, 0.329 ns | 1.612, 0.330 ns | 1.652, 0.332 ns | -- | `make clock-tree` |
-| tx_clk insertion, skew | 2.7, 0.5 ns | 1.324, 0.036 ns | 1.324, 0.036 ns | 1.328, 0.037 ns | -- | `make clock-tree` |
-| Clock slew at the registers, typical corner | 150 ps | 53.0 ps | 65.8 ps | 79.3 ps | -- | sign-off `clocks` |
-| Gray-bus bit-to-bit spread, launch to first synchronizer (12 buses) | 1.0, 6.0 ns | 0.432, 1.010 ns | 0.432, 1.010 ns | 0.457, 1.010 ns | -- | `make gray-bus` |
-| Replay loop, NACK out of the elastic buffer to first replayed word in the FIFO | 8 cycles | 8 cycles (54 replays) | 8 cycles (54 replays) | 8 cycles (54 replays) | -- | `make replay-loop`, RTL assertion |
-| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2.5% (block's share 1.0%) | 0.132% VDD, 0.106% VSS | 0.131% VDD, 0.106% VSS | 0.131% VDD, 0.106% VSS | -- | sign-off `ir`, goal `ir_drop_pct` |
-| Throughput, each link direction | 59 core cycles a frame | 58.99 | 58.99 | 58.97 | -- | bench `workload`, goal `bench_frame_cycles` |
-| Lane test, +/-100 ppm, 12 words of skew | no frame lost | none lost | none lost | none lost | -- | bench `lane` (two phases) |
-| Silent far end: cycles from the last link word read until the link is down | 1,024 | -- (stays up) | 1,024 (exact) | 1,024 (exact) | -- | bench `handshake`, goal `bench_max_silent_detect_cycles` |
-| Longest gap between link words of a healthy far end, every run | 341 (a third of `ALIGN_WATCH`) | -- | 258.5 cycles | 258.5 cycles | -- | bench, goal `bench_max_healthy_gap_cycles` |
-| Realignment with the far end up, loss to aligned again, R = 690 | R + 212 = 902 cycles | waits for the far end's periodic ALIGN | same | 797.7 cycles | -- | bench `handshake`, goal `bench_max_realign_cycles` |
-| Realignment between two switches, worst of 12 events, line delays 624 and 0 cycles | R + 212 | -- | 10,085 to 13,114 loaded, up to 398,243 idle | 807 and 152 cycles | -- | `make two-switch`, `make two-switch-before` |
-| ALIGN answers to a pair that the far end wrote while up, every run | 0 | -- | -- | 0 | -- | bench, goal `bench_max_answers_to_up_pairs`; `make two-switch` |
-| Transmitter rule violations at the pins (IDLE rule, ALIGN spacing and guard), every run | 0 | -- | 24 to 369 a run | 0 | -- | bench monitor, goal `bench_max_tx_rule_violations` |
-| Cells added by the ECO | twice the synthesized cone | -- | 147 (18 removed, limit 438) | 4,117 (2,781 removed, limit 12,348) | -- | sign-off `frozen`, goal `cells_added` |
-| Die area, outline fixed at RTL freeze | 4,328,500 um2 | 4,328,433 um2 | 4,328,433 um2 | 4,328,433 um2 | -- | goal `die_area_um2` |
-| Starting utilization | 52% | 52.1% | 52.2% | 52.2% | -- | `make utilization` |
-| Cells (planned 32,000): synthesized, placed | -- | 52,990, 65,125 | 53,064, 65,254 | 53,214, 66,590 | -- | sign-off `size`, `placement` |
-| Scan: chains shifted | 8 | 8 (1,599 to 1,600 flops) | 8 (1,599 to 1,609 flops) | 8 (1,599 to 1,623 flops) | -- | `make scan-sim` |
-| Four-state reset: no control output unknown | 0 | 0 (RTL and netlist) | 0 (RTL and netlist) | 0 (RTL and netlist) | -- | `make reset-sim`, `make reset-sim-netlist` |
-| Router DRC, kit DRC (main rules), LVS | 0 | 0, 0, pass | 0, 0, pass | 0, 0, pass | -- | sign-off `routing`, `drc`, `lvs` |
-| SRAM read-data load | 64 fF | 9.7 fF worst (typical corner) | 9.7 fF worst (typical corner) | 9.7 fF worst (typical corner) | -- | sign-off `electrical`, no exemption |
-| Coverage, lines and branches | 90% | 99.6%, 99.3% | 99.6%, 99.3% | 99.8%, 99.5% | -- | sign-off `coverage` |
-| Mutants caught, all modules / control | 85% / 70% | 26 of 30 / 19 of 20 | 26 of 30 / 19 of 20 | 26 of 30 / 19 of 20 | -- | sign-off `mutants` |
-| Power (workload, typical corner) | -- | 103.3 mW | 103.2 mW | 104.4 mW | -- | sign-off `power` |
+| core_clk setup slack, 115 MHz, 3% uncertainty | >= 0 | +1.445 ns | +1.445 ns | +0.785 ns | +1.366 ns | sign-off `slack` |
+| Hold slack, 50 ps uncertainty, every corner and mode | >= 0 | +0.045 ns | +0.047 ns | +0.052 ns | +0.041 ns | sign-off `slack` |
+| Shift-mode setup slack, 25 MHz | >= 0 | +17.426 ns | +17.425 ns | +17.414 ns | +17.081 ns | sign-off `slack` |
+| core_clk insertion, skew | 2.7, 0.6 ns | 1.893, 0.532 ns | 1.893, 0.532 ns | 1.935, 0.527 ns | 1.655, 0.491 ns | `make clock-tree` |
+| Lane clocks insertion, skew over all registers, capture registers included (worst lane) | 2.7, 0.5 ns | 1.609, 0.329 ns | 1.612, 0.330 ns | 1.652, 0.332 ns | 1.879, 0.248 ns | `make clock-tree` |
+| tx_clk insertion, skew | 2.7, 0.5 ns | 1.324, 0.036 ns | 1.324, 0.036 ns | 1.328, 0.037 ns | 0.990, 0.038 ns | `make clock-tree` |
+| Clock slew at the registers, typical corner | 150 ps | 53.0 ps | 65.8 ps | 79.3 ps | 64.1 ps | sign-off `clocks` |
+| Gray-bus bit-to-bit spread, launch to first synchronizer (12 buses) | 1.0, 6.0 ns | 0.432, 1.010 ns | 0.432, 1.010 ns | 0.457, 1.010 ns | 0.150, 0.814 ns | `make gray-bus` |
+| Replay loop, NACK out of the elastic buffer to first replayed word in the FIFO | 8 cycles | 8 cycles (54 replays) | 8 cycles (54 replays) | 8 cycles (54 replays) | 8 cycles (54 replays) | `make replay-loop`, RTL assertion |
+| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2.5% (block's share 1.0%) | 0.132% VDD, 0.106% VSS | 0.131% VDD, 0.106% VSS | 0.131% VDD, 0.106% VSS | 0.111% VDD, 0.108% VSS | sign-off `ir`, goal `ir_drop_pct` |
+| Throughput, each link direction | 59 core cycles a frame | 58.99 | 58.99 | 58.97 | 58.97 | bench `workload`, goal `bench_frame_cycles` |
+| Lane test, +/-100 ppm, 12 words of skew | no frame lost | none lost | none lost | none lost | none lost | bench `lane` (two phases) |
+| Silent far end: cycles from the last link word read until the link is down | 1,024 | -- (stays up) | 1,024 (exact) | 1,024 (exact) | 1,024 (exact) | bench `handshake`, goal `bench_max_silent_detect_cycles` |
+| Longest gap between link words of a healthy far end, every run | 341 (a third of `ALIGN_WATCH`) | -- | 258.5 cycles | 258.5 cycles | 258.5 cycles | bench, goal `bench_max_healthy_gap_cycles` |
+| Realignment with the far end up, loss to aligned again, R = 690 | R + 212 = 902 cycles | waits for the far end's periodic ALIGN | same | 797.7 cycles | 797.7 cycles | bench `handshake`, goal `bench_max_realign_cycles` |
+| Realignment between two switches, worst of 12 events, line delays 624 and 0 cycles | R + 212 | -- | 10,085 to 13,114 loaded, up to 398,243 idle | 807 and 152 cycles | as 1.2 (same RTL) | `make two-switch`, `make two-switch-before` |
+| ALIGN answers to a pair that the far end wrote while up, every run | 0 | -- | -- | 0 | 0 | bench, goal `bench_max_answers_to_up_pairs`; `make two-switch` |
+| Transmitter rule violations at the pins (IDLE rule, ALIGN spacing and guard), every run | 0 | -- | 24 to 369 a run | 0 | 0 | bench monitor, goal `bench_max_tx_rule_violations` |
+| Cells added by the ECO | twice the synthesized cone | -- | 147 (18 removed, limit 438) | 4,117 (2,781 removed, limit 12,348) | -- (new layout) | sign-off `frozen`, goal `cells_added` |
+| Die area, outline fixed at RTL freeze | 4,328,500 um2 | 4,328,433 um2 | 4,328,433 um2 | 4,328,433 um2 | 4,328,433 um2 | goal `die_area_um2` |
+| Starting utilization | 52% | 52.1% | 52.2% | 52.2% | 52.2% | `make utilization` |
+| Cells (planned 32,000): synthesized, placed | -- | 52,990, 65,125 | 53,064, 65,254 | 53,214, 66,590 | 53,214, 66,407 (1,554 spares) | sign-off `size`, `placement` |
+| Spare cells, share of the placed cells | about 1.7% planned | -- | -- | -- | 1,554 in 74 groups, 2.34% | `make spare-table` |
+| Spare reach: farthest logic cell from a group; spares within 200 um of each link unit | 200 um; 12 flops, 10 XOR or XNOR, 60 gates | -- | -- | -- | 179.4 um; at least 12, 12, 66 | `make r2-own-checks` |
+| Scan: chains shifted | 8 | 8 (1,599 to 1,600 flops) | 8 (1,599 to 1,609 flops) | 8 (1,599 to 1,623 flops) | 8 (1,605 to 1,607 flops) | `make scan-sim` |
+| Four-state reset: no control output unknown | 0 | 0 (RTL and netlist) | 0 (RTL and netlist) | 0 (RTL and netlist) | 0 (RTL and netlist) | `make reset-sim`, `make reset-sim-netlist` |
+| Router DRC, kit DRC (main rules), LVS | 0 | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
+| SRAM read-data load | 64 fF | 9.7 fF worst (typical corner) | 9.7 fF worst (typical corner) | 9.7 fF worst (typical corner) | 9.9 fF worst (typical corner) | sign-off `electrical`, no exemption |
+| Coverage, lines and branches | 90% | 99.6%, 99.3% | 99.6%, 99.3% | 99.8%, 99.5% | 99.8%, 99.5% | sign-off `coverage` |
+| Mutants caught, all modules / control | 85% / 70% | 26 of 30 / 19 of 20 | 26 of 30 / 19 of 20 | 26 of 30 / 19 of 20 | 26 of 30 / 19 of 20 | sign-off `mutants` |
+| Power (workload, typical corner) | -- | 103.3 mW | 103.2 mW | 104.4 mW | 100.1 mW | sign-off `power` |
 
 The release 1.1 figures of the two ECO 2 rows come from the same testbenches
 run on the release 1.1 sources (`runs/14_release_1_2.rst`).
 
-## Open (each item in full: `doc/releases.rst`, section 5)
+## Open (each item in full: `doc/releases.rst`, section 6)
 
 - Run 18 was stopped (no `fsw_eco2` record, ECO 2 seeds that changed from
-  run to run); run 19 rebuilt the DEF of runs 16 and 17e (5.1).
+  run to run); run 19 rebuilt the DEF of runs 16 and 17e (6.1).
 - A side that lost alignment against a far end of release 1.0 or 1.1 waits
   up to 399,360 cycles; releases 1.0 and 1.1 keep their doubled ALIGN and
-  IDLE words and dropped header (5.2; `doc/integration.rst`, section 6).
+  IDLE words and dropped header (6.2; `doc/integration.rst`, section 6).
 - ECO 2 adds 4,117 cells (plan: about 30 flops, 150 to 250 gates), ECO 1 147
-  (plan: 60 to 100) (5.3; `runs/14_release_1_2.rst`, `runs/11_eco1_layout.rst`).
+  (plan: 60 to 100) (6.3; `runs/14_release_1_2.rst`, `runs/11_eco1_layout.rst`).
 - Hand-off port timing moved by up to 30.1 ps in 1.1 and 134.7 ps (393 ps
   on `scan_out[1]`) in 1.2; the raised-hold case fails only part of the
-  shifted figures (5.4; `doc/handoff.rst`, sections 4 and 6 to 8).
+  shifted figures (6.4; `doc/handoff.rst`, sections 4 and 6 to 8).
 - Testbench limits: the two-switch bench, the detection bound of 1,024.73
-  cycles, the unrounded ingress pass time of release 1.0 (5.5).
+  cycles, the unrounded ingress pass time of release 1.0 (6.5).
 - Not run: the kit's extra DRC and density rules, metal fill, the chip's
-  share of the IR drop (5.6; `doc/integration.rst`, section 6.1).
-- Five mutants survive in all three releases (5.7; `runs/06_mutants.rst`).
-- Throughput margin: 0.01 cycle in 1.0 and 1.1, 0.03 cycle in 1.2 (5.8).
+  share of the IR drop (6.6; `doc/integration.rst`, section 6.1).
+- Five mutants survive in all three releases (6.7; `runs/06_mutants.rst`).
+- Throughput margin: 0.01 cycle in 1.0 and 1.1, 0.03 cycle in 1.2 and 2.0 (6.8).
+- Release 2.0: spares above the plan's share; four link units with exactly
+  the 12 spare flops required; no metal-only ECO run, so the spare check
+  has not met a layout with used spares; the model's hold arc of
+  `loc_in_valid` up to 27 ps above the routed figure on the safe side,
+  listed with a 30 ps allowance; every port figure moved against 1.2, by up
+  to 896 ps outside the scan ports (6.9; `doc/handoff.rst`, section 9).
 
 ## Running
 
@@ -110,15 +128,19 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the function checks of the three releases, synthesis to placement,
-the early sign-off and the own checks that need no clock tree, and ends in
-`ci: N passed, M failed` (`ci: 3 passed, 0 failed` in 13 minutes 58
-seconds on a clean checkout of commit 066a31b). `make signoff` checks the
-prerequisites, rebuilds release 1.0 to GDS, runs `make eco` and `make
-eco2`, the sign-off command on `signoff/fsw.toml`, `signoff/fsw_eco1.toml`
-and `signoff/fsw_eco2.toml`, then the own checks, hand-off views and
-two-switch testbench of the three releases. `make release` does the same
-with the release bars. Steps and other targets: `doc/releases.rst`, 6.
+It runs the function checks of releases 1.0 to 1.2, synthesis to placement
+of release 1.0, release 2.0 through placement with its spares and their
+check, the early sign-off of both and the own checks that need no clock
+tree, and ends in `ci: N passed, M failed`. `make signoff` checks the
+prerequisites and then runs two chains side by side: release 1.0 to GDS,
+`make eco` and `make eco2` with the sign-off command on
+`signoff/fsw.toml`, `signoff/fsw_eco1.toml` and `signoff/fsw_eco2.toml`,
+and release 2.0 to GDS (`make r2-gds`, 6 threads) with the sign-off
+command on `signoff/fsw2.toml`. Each chain then runs the own checks and
+hand-off views of its releases, and at the end the views of release 2.0
+are compared with those of releases 1.0 and 1.2. `make release` does the
+same with the release bars. Steps and other targets: `doc/releases.rst`,
+7.
 
 Needed on the machine: the `signoff` command, the project's sign-off tool
 (only a run that ends in `SIGNOFF PASS` is signed off), the tools listed in
@@ -127,4 +149,4 @@ Needed on the machine: the `signoff` command, the project's sign-off tool
 (`pip install gdstk`, for the hand-off GDS check) and the IHP SG13G2 PDK in
 `$PDK_ROOT` with OpenROAD flow scripts in `$FLOW_HOME`. Sources are in
 `rtl/` and `eco/`, documents in `doc/`, run records in `runs/`; every
-folder is listed in `doc/releases.rst`, section 7.
+folder is listed in `doc/releases.rst`, section 8.
