@@ -440,4 +440,6 @@ review. The findings are listed below in the same form.
        comes before the first release run.
      - run 20, the whole sign-off of ``fsw2`` with ``--record`` on the
        working build of commit b4f3a1f (``SIGNOFF PASS fsw2: 30 passed``, 37 figures
-       recorded), made before the first release run of release 2.0
+       recorded), made before the first release run of release 2.0; run 21,
+       ``make release`` of commit 9ad18ff, then compared ``fsw2`` with that
+       record (39 of 39 items) and passed

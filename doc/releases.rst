@@ -177,16 +177,20 @@ hand-off views of release 2.0 and their checks are described in section 9
 of the hand-off views, and what differs for chip integration in section 9
 of the integration notes. A metal-only ECO on this layout can take a change
 of ECO 1's size in each link, and a change of ECO 2's size stays a
-base-layer ECO. No release run of release 2.0 has been made yet.
+base-layer ECO. Run 21, ``make release`` from a clean checkout of commit
+9ad18ff, rebuilt the four releases, release 2.0 to the routed DEF of run 20,
+and ended in ``SIGNOFF PASS`` for all four configurations with the release
+bars, ``fsw2`` with 31 passed and its record compared, and exit 0 after 2
+hours 20 minutes 55 seconds (runs/15_release_2_0.rst).
 
 5 Closed items
 ==============
 
-Closed in release 2.0, before its first release run: the setup slack that
-ECO 2 cost (+1.366 ns against +0.785 ns in release 1.2), and the review
-cases G1 to G5 of its plan (design review, section 5), each covered by the
-spare check, the spare table or run 20, except the parts of G1 and G4 that
-need a metal-only ECO.
+Closed in release 2.0 (runs 20 and 21): the setup slack that ECO 2 cost
+(+1.366 ns against +0.785 ns in release 1.2), and the review cases G1 to G5
+of its plan (design review, section 5), each covered by the spare check,
+the spare table, run 20 or run 21, except the parts of G1 and G4 that need
+a metal-only ECO.
 
 Closed in release 1.2: a link that is up answers a far end that is down
 (ECO 2), with the review cases F1 to F5 of its plan (doc/design_review.rst,
@@ -335,10 +339,9 @@ schedule gives (specification section 6.3).
 6.9 Release 2.0
 ---------------
 
-No release run of release 2.0 has been made. Run 20 signed off a working
-build with ``--record``, which the release bars need (review case G5), and
-the next ``make release`` is the first to build release 2.0 from a clean
-checkout.
+Run 20 signed off a working build with ``--record``, which the release
+bars need (review case G5), and run 21 built release 2.0 from a clean
+checkout to the same routed DEF and signed it off with the release bars.
 
 The spares are 2.34% of the placed cells, not the 1.7% first estimated,
 because every group holds five tie cells for the fanout limit of 8 and the
@@ -386,10 +389,11 @@ and the project's own checks that need no clock tree, each with its bad
 input. A fourth step (``ci-release2``) synthesizes release 2.0, places it
 with its spare cells, holds that placement to the floorplan, scan and spare
 check, and runs ``signoff run --early`` on it.
-CI ends with a line ``ci: N passed, M failed``. On this machine it took 13
-minutes 58 seconds on a clean checkout of commit 066a31b, with ``ci: 3
-passed, 0 failed``, before the release 2.0 step was added, and has not
-been timed with it.
+CI ends with a line ``ci: N passed, M failed``. On this machine it took 15
+minutes 2 seconds on a clean checkout of commit 09e9bf4, with ``ci: 4
+passed, 0 failed``, while the release run of the four releases ran beside
+it (the release 2.0 step took 150 s), and 13 minutes 58 seconds on commit
+066a31b before that step was added.
 
 ``make signoff`` first checks the prerequisites of the README and cleans
 the build. It then runs two chains side by side, each with its own log in
@@ -415,8 +419,9 @@ ended, the release 2.0 views are compared with release 1.0's and its port
 timing with release 1.2's (``make r2-compare-releases r2-port-changes
 test-port-changes``). ``make release`` does the same with the release
 bars. Run 16, for two releases, took 88 minutes 27 seconds on 8 threads,
-and run 19, for three, 2 hours 7 minutes 33 seconds. No run of the four
-releases has been timed yet.
+run 19, for three, 2 hours 7 minutes 33 seconds, and run 21, for four with
+release 2.0 on 6 threads beside the others on 8, 2 hours 20 minutes 55
+seconds.
 
 Other targets: ``make synth floorplan pdn place cts global-route route
 gds``, ``make eco`` and ``make eco2`` (stages rerun only when the content

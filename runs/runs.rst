@@ -51,6 +51,8 @@ Run   Change                      Stage reached   WNS      TNS     Hold    Overf
 18    make release, stopped       sign-off fsw    --       --      --      --           --     --          14
 17e   ECO 2, --record             SIGNOFF PASS    +0.785   0       +0.052  --           0      66,590      14
 19    make release, clean         SIGNOFF PASS    +0.785   0       +0.052  --           0      66,590      14
+20    release 2.0, --record       SIGNOFF PASS    +1.366   0       +0.041  0            0      66,407      15
+21    make release, four          SIGNOFF PASS    +1.366   0       +0.041  0            0      66,407      15
 ====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
 
 Run 01 slack is the synthesis estimate with ideal clocks and wires by
@@ -75,4 +77,8 @@ Runs 17 edit the release 1.1 layout of the working build with ECO 2: 17a to
 proved patch and twelve sign-off checks, and 17e, commit 02f7619, with the
 whole sign-off and ``--record``. Run 18, on commit 59ba9b3, was stopped
 during the sign-off of release 1.0, and run 19 is ``make release`` of commit
-066a31b (record 14).
+066a31b (record 14). Run 20 is the whole sign-off of release 2.0, a new
+layout of the release 1.2 function with spare cells, with ``--record`` on
+the working build of commit b4f3a1f, and run 21 is ``make release`` of
+commit 9ad18ff for all four releases (record 15); their figures are those
+of release 2.0.

@@ -11,13 +11,17 @@ link.
 
 ![Routed layout of release 2.0](doc/layout.png)
 
-**Status: releases 1.0, 1.1 and 1.2 signed off; release 2.0 signed off
-on its working build (run 20, `SIGNOFF PASS fsw2: 30 passed`), its
-release run pending.** `make release`, from a clean checkout of commit
-066a31b (run 19), rebuilt the three layouts of releases 1.0 to 1.2 and
-ended in `SIGNOFF PASS fsw: 31 passed`, `SIGNOFF PASS fsw_eco1: 32 passed`
-and `SIGNOFF PASS fsw_eco2: 32 passed` with the release bars
-(`runs/14_release_1_2.rst`).
+**Status: signed off, releases 1.0, 1.1, 1.2 and 2.0.** `make release`,
+from a clean checkout of commit 9ad18ff (run 21), rebuilt the four layouts
+(routed DEF of releases 1.0 to 1.2 as in runs 16 and 17e, release 2.0 as in
+run 20) and ended in `SIGNOFF PASS fsw: 31 passed`, `SIGNOFF PASS
+fsw_eco1: 32 passed`, `SIGNOFF PASS fsw_eco2: 32 passed` and `SIGNOFF PASS
+fsw2: 31 passed` with the release bars. The own checks, hand-off views,
+spare check, release comparisons, ECO 2 proof bad inputs and two-switch
+testbench passed after it, and the run ended with exit 0 after 2 hours 20
+minutes 55 seconds, the release 1.x chain on 8 threads beside release 2.0
+on 6 (`runs/15_release_2_0.rst`). Later commits change only documents.
+Nothing is pending.
 
 ## Releases (how each was made and what it closed: `doc/releases.rst`, 1 to 5)
 
@@ -55,8 +59,8 @@ and `SIGNOFF PASS fsw_eco2: 32 passed` with the release bars
 
 The targets of the requirements and of ECOs 1 and 2, one column per release,
 with the figures of run 16 (commit 1783be2) for 1.0 and 1.1, of run 17e
-(commit 02f7619) for 1.2 and of run 20 (working build of commit b4f3a1f)
-for 2.0: the sign-off command on each routed layout (slow corner 1.08 V
+(commit 02f7619) for 1.2 and of run 20 (working build of commit b4f3a1f,
+equal in run 21) for 2.0: the sign-off command on each routed layout (slow corner 1.08 V
 125 C with maximum RC, fast corner 1.32 V -40 C with minimum RC, 5% OCV)
 and the own checks that `make signoff` runs on the same layout after it.
 
@@ -131,7 +135,8 @@ The test command, which CI runs, is:
 It runs the function checks of releases 1.0 to 1.2, synthesis to placement
 of release 1.0, release 2.0 through placement with its spares and their
 check, the early sign-off of both and the own checks that need no clock
-tree, and ends in `ci: N passed, M failed`. `make signoff` checks the
+tree, and ends in `ci: N passed, M failed` (`ci: 4 passed, 0 failed` in
+15 minutes 2 seconds on a clean checkout of commit 09e9bf4). `make signoff` checks the
 prerequisites and then runs two chains side by side: release 1.0 to GDS,
 `make eco` and `make eco2` with the sign-off command on
 `signoff/fsw.toml`, `signoff/fsw_eco1.toml` and `signoff/fsw_eco2.toml`,
