@@ -25,6 +25,19 @@ Nothing is pending.
 
 ## Releases (how each was made and what it closed: `doc/releases.rst`, 1 to 5)
 
+- **2.0** (current, commit 9ad18ff, run 21; figures of run 20): the release
+  1.2 function laid out again from synthesis for the next tape-out, with the
+  outline, pins, SRAM places, grid, supply feeds and constraints of release
+  1.0 and 1,554 spare cells in 74 groups for a
+  metal-only ECO (specification section 11.6). The spares are 2.34% of the
+  placed cells, not the 1.7% first estimated, because a group needs five tie
+  cells for the kit's fanout limit of 8 and the link units lie far apart, and
+  neither the synthesized size, the `cells` limit nor the starting
+  utilization counts them. A metal-only ECO can take a change of ECO 1's size
+  in each link, not one of ECO 2's, which stays a base-layer ECO. Setup slack
+  is +1.366 ns against release 1.0's +1.445 ns, both on an SRAM read path.
+  The LEF equals release 1.0's but for its pins' antenna figures, and the
+  Liberty, SPEF and spare table are new (`doc/integration.rst`, section 9).
 - **1.0**: the design of commit 5239b4b as run 10 built it, with the fixes for
   review cases C1, C2 and C4 (`doc/design_review.rst`) and the hand-off views
   (`doc/handoff.rst`); later commits rebuild the same layout (runs 14 and 16).
@@ -42,19 +55,6 @@ Nothing is pending.
   (specification sections 3.7 to 3.10). The ECO edits the routed layout of
   release 1.1: 4,117 cells added, 2,781 removed; no port, register or
   counter is added.
-- **2.0**: the release 1.2 function laid out again from synthesis for the
-  next tape-out, with the outline, pins, SRAM places, grid, supply feeds and
-  constraints of release 1.0 and 1,554 spare cells in 74 groups for a
-  metal-only ECO (specification section 11.6). The spares are 2.34% of the
-  placed cells, not the 1.7% first estimated, because a group needs five tie
-  cells for the kit's fanout limit of 8 and the link units lie far apart, and
-  neither the synthesized size, the `cells` limit nor the starting
-  utilization counts them. A metal-only ECO can take a change of ECO 1's size
-  in each link, not one of ECO 2's, which stays a base-layer ECO. Setup slack
-  is +1.366 ns against release 1.0's +1.445 ns, both on an SRAM read path.
-  The LEF equals release 1.0's but for its pins' antenna figures, and the
-  Liberty, SPEF and spare table are new (`doc/integration.rst`, section 9).
-
 ## Targets and results
 
 The targets of the requirements and of ECOs 1 and 2, one column per release,
