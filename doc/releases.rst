@@ -389,11 +389,12 @@ and the project's own checks that need no clock tree, each with its bad
 input. A fourth step (``ci-release2``) synthesizes release 2.0, places it
 with its spare cells, holds that placement to the floorplan, scan and spare
 check, and runs ``signoff run --early`` on it.
-CI ends with a line ``ci: N passed, M failed``. On this machine it took 15
-minutes 2 seconds on a clean checkout of commit 09e9bf4, with ``ci: 4
-passed, 0 failed``, while the release run of the four releases ran beside
-it (the release 2.0 step took 150 s), and 13 minutes 58 seconds on commit
-066a31b before that step was added.
+CI ends with a line ``ci: N passed, M failed``. On this machine it took 12
+minutes 14 seconds on a clean checkout of commit bf2d07e, with ``ci: 4
+passed, 0 failed`` (the release 2.0 step took 126 s), 15 minutes 2 seconds
+on commit 09e9bf4 while the release run of the four releases ran beside
+it, and 13 minutes 58 seconds on commit 066a31b before the release 2.0
+step was added.
 
 ``make signoff`` first checks the prerequisites of the README and cleans
 the build. It then runs two chains side by side, each with its own log in

@@ -136,7 +136,7 @@ It runs the function checks of releases 1.0 to 1.2, synthesis to placement
 of release 1.0, release 2.0 through placement with its spares and their
 check, the early sign-off of both and the own checks that need no clock
 tree, and ends in `ci: N passed, M failed` (`ci: 4 passed, 0 failed` in
-15 minutes 2 seconds on a clean checkout of commit 09e9bf4). `make signoff` checks the
+12 minutes 14 seconds on a clean checkout of commit bf2d07e). `make signoff` checks the
 prerequisites and then runs two chains side by side: release 1.0 to GDS,
 `make eco` and `make eco2` with the sign-off command on
 `signoff/fsw.toml`, `signoff/fsw_eco1.toml` and `signoff/fsw_eco2.toml`,
