@@ -33,6 +33,11 @@ layout_command = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/$(1).tcl
 eco_command = ECO_FLOW_DIR=$(1) ECO_CONE=$(2) ECO_START=$(3) ECO_PREFIX=$(4) ECO_FILLER_PREFIX=$(5) ECO_JOIN=$(6) ECO_REPAIR=$(7) \
     $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/eco.tcl > $(1)/eco.log 2>&1
 
+# eco_spares_command FLOW_DIR, EDITS, START_DB, THREADS: the metal-only ECO
+# script connects spare cells of the routed database START_DB.
+eco_spares_command = ECO_FLOW_DIR=$(1) ECO_EDITS=$(2) ECO_START=$(3) \
+    $(LAYOUT_TOOL) -exit -no_init -threads $(4) flow/eco_spares.tcl > $(1)/eco.log 2>&1
+
 # ==================================================================
 # Equivalence
 # ==================================================================
