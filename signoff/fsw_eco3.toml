@@ -1,0 +1,180 @@
+# ------------------------------------------------------------------
+# fsw_eco3.toml  Sign-off configuration of ECO 3 (release 2.1)
+# ------------------------------------------------------------------
+
+include = ["signoff/fsw.limits.toml", "signoff/fsw.feeds.toml"]
+design  = "build/release21/src/design.json"
+
+# The release 2.0 sources with ECO 3, synthesized again; the layout is
+# the release 2.0 routed database with spare cells connected.
+[files]
+synth = "build/release21/synth/fsw.v"
+def   = "build/release21/flow/final.def"
+gds   = "build/release21/flow/fsw.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ------------------------------------------------------------------
+# Release 2.0 layout
+# ------------------------------------------------------------------
+
+# A metal-only ECO: every cell of the rebuilt release 2.0 routed
+# database, fill included, stays as it is. The two spare flops that
+# hold LINK_HOLD join the core_clk register tree as new sinks.
+[frozen]
+start  = "build/release2/flow/final.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_r0c08_dff0", "spare_r0c08_dff1"]
+reason = "the spare flops that hold LINK_HOLD bits 0 and 1 are new sinks of the core_clk register tree; no cell is added, moved or resized"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------
+# Port budgets that the specification gives only by mode
+# ------------------------------------------------------------------
+
+# Every chain ends on a core flop, so in functional mode a scan output
+# follows core_clk and takes the local port's budget.
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 3.9]
+
+# In scan mode the tester drives and observes every port on scan_clk with
+# the scan ports' budget.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane_rx*.wr_gray", "u_lane_rx*.rd_gray", "u_lane_rx*.overrun_flag",
+          "u_tx_fifo_*.wr_gray", "u_tx_fifo_*.rd_gray"]
+reason = "Gray pointers of the elastic buffers and transmit FIFOs, and the sticky overrun flag, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_lane_rx*.mem", "u_tx_fifo_*.mem"]
+to     = ["u_lane_rx*.rd_word", "u_tx_fifo_*.rd_word"]
+reason = "FIFO entries, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "rx_rst_n*", "tx_rst_n"]
+reason = "asynchronous resets, released through a two-stage synchronizer in every domain they clear"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between clock roots in the scan chains"
+
+# ------------------------------------------------------------------
+# Mutants
+# ------------------------------------------------------------------
+
+# The kit's clock-gate and mux models drive their outputs only through
+# specify paths, which Yosys drops, so these wrappers run as written.
+[[mutants.keep]]
+module = "clk_gate"
+reason = "the kit cell's model drives its output only through specify delays"
+
+[[mutants.keep]]
+module = "clk_mux"
+reason = "the kit cell's model drives its output only through specify delays"
+
+# ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+
+# The kit's extra DRC rules run on one core and take over an hour on this
+# 4.2 mm2 die; a release of over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# Release 2.1 keeps the grid and supply pins of releases 1.0 and 2.0, so
+# the supply feeds of release 1.0 hold. make signoff generates them again
+# from the release 2.1 layout, and they must equal the committed ones.
+[power]
+workload = "test=workload"
+
+[[rebuilt]]
+committed = "signoff/fsw.feeds.toml"
+built     = "build/power/fsw_eco3.feeds.toml"
+
+# The block's own share of the 2.5% per rail. The chip grid above takes the
+# rest, since the two drops add.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.0
+
+# ------------------------------------------------------------------
+# Goals of releases 1.1, 1.2 and 2.0
+# ------------------------------------------------------------------
+
+# With the far end up, a side that lost alignment is aligned again within
+# R + 212 cycles, 902 at the bench's round trip of 690 cycles
+# (specification section 3.9).
+[[goal]]
+figure = "bench_max_realign_cycles"
+max    = 902
+
+# No ALIGN answer to a pair that the far end wrote while it was up, over
+# every run
+[[goal]]
+figure = "bench_max_answers_to_up_pairs"
+max    = 0
+
+# No two ALIGN words of an up side closer than ALIGN_GUARD and no second
+# IDLE word at the transmit pins, over every run
+[[goal]]
+figure = "bench_max_tx_rule_violations"
+max    = 0
+
+# A silent far end takes its link down within ALIGN_WATCH = 1,024
+# cycles of the last link word read (specification section 3.6).
+[[goal]]
+figure = "bench_max_silent_detect_cycles"
+max    = 1024
+
+# The longest gap between link words of a healthy far end, in
+# every run, stays within a third of ALIGN_WATCH (specification section
+# 3.6).
+[[goal]]
+figure = "bench_max_healthy_gap_cycles"
+max    = 341
