@@ -595,29 +595,65 @@ if {![llength $spares] && ![llength $strangers]} {
 # Used spares and cell types
 # ------------------------------------------------------------------
 
-# A spare that an ECO used is exempt from the tie, chain and tree rules.
+# An ECO lists every spare that it used as INSTANCE MASTER X_UM Y_UM, the
+# cell and DEF location that its start database gave the spare. A listed
+# spare is exempt from the rules on unused spares and held to the rules on
+# used ones further down.
 set used_count 0
-if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+set listed {}
+set checking_used [expr {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""}]
+if {$checking_used} {
     set list_file $::env(SPARE_USED)
+    set list_errors {}
     if {[catch {open $list_file} input]} {
-        verdict 0 "spare used list" "cannot read $list_file"
+        lappend list_errors "cannot read $list_file"
     } else {
+        set number 0
         set unknown {}
         while {[gets $input line] >= 0} {
+            incr number
             set line [string trim $line]
             if {$line eq "" || [string index $line 0] eq "#"} continue
-            if {[info exists cell_of($line)]} {
-                set used($line) 1
+            if {![regexp {^(\S+)\s+(\S+)\s+(-?[0-9]+(?:\.[0-9]+)?)\s+(-?[0-9]+(?:\.[0-9]+)?)$} $line -> name master x y]} {
+                lappend list_errors "line $number is not INSTANCE MASTER X_UM Y_UM: '$line'"
+                continue
+            }
+            if {![info exists cell_of($name)]} {
+                lappend unknown $name
+            } elseif {[info exists used($name)]} {
+                lappend list_errors "$name listed twice"
             } else {
-                lappend unknown $line
+                set used($name) 1
+                lappend listed [list $name $master $x $y]
             }
         }
         close $input
-        set used_count [array size used]
-        verdict [expr {![llength $unknown]}] "spare used list" \
-            [expr {[llength $unknown] ? "no such spare in the layout: [join [lrange $unknown 0 4] {, }] ([llength $unknown] in all)" :
-                   "$used_count spares used, listed in [file tail $list_file]"}]
+        if {[llength $unknown]} {
+            lappend list_errors "no such spare in the layout: [join [lrange $unknown 0 4] {, }] ([llength $unknown] in all)"
+        }
     }
+    set used_count [array size used]
+    verdict [expr {![llength $list_errors]}] "spare used list" \
+        [expr {[llength $list_errors] ? [join [lrange $list_errors 0 4] "; "] :
+               "$used_count spares used, listed in [file tail $list_file]"}]
+
+    set changed {}
+    foreach entry $listed {
+        lassign $entry name master x y
+        set inst [$block findInst $name]
+        set actual [[$inst getMaster] getName]
+        if {$actual ne $master} {
+            lappend changed "$name is $actual, listed $master"
+        }
+        lassign [$inst getLocation] actual_x actual_y
+        if {$actual_x != round($x * $units) || $actual_y != round($y * $units)} {
+            lappend changed [format "%s at (%.3f, %.3f), listed (%s, %s)" $name \
+                [expr {double($actual_x) / $units}] [expr {double($actual_y) / $units}] $x $y]
+        }
+    }
+    verdict [expr {![llength $changed]}] "spare used places" \
+        [expr {[llength $changed] ? "listed spares whose cell or place changed: [join [lrange $changed 0 4] {; }] ([llength $changed] in all)" :
+               "[llength $listed] listed spares with the cell and place of the list"}]
 }
 
 set wrong $strangers
@@ -877,30 +913,40 @@ foreach unit $link_units {
 # Unused spares: ties, outputs, chains and clock trees
 # ------------------------------------------------------------------
 
-# Nets that a clock tree reaches, from the clock ports through buffers,
-# inverters, delay cells, clock muxes and clock gates
-set pending {}
-foreach bterm [$block getBTerms] {
-    if {[string match *clk* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-        lappend pending [$bterm getNet]
-    }
-}
-while {[llength $pending]} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    if {[info exists clock_net([$net getName])]} continue
-    set clock_net([$net getName]) 1
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^sg13g2_(buf|inv|dlygate4sd[0-9]|mux2|slgcp|lgcp)_} [[$inst getMaster] getName]]} continue
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
+# Names of the nets reached from NETS through cells whose master matches
+# PATTERN
+proc reach {nets pattern} {
+    set reached [dict create]
+    set pending $nets
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $reached [$net getName]]} continue
+        dict set reached [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp $pattern [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
             }
         }
     }
+    return $reached
 }
+
+# Nets that a clock tree reaches, from the clock ports through buffers,
+# inverters, delay cells, clock muxes and clock gates
+set tree_cells {^sg13g2_(buf|inv|dlygate4sd[0-9]|mux2|slgcp|lgcp)_}
+set clock_ports {}
+foreach bterm [$block getBTerms] {
+    if {[string match *clk* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        lappend clock_ports [$bterm getNet]
+    }
+}
+array set clock_net [reach $clock_ports $tree_cells]
 
 set tie_errors {}
 set output_errors {}
@@ -983,6 +1029,180 @@ verdict [expr {![llength $chain_spares]}] "spare chains" \
 verdict [expr {![llength $tree_errors]}] "spare clock trees" \
     [expr {[llength $tree_errors] ? "unused spare inputs on clock nets: [join [lrange $tree_errors 0 4] {; }] ([llength $tree_errors] in all)" :
            "no input of an unused spare on any of [array size clock_net] clock nets"}]
+
+# ------------------------------------------------------------------
+# Used spares: wired into the logic
+# ------------------------------------------------------------------
+
+# A used gate has every input on a driven net that no tie cell holds and
+# an output with a load. A used flop takes its data the same way, a
+# core_clk leaf of the register tree (a tree net whose loads are flops),
+# the core reset, scan_en and a place on a chain, and its outputs feed
+# more than the next scan data pin.
+proc driven {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The tie cell behind a net, through buffers and inverters, if any
+proc tie_behind {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return [$driver getName]
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Whether a net also carries PIN of a flop of the design
+proc flop_leaf {net} {
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^sg13g2_s?df} $master]} {
+            incr flops
+        } elseif {$master ne "sg13g2_antennanp"} {
+            return 0
+        }
+    }
+    return [expr {$flops > 0}]
+}
+
+proc shared_with_flop {net pin} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq $pin && ![string match spare_* [$inst getName]] &&
+            [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+if {$checking_used} {
+    set wiring_errors {}
+
+    set core_clock [$block findBTerm core_clk]
+    set core_tree {}
+    if {$core_clock ne "NULL" && [$core_clock getNet] ne "NULL"} {
+        set core_tree [reach [list [$core_clock getNet]] $tree_cells]
+    } else {
+        lappend wiring_errors "no core_clk port"
+    }
+
+    # The core reset leaves its synchronizer through the scan-mode gate.
+    set reset_sync u_rst_core.stage2
+    set reset_roots {}
+    set sync_net [$block findNet $reset_sync]
+    if {$sync_net ne "NULL"} {
+        foreach iterm [$sync_net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && ![regexp {df|dl|lgcp} $master]} {
+                lappend reset_roots [[[$iterm getInst] getFirstOutput] getNet]
+            }
+        }
+    }
+    if {![llength $reset_roots]} {
+        lappend wiring_errors "no core reset behind $reset_sync"
+    }
+    set reset_tree [reach $reset_roots {^sg13g2_(buf|inv)_}]
+
+    set scan_enable [$block findBTerm scan_en]
+    set enable_tree [reach [list [$scan_enable getNet]] {^sg13g2_(buf|inv)_}]
+
+    set used_gates 0
+    set used_flops 0
+    foreach inst $spares {
+        set name [$inst getName]
+        if {![info exists used($name)]} continue
+        set kind $spare_kind($cell_of($name))
+        if {$kind eq "flop"} {
+            incr used_flops
+        } else {
+            incr used_gates
+        }
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$net eq "NULL"} continue
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} {
+                        incr loads
+                    }
+                }
+                incr loads [llength [$net getBTerms]]
+                continue
+            }
+            if {![$iterm isInputSignal]} continue
+            if {$net eq "NULL"} {
+                lappend wiring_errors "$name/$pin open"
+                continue
+            }
+            set net_name [$net getName]
+            switch -- $kind/$pin {
+                flop/CLK {
+                    if {![dict exists $core_tree $net_name] || ![flop_leaf $net]} {
+                        lappend wiring_errors "$name/CLK on $net_name, no core_clk leaf of the register tree"
+                    }
+                }
+                flop/RESET_B {
+                    if {![dict exists $reset_tree $net_name] || ![shared_with_flop $net RESET_B]} {
+                        lappend wiring_errors "$name/RESET_B on $net_name, not the core reset"
+                    }
+                }
+                flop/SCE {
+                    if {![dict exists $enable_tree $net_name] || ![shared_with_flop $net SCE]} {
+                        lappend wiring_errors "$name/SCE on $net_name, not scan_en"
+                    }
+                }
+                flop/SCD {}
+                default {
+                    set tie [tie_behind $net]
+                    if {$tie ne ""} {
+                        lappend wiring_errors "$name/$pin on $net_name, held by $tie"
+                    } elseif {![driven $net]} {
+                        lappend wiring_errors "$name/$pin on $net_name, which nothing drives"
+                    }
+                }
+            }
+        }
+        if {$kind ne "none" && !$loads} {
+            lappend wiring_errors "$name drives no load"
+        }
+        if {$kind eq "flop" && $name ni $chained_spares} {
+            lappend wiring_errors "$name on no scan chain"
+        }
+    }
+    verdict [expr {![llength $wiring_errors]}] "spare used wiring" \
+        [expr {[llength $wiring_errors] ? "used spares not wired in: [join [lrange $wiring_errors 0 4] {; }] ([llength $wiring_errors] in all)" :
+               "$used_gates gates and $used_flops flops, inputs driven and off the ties, outputs loaded, flops on core_clk leaves, core reset, scan_en and chains"}]
+}
 
 # ==================================================================
 # Verdict

@@ -52,9 +52,10 @@ def fail(message):
 # ==================================================================
 
 def read_lef(path):
-    """Size and input pins of every cell"""
+    """Size, input pins and output pins of every cell"""
     sizes = {}
     inputs = {}
+    outputs = {}
     master = None
     pin = None
     for line in open(path):
@@ -62,13 +63,16 @@ def read_lef(path):
         if len(words) >= 2 and words[0] == "MACRO":
             master = words[1]
             inputs[master] = set()
+            outputs[master] = set()
         elif master and len(words) >= 4 and words[0] == "SIZE":
             sizes[master] = (float(words[1]), float(words[3]))
         elif master and len(words) >= 2 and words[0] == "PIN":
             pin = words[1]
         elif master and pin and words[:2] == ["DIRECTION", "INPUT"]:
             inputs[master].add(pin)
-    return sizes, inputs
+        elif master and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+            outputs[master].add(pin)
+    return sizes, inputs, outputs
 
 
 # Splits off what stands before the first "+" or ";" of a DEF entry.
@@ -77,10 +81,10 @@ CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
 def read_def(path):
-    """Units, components (name: master, x, y, orient) and the nets of spare pins."""
+    """Units, components (name: master, x, y, orient) and the pins of every net."""
     units = None
     components = {}
-    spare_pins = {}
+    nets = {}
     section = None
     entry = ""
     net = None
@@ -122,13 +126,12 @@ def read_def(path):
                     text = line[:end.start()]
                     heading = False
                 for inst, pin in CONNECTION.findall(text):
-                    if inst.startswith("spare_"):
-                        spare_pins.setdefault(inst, {})[pin] = net
+                    nets.setdefault(net, []).append((inst.replace("\\", ""), pin))
     if units is None:
         fail(f"no UNITS in {path}")
     if not components:
         fail(f"no components read from {path}")
-    return units, components, spare_pins
+    return units, components, nets
 
 
 def centre(component, sizes, units):
@@ -145,17 +148,17 @@ def centre(component, sizes, units):
 
 def main():
     parser = argparse.ArgumentParser(usage=__doc__)
-    parser.add_argument("--used", help="spares that an ECO used, one instance name a line")
+    parser.add_argument("--used", help="spares that an ECO used, one a line: INSTANCE MASTER X_UM Y_UM")
     parser.add_argument("lef")
     parser.add_argument("def_file")
     parser.add_argument("table")
     parser.add_argument("summary")
     arguments = parser.parse_args()
 
-    sizes, input_pins = read_lef(arguments.lef)
+    sizes, input_pins, output_pins = read_lef(arguments.lef)
     if not sizes:
         fail(f"no cell sizes in {arguments.lef}")
-    units, components, spare_pins = read_def(arguments.def_file)
+    units, components, nets = read_def(arguments.def_file)
 
     spares = {}
     faults = []
@@ -172,21 +175,48 @@ def main():
     if not spares and not faults:
         fail(f"no spare cell in {arguments.def_file}")
 
+    # used spares with the cell and place of the ECO's start database
     used = set()
     if arguments.used:
         try:
             lines = open(arguments.used).read().split("\n")
         except OSError as error:
             fail(f"used list: {error}")
-        for line in lines:
+        for number, line in enumerate(lines, 1):
             line = line.strip()
             if not line or line.startswith("#"):
                 continue
-            if line not in spares:
-                faults.append(f"{line} of the used list is no spare of the layout")
-            used.add(line)
+            entry = re.fullmatch(r"(\S+)\s+(\S+)\s+(-?\d+(?:\.\d+)?)\s+(-?\d+(?:\.\d+)?)", line)
+            if not entry:
+                faults.append(f"line {number} of the used list is not INSTANCE MASTER X_UM Y_UM: '{line}'")
+                continue
+            name, master, x, y = entry.groups()
+            if name not in spares:
+                faults.append(f"{name} of the used list is no spare of the layout")
+                continue
+            placed = components[name]
+            if placed[0] != master or placed[1] != round(float(x) * units) or placed[2] != round(float(y) * units):
+                faults.append(f"{name} is {placed[0]} at ({placed[1] / units:.3f}, {placed[2] / units:.3f}), "
+                              f"listed {master} at ({x}, {y})")
+            used.add(name)
     if faults:
         fail(f"{'; '.join(faults[:5])} ({len(faults)} in all)")
+
+    # Pins of each spare, and every cell whose outputs drive nothing. A net
+    # has one driver, so a port or macro pin on a cell's output net is a load.
+    spare_pins = {}
+    loaded = set()
+    for net, connections in nets.items():
+        has_load = any(inst == "PIN" or components.get(inst, ("",))[0] not in input_pins
+                       or pin in input_pins[components[inst][0]] for inst, pin in connections)
+        for inst, pin in connections:
+            if inst in spares:
+                spare_pins.setdefault(inst, {})[pin] = net
+            if has_load and pin in output_pins.get(components.get(inst, ("",))[0], ()):
+                loaded.add(inst)
+    unloaded = sorted(name for name, (master, *_) in components.items()
+                      if input_pins.get(master) and output_pins.get(master) and name not in loaded
+                      and (name not in spares or name in used))
 
     # one row per spare, by group and cell
     order = {cell: index for index, (cell, _, _) in enumerate(SPARE_TYPES)}
@@ -200,7 +230,7 @@ def main():
             pins = sorted(spare_pins.get(name, {}).items())
             inputs = " ".join(f"{pin}={net}" for pin, net in pins if pin in input_pins[master])
             outputs = " ".join(f"{pin}={net}" for pin, net in pins if pin not in input_pins[master])
-            table.writerow([name, group, master, f"{x / units:.2f}", f"{y / units:.2f}", orient, inputs, outputs,
+            table.writerow([name, group, master, f"{x / units:.3f}", f"{y / units:.3f}", orient, inputs, outputs,
                             "yes" if name in used else "no"])
 
     # by cell type
@@ -237,15 +267,25 @@ def main():
         lines.append(f"{unit:<10} {len(points):6d} {unit_x:9.2f} {unit_y:9.2f} "
                      f"{found['flop']:6d} {found['xor']:6d} {found['gate']:6d}")
 
+    # gates that an ECO left in place without a load
+    lines += ["", f"Cells whose outputs drive no load, other than unused spares and cells without inputs "
+                  f"(fill, antenna, tie): {len(unloaded)}"]
+    if unloaded:
+        lines += ["", f"{'instance':<48} {'cell':<22} {'x_um':>9} {'y_um':>9}"]
+        for name in unloaded:
+            master, x, y, _ = components[name]
+            lines.append(f"{name:<48} {master:<22} {x / units:9.3f} {y / units:9.3f}")
+
     with open(arguments.summary, "w") as output:
         output.write("\n".join(lines) + "\n")
     print("\n".join(lines))
     print(f"FIGURE spare_cells {len(spares)}")
     print(f"FIGURE spare_cells_used {len(used)}")
+    print(f"FIGURE cells_without_load {len(unloaded)}")
     if short:
         print(f"INFO  spare table: {', '.join(short)} short of spares within reach")
     print(f"PASS  spare table: {len(spares)} spares in {len(groups)} groups, {len(used)} used, "
-          f"written to {arguments.table}")
+          f"{len(unloaded)} cells without a load, written to {arguments.table}")
     return 0
 
 
