@@ -126,13 +126,14 @@ SIGNOFF_LOGS  := $(BUILD)/logs
 signoff: prerequisites
 	$(MAKE) clean
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: release 1.x chain and release 2.0 side by side, logs in $(SIGNOFF_LOGS)"
+	@echo "signoff: release 1.x and 2.x chains side by side, logs in $(SIGNOFF_LOGS)"
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-releases-1 > $(SIGNOFF_LOGS)/releases_1.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory signoff-release-2 > $(SIGNOFF_LOGS)/release_2.log 2>&1 & second=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
-	$(MAKE) --no-print-directory -k r2-compare-releases r2-port-changes test-port-changes > $(SIGNOFF_LOGS)/compare_2.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory -k r2-compare-releases r2-port-changes test-port-changes r21-compare-releases r21-port-changes \
+	    > $(SIGNOFF_LOGS)/compare_2.log 2>&1 || status=1; \
 	cat $(SIGNOFF_LOGS)/releases_1.log $(SIGNOFF_LOGS)/release_2.log $(SIGNOFF_LOGS)/compare_2.log; \
 	echo "signoff: verdicts"; \
 	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/releases_1.log $(SIGNOFF_LOGS)/release_2.log; \
@@ -162,9 +163,13 @@ signoff-releases-1:
 signoff-release-2:
 	$(MAKE) r2-gds
 	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw2.feeds.toml LAYOUT_DEF=$(R2_FLOW_DIR)/final.def
+	$(MAKE) eco3
+	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw_eco3.feeds.toml LAYOUT_DEF=$(R21_FLOW_DIR)/final.def
 	status=0; \
 	signoff run signoff/fsw2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw2 || status=1; \
-	$(MAKE) -k r2-own-checks r2-handoff r2-spare-checks || status=1; \
+	signoff run signoff/fsw_eco3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw_eco3 || status=1; \
+	$(MAKE) -k r2-own-checks r2-handoff r2-test-handoff r2-spare-checks || status=1; \
+	$(MAKE) -k r21-own-checks r21-handoff r21-test-handoff r21-spare-checks || status=1; \
 	exit $$status
 
 # The release run: the same, with the sign-off command's release bars, so
@@ -370,7 +375,7 @@ r2-own-checks:
 
 r2-spare-checks:
 	@test -s $(R2_FLOW_DIR)/final.def || { echo "FAIL  release 2.0 spare checks: no layout, run make r2-gds"; exit 1; }
-	@$(MAKE) --no-print-directory -k $(R2_BUILD) CHECK_SPARES=1 spare-table test-spare-check
+	@$(MAKE) --no-print-directory -k $(R2_BUILD) CHECK_SPARES=1 spare-table test-spare-check test-spare-used
 
 # The layout tool times the a22oi_1 on the path from loc_in_valid 29 ps
 # faster than OpenSTA does on the same parasitics, so the model's hold
@@ -383,6 +388,17 @@ r2-handoff:
 	@$(MAKE) --no-print-directory $(R2_BUILD) spare-table
 	@$(MAKE) --no-print-directory $(R2_BUILD) HANDOFF_EXTRA='$(R2_DIR)/report/spare_table.csv' \
 	    HANDOFF_PESSIMISTIC='$(R2_PESSIMISTIC)' handoff
+
+# The hand-off bad inputs on a later release's own views.
+# handoff_cases BUILD_VARIABLES, PESSIMISTIC: the comparison must take
+# that release's pessimistic arcs, or a bad hold model would be caught
+# by the loc_in_valid arc alone.
+handoff_cases = $(MAKE) --no-print-directory $(1) HANDOFF_PESSIMISTIC='$(2)' test-handoff
+
+.PHONY: r2-test-handoff
+
+r2-test-handoff:
+	@$(call handoff_cases,$(R2_BUILD),$(R2_PESSIMISTIC))
 
 r2-compare-releases:
 	@$(MAKE) --no-print-directory compare-releases RELEASE_DIR=$(R2_DIR) RELEASE_OPTIONS=--new-layout
@@ -402,6 +418,126 @@ test-port-changes:
 	python3 tests/cases/garbled_ports.py $(R2_DIR)/handoff_work/ports $(CHECK_DIR)/garbled_ports
 	@$(R2_PORT_CHANGES) $(CHECK_DIR)/garbled_ports > $(CHECK_DIR)/garbled_ports.txt 2>&1; \
 	status=$$?; $(call caught,test-port-changes,$(CHECK_DIR)/garbled_ports.txt,^FAIL  port changes: .* unparsed line)
+
+# ==================================================================
+# Release 2.1: ECO 3, a link hold register, metal-only on release 2.0
+# ==================================================================
+
+# ECO 3's patch is written against the sources that make eco2 writes,
+# which release 2.0's copy equals; make eco3 applies it to a copy of its
+# own, taken from release 2.0's, so that the release 2.x chain does not
+# wait for the release 1.x chain. The ECO edits the rebuilt release 2.0
+# routed database with its spare cells and wires only.
+R21_DIR       ?= $(BUILD)/release21
+R21_SRC       := $(R21_DIR)/src
+R21_SYNTH_DIR := $(R21_DIR)/synth
+R21_FLOW_DIR  := $(R21_DIR)/flow
+R21_NETLIST   := $(R21_SYNTH_DIR)/fsw.v
+ECO3_PATCH    := eco/fsw_eco3.patch
+R21_BUILD      = BUILD=$(R21_DIR) SYNTH_DIR=$(R21_SYNTH_DIR) FLOW_DIR=$(R21_FLOW_DIR) SOURCE_ROOT=$(R21_SRC) \
+                 RTL_FILES='$$(sort $$(wildcard $(R21_SRC)/rtl/*.v))' THREADS=$(R2_THREADS) SPARES=1
+
+.PHONY: eco3-src eco3-synth
+
+eco3-src: r2-src
+	@rm -rf $(R21_SRC) && mkdir -p $(R21_DIR)
+	@cp -r $(R2_SRC) $(R21_SRC)
+	patch -p1 -s -d $(R21_SRC) < $(ECO3_PATCH)
+	@python3 scripts/eco_design.py $(R21_SRC)/design.json $(R21_SRC) $(R21_SRC)/design.json $(R2_SRC)
+
+eco3-synth: eco3-src
+	@$(MAKE) --no-print-directory $(R21_BUILD) synth
+
+# The ECO finds the register inputs that change by a proof of the
+# release 2.0 layout netlist against the new netlist, maps the patch
+# onto the nearest unused spares of each type and edits the rebuilt
+# release 2.0 routed database with them. The routed netlist, with the
+# used spare flops under the names of the registers they hold, is proved
+# equal to the new netlist at every register input.
+R21_CHANGES   := $(R21_FLOW_DIR)/changes
+R21_PLAN      := $(R21_FLOW_DIR)/plan
+ECO3_INPUTS   := $(R2_FLOW_DIR)/final.v $(R2_FLOW_DIR)/final.def $(R21_NETLIST) $(ECO_LIBERTY) \
+                 scripts/eco_distinguish.py scripts/eco_spares.py scripts/eco_rectify.py scripts/eco_cone.py scripts/scan_chains.py
+ECO3_COMMAND   = python3 scripts/eco_distinguish.py $(R2_FLOW_DIR)/final.v $(R21_NETLIST) $(ECO_LIBERTY) \
+        $(R21_CHANGES) $(R21_CHANGES)/cases.txt $(ECO_LEFS) > $(R21_FLOW_DIR)/changes.log 2>&1 && \
+    python3 scripts/eco_spares.py $(R2_FLOW_DIR)/final.v $(R2_FLOW_DIR)/final.def $(R21_NETLIST) $(ECO_LIBERTY) \
+        $(R21_FLOW_DIR)/changes.log $(R21_PLAN) $(ECO_LEFS) > $(R21_FLOW_DIR)/plan.log 2>&1
+ECO3_LAYOUT    = FLOW_DIR=$(R2_FLOW_DIR) $(call eco_spares_command,$(R21_FLOW_DIR),$(R21_PLAN)/edits.tcl,$(R2_FLOW_DIR)/final.odb,$(R2_THREADS))
+ECO3_PROOF     = python3 scripts/eco_registers.py $(R21_PLAN)/registers.txt $(R21_FLOW_DIR)/final.v $(R21_FLOW_DIR)/proof_netlist.v && \
+    python3 scripts/eco_distinguish.py --prove $(R21_FLOW_DIR)/proof_netlist.v $(R21_NETLIST) $(ECO_LIBERTY) \
+        $(R21_FLOW_DIR)/proof $(R21_FLOW_DIR)/proof/cases.txt $(ECO_LEFS)
+
+.PHONY: eco3
+
+eco3: eco3-synth
+	@test -s $(R2_FLOW_DIR)/final.odb || { echo "FAIL  eco3: no release 2.0 routed database, run make r2-gds"; exit 1; }
+	@mkdir -p $(R21_FLOW_DIR)
+	$(call stage,$(R21_FLOW_DIR)/plan.stamp,$(ECO3_INPUTS),$(ECO3_COMMAND))
+	@grep -hE '^(FIGURE|FAIL|PASS)' $(R21_FLOW_DIR)/changes.log $(R21_FLOW_DIR)/plan.log
+	$(call stage,$(R21_FLOW_DIR)/eco.stamp,$(R2_FLOW_DIR)/final.odb $(R21_PLAN)/edits.tcl $(FLOW_SETUP) $(SCENES) flow/eco_spares.tcl,$(ECO3_LAYOUT))
+	$(call stage,$(R21_FLOW_DIR)/proof.stamp,$(R21_FLOW_DIR)/final.v $(R21_NETLIST) $(R21_PLAN)/registers.txt scripts/eco_registers.py scripts/eco_distinguish.py,$(ECO3_PROOF) > $(R21_FLOW_DIR)/proof.log 2>&1)
+	@grep -E '^(FIGURE|FAIL|PASS)' $(R21_FLOW_DIR)/proof.log
+	$(call stage,$(R21_FLOW_DIR)/gds.stamp,$(R21_FLOW_DIR)/final.def scripts/stream_gds.py,$(PYTHON_EXE) scripts/stream_gds.py $(R21_FLOW_DIR)/final.def $(R21_FLOW_DIR)/fsw.gds $(PLATFORM_DIR) > $(R21_FLOW_DIR)/gds.log 2>&1)
+	@tail -1 $(R21_FLOW_DIR)/gds.log
+	@cat $(R21_FLOW_DIR)/eco_summary.txt
+
+# Each mutant of ECO 3's lines is applied alone to a copy of release
+# 2.1's RTL and simulated in the testbench runs and the two-switch hold
+# runs. A run that fails on the unchanged copy judges no mutant.
+ECO3_MUTANTS     ?= tests/cases/eco3_mutants.txt
+ECO3_MUTANT_DIR  ?= $(R21_DIR)/mutants
+ECO3_MUTANT_JOBS ?= 6
+ECO3_MUTANT_RUNS ?= .
+
+.PHONY: eco3-mutants test-eco3-mutants sim-one
+
+eco3-mutants:
+	python3 scripts/eco3_mutants.py --source $(R21_SRC) --work $(ECO3_MUTANT_DIR) --jobs $(ECO3_MUTANT_JOBS) \
+	    --runs '$(ECO3_MUTANT_RUNS)' $(ECO3_MUTANTS)
+
+# A mutant of a comment must survive.
+test-eco3-mutants:
+	@mkdir -p $(ECO3_MUTANT_DIR)
+	@python3 scripts/eco3_mutants.py --source $(R21_SRC) --work $(ECO3_MUTANT_DIR)/comment --jobs $(ECO3_MUTANT_JOBS) \
+	    --runs '^(workload|two_switch_hold_none)$$' tests/cases/eco3_comment_mutant.txt > $(ECO3_MUTANT_DIR)/comment.txt 2>&1; \
+	status=$$?; $(call caught,test-eco3-mutants,$(ECO3_MUTANT_DIR)/comment.txt,^FAIL  eco3 mutants: 1 of 1 survived)
+
+# One simulation of SIM_FILES after the kit's models, for scripts
+sim-one:
+	@printf '%s\n' $(KIT_MODELS) $(SIM_FILES) > $(SIM_LIST)
+	@$(call sim_timed_command,$(SIM_LIST),$(SIM_TOP),$(SIM_LOG),$(SIM_ARGS),$(SIM_SECONDS))
+
+# Own checks, spare checks and hand-off views of the release 2.1 layout,
+# with the spares that ECO 3 used
+R21_USED := $(R21_FLOW_DIR)/spare_used.txt
+
+.PHONY: r21-own-checks r21-spare-checks r21-handoff r21-test-handoff r21-compare-releases r21-port-changes
+
+r21-own-checks:
+	@test -s $(R21_FLOW_DIR)/final.def || { echo "FAIL  release 2.1 own checks: no layout, run make eco3"; exit 1; }
+	@$(MAKE) --no-print-directory -k $(R21_BUILD) CHECK_SPARES=1 SPARE_USED=$(R21_USED) views own-checks
+
+r21-spare-checks:
+	@test -s $(R21_FLOW_DIR)/final.def || { echo "FAIL  release 2.1 spare checks: no layout, run make eco3"; exit 1; }
+	@$(MAKE) --no-print-directory -k $(R21_BUILD) CHECK_SPARES=1 SPARE_USED=$(R21_USED) spare-table test-spare-used
+
+r21-handoff:
+	@test -s $(R21_FLOW_DIR)/final.def || { echo "FAIL  release 2.1 handoff: no layout, run make eco3"; exit 1; }
+	@$(MAKE) --no-print-directory $(R21_BUILD) SPARE_USED=$(R21_USED) spare-table
+	@$(MAKE) --no-print-directory $(R21_BUILD) HANDOFF_EXTRA='$(R21_DIR)/report/spare_table.csv' \
+	    HANDOFF_PESSIMISTIC='$(R2_PESSIMISTIC)' handoff
+
+r21-test-handoff:
+	@$(call handoff_cases,$(R21_BUILD),$(R2_PESSIMISTIC))
+
+# Release 2.1 keeps release 2.0's abstract, pin order and constraints,
+# so its views are compared with release 2.0's in full.
+r21-compare-releases:
+	@$(MAKE) --no-print-directory compare-releases BUILD=$(R2_DIR) FLOW_DIR=$(R2_FLOW_DIR) RELEASE_DIR=$(R21_DIR)
+
+r21-port-changes:
+	@python3 scripts/port_changes.py $(R2_DIR)/handoff_work/ports $(R21_DIR)/handoff_work/ports > $(R21_DIR)/port_changes.txt 2>&1; \
+	status=$$?; $(call verdict,$(R21_DIR)/port_changes.txt,port changes)
 
 # ==================================================================
 # Picture
@@ -520,12 +656,13 @@ ci-eco: eco-src
 ci-eco2: eco2-src
 	signoff run signoff/fsw_eco2.toml --only $(ECO_FUNCTION_CHECKS) --out $(BUILD)/signoff/fsw_eco2.function
 
-# The function checks of the three releases side by side, each in its own
-# output folder and log. The source copies are made first, because each
-# ECO's source step empties its copy.
-FUNCTION_RUNS := fsw:$(FUNCTION_CHECKS) fsw_eco1:$(ECO_FUNCTION_CHECKS) fsw_eco2:$(ECO_FUNCTION_CHECKS)
+# The function checks of releases 1.0, 1.1, 1.2 and 2.1 side by side,
+# each in its own output folder and log (release 2.0 has the sources of
+# 1.2). The source copies are made first, because each ECO's source step
+# empties its copy.
+FUNCTION_RUNS := fsw:$(FUNCTION_CHECKS) fsw_eco1:$(ECO_FUNCTION_CHECKS) fsw_eco2:$(ECO_FUNCTION_CHECKS) fsw_eco3:$(ECO_FUNCTION_CHECKS)
 
-ci-functions: eco2-src
+ci-functions: eco2-src eco3-src
 	@mkdir -p $(BUILD)/ci
 	@pids=""; \
 	for run in $(FUNCTION_RUNS); do \
@@ -790,6 +927,55 @@ spare-table:
 	@python3 scripts/spare_table.py $(if $(SPARE_USED),--used $(SPARE_USED)) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    $(LAYOUT_DEF) $(REPORT_DIR)/spare_table.csv $(REPORT_DIR)/spare_summary.txt > $(REPORT_DIR)/spare_table.log 2>&1; \
 	status=$$?; grep -Ev '^(FIGURE|PASS|FAIL)' $(REPORT_DIR)/spare_table.log; $(call verdict,$(REPORT_DIR)/spare_table.log,spare table)
+
+# Used spares: the ECO's list and layout when SPARE_USED names the list,
+# else a copy of the latest layout with one spare gate and flop of group
+# r1c07 wired in. The check must pass the list and reject a used spare
+# left out of it, a listed spare of another cell or place, a line that
+# it cannot read and a listed spare still on its ties. The table must
+# reject the unreadable line too.
+USED_DEF   = $(if $(SPARE_USED),$(LAYOUT_DEF),$(CHECK_DIR)/used_spares.def)
+USED_LIST  = $(if $(SPARE_USED),$(SPARE_USED),$(CHECK_DIR)/used_spares.list)
+USED_SPARE = $(if $(SPARE_USED),$(shell awk '!/^#/ && NF { print $$1; exit }' $(SPARE_USED)),spare_r1c07_nand0)
+USED_CASES = $(CHECK_DIR)/used
+
+# used_case NAME, DEF, LIST, PATTERN
+used_case = SPARE_USED=$(3) CHECK_SPARES=1 $(call layout_check,$(2),$(CHECK_DIR)/used_$(1).txt); \
+    status=$$?; $(call caught,test-spare-used,$(CHECK_DIR)/used_$(1).txt,$(4))
+
+# used_table LIST, LOG
+used_table = python3 scripts/spare_table.py --used $(1) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(USED_DEF) \
+    $(CHECK_DIR)/used_table.csv $(CHECK_DIR)/used_summary.txt > $(2) 2>&1
+
+.PHONY: test-spare-used
+
+test-spare-used:
+	@test -s $(LAYOUT_DEF) || { echo "FAIL  spare check: no $(LAYOUT_DEF), run make spares"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+ifeq ($(SPARE_USED),)
+	@USED_DEF_IN=$(LAYOUT_DEF) USED_GROUP=r1c07 USED_DEF_OUT=$(USED_DEF) USED_LIST_OUT=$(USED_LIST) \
+	    openroad -no_init -exit tests/cases/used_spares.tcl > $(CHECK_DIR)/used_spares.log 2>&1 && test -s $(USED_DEF) \
+	    || { echo "test-spare-used: FAILED, no stand-in layout, see $(CHECK_DIR)/used_spares.log"; exit 1; }
+	@grep '^used_spares:' $(CHECK_DIR)/used_spares.log
+endif
+	@SPARE_USED=$(USED_LIST) CHECK_SPARES=1 $(call layout_check,$(USED_DEF),$(CHECK_DIR)/used_good.txt); \
+	status=$$?; grep -E '^(PASS|FAIL)  spare used' $(CHECK_DIR)/used_good.txt; \
+	if [ $$status -ne 0 ] || grep -q '^FAIL' $(CHECK_DIR)/used_good.txt; then \
+	    echo "test-spare-used: FAILED, the check rejects the list, see $(CHECK_DIR)/used_good.txt"; exit 1; fi
+	@$(call used_table,$(USED_LIST),$(CHECK_DIR)/used_table.log); \
+	status=$$?; $(call verdict,$(CHECK_DIR)/used_table.log,spare table)
+ifeq ($(SPARE_USED),)
+	@grep -q '^FIGURE cells_without_load [1-9]' $(CHECK_DIR)/used_table.log \
+	    || { echo "test-spare-used: FAILED, the table lists no gate left without a load"; exit 1; }
+endif
+	python3 tests/cases/used_list_cases.py $(USED_DEF) $(USED_LIST) $(USED_SPARE) $(USED_CASES)
+	@$(call used_case,unlisted,$(USED_DEF),$(USED_CASES)_unlisted.list,^FAIL  spare [a-z ]*: unused spare.*$(USED_SPARE)[^a-z0-9_])
+	@$(call used_case,recelled,$(USED_CASES)_recelled.def,$(USED_LIST),^FAIL  spare used places: .*$(USED_SPARE) is )
+	@$(call used_case,moved,$(USED_CASES)_moved.def,$(USED_LIST),^FAIL  spare used places: .*$(USED_SPARE) at .[0-9])
+	@$(call used_case,garbled,$(USED_DEF),$(USED_CASES)_garbled.list,^FAIL  spare used list: line [0-9]* is not INSTANCE MASTER X_UM Y_UM)
+	@$(call used_case,idle,$(USED_DEF),$(USED_CASES)_idle.list,^FAIL  spare used wiring: used spares not wired in: spare_[a-z0-9]*_nand[01]/A on )
+	@$(call used_table,$(USED_CASES)_garbled.list,$(CHECK_DIR)/used_table_garbled.log); \
+	status=$$?; $(call caught,test-spare-used,$(CHECK_DIR)/used_table_garbled.log,^FAIL  spare table: line [0-9]* of the used list is not)
 
 test-utilization: NETLIST = $(REPORT_DIR)/doubled_netlist.v
 test-utilization:

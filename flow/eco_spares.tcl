@@ -138,13 +138,13 @@ foreach connection $eco_connections {
 
 # A used spare flop joins the clock, reset and scan-enable nets of the
 # register beside it in the patch: of the nets of the same tree with
-# room under the fanout limit, the one with a pin nearest to it. A net
-# whose loads are all flops is taken first. The register tree of
-# core_clk has no such leaf with room (every one drives 8 flops), so a
-# spare flop there joins a net one level up, whose loads are the leaf
-# buffers: it is clocked about one buffer delay ahead of its neighbours,
-# which the scan splice and the hold reports below show. No buffer is
-# added to any tree.
+# room under the fanout limit, the one with a pin nearest to it. For the
+# reset and scan enable a net whose loads are all flops is taken first.
+# The core_clk register tree has no flop leaf with room, since the tree
+# builder gave every leaf 8 flops, the fanout limit. The spare flops then
+# get a leaf of their own: a spare buffer, like the tree's leaf buffers,
+# on the nearest net of the level above with room, so that they are
+# clocked with the leaves round them.
 set max_fanout 8
 set pin_nets [dict create CLK {} RESET_B {} SCE {}]
 foreach inst [$block getInsts] {
@@ -241,21 +241,69 @@ proc nearest_net {inst pin peer} {
     if {$best eq ""} {
         error "eco: no $pin net with room near [$inst getName]"
     }
-    puts [format "eco: %s/%s joins %s (%s, %s), %.1f um from its nearest pin" [$inst getName] $pin [$best getName] $root \
+    set ::joined_rank $best_rank
+    puts [format "eco: %s/%s finds %s (%s, %s), %.1f um from its nearest pin" [$inst getName] $pin [$best getName] $root \
         [expr {$best_rank == 2 ? "flops" : "tree buffers"}] [expr {double($best_distance) / $::units}]]
     return $best
 }
 
 set tree_sinks {}
+set leaf_flops {}
 foreach entry $eco_flops {
     lassign $entry name peer_name
     set flop [find_inst $name]
     set peer [find_inst $peer_name]
     foreach pin {CLK RESET_B SCE} {
-        connect $flop $pin [nearest_net $flop $pin $peer]
+        set net [nearest_net $flop $pin $peer]
+        if {$pin eq "CLK" && $joined_rank < 2} {
+            lappend leaf_flops $flop
+            set leaf_parent $net
+        } else {
+            connect $flop $pin $net
+        }
     }
     lappend tree_sinks $name
 }
+
+# The leaf buffer is the spare buffer that the patch kept beside the flops.
+set tree_cells {}
+if {[llength $leaf_flops]} {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $leaf_flops {
+        lassign [$flop getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $leaf_flops]}]
+    set centre_y [expr {$sum_y / [llength $leaf_flops]}]
+    if {$eco_clock_buffer eq ""} {
+        error "eco: no spare buffer kept for the clock leaf"
+    }
+    set buffer [find_inst $eco_clock_buffer]
+    lassign [$buffer getLocation] x y
+    set buffer_distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    set leaf [odb::dbNet_create $block eco3_clock_leaf]
+    $leaf setSigType CLOCK
+    connect $buffer A $leaf_parent
+    connect $buffer X $leaf
+    foreach flop $leaf_flops {
+        connect $flop CLK $leaf
+    }
+    lappend eco_spares [$buffer getName]
+    lappend tree_cells [$buffer getName]
+    puts [format "eco: %s drives a clock leaf of %d spare flops from %s, %.1f um from their centre" [$buffer getName] \
+        [llength $leaf_flops] [$leaf_parent getName] [expr {double($buffer_distance) / $units}]]
+}
+
+# Spares used, with cell and place as the start database has them
+set file [open $eco_dir/spare_used.txt w]
+puts $file "# spare cells that the ECO uses: instance, cell, place (um) before the ECO"
+foreach name [lsort $eco_spares] {
+    lassign [dict get $before $name] master x y
+    puts $file [format "%s %s %.3f %.3f" $name $master [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+close $file
 
 # ==================================================================
 # Scan chain splice
@@ -382,6 +430,7 @@ set summary [open $eco_dir/eco_summary.txt w]
 puts $summary [format "%-28s %d" "cells added" 0]
 puts $summary [format "%-28s %d" "spares used" [llength $eco_spares]]
 puts $summary [format "%-28s %d" "clock tree sinks added" [llength $tree_sinks]]
+puts $summary [format "%-28s %s" "clock tree cells added" [expr {[llength $tree_cells] ? [join $tree_cells {, }] : "none"}]]
 puts $summary [format "%-28s %d" "nets with new wires" $rerouted]
 foreach splice $splices {
     lassign $splice flop first last

@@ -225,8 +225,10 @@ def eco3_patch(patch):
                             S=patch.output(write, near))
         patch.flops[f"hold_{link}"] = {"register": f"u_cfg.link_hold[{bit}]", "anchor": rdata,
                                        "D": patch.gate(f"next_{link}", "mux2", rdata, A0=hold, A1=picked, S=load)}
-        back = patch.gate(f"back_{link}", "aoi21", rdata, A1=read, A2=picked, B1=("old", rdata, "D"))
-        patch.targets.append((rdata, "D", patch.gate(f"read_{link}", "inv", rdata, A=back)))
+        # A register command at 8'h53 finds every old read select low, so
+        # the old read value passes unless the command is at 8'h53.
+        patch.targets.append((rdata, "D", patch.gate(f"read_{link}", "mux2", rdata, A0=("old", rdata, "D"),
+                                                     A1=picked, S=read)))
 
         lost = register(f"u_align_{link}.align_lost")
         aligned = register(f"u_align_{link}.aligned")
@@ -346,6 +348,19 @@ def main():
     # Spare assignment
     # ------------------------------------------------------------------
 
+    # Gates that drive a changed input take the nearest spares first, since
+    # the old paths to those inputs now pass through them, then the gates
+    # ahead of them, level by level.
+    depth = {}
+    level = [signal[1] for _, _, signal in patch.targets if signal[0] == "gate"]
+    for number in range(len(patch.gates) + 1):
+        following = []
+        for name in level:
+            if name in depth:
+                continue
+            depth[name] = number
+            following += [signal[1] for signal in patch.gates[name]["pins"].values() if signal[0] == "gate"]
+        level = following
     pool = spare_pool(places, layout.masters)
     used = set()
     spare_of = {}
@@ -355,7 +370,22 @@ def main():
         if spare is None:
             shortfall["flop"] += 1
         spare_of[("flop", name)] = spare
-    for name, gate in sorted(patch.gates.items()):
+
+    # A buffer beside the flops is kept for a clock leaf of their own,
+    # which the layout stage builds where no leaf of the tree has room.
+    clock_buffer = None
+    flop_spares = [spare_of[("flop", name)] for name in patch.flops if spare_of[("flop", name)]]
+    if flop_spares:
+        centre = (sum(places[name][0] for name in flop_spares) / len(flop_spares),
+                  sum(places[name][1] for name in flop_spares) / len(flop_spares))
+        clock_buffer = nearest_spare(pool, set(used), MASTER["buf"], centre, places)
+        if clock_buffer is None:
+            shortfall["buf"] += 1
+        reserved = {clock_buffer}
+    else:
+        reserved = set()
+    used |= reserved
+    for name, gate in sorted(patch.gates.items(), key=lambda item: (depth.get(item[0], len(patch.gates)), item[0])):
         spare = nearest_spare(pool, used, MASTER[gate["kind"]], places[gate["anchor"]], places)
         if spare is None:
             shortfall[gate["kind"]] += 1
@@ -442,7 +472,7 @@ def main():
     # Outputs
     # ------------------------------------------------------------------
 
-    used_list = sorted(used)
+    used_list = sorted(used - reserved)
     masters = layout.masters
     with open(out / "spare_used.txt", "w") as file:
         file.write("# spare cells that ECO 3 uses: instance, cell, place (um) before the ECO\n")
@@ -466,7 +496,8 @@ def main():
         file.write("}\n\nset eco_flops {\n")
         for name, flop in sorted(patch.flops.items()):
             file.write(f"    {{{tcl(spare_of[('flop', name)])} {tcl(flop['anchor'])}}}\n")
-        file.write("}\n\nset eco_spares {\n")
+        file.write(f"}}\n\nset eco_clock_buffer {tcl(clock_buffer or '')}\n")
+        file.write("\nset eco_spares {\n")
         for name in used_list:
             file.write(f"    {tcl(name)}\n")
         file.write("}\n")

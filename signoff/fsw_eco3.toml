@@ -20,13 +20,15 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # ------------------------------------------------------------------
 
 # A metal-only ECO: every cell of the rebuilt release 2.0 routed
-# database, fill included, stays as it is. The two spare flops that
-# hold LINK_HOLD join the core_clk register tree as new sinks.
+# database, fill included, stays as it is. The two spare flops that hold
+# LINK_HOLD join the core_clk register tree as new sinks, on a leaf of
+# their own that a spare buffer drives from the level above, because
+# every leaf of the tree already drives 8 flops, the fanout limit.
 [frozen]
 start  = "build/release2/flow/final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_r0c08_dff0", "spare_r0c08_dff1"]
-reason = "the spare flops that hold LINK_HOLD bits 0 and 1 are new sinks of the core_clk register tree; no cell is added, moved or resized"
+except = ["spare_r0c08_dff0", "spare_r0c08_dff1", "spare_r0c08_buf"]
+reason = "the spare flops that hold LINK_HOLD bits 0 and 1 are new sinks of the core_clk register tree, and the spare buffer that drives their leaf is a new tree cell; no cell is added, moved or resized"
 
 [[goal]]
 figure = "cells_added"
