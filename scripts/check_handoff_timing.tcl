@@ -42,7 +42,8 @@ foreach corner $corners {
         continue
     }
 
-    # An output left open, as on an unused spare cell, has no wire to annotate.
+    # An output left open, as on an unused spare cell, has no wire to
+    # annotate, nor has a tie cell whose loads a metal-only ECO took.
     set missing 0
     set open 0
     set inside 0
@@ -57,10 +58,16 @@ foreach corner $corners {
         set pin_name [string trim $line]
         if {!$inside || $pin_name eq ""} continue
         set pin [sta::find_pin $pin_name]
-        if {$pin eq "NULL" || [string first / $pin_name] < 0 || [$pin net] ne "NULL"} {
+        if {$pin eq "NULL" || [string first / $pin_name] < 0} {
             incr missing
-        } else {
+        } elseif {[$pin net] eq "NULL"} {
             incr open
+        } elseif {[llength [get_pins -quiet -of_objects [$pin net]]] == 1
+                  && ![llength [get_ports -quiet -of_objects [$pin net]]]
+                  && [string match sg13g2_tie* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            incr open
+        } else {
+            incr missing
         }
     }
     if {$missing + $open != $listed} {
@@ -68,7 +75,7 @@ foreach corner $corners {
     } elseif {$missing || $partial} {
         fail "$name: $missing drivers unannotated, $partial partly"
     } else {
-        puts "INFO  $name: every driver annotated, $open open outputs"
+        puts "INFO  $name: every driver annotated, $open open outputs or unloaded tie cells"
     }
 }
 
