@@ -170,6 +170,7 @@ signoff-release-2:
 	signoff run signoff/fsw_eco3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw_eco3 || status=1; \
 	$(MAKE) -k r2-own-checks r2-handoff r2-test-handoff r2-spare-checks || status=1; \
 	$(MAKE) -k r21-own-checks r21-handoff r21-test-handoff r21-spare-checks || status=1; \
+	$(MAKE) -k two-switch-hold test-two-switch-hold eco3-mutants test-eco3-mutants || status=1; \
 	exit $$status
 
 # The release run: the same, with the sign-off command's release bars, so

@@ -31,7 +31,31 @@ TWO_SWITCH_BEFORE_ARGS = -nospecify +realign_extra=$(TWO_SWITCH_BOUND_EXTRA) +re
                          +idle=$(TWO_SWITCH_BEFORE_IDLE) +wait_cycles=$(if $(filter 1,$(TWO_SWITCH_BEFORE_IDLE)),800000,100000) \
                          +limit_us=$(if $(filter 1,$(TWO_SWITCH_BEFORE_IDLE)),60000,20000)
 
-.PHONY: two-switch two-switch-before test-two-switch
+# Release 2.1: each side holds its link through LINK_HOLD (8'h53) under
+# load, for less and for more than ALIGN_WATCH and within one packet, and
+# a core reset clears a written hold. The bounds are those of
+# specification section 3.11, in cycles from the command: the last link
+# word at the pins by TWO_SWITCH_DRAIN, and link up by 2R +
+# TWO_SWITCH_RELEASE_EXTRA after the release, or 2R +
+# TWO_SWITCH_RELEASE_EXTRA_LONG after the minimum hold.
+TWO_SWITCH_HOLD_DIR           ?= $(BUILD)/two_switch_hold
+TWO_SWITCH_HOLD_SRC           ?= $(BUILD)/release21/src
+TWO_SWITCH_HOLD_BAD_SRC       ?= $(BUILD)/release2/src
+TWO_SWITCH_HOLD_SHORT         ?= 300
+TWO_SWITCH_HOLD_LONG          ?= 2000
+TWO_SWITCH_MINIMUM_HOLD       ?= 1100
+TWO_SWITCH_DRAIN              ?= 36
+TWO_SWITCH_RELEASE_EXTRA      ?= 395
+TWO_SWITCH_RELEASE_EXTRA_LONG ?= 165
+
+# A plusarg counts where it first stands, so each run adds its own.
+TWO_SWITCH_HOLD_EVENTS = -nospecify +steady=0 +loaded=0 +idle=0 +hold=1 \
+                         +hold_short=$(TWO_SWITCH_HOLD_SHORT) +hold_long=$(TWO_SWITCH_HOLD_LONG) \
+                         +minimum_hold=$(TWO_SWITCH_MINIMUM_HOLD) +drain_cycles=$(TWO_SWITCH_DRAIN) \
+                         +release_extra_long=$(TWO_SWITCH_RELEASE_EXTRA_LONG)
+TWO_SWITCH_HOLD_ARGS   = $(TWO_SWITCH_HOLD_EVENTS) +hold_reset=1 +release_extra=$(TWO_SWITCH_RELEASE_EXTRA)
+
+.PHONY: two-switch two-switch-before test-two-switch two-switch-hold test-two-switch-hold
 
 # two_switch_list SOURCES, LIST
 two_switch_list = test -d $(1)/rtl || { echo "FAIL  two switch: no sources in $(1)"; exit 1; }; \
@@ -80,3 +104,27 @@ test-two-switch:
 	@$(call sim_timed_command,$(TWO_SWITCH_DIR)/doubled_frame.f,doubled_frame_tb,$(TWO_SWITCH_DIR)/doubled_frame.log,-nospecify +delays=none +steady=0 +idle=0 +only=1,900); \
 	status=$$?; grep -q '^PASS' $(TWO_SWITCH_DIR)/doubled_frame.log && status=0 || status=1; \
 	$(call caught,test-two-switch,$(TWO_SWITCH_DIR)/doubled_frame.log,^ERROR .* frame 1/[0-9]*/[0-9]* delivered twice)
+
+# The hold runs write into a folder of their own, with release 2.1's
+# transmit monitor.
+two-switch-hold test-two-switch-hold: TWO_SWITCH_DIR = $(TWO_SWITCH_HOLD_DIR)
+two-switch-hold test-two-switch-hold: TWO_SWITCH_MONITOR = $(TWO_SWITCH_HOLD_SRC)/tb/tx_monitor.sv
+
+two-switch-hold:
+	@$(call two_switch_run,$(TWO_SWITCH_HOLD_SRC),two_switch_hold,$(TWO_SWITCH_HOLD_ARGS)); exit $$status
+
+# Release 2.0 ignores a write to 8'h53, so its held side keeps sending:
+# the quiet-pins check must fail on the first hold. The release bound is
+# seen to fail on release 2.1 with 400 cycles taken off it.
+test-two-switch-hold:
+	@mkdir -p $(TWO_SWITCH_DIR)
+	@$(call two_switch_list,$(TWO_SWITCH_HOLD_BAD_SRC),$(TWO_SWITCH_DIR)/ignored_hold.f)
+	@$(call sim_timed_command,$(TWO_SWITCH_DIR)/ignored_hold.f,two_switch_tb,$(TWO_SWITCH_DIR)/ignored_hold.log,$(TWO_SWITCH_HOLD_EVENTS) +release_extra=$(TWO_SWITCH_RELEASE_EXTRA) \
+	    +delays=none +only=1,900); \
+	status=$$?; grep -q '^PASS' $(TWO_SWITCH_DIR)/ignored_hold.log && status=0 || status=1; \
+	$(call caught,test-two-switch-hold,$(TWO_SWITCH_DIR)/ignored_hold.log,^ERROR .* link words at the held side.s transmit pins after the drain time)
+	@$(call two_switch_list,$(TWO_SWITCH_HOLD_SRC),$(TWO_SWITCH_DIR)/short_bound.f)
+	@$(call sim_timed_command,$(TWO_SWITCH_DIR)/short_bound.f,two_switch_tb,$(TWO_SWITCH_DIR)/short_bound.log,$(TWO_SWITCH_HOLD_EVENTS) \
+	    +release_extra=$$(( $(TWO_SWITCH_RELEASE_EXTRA) - 400 )) +delays=none +only=1,900); \
+	status=$$?; grep -q '^PASS' $(TWO_SWITCH_DIR)/short_bound.log && status=0 || status=1; \
+	$(call caught,test-two-switch-hold,$(TWO_SWITCH_DIR)/short_bound.log,^ERROR .* link up .* cycles after the release. bound)

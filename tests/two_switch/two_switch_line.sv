@@ -61,6 +61,11 @@ module two_switch_line #(
         end
     end
 
+    // Times of the pin cycles that carry a word other than SKIP on
+    // either lane, while recording
+    bit  record_words = 0;
+    real busy_ns [$];
+
     // ==================================================================
     // Recovered clocks
     // ==================================================================
@@ -195,6 +200,7 @@ module two_switch_line #(
             bench_error($sformatf("side %0d pins: lanes out of step, %h and %h", SENDER, word0, word1));
         end
         pin_word(word0, tag);
+        if (record_words && (word0 != SKIP_WORD || word1 != SKIP_WORD)) busy_ns.push_back($realtime);
         lane_queue[0].push_back(word0);
         lane_queue[1].push_back(word1);
         tag_queue[0].push_back(tag);

@@ -155,6 +155,8 @@ module two_switch_side #(
     logic        frame_word;
     logic        receive_enable;
     logic        init_ack_decoded;
+    logic        tx_align_taken;
+    logic        tx_carries_taken;
 
     generate
         if (LINK == 0) begin : hook
@@ -173,6 +175,8 @@ module two_switch_side #(
             assign frame_word       = switch.u_rx_a.frame_word;
             assign receive_enable   = switch.u_rx_a.receive_enable;
             assign init_ack_decoded = switch.u_rx_a.peer_init_ack_valid;
+            assign tx_align_taken   = switch.u_tx_a.wr_align;
+            assign tx_carries_taken = switch.u_tx_a.wr_carries;
         end else begin : hook
             assign link_state       = switch.u_tx_b.state;
             assign aligned          = switch.u_align_b.aligned;
@@ -189,8 +193,20 @@ module two_switch_side #(
             assign frame_word       = switch.u_rx_b.frame_word;
             assign receive_enable   = switch.u_rx_b.receive_enable;
             assign init_ack_decoded = switch.u_rx_b.peer_init_ack_valid;
+            assign tx_align_taken   = switch.u_tx_b.wr_align;
+            assign tx_carries_taken = switch.u_tx_b.wr_carries;
         end
     endgenerate
+
+    // Register commands at the configuration registers, which every
+    // release has
+    logic        reg_valid;
+    logic        reg_write;
+    logic [7:0]  reg_addr;
+
+    assign reg_valid = switch.u_cfg.reg_valid;
+    assign reg_write = switch.u_cfg.reg_write;
+    assign reg_addr  = switch.u_cfg.reg_addr;
 
     // ==================================================================
     // Link events
@@ -212,6 +228,17 @@ module two_switch_side #(
     int     trace       = 0;
     int     init_ack_drops = 0;
 
+    // LINK_HOLD writes, stamped at the edge where the register takes
+    // them, and the times of alignment, state changes and FIFO writes
+    // that a hold is judged by
+    real        hold_write_ns [$];
+    real        aligned_rise_ns [$];
+    real        state_change_ns [$];
+    int         state_change_to [$];
+    bit         record_writes = 0;
+    real        fifo_write_ns [$];
+    real        bookkeeping_ns [$];
+
     initial void'($value$plusargs("trace=%d", trace));
 
     always @(posedge core_clk) begin
@@ -227,7 +254,17 @@ module two_switch_side #(
                 if (lane_drift === 1'b1)  loss_cause = {loss_cause, " drift"};
                 if (watch_end === 1'b1)   loss_cause = {loss_cause, " silent"};
             end
-            if (aligned === 1'b1 && !was_aligned) aligned_ns = $realtime;
+            if (aligned === 1'b1 && !was_aligned) begin
+                aligned_ns = $realtime;
+                aligned_rise_ns.push_back($realtime);
+            end
+            if (link_state != last_state) begin
+                state_change_ns.push_back($realtime);
+                state_change_to.push_back(link_state);
+            end
+            if (reg_valid === 1'b1 && reg_write === 1'b1 && reg_addr === 8'h53) hold_write_ns.push_back($realtime);
+            if (record_writes && fifo_write === 1'b1) fifo_write_ns.push_back($realtime);
+            if (record_writes && (tx_align_taken === 1'b1 || tx_carries_taken === 1'b1)) bookkeeping_ns.push_back($realtime);
             if (trace && (link_state != last_state || (aligned === 1'b1) != was_aligned)) begin
                 $display("TRACE %0.1f ns  %s: state %s, aligned %0d", $realtime, NAME, state_name(link_state), aligned);
             end
@@ -251,6 +288,33 @@ module two_switch_side #(
             if (init_written_ns[index] > from_ns) return init_written_ns[index];
         end
         return -1.0;
+    endfunction
+
+    function automatic real first_rise_after(real from_ns);
+        foreach (aligned_rise_ns[index]) begin
+            if (aligned_rise_ns[index] > from_ns) return aligned_rise_ns[index];
+        end
+        return -1.0;
+    endfunction
+
+    // state at a time, from the changes seen before it
+    function automatic int state_at(real at_ns);
+        int state;
+        state = STATE_DOWN;
+        foreach (state_change_ns[index]) begin
+            if (state_change_ns[index] > at_ns) break;
+            state = state_change_to[index];
+        end
+        return state;
+    endfunction
+
+    function automatic int changes_between(real from_ns, real to_ns);
+        int count;
+        count = 0;
+        foreach (state_change_ns[index]) begin
+            if (state_change_ns[index] > from_ns && state_change_ns[index] <= to_ns) count++;
+        end
+        return count;
     endfunction
 
     function automatic real first_accept_after(real from_ns);

@@ -31,6 +31,20 @@ module two_switch_tb;
     int    only          = -1;
     int    event_number  = 0;
 
+    // +hold=1 adds the link hold events of release 2.1 under load: each
+    // side holds its link for less and for more than ALIGN_WATCH, after
+    // which the far end drops its link too, west once within one packet
+    // and east once while initializing. +hold_reset=1 adds a core reset
+    // with a hold written.
+    int    hold_events        = 0;
+    int    hold_short         = 300;
+    int    hold_long          = 2000;
+    int    minimum_hold       = 1100;
+    int    drain_cycles       = 36;
+    int    release_extra      = 395;
+    int    release_extra_long = 165;
+    int    hold_reset         = 0;
+
     // +before=1 marks a run on the release 1.1 sources: its figures are
     // before figures, and a long wait or a broken transmitter rule is no
     // error there.
@@ -54,6 +68,14 @@ module two_switch_tb;
         void'($value$plusargs("limit_us=%d", limit_us));
         void'($value$plusargs("before=%d", release_before));
         void'($value$plusargs("only=%d", only));
+        void'($value$plusargs("hold=%d", hold_events));
+        void'($value$plusargs("hold_short=%d", hold_short));
+        void'($value$plusargs("hold_long=%d", hold_long));
+        void'($value$plusargs("minimum_hold=%d", minimum_hold));
+        void'($value$plusargs("drain_cycles=%d", drain_cycles));
+        void'($value$plusargs("release_extra=%d", release_extra));
+        void'($value$plusargs("release_extra_long=%d", release_extra_long));
+        void'($value$plusargs("hold_reset=%d", hold_reset));
         label = release_before ? "before_" : "";
     end
 
@@ -292,6 +314,24 @@ module two_switch_tb;
         $display("INFO  %0.1f us  %s: both links up", $realtime / 1000.0, what);
     endtask
 
+    // Under load an event follows a periodic ALIGN of the far end once
+    // that has reached this side, so that the far end's next periodic
+    // ALIGN, about 5,700 cycles later, cannot shorten the realignment.
+    task automatic after_far_periodic(int far, string name);
+        int  periodic;
+        real wait_ns;
+        set_traffic(1);
+        #(25000.0);
+        periodic = far == 0 ? west.align_written[KIND_PERIODIC] : east.align_written[KIND_PERIODIC];
+        wait_ns = $realtime;
+        while ((far == 0 ? west.align_written[KIND_PERIODIC] : east.align_written[KIND_PERIODIC]) == periodic &&
+               $realtime - wait_ns < 200000.0) #(100.0);
+        if ((far == 0 ? west.align_written[KIND_PERIODIC] : east.align_written[KIND_PERIODIC]) == periodic) begin
+            bench_error($sformatf("%s: no periodic ALIGN of the far end in 200 us", name));
+        end
+        #(line_ns[far] + 2000.0);
+    endtask
+
     // ==================================================================
     // Loss of alignment at one side
     // ==================================================================
@@ -318,26 +358,8 @@ module two_switch_tb;
         down_ns = core_ns_of(down);
         name = $sformatf("%s_%s_%s_%s", delays, cause_names[cause], side_names[down], loaded ? "loaded" : "idle");
 
-        // Under load the event follows a periodic ALIGN of the far end
-        // once that has reached this side, so that the far end's next
-        // periodic ALIGN, about 5,700 cycles later, cannot shorten the
-        // realignment.
-        if (loaded) begin
-            int  periodic;
-            real wait_ns;
-            set_traffic(1);
-            #(25000.0);
-            periodic = far == 0 ? west.align_written[KIND_PERIODIC] : east.align_written[KIND_PERIODIC];
-            wait_ns = $realtime;
-            while ((far == 0 ? west.align_written[KIND_PERIODIC] : east.align_written[KIND_PERIODIC]) == periodic &&
-                   $realtime - wait_ns < 200000.0) #(100.0);
-            if ((far == 0 ? west.align_written[KIND_PERIODIC] : east.align_written[KIND_PERIODIC]) == periodic) begin
-                bench_error($sformatf("%s: no periodic ALIGN of the far end in 200 us", name));
-            end
-            #(line_ns[far] + 2000.0);
-        end else begin
-            drain(100000.0);
-        end
+        if (loaded) after_far_periodic(far, name);
+        else drain(100000.0);
         wait_up(100000.0, name);
 
         far_losses = losses_of(far);
@@ -446,6 +468,313 @@ module two_switch_tb;
     endtask
 
     // ==================================================================
+    // Link hold at one side
+    // ==================================================================
+
+    // Times count from the start of a command's cycle 0, the cycle in
+    // which it stands at the configuration registers. The bench stamps
+    // the edge that ends cycle 0, when LINK_HOLD takes the value.
+    localparam int ALIGN_WATCH    = 1024;
+    localparam int DETECT_UNSURE  = 1000;
+    localparam int SHORT_R        = 80;
+
+    real worst_release_aligned = 0.0;
+    real worst_release_up      = 0.0;
+    real worst_drain           = 0.0;
+    real worst_release_margin  = -1.0e9;
+    int  release_over          = 0;
+    int  held_pin_words        = 0;
+    int  held_fifo_writes      = 0;
+    int  hold_runs             = 0;
+
+    // One configuration packet writes LINK_HOLD with bits 31:2 set and
+    // reads it back, for each value in turn, so that two values in one
+    // packet hold a link for a few cycles. A write returns the value as
+    // the register keeps it.
+    task automatic write_hold(int side, logic [1:0] values [$], string name);
+        logic [63:0] commands [$];
+        logic [63:0] results [$];
+        foreach (values[index]) begin
+            commands.push_back({2'b01, 22'd0, 8'h53, 30'h3FFF_FFFF, values[index]});
+            commands.push_back({2'b10, 22'd0, 8'h53, 32'd0});
+        end
+        if (side == 0) west.configure(commands, results);
+        else east.configure(commands, results);
+        if (results.size() < commands.size()) begin
+            bench_error($sformatf("%s: LINK_HOLD packet answered with %0d words", name, results.size()));
+            return;
+        end
+        foreach (values[index]) begin
+            if (results[2 * index][31:0] != {30'd0, values[index]}) begin
+                bench_error($sformatf("%s: LINK_HOLD write of %0d returns %h", name, values[index], results[2 * index][31:0]));
+            end
+            if (results[2 * index + 1][31:0] != {30'd0, values[index]}) begin
+                bench_error($sformatf("%s: LINK_HOLD reads %h after a write of %0d", name, results[2 * index + 1][31:0],
+                                      values[index]));
+            end
+        end
+    endtask
+
+    function automatic int hold_writes(int side);
+        return side == 0 ? west.hold_write_ns.size() : east.hold_write_ns.size();
+    endfunction
+
+    function automatic real hold_write_at(int side, int index);
+        return side == 0 ? west.hold_write_ns[index] : east.hold_write_ns[index];
+    endfunction
+
+    task automatic record_hold(int held, bit on);
+        if (held == 0) begin
+            west.record_writes = on;
+            west_to_east.record_words = on;
+            if (on) begin
+                west.fifo_write_ns.delete();
+                west.bookkeeping_ns.delete();
+                west_to_east.busy_ns.delete();
+            end
+        end else begin
+            east.record_writes = on;
+            east_to_west.record_words = on;
+            if (on) begin
+                east.fifo_write_ns.delete();
+                east.bookkeeping_ns.delete();
+                east_to_west.busy_ns.delete();
+            end
+        end
+    endtask
+
+    // A hold of hold_cycles under load, set and released by two packets,
+    // or by one when hold_cycles is 0. With in_init the hold is set while
+    // the held side initializes after a lane reset.
+    task automatic hold_link(int held, int hold_cycles, bit in_init = 0);
+        int    far;
+        string name;
+        real   held_ns;
+        real   far_ns;
+        real   tx_ns;
+        real   set_ns;
+        real   release_ns;
+        real   from_ns;
+        real   quiet_ns;
+        real   last_word_ns;
+        real   writes [$];
+        real   taken [$];
+        real   words [$];
+        int    fifo_writes;
+        int    bookkeeping;
+        int    pin_words;
+        int    far_losses;
+        int    held_losses;
+        int    writes_before;
+        bit    far_lost;
+        real   held_cycles;
+        real   drain_figure;
+        real   aligned_after_ns;
+        real   round;
+        real   bound;
+        real   cycles;
+        logic [1:0] values [$];
+
+        event_number++;
+        if (only >= 0 && event_number != only) return;
+        far = 1 - held;
+        held_ns = core_ns_of(held);
+        far_ns = core_ns_of(far);
+        tx_ns = held == 0 ? west.tx_ns : east.tx_ns;
+        name = hold_cycles == 0 ? $sformatf("%s_hold_%s_packet", delays, side_names[held]) :
+                                  $sformatf("%s_hold_%s_%0d%s", delays, side_names[held], hold_cycles, in_init ? "_init" : "");
+
+        after_far_periodic(far, name);
+        wait_up(100000.0, name);
+        far_losses = losses_of(far);
+        held_losses = losses_of(held);
+        if (in_init) begin
+            real reset_ns;
+            reset_ns = $realtime;
+            if (held == 0) west.lane_reset(0, 40.0);
+            else east.lane_reset(2, 40.0);
+            while ((held == 0 ? west.first_rise_after(reset_ns + 100.0) : east.first_rise_after(reset_ns + 100.0)) < 0.0 &&
+                   $realtime < reset_ns + real'(wait_cycles) * held_ns) #(1.0);
+            if (losses_of(held) != held_losses + 1 || (held == 0 ? west.link_state : east.link_state) == STATE_UP) begin
+                bench_error($sformatf("%s: no realignment after the lane reset", name));
+                return;
+            end
+            caused_losses[held]++;
+            if (held == 0) west_monitor.loss_expected();
+            else east_monitor.loss_expected();
+            held_losses = losses_of(held);
+        end
+        writes_before = hold_writes(held);
+
+        // Hold and release, with the held side's FIFO writes and pins
+        // recorded
+        record_hold(held, 1);
+        values.push_back(held == 0 ? 2'b01 : 2'b10);
+        if (hold_cycles == 0) values.push_back(2'b00);
+        write_hold(held, values, name);
+        if (hold_writes(held) != writes_before + values.size()) begin
+            bench_error($sformatf("%s: LINK_HOLD write not seen at the registers", name));
+            record_hold(held, 0);
+            return;
+        end
+        set_ns = hold_write_at(held, writes_before);
+        if (in_init) begin
+            $display("INFO  %s: hold set in state %s", name,
+                     state_name(held == 0 ? west.state_at(set_ns) : east.state_at(set_ns)));
+        end
+        if (hold_cycles > 0) begin
+            while ($realtime < set_ns + real'(hold_cycles) * held_ns) #(10.0);
+            values.delete();
+            values.push_back(2'b00);
+            write_hold(held, values, name);
+        end
+        release_ns = hold_write_at(held, hold_writes(held) - 1);
+        #(4.0 * held_ns);
+        writes = held == 0 ? west.fifo_write_ns : east.fifo_write_ns;
+        taken = held == 0 ? west.bookkeeping_ns : east.bookkeeping_ns;
+        words = held == 0 ? west_to_east.busy_ns : east_to_west.busy_ns;
+        record_hold(held, 0);
+        held_cycles = (release_ns - set_ns) / held_ns;
+        figure($sformatf("hold_cycles_%s", name), held_cycles);
+
+        // Nothing is written into the FIFO from cycle 2 of the set
+        // command through cycle 1 of the release. The bench sees the write
+        // of cycle n at the edge that ends it, n cycles after the stamp.
+        fifo_writes = 0;
+        foreach (writes[index]) begin
+            if (writes[index] > set_ns + 1.5 * held_ns && writes[index] < release_ns + 1.5 * held_ns) fifo_writes++;
+        end
+        held_fifo_writes += fifo_writes;
+        if (fifo_writes != 0) bench_error($sformatf("%s: %0d words written into the held side's transmit FIFO", name, fifo_writes));
+
+        // Nor does the transmitter's ALIGN count or its record of the ack
+        // and credit sent take a word in that time. The words written
+        // before the link is up again set both, so this is seen only here.
+        bookkeeping = 0;
+        foreach (taken[index]) begin
+            if (taken[index] > set_ns + 1.5 * held_ns && taken[index] < release_ns + 1.5 * held_ns) bookkeeping++;
+        end
+        if (bookkeeping != 0) begin
+            bench_error($sformatf("%s: the held side's transmitter counted %0d words as written for ALIGN, ack or credit", name,
+                                  bookkeeping));
+        end
+
+        // Pins carry SKIP alone from the drain time to the release. The
+        // line samples each word at the tx_clk edge after its launch.
+        pin_words = 0;
+        last_word_ns = -1.0;
+        quiet_ns = set_ns - held_ns + real'(drain_cycles) * held_ns;
+        foreach (words[index]) begin
+            if (words[index] - tx_ns >= set_ns - held_ns && words[index] < release_ns) last_word_ns = words[index] - tx_ns;
+            if (words[index] - tx_ns > quiet_ns && words[index] < release_ns) pin_words++;
+        end
+        held_pin_words += pin_words;
+        drain_figure = last_word_ns < 0.0 ? 0.0 : (last_word_ns - set_ns + held_ns) / held_ns;
+        if (hold_cycles > 0) begin
+            if (drain_figure > worst_drain) worst_drain = drain_figure;
+            figure($sformatf("hold_drain_cycles_%s", name), drain_figure);
+        end
+        if (pin_words != 0) begin
+            bench_error($sformatf("%s: %0d link words at the held side's transmit pins after the drain time, the last %0.1f cycles after the write",
+                                  name, pin_words, drain_figure));
+        end
+        if (last_word_ns < 0.0) last_word_ns = set_ns;
+
+        // The held side loses alignment in cycle 1, by none of the other
+        // causes, and is down from cycle 3 to the release.
+        if (losses_of(held) != held_losses + 1) begin
+            bench_error($sformatf("%s: %0d losses of alignment at the held side during the hold", name,
+                                  losses_of(held) - held_losses));
+        end else begin
+            if ((held == 0 ? west.loss_cause : east.loss_cause) != "") begin
+                bench_error($sformatf("%s: alignment lost by%s", name, held == 0 ? west.loss_cause : east.loss_cause));
+            end
+            if ((held == 0 ? west.loss_ns : east.loss_ns) > set_ns + 1.5 * held_ns) begin
+                bench_error($sformatf("%s: alignment lost in cycle %0.1f of the write", name,
+                                      ((held == 0 ? west.loss_ns : east.loss_ns) - set_ns) / held_ns));
+            end
+        end
+        if ((held == 0 ? west.first_rise_after(set_ns) : east.first_rise_after(set_ns)) >= 0.0 &&
+            (held == 0 ? west.first_rise_after(set_ns) : east.first_rise_after(set_ns)) <= release_ns + 0.5 * held_ns) begin
+            bench_error($sformatf("%s: the held side aligned during the hold", name));
+        end
+        if (hold_cycles > 0 &&
+            ((held == 0 ? west.state_at(set_ns + 3.5 * held_ns) : east.state_at(set_ns + 3.5 * held_ns)) != STATE_DOWN ||
+             (held == 0 ? west.changes_between(set_ns + 3.5 * held_ns, release_ns) :
+                          east.changes_between(set_ns + 3.5 * held_ns, release_ns)) != 0)) begin
+            bench_error($sformatf("%s: the held side's link not down from cycle 3 of the hold to the release", name));
+        end
+        caused_losses[held]++;
+        if (held == 0) west_monitor.loss_expected();
+        else east_monitor.loss_expected();
+
+        // The far end drops its link after ALIGN_WATCH cycles without a
+        // word. Between DETECT_UNSURE cycles and the minimum hold either
+        // outcome is right.
+        far_lost = losses_of(far) != far_losses;
+        if (far_lost) begin
+            caused_losses[far]++;
+            if (far == 0) west_monitor.loss_expected();
+            else east_monitor.loss_expected();
+            cycles = ((far == 0 ? west.loss_ns : east.loss_ns) - last_word_ns - line_ns[held]) / far_ns;
+            figure($sformatf("hold_far_detect_cycles_%s", name), cycles);
+            if ((far == 0 ? west.loss_cause : east.loss_cause) != " silent") begin
+                bench_error($sformatf("%s: the far end lost alignment by%s", name, far == 0 ? west.loss_cause : east.loss_cause));
+            end
+        end
+        if ((far_lost && held_cycles < DETECT_UNSURE) || (!far_lost && held_cycles >= minimum_hold)) begin
+            bench_error($sformatf("%s: the far end %s after a hold of %0.1f cycles", name,
+                                  far_lost ? "went down" : "stayed up", held_cycles));
+        end
+
+        // A side that never lost alignment has nothing to measure.
+        hold_runs++;
+        if (losses_of(held) == held_losses) begin
+            release_over++;
+            #(3.0 * real'(round_trip) * held_ns + 5000.0);
+            return;
+        end
+
+        // Release to alignment and to link up at the held side. A hold
+        // shorter than the drain counts from cycle 36 of the set command.
+        from_ns = release_ns;
+        if (from_ns < set_ns - held_ns + real'(drain_cycles) * held_ns) from_ns = set_ns - held_ns + real'(drain_cycles) * held_ns;
+        while ((held == 0 ? west.first_rise_after(release_ns) : east.first_rise_after(release_ns)) < 0.0 &&
+               $realtime < release_ns + real'(wait_cycles) * held_ns) #(50.0);
+        aligned_after_ns = held == 0 ? west.first_rise_after(release_ns) : east.first_rise_after(release_ns);
+        if (aligned_after_ns < 0.0) begin
+            release_over++;
+            bench_error($sformatf("%s: not aligned within %0d cycles of the release", name, wait_cycles));
+            return;
+        end
+        wait_up(real'(wait_cycles) * held_ns + 100000.0, name);
+        cycles = (aligned_after_ns - from_ns) / held_ns;
+        figure($sformatf("hold_release_aligned_cycles_%s", name), cycles);
+        if (cycles > worst_release_aligned) worst_release_aligned = cycles;
+
+        round = (line_ns[0] + line_ns[1] + 16.0) / 8.695;
+        bound = 2.0 * round + (held_cycles >= minimum_hold ? release_extra_long : release_extra);
+        if (round < SHORT_R) bound += ALIGN_GUARD;
+        cycles = ((held == 0 ? west.up_ns : east.up_ns) - from_ns) / held_ns;
+        figure($sformatf("hold_release_up_cycles_%s", name), cycles);
+        figure($sformatf("hold_release_up_bound_%s", name), bound);
+        if (cycles > worst_release_up) worst_release_up = cycles;
+        if (cycles - bound > worst_release_margin) worst_release_margin = cycles - bound;
+        if (cycles > bound) begin
+            release_over++;
+            bench_error($sformatf("%s: link up %0.1f cycles after the release, bound %0.1f", name, cycles, bound));
+        end
+
+        // Replays done, no further loss
+        #(3.0 * real'(round_trip) * held_ns + 5000.0);
+        if (losses_of(held) != held_losses + 1 || losses_of(far) != far_losses + int'(far_lost)) begin
+            unexpected_losses += losses_of(held) - held_losses - 1 + losses_of(far) - far_losses - int'(far_lost);
+            bench_error($sformatf("%s: alignment lost again after the release (held side %0d, far end %0d)", name,
+                                  losses_of(held) - held_losses, losses_of(far) - far_losses));
+        end
+    endtask
+
+    // ==================================================================
     // Counters and frames at the end of a run between resets
     // ==================================================================
 
@@ -509,6 +838,10 @@ module two_switch_tb;
         if (realign_bound < realign_floor) realign_bound = realign_floor;
         $display("INFO  realignment bound %0.1f cycles: R %0.1f + %0d, at least %0d", realign_bound,
                  (line_ns[0] + line_ns[1] + 16.0) / 8.695, realign_extra, realign_floor);
+        if (hold_events) begin
+            $display("INFO  hold: one packet, %0d and %0d cycles; drain %0d cycles; release to up 2R + %0d, 2R + %0d from a hold of %0d, ALIGN_GUARD more below R = %0d",
+                     hold_short, hold_long, drain_cycles, release_extra, release_extra_long, minimum_hold, SHORT_R);
+        end
         if ((line_ns[0] + line_ns[1]) / 8.695 + PIPELINE_CYCLES > round_trip) begin
             bench_error($sformatf("lines of %0.0f ns leave a round trip above %0d cycles", line_ns[0] + line_ns[1], round_trip));
         end
@@ -566,8 +899,37 @@ module two_switch_tb;
             end
         end
 
+        if (hold_events) begin
+            hold_link(0, hold_short);
+            hold_link(1, hold_long);
+            hold_link(0, hold_long);
+            hold_link(1, hold_short);
+            hold_link(0, 0);
+            hold_link(1, hold_short, 1);
+        end
+
         drain(100000.0);
         read_counters("before any second reset");
+
+        // A core reset clears LINK_HOLD, so the link comes up with the
+        // hold still written.
+        if (hold_reset) begin
+            logic [31:0] values [$];
+            int          addresses [$];
+            logic [1:0]  hold_value [$];
+            hold_value.push_back(2'b01);
+            write_hold(0, hold_value, "core reset during a hold");
+            #(200.0 * west.core_ns);
+            if (west.link_state != STATE_DOWN) bench_error("core reset during a hold: the link is not down");
+            bring_up("bring-up with a hold written");
+            addresses.push_back(8'h53);
+            west.read_registers(addresses, values);
+            if (values[0] != 32'd0) bench_error($sformatf("LINK_HOLD reads %h after a core reset", values[0]));
+            set_traffic(1);
+            #(40000.0);
+            drain(100000.0);
+            read_counters("after the bring-up with a hold written");
+        end
 
         if (second_reset) begin
             bring_up("second bring-up");
@@ -636,6 +998,16 @@ module two_switch_tb;
         figure("realign_cycles_bound", realign_bound);
         figure("alignment_losses_not_caused", unexpected_losses);
         figure("frame_words_dropped_after_init_ack", west.init_ack_drops + east.init_ack_drops);
+        if (hold_events) begin
+            figure("hold_events", hold_runs);
+            figure("hold_drain_cycles_worst", worst_drain);
+            figure("hold_drain_cycles_bound", drain_cycles);
+            figure("hold_pin_words_after_drain", held_pin_words);
+            figure("hold_fifo_writes", held_fifo_writes);
+            figure("hold_release_aligned_cycles_worst", worst_release_aligned);
+            figure("hold_release_up_cycles_worst", worst_release_up);
+            figure("hold_release_up_margin_worst", worst_release_margin);
+        end
         figure("frames_delivered", board.delivered_count);
         figure("frames_doubled", board.doubles);
         figure("frames_out_of_order", board.out_of_order);
@@ -653,10 +1025,14 @@ module two_switch_tb;
                                            delays, realign_runs, worst_realign, realign_over, realign_bound);
             else $display("FAIL  two switch before (release 1.1, %s delays): %0d errors", delays, error_count);
         end else if (error_count != 0 || rule_count != 0 || realign_over != 0 || first_frame_over != 0 ||
-                     west_monitor.violations() + east_monitor.violations() != 0) begin
+                     release_over != 0 || west_monitor.violations() + east_monitor.violations() != 0) begin
             $display("FAIL  two switch (%s delays): %0d errors, %0d transmit rule breaks, %0d at the monitor, %0d realignments beyond %0.1f cycles",
                      delays, error_count, rule_count, west_monitor.violations() + east_monitor.violations(), realign_over,
                      realign_bound);
+        end else if (hold_events) begin
+            $display("PASS  two switch hold (%s delays): %0d holds, drain at most %0.1f cycles (bound %0d), release to up at most %0.1f cycles, %0.1f within its bound; %0d frames delivered once",
+                     delays, hold_runs, worst_drain, drain_cycles, worst_release_up, -worst_release_margin,
+                     board.delivered_count);
         end else begin
             $display("PASS  two switch (%s delays): %0d realignments, worst %0.1f cycles, bound %0.1f; %0d answers, none to an up pair",
                      delays, realign_runs, worst_realign, realign_bound, answers);
