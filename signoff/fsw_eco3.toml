@@ -180,3 +180,52 @@ max    = 1024
 [[goal]]
 figure = "bench_max_healthy_gap_cycles"
 max    = 341
+
+# ------------------------------------------------------------------
+# Goals of release 2.1 (specification section 3.11)
+# ------------------------------------------------------------------
+
+# No lane word but SKIP at a held link's transmit pins later than 36
+# cycles after the set command, over every hold
+[[goal]]
+figure = "bench_max_hold_drain_words"
+max    = 0
+
+[[goal]]
+figure = "bench_max_hold_drain_cycles"
+max    = 36
+
+# Release to link up against a far end of release 1.2 rules after any
+# hold, 2R + 395 = 1,775 cycles at the bench's round trip of 690
+[[goal]]
+figure = "bench_max_hold_up_cycles"
+max    = 1775
+
+# The same against a far end of release 1.1 rules after at least the
+# minimum hold of 1,100 cycles, 2R + 165 = 1,545
+[[goal]]
+figure = "bench_max_hold_up_cycles_r11"
+max    = 1545
+
+# Shorter holds against release 1.1 rules wait for the far end's
+# periodic ALIGN, at most 399,360 cycles on an idle line
+[[goal]]
+figure = "bench_max_hold_periodic_wait_cycles"
+max    = 399360
+
+# No frame lost or delivered twice across any hold and its release
+[[goal]]
+figure = "bench_max_hold_frames_lost"
+max    = 0
+
+# The other link while one is held in the stated order, over a window
+# from 10 us after the last configuration packet (review case H1)
+[[goal]]
+figure = "bench_max_hold_frame_cycles"
+max    = 59
+
+# Bit set first: no frame of the blocked VC leaves the other link's far
+# end once its share of the held queue is full
+[[goal]]
+figure = "bench_max_hold_blocked_vc_frames"
+max    = 0
