@@ -1008,7 +1008,7 @@ test-power-feeds:
 	status=$$?; $(call caught,test-power-feeds,$(REPORT_DIR)/no_top_strap.log,^FAIL  power feeds: .* no TopMetal1 strap of VSS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR) $(ECO_DIR) $(ECO2_DIR) $(R2_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR) $(ECO_DIR) $(ECO2_DIR) $(R2_DIR) $(R21_DIR) $(TWO_SWITCH_HOLD_DIR)
 
 # ==================================================================
 # Hand-off views
