@@ -29,6 +29,17 @@ NO_LIVENESS  := /^liveness/,$$d
 NO_ANSWER    := s/ANSWER       : 0/ANSWER       : 1/
 ANSWER_RULE  := s/ANSWER       : 0/ANSWER       : 2/
 NO_GUARD     := s/ANSWER       : 0/ANSWER       : 3/
+HOLDS        := s/MAX_HOLDS    : 0/MAX_HOLDS    : 1/
+TWO_HOLDS    := s/MAX_HOLDS    : 0/MAX_HOLDS    : 2/
+SHORT_HOLDS  := s/SILENCE      : 1/SILENCE      : 0/
+IN_RESTART   := s/HOLD_RESET   : 0/HOLD_RESET   : 1/
+RESTART_DOWN := s/HOLD_RESET   : 0/HOLD_RESET   : 2/
+SHORT_LINE   := s/  C            : 3; /  C            : 2; /
+MEET_REPLAY  := s/MEET_REPLAY  : false/MEET_REPLAY  : true/
+MEET_NACK    := s/MEET_NACK    : false/MEET_NACK    : true/
+MEET_INIT    := s/MEET_INIT    : false/MEET_INIT    : true/
+MEET_RESTART := s/MEET_RESTART : false/MEET_RESTART : true/
+MEET_STALE   := s/MEET_STALE   : false/MEET_STALE   : true/
 
 HEADER_FIX   := s/HEADER_FIRST : false/HEADER_FIRST : true/
 CONTROL_FIX  := s/CONTROL_WAIT : false/CONTROL_WAIT : true/
@@ -41,6 +52,8 @@ SKIP_A_WORD  := s/      next_read := 1;/      next_read := 2;/
 EARLY_ACK    := s/ \& !(FIX_RUNS \& a_in_frame)//
 CREDIT_BUG   := s/> outstanding(vc_of(a_source))/>= outstanding(vc_of(a_source))/
 SEQUENCE_BUG := s/  b_expected := (b_expected + 1) % M;/  b_expected := b_expected;/
+WINDOW_LOST  := s/^  a_quiet := true;/  a_quiet := true; a_base := a_next; a_send := a_next;/
+HELD_WRITES  := s/ \& !a_hold$$//
 
 # ==================================================================
 # Runs
@@ -55,20 +68,32 @@ LOSS_ONLY    := '$(NO_RESETS)'
 RESET_A_ONLY := '$(NO_LOSSES)' '$(NO_RESET_B)'
 RESET_B_ONLY := '$(NO_LOSSES)' '$(NO_RESET_A)'
 
+# Holds run with every rule change and with the ALIGN of an up end of
+# the link runs, which stands for any far end that realigns a held one.
+# A hold that the far end finds silent takes both ends down and costs
+# most. With a core reset, a second hold or the answer rule, it needs a
+# line of two words, and at three words each reset has a run of its own
+# with the holds that start in its restart.
+HOLD_RULES   := '$(ABORT_FIX)' '$(RESTART_FIX)' '$(WORDS_FIX)' '$(RUNS_FIX)' '$(NO_REVERSE)' '$(TWO_FRAMES)'
+
 # Each variant is a target of its own, so that make -j runs several at
 # once. The longest runs come first.
 LINK_RUNS     := link_events link_faults link_spec link_abort link_guard \
                  link_wrap link_wrap_fixed link_early_ack link_credit link_sequence
 ANSWER_RUNS   := answer_realign answer_bringup answer_reset_a answer_reset_b \
                  answer_none answer_none_reset_a answer_none_reset_b answer_no_guard
+HOLD_RUNS     := hold_bringup hold_reset_a hold_twice hold_answer hold_any_reset \
+                 hold_reset_b hold_answer_silent hold_events hold_faults \
+                 hold_no_answer hold_fault_window hold_fault_writes
 PIPELINE_RUNS := pipe_spec pipe_header pipe_control pipe_fixed pipe_reserve \
                  pipe_overflow pipe_order
 
-.PHONY: model link answer pipeline $(LINK_RUNS) $(ANSWER_RUNS) $(PIPELINE_RUNS)
+.PHONY: model link answer hold pipeline $(LINK_RUNS) $(ANSWER_RUNS) $(HOLD_RUNS) $(PIPELINE_RUNS)
 
-model: link answer pipeline
+model: link answer hold pipeline
 link: $(LINK_RUNS)
 answer: $(ANSWER_RUNS)
+hold: $(HOLD_RUNS)
 pipeline: $(PIPELINE_RUNS)
 
 link_spec:
@@ -109,6 +134,31 @@ answer_reset_b:
 	$(CHECK) link_protocol.m $@ pass $(ECO2_RULES) '$(ANSWER_RULE)' '$(UP_START)' $(RESET_B_ONLY)
 answer_no_guard:
 	$(CHECK) link_protocol.m $@ "answer to a pair written while the far end was up" $(ECO2_RULES) '$(NO_GUARD)' '$(NO_EVENTS)'
+
+hold_events:
+	$(CHECK) link_protocol.m $@ pass $(HOLD_RULES) '$(HOLDS)' '$(NO_FAULTS)' '$(UP_START)' '$(NO_EVENTS)' '$(MEET_REPLAY)'
+hold_bringup:
+	$(CHECK) link_protocol.m $@ pass $(HOLD_RULES) '$(HOLDS)' '$(NO_FAULTS)' '$(NO_EVENTS)' '$(MEET_REPLAY)' '$(MEET_INIT)' '$(MEET_RESTART)'
+hold_answer:
+	$(CHECK) link_protocol.m $@ pass $(HOLD_RULES) '$(HOLDS)' '$(NO_FAULTS)' '$(ANSWER_RULE)' '$(SHORT_HOLDS)' '$(UP_START)' '$(NO_EVENTS)' '$(MEET_REPLAY)'
+hold_faults:
+	$(CHECK) link_protocol.m $@ pass $(HOLD_RULES) '$(HOLDS)' '$(SHORT_HOLDS)' '$(UP_START)' '$(NO_EVENTS)' '$(MEET_REPLAY)' '$(MEET_NACK)' '$(NO_LIVENESS)'
+hold_reset_a:
+	$(CHECK) link_protocol.m $@ pass $(HOLD_RULES) '$(HOLDS)' '$(NO_FAULTS)' '$(IN_RESTART)' '$(UP_START)' $(RESET_A_ONLY) '$(MEET_REPLAY)' '$(MEET_INIT)' '$(MEET_RESTART)'
+hold_reset_b:
+	$(CHECK) link_protocol.m $@ pass $(HOLD_RULES) '$(HOLDS)' '$(NO_FAULTS)' '$(RESTART_DOWN)' '$(UP_START)' $(RESET_B_ONLY) '$(MEET_REPLAY)' '$(MEET_INIT)' '$(MEET_RESTART)'
+hold_any_reset:
+	$(CHECK) link_protocol.m $@ pass $(HOLD_RULES) '$(HOLDS)' '$(NO_FAULTS)' '$(SHORT_LINE)' '$(UP_START)' '$(NO_LOSSES)' '$(MEET_REPLAY)' '$(MEET_INIT)' '$(MEET_RESTART)' '$(MEET_STALE)'
+hold_twice:
+	$(CHECK) link_protocol.m $@ pass $(HOLD_RULES) '$(TWO_HOLDS)' '$(NO_FAULTS)' '$(SHORT_LINE)' '$(UP_START)' '$(NO_EVENTS)' '$(MEET_REPLAY)' '$(MEET_INIT)'
+hold_answer_silent:
+	$(CHECK) link_protocol.m $@ pass $(HOLD_RULES) '$(HOLDS)' '$(NO_FAULTS)' '$(ANSWER_RULE)' '$(SHORT_LINE)' '$(UP_START)' '$(NO_EVENTS)' '$(MEET_REPLAY)'
+hold_no_answer:
+	$(CHECK) link_protocol.m $@ 'the link up" violated' $(HOLD_RULES) '$(HOLDS)' '$(NO_FAULTS)' '$(NO_ANSWER)' '$(SHORT_HOLDS)' '$(UP_START)' '$(NO_EVENTS)'
+hold_fault_window:
+	$(CHECK) link_protocol.m $@ "receiver inside the sender's window" $(HOLD_RULES) '$(HOLDS)' '$(NO_FAULTS)' '$(NO_EVENTS)' '$(WINDOW_LOST)'
+hold_fault_writes:
+	$(CHECK) link_protocol.m $@ "far end brought up by a held end" $(HOLD_RULES) '$(HOLDS)' '$(NO_FAULTS)' '$(NO_EVENTS)' '$(HELD_WRITES)'
 
 pipe_spec:
 	$(CHECK) replay_pipeline.m $@ "first replayed word later than the bound"

@@ -27,6 +27,16 @@ const
   REVERSE      : true;    -- B sends frames that carry ack and credit
   ANSWER       : 0;       -- ALIGN from an up end: 0 whenever the far end is
                           -- not aligned, 1 none, 2 answer rule, 3 no guard
+  MAX_HOLDS    : 0;       -- LINK_HOLD of either end set and released
+  SILENCE      : 1;       -- far end of a held end finds it silent: 0 never,
+                          -- 1 either way, 2 always before the release
+  HOLD_RESET   : 0;       -- holds 1 only while an end has its restart flag,
+                          -- 2 only while it has it and is not aligned
+  MEET_REPLAY  : false;   -- a hold must meet a replay
+  MEET_NACK    : false;   -- a hold must meet a NACK
+  MEET_INIT    : false;   -- a hold must meet an initialization
+  MEET_RESTART : false;   -- a hold must meet a restart flag
+  MEET_STALE   : false;   -- a hold must meet stale handshake words
 
 -- ==================================================================
 -- Types
@@ -60,6 +70,7 @@ type
     replay  : boolean;
     close   : boolean;
     up_sent : boolean;
+    held    : boolean;
   end;
 
   Channel : record
@@ -111,6 +122,8 @@ var
   a_rx_ack      : Seq;
   a_rx_credit   : array [Vc] of Cred;
   a_align       : AlignTrack;
+  a_hold        : boolean;
+  a_quiet       : boolean;   -- nothing read from A since its hold
 
   -- end B, frame receiver
   b_aligned     : boolean;
@@ -130,6 +143,8 @@ var
   b_vc          : Vc;
   b_queue       : array [Vc] of Region;
   b_align       : AlignTrack;
+  b_hold        : boolean;
+  b_quiet       : boolean;
 
   -- checking
   g_next        : IdCount;
@@ -141,6 +156,7 @@ var
   g_faults      : 0..MAX_FAULTS;
   g_events      : 0..MAX_EVENTS;
   g_resets      : 0..MAX_RESETS;
+  g_holds       : 0..MAX_HOLDS;
 
 -- ==================================================================
 -- Functions
@@ -154,6 +170,20 @@ end;
 function vc_of(id : Id) : Vc;
 begin
   return id % NV;
+end;
+
+function stale_on(ch : Channel) : boolean;
+begin
+  return exists j : Index do
+    j < ch.count & (ch.words[j].kind = INIT | ch.words[j].kind = INIT_ACK)
+    & ch.words[j].stale
+  end;
+end;
+
+function restarting(down_only : boolean) : boolean;
+begin
+  return (a_restart & !(down_only & a_aligned))
+         | (b_restart & !(down_only & b_aligned));
 end;
 
 function outstanding(v : Vc) : 0..W;
@@ -532,6 +562,8 @@ begin
   undefine a_rx_ack;
   undefine a_rx_credit;
   clear_align(a_align);
+  a_hold := false;
+  a_quiet := false;
 
   b_aligned := START_UP;
   if START_UP then
@@ -557,6 +589,8 @@ begin
     undefine b_queue[v].ids;
   end;
   clear_align(b_align);
+  b_hold := false;
+  b_quiet := false;
 
   g_next := 0;
   g_slack := false;
@@ -567,6 +601,7 @@ begin
   g_faults := 0;
   g_events := 0;
   g_resets := 0;
+  g_holds := 0;
 end;
 
 -- ==================================================================
@@ -587,7 +622,7 @@ end;
 -- With the C4 rules an INIT_ACK that no replay cut a frame for waits for
 -- the trailer, because the receiver ends its frame on it.
 rule "A sends INIT_ACK"
-  a_iack_count > 0 & ab.count < C & !(FIX_RUNS & a_in_frame)
+  a_iack_count > 0 & ab.count < C & !(FIX_RUNS & a_in_frame) & !a_hold
 ==>
 var w : Word;
 begin
@@ -595,6 +630,7 @@ begin
   w.seq := a_base;
   w.restart := a_restart;
   w.stale := a_iack_stale[0];
+  w.held := a_hold;
   push(ab, w);
   if a_iack_count = 2 then
     a_iack_stale[0] := a_iack_stale[1];
@@ -605,7 +641,7 @@ end;
 
 -- With the C4 rules a side that is down sends ALIGN alone.
 rule "A sends ALIGN and INIT"
-  a_state != UP & ab.count < C - 1
+  a_state != UP & ab.count < C - 1 & !a_hold
 ==>
 var w : Word;
 begin
@@ -715,8 +751,12 @@ var w : Word; accepted : boolean;
 begin
   w := ba.words[0];
   remove(ba, 0);
+  -- a word read ends the silence
+  if !b_hold then
+    b_quiet := false;
+  end;
   if !a_aligned then
-    if w.kind = ALIGN then
+    if w.kind = ALIGN & !a_hold then
       a_aligned := true;
       a_state := INITIALIZING;
     end;
@@ -764,6 +804,9 @@ begin
           end;
         else
           if a_state = INITIALIZING then
+            if w.held then
+              error "far end brought up by a held end";
+            end;
             a_state := UP;
             a_align.chain := false;
           end;
@@ -806,13 +849,14 @@ begin
 end;
 
 rule "B sends INIT_ACK"
-  b_iack_count > 0 & ba.count < C
+  b_iack_count > 0 & ba.count < C & !b_hold
 ==>
 var w : Word;
 begin
   w := control_b(INIT_ACK);
   w.restart := b_restart;
   w.stale := b_iack_stale[0];
+  w.held := b_hold;
   push(ba, w);
   if b_iack_count = 2 then
     b_iack_stale[0] := b_iack_stale[1];
@@ -822,7 +866,7 @@ begin
 end;
 
 rule "B sends ALIGN and INIT"
-  b_state != UP & ba.count < C - 1
+  b_state != UP & ba.count < C - 1 & !b_hold
 ==>
 var w : Word;
 begin
@@ -922,8 +966,12 @@ var w : Word;
 begin
   w := ab.words[0];
   remove(ab, 0);
+  -- a word read ends the silence
+  if !a_hold then
+    a_quiet := false;
+  end;
   if !b_aligned then
-    if w.kind = ALIGN then
+    if w.kind = ALIGN & !b_hold then
       b_aligned := true;
       b_state := INITIALIZING;
     end;
@@ -949,6 +997,9 @@ begin
       end;
       if !(FIX_RESTART >= 1 & w.stale) then
         if b_state = INITIALIZING then
+          if w.held then
+            error "far end brought up by a held end";
+          end;
           b_state := UP;
           b_align.chain := false;
           b_end_frame();
@@ -994,6 +1045,10 @@ rule "word A to B corrupted"
 ==>
 begin
   g_faults := g_faults + 1;
+  -- A damaged word is still read, so it ends a silence as well.
+  if !a_hold then
+    a_quiet := false;
+  end;
   if ab.words[i].kind = HDR | ab.words[i].kind = TRL then
     ab.words[i].bad := true;
   else
@@ -1030,6 +1085,9 @@ rule "word B to A corrupted"
 ==>
 begin
   g_faults := g_faults + 1;
+  if !b_hold then
+    b_quiet := false;
+  end;
   remove(ba, i);
 end;
 end;
@@ -1064,6 +1122,7 @@ rule "A core reset"
 begin
   g_events := g_events + 1;
   g_resets := g_resets + 1;
+  a_hold := false;
   a_aligned := false;
   a_state := DOWN;
   a_going_down();
@@ -1096,6 +1155,7 @@ var low : IdCount;
 begin
   g_events := g_events + 1;
   g_resets := g_resets + 1;
+  b_hold := false;
   b_aligned := false;
   b_state := DOWN;
   b_going_down();
@@ -1127,6 +1187,92 @@ begin
 end;
 
 -- ==================================================================
+-- Link hold (release 2.1)
+-- ==================================================================
+
+-- A pending INIT_ACK is taken by the transmitter and dropped while the
+-- hold stands, so it survives only a hold of a few cycles, never one
+-- that the far end finds silent.
+ruleset drop : boolean do
+rule "A hold set"
+  !a_hold & g_holds < MAX_HOLDS
+  & (HOLD_RESET = 0 | restarting(HOLD_RESET = 2))
+==>
+begin
+  g_holds := g_holds + 1;
+  a_hold := true;
+  a_quiet := true;
+  if a_aligned then
+    a_aligned := false;
+    a_state := DOWN;
+    a_going_down();
+  end;
+  -- The first ALIGN after the release pairs with the one before the
+  -- hold only while that one's guard still runs.
+  a_align.chain := false;
+  if drop | SILENCE = 2 then
+    a_iack_count := 0;
+    undefine a_iack_stale;
+  end;
+end;
+
+rule "B hold set"
+  !b_hold & g_holds < MAX_HOLDS
+  & (HOLD_RESET = 0 | restarting(HOLD_RESET = 2))
+==>
+begin
+  g_holds := g_holds + 1;
+  b_hold := true;
+  b_quiet := true;
+  if b_aligned then
+    b_aligned := false;
+    b_state := DOWN;
+    b_going_down();
+  end;
+  b_align.chain := false;
+  if drop | SILENCE = 2 then
+    b_iack_count := 0;
+    undefine b_iack_stale;
+  end;
+end;
+end;
+
+rule "A hold released"
+  a_hold & (SILENCE < 2 | !b_aligned)
+==>
+begin
+  a_hold := false;
+end;
+
+rule "B hold released"
+  b_hold & (SILENCE < 2 | !a_aligned)
+==>
+begin
+  b_hold := false;
+end;
+
+-- The far end of a silent end drops alignment after ALIGN_WATCH once
+-- it has read every word written before the hold, or stays up if the
+-- hold ends first.
+rule "B finds A silent"
+  SILENCE > 0 & a_quiet & b_aligned & ab.count = 0
+==>
+begin
+  b_aligned := false;
+  b_state := DOWN;
+  b_going_down();
+end;
+
+rule "A finds B silent"
+  SILENCE > 0 & b_quiet & a_aligned & ba.count = 0
+==>
+begin
+  a_aligned := false;
+  a_state := DOWN;
+  a_going_down();
+end;
+
+-- ==================================================================
 -- Properties
 -- ==================================================================
 
@@ -1141,6 +1287,30 @@ invariant "receiver inside the sender's window"
 
 invariant "region never over-filled"
   forall v : Vc do held(v) <= S end;
+
+-- Each run with holds shows that they meet what it is meant to reach.
+cover "hold meets a replay"
+  !MEET_REPLAY
+  | (a_hold & a_base != a_next)
+  | (b_hold & a_in_frame & a_current != a_next);
+
+cover "hold meets a NACK"
+  !MEET_NACK
+  | (a_hold & exists j : Index do j < ba.count & ba.words[j].kind = NACK end)
+  | (b_hold & b_nack_pend);
+
+cover "hold meets an initialization"
+  !MEET_INIT
+  | (a_hold & b_state = INITIALIZING)
+  | (b_hold & a_state = INITIALIZING);
+
+cover "hold meets a restart flag"
+  !MEET_RESTART
+  | ((a_hold | b_hold) & (a_restart | b_restart));
+
+cover "hold meets stale handshake words"
+  !MEET_STALE
+  | (g_holds > 0 & (stale_on(ab) | stale_on(ba)));
 
 liveness "every frame delivered and the link up"
   (g_next = NF | g_tail_lost) & a_source = NF & a_base = a_next
