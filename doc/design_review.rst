@@ -384,8 +384,11 @@ review. The findings are listed below in the same form.
        r2-own-checks``, run 20: at least 12 flops, 12 XOR or XNOR and 66
        other gates at every unit, up to 18, 18 and 99 at ``u_tx_a``), the
        spare table (``make spare-table``, run 20: the same counts, 1,554
-       spares in 74 groups), and the run record of the first metal-only
-       ECO, which has not been made
+       spares in 74 groups), and the first metal-only ECO, ECO 3 of
+       release 2.1 (runs 22 and 23): mapped onto the spare types only, it
+       used 2 flops and 47 gates in 20 groups, and the unused spares still
+       give every link unit at least 12 flops, 12 XOR or XNOR and 60 other
+       gates within 200 um
    * - G2
      - The grid was drawn on the three-band floorplan that was given up
        before release 1.0. The built floorplan has one logic region between
@@ -427,10 +430,13 @@ review. The findings are listed below in the same form.
      - ``make test-spare-check`` on the layout of run 20: a grid group
        moved by 150 um, a grid group missing, a column of three groups missing (2,071
        cells out of reach) and an unused spare input on a signal net each
-       fail the check. The check and the spare table read the
-       ``SPARE_USED`` list, which no run has given them yet. No metal-only
-       ECO has been run, so the check has not run on a layout with used
-       spares.
+       fail the check. On the release 2.1 layout of ECO 3 (runs 22 and
+       23) the check passed with the ECO's ``SPARE_USED`` list of 49
+       spares, which it holds to their cells and places and to being wired
+       in, and ``make test-spare-used`` on that layout and list showed it
+       failing on a used spare left out of the list, a listed spare of
+       another cell, one moved, a line that it cannot read and a listed
+       spare still on its ties.
    * - G5
      - The release bars need each configuration's record, and a release
        run cannot write one. Run 18 stopped for this on ``fsw_eco2``, and
@@ -443,3 +449,67 @@ review. The findings are listed below in the same form.
        recorded), made before the first release run of release 2.0; run 21,
        ``make release`` of commit 9ad18ff, then compared ``fsw2`` with that
        record (39 of 39 items) and passed
+
+6 Review of ECO 3
+=================
+
+ECO 3 adds a register that holds a link down (specification section 3.11,
+release 2.1), made as a metal-only ECO on release 2.0 (specification
+section 11.7). Its plan was reviewed in the same way before any work, by
+reading it against the requirements, the specification, the release 1.2
+RTL with both patches applied, the spare stage and the release 2.0 run
+record. No fault was found in the metal-only implementation or its
+budgets. The findings are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A link's credit for a VC is the smaller of its promises in the two
+       queues that it can reach. At ``NUM_VC`` = 2 with every VC loaded
+       and link A held, link B's frames for A fill its share of queue A
+       (14 slots a region), which only link A drains, so B's credit for
+       that VC falls to 0 for every destination. Rerouting afterwards does
+       not free the committed frames, and link B runs on one VC, at most
+       about 54% of line rate.
+     - high
+     - The hold is used in a stated order: reroute every VC-ID of the
+       link, wait until its queue holds no frame of the other link (2,000
+       cycles after the last route write, derived), then set the bit. The
+       specification and the integration notes give the order and what
+       happens when the bit is set first (specification section 3.11.1,
+       integration notes section 10.1).
+     - run ``single_vc`` of the testbench: the other link at line rate in
+       the stated order (``hold_frame_cycles``, goal at most 59, over a
+       window from 10 us after the last configuration packet), and with
+       the bit set first the blocked VC (14 frames in the held queue, its
+       credit 0, ``hold_blocked_vc_frames`` 0) and the local frames held
+       and discarded (8'hA5); sign-off runs 22 and 23
+   * - H2
+     - A far end of release 1.1 takes its link down only after
+       ``ALIGN_WATCH`` = 1,024 cycles without a link word, so after a
+       shorter hold it is still up, never answers the held side's ALIGN
+       words and makes it wait for its periodic ALIGN, up to 399,360
+       cycles on an idle line. One configuration packet can hold a link
+       for 3 cycles. A far end of release 1.0 never detects the hold.
+     - medium
+     - The specification states a minimum hold of 1,100 cycles and the
+       release-to-up time against each far end: 2R + 395 cycles against
+       release 1.2 or 2.x rules after any hold, 2R + 165 against release
+       1.1 rules after the minimum hold, and the periodic ALIGN wait
+       otherwise (specification sections 3.11.3 and 3.11.4). A hardware
+       minimum would need an 11-bit count, more flops than the spares
+       near the configuration registers.
+     - runs ``handshake`` (holds of 42 to 3,000 cycles against release 1.2
+       rules, ``hold_up_cycles`` at most 1,775) and ``directed`` (holds of
+       1,101 and 3,001 cycles against release 1.1 rules,
+       ``hold_up_cycles_r11`` at most 1,545, and a hold of 601 cycles that
+       waits for the periodic ALIGN, ``hold_periodic_wait_cycles``);
+       ``make two-switch-hold`` (holds of 6, 300 and 2,000 cycles between
+       two switches of release 2.1); sign-off runs 22 and 23

@@ -554,3 +554,47 @@ side. Every other port figure of release 2.0, and every figure of releases
 is still held to that tolerance on the unsafe side. ``make
 test-port-changes`` shows the port timing comparison of two releases
 failing on a figure file with a line cut short.
+
+10 Release 2.1
+==============
+
+The views of release 2.1 are written by ``make r21-handoff`` into
+``build/release21/handoff`` from the ECO 3 layout in
+``build/release21/flow``, with the same commands and checks as those of
+release 2.0 (section 9). The spare table now marks the spares that ECO 3
+used, from the ECO's ``SPARE_USED`` list. ``make r21-test-handoff`` runs the
+bad inputs of ``make test-handoff`` on these views, as ``make
+r2-test-handoff`` does on those of release 2.0, with the same listed hold
+allowance of ``loc_in_valid``. ``make r21-compare-releases`` holds the
+abstract, the outline, the pins, the SRAM places, the supply grid and the
+handed-off SDC and pin-order files to those of release 2.0 in full, and
+``make r21-port-changes`` compares every routed port figure with that of
+release 2.0. The views are listed below against release 2.0.
+
+===============  ================================================================
+View             Release 2.1 against release 2.0
+===============  ================================================================
+GDS              new metal and vias: 49 spare cells wired in, 138 nets routed
+                 again, every cell, the fill and the grid in place
+LEF abstract     the same file, antenna figures included
+Liberty          written again, and every port arc held to the routed timing
+                 of the ECO layout within 0.015 ns (``loc_in_valid`` hold
+                 within 0.030 ns on the safe side, as in release 2.0). Of the
+                 3,528 routed port figures 1,522 differ from release 2.0, 56
+                 by more than 1 ps, by up to 6.2 ps in functional mode, 8.7
+                 ps in shift mode and 18.7 ps on ``scan_out[7]``.
+Netlist          new: chain 1 holds the two used spare flops (1,608 flops)
+SPEF             extracted from the ECO layout
+SDC              the same files
+Pin order        the same files, and every pin in the same place
+Gray-bus report  from the ECO layout, 12 buses, all met
+Spare table      ``spare_table.csv``, 1,554 spares, 49 marked used
+===============  ================================================================
+
+The figures are those of ``make r21-handoff``, ``make r21-compare-releases``
+and ``make r21-port-changes`` on the working build of run 22, and every
+check passed. The SPEF check first failed on three spare tie-high cells
+whose every load ECO 3 took, since an unloaded net has no wire to annotate.
+It now counts a tie cell without a load with the open outputs of the unused
+spares, and ``make r21-test-handoff`` shows it still failing on a SPEF
+without the net of one cell output.

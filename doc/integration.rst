@@ -570,3 +570,131 @@ marks the spares that it used.
 
 The views of release 2.0 are written by ``make r2-handoff`` and listed in
 section 9 of Funafuti-FSW: hand-off views.
+
+10 Release 2.1
+==============
+
+Release 2.1 is release 2.0 with ECO 3, a register that holds a link down
+(Funafuti-FSW frame switch: specification, section 3.11). The chip's
+controller can then isolate one faulty laser terminal, such as one that
+sends a stream of bad frames or one behind a line with a high CRC error
+rate, while the other link carries traffic, and keep a link quiet while its
+terminal is serviced. While no bit is set, a far end sees release 1.2
+(section 8).
+
+10.1 Link hold
+--------------
+
+``LINK_HOLD`` is register 8'h53, RW, with bit 0 for link A and bit 1 for
+link B, reset 0. A 1 holds the link down. Its transmit lanes then carry only
+SKIP words from 36 core cycles after the write, register 8'h51 shows the
+link down, and its alignment-loss counter (offset 11) counts the hold once
+if the link was aligned. A 0 releases it, and the link aligns and
+initializes again as after a loss of alignment, with no frame lost or
+delivered twice. A core reset clears the register, so it also releases
+every held link.
+
+A link's credit for a VC is limited by its promises in both queues that it
+can reach, so frames of the other link left in a held link's queue stop
+that VC on the other link. The software must therefore use the hold in the
+order below.
+
+======  ======================================================================
+Step    Action
+======  ======================================================================
+1       Write every route entry (8'h00 to 8'h3F) that names the link to
+        another port, in one configuration packet.
+2       Wait at least 2,000 core cycles (17.4 us) after the last route write,
+        with the link up in register 8'h51 throughout.
+3       Write the link's bit to 1.
+4       Keep it for at least 1,100 core cycles (9.6 us) if the far end may be
+        of release 1.1.
+5       Write the bit back to 0. Restore the route entries once register
+        8'h51 shows the link up again.
+======  ======================================================================
+
+No register or counter shows how many frames a queue holds, so the software
+cannot see when the link's queue has drained. It waits instead the time
+derived in the specification, section 3.11.1, in which the queue's 32
+frames leave at line rate. The wait holds only while the link is up and its
+far end returns credit. A link that is down, or whose far end gives no
+credit, keeps its frames, and holding it then has the effect below.
+
+If the bit is set first, or while the queue still holds frames of the other
+link, those frames wait in the held link's queue until the release. Every VC
+of the other link that has frames for the held link slows, and stops once
+14 of them wait in a region (``NUM_VC`` = 2), for every destination, until
+the release. Rerouting after the hold does not free them. In the order above
+the other link keeps its line rate on every VC while one link is held.
+
+Local frames for a held link fill the two slots of its local share of each
+region and wait there until the release, and later ones are discarded at
+once and counted at 8'hA5, as for any link that is not up (section 6). The
+fabric should stop sending to a held link.
+
+The far end of a held link receives only SKIP words. One of release 1.1 or
+later takes its link down after 1,024 core cycles (8.9 us) and counts an
+alignment loss. One of release 1.0 keeps its link up, as in section 6. After
+the release the held side sends ALIGN words, preceded by one IDLE word after
+a hold of more than 256 cycles, which far ends of every release accept. The
+time from the release until register 8'h51 shows the link up depends on the
+far end's release and on the hold, as listed below for R, the round trip of
+the specification's section 3.9, at 690 cycles (6 us).
+
+==================  ===============  ==========================================
+Far end             Hold (cycles)    Release to link up
+==================  ===============  ==========================================
+release 1.2 or 2.x  any              2R + 395 cycles, 1,775 cycles (15.4 us)
+release 1.1         1,100 or more    2R + 165 cycles, 1,545 cycles (13.4 us)
+release 1.1         less than 1,100  the far end's next periodic ALIGN word,
+                                     up to 399,360 cycles (3.47 ms) on an idle
+                                     line, then R + 185 cycles
+release 1.0         any              likewise
+==================  ===============  ==========================================
+
+A far end of release 1.0 never detects the hold, so no hold length avoids
+the wait against it. The first frame after the link is up follows within
+the bounds of the specification's section 5.6.
+
+10.2 Chip integration
+---------------------
+
+ECO 3 was made on the routed layout of release 2.0 from its spare cells
+alone (specification section 11.6). No cell was added, removed, moved or
+resized, so the base layers and the place of every cell are those of
+release 2.0, and only the metal and via masks change. The outline, the pins
+and their order, the SRAM places, the supply grid and its feeds and the
+clock-tree structure are release 2.0's. The LEF abstract and the pin-order
+file are those of release 2.0, and so is the SDC of both modes. The timing
+views are new, since the Liberty models and the SPEF are written again from
+the ECO layout, and the spare table marks the spares that ECO 3 used. The
+items below differ for chip integration.
+
+=====================  ======================================================
+Item                   Release 2.1
+=====================  ======================================================
+GDS and netlist        49 spare cells used (2 scan flops and 47 gates, 14 of
+                       them buffers), 138 nets routed again, 66,407 placed
+                       cells as in release 2.0 (run 22)
+Scan chains            the two used spare flops in a ``core_clk`` segment of
+                       chain 1, now 1,608 flops, 12,848 scan flops in all,
+                       no lockup latch added (run 22)
+Timing                 setup slack +1.366 ns and hold +0.041 ns, as in
+                       release 2.0, at sign-off (run 22)
+Clock trees            two ``core_clk`` sinks added at the used spare flops,
+                       on a leaf of their own that a spare buffer drives;
+                       ``core_clk`` 1.164 to 1.655 ns with 0.491 ns of skew
+                       at the slow corner, as in release 2.0 (run 22)
+Liberty and SPEF       written again from the ECO layout; of the 3,528 port
+                       timing figures, 56 differ from release 2.0 by more
+                       than 1 ps, by up to 6.2 ps in functional mode, 8.7 ps
+                       in shift mode and 18.7 ps on ``scan_out[7]``
+                       (working build of run 22)
+Spare table            ``spare_table.csv`` marks the 49 spares that ECO 3
+                       used, and the unused ones keep their ties
+Power                  100.2 mW on the workload (run 22)
+IR drop                0.111% VDD, 0.108% VSS (run 22)
+=====================  ======================================================
+
+The views of release 2.1 are written by ``make r21-handoff`` and listed in
+section 10 of Funafuti-FSW: hand-off views.

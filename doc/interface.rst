@@ -132,6 +132,8 @@ Address        Access  Register                         Reset
 8'h50          RW      TIMEOUT, core cycles             2,048
 8'h51          RO      link states                      0
 8'h52          RO      NUM_VC                           NUM_VC
+8'h53          RW      LINK_HOLD, bit 0 link A, bit 1   0
+                       link B (release 2.1)
 8'h80 - 8'h8C  RO      link A counters                  0
 8'h90 - 8'h9C  RO      link B counters                  0
 8'hA0 - 8'hA6  RO      local port counters              0
@@ -141,6 +143,17 @@ In release 1.1 the alignment-loss counters (offset 11 of each link) also count
 the loss of a far end that sends no link word for ``ALIGN_WATCH`` cycles
 (specification, section 3.6). Release 1.0 keeps such a link up and does not
 count it.
+
+In release 2.1 a 1 in a bit of ``LINK_HOLD`` holds its link down until it
+is cleared. The link's transmit lanes carry only SKIP words from 36 cycles
+after the write, and register 8'h51 shows the link down. When the bit is
+cleared, the link aligns and initializes again as after a loss of
+alignment, and no frame is lost or delivered twice. Bits 31:2 read 0, a
+write returns the value written, and a core reset clears the register.
+Before the bit is set, every VC-ID routed to the link must be moved to
+another port and the link's queue must be left to drain, and a far end of
+release 1.1 needs a hold of at least 1,100 cycles (specification, section
+3.11). In releases up to 2.0, 8'h53 reads 0 like any unlisted address.
 
 4 Requests that meet
 ====================
@@ -188,4 +201,10 @@ Local header waiting and a write to 8'h50   The wait is compared with the new va
                                             the cycle after the write
 Local frames behind a waiting header        They wait in order, configuration packets
                                             and frames to the other link included
+LINK_HOLD set while the link sends a frame  The frame is cut with no ABORT; the far end
+(release 2.1)                               drops it on the INIT after the release, and
+                                            it is sent again once the link is up
+LINK_HOLD set to 1 and cleared in one       The link is held for 3 cycles and realigns;
+packet (release 2.1)                        a far end of release 1.0 or 1.1 stays up,
+                                            and the link waits for its periodic ALIGN
 ==========================================  ==============================================

@@ -183,8 +183,77 @@ and ended in ``SIGNOFF PASS`` for all four configurations with the release
 bars, ``fsw2`` with 31 passed and its record compared, and exit 0 after 2
 hours 20 minutes 55 seconds (runs/15_release_2_0.rst).
 
-5 Closed items
+5 Release 2.1
+=============
+
+Release 2.1 is release 2.0 with ECO 3, a register that holds a link down
+(``LINK_HOLD`` at 8'h53, specification section 3.11), made as a metal-only
+ECO on the routed layout of release 2.0 (specification section 11.7). The
+chip's controller can isolate one faulty laser terminal while the other
+link carries traffic. ``make eco3`` applies ``eco/fsw_eco3.patch`` to a
+copy of the release 2.0 sources under ``build/release21``, synthesizes it,
+proves the release 2.0 layout netlist against the new netlist (14
+register inputs differ, 2 registers are new), maps the patch onto the
+nearest unused spares of each type, wires them into the rebuilt release
+2.0 routed database, routes the touched nets again and proves the routed
+netlist equal at all 12,954 register inputs. No cell is added, removed,
+moved or resized, and the fill and the grid stay, so only metal and via
+masks change. The ECO used 49 spares in 20 groups: 2 flops for the
+register, 33 logic gates and 14 buffers, one of them the clock leaf of the
+two flops, since every leaf of the ``core_clk`` register tree already
+drives 8 flops.
+
+The specification states the order of use of review case H1 (reroute the
+link's VC-IDs, wait 2,000 cycles, then hold), the drain of 36 cycles, the
+minimum hold of 1,100 cycles of case H2 and the release-to-up bounds of
+2R + 395 cycles against far ends of release 1.2 or 2.x and 2R + 165 against
+release 1.1 after the minimum hold. The testbench checks them in five of
+its twelve runs, the two-switch testbench with holds of 6 to 2,000 cycles
+(``make two-switch-hold``), and 20 mutants of the ECO 3 lines are killed
+(``make eco3-mutants``). The protocol model gains hold and release of
+either side (``formal/README.rst``).
+
+The sign-off configuration ``signoff/fsw_eco3.toml`` freezes the base
+layers, ports, pins, pin order, outline and clock tree of the release 2.0
+database, with the two spare flops and their leaf buffer excepted, and
+holds ``cells_added`` to 0, the goals of releases 1.1, 1.2 and 2.0 and the
+bench figures of section 3.11. Run 22, its whole sign-off with
+``--record`` on the working build, ended in ``SIGNOFF PASS fsw_eco3: 31
+passed`` with the figures below against release 2.0 (run 20).
+
+===========================================  ===============  ===============
+Figure                                       Release 2.0      Release 2.1
+===========================================  ===============  ===============
+Setup slack, slow corner                     +1.366 ns        +1.366 ns
+Hold slack, every corner and mode            +0.041 ns        +0.041 ns
+Shift-mode setup slack                       +17.081 ns       +17.081 ns
+Cells added, removed, moved, resized         --               0, 0, 0, 0
+Nets routed again                            --               138
+Power on the workload, typical corner        100.1 mW         100.2 mW
+IR drop, VDD and VSS                         0.111%, 0.108%   0.111%, 0.108%
+Words at a held link's pins after 36 cycles  --               0
+Release to link up, 1.2 and 1.1 rules        --               1,452, 1,320
+The other link while one is held             --               58.94 cycles
+===========================================  ===============  ===============
+
+A first version of the ECO read the register back through an AOI21 and an
+inverter on the old counter read path and cost 0.62 ns of setup slack; the
+version kept takes a mux there and assigns the gates that drive changed
+inputs first (runs/16_release_2_1.rst). The own checks, the spare check
+with the ECO's list, the hand-off views with their bad inputs and the
+comparison with release 2.0 passed on the same layout (hand-off views,
+section 10; integration notes, section 10).
+
+6 Closed items
 ==============
+
+Closed in release 2.1 (runs 22 and 23): a link can be held down by
+``LINK_HOLD`` while the other carries traffic (ECO 3, metal-only), with the
+review cases H1 and H2 of its plan (design review, section 6), each covered
+by bench runs, the two-switch testbench and sign-off goals; the parts of
+G1 and G4 that needed a metal-only ECO, the spare check run on a layout
+with used spares and its used-spare bad inputs; the hand-off bad inputs run
+on the views of releases 2.0 and 2.1 as well as 1.0.
 
 Closed in release 2.0 (runs 20 and 21): the setup slack that ECO 2 cost
 (+1.366 ns against +0.785 ns in release 1.2), and the review cases G1 to G5
@@ -214,10 +283,10 @@ every register, capture registers included; bench checks for the mutant
 survivors of run 04 (runs/06_mutants.rst); and the hand-off views with their
 checks.
 
-6 Open items
+7 Open items
 ============
 
-6.1 Release runs 18 and 19
+7.1 Release runs 18 and 19
 --------------------------
 
 A first release run (run 18) was stopped during the sign-off of release
@@ -229,7 +298,7 @@ commit 02f7619). Run 19 rebuilt the three layouts to the routed DEF of runs
 17e are those of the layout that the release run signed off, and its
 figures equal them (runs/14_release_1_2.rst, runs 18 and 19).
 
-6.2 Far ends of releases 1.0 and 1.1
+7.2 Far ends of releases 1.0 and 1.1
 ------------------------------------
 
 Against a far end of release 1.0 or 1.1, which answers nothing, a side of
@@ -243,7 +312,7 @@ and every IDLE word is written twice, two cycles apart, and a replayed
 header read right behind its INIT_ACK is dropped, about one realignment in
 six, which costs a NACK round trip (specification section 3.10).
 
-6.3 Size of the ECOs
+7.3 Size of the ECOs
 --------------------
 
 ECO 2 adds 4,117 cells and removes 2,781 against the plan's estimate of
@@ -263,7 +332,7 @@ copied gates, 56 read only existing registers but were mapped by synthesis
 to gates that release 1.0 does not hold; matching them by function rather
 than by structure was not done (runs/11_eco1_layout.rst).
 
-6.4 Port timing of the hand-off
+7.4 Port timing of the hand-off
 -------------------------------
 
 Of the 3,528 port timing figures of the hand-off, 3,049 differ between
@@ -284,7 +353,7 @@ section 7).
 The hand-off comparison's raised-hold case fails only part of the shifted
 hold figures (doc/handoff.rst, sections 4 and 6).
 
-6.5 Testbenches
+7.5 Testbenches
 ---------------
 
 The two-switch testbench reads internal state that both releases have
@@ -306,7 +375,7 @@ just over 34 and failed, and the testbench of release 1.1 rounds it. The
 release 1.0 testbench keeps the unrounded measure; sign-off runs seed 1,
 and other seeds were not run on it.
 
-6.6 What was not run
+7.6 What was not run
 --------------------
 
 The kit's extra DRC rules and its density rules were not run (``[decks]
@@ -315,7 +384,7 @@ metal fill is drawn. The IR drop assumes the chip's TopMetal2 grid of the
 integration notes; the chip's own share was not computed
 (doc/integration.rst, section 6.1).
 
-6.7 Surviving mutants
+7.7 Surviving mutants
 ---------------------
 
 Five mutants of the sign-off's draw survive in all three releases, each
@@ -328,7 +397,7 @@ decides whether a time-out is counted in the cycle an INIT starts a replay,
 where the specification allows either. The draw on the release 1.2 RTL put
 only two mutants into ECO 2 logic, and no other seed was run.
 
-6.8 Throughput margin
+7.8 Throughput margin
 ---------------------
 
 The throughput margin is 0.01 cycle in releases 1.0 and 1.1 (58.99 against
@@ -336,7 +405,7 @@ The throughput margin is 0.01 cycle in releases 1.0 and 1.1 (58.99 against
 reads about 0.78 words a cycle while both links write queue L, as the bank
 schedule gives (specification section 6.3).
 
-6.9 Release 2.0
+7.9 Release 2.0
 ---------------
 
 Run 20 signed off a working build with ``--record``, which the release
@@ -351,10 +420,8 @@ four of the six units (``u_align_b``, ``u_tx_b``, ``u_rx_a``, ``u_rx_b``)
 the spares within 200 um hold exactly the 12 flops required, so a fix that
 needs more flops at one of them must reach further.
 
-No metal-only ECO has been run, and no script yet maps a patch onto the
-spare cells. The check has therefore not run on a layout with used spares
-(the second test of review case G4), and neither the check nor the spare
-table has been given a ``SPARE_USED`` list.
+The first metal-only ECO, ECO 3, was made in release 2.1 (section 7.10),
+and the check ran on its layout with the ECO's ``SPARE_USED`` list.
 
 The abstract of release 2.0 equals release 1.0's but for the antenna
 figures of 273 of its 311 pins, which describe the nets behind the pins of
@@ -373,15 +440,67 @@ registers fell from 1.807 ns (release 1.0) to 1.590 ns at the slow corner
 figures of release 2.0. The hold slack of +0.041 ns (fast corner, a queue
 SRAM's data input) is the smallest of the four releases.
 
-7 Running
+7.10 Release 2.1
+----------------
+
+The other link keeps a frame on every VC within 59 cycles a frame while one
+is held in the stated order, but only 0.03 cycle inside that limit (58.97 at
+worst over seeds 1 to 5), and one credit loop after each configuration
+packet it can stall once for up to about 120 cycles, because with a held
+link its credit rests on queue L alone and the local egress sends a
+configuration response first. The window from 5 us after the set packet
+ran at 59.71 cycles a frame on seeds 2 and 5. The specification states the
+stall and measures the rate from 10 us after the last packet
+(specification section 3.11.1), and the bench reports both windows.
+
+After a hold of more than 256 cycles the first word that the released side
+writes is one IDLE word from a link that is down, and the frame that a hold
+cuts gets no ABORT word. Both are stated in specification section 3.11 and
+harmless to far ends of every release, but they differ from a link that
+lost alignment by any other cause.
+
+The testbench never filled the transmit FIFO beyond about 11 words, so the
+drain was measured at up to 22 cycles against a bound of 36 derived for a
+full FIFO. It does not hold a link against a far end of release 1.0, or
+link B against one of release 1.1, nor for less than 36 cycles, and the
+periodic ALIGN wait was measured under traffic (8,990 cycles), not on the
+idle line of the 399,360-cycle bound. The bench's runs now take 46 s in
+all, above the 40 s after which the sign-off command notes that gatesim and
+mutants slow down. Of the 20 mutants of the ECO 3 lines, two (the hold
+gate of ``wr_align`` and of ``wr_carries``) change only the transmitter's
+bookkeeping, which the next words written overwrite, and are killed only by
+a check of those registers in the two-switch testbench.
+
+The protocol model's hold runs pass and its three must-fail variants fail
+as expected, but a release that replays from ``next`` instead of ``base``
+passes the model, since a NACK or the time-out resends the frames late, and
+the testbench does not check the number of the first replayed header
+either. On the three-word line the model checks each core reset only with
+holds that start during its restart, and two holds and the answer rule
+with a silent far end only on a two-word line (``formal/README.rst``,
+section 2.6).
+
+The ECO used 33 logic gates and 14 buffers against about 15 to 30 gates
+planned, because each of the ten inputs that the hold clears costs an
+inverter and a NOR2, and the hold nets of link A run about 1.5 mm. The
+plan put the spare flops on a leaf of the register tree; every leaf drives
+8 flops, so a spare buffer drives a leaf of their own from the level above,
+which the frozen check lists as a change of the clock tree. Three spare
+tie-high cells lost every load and stay in place unloaded. The spare check
+does not compare orientation, which the base-layers check of the sign-off
+holds, nor the fanout of the nets that a used spare joins, which the
+sign-off electrical check holds.
+
+8 Running
 =========
 
 The test command, which CI runs, is ``make ci``. It runs the sign-off
-command's function checks of the three releases side by side, each with its
-own output folder (``lock``, ``design``, ``bench``, ``coverage``,
-``mutants`` of release 1.0, and ``lock``, ``design``, ``bench`` of
-``signoff/fsw_eco1.toml`` and ``signoff/fsw_eco2.toml`` on the patched
-copies of the sources), then synthesis, floorplan, power grid and placement
+command's function checks of releases 1.0, 1.1, 1.2 and 2.1 side by side,
+each with its own output folder (``lock``, ``design``, ``bench``,
+``coverage``, ``mutants`` of release 1.0, and ``lock``, ``design``,
+``bench`` of ``signoff/fsw_eco1.toml``, ``signoff/fsw_eco2.toml`` and
+``signoff/fsw_eco3.toml`` on the patched copies of the sources; release
+2.0 has the sources of 1.2), then synthesis, floorplan, power grid and placement
 with scan stitching, the shift-mode timing, the floorplan and scan check
 and its expected failure on a turned SRAM, ``signoff run --early`` on the
 placed DEF, the equivalence proof of the placed netlist against the RTL,
@@ -411,14 +530,20 @@ input), the hand-off views of the three releases with their checks
 test-compare-releases``, ``make eco2-handoff``), the bad inputs of the
 ECO 2 proof (``make test-eco-proof``, ``make test-eco-rectify``) and the
 two-switch testbench (``make two-switch two-switch-before
-test-two-switch``). The release 2.0 chain (``signoff-release-2``) builds
-release 2.0 to GDS (``make r2-gds``), generates its supply feeds, runs the
-sign-off command on ``signoff/fsw2.toml``, and then its own checks, its
-hand-off views and the spare table and check with their bad inputs
-(``make r2-own-checks r2-handoff r2-spare-checks``). Once both chains have
-ended, the release 2.0 views are compared with release 1.0's and its port
-timing with release 1.2's (``make r2-compare-releases r2-port-changes
-test-port-changes``). ``make release`` does the same with the release
+test-two-switch``). The release 2.x chain (``signoff-release-2``) builds
+release 2.0 to GDS (``make r2-gds``) and release 2.1 on it (``make
+eco3``), generates the supply feeds of both, runs the sign-off command on
+``signoff/fsw2.toml`` and ``signoff/fsw_eco3.toml``, and then the own
+checks, the hand-off views with their bad inputs and the spare table and
+check with their bad inputs of both (``make r2-own-checks r2-handoff
+r2-test-handoff r2-spare-checks``, ``make r21-own-checks r21-handoff
+r21-test-handoff r21-spare-checks``), the two-switch hold runs and the ECO
+3 mutants (``make two-switch-hold test-two-switch-hold eco3-mutants
+test-eco3-mutants``). Once both chains have ended, the release 2.0 views
+are compared with release 1.0's and its port timing with release 1.2's,
+and the release 2.1 views with release 2.0's in full and its port timing
+with release 2.0's (``make r2-compare-releases r2-port-changes
+test-port-changes r21-compare-releases r21-port-changes``). ``make release`` does the same with the release
 bars. Run 16, for two releases, took 88 minutes 27 seconds on 8 threads,
 run 19, for three, 2 hours 7 minutes 33 seconds, and run 21, for four with
 release 2.0 on 6 threads beside the others on 8, 2 hours 20 minutes 55
@@ -427,21 +552,24 @@ seconds.
 Other targets: ``make synth floorplan pdn place cts global-route route
 gds``, ``make eco`` and ``make eco2`` (stages rerun only when the content
 of their inputs changes), ``make r2-synth r2-place r2-gds`` (release 2.0,
-``R2_THREADS`` threads), ``make spare-table`` and ``make
-test-spare-check`` (on the layout that ``LAYOUT_DEF`` names), ``make
+``R2_THREADS`` threads), ``make eco3-src eco3-synth eco3`` (release 2.1,
+the same threads), ``make spare-table``, ``make test-spare-check`` and
+``make test-spare-used`` (on the layout that ``LAYOUT_DEF`` names, the
+last with the list that ``SPARE_USED`` names or a stand-in), ``make
 picture``, ``make pin-table`` (the pin table of the integration notes),
 ``make power-feeds``, ``make model`` (the Murphi models, outside CI,
 needing Debian's ``rumur``).
 
-8 Folders of the repository
+9 Folders of the repository
 ===========================
 
 ==================  ================================================================
 Folder              Contents
 ==================  ================================================================
 rtl/                Verilog, one module per file (release 1.0)
-eco/                patches of ECO 1 (release 1.1) and ECO 2 (release 1.2): RTL,
-                    testbench and reference model, both applied for release 2.0
+eco/                patches of ECO 1 (release 1.1), ECO 2 (release 1.2) and ECO 3
+                    (release 2.1): RTL, testbench and reference model; the first
+                    two applied for release 2.0, all three for release 2.1
 tb/, model/         self-checking testbench and transaction-level reference model
 formal/             Murphi models of the link protocol and the replay loop
 constraints/        SDC for the modes func and shift, pin order

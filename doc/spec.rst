@@ -134,6 +134,8 @@ Release 1.1 (ECO 1) adds one more loss condition, described in section 3.6.
 Release 1.0 does not have it, and there a far end that sends only SKIP words
 keeps the link up, because SKIP words are dropped before the buffers and none
 of the conditions above fires on an empty line.
+Release 2.1 (ECO 3) adds a register that holds a link down, described in
+section 3.11.
 
 3.6 Silent far end (release 1.1)
 --------------------------------
@@ -466,6 +468,310 @@ a round trip late (1,577 cycles against the bound of R + 120 in the
 two-switch testbench, section 12). No frame is lost. A receiver of release
 1.2 takes frame words from the cycle in which the INIT_ACK that makes it up
 is applied (section 5.3), against a far end of any release.
+
+3.11 Link hold (release 2.1)
+----------------------------
+
+Release 2.1 adds the register ``LINK_HOLD`` (8'h53, section 8), which holds
+a link down. The chip's controller uses it to isolate one faulty laser
+terminal while the other link carries traffic, or to keep a link quiet while
+its terminal is serviced. Bit 0 holds link A and bit 1 link B. A write takes
+effect in the cycle after the command, as for every register, and a core
+reset clears the register. In this section the cycle of a command is the
+cycle in which the configuration registers execute it. With ``loc_out_ready``
+high, its response word is offered on the egress two cycles later (section
+7.3), which places that cycle at the ports.
+
+While a link's bit is 1, the link behaves as follows.
+
+* Its lane alignment, if aligned, loses alignment in the cycle after the
+  command, and the link's alignment-loss counter (offset 11) counts once. A
+  pair read in that cycle is dropped, as in section 3.6. The lane alignment
+  then searches as in section 3.5 and keeps reading and dropping entries,
+  ALIGN pairs included, so that the elastic buffers never overrun, but it
+  never declares alignment.
+* Its link layer is down (link state 0 from the third cycle after the
+  command), exactly as after any other loss of alignment. The frame being
+  sent is cut, the replay window, ``base`` and ``next`` are kept, and the
+  output queue keeps its frames. Local frames for the link are taken or
+  discarded as for any link that is not up (section 7.1).
+* Its transmitter writes nothing into the transmit FIFO, not even the ALIGN
+  words of a link that is down. The words already in the FIFO leave within
+  the drain time of section 3.11.2, and the lanes then carry SKIP words
+  only. A far end of release 1.1 or later therefore takes its own link down
+  ``ALIGN_WATCH`` cycles after the last link word (section 3.6).
+
+The ABORT word that a cut frame is normally given is not written either. The
+far end ends the partial frame on the INIT word that follows the release
+(section 5.3), or when its own link goes down.
+
+When the bit returns to 0, the link behaves as one that has just lost
+alignment. Its transmitter sends an ALIGN word every 32 cycles, the first on
+the FIFO write port at most 34 cycles after the command. The link aligns on
+the far end's ALIGN words, initializes by the rules of section 5.5 and
+replays from ``base``. No frame is lost or delivered twice across a hold and
+its release, whatever the length of the hold and wherever it falls (inside a
+frame, during a replay, during initialization or during the guard after a
+core reset).
+
+A transmitter that has written nothing for 256 cycles writes an IDLE word
+(section 4.4), and the rule holds while the link is down too. After a hold
+of more than 256 cycles, or a shorter one that follows a quiet line, the
+first word after the release is therefore one IDLE word, on the FIFO write
+port in the second or third cycle after the command, unless an ALIGN word
+is written first. A far end
+that is up applies its ack and credit, which are valid because the held
+link keeps ``expected`` and its promises. A far end that is searching drops
+it. A testbench that takes an IDLE word of the switch as a sign that it is
+up must leave this one out.
+
+3.11.1 Order of use
+~~~~~~~~~~~~~~~~~~~
+
+A link's credit for a VC is the smaller of its promises in the two queues
+that it can reach (section 6.4). Frames of the other link that wait in a
+held link's queue therefore take that VC's credit on the other link, for
+every destination, and rerouting does not free them. The controller must
+use the hold in the order below.
+
+1. Route every VC-ID that names the link to another port (8'h00 to 8'h3F).
+2. Wait until the link's queue holds no frame of the other link.
+3. Set the link's bit.
+
+In this order the other link's frames never enter the held link's queue,
+the other link's credit follows queue L alone, and it keeps line rate, a
+frame on every VC within 59 cycles a frame, over the hold.
+
+The credit of queue L alone leaves the other link a margin of about 1.2
+frames (section 6.4), and the local egress sends a configuration response
+ahead of queue L's frames. One credit loop (7.57 us) after each
+configuration packet that the switch answers while a link is held, the
+other link's far end can therefore stall once, for up to about 120 cycles.
+The rate of 59 cycles a frame holds over any window that starts at least
+10 us after the last configuration packet, and a window that takes in a
+packet's stall runs at up to about 60 cycles a frame.
+
+No register shows the content of a queue, so the controller waits the time
+derived below from the last route write, at ``NUM_VC`` = 2. A frame of the
+other link whose header was looked up before the write can still be
+committed into the queue, and the queue then holds at most 32 frames. The
+wait holds while the link stays up and its far end returns credit as a
+healthy far end does (section 6.4). A link that is not up sends nothing, and
+its frames stay in its queue.
+
+=========================================================  ========
+Part                                                       Cycles
+=========================================================  ========
+Lookup of the last header before the write                 3.00
+The rest of that frame, 32 link words                      58.88
+Trailer decision and commit (section 5.6)                  6.00
+32 frames of the queue at line rate, 32 x 58.88            1,884.16
+Total                                                      1,952.04
+=========================================================  ========
+
+The controller waits at least 2,000 cycles (17.4 us) after the last route
+write before it sets the bit. Frames of one VC alone fill one region, 16
+frames, which leave at 54% of line rate (section 6.4) in about 1,750 cycles,
+within the same wait.
+
+If the bit is set first, the frames routed to the held link wait in its
+queue until the release. Frames of the other link for it fill that link's
+share of the region of their VC, 14 slots at ``NUM_VC`` = 2 (section 6.4).
+Once more than 6 wait there, the other link's credit for the VC falls below
+its 8 promised slots of queue L and the VC slows. Once 14 wait, that credit
+is 0, and the other link's far end sends no frame of the VC at all, whatever
+its destination, until the release. Rerouting after the bit is set does not
+free them. VCs of the other link with no frame for the held link keep their
+credit. At ``NUM_VC`` = 2, with one VC stopped, the other link runs on the
+other VC alone, at about 54% of line rate (49% to 63%, section 6.4), about
+109 cycles a frame. Local
+frames for the held link take the free slots of the local share of their
+region (2 slots), where they wait until the release, and every later one is
+discarded at once and counted at 8'hA5, as for any link that is not up.
+
+3.11.2 Drain
+~~~~~~~~~~~~
+
+The last word that the held link's transmitter writes is the one registered
+in the command's cycle, which enters the transmit FIFO at the end of the
+next cycle. The FIFO has 16 entries, so at most 15 stand ahead of it. The
+time from the start of the command's cycle to the launch of the last lane
+word at the transmit pins is derived in the table below, with ``tx_clk``
+100 ppm slow.
+
+=========================================================  ========
+Part                                                       Cycles
+=========================================================  ========
+The command's cycle and the next, at whose end the last    2.00
+word is written
+Wait for the next fetch of the FIFO, two lane clocks       1.84
+15 entries ahead of it, one link word time each            27.60
+SKIP pair among them                                       1.84
+Last entry, fetch to the launch of its second lane word    1.84
+``tx_clk`` 100 ppm slow                                    0.01
+Total                                                      35.13
+=========================================================  ========
+
+No lane word but SKIP is launched at the held link's transmit pins later
+than 36 cycles after the start of the command's cycle while the bit is set,
+0.87 cycles beyond the total.
+
+3.11.3 Minimum hold
+~~~~~~~~~~~~~~~~~~~
+
+A far end of release 1.0 never detects the silence of a held link, and one
+of release 1.1 or later detects it only after ``ALIGN_WATCH``. After a
+shorter hold that far end is still up at the release. A far end of release
+1.0 or 1.1 never answers the ALIGN words of the side that was held (section
+3.10), so that side then waits for the far end's periodic ALIGN word, up to
+399,360 cycles on an idle line (section 3.7). A far end of release 1.2 or
+later brings the held side up after any hold, with its answer if it stayed
+up (section 3.7) and with its own ALIGN words if it went down.
+
+The minimum hold therefore serves a far end of release 1.1. The hold is
+counted from the cycle of the command that sets the bit to the cycle of the
+command that clears it. It must leave the far end's reader a gap of
+``ALIGN_WATCH`` between the last word before the hold and the first word
+after the release. The two words take the same line and the same receive
+path, so only the parts below differ.
+
+=========================================================  ========
+Part                                                       Cycles
+=========================================================  ========
+``ALIGN_WATCH`` at a far end whose core clock is 200 ppm   1,024.20
+slower
+Drain, latest launch of the last word (section 3.11.2)     35.13
+First word after the release, least launch latency (3      -6.68
+cycles and 4 lane clocks)
+Far end's synchronizer phase                               1.00
+Lane skew change between the two words                     0.92
+Total                                                      1,054.57
+=========================================================  ========
+
+The minimum hold is 1,100 cycles (9.6 us), 45 cycles above the total. The
+block does not enforce it, and the controller must keep to it. A shorter
+hold may or may not let the far end detect the silence, because the line
+may have carried no link word for up to 256 cycles before the hold.
+
+3.11.4 Release to link up
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The time from the command that clears the bit until the held link's state
+is 2 (register 8'h51) depends on the far end, as listed below. The held side
+is X and the far end Y, and R and the other parts are counted as in section
+3.9. The bounds hold while ``TIMEOUT`` exceeds 100 cycles (section 3.9),
+while neither side has had a core reset in the last 2,048 cycles (section
+5.5), and for R of 80 cycles or more. For a shorter R they are up to
+``ALIGN_GUARD`` longer, since an ALIGN word that Y wrote just before its
+answer may reach X while it is still held. After a hold shorter than 36
+cycles, X's first ALIGN can stand behind the words of the drain, and the
+time is counted from the 36th cycle after the set command.
+
+==================  ===============  =========================================
+Far end             Hold             Release to link up
+==================  ===============  =========================================
+release 1.2 or 2.x  any              2R + 395 cycles, 1,775 at R = 690
+release 1.1         1,100 or more    2R + 165 cycles, 1,545 at R = 690
+release 1.1         less than 1,100  far end's next periodic ALIGN word, up to
+                                     399,360 cycles on an idle line, then up
+                                     within R + 185 cycles
+release 1.0         any              likewise
+==================  ===============  =========================================
+
+A far end of release 1.2 or 2.x after a hold of 1,100 cycles or more has
+lost alignment, and the bound of 2R + 165 cycles applies to it too.
+
+With the far end up, X aligns again on Y's answer as in section 3.9, with the
+first row replaced by the release. X then initializes, and Y answers its
+INIT with an INIT_ACK, on which X is up. Both parts are derived below. The
+INIT_ACK waits for Y's frame in progress only when X's INIT falls in a run
+that Y opened before the hold, which happens when the bit was set while X
+was initializing (section 5.5).
+
+=========================================================  ==============
+Step                                                       Cycles
+=========================================================  ==============
+Release to X's second ALIGN written                        66.00
+SKIP pair ahead of it in X's transmit FIFO                 1.84
+X's transmit crossing, write to the second lane word       5.52
+Line X to Y                                                d(XY)
+Later lane behind, 12 lane words of skew                   11.04
+Y's receive path, capture to the end of the pair read      5.84
+Pair staged, ``far_down``, answer owed, ALIGN written      5.00
+Frame in progress at Y, 32 link words                      58.88
+Y's transmit FIFO full ahead of the answer, 16 words       29.44
+ABORT of a time-out replay that cuts that frame            1.84
+SKIP pair ahead of the answer                              1.84
+Y's transmit crossing, write to the second lane word       5.52
+Line Y to X                                                d(YX)
+Later lane behind, 12 lane words of skew                   11.04
+X's receive path, capture until it is aligned              5.84
+Core clocks 100 ppm apart                                  0.09
+Release to aligned                                         R + 209.73
+X aligned to its INIT written, at the next 32-cycle mark   38.00
+behind an ALIGN word
+SKIP pair ahead of it                                      1.84
+X's transmit crossing, write to the second lane word       5.52
+Line X to Y                                                d(XY)
+Later lane behind, 12 lane words of skew                   11.04
+Y's receive path, capture to the end of the read           5.84
+Y decodes the INIT, writes ABORT and INIT_ACK              7.00
+Frame in progress at Y, INIT inside an open run            58.88
+Y's transmit FIFO full ahead of the INIT_ACK, 16 words     29.44
+SKIP pair ahead of the INIT_ACK                            1.84
+Y's transmit crossing, write to the second lane word       5.52
+Line Y to X                                                d(YX)
+Later lane behind, 12 lane words of skew                   11.04
+X's receive path, capture to the end of the read           5.84
+X decodes the INIT_ACK, link state 2                       3.00
+Core clocks 100 ppm apart                                  0.09
+Aligned to up                                              R + 184.89
+Total                                                      2R + 394.62
+=========================================================  ==============
+
+After the minimum hold a far end of release 1.1 or later has lost
+alignment, at most 1,076.11 cycles plus d(XY) after the set command (the
+drain, the later lane, its receive path and ``ALIGN_WATCH``), so at most
+d(XY) - 23.89 cycles after the release. A far end that is down sends an
+ALIGN word every 32 cycles, so X aligns on one of them. Y aligns on X's
+first ALIGN word, at most d(XY) + 58.24 cycles after the release, before
+X's first INIT reaches it for R of 6 cycles or more. Y answers the first
+INIT that it reads aligned at once, whether it is initializing and sends no
+frames, or has just come up on X's INIT_ACK, when that INIT opens a run and
+starts a replay. The steps are listed below.
+
+=========================================================  ==============
+Step                                                       Cycles
+=========================================================  ==============
+Release to Y's loss of alignment                           d(XY) - 23.89
+Y's first ALIGN written after the loss (section 3.9)       36.00
+SKIP pair, Y's transmit crossing, later lane, X's receive  24.24
+path (1.84 + 5.52 + 11.04 + 5.84)
+Line Y to X                                                d(YX)
+Release to X aligned                                       R + 36.35
+X's INIT_ACK to an INIT of Y, ahead of X's own INIT        2.00
+X aligned to its INIT written                              38.00
+SKIP pair, X's transmit crossing, later lane, Y's receive  24.24
+path
+Line X to Y                                                d(XY)
+Y decodes the INIT, writes the INIT_ACK                    7.00
+Y's transmit FIFO full ahead of the INIT_ACK, 16 words     29.44
+SKIP pair, Y's transmit crossing, later lane, X's receive  24.24
+path
+Line Y to X                                                d(YX)
+X decodes the INIT_ACK, link state 2                       3.00
+Core clocks 100 ppm apart                                  0.15
+Total                                                      2R + 164.42
+=========================================================  ==============
+
+If Y has been down for long, X aligns on Y's next ALIGN word within 47.12
+cycles of the release (section 3.8), which is shorter for R of 11 cycles or
+more. Against a far end of release 1.2 or 2.x that detects the silence just
+before X's first word after the release reaches it, X is up within 2R + 247
+cycles, below the bound of 2R + 395.
+
+The first frame then follows within the bounds of section 5.6, counted from
+the moment of alignment.
 
 4 Link words
 ============
@@ -983,6 +1289,8 @@ Address        Access  Content
 8'h51          RO      Link state: bits 1:0 link A, bits 3:2 link B (0 down,
                        1 initializing, 2 up)
 8'h52          RO      NUM_VC
+8'h53          RW      ``LINK_HOLD`` (release 2.1): bit 0 holds link A, bit 1
+                       link B, reset 0, bits 31:2 read 0 (section 3.11)
 8'h80 - 8'h8C  RO      Link A counters, 32 bits, table below
 8'h90 - 8'h9C  RO      Link B counters
 8'hA0 - 8'hA6  RO      Local port counters
@@ -1164,6 +1472,30 @@ during the realignment after a core reset, were outside the single run as
 well. The variant without the answer fails with the sizes of each of the
 three. Every model run finishes within five minutes, the longest in 122 s
 on 2 threads (``link_events``).
+
+Release 2.1 adds the link hold of section 3.11 to the message model as two
+events of either end, set and release. A held end loses alignment, reads and
+drops every word and writes nothing, and its far end either stays up or
+finds the line silent once it has read the last word written before the
+hold. With one hold in a run (two on a line of two words), from both ends up,
+from a core reset of both ends and with a core reset of either end, every
+frame is still delivered exactly once and in order, no region is over-filled
+and the link comes up again after every release. In these runs the hold
+meets a time-out replay, a NACK after a line fault, an initialization of the
+far end and the restart flag of a core reset. A hold that drops the replay
+window leaves the receiver outside the sender's window, a held transmitter
+that still writes brings its far end up during the hold, and against a far
+end that never answers (release 1.1 rules) a hold too short for the far end
+to notice leaves the link down, which is case H2 of the design review. A
+release that replays from ``next`` instead of ``base`` is not an error in the
+model, because the NACK of the next new frame or the time-out resends the
+frames late. The testbench checks that every frame is delivered once, not
+which number the first replayed header after a release carries, so such a
+fault is caught by neither. The largest hold run (``hold_bringup``) took 9.0
+million states and 214 s on 2 threads. The model has no time and leaves out
+the minimum hold and the release-to-up bounds, the credit coupling of case
+H1, and, on a line of three words, two holds, the answer rule with a hold
+that the far end finds silent and a core reset at any point of a hold.
 
 The model leaves out the following:
 
@@ -1397,8 +1729,9 @@ of the synthesized netlist, which the flow keeps.
 
 The floorplan and scan check holds the routed layout to the rules below
 (``make r2-own-checks``). An ECO that uses spares lists them in a file,
-one instance a line, which the check reads from ``SPARE_USED``. The rules
-on unused spares leave the listed ones out.
+which the check reads from ``SPARE_USED``: one line a spare, with its
+instance, cell and the place (lower left, in um) that the ECO's start
+database gave it. The rules on unused spares leave the listed ones out.
 
 =================  =============================================================
 Check              Rule
@@ -1423,8 +1756,16 @@ spare ties         Every input of an unused spare is on a tie net of its own
 spare outputs      Every output of an unused spare is open.
 spare chains       No unused spare flop is on a scan chain.
 spare clock trees  No input of an unused spare is on a net of a clock tree.
-spare used list    Every name in the ``SPARE_USED`` file is a spare of the
-                   layout.
+spare used list    Every line of the ``SPARE_USED`` file names a spare of the
+                   layout once, with its cell and place.
+spare used places  Every listed spare keeps the cell and the place of the
+                   list.
+spare used wiring  Every input of a listed gate is on a driven net that no
+                   tie cell holds, and its output drives a load. A listed
+                   flop is on a ``core_clk`` leaf of the register tree (a
+                   tree net whose loads are flops), the core reset, the
+                   ``scan_en`` tree and a scan chain, and its output feeds
+                   more than the next scan data pin.
 =================  =============================================================
 
 A spare that an ECO used keeps its cell type and place. The type, group
@@ -1432,8 +1773,17 @@ and place rules above still apply to it, and the base-layers check of that
 ECO's sign-off holds it too. ``make spare-table`` writes the spare table,
 one row for each spare with its instance, group, cell, place, orientation,
 input and output nets and whether an ECO used it, and a summary of the
-spares by cell and within 200 um of each link unit. The table goes out
-with the hand-off views and is the list from which an ECO picks its cells.
+spares by cell and within 200 um of each link unit. The summary also lists
+every cell of the layout whose outputs drive no load, apart from unused
+spares and fill, tap, tie and antenna cells, so that a gate that an ECO
+left without a load is shown. The table goes out with the hand-off views
+and is the list from which an ECO picks its cells.
+
+``make test-spare-used`` shows the check failing on a used spare left out
+of the list, a listed spare whose cell or place changed, a line that it
+cannot read and a listed spare still on its ties. Without ``SPARE_USED``
+it builds a stand-in layout with one gate and one flop of group r1c07
+wired in; with it, it takes the ECO's layout and list.
 
 11.6.4 What a metal-only ECO can take
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1446,6 +1796,72 @@ and about 9 XOR-type cells in each ``lane_align``. A change of ECO 2's size
 (about 30 flops and over 150 gates across both links, and 3,045 copied
 gates as ECO 2 was made) exceeds the spares within reach and stays a
 base-layer ECO.
+
+11.7 Metal-only ECO 3 (release 2.1)
+-----------------------------------
+
+Release 2.1 adds the link hold register of section 3.11 to the routed
+layout of release 2.0 with its spare cells and wires only, so that it
+changes metal and via masks only. ``make eco3`` rebuilds nothing of release
+2.0 and runs four steps.
+
+=========  ======================================================================
+Step       Action
+=========  ======================================================================
+change     The release 2.0 layout netlist is proved against the synthesized
+           netlist of the release 2.1 sources at every register, clock-gate
+           and macro input. 14 inputs differ: ``aligned``, ``align_lost`` and
+           ``word_valid`` of both lane alignments, ``wr_request``,
+           ``wr_carries`` and ``wr_align`` of both transmitters and bits 0
+           and 1 of ``reg_rdata``. The two bits of ``link_hold`` are new.
+mapping    Each changed input takes its old net with the hold forced in (an
+           inverter and a NOR2, or a mux), and the register reads back over
+           a mux on its old read path. The decode of a command at 8'h53
+           reuses two layout nets that carry the address nibbles, found
+           equal on random patterns and proved by the last step. Every new
+           gate takes the nearest unused spare of its type, those that drive
+           a changed input first.
+wiring     Inputs of used spares leave their tie nets. A new net whose
+           driver lies more than 450 um from a cluster of its loads is
+           buffered with spare buffers at that spacing. The two spare flops
+           take the core reset, ``scan_en`` and a place in a ``core_clk``
+           segment of a chain next to the registers of the configuration
+           unit and the local port. Every leaf of the ``core_clk`` register
+           tree already drives 8 flops, the fanout limit, so a spare buffer
+           beside the flops drives a leaf of their own from the tree level
+           above, as the tree's own leaf buffers do.
+routing    The wires of every touched net are removed, global routing runs
+           incrementally and the detailed router routes those nets. The
+           grid, the fill and every other wire stay. The stage ends with an
+           error if any cell was added, removed, moved or changed.
+=========  ======================================================================
+
+The routed netlist, with the two spare flops renamed to the registers that
+they hold, is then proved equal to the synthesized netlist at all 12,954
+register, clock-gate and macro inputs. The ECO writes the list of the
+spares that it used (``build/release21/flow/spare_used.txt``), and the
+floorplan and scan check of section 11.6.3 runs on the ECO layout with it.
+
+The ECO used 49 spares in 20 groups, as the table below gives.
+
+==========================  =====  ==============================================
+Spare cell                  Used   For
+==========================  =====  ==============================================
+scan flop with reset        2      ``link_hold`` bits 0 and 1
+buffer of drive 4           14     13 on the hold nets and their inputs, 1 as
+                                   the clock leaf of the two flops
+2:1 mux                     8      write value, next value and read-back of
+                                   each bit, ``align_lost`` of each link
+inverter                    12     the old value of the 10 gated inputs and the
+                                   decode
+NOR2, NAND2                 11, 2  the 10 gated inputs and the decode
+==========================  =====  ==============================================
+
+That is 33 logic gates and 14 buffers, against about 15 to 30 gates
+planned. Each of the 10 inputs that the hold clears costs two gates, since
+no spare type gives an AND with an inverted input in one cell. The hold
+nets run from the configuration unit to the lane alignment and transmitter
+of each link, up to 1.5 mm for link A, which takes 7 buffers.
 
 12 Verification notes
 =====================
@@ -1620,6 +2036,73 @@ ALIGN intervals, and both come up together after core resets. Every ALIGN
 word at the pins is counted and every answer is recorded with the far end's
 state when it wrote the pair. The same runs on the release 1.1 sources
 (``make two-switch-before``) give the figures of that release.
+
+The checks of release 2.1 (section 3.11) are listed below. The bench
+allows twelve runs, so the hold cases are added to the runs named, as the
+checks of releases 1.1 and 1.2 were. Each run writes ``LINK_HOLD`` in
+configuration packets with ``loc_out_ready`` high, so that each command's
+cycle lies three cycles before its response word is taken at the egress,
+and R is 690 cycles. Far end A follows the transmitter rules of release
+1.2, or those of release 1.1 with the doubled words of section 3.10, as
+each check states. The transmitter-rule monitor counts the switch as down
+from each set command, and it does not take the single IDLE word after a
+release as a sign that the switch is up. Link state 2 is taken at the
+latest time that the pins allow, as for the realignment figures. The
+figures are those of seed 1.
+
+==========  =====================================================  =========  ============
+Run         Check                                                  Figure     Limits
+==========  =====================================================  =========  ============
+all         Lane words other than SKIP at the held link's          0          0
+            transmit pins later than 36 cycles after the set
+            command, over every hold (``hold_drain_words``)
+all         Cycles from the set command to the last such word      21.41      at most 36
+            (``hold_drain_cycles``)
+all         Alignment losses (offset 11), one for each hold of an  counts     exact
+            aligned link
+handshake   Cycles from the release command to link state 2, far   1,452      at most
+            end of release 1.2 rules, after holds of 42, 600,                 1,775
+            1,100 and 3,000 cycles loaded and 42 and 1,100 idle,
+            and a hold during initialization (``hold_up_cycles``)
+directed    The same after holds of 1,101 and 3,001 cycles, far   1,320      at most
+            end of release 1.1 rules (``hold_up_cycles_r11``)                 1,545
+directed    Far end of release 1.1 rules after a hold of 601       8,989.7    at most
+            cycles: the far end stays up and the switch aligns                399,360
+            on its next periodic ALIGN word, at its stated
+            spacing under traffic (``hold_periodic_wait_cycles``),
+            then up within R + 185 cycles
+all         Frames lost or delivered twice over every hold and     0          0
+            release: link B held in mid-traffic (errors), link A
+            during a NACK replay (errors), during initialization
+            (handshake), each lane reset, ``tx_rst_n`` and a core
+            reset during a hold, in the guard after a core reset
+            and with 8'h53 read and written in the first ready
+            cycle after each reset (reset)
+            (``hold_frames_lost``)
+single_vc   Cycles a frame of link B on every VC while link A is   58.94      at most 59
+            held in the order of section 3.11.1, both VCs
+            loaded, over 40 us from 10 us after the set packet
+            (``hold_frame_cycles``)
+single_vc   The same from 5 us after the set packet, which can     58.96      at most
+            take in the stall of section 3.11.1                               60.5
+            (``hold_frame_cycles_first``)
+single_vc   Bit set first, link B loaded on both VCs toward link   14, 0      14, 0
+            A: frames of link B in queue A region 0 when its
+            credit for VC 0 reads 0, and frames of VC 0 that
+            link B's far end sends after that
+            (``hold_blocked_vc_frames``); local frames to link A
+            held (2 a region) and discarded (8'hA5)
+==========  =====================================================  =========  ============
+
+The first window of ``single_vc`` shows the stall on seeds 2 and 5 (59.71
+cycles a frame), and seed 3 shows it in the other simulator, while the
+window from 10 us stays at 58.97 or less on seeds 1 to 5. The drain was
+measured with at most about 11 words in the transmit FIFO, so the full
+FIFO of the 36-cycle bound was not reached. Two switches of release 2.1
+joined link to link (``make two-switch-hold``) hold one side for 6, 300
+and 2,000 cycles and during initialization, loaded, in both line-delay
+cases, and check the drain, the release to up, the far end's detection of
+the silence and that every frame is delivered once.
 
 A far end that loses its acknowledgments on the line (runs timeout and
 directed) sends them with a failing CRC-8, which the switch drops and counts

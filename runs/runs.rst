@@ -53,6 +53,8 @@ Run   Change                      Stage reached   WNS      TNS     Hold    Overf
 19    make release, clean         SIGNOFF PASS    +0.785   0       +0.052  --           0      66,590      14
 20    release 2.0, --record       SIGNOFF PASS    +1.366   0       +0.041  0            0      66,407      15
 21    make release, four          SIGNOFF PASS    +1.366   0       +0.041  0            0      66,407      15
+22    ECO 3, --record             SIGNOFF PASS    +1.366   0       +0.041  0            0      66,407      16
+23    make release, five          SIGNOFF PASS    +1.366   0       +0.041  0            0      66,407      16
 ====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
 
 Run 01 slack is the synthesis estimate with ideal clocks and wires by
@@ -81,4 +83,7 @@ during the sign-off of release 1.0, and run 19 is ``make release`` of commit
 layout of the release 1.2 function with spare cells, with ``--record`` on
 the working build of commit b4f3a1f, and run 21 is ``make release`` of
 commit 9ad18ff for all four releases (record 15); their figures are those
-of release 2.0.
+of release 2.0. Run 22 is the whole sign-off of release 2.1, the metal-only
+ECO 3 on the release 2.0 layout, with ``--record`` on the working build of
+commit c584477, and run 23 is ``make release`` of commit ab75722 for all
+five releases (record 16); their figures are those of release 2.1.
