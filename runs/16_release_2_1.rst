@@ -141,3 +141,31 @@ the change of the SPEF check for unloaded tie cells.
 
 Not run: the kit's extra DRC and density rules and metal fill, as for the
 earlier releases.
+
+Run 23: release run
+===================
+
+Run 23 is ``make release`` from a clean checkout of commit ab75722, the
+release 1.x chain on 8 threads beside the release 2.x chain on 6. Its first
+start was cut off when its machine was shut down, during the sign-off of
+release 2.1; its logs were lost with the machine, so none of its verdicts
+are counted here. It was started again from a clean checkout of the same
+commit on a replaced machine with 15 cores and 47 GB, where the layouts
+took about three and a half hours, against under two hours before.
+
+The five routed DEF files that it rebuilt are those of the earlier runs:
+
+=========  ==========  ==================
+Release    DEF         Earlier run
+=========  ==========  ==================
+1.0        cbff0397    16, 19, 21
+1.1        a75c902f    16, 19, 21
+1.2        0a4b1bd8    17e, 19, 21
+2.0        4c8a4acc    20, 21
+2.1        d61a9fcd    22 (working build)
+=========  ==========  ==================
+
+Verdicts when this record was written: ``SIGNOFF PASS fsw: 31 passed`` and
+``SIGNOFF PASS fsw2: 31 passed``; the sign-off of ``fsw_eco1`` and
+``fsw_eco3`` was running, and that of ``fsw_eco2`` and the own checks,
+hand-off views and comparisons after them had not started.

@@ -11,21 +11,31 @@ link.
 
 ![Routed layout of release 2.0](doc/layout.png)
 
-**Status: signed off, releases 1.0, 1.1, 1.2 and 2.0.** `make release`,
-from a clean checkout of commit 9ad18ff (run 21), rebuilt the four layouts
-(routed DEF of releases 1.0 to 1.2 as in runs 16 and 17e, release 2.0 as in
-run 20) and ended in `SIGNOFF PASS fsw: 31 passed`, `SIGNOFF PASS
-fsw_eco1: 32 passed`, `SIGNOFF PASS fsw_eco2: 32 passed` and `SIGNOFF PASS
-fsw2: 31 passed` with the release bars. The own checks, hand-off views,
-spare check, release comparisons, ECO 2 proof bad inputs and two-switch
-testbench passed after it, and the run ended with exit 0 after 2 hours 20
-minutes 55 seconds, the release 1.x chain on 8 threads beside release 2.0
-on 6 (`runs/15_release_2_0.rst`). Later commits change only documents.
-Nothing is pending.
+**Status: signed off, releases 1.0, 1.1, 1.2 and 2.0; release 2.1 signed
+off on its working build, release run open.** `make release` from a clean
+checkout of commit 9ad18ff (run 21) signed off releases 1.0 to 2.0
+(`runs/15_release_2_0.rst`). Release 2.1 ended in `SIGNOFF PASS fsw_eco3:
+31 passed` in run 22, the whole sign-off with `--record` on the working
+build of commit c584477. Run 23, `make release` from a clean checkout of
+commit ab75722 for all five releases, had not ended when this commit was
+made: it had given `SIGNOFF PASS` for `fsw` and `fsw2` and rebuilt the
+routed DEF of releases 1.0 and 2.0; its first start was cut off when its
+machine was shut down (`runs/16_release_2_1.rst`). Later commits change only
+documents and the protocol model.
 
-## Releases (how each was made and what it closed: `doc/releases.rst`, 1 to 5)
+## Releases (how each was made and what it closed: `doc/releases.rst`, 1 to 6)
 
-- **2.0** (current, commit 9ad18ff, run 21; figures of run 20): the release
+- **2.1** (current, commit ab75722; figures of run 22, release run 23 open): release 2.0
+  with ECO 3, a register `LINK_HOLD` (8'h53) that holds one link down while
+  the other carries traffic (specification section 3.11), made as a
+  metal-only ECO on the release 2.0 layout: 49 spare cells wired in (2
+  flops, 33 gates, 14 buffers), 138 nets routed again, no cell added, moved
+  or resized, setup and hold as in release 2.0. The software must reroute
+  the link, wait 2,000 cycles and then hold it, and hold at least 1,100
+  cycles against a far end of release 1.1 (`doc/integration.rst`, section
+  10). The LEF, pin order and SDC equal release 2.0's; the Liberty, SPEF and
+  spare table are new.
+- **2.0** (commit 9ad18ff, run 21; figures of run 20): the release
   1.2 function laid out again from synthesis for the next tape-out, with the
   outline, pins, SRAM places, grid, supply feeds and constraints of release
   1.0 and 1,554 spare cells in 74 groups for a
@@ -57,74 +67,85 @@ Nothing is pending.
   counter is added.
 ## Targets and results
 
-The targets of the requirements and of ECOs 1 and 2, one column per release,
+The targets of the requirements and of ECOs 1 to 3, one column per release,
 with the figures of run 16 (commit 1783be2) for 1.0 and 1.1, of run 17e
-(commit 02f7619) for 1.2 and of run 20 (working build of commit b4f3a1f,
-equal in run 21) for 2.0: the sign-off command on each routed layout (slow corner 1.08 V
+(commit 02f7619) for 1.2, of run 20 (working build of commit b4f3a1f,
+equal in run 21) for 2.0 and of run 22 (working build of commit c584477,
+the layout of run 23) for 2.1: the sign-off command on each routed layout (slow corner 1.08 V
 125 C with maximum RC, fast corner 1.32 V -40 C with minimum RC, 5% OCV)
 and the own checks that `make signoff` runs on the same layout after it.
 
-| Target | Limit | 1.0 | 1.1 | 1.2 | 2.0 | Source |
-|---|---|---|---|---|---|---|
-| core_clk setup slack, 115 MHz, 3% uncertainty | >= 0 | +1.445 ns | +1.445 ns | +0.785 ns | +1.366 ns | sign-off `slack` |
-| Hold slack, 50 ps uncertainty, every corner and mode | >= 0 | +0.045 ns | +0.047 ns | +0.052 ns | +0.041 ns | sign-off `slack` |
-| Shift-mode setup slack, 25 MHz | >= 0 | +17.426 ns | +17.425 ns | +17.414 ns | +17.081 ns | sign-off `slack` |
-| core_clk insertion, skew | 2.7, 0.6 ns | 1.893, 0.532 ns | 1.893, 0.532 ns | 1.935, 0.527 ns | 1.655, 0.491 ns | `make clock-tree` |
-| Lane clocks insertion, skew over all registers, capture registers included (worst lane) | 2.7, 0.5 ns | 1.609, 0.329 ns | 1.612, 0.330 ns | 1.652, 0.332 ns | 1.879, 0.248 ns | `make clock-tree` |
-| tx_clk insertion, skew | 2.7, 0.5 ns | 1.324, 0.036 ns | 1.324, 0.036 ns | 1.328, 0.037 ns | 0.990, 0.038 ns | `make clock-tree` |
-| Clock slew at the registers, typical corner | 150 ps | 53.0 ps | 65.8 ps | 79.3 ps | 64.1 ps | sign-off `clocks` |
-| Gray-bus bit-to-bit spread, launch to first synchronizer (12 buses) | 1.0, 6.0 ns | 0.432, 1.010 ns | 0.432, 1.010 ns | 0.457, 1.010 ns | 0.150, 0.814 ns | `make gray-bus` |
-| Replay loop, NACK out of the elastic buffer to first replayed word in the FIFO | 8 cycles | 8 cycles (54 replays) | 8 cycles (54 replays) | 8 cycles (54 replays) | 8 cycles (54 replays) | `make replay-loop`, RTL assertion |
-| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2.5% (block's share 1.0%) | 0.132% VDD, 0.106% VSS | 0.131% VDD, 0.106% VSS | 0.131% VDD, 0.106% VSS | 0.111% VDD, 0.108% VSS | sign-off `ir`, goal `ir_drop_pct` |
-| Throughput, each link direction | 59 core cycles a frame | 58.99 | 58.99 | 58.97 | 58.97 | bench `workload`, goal `bench_frame_cycles` |
-| Lane test, +/-100 ppm, 12 words of skew | no frame lost | none lost | none lost | none lost | none lost | bench `lane` (two phases) |
-| Silent far end: cycles from the last link word read until the link is down | 1,024 | -- (stays up) | 1,024 (exact) | 1,024 (exact) | 1,024 (exact) | bench `handshake`, goal `bench_max_silent_detect_cycles` |
-| Longest gap between link words of a healthy far end, every run | 341 (a third of `ALIGN_WATCH`) | -- | 258.5 cycles | 258.5 cycles | 258.5 cycles | bench, goal `bench_max_healthy_gap_cycles` |
-| Realignment with the far end up, loss to aligned again, R = 690 | R + 212 = 902 cycles | waits for the far end's periodic ALIGN | same | 797.7 cycles | 797.7 cycles | bench `handshake`, goal `bench_max_realign_cycles` |
-| Realignment between two switches, worst of 12 events, line delays 624 and 0 cycles | R + 212 | -- | 10,085 to 13,114 loaded, up to 398,243 idle | 807 and 152 cycles | as 1.2 (same RTL) | `make two-switch`, `make two-switch-before` |
-| ALIGN answers to a pair that the far end wrote while up, every run | 0 | -- | -- | 0 | 0 | bench, goal `bench_max_answers_to_up_pairs`; `make two-switch` |
-| Transmitter rule violations at the pins (IDLE rule, ALIGN spacing and guard), every run | 0 | -- | 24 to 369 a run | 0 | 0 | bench monitor, goal `bench_max_tx_rule_violations` |
-| Cells added by the ECO | twice the synthesized cone | -- | 147 (18 removed, limit 438) | 4,117 (2,781 removed, limit 12,348) | -- (new layout) | sign-off `frozen`, goal `cells_added` |
-| Die area, outline fixed at RTL freeze | 4,328,500 um2 | 4,328,433 um2 | 4,328,433 um2 | 4,328,433 um2 | 4,328,433 um2 | goal `die_area_um2` |
-| Starting utilization | 52% | 52.1% | 52.2% | 52.2% | 52.2% | `make utilization` |
-| Cells (planned 32,000): synthesized, placed | -- | 52,990, 65,125 | 53,064, 65,254 | 53,214, 66,590 | 53,214, 66,407 (1,554 spares) | sign-off `size`, `placement` |
-| Spare cells, share of the placed cells | about 1.7% planned | -- | -- | -- | 1,554 in 74 groups, 2.34% | `make spare-table` |
-| Spare reach: farthest logic cell from a group; spares within 200 um of each link unit | 200 um; 12 flops, 10 XOR or XNOR, 60 gates | -- | -- | -- | 179.4 um; at least 12, 12, 66 | `make r2-own-checks` |
-| Scan: chains shifted | 8 | 8 (1,599 to 1,600 flops) | 8 (1,599 to 1,609 flops) | 8 (1,599 to 1,623 flops) | 8 (1,605 to 1,607 flops) | `make scan-sim` |
-| Four-state reset: no control output unknown | 0 | 0 (RTL and netlist) | 0 (RTL and netlist) | 0 (RTL and netlist) | 0 (RTL and netlist) | `make reset-sim`, `make reset-sim-netlist` |
-| Router DRC, kit DRC (main rules), LVS | 0 | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
-| SRAM read-data load | 64 fF | 9.7 fF worst (typical corner) | 9.7 fF worst (typical corner) | 9.7 fF worst (typical corner) | 9.9 fF worst (typical corner) | sign-off `electrical`, no exemption |
-| Coverage, lines and branches | 90% | 99.6%, 99.3% | 99.6%, 99.3% | 99.8%, 99.5% | 99.8%, 99.5% | sign-off `coverage` |
-| Mutants caught, all modules / control | 85% / 70% | 26 of 30 / 19 of 20 | 26 of 30 / 19 of 20 | 26 of 30 / 19 of 20 | 26 of 30 / 19 of 20 | sign-off `mutants` |
-| Power (workload, typical corner) | -- | 103.3 mW | 103.2 mW | 104.4 mW | 100.1 mW | sign-off `power` |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 2.0 | 2.1 | Source |
+|---|---|---|---|---|---|---|---|
+| core_clk setup slack, 115 MHz, 3% uncertainty | >= 0 | +1.445 ns | +1.445 ns | +0.785 ns | +1.366 ns | +1.366 ns | sign-off `slack` |
+| Hold slack, 50 ps uncertainty, every corner and mode | >= 0 | +0.045 ns | +0.047 ns | +0.052 ns | +0.041 ns | +0.041 ns | sign-off `slack` |
+| Shift-mode setup slack, 25 MHz | >= 0 | +17.426 ns | +17.425 ns | +17.414 ns | +17.081 ns | +17.081 ns | sign-off `slack` |
+| core_clk insertion, skew | 2.7, 0.6 ns | 1.893, 0.532 ns | 1.893, 0.532 ns | 1.935, 0.527 ns | 1.655, 0.491 ns | 1.655, 0.491 ns | `make clock-tree` |
+| Lane clocks insertion, skew over all registers, capture registers included (worst lane) | 2.7, 0.5 ns | 1.609, 0.329 ns | 1.612, 0.330 ns | 1.652, 0.332 ns | 1.879, 0.248 ns | 1.884, 0.253 ns | `make clock-tree` |
+| tx_clk insertion, skew | 2.7, 0.5 ns | 1.324, 0.036 ns | 1.324, 0.036 ns | 1.328, 0.037 ns | 0.990, 0.038 ns | 0.990, 0.038 ns | `make clock-tree` |
+| Clock slew at the registers, typical corner | 150 ps | 53.0 ps | 65.8 ps | 79.3 ps | 64.1 ps | 64.1 ps | sign-off `clocks` |
+| Gray-bus bit-to-bit spread, launch to first synchronizer (12 buses) | 1.0, 6.0 ns | 0.432, 1.010 ns | 0.432, 1.010 ns | 0.457, 1.010 ns | 0.150, 0.814 ns | 0.150, 0.814 ns | `make gray-bus` |
+| Replay loop, NACK out of the elastic buffer to first replayed word in the FIFO | 8 cycles | 8 cycles (54 replays) | 8 cycles (54 replays) | 8 cycles (54 replays) | 8 cycles (54 replays) | 8 cycles (54 replays) | `make replay-loop`, RTL assertion |
+| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2.5% (block's share 1.0%) | 0.132% VDD, 0.106% VSS | 0.131% VDD, 0.106% VSS | 0.131% VDD, 0.106% VSS | 0.111% VDD, 0.108% VSS | 0.111% VDD, 0.108% VSS | sign-off `ir`, goal `ir_drop_pct` |
+| Throughput, each link direction | 59 core cycles a frame | 58.99 | 58.99 | 58.97 | 58.97 | 58.97 | bench `workload`, goal `bench_frame_cycles` |
+| Lane test, +/-100 ppm, 12 words of skew | no frame lost | none lost | none lost | none lost | none lost | none lost | bench `lane` (two phases) |
+| Silent far end: cycles from the last link word read until the link is down | 1,024 | -- (stays up) | 1,024 (exact) | 1,024 (exact) | 1,024 (exact) | 1,024 (exact) | bench `handshake`, goal `bench_max_silent_detect_cycles` |
+| Longest gap between link words of a healthy far end, every run | 341 (a third of `ALIGN_WATCH`) | -- | 258.5 cycles | 258.5 cycles | 258.5 cycles | 256.7 cycles | bench, goal `bench_max_healthy_gap_cycles` |
+| Realignment with the far end up, loss to aligned again, R = 690 | R + 212 = 902 cycles | waits for the far end's periodic ALIGN | same | 797.7 cycles | 797.7 cycles | 797.7 cycles | bench `handshake`, goal `bench_max_realign_cycles` |
+| Realignment between two switches, worst of 12 events, line delays 624 and 0 cycles | R + 212 | -- | 10,085 to 13,114 loaded, up to 398,243 idle | 807 and 152 cycles | as 1.2 (same RTL) | as 1.2 (ECO 3 idle) | `make two-switch`, `make two-switch-before` |
+| ALIGN answers to a pair that the far end wrote while up, every run | 0 | -- | -- | 0 | 0 | 0 | bench, goal `bench_max_answers_to_up_pairs`; `make two-switch` |
+| Transmitter rule violations at the pins (IDLE rule, ALIGN spacing and guard), every run | 0 | -- | 24 to 369 a run | 0 | 0 | 0 | bench monitor, goal `bench_max_tx_rule_violations` |
+| Link hold: words other than SKIP at a held link's pins after 36 cycles | 0 | -- | -- | -- | -- | 0 (drain 21.4 cycles) | bench, goal `bench_max_hold_drain_words` |
+| Link hold: release to link up, far end of 1.2 rules; of 1.1 rules after 1,100 cycles | 2R + 395 = 1,775; 2R + 165 = 1,545 | -- | -- | -- | -- | 1,452; 1,320 cycles | bench, goals `bench_max_hold_up_cycles*` |
+| Link hold: frames lost or delivered twice; other link while one is held in the stated order | 0; 59 cycles a frame | -- | -- | -- | -- | 0; 58.94 | bench, `make two-switch-hold` |
+| Cells added by the ECO | twice the synthesized cone | -- | 147 (18 removed, limit 438) | 4,117 (2,781 removed, limit 12,348) | -- (new layout) | 0 (metal-only, 49 spares used) | sign-off `frozen`, goal `cells_added` |
+| Die area, outline fixed at RTL freeze | 4,328,500 um2 | 4,328,433 um2 | 4,328,433 um2 | 4,328,433 um2 | 4,328,433 um2 | 4,328,433 um2 | goal `die_area_um2` |
+| Starting utilization | 52% | 52.1% | 52.2% | 52.2% | 52.2% | 52.2% | `make utilization` |
+| Cells (planned 32,000): synthesized, placed | -- | 52,990, 65,125 | 53,064, 65,254 | 53,214, 66,590 | 53,214, 66,407 (1,554 spares) | 53,298, 66,407 (1,554 spares) | sign-off `size`, `placement` |
+| Spare cells, share of the placed cells | about 1.7% planned | -- | -- | -- | 1,554 in 74 groups, 2.34% | 1,554, 49 used | `make spare-table` |
+| Spare reach: farthest logic cell from a group; spares within 200 um of each link unit | 200 um; 12 flops, 10 XOR or XNOR, 60 gates | -- | -- | -- | 179.4 um; at least 12, 12, 66 | 179.4 um; at least 12, 12, 60 unused | `make r2-own-checks` |
+| Scan: chains shifted | 8 | 8 (1,599 to 1,600 flops) | 8 (1,599 to 1,609 flops) | 8 (1,599 to 1,623 flops) | 8 (1,605 to 1,607 flops) | 8 (1,605 to 1,608 flops) | `make scan-sim` |
+| Four-state reset: no control output unknown | 0 | 0 (RTL and netlist) | 0 (RTL and netlist) | 0 (RTL and netlist) | 0 (RTL and netlist) | 0 (RTL and netlist) | `make reset-sim`, `make reset-sim-netlist` |
+| Router DRC, kit DRC (main rules), LVS | 0 | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
+| SRAM read-data load | 64 fF | 9.7 fF worst (typical corner) | 9.7 fF worst (typical corner) | 9.7 fF worst (typical corner) | 9.9 fF worst (typical corner) | 9.9 fF worst (typical corner) | sign-off `electrical`, no exemption |
+| Coverage, lines and branches | 90% | 99.6%, 99.3% | 99.6%, 99.3% | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% | sign-off `coverage` |
+| Mutants caught, all modules / control | 85% / 70% | 26 of 30 / 19 of 20 | 26 of 30 / 19 of 20 | 26 of 30 / 19 of 20 | 26 of 30 / 19 of 20 | 26 of 30 / 19 of 20 | sign-off `mutants` |
+| Power (workload, typical corner) | -- | 103.3 mW | 103.2 mW | 104.4 mW | 100.1 mW | 100.2 mW | sign-off `power` |
 
 The release 1.1 figures of the two ECO 2 rows come from the same testbenches
 run on the release 1.1 sources (`runs/14_release_1_2.rst`).
 
-## Open (each item in full: `doc/releases.rst`, section 6)
+## Open (each item in full: `doc/releases.rst`, section 7)
 
 - Run 18 was stopped (no `fsw_eco2` record, ECO 2 seeds that changed from
-  run to run); run 19 rebuilt the DEF of runs 16 and 17e (6.1).
+  run to run); run 19 rebuilt the DEF of runs 16 and 17e (7.1).
 - A side that lost alignment against a far end of release 1.0 or 1.1 waits
   up to 399,360 cycles; releases 1.0 and 1.1 keep their doubled ALIGN and
-  IDLE words and dropped header (6.2; `doc/integration.rst`, section 6).
+  IDLE words and dropped header (7.2; `doc/integration.rst`, section 6).
 - ECO 2 adds 4,117 cells (plan: about 30 flops, 150 to 250 gates), ECO 1 147
-  (plan: 60 to 100) (6.3; `runs/14_release_1_2.rst`, `runs/11_eco1_layout.rst`).
+  (plan: 60 to 100) (7.3; `runs/14_release_1_2.rst`, `runs/11_eco1_layout.rst`).
 - Hand-off port timing moved by up to 30.1 ps in 1.1 and 134.7 ps (393 ps
   on `scan_out[1]`) in 1.2; the raised-hold case fails only part of the
-  shifted figures (6.4; `doc/handoff.rst`, sections 4 and 6 to 8).
+  shifted figures (7.4; `doc/handoff.rst`, sections 4 and 6 to 8).
 - Testbench limits: the two-switch bench, the detection bound of 1,024.73
-  cycles, the unrounded ingress pass time of release 1.0 (6.5).
+  cycles, the unrounded ingress pass time of release 1.0 (7.5).
 - Not run: the kit's extra DRC and density rules, metal fill, the chip's
-  share of the IR drop (6.6; `doc/integration.rst`, section 6.1).
-- Five mutants survive in all three releases (6.7; `runs/06_mutants.rst`).
-- Throughput margin: 0.01 cycle in 1.0 and 1.1, 0.03 cycle in 1.2 and 2.0 (6.8).
+  share of the IR drop (7.6; `doc/integration.rst`, section 6.1).
+- Five mutants survive in all three releases (7.7; `runs/06_mutants.rst`).
+- Throughput margin: 0.01 cycle in 1.0 and 1.1, 0.03 cycle in 1.2 and 2.0 (7.8).
 - Release 2.0: spares above the plan's share; four link units with exactly
-  the 12 spare flops required; no metal-only ECO run, so the spare check
-  has not met a layout with used spares; the model's hold arc of
+  the 12 spare flops required; the model's hold arc of
   `loc_in_valid` up to 27 ps above the routed figure on the safe side,
   listed with a 30 ps allowance; every port figure moved against 1.2, by up
-  to 896 ps outside the scan ports (6.9; `doc/handoff.rst`, section 9).
+  to 896 ps outside the scan ports (7.9; `doc/handoff.rst`, section 9).
+- Release 2.1: the other link runs within 0.03 cycle of 59 cycles a frame
+  while one is held, and stalls once after each configuration packet; one
+  IDLE word and no ABORT after a hold; the bench never fills the transmit
+  FIFO and holds no link against release 1.0; two mutants killed only by a
+  check of internal registers; 33 gates and 14 buffers against about 15 to
+  30 gates planned, the spare flops on a leaf of their own; CI took 32
+  minutes beside the release run; the release run of all five releases,
+  run 23, had not ended when this was written (7.10).
 
 ## Running
 
@@ -132,20 +153,22 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the function checks of releases 1.0 to 1.2, synthesis to placement
-of release 1.0, release 2.0 through placement with its spares and their
-check, the early sign-off of both and the own checks that need no clock
-tree, and ends in `ci: N passed, M failed` (`ci: 4 passed, 0 failed` in
-12 minutes 14 seconds on a clean checkout of commit bf2d07e). `make signoff` checks the
-prerequisites and then runs two chains side by side: release 1.0 to GDS,
-`make eco` and `make eco2` with the sign-off command on
-`signoff/fsw.toml`, `signoff/fsw_eco1.toml` and `signoff/fsw_eco2.toml`,
-and release 2.0 to GDS (`make r2-gds`, 6 threads) with the sign-off
-command on `signoff/fsw2.toml`. Each chain then runs the own checks and
-hand-off views of its releases, and at the end the views of release 2.0
-are compared with those of releases 1.0 and 1.2. `make release` does the
-same with the release bars. Steps and other targets: `doc/releases.rst`,
-7.
+It runs the function checks of releases 1.0 to 1.2 and 2.1, synthesis to
+placement of release 1.0, release 2.0 through placement with its spares and
+their check, the early sign-off of both and the own checks that need no
+clock tree, and ends in `ci: N passed, M failed` (`ci: 4 passed, 0 failed`
+in 32 minutes 24 seconds on a clean checkout of commit ab75722, with the
+release run beside it). `make signoff` checks the prerequisites and then
+runs two chains side by side: release 1.0 to GDS, `make eco` and `make
+eco2` with the sign-off command on `signoff/fsw.toml`,
+`signoff/fsw_eco1.toml` and `signoff/fsw_eco2.toml`, and release 2.0 to
+GDS (`make r2-gds`, 6 threads) and release 2.1 on it (`make eco3`) with the
+sign-off command on `signoff/fsw2.toml` and `signoff/fsw_eco3.toml`. Each
+chain then runs the own checks and hand-off views of its releases, and at
+the end the views of release 2.0 are compared with those of releases 1.0
+and 1.2, and those of release 2.1 with release 2.0's. `make release` does
+the same with the release bars. Steps and other targets:
+`doc/releases.rst`, 8.
 
 Needed on the machine: the `signoff` command, the project's sign-off tool
 (only a run that ends in `SIGNOFF PASS` is signed off), the tools listed in
@@ -154,4 +177,4 @@ Needed on the machine: the `signoff` command, the project's sign-off tool
 (`pip install gdstk`, for the hand-off GDS check) and the IHP SG13G2 PDK in
 `$PDK_ROOT` with OpenROAD flow scripts in `$FLOW_HOME`. Sources are in
 `rtl/` and `eco/`, documents in `doc/`, run records in `runs/`; every
-folder is listed in `doc/releases.rst`, section 8.
+folder is listed in `doc/releases.rst`, section 9.
