@@ -491,12 +491,6 @@ does not compare orientation, which the base-layers check of the sign-off
 holds, nor the fanout of the nets that a used spare joins, which the
 sign-off electrical check holds.
 
-The release run of the five releases (run 23, ``runs/16_release_2_1.rst``)
-had not ended when this section was written: its first start was cut off
-with its machine, and its second had given ``SIGNOFF PASS`` for ``fsw`` and
-``fsw2`` and rebuilt the five routed DEF files of the earlier runs. Release
-2.1 is signed off by run 22 on its working build until it ends.
-
 CI took 32 minutes 24 seconds on a clean checkout of commit ab75722 beside
 the release run (``ci: 4 passed, 0 failed``), above the 20 minutes aimed
 at; the bench check of release 2.1, 1,253 s, is its longest step.
@@ -519,9 +513,9 @@ input. A fourth step (``ci-release2``) synthesizes release 2.0, places it
 with its spare cells, holds that placement to the floorplan, scan and spare
 check, and runs ``signoff run --early`` on it.
 CI ends with a line ``ci: N passed, M failed``. On the machine that was
-replaced during run 23 it took 12 minutes 14 seconds on a clean checkout of commit bf2d07e, with ``ci: 4
-passed, 0 failed`` (the release 2.0 step took 126 s), 15 minutes 2 seconds
-on commit 09e9bf4 while the release run of the four releases ran beside
+replaced during run 23 it took 12 minutes 14 seconds on a clean checkout
+of commit bf2d07e, with ``ci: 4 passed, 0 failed`` (the release 2.0 step
+took 126 s), 15 minutes 2 seconds on commit 09e9bf4 while the release run of the four releases ran beside
 it, and 13 minutes 58 seconds on commit 066a31b before the release 2.0
 step was added.
 

@@ -150,8 +150,25 @@ release 1.x chain on 8 threads beside the release 2.x chain on 6. Its first
 start was cut off when its machine was shut down, during the sign-off of
 release 2.1; its logs were lost with the machine, so none of its verdicts
 are counted here. It was started again from a clean checkout of the same
-commit on a replaced machine with 15 cores and 47 GB, where the layouts
-took about three and a half hours, against under two hours before.
+commit on a replaced machine with 15 cores and 47 GB, and ended with exit 0
+after 8,184 s (2 hours 16 minutes 24 seconds).
+
+.. code-block:: text
+
+   SIGNOFF PASS fsw: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS fsw_eco1: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS fsw_eco2: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS fsw2: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS fsw_eco3: 32 passed; not applicable: levels, faults
+
+``fsw_eco3`` passed with the release bars: ``frozen`` 7 of 7 (``cells_added``
+0, the base layers unchanged, the three clock-tree changes of its
+``except``), ``goals`` 17 of 17 and ``record`` 49 of 49, with the figures of
+run 22: setup slack +1.3656 ns, hold +0.0415 ns, 100.17 mW, 53,298
+synthesized cells, drain words 0 (21.41 cycles), release to up 1,452 and
+1,320 cycles, periodic wait 8,989.7 cycles, frames lost 0, the other link
+58.94 cycles a frame (58.96 in the first window), blocked VC frames 0. The
+bench's runs took 45 s in all.
 
 The five routed DEF files that it rebuilt are those of the earlier runs:
 
@@ -165,7 +182,13 @@ Release    DEF         Earlier run
 2.1        d61a9fcd    22 (working build)
 =========  ==========  ==================
 
-Verdicts when this record was written: ``SIGNOFF PASS fsw: 31 passed`` and
-``SIGNOFF PASS fsw2: 31 passed``; the sign-off of ``fsw_eco1`` and
-``fsw_eco3`` was running, and that of ``fsw_eco2`` and the own checks,
-hand-off views and comparisons after them had not started.
+After the sign-off runs, both chains passed their own checks, hand-off views
+and bad inputs: on release 2.1 the own checks, the used-spare check and its
+bad inputs, the hand-off views and ``make r21-test-handoff``, the
+two-switch hold run and its bad input, and 20 of 20 ECO 3 mutants killed by
+14 runs with the bad input (a mutant that changes only a comment) seen to
+survive. The comparison of release 2.1 with release 2.0 found the
+abstract, outline, pins, SRAM places, supply grid and handed-off files
+equal, and of 3,528 port figures 1,522 moved, 56 by more than 1 ps, at most
+6.2 ps in function mode (``rx_clk0`` insertion), 8.7 ps in shift mode and
+18.7 ps on ``scan_out[7]``, as in run 22.

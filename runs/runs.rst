@@ -54,7 +54,7 @@ Run   Change                      Stage reached   WNS      TNS     Hold    Overf
 20    release 2.0, --record       SIGNOFF PASS    +1.366   0       +0.041  0            0      66,407      15
 21    make release, four          SIGNOFF PASS    +1.366   0       +0.041  0            0      66,407      15
 22    ECO 3, --record             SIGNOFF PASS    +1.366   0       +0.041  0            0      66,407      16
-23    make release, five          running         --       --      --      --           --     --          16
+23    make release, five          SIGNOFF PASS    +1.366   0       +0.041  0            0      66,407      16
 ====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
 
 Run 01 slack is the synthesis estimate with ideal clocks and wires by
@@ -86,5 +86,4 @@ commit 9ad18ff for all four releases (record 15); their figures are those
 of release 2.0. Run 22 is the whole sign-off of release 2.1, the metal-only
 ECO 3 on the release 2.0 layout, with ``--record`` on the working build of
 commit c584477, and run 23 is ``make release`` of commit ab75722 for all
-five releases (record 16), which had not ended when this table was written;
-the figures of runs 22 and 23 are those of release 2.1.
+five releases (record 16); their figures are those of release 2.1.

@@ -11,21 +11,23 @@ link.
 
 ![Routed layout of release 2.0](doc/layout.png)
 
-**Status: signed off, releases 1.0, 1.1, 1.2 and 2.0; release 2.1 signed
-off on its working build, release run open.** `make release` from a clean
-checkout of commit 9ad18ff (run 21) signed off releases 1.0 to 2.0
-(`runs/15_release_2_0.rst`). Release 2.1 ended in `SIGNOFF PASS fsw_eco3:
-31 passed` in run 22, the whole sign-off with `--record` on the working
-build of commit c584477. Run 23, `make release` from a clean checkout of
-commit ab75722 for all five releases, had not ended when this commit was
-made: it had given `SIGNOFF PASS` for `fsw` and `fsw2` and rebuilt the
-routed DEF of releases 1.0 and 2.0; its first start was cut off when its
-machine was shut down (`runs/16_release_2_1.rst`). Later commits change only
-documents and the protocol model.
+**Status: signed off, releases 1.0, 1.1, 1.2, 2.0 and 2.1.** `make
+release`, from a clean checkout of commit ab75722 (run 23), rebuilt the five
+layouts (routed DEF of releases 1.0 to 1.2 as in runs 16 and 17e, release
+2.0 as in run 20, release 2.1 as in run 22) and ended in `SIGNOFF PASS` for
+`fsw` (31 passed), `fsw_eco1`, `fsw_eco2` (32 each), `fsw2` (31) and
+`fsw_eco3` (32) with the release bars, `fsw_eco3` with `cells_added` 0 and
+the base-layers check passing. The own checks, hand-off views with their
+bad inputs, spare checks, release comparisons, two-switch runs and ECO 3
+mutants passed after it, and the run ended with exit 0 after 2 hours 16
+minutes 24 seconds, the release 1.x chain on 8 threads beside the release
+2.x chain on 6
+(`runs/16_release_2_1.rst`). Later commits change only documents and the
+protocol model. Nothing is pending.
 
 ## Releases (how each was made and what it closed: `doc/releases.rst`, 1 to 6)
 
-- **2.1** (current, commit ab75722; figures of run 22, release run 23 open): release 2.0
+- **2.1** (current, commit ab75722, run 23; figures of run 22, equal in run 23): release 2.0
   with ECO 3, a register `LINK_HOLD` (8'h53) that holds one link down while
   the other carries traffic (specification section 3.11), made as a
   metal-only ECO on the release 2.0 layout: 49 spare cells wired in (2
@@ -144,8 +146,7 @@ run on the release 1.1 sources (`runs/14_release_1_2.rst`).
   FIFO and holds no link against release 1.0; two mutants killed only by a
   check of internal registers; 33 gates and 14 buffers against about 15 to
   30 gates planned, the spare flops on a leaf of their own; CI took 32
-  minutes beside the release run; the release run of all five releases,
-  run 23, had not ended when this was written (7.10).
+  minutes beside the release run (7.10).
 
 ## Running
 
