@@ -55,7 +55,7 @@ TWO_SWITCH_HOLD_EVENTS = -nospecify +steady=0 +loaded=0 +idle=0 +hold=1 \
                          +release_extra_long=$(TWO_SWITCH_RELEASE_EXTRA_LONG)
 TWO_SWITCH_HOLD_ARGS   = $(TWO_SWITCH_HOLD_EVENTS) +hold_reset=1 +release_extra=$(TWO_SWITCH_RELEASE_EXTRA)
 
-.PHONY: two-switch two-switch-before test-two-switch two-switch-hold test-two-switch-hold
+.PHONY: two-switch two-switch-before test-two-switch two-switch-hold test-two-switch-hold test-two-switch-hold-next
 
 # two_switch_list SOURCES, LIST
 two_switch_list = test -d $(1)/rtl || { echo "FAIL  two switch: no sources in $(1)"; exit 1; }; \
@@ -107,8 +107,8 @@ test-two-switch:
 
 # The hold runs write into a folder of their own, with release 2.1's
 # transmit monitor.
-two-switch-hold test-two-switch-hold: TWO_SWITCH_DIR = $(TWO_SWITCH_HOLD_DIR)
-two-switch-hold test-two-switch-hold: TWO_SWITCH_MONITOR = $(TWO_SWITCH_HOLD_SRC)/tb/tx_monitor.sv
+two-switch-hold test-two-switch-hold test-two-switch-hold-next: TWO_SWITCH_DIR = $(TWO_SWITCH_HOLD_DIR)
+two-switch-hold test-two-switch-hold test-two-switch-hold-next: TWO_SWITCH_MONITOR = $(TWO_SWITCH_HOLD_SRC)/tb/tx_monitor.sv
 
 two-switch-hold:
 	@$(call two_switch_run,$(TWO_SWITCH_HOLD_SRC),two_switch_hold,$(TWO_SWITCH_HOLD_ARGS)); exit $$status
@@ -128,3 +128,16 @@ test-two-switch-hold:
 	    +release_extra=$$(( $(TWO_SWITCH_RELEASE_EXTRA) - 400 )) +delays=none +only=1,900); \
 	status=$$?; grep -q '^PASS' $(TWO_SWITCH_DIR)/short_bound.log && status=0 || status=1; \
 	$(call caught,test-two-switch-hold,$(TWO_SWITCH_DIR)/short_bound.log,^ERROR .* link up .* cycles after the release. bound)
+
+# A link that replays from next after INIT loses no frame, because the
+# far end's NACK brings the replay back to base, so the first replayed
+# header after a release must catch it. The first hold with no line delay
+# leaves the far end's replay frames to send.
+test-two-switch-hold-next:
+	@mkdir -p $(TWO_SWITCH_DIR)
+	python3 tests/cases/replay_from_next.py $(TWO_SWITCH_HOLD_SRC)/rtl $(TWO_SWITCH_DIR)/replay_from_next
+	@$(call two_switch_list,$(TWO_SWITCH_DIR)/replay_from_next,$(TWO_SWITCH_DIR)/replay_from_next.f)
+	@$(call sim_timed_command,$(TWO_SWITCH_DIR)/replay_from_next.f,two_switch_tb,$(TWO_SWITCH_DIR)/replay_from_next.log,$(TWO_SWITCH_HOLD_EVENTS) \
+	    +release_extra=$(TWO_SWITCH_RELEASE_EXTRA) +delays=none +only=1,900); \
+	status=$$?; grep -q '^PASS' $(TWO_SWITCH_DIR)/replay_from_next.log && status=0 || status=1; \
+	$(call caught,test-two-switch-hold-next,$(TWO_SWITCH_DIR)/replay_from_next.log,^ERROR .* first replayed header after the release carries [0-9]*. base [0-9]*)

@@ -157,6 +157,7 @@ module two_switch_side #(
     logic        init_ack_decoded;
     logic        tx_align_taken;
     logic        tx_carries_taken;
+    logic [7:0]  tx_next_seq;
 
     generate
         if (LINK == 0) begin : hook
@@ -177,6 +178,7 @@ module two_switch_side #(
             assign init_ack_decoded = switch.u_rx_a.peer_init_ack_valid;
             assign tx_align_taken   = switch.u_tx_a.wr_align;
             assign tx_carries_taken = switch.u_tx_a.wr_carries;
+            assign tx_next_seq      = switch.u_tx_a.next_seq;
         end else begin : hook
             assign link_state       = switch.u_tx_b.state;
             assign aligned          = switch.u_align_b.aligned;
@@ -195,6 +197,7 @@ module two_switch_side #(
             assign init_ack_decoded = switch.u_rx_b.peer_init_ack_valid;
             assign tx_align_taken   = switch.u_tx_b.wr_align;
             assign tx_carries_taken = switch.u_tx_b.wr_carries;
+            assign tx_next_seq      = switch.u_tx_b.next_seq;
         end
     endgenerate
 
@@ -410,6 +413,66 @@ module two_switch_side #(
             last_write_cycle = cycle;
         end
     end
+
+    // ==================================================================
+    // Replays at the FIFO write
+    // ==================================================================
+
+    // The receiver restarts its word count on ABORT, so the first frame
+    // word after an ABORT is a header. Each ABORT gets a record of that
+    // header, which may follow a later ABORT too: a side that comes up on
+    // an INIT_ACK can replay again on the far end's next INIT before it
+    // writes a frame. The ack of each control word without restart is
+    // this side's expected number as sent.
+    real abort_ns [$];
+    real replay_header_ns [$];
+    int  replay_header_seq [$];
+    int  replay_next_seq [$];
+    int  header_owed_from = 0;
+    real ack_sent_ns [$];
+    int  ack_sent [$];
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            header_owed_from = abort_ns.size();
+        end else if (fifo_write === 1'b1) begin
+            if (fifo_k == 8'h01 && fifo_data[7:0] == TYPE_ABORT) begin
+                abort_ns.push_back($realtime);
+                replay_header_ns.push_back(-1.0);
+                replay_header_seq.push_back(-1);
+                replay_next_seq.push_back(-1);
+            end else if (fifo_k == 8'h00) begin
+                for (int record = header_owed_from; record < abort_ns.size(); record++) begin
+                    replay_header_ns[record] = $realtime;
+                    replay_header_seq[record] = int'(fifo_data[23:16]);
+                    replay_next_seq[record] = int'(tx_next_seq);
+                end
+                header_owed_from = abort_ns.size();
+            end
+            if (fifo_k == 8'h01 && fifo_data[24] == 1'b0 &&
+                (ack_sent.size() == 0 || ack_sent[ack_sent.size() - 1] != int'(fifo_data[15:8]))) begin
+                ack_sent_ns.push_back($realtime);
+                ack_sent.push_back(int'(fifo_data[15:8]));
+            end
+        end
+    end
+
+    function automatic int first_abort_after(real from_ns);
+        foreach (abort_ns[index]) begin
+            if (abort_ns[index] > from_ns) return index;
+        end
+        return -1;
+    endfunction
+
+    function automatic int ack_sent_at(real at_ns);
+        int value;
+        value = -1;
+        foreach (ack_sent_ns[index]) begin
+            if (ack_sent_ns[index] > at_ns) break;
+            value = ack_sent[index];
+        end
+        return value;
+    endfunction
 
     // ==================================================================
     // Local ingress

@@ -523,6 +523,45 @@ module two_switch_tb;
         return side == 0 ? west.hold_write_ns[index] : east.hold_write_ns[index];
     endfunction
 
+    int replay_headers        = 0;
+    int replay_headers_off    = 0;
+
+    // Each side's first replay after the release must start at base,
+    // which is then the far end's expected number, as the far end's last
+    // control word before the header carries it. That replay follows an
+    // INIT or INIT_ACK, or a NACK where an INIT run opened before the
+    // hold leaves the far end none to make. A replay from next loses no
+    // frame, because the NACK that follows brings it back to base, so
+    // only this check sees it.
+    task automatic check_replay(int writer, real release_ns, string name, string role);
+        int  record;
+        int  header_number;
+        int  base;
+        int  next;
+        real header_ns;
+        record = writer == 0 ? west.first_abort_after(release_ns) : east.first_abort_after(release_ns);
+        if (record < 0) begin
+            bench_error($sformatf("%s: no ABORT of the %s after the release, so no replay", name, role));
+            return;
+        end
+        header_ns = writer == 0 ? west.replay_header_ns[record] : east.replay_header_ns[record];
+        if (header_ns < 0.0) begin
+            bench_error($sformatf("%s: the %s wrote no header after its first ABORT past the release", name, role));
+            return;
+        end
+        header_number = writer == 0 ? west.replay_header_seq[record] : east.replay_header_seq[record];
+        next = writer == 0 ? west.replay_next_seq[record] : east.replay_next_seq[record];
+        base = writer == 0 ? east.ack_sent_at(header_ns) : west.ack_sent_at(header_ns);
+        replay_headers++;
+        $display("INFO  %s: %s's first replayed header %0.1f cycles after the release, sequence number %0d, base %0d, next %0d",
+                 name, role, (header_ns - release_ns) / core_ns_of(writer), header_number, base, next);
+        if (header_number != base) begin
+            replay_headers_off++;
+            bench_error($sformatf("%s: the %s's first replayed header after the release carries %0d, base %0d (next %0d)",
+                                  name, role, header_number, base, next));
+        end
+    endtask
+
     task automatic record_hold(int held, bit on);
         if (held == 0) begin
             west.record_writes = on;
@@ -772,6 +811,8 @@ module two_switch_tb;
             bench_error($sformatf("%s: alignment lost again after the release (held side %0d, far end %0d)", name,
                                   losses_of(held) - held_losses, losses_of(far) - far_losses));
         end
+        check_replay(held, release_ns, name, "held side");
+        check_replay(far, release_ns, name, "far end");
     endtask
 
     // ==================================================================
@@ -1007,6 +1048,8 @@ module two_switch_tb;
             figure("hold_release_aligned_cycles_worst", worst_release_aligned);
             figure("hold_release_up_cycles_worst", worst_release_up);
             figure("hold_release_up_margin_worst", worst_release_margin);
+            figure("hold_replay_headers", replay_headers);
+            figure("hold_replay_headers_off_base", replay_headers_off);
         end
         figure("frames_delivered", board.delivered_count);
         figure("frames_doubled", board.doubles);
