@@ -111,11 +111,12 @@ test-gds: gds
 	elif grep -q "ports without a label" $(CHECK_DIR)/unlabelled_pin.txt; then echo "test-gds: unlabelled port caught"; \
 	else echo "test-gds: FAILED, check failed for another reason"; exit 1; fi
 
-# Everything from a clean build: release 1.0 to GDS, ECO 1 on its routed
-# database and ECO 2 on ECO 1's, and beside that chain release 2.0 from
-# synthesis to GDS. Then the sign-off command on all four, the project's
-# own checks on the four layouts and the hand-off views of the four
-# releases. The own checks and views run even when the sign-off command
+# Everything from a clean build, in three chains side by side: release
+# 1.0 to GDS with ECO 1 on its routed database and ECO 2 on ECO 1's,
+# release 2.0 from synthesis to GDS with ECO 3 on its routed database,
+# and release 3.0 from synthesis to GDS. Then the sign-off command on all
+# six, the project's own checks on the six layouts and the hand-off views
+# of the six releases. The own checks and views run even when the sign-off command
 # fails, and any failure fails the target. The supply feeds are
 # generated again from each layout, and the sign-off command fails if
 # they differ from the committed ones. Each chain writes its own log,
@@ -126,20 +127,22 @@ SIGNOFF_LOGS  := $(BUILD)/logs
 signoff: prerequisites
 	$(MAKE) clean
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: release 1.x and 2.x chains side by side, logs in $(SIGNOFF_LOGS)"
+	@echo "signoff: release 1.x, 2.x and 3.0 chains side by side, logs in $(SIGNOFF_LOGS)"
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-releases-1 > $(SIGNOFF_LOGS)/releases_1.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory signoff-release-2 > $(SIGNOFF_LOGS)/release_2.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory signoff-release-3 > $(SIGNOFF_LOGS)/release_3.log 2>&1 & third=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
+	wait $$third || status=1; \
 	$(MAKE) --no-print-directory -k r2-compare-releases r2-port-changes test-port-changes r21-compare-releases r21-port-changes \
-	    > $(SIGNOFF_LOGS)/compare_2.log 2>&1 || status=1; \
-	cat $(SIGNOFF_LOGS)/releases_1.log $(SIGNOFF_LOGS)/release_2.log $(SIGNOFF_LOGS)/compare_2.log; \
+	    r3-compare-releases r3-port-changes > $(SIGNOFF_LOGS)/compare.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/releases_1.log $(SIGNOFF_LOGS)/release_2.log $(SIGNOFF_LOGS)/release_3.log $(SIGNOFF_LOGS)/compare.log; \
 	echo "signoff: verdicts"; \
-	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/releases_1.log $(SIGNOFF_LOGS)/release_2.log; \
+	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/releases_1.log $(SIGNOFF_LOGS)/release_2.log $(SIGNOFF_LOGS)/release_3.log; \
 	exit $$status
 
-.PHONY: signoff-releases-1 signoff-release-2
+.PHONY: signoff-releases-1 signoff-release-2 signoff-release-3
 
 signoff-releases-1:
 	$(MAKE) gds
@@ -170,7 +173,18 @@ signoff-release-2:
 	signoff run signoff/fsw_eco3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw_eco3 || status=1; \
 	$(MAKE) -k r2-own-checks r2-handoff r2-test-handoff r2-spare-checks || status=1; \
 	$(MAKE) -k r21-own-checks r21-handoff r21-test-handoff r21-spare-checks || status=1; \
-	$(MAKE) -k two-switch-hold test-two-switch-hold eco3-mutants test-eco3-mutants || status=1; \
+	$(MAKE) -k two-switch-hold test-two-switch-hold test-two-switch-hold-next eco3-mutants test-eco3-mutants || status=1; \
+	exit $$status
+
+# Release 3.0 from its own copy of the sources; its views are compared
+# with release 2.1's once all chains have ended.
+signoff-release-3:
+	$(MAKE) r3-gds
+	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw3.feeds.toml LAYOUT_DEF=$(R3_FLOW_DIR)/final.def
+	status=0; \
+	signoff run signoff/fsw3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw3 || status=1; \
+	$(MAKE) -k r3-own-checks r3-handoff r3-test-handoff r3-spare-checks || status=1; \
+	$(MAKE) -k r3-gate-proof test-r3-gate-proof r3-two-switch-hold r3-idle-power || status=1; \
 	exit $$status
 
 # The release run: the same, with the sign-off command's release bars, so
@@ -539,6 +553,91 @@ r21-compare-releases:
 r21-port-changes:
 	@python3 scripts/port_changes.py $(R2_DIR)/handoff_work/ports $(R21_DIR)/handoff_work/ports > $(R21_DIR)/port_changes.txt 2>&1; \
 	status=$$?; $(call verdict,$(R21_DIR)/port_changes.txt,port changes)
+
+# ==================================================================
+# Release 3.0: release 2.1 with clock gates, on a new layout
+# ==================================================================
+
+# The release 3.0 sources are release 2.1's with the clock-gating patch.
+# The copy is made from the committed files here, not from release 2.1's
+# copy, so that the release 3.0 chain can run beside the release 2.x
+# chain. It is laid out anew from synthesis, with the outline, pins,
+# grid, constraints and spare cells of release 2.0.
+R3_DIR        ?= $(BUILD)/release3
+R3_SRC        := $(R3_DIR)/src
+R3_SYNTH_DIR  := $(R3_DIR)/synth
+R3_FLOW_DIR   := $(R3_DIR)/flow
+R3_NETLIST    := $(R3_SYNTH_DIR)/fsw.v
+R3_PATCH      := release3/fsw_r3.patch
+R3_THREADS    ?= 6
+R3_BUILD       = BUILD=$(R3_DIR) SYNTH_DIR=$(R3_SYNTH_DIR) FLOW_DIR=$(R3_FLOW_DIR) SOURCE_ROOT=$(R3_SRC) \
+                 RTL_FILES='$$(sort $$(wildcard $(R3_SRC)/rtl/*.v))' THREADS=$(R3_THREADS) SPARES=1
+
+.PHONY: r3-src r3-synth r3-place r3-gds
+
+r3-src:
+	@rm -rf $(R3_SRC) && mkdir -p $(R3_SRC)
+	@cp -r rtl tb model tests design.json $(R3_SRC)/
+	patch -p1 -s -d $(R3_SRC) < $(ECO_PATCH)
+	@python3 scripts/eco_design.py $(R3_SRC)/design.json $(ECO_SRC) $(R3_SRC)/design.json
+	patch -p1 -s -d $(R3_SRC) < $(ECO2_PATCH)
+	@python3 scripts/eco_design.py $(R3_SRC)/design.json $(R3_SRC) $(R3_SRC)/design.json $(ECO_SRC)
+	patch -p1 -s -d $(R3_SRC) < $(ECO3_PATCH)
+	patch -p1 -s -d $(R3_SRC) < $(R3_PATCH)
+
+r3-synth: r3-src
+	@$(MAKE) --no-print-directory $(R3_BUILD) synth
+
+r3-place: r3-synth
+	@$(MAKE) --no-print-directory $(R3_BUILD) spares
+
+r3-gds: r3-synth
+	@$(MAKE) --no-print-directory $(R3_BUILD) gds
+
+# Own checks, spare checks and hand-off views of the release 3.0 layout
+.PHONY: r3-own-checks r3-spare-checks r3-handoff r3-test-handoff r3-compare-releases r3-port-changes
+
+r3-own-checks:
+	@test -s $(R3_FLOW_DIR)/final.def || { echo "FAIL  release 3.0 own checks: no layout, run make r3-gds"; exit 1; }
+	@$(MAKE) --no-print-directory -k $(R3_BUILD) CHECK_SPARES=1 views own-checks
+
+r3-spare-checks:
+	@test -s $(R3_FLOW_DIR)/final.def || { echo "FAIL  release 3.0 spare checks: no layout, run make r3-gds"; exit 1; }
+	@$(MAKE) --no-print-directory -k $(R3_BUILD) CHECK_SPARES=1 spare-table test-spare-check test-spare-used
+
+r3-handoff:
+	@test -s $(R3_FLOW_DIR)/final.def || { echo "FAIL  release 3.0 handoff: no layout, run make r3-gds"; exit 1; }
+	@$(MAKE) --no-print-directory $(R3_BUILD) spare-table
+	@$(MAKE) --no-print-directory $(R3_BUILD) HANDOFF_EXTRA='$(R3_DIR)/report/spare_table.csv' \
+	    HANDOFF_PESSIMISTIC='$(R2_PESSIMISTIC)' handoff
+
+r3-test-handoff:
+	@$(call handoff_cases,$(R3_BUILD),$(R2_PESSIMISTIC))
+
+# Release 3.0 keeps release 2.1's abstract, pin order and constraints,
+# so its views are compared with release 2.1's in full.
+r3-compare-releases:
+	@$(MAKE) --no-print-directory compare-releases BUILD=$(R21_DIR) FLOW_DIR=$(R21_FLOW_DIR) RELEASE_DIR=$(R3_DIR)
+
+r3-port-changes:
+	@python3 scripts/port_changes.py $(R21_DIR)/handoff_work/ports $(R3_DIR)/handoff_work/ports > $(R3_DIR)/port_changes.txt 2>&1; \
+	status=$$?; $(call verdict,$(R3_DIR)/port_changes.txt,port changes)
+
+# The register census of release 2.1 on the workload run, and the power
+# of each register group from the release 2.1 sign-off run
+CENSUS_DIR ?= $(BUILD)/census
+
+.PHONY: census power-budget
+
+census:
+	@test -s $(R21_NETLIST) || { echo "FAIL  census: no release 2.1 netlist, run make eco3-synth"; exit 1; }
+	python3 scripts/census.py --source $(R21_SRC) --netlist $(R21_NETLIST) --work $(CENSUS_DIR) --out $(CENSUS_DIR)/census.csv
+
+power-budget: census
+	python3 scripts/power_budget.py --census $(CENSUS_DIR)/census.csv \
+	    --power $(BUILD)/signoff/fsw_eco3/power/instances.tsv --netlist $(R21_FLOW_DIR)/final.v \
+	    --report $(BUILD)/signoff/fsw_eco3/report.json --spares $(R21_FLOW_DIR)/spare_used.txt \
+	    --out $(CENSUS_DIR)/budget.csv
 
 # ==================================================================
 # Picture
@@ -1008,7 +1107,7 @@ test-power-feeds:
 	status=$$?; $(call caught,test-power-feeds,$(REPORT_DIR)/no_top_strap.log,^FAIL  power feeds: .* no TopMetal1 strap of VSS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR) $(ECO_DIR) $(ECO2_DIR) $(R2_DIR) $(R21_DIR) $(TWO_SWITCH_HOLD_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR) $(ECO_DIR) $(ECO2_DIR) $(R2_DIR) $(R21_DIR) $(R3_DIR) $(CENSUS_DIR) $(TWO_SWITCH_HOLD_DIR)
 
 # ==================================================================
 # Hand-off views
