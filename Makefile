@@ -41,7 +41,7 @@ endef
 
 .PHONY: synth floorplan pdn place spares shift cts global-route route gds test-gds signoff release eco pins pin-table test-pin-table readme-picture picture \
         check-floorplan test-check-floorplan early equivalence ci-flow ci clean \
-        ci-function ci-eco ci-own ci-release2 model
+        ci-function ci-eco ci-own ci-release2 ci-function3 ci-release3 model
 
 SRAM_VIEW      := $(FLOW_DIR)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 SRAM_FAST_VIEW := $(FLOW_DIR)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
@@ -627,7 +627,7 @@ r3-port-changes:
 # of each register group from the release 2.1 sign-off run
 CENSUS_DIR ?= $(BUILD)/census
 
-.PHONY: census power-budget
+.PHONY: census power-budget census-tables
 
 census:
 	@test -s $(R21_NETLIST) || { echo "FAIL  census: no release 2.1 netlist, run make eco3-synth"; exit 1; }
@@ -638,6 +638,11 @@ power-budget: census
 	    --power $(BUILD)/signoff/fsw_eco3/power/instances.tsv --netlist $(R21_FLOW_DIR)/final.v \
 	    --report $(BUILD)/signoff/fsw_eco3/report.json --spares $(R21_FLOW_DIR)/spare_used.txt \
 	    --out $(CENSUS_DIR)/budget.csv
+
+# The register census document, written from both tables
+census-tables: power-budget
+	python3 scripts/census_tables.py --census $(CENSUS_DIR)/census.csv --budget $(CENSUS_DIR)/budget.csv \
+	    --report $(BUILD)/signoff/fsw_eco3/report.json --out doc/census.rst
 
 # ==================================================================
 # Picture
@@ -787,8 +792,27 @@ ci-release2: r2-place
 	@$(MAKE) --no-print-directory $(R2_BUILD) CHECK_SPARES=1 LAYOUT_DEF=$(R2_FLOW_DIR)/spares.def floorplan-check
 	signoff run signoff/fsw2.toml --early $(R2_FLOW_DIR)/spares.def --out $(BUILD)/signoff/fsw2.early
 
-ci:
-	BUILD=$(BUILD) scripts/ci_steps.sh ci-functions ci-flow ci-release2 ci-own
+# Release 3.0, the current release: its function checks, coverage and
+# mutants beside its flow through placement with the spares, the
+# floorplan, scan and spare check of that placement and its early
+# sign-off. The sources are copied once, before both start.
+ci-function3:
+	signoff run signoff/fsw3.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/fsw3.function
+
+ci-release3:
+	@$(MAKE) --no-print-directory $(R3_BUILD) spares
+	@$(MAKE) --no-print-directory $(R3_BUILD) CHECK_SPARES=1 LAYOUT_DEF=$(R3_FLOW_DIR)/spares.def floorplan-check
+	signoff run signoff/fsw3.toml --early $(R3_FLOW_DIR)/spares.def --out $(BUILD)/signoff/fsw3.early
+
+ci: r3-src
+	@mkdir -p $(BUILD)/ci
+	@BUILD=$(BUILD) scripts/ci_steps.sh ci-release3 > $(BUILD)/ci/steps_release3.txt 2>&1 & flow=$$!; \
+	BUILD=$(BUILD) scripts/ci_steps.sh ci-function3 > $(BUILD)/ci/steps_function3.txt 2>&1; function=$$?; \
+	wait $$flow; flow=$$?; \
+	cat $(BUILD)/ci/steps_release3.txt $(BUILD)/ci/steps_function3.txt; \
+	passed=$$(( (flow == 0) + (function == 0) )); \
+	echo "ci: $$passed passed, $$(( 2 - passed )) failed"; \
+	test $$flow -eq 0 -a $$function -eq 0
 
 # ==================================================================
 # Cell count for each NUM_VC the credit budget allows (outside CI)

@@ -513,3 +513,61 @@ budgets. The findings are listed below in the same form.
        waits for the periodic ALIGN, ``hold_periodic_wait_cycles``);
        ``make two-switch-hold`` (holds of 6, 300 and 2,000 cycles between
        two switches of release 2.1); sign-off runs 22 and 23
+
+7 Review of release 3.0
+=======================
+
+Release 3.0 adds clock gates to the function of release 2.1 on a new layout
+(specification section 13). Its plan was read against the requirements, the
+release 2.1 RTL, the release 1.0 netlist, the kit's typical Liberty, the
+clock-tree script, the constraints and the sign-off reports of release 1.0
+before any work, and three faults were found and fixed in the plan. The
+findings are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The power estimate took the clock-pin energy of the non-scan flop
+       and counted flops that release 2.1 already gates as ungated, so it
+       promised about 74 mW where the gated groups of the plan give 78 to
+       80 mW against the target of 80 mW.
+     - high
+     - A register census of release 2.1 with the enable share of every
+       group on the workload fixes the gated groups by one rule (at least
+       8 flops, enable high in under about 90% of the cycles, link data
+       stages included), and the budget by group is taken from the
+       per-instance power of the release 2.1 sign-off before the RTL
+       (specification sections 13.1 and 13.5).
+     - ``make census`` and ``make power-budget`` (235 groups, estimate
+       61.96 mW); goal ``power_mw`` at most 80 in ``signoff/fsw3.toml``,
+       sign-off runs 25 and 26
+   * - J2
+     - With one gate on a counter's count pulse and the hold multiplexer
+       removed, the first count also loads the high half, and every
+       counter reads 0x0001_0001 after one event.
+     - medium
+     - Two gates a counter, the low half and its carry flag on the count
+       pulse and the high half on the pulse with the carry, with the load
+       enables kept (specification section 13.2).
+     - the locked testbench's counter reads in every run on RTL and
+       netlists (sign-off ``bench`` and ``gatesim``, runs 24 to 26); the
+       proof of the release 3.0 netlist against release 2.1 with each gate
+       read as its load enable (``make r3-gate-proof``)
+   * - J3
+     - Removing the hold multiplexers lets a mutant that holds a gate open
+       reload an entry in every cycle, which the proof cannot set aside,
+       and rewriting the enable blocks redraws the mutants while the
+       testbench is locked.
+     - medium
+     - Every load-enable block stays as written and each gate is added
+       beside it on the same enable signal (specification section 13.3).
+     - ``signoff run signoff/fsw3.toml --only lock,design,bench,coverage,mutants``
+       on the release 3.0 RTL (run 24) and the mutants check of runs 25
+       and 26

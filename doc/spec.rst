@@ -1797,6 +1797,57 @@ and about 9 XOR-type cells in each ``lane_align``. A change of ECO 2's size
 gates as ECO 2 was made) exceeds the spares within reach and stays a
 base-layer ECO.
 
+11.6.5 Spares near the configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new logic of ECO 3 in the configuration unit is anchored at
+``reg_rdata[0]`` and ``reg_rdata[1]`` of ``u_cfg``, and the two ``LINK_HOLD``
+flops are the spare flops of group r0c08, the group nearest to them. The
+write value, next value and read-back of each bit take a 2:1 mux, six in
+all, and every group holds one mux and one buffer, so these two types ran
+short there. Group r0c08 gave its only mux to the read-back of bit 0 and its
+only buffer to the clock leaf of the two flops, and the other five muxes
+came from groups 220 to 379 um away. Two nets between these muxes and the
+flops then ran longer than 450 um (the next value of bit 0 to its flop, the
+write value of bit 1 to its next-value mux), and the two buffers that they
+took came from farther groups again. Every other type came from group
+r0c08, whose two inverters, two NAND2 and two flops were all used. The
+table below gives the spares taken, with distances as the ECO's planner
+measures them, the sum of the x and y distances from the spare's place to
+its anchor register (for a buffer, to the point on its net where the buffer
+was wanted).
+
+====================  ======  ========  =========================================
+Cell                  Needed  In r0c08  Groups taken, distance (um)
+====================  ======  ========  =========================================
+2:1 mux               6       1         r0c08 126.6, linkb9 219.8, r0c07 232.1,
+                                        r1c08 244.3, r0c09 374.0, r1c07 379.1
+buffer of drive 4     3       1         r0c08 31.3 (clock leaf), linkb9 245.5,
+                                        r0c10 333.2
+scan flop with reset  2       2         r0c08 94.4 and 103.7
+inverter              2       2         r0c08 111.2 and 112.7
+NAND2                 2       2         r0c08 114.1 and 116.0
+NOR2                  1       2         r0c08 118.0
+====================  ======  ========  =========================================
+
+The farthest mux, 379.1 um by that measure, stands 268.2 um from its anchor
+in a straight line, against the reach of 200 um centre to centre of section
+11.6.1. The timing of these paths allows the distance. In the ECO stage's
+extracted timing every path through a spare of ECO 3 keeps at least 2.05 ns
+of setup slack at the slow corner (``reg_wdata[1]`` of ``u_local`` through
+the mux of group linkb9 to ``reg_rdata[1]``), where the worst of the whole
+layout is 1.38 ns.
+
+Release 3.0 keeps this spare-cell plan, with the same groups and the same
+cells in each. In its new layout ``LINK_HOLD`` is ordinary logic and every
+spare is unused again. A later ECO of ECO 3's size near the configuration
+registers will therefore find one mux and one buffer in the nearest group
+and take the others from groups 200 to 400 um away, as ECO 3 did, and the
+slack of these register paths covers that. A change of more register bits,
+at three muxes a bit, reaches farther. In release 2.0 the seventh and eighth
+nearest muxes stand 391 and 393 um from ``reg_rdata[0]``, and each net that
+such a mux drives over 450 um takes a spare buffer.
+
 11.7 Metal-only ECO 3 (release 2.1)
 -----------------------------------
 
@@ -2121,3 +2172,171 @@ that starts a replay arrives just as the replay timer expires. The design
 counts no time-out then, because the word's replay restarts the timer. Section
 5.4 does not order the two events, and the replay from ``base`` is the same
 either way, so a time-out counted in that cycle would also meet it.
+
+13 Clock gating (release 3.0)
+=============================
+
+Release 3.0 is the function of release 2.1 at lower power, on a new layout
+with the outline, pins, pin order, SRAM places, grid, supply feeds,
+constraints and spare cells of release 2.0. Release 2.1 takes 100.2 mW on
+the workload at the typical corner, and 12,794 of its flops stand on a
+free-running clock while only 2,688 stand behind the 42 clock gates of the
+queue, replay and local-port data registers. Release 3.0 adds 228 clock
+gates through the ``clk_gate`` wrapper. Its target is the sign-off power on
+the workload of at most 80 mW, 20% below release 2.1. Nothing seen at the
+ports or in the registers changes, and the testbench, workload and bench
+figures are those of release 2.1.
+
+13.1 Register census
+--------------------
+
+The census sorts the 12,848 flops of the release 2.1 netlist into register
+groups, a group being the flops of one register that share a clock and a
+load enable. The share of each enable is taken from the workload run
+(``+test=workload``, 141.4 us, 16,267 ``core_clk`` cycles), with the release
+2.1 RTL read flat and a counter bound to each enable in the unchanged
+testbench, and every flop of the census is paired by name with a flop of
+the netlist. ``make census`` makes it, and the register census document
+lists every group of 8 flops or more by unit with its enable, its share and
+its power. The groups fall into the classes below.
+
+================================  ======  ======
+Class                             Groups  Flops
+================================  ======  ======
+Picked for a gate by the rule     235     7,314
+Behind a gate of release 2.1      42      2,688
+Loaded every cycle                41      1,129
+Enable high in 90% or more        4       48
+Receive capture, ungated          8       72
+Under 8 flops                     770     1,597
+All                               1,100   12,848
+================================  ======  ======
+
+The shares cover the whole run, bring-up and drain included, as the sign-off
+power does. The link data stages then load in 32% to 37% of the cycles, and
+at full line rate in about 54%.
+
+13.2 Gated groups
+-----------------
+
+Every group of at least 8 flops whose load enable is high in less than 90%
+of its clock's cycles gets a gate, with the load enable as the gate's enable,
+in the clock domain of its flops. The census fixes the list, so that a group
+near the threshold does not move in or out between runs. The route table's
+2-bit entries and ``LINK_HOLD`` are below the minimum, ``timer`` and
+``idle_count`` of each link load in 90% of the cycles or more, and the
+receive capture registers at the pins stay on their short branch
+(section 11.5). Registers of one unit that load on the same enable share a
+gate. The gates are listed below by unit.
+
+============  ==============================================  ========  =====  =============
+Unit          Registers                                       Clock     Gates  Enable high
+============  ==============================================  ========  =====  =============
+lane_rx       16 elastic-buffer entries of 37 bits            rx_clkN   16     2.0%
+lane_rx       ``half_word``, ``entry``                        rx_clkN   2      32.5%
+lane_align    ``stage0`` and ``stage1``, ``word_data`` and    core_clk  2      35%
+              ``word_k``
+link_rx       ``stage1_data``, ``crc_state``, ``wr_data``     core_clk  3      33% to 34%
+link_rx       ``frame_ack`` and ``frame_credit``,             core_clk  5      0.7% to 1.8%
+              ``expected``, ``expected_next``, ``peer_ack``
+              and ``peer_credit``, ``peer_seq``
+link_retry    ``base_seq``, ``credit``, ``send_seq``,         core_clk  6      0.01% to 13%
+              ``next_seq``, ``guard_count``, ``load_value``
+link_tx       ``crc_reg``, ``align_count``, ``bw_credit``,    core_clk  4      1.1% to 37%
+              ``last_ack`` and ``last_credit``
+tx_fifo       16 entries of 72 bits                           core_clk  16     2.2% to 2.3%
+tx_fifo       ``rd_word``, ``entry_count``                    tx_clk    2      33% to 50%
+out_queue     ``entry_tag`` of each source                    core_clk  2      not measured
+local_port    command (``reg_addr``, ``reg_wdata``,           core_clk  2      2.6%
+              ``command_high``), response
+cfg_regs      33 counters, low half with its carry flag and   core_clk  66     0% to 1.1%
+              high half
+cfg_regs      VC settings of each link and VC, ``TIMEOUT``,   core_clk  6      0% to 1%
+              ``reg_rdata``
+============  ==============================================  ========  =====  =============
+
+Each lane has 18 gates, each transmit FIFO 18, each link 20 and each queue
+2, which with the 72 of ``cfg_regs`` and the local port's 2 makes 228. The
+census could not read the enable of ``entry_tag``, which is written in two
+halves and by a flag, and its gate opens on ``enqueue | mark_newest``, the
+union of its writes.
+
+A counter takes two gates, because its halves load on different enables: the
+low half and its carry flag on the count pulse, the high half on the count
+pulse with the carry. One gate on the count pulse would load the high half at
+the first count (review case J2).
+
+13.3 Gate enables and load enables
+----------------------------------
+
+The RTL keeps every load-enable block as release 2.1 writes it, and the gate
+is added beside it on the same enable signal, so each group keeps its hold
+multiplexer (review case J3). A gate held open therefore changes no output,
+and the mutants drawn from the existing expressions are those of release
+2.1. The elastic-buffer and FIFO entries each take their write with the
+decode of their own address (``write & (wr_ptr[3:0] == n)``) as both the
+gate's enable and the entry's load enable. They stand in a block named
+``mem_entry``, so the constraints' ``mem*`` patterns of the crossings take
+them in as before.
+
+The gate of a register with an asynchronous reset also opens while that
+reset is asserted (``enable | ~rst_n``). In silicon the reset acts without a
+clock, but a simulation models the reset by its edge, and a reset that is
+low from the first instant gives no edge. The register then takes its reset
+value at the first clock edge in reset, as a free-running register does.
+
+The high and low halves of a counter are one vector written on two gated
+clocks. The simulator takes the halves as separate variables (a
+``split_var`` attribute), since it misorders a vector written on two clocks.
+
+Each mode and reset leaves the gates as below.
+
+===================  ============================================================
+Condition            Gate
+===================  ============================================================
+func, out of reset   Open in the cycles in which its load enable is high
+Core or lane reset   Open while the reset of its flops is asserted
+shift, capture       Open while ``scan_en`` is high, so the eight chains shift as
+                     before; in capture the enable acts as in func
+===================  ============================================================
+
+13.4 Enable timing
+------------------
+
+A gate's clock pin is reached earlier than its flops, by the sub-tree behind
+it, so its enable is timed against an earlier edge than the flops' data. The
+enables come from a pointer decode, a registered pulse or a control decode
+in the same unit, with most of a cycle to spare. The worst clock-gate setup
+slack of each release is in the run record. Each gate is placed beside the
+flops it drives, and the clock-tree stage balances through it, so the
+insertion and skew targets of section 11.5 include every gated sink. In each
+lane tree the capture branch is sized from the mean insertion of the lane's
+registers, and the gated entries lengthen that mean, so the capture branch
+and its hold repair grow with it. The data at the pins has about 4 ns of
+setup slack for that.
+
+13.5 Power budget
+-----------------
+
+The budget is taken from the per-instance power of the release 2.1
+sign-off run at the typical corner. A gated group keeps the power of its
+data and scales the power of its clock pins and of the leaf buffers that
+drive it by its enable share. In that run a scan flop whose data holds takes
+0.043 pJ a cycle at its clock pin, so almost all of the 52.2 mW of
+sequential power is clock-pin power. Each gate adds about 0.013 pJ a cycle.
+
+==============  ===========  ====================
+Power (mW)      Release 2.1  Release 3.0 estimate
+==============  ===========  ====================
+Sequential      52.21        22.17
+Clock tree      22.85        14.69
+SRAMs           18.46        18.46
+Combinational   6.65         6.65
+Total           100.17       61.96
+==============  ===========  ====================
+
+If the leaf buffers saved only what the buffers that drive one group alone
+take today, the total would be 70.2 mW. The largest savings are the transmit
+FIFO entries (12.0 mW), the elastic-buffer entries (12.5 mW) and the
+counters (6.4 mW). The groups loaded every cycle take 6.8 mW with their leaf
+buffers and the SRAMs 18.5 mW, and these are the next places to look.
