@@ -2115,13 +2115,15 @@ handshake   Cycles from the release command to link state 2, far   1,452      at
             end of release 1.2 rules, after holds of 42, 600,                 1,775
             1,100 and 3,000 cycles loaded and 42 and 1,100 idle,
             and a hold during initialization (``hold_up_cycles``)
-directed    The same after holds of 1,101 and 3,001 cycles, far   1,320      at most
-            end of release 1.1 rules (``hold_up_cycles_r11``)                 1,545
+directed    The same after holds of 1,101 and 3,001 cycles,        1,320      at most
+            far end of release 1.1 rules                                      1,545
+            (``hold_up_cycles_r11``)
 directed    Far end of release 1.1 rules after a hold of 601       8,989.7    at most
             cycles: the far end stays up and the switch aligns                399,360
             on its next periodic ALIGN word, at its stated
-            spacing under traffic (``hold_periodic_wait_cycles``),
-            then up within R + 185 cycles
+            spacing under traffic
+            (``hold_periodic_wait_cycles``), then up within
+            R + 185 cycles
 all         Frames lost or delivered twice over every hold and     0          0
             release: link B held in mid-traffic (errors), link A
             during a NACK replay (errors), during initialization
