@@ -136,7 +136,8 @@ signoff: prerequisites
 	wait $$second || status=1; \
 	wait $$third || status=1; \
 	$(MAKE) --no-print-directory -k r2-compare-releases r2-port-changes test-port-changes r21-compare-releases r21-port-changes \
-	    r3-compare-releases r3-port-changes > $(SIGNOFF_LOGS)/compare.log 2>&1 || status=1; \
+	    r3-compare-releases r3-port-changes r3-gate-proof test-r3-gate-proof r3-two-switch-hold \
+	    > $(SIGNOFF_LOGS)/compare.log 2>&1 || status=1; \
 	cat $(SIGNOFF_LOGS)/releases_1.log $(SIGNOFF_LOGS)/release_2.log $(SIGNOFF_LOGS)/release_3.log $(SIGNOFF_LOGS)/compare.log; \
 	echo "signoff: verdicts"; \
 	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/releases_1.log $(SIGNOFF_LOGS)/release_2.log $(SIGNOFF_LOGS)/release_3.log; \
@@ -176,15 +177,17 @@ signoff-release-2:
 	$(MAKE) -k two-switch-hold test-two-switch-hold test-two-switch-hold-next eco3-mutants test-eco3-mutants || status=1; \
 	exit $$status
 
-# Release 3.0 from its own copy of the sources; its views are compared
-# with release 2.1's once all chains have ended.
+# Release 3.0 from its own copy of the sources. Its views are compared
+# with release 2.1's, its netlist proved against release 2.1's and its
+# two-switch hold runs made once all chains have ended, since those read
+# the release 2.x copies.
 signoff-release-3:
 	$(MAKE) r3-gds
 	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw3.feeds.toml LAYOUT_DEF=$(R3_FLOW_DIR)/final.def
 	status=0; \
 	signoff run signoff/fsw3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw3 || status=1; \
 	$(MAKE) -k r3-own-checks r3-handoff r3-test-handoff r3-spare-checks || status=1; \
-	$(MAKE) -k r3-gate-proof test-r3-gate-proof r3-two-switch-hold r3-idle-power || status=1; \
+	$(MAKE) -k r3-mutants r3-idle-power || status=1; \
 	exit $$status
 
 # The release run: the same, with the sign-off command's release bars, so
@@ -623,6 +626,114 @@ r3-port-changes:
 	@python3 scripts/port_changes.py $(R21_DIR)/handoff_work/ports $(R3_DIR)/handoff_work/ports > $(R3_DIR)/port_changes.txt 2>&1; \
 	status=$$?; $(call verdict,$(R3_DIR)/port_changes.txt,port changes)
 
+# Release 3.0 netlist, with each new clock gate read as the load enable
+# that it replaces, against the release 2.1 netlist at every register input
+R3_GATE_DIR    := $(R3_DIR)/gate_proof
+R3_GATE_INPUTS := $(R3_NETLIST) $(R21_NETLIST) $(ECO_LIBERTY) scripts/gate_proof.py scripts/eco_distinguish.py \
+                  scripts/eco_cone.py scripts/eco_rectify.py scripts/scan_chains.py
+R3_GATE_PROOF   = python3 scripts/gate_proof.py $(R21_NETLIST) $(R3_NETLIST) $(ECO_LIBERTY) $(R3_GATE_DIR) $(ECO_LEFS)
+
+.PHONY: r3-gate-proof test-r3-gate-proof r3-two-switch-hold r3-mutants
+
+r3-gate-proof:
+	@test -s $(R3_NETLIST) || { echo "FAIL  gate proof: no release 3.0 netlist, run make r3-synth"; exit 1; }
+	@test -s $(R21_NETLIST) || { echo "FAIL  gate proof: no release 2.1 netlist, run make eco3-synth"; exit 1; }
+	@mkdir -p $(R3_GATE_DIR)
+	$(call stage,$(R3_GATE_DIR)/proof.stamp,$(R3_GATE_INPUTS),$(R3_GATE_PROOF) > $(R3_GATE_DIR)/proof.log 2>&1)
+	@grep -E '^(FIGURE|FAIL|PASS)' $(R3_GATE_DIR)/proof.log
+
+# A new gate moved onto another gate's enable must fail the proof.
+test-r3-gate-proof:
+	@mkdir -p $(R3_GATE_DIR)/moved
+	@python3 tests/cases/moved_gate_enable.py $(R21_NETLIST) $(R3_NETLIST) $(R3_GATE_DIR)/moved/fsw.v
+	@python3 scripts/gate_proof.py $(R21_NETLIST) $(R3_GATE_DIR)/moved/fsw.v $(ECO_LIBERTY) $(R3_GATE_DIR)/moved $(ECO_LEFS) \
+	    > $(R3_GATE_DIR)/moved/proof.log 2>&1; \
+	status=$$?; $(call caught,test-r3-gate-proof,$(R3_GATE_DIR)/moved/proof.log,^FAIL  gate proof: .* register inputs differ)
+
+# The two-switch hold runs and their bad inputs on the release 3.0 sources
+r3-two-switch-hold:
+	@$(MAKE) --no-print-directory -k two-switch-hold test-two-switch-hold test-two-switch-hold-next \
+	    TWO_SWITCH_HOLD_SRC=$(R3_SRC) TWO_SWITCH_HOLD_DIR=$(R3_DIR)/two_switch_hold
+
+# Mutants of release 3.0 for the project's own benches, each applied alone
+# to a copy of its RTL and simulated in the testbench runs and the
+# two-switch hold runs. The select of link B's replay counter stuck at 0
+# on every bit must fall to the hold runs' replay counters, and a gate
+# enable widened beside its kept load enable must survive.
+R3_MUTANTS     ?= tests/cases/r3_mutants.txt
+R3_MUTANT_DIR  ?= $(R3_DIR)/mutants
+R3_MUTANT_JOBS ?= 4
+R3_MUTANT_RUNS ?= .
+
+r3-mutants:
+	@mkdir -p $(R3_MUTANT_DIR)
+	@python3 scripts/eco3_mutants.py --source $(R3_SRC) --work $(R3_MUTANT_DIR) --jobs $(R3_MUTANT_JOBS) \
+	    --runs '$(R3_MUTANT_RUNS)' $(R3_MUTANTS) > $(R3_MUTANT_DIR)/mutants.log 2>&1; \
+	grep -vE '^INFO  ' $(R3_MUTANT_DIR)/mutants.log; \
+	if grep -qE '^replays_b_select +[^ ]+ +.*two_switch_hold_(long|none)' $(R3_MUTANT_DIR)/mutants.log && \
+	   grep -qE '^last_gate_wide +[^ ]+ +survived$$' $(R3_MUTANT_DIR)/mutants.log && \
+	   grep -qE '^FAIL  eco3 mutants: 1 of 2 survived: last_gate_wide$$' $(R3_MUTANT_DIR)/mutants.log; then \
+	    echo "PASS  r3 mutants: replays_b_select killed in the two-switch hold runs, last_gate_wide survives"; \
+	else echo "FAIL  r3 mutants: not the expected verdicts, see $(R3_MUTANT_DIR)/mutants.log"; exit 1; fi
+
+# ------------------------------------------------------------------
+# Power with both links up and idle, typical corner
+# ------------------------------------------------------------------
+
+# The routed netlist of a release runs in the simulator with the
+# testbench's far ends, which bring both links up and then send only
+# link-layer words. The window's activity goes to a VCD, which the power
+# script reads with the typical Liberty and the hand-off parasitics of
+# the same layout.
+IDLE_RELEASE       ?= $(R3_DIR)
+IDLE_SOURCE        ?= $(IDLE_RELEASE)/src
+IDLE_NETLIST       ?= $(IDLE_RELEASE)/flow/final.v
+IDLE_SPEF          ?= $(IDLE_RELEASE)/handoff/fsw_typ_1p20V_25C.spef
+IDLE_DIR           ?= $(IDLE_RELEASE)/idle_power
+IDLE_WINDOW_US     ?= 40
+IDLE_THREADS       ?= 4
+IDLE_SCOPE         := idle_tb/dut
+IDLE_ANNOTATED_MIN := 95
+IDLE_BENCH          = $(IDLE_NETLIST) $(KIT_MODELS) $(IDLE_SOURCE)/model/fsw_model.sv $(IDLE_SOURCE)/model/link_peer.sv \
+                      $(IDLE_SOURCE)/tb/far_end.sv tests/power/idle_tb.sv
+
+# idle_power_command VCD, NAME: the power script on one VCD
+idle_power_command = IDLE_NETLIST=$(IDLE_NETLIST) IDLE_SPEF=$(IDLE_SPEF) IDLE_VCD=$(1) IDLE_SCOPE=$(IDLE_SCOPE) \
+    IDLE_ANNOTATED_MIN=$(IDLE_ANNOTATED_MIN) IDLE_UNANNOTATED=$(IDLE_DIR)/$(2)_unannotated.txt \
+    timeout 1200 sta -no_init -no_splash -threads $(IDLE_THREADS) -exit scripts/idle_power.tcl > $(IDLE_DIR)/$(2).log 2>&1
+
+.PHONY: idle-power test-idle-power r21-idle-power r3-idle-power
+
+idle-power:
+	@for file in $(IDLE_BENCH) $(IDLE_SPEF); do \
+	    test -s $$file || { echo "FAIL  idle power: no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(IDLE_DIR)
+	@rm -f $(IDLE_DIR)/idle.vcd
+	@printf '%s\n' $(IDLE_BENCH) > $(IDLE_DIR)/idle.f
+	@echo "idle power: $(IDLE_NETLIST), $(IDLE_WINDOW_US) us window"
+	@$(call sim_timed_command,$(IDLE_DIR)/idle.f,idle_tb,$(IDLE_DIR)/bench.log,-nospecify +window_us=$(IDLE_WINDOW_US) +vcd=$(IDLE_DIR)/idle.vcd,900); \
+	status=$$?; $(call verdict,$(IDLE_DIR)/bench.log,idle bench)
+	@$(call idle_power_command,$(IDLE_DIR)/idle.vcd,power); \
+	status=$$?; $(call verdict,$(IDLE_DIR)/power.log,idle power)
+
+# A VCD whose top scope is another bench's annotates no pin and must
+# fail. The copy is removed after the run.
+test-idle-power:
+	@test -s $(IDLE_DIR)/idle.vcd || { echo "FAIL  idle power: no $(IDLE_DIR)/idle.vcd, run make idle-power"; exit 1; }
+	python3 tests/cases/renamed_scope.py $(IDLE_DIR)/idle.vcd $(IDLE_DIR)/renamed_scope.vcd
+	@$(call idle_power_command,$(IDLE_DIR)/renamed_scope.vcd,renamed_scope); \
+	status=$$?; rm -f $(IDLE_DIR)/renamed_scope.vcd; \
+	$(call caught,test-idle-power,$(IDLE_DIR)/renamed_scope.log,^FAIL  idle power: 0.00% of [0-9]* pins annotated)
+
+# Releases 2.1 and 3.0, each on its own layout, sources and hand-off
+# parasitics
+r21-idle-power:
+	@$(MAKE) --no-print-directory IDLE_RELEASE=$(R21_DIR) idle-power test-idle-power
+
+r3-idle-power:
+	@$(MAKE) --no-print-directory IDLE_RELEASE=$(R3_DIR) idle-power test-idle-power
+
 # The register census of release 2.1 on the workload run, and the power
 # of each register group from the release 2.1 sign-off run
 CENSUS_DIR ?= $(BUILD)/census
@@ -643,6 +754,25 @@ power-budget: census
 census-tables: power-budget
 	python3 scripts/census_tables.py --census $(CENSUS_DIR)/census.csv --budget $(CENSUS_DIR)/budget.csv \
 	    --report $(BUILD)/signoff/fsw_eco3/report.json --out doc/census.rst
+
+# ==================================================================
+# Worst path of each class
+# ==================================================================
+
+# The worst setup path of each class, clock-gate enables among them, after
+# placement, after the clock tree and on the routed database
+PATH_STAGES ?= place cts final
+
+.PHONY: path-classes
+
+path-classes:
+	@mkdir -p $(FLOW_DIR)/reports
+	@for stage in $(PATH_STAGES); do \
+	    PATH_STAGE=$$stage PATH_REPORT=$(FLOW_DIR)/reports/path_classes_$$stage.txt \
+	        $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/path_classes.tcl > $(FLOW_DIR)/path_classes_$$stage.log 2>&1 \
+	        || { echo "FAIL  path classes: $$stage, see $(FLOW_DIR)/path_classes_$$stage.log"; exit 1; }; \
+	    cat $(FLOW_DIR)/reports/path_classes_$$stage.txt; \
+	done
 
 # ==================================================================
 # Picture

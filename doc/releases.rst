@@ -244,7 +244,60 @@ with the ECO's list, the hand-off views with their bad inputs and the
 comparison with release 2.0 passed on the same layout (hand-off views,
 section 10; integration notes, section 10).
 
-6 Closed items
+6 Release 3.0
+=============
+
+Release 3.0 is the function of release 2.1 at lower power, for a later
+tape-out (specification section 13). Its sources are those of release 2.1
+with ``release3/fsw_r3.patch``, which adds 228 clock gates through the
+``clk_gate`` wrapper to the register groups that the register census
+picks: every group of at least 8 flops whose load enable is high in less
+than 90% of the workload's cycles. Each load-enable block stays as written
+beside its gate, so the hold multiplexers stay and the testbench of release
+2.1 measures it unchanged. ``make r3-src`` applies the three ECO patches
+and the release 3.0 patch to a copy of the committed sources, and ``make
+r3-gds`` lays it out anew from synthesis with the outline, pins, pin order,
+SRAM places, grid, supply feeds, constraints and spare-cell plan of release
+2.0, on 6 threads of its own.
+
+The census (``make census``, the register census document) found 1,100
+groups in the 12,848 flops of release 2.1, of which 235 are picked, with
+7,314 flops. Registers of one unit on one enable share a gate, and
+``entry_tag`` of each queue source, whose enable the census could not read,
+has one too. A counter has two gates, one for each half (review case J2).
+The gate of a register with an asynchronous reset also opens while that
+reset is asserted, so that the register takes its reset value in a
+simulation that models the reset by its edge. The first version without
+that left ``TIMEOUT`` at a random value in the testbench (runs ``workload``,
+``lane`` and ``errors`` failed, 9,363 replay time-outs); the same version
+had one counter vector written on two gated clocks, which the simulator
+misorders, and the halves are now separate variables for it.
+
+The sign-off configuration ``signoff/fsw3.toml`` holds the locked limits
+and supply feeds, the release 3.0 design files and netlist with the release
+2.1 bench, the new layout, no frozen table, the goals of releases 1.1 to
+2.1 and ``power_mw`` at most 80. Run 25, its whole sign-off with
+``--record`` on the working build of commit cea9b86, ended in ``SIGNOFF
+PASS fsw3: 30 passed`` with the figures below.
+
+===========================================  ===============  ===============
+Figure                                       Release 2.1      Release 3.0
+===========================================  ===============  ===============
+Power on the workload, typical corner        100.2 mW         60.06 mW
+Sequential, clock tree (sign-off split)      52.2, 22.8 mW    22.6, 12.3 mW
+Setup slack, slow corner                     +1.366 ns        +1.454 ns
+Hold slack, every corner and mode            +0.041 ns        +0.039 ns
+Shift-mode setup slack                       +17.081 ns       +16.656 ns
+core_clk insertion and skew                  1.655, 0.491 ns  2.041, 0.528 ns
+Clock slew at the registers, typical         64.1 ps          66.5 ps
+IR drop, VDD and VSS                         0.111%, 0.108%   0.169%, 0.111%
+Synthesized cells, placed cells              53,298, 66,407   53,645, 69,452
+Clock gates                                  42               270
+Coverage, lines and branches                 99.8%, 99.5%     99.8%, 94.3%
+Mutants, all and control                     26/30, 19/20     27/30, 18/20
+===========================================  ===============  ===============
+
+7 Closed items
 ==============
 
 Closed in release 2.1 (runs 22 and 23): a link can be held down by
@@ -283,10 +336,10 @@ every register, capture registers included; bench checks for the mutant
 survivors of run 04 (runs/06_mutants.rst); and the hand-off views with their
 checks.
 
-7 Open items
+8 Open items
 ============
 
-7.1 Release runs 18 and 19
+8.1 Release runs 18 and 19
 --------------------------
 
 A first release run (run 18) was stopped during the sign-off of release
@@ -298,7 +351,7 @@ commit 02f7619). Run 19 rebuilt the three layouts to the routed DEF of runs
 17e are those of the layout that the release run signed off, and its
 figures equal them (runs/14_release_1_2.rst, runs 18 and 19).
 
-7.2 Far ends of releases 1.0 and 1.1
+8.2 Far ends of releases 1.0 and 1.1
 ------------------------------------
 
 Against a far end of release 1.0 or 1.1, which answers nothing, a side of
@@ -312,7 +365,7 @@ and every IDLE word is written twice, two cycles apart, and a replayed
 header read right behind its INIT_ACK is dropped, about one realignment in
 six, which costs a NACK round trip (specification section 3.10).
 
-7.3 Size of the ECOs
+8.3 Size of the ECOs
 --------------------
 
 ECO 2 adds 4,117 cells and removes 2,781 against the plan's estimate of
@@ -332,7 +385,7 @@ copied gates, 56 read only existing registers but were mapped by synthesis
 to gates that release 1.0 does not hold; matching them by function rather
 than by structure was not done (runs/11_eco1_layout.rst).
 
-7.4 Port timing of the hand-off
+8.4 Port timing of the hand-off
 -------------------------------
 
 Of the 3,528 port timing figures of the hand-off, 3,049 differ between
@@ -353,7 +406,7 @@ section 7).
 The hand-off comparison's raised-hold case fails only part of the shifted
 hold figures (doc/handoff.rst, sections 4 and 6).
 
-7.5 Testbenches
+8.5 Testbenches
 ---------------
 
 The two-switch testbench reads internal state that both releases have
@@ -375,7 +428,7 @@ just over 34 and failed, and the testbench of release 1.1 rounds it. The
 release 1.0 testbench keeps the unrounded measure; sign-off runs seed 1,
 and other seeds were not run on it.
 
-7.6 What was not run
+8.6 What was not run
 --------------------
 
 The kit's extra DRC rules and its density rules were not run (``[decks]
@@ -384,7 +437,7 @@ metal fill is drawn. The IR drop assumes the chip's TopMetal2 grid of the
 integration notes; the chip's own share was not computed
 (doc/integration.rst, section 6.1).
 
-7.7 Surviving mutants
+8.7 Surviving mutants
 ---------------------
 
 Five mutants of the sign-off's draw survive in all three releases, each
@@ -397,7 +450,7 @@ decides whether a time-out is counted in the cycle an INIT starts a replay,
 where the specification allows either. The draw on the release 1.2 RTL put
 only two mutants into ECO 2 logic, and no other seed was run.
 
-7.8 Throughput margin
+8.8 Throughput margin
 ---------------------
 
 The throughput margin is 0.01 cycle in releases 1.0 and 1.1 (58.99 against
@@ -405,7 +458,7 @@ The throughput margin is 0.01 cycle in releases 1.0 and 1.1 (58.99 against
 reads about 0.78 words a cycle while both links write queue L, as the bank
 schedule gives (specification section 6.3).
 
-7.9 Release 2.0
+8.9 Release 2.0
 ---------------
 
 Run 20 signed off a working build with ``--record``, which the release
@@ -420,7 +473,7 @@ four of the six units (``u_align_b``, ``u_tx_b``, ``u_rx_a``, ``u_rx_b``)
 the spares within 200 um hold exactly the 12 flops required, so a fix that
 needs more flops at one of them must reach further.
 
-The first metal-only ECO, ECO 3, was made in release 2.1 (section 7.10),
+The first metal-only ECO, ECO 3, was made in release 2.1 (section 8.10),
 and the check ran on its layout with the ECO's ``SPARE_USED`` list.
 
 The abstract of release 2.0 equals release 1.0's but for the antenna
@@ -440,7 +493,7 @@ registers fell from 1.807 ns (release 1.0) to 1.590 ns at the slow corner
 figures of release 2.0. The hold slack of +0.041 ns (fast corner, a queue
 SRAM's data input) is the smallest of the four releases.
 
-7.10 Release 2.1
+8.10 Release 2.1
 ----------------
 
 The other link keeps a frame on every VC within 59 cycles a frame while one
@@ -495,7 +548,7 @@ CI took 32 minutes 24 seconds on a clean checkout of commit ab75722 beside
 the release run (``ci: 4 passed, 0 failed``), above the 20 minutes aimed
 at; the bench check of release 2.1, 1,253 s, is its longest step.
 
-8 Running
+9 Running
 =========
 
 The test command, which CI runs, is ``make ci``. It runs the sign-off
@@ -564,8 +617,8 @@ picture``, ``make pin-table`` (the pin table of the integration notes),
 ``make power-feeds``, ``make model`` (the Murphi models, outside CI,
 needing Debian's ``rumur``).
 
-9 Folders of the repository
-===========================
+10 Folders of the repository
+============================
 
 ==================  ================================================================
 Folder              Contents

@@ -432,9 +432,15 @@ module two_switch_side #(
     real ack_sent_ns [$];
     int  ack_sent [$];
 
+    // A replay that starts with frames outstanding writes the header of
+    // base behind its ABORT, a number short of next. The counters of
+    // offset 6 count only those starts, and a core reset clears them.
+    int  replays_seen = 0;
+
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
             header_owed_from = abort_ns.size();
+            replays_seen = 0;
         end else if (fifo_write === 1'b1) begin
             if (fifo_k == 8'h01 && fifo_data[7:0] == TYPE_ABORT) begin
                 abort_ns.push_back($realtime);
@@ -442,6 +448,7 @@ module two_switch_side #(
                 replay_header_seq.push_back(-1);
                 replay_next_seq.push_back(-1);
             end else if (fifo_k == 8'h00) begin
+                if (header_owed_from < abort_ns.size() && fifo_data[23:16] != tx_next_seq) replays_seen++;
                 for (int record = header_owed_from; record < abort_ns.size(); record++) begin
                     replay_header_ns[record] = $realtime;
                     replay_header_seq[record] = int'(fifo_data[23:16]);

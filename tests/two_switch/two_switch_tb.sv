@@ -45,6 +45,10 @@ module two_switch_tb;
     int    release_extra_long = 165;
     int    hold_reset         = 0;
 
+    // +replay_counts=1 compares the replays-started counters with the
+    // replays seen at each transmit FIFO, by default in the hold runs.
+    int    replay_counts      = -1;
+
     // +before=1 marks a run on the release 1.1 sources: its figures are
     // before figures, and a long wait or a broken transmitter rule is no
     // error there.
@@ -76,6 +80,8 @@ module two_switch_tb;
         void'($value$plusargs("release_extra=%d", release_extra));
         void'($value$plusargs("release_extra_long=%d", release_extra_long));
         void'($value$plusargs("hold_reset=%d", hold_reset));
+        void'($value$plusargs("replay_counts=%d", replay_counts));
+        if (replay_counts < 0) replay_counts = hold_events;
         label = release_before ? "before_" : "";
     end
 
@@ -821,6 +827,42 @@ module two_switch_tb;
 
     int discards_read = 0;
 
+    // Replay counters: reads compared, replays read on link A of west
+    // and link B of east, time-outs read there
+    int replay_reads       = 0;
+    int replay_mismatches  = 0;
+    int replays_read [2]   = '{0, 0};
+    int timeouts_read [2]  = '{0, 0};
+
+    // Each side's linked link must count exactly the replays seen at its
+    // transmit FIFO, and its other link, never aligned, none at all.
+    task automatic check_replay_counters(string what, int side, logic [31:0] values [$]);
+        string links [2] = '{"A", "B"};
+        int    linked;
+        int    seen;
+        linked = side == 0 ? 0 : 1;
+        seen = side == 0 ? west.replays_seen : east.replays_seen;
+        $display("INFO  %s: %s replays started link A %0d, link B %0d, time-outs link A %0d, link B %0d; replays seen at the transmit FIFO %0d",
+                 what, side_names[side], values[4], values[5], values[6], values[7], seen);
+        for (int link = 0; link < 2; link++) begin
+            int expected;
+            expected = link == linked ? seen : 0;
+            replay_reads++;
+            if (values[4 + link] != expected) begin
+                replay_mismatches++;
+                bench_error($sformatf("%s: %s link %s replays started (8'h%h) reads %0d, replays seen at the transmit FIFO %0d",
+                                      what, side_names[side], links[link], 8'(8'h86 + 16 * link), values[4 + link], expected));
+            end
+            if (link != linked && values[6 + link] != 0) begin
+                replay_mismatches++;
+                bench_error($sformatf("%s: %s link %s replay time-outs (8'h%h) read %0d on a link never aligned",
+                                      what, side_names[side], links[link], 8'(8'h87 + 16 * link), values[6 + link]));
+            end
+        end
+        replays_read[side] += values[4 + linked];
+        timeouts_read[side] += values[6 + linked];
+    endtask
+
     task automatic read_counters(string what);
         int          addresses [$];
         logic [31:0] west_values [$];
@@ -829,8 +871,16 @@ module two_switch_tb;
         addresses.push_back(8'h9B);
         addresses.push_back(8'hA5);
         addresses.push_back(8'hA6);
+        addresses.push_back(8'h86);
+        addresses.push_back(8'h96);
+        addresses.push_back(8'h87);
+        addresses.push_back(8'h97);
         west.read_registers(addresses, west_values);
         east.read_registers(addresses, east_values);
+        if (replay_counts) begin
+            check_replay_counters(what, 0, west_values);
+            check_replay_counters(what, 1, east_values);
+        end
         $display("INFO  %s: alignment losses west %0d, east %0d; ingress discards link down %0d + %0d, wait %0d + %0d",
                  what, west_values[0], east_values[1], west_values[2], east_values[2], west_values[3], east_values[3]);
         if (west_values[0] != caused_losses[0] || east_values[1] != caused_losses[1]) begin
@@ -1050,6 +1100,16 @@ module two_switch_tb;
             figure("hold_release_up_margin_worst", worst_release_margin);
             figure("hold_replay_headers", replay_headers);
             figure("hold_replay_headers_off_base", replay_headers_off);
+        end
+        if (replay_counts) begin
+            figure("replay_counter_reads", replay_reads);
+            figure("replay_counter_mismatches", replay_mismatches);
+            figure("replays_read_west_link_a", replays_read[0]);
+            figure("replays_read_east_link_b", replays_read[1]);
+            figure("replay_timeouts_read_west_link_a", timeouts_read[0]);
+            figure("replay_timeouts_read_east_link_b", timeouts_read[1]);
+            if (replay_reads == 0) bench_error("replay counters never read");
+            if (only < 0 && replays_read[1] == 0) bench_error("no replay on link B of east, so its counter (8'h96) stays untested");
         end
         figure("frames_delivered", board.delivered_count);
         figure("frames_doubled", board.doubles);
