@@ -187,6 +187,7 @@ signoff-release-3:
 	status=0; \
 	signoff run signoff/fsw3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw3 || status=1; \
 	$(MAKE) -k r3-own-checks r3-handoff r3-test-handoff r3-spare-checks || status=1; \
+	$(MAKE) --no-print-directory $(R3_BUILD) CHECK_SPARES=1 test-scan-enable || status=1; \
 	$(MAKE) -k r3-mutants r3-idle-power || status=1; \
 	exit $$status
 
@@ -1002,7 +1003,23 @@ caught = if [ $$status -eq 0 ]; then echo "$(1): FAILED, the bad input passed"; 
 own-checks: scan-sim reset-sim reset-sim-netlist replay-loop gray-bus clock-tree utilization floorplan-check
 
 test-own-checks: test-scan-sim test-reset-sim test-replay-loop test-gray-bus test-clock-tree test-utilization \
-                 test-power-feeds
+                 test-power-feeds test-scan-enable
+
+# A scan enable moved off the scan_en tree must fail the floorplan and
+# scan check.
+.PHONY: test-scan-enable
+
+test-scan-enable:
+	@test -s $(LAYOUT_DEF) || { echo "FAIL  scan enable: no $(LAYOUT_DEF), run make gds"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	python3 tests/cases/enable_off_tree.py $(LAYOUT_DEF) $(CHECK_DIR)/enable_off_tree.def
+	@if $(call layout_check,$(CHECK_DIR)/enable_off_tree.def,$(CHECK_DIR)/enable_off_tree.txt); then \
+	    echo "test-scan-enable: FAILED, an enable off the tree passed"; exit 1; \
+	elif grep -q "^FAIL  scan enable tree: [0-9]* of [0-9]* enable pins reached" $(CHECK_DIR)/enable_off_tree.txt; then \
+	    echo "test-scan-enable: bad input caught"; \
+	else \
+	    echo "test-scan-enable: FAILED, check failed for another reason"; exit 1; \
+	fi
 
 # ------------------------------------------------------------------
 # Scan shift through every chain of the layout netlist

@@ -460,7 +460,7 @@ verdict [expr {![llength $chain_errors]}] "scan chains" \
     [expr {[llength $chain_errors] ? [join [lrange $chain_errors 0 5] "; "] : $stitched}]
 
 # scan_en reaches every scan enable through a buffer tree of fanout 8
-# at most
+# at most. Hold repair may put delay cells into the tree.
 set worst 0
 set pending [list [[$block findBTerm scan_en] getNet]]
 set enables 0
@@ -472,7 +472,7 @@ while {[llength $pending]} {
         if {[$iterm isOutputSignal]} continue
         incr loads
         set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
             lappend pending [[$inst getFirstOutput] getNet]
         } else {
             incr enables
@@ -480,7 +480,22 @@ while {[llength $pending]} {
     }
     set worst [expr {max($worst, $loads)}]
 }
-verdict [expr {$worst <= 8}] "scan enable tree" "$enables enable pins, largest fanout $worst"
+set enable_pins 0
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm SCE]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set tied 0
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            set tied 1
+        }
+    }
+    if {!$tied} {
+        incr enable_pins
+    }
+}
+verdict [expr {$worst <= 8 && $enables == $enable_pins}] "scan enable tree" \
+    "$enables of $enable_pins enable pins reached, largest fanout $worst"
 
 # ==================================================================
 # Layers
@@ -1132,7 +1147,7 @@ if {$checking_used} {
     set reset_tree [reach $reset_roots {^sg13g2_(buf|inv)_}]
 
     set scan_enable [$block findBTerm scan_en]
-    set enable_tree [reach [list [$scan_enable getNet]] {^sg13g2_(buf|inv)_}]
+    set enable_tree [reach [list [$scan_enable getNet]] {^sg13g2_(buf|inv|dlygate)}]
 
     set used_gates 0
     set used_flops 0
