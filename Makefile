@@ -618,10 +618,11 @@ r3-handoff:
 r3-test-handoff:
 	@$(call handoff_cases,$(R3_BUILD),$(R2_PESSIMISTIC))
 
-# Release 3.0 keeps release 2.1's abstract, pin order and constraints,
-# so its views are compared with release 2.1's in full.
+# Release 3.0 keeps release 2.1's abstract, pin order and constraints on
+# a new layout, whose nets behind the pins give their own antenna figures.
 r3-compare-releases:
-	@$(MAKE) --no-print-directory compare-releases BUILD=$(R21_DIR) FLOW_DIR=$(R21_FLOW_DIR) RELEASE_DIR=$(R3_DIR)
+	@$(MAKE) --no-print-directory compare-releases BUILD=$(R21_DIR) FLOW_DIR=$(R21_FLOW_DIR) RELEASE_DIR=$(R3_DIR) \
+	    RELEASE_OPTIONS=--new-layout
 
 r3-port-changes:
 	@python3 scripts/port_changes.py $(R21_DIR)/handoff_work/ports $(R3_DIR)/handoff_work/ports > $(R3_DIR)/port_changes.txt 2>&1; \
