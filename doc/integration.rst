@@ -698,3 +698,72 @@ IR drop                0.111% VDD, 0.108% VSS (run 22)
 
 The views of release 2.1 are written by ``make r21-handoff`` and listed in
 section 10 of Funafuti-FSW: hand-off views.
+
+11 Release 3.0
+==============
+
+Release 3.0 is the function of release 2.1 with clock gates on the register
+groups whose load enable is high in few cycles (specification section 13),
+laid out anew for a later tape-out. The block's place and abstract stay:
+the outline, the pins and their order, the SRAM places, the supply grid and
+its feeds, the constraints and the spare-cell plan are those of release 2.0,
+and the LEF, the pin-order file and the SDC of both modes equal release
+2.1's, but for the antenna figures of 266 of the 311 pins, which follow the
+new nets behind them. Nothing changes at the ports or in the registers, and
+software and the far ends see release 2.1.
+
+11.1 Power
+----------
+
+The workload power of each release at the typical corner, from the
+sign-off command's power check on its routed layout, is given below. The
+block's current per rail follows at 1.2 V.
+
+=======  ===========  ================  ===========
+Release  Workload     Current per rail  Run
+=======  ===========  ================  ===========
+1.0      103.3 mW     86.1 mA           16
+1.1      103.2 mW     86.0 mA           16
+1.2      104.4 mW     87.0 mA           17e
+2.0      100.1 mW     83.4 mA           20
+2.1      100.2 mW     83.5 mA           22
+3.0      60.1 mW      50.0 mA           25
+=======  ===========  ================  ===========
+
+With both links up and idle (no frame, only the link layer's SKIP, IDLE,
+ALIGN and control words), release 3.0 draws 23.4 mW at the typical corner,
+and release 2.1 73.1 mW. These two figures come from the project's own
+simulation of the routed netlist over a 40 us window and its own power
+script (``make r3-idle-power``, ``make r21-idle-power``), not from the
+sign-off command, and leave glitches out.
+
+11.2 Chip integration
+---------------------
+
+The items below differ from release 2.1 for chip integration.
+
+=====================  ======================================================
+Item                   Release 3.0
+=====================  ======================================================
+GDS and netlist        new layout, 69,452 placed cells with 270 clock gates
+                       (42 of release 2.1 and 228 new) and 1,617 spare cells
+                       in 77 groups (run 25)
+Scan chains            8 chains of 1,605 to 1,607 flops, 12,848 scan flops;
+                       every clock gate is open while ``scan_en`` is high
+Timing                 setup slack +1.454 ns and hold +0.039 ns at sign-off
+                       (run 25)
+Clock trees            ``core_clk`` 2.041 ns insertion with 0.528 ns of skew,
+                       ``tx_clk`` 1.569 ns with 0.100 ns, the lanes at most
+                       1.995 ns with 0.360 ns, gated sinks included (run 25)
+Liberty and SPEF       written from the new layout; 3,521 of the 3,528 port
+                       figures differ from release 2.1 by more than 1 ps. The
+                       transmit outputs move by up to 1.20 ns, since
+                       ``tx_clk`` reaches its registers 0.58 ns later behind
+                       the gates of the transmit FIFOs' read side; every port
+                       budget of the interface still holds
+Spare table            new places, the same cells a group
+Power                  60.1 mW on the workload (run 25)
+IR drop                0.169% VDD, 0.111% VSS (run 25)
+=====================  ======================================================
+
+The views of release 3.0 are written by ``make r3-handoff``.
