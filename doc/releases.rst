@@ -548,32 +548,68 @@ CI took 32 minutes 24 seconds on a clean checkout of commit ab75722 beside
 the release run (``ci: 4 passed, 0 failed``), above the 20 minutes aimed
 at; the bench check of release 2.1, 1,253 s, is its longest step.
 
+8.11 Release 3.0
+----------------
+
+Five mutants of the draw on the release 3.0 RTL survive (27 of 30 over all
+modules, 18 of 20 in control logic, against 26 and 19 for release 2.1):
+bit 14 of counter 8's high half, ``init_word`` and ``frame_open`` of link B
+as in release 1.0, bit 18 of link B's replay counter in the read-back
+(262,144 replays away; the whole select stuck at 0 is now caught by the
+testbench and by the two-switch hold runs' replay counters), and a gate
+enable of link B's transmitter stuck open beside its kept load enable,
+which changes no output and which the sign-off proof did not decide
+(runs/17_release_3_0.rst). The mutants of run 24 started beside the first
+layout of the same sources, not before it. Branch coverage fell from 99.5%
+to 94.3%, lines stay at 99.8%.
+
+The gate of a register with an asynchronous reset opens on its load enable
+or while the reset is asserted, not on the load enable alone, so that a
+simulation that models the reset by its edge resets it. The proof reads
+each such gate with the reset high. It proves the release 3.0 netlist
+against the release 2.1 netlist, which the sign-off command proves against
+the release 2.1 sources, and it does not check that the hold multiplexers
+are kept. Writing it showed that the register-input prover of the ECOs
+(``scripts/eco_distinguish.py``) compares neither the SRAMs' bus inputs,
+nor clock and reset pins, nor output ports, and names the SRAM outputs
+after synthesized nets, so the ECO 3 proof of release 2.1 may rest on
+names that happen to match; the gate proof adds those points itself, and
+the ECO 3 proof was not run again with them.
+
+The census could not read the enable of ``entry_tag`` (168 flops), which is
+gated on the union of its writes without a measured share, and it counts
+nine pairs of equivalent flops as the netlist does. The sign-off power
+takes 0.043 pJ a cycle for an idle scan flop's clock pin, twice the
+Liberty's clock-pin table (0.021 pJ), so most of release 2.1's sequential
+power was clock-pin power and the saving is larger than the plan's
+estimate; the own idle-power script, on the same engine, agrees.
+
+``tx_clk`` reaches its registers 0.58 ns later than in release 2.0 behind
+the gates of the transmit FIFOs' read side, so the transmit outputs lose
+0.70 ns of slack (+1.607 ns routed) and the hand-off port figures of the
+transmit pins move by up to 1.20 ns against release 2.1. The IR drop rose
+from 0.111% to 0.169% on VDD, within the block's 1.0%. The spare plan's
+rules placed 77 groups (1,617 spares) in the new layout against 74 in
+release 2.0.
+
 9 Running
 =========
 
-The test command, which CI runs, is ``make ci``. It runs the sign-off
-command's function checks of releases 1.0, 1.1, 1.2 and 2.1 side by side,
-each with its own output folder (``lock``, ``design``, ``bench``,
-``coverage``, ``mutants`` of release 1.0, and ``lock``, ``design``,
-``bench`` of ``signoff/fsw_eco1.toml``, ``signoff/fsw_eco2.toml`` and
-``signoff/fsw_eco3.toml`` on the patched copies of the sources; release
-2.0 has the sources of 1.2), then synthesis, floorplan, power grid and placement
-with scan stitching, the shift-mode timing, the floorplan and scan check
-and its expected failure on a turned SRAM, ``signoff run --early`` on the
-placed DEF, the equivalence proof of the placed netlist against the RTL,
-and the project's own checks that need no clock tree, each with its bad
-input. A fourth step (``ci-release2``) synthesizes release 2.0, places it
-with its spare cells, holds that placement to the floorplan, scan and spare
-check, and runs ``signoff run --early`` on it.
-CI ends with a line ``ci: N passed, M failed``. On the machine that was
-replaced during run 23 it took 12 minutes 14 seconds on a clean checkout
-of commit bf2d07e, with ``ci: 4 passed, 0 failed`` (the release 2.0 step
-took 126 s), 15 minutes 2 seconds on commit 09e9bf4 while the release run of the four releases ran beside
-it, and 13 minutes 58 seconds on commit 066a31b before the release 2.0
-step was added.
+The test command, which CI runs, is ``make ci``. It copies the release 3.0
+sources (``make r3-src``) and then runs two steps side by side: the sign-off
+command's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``
+checks on ``signoff/fsw3.toml`` (``make ci-function3``), and release 3.0
+through synthesis, floorplan, grid, placement with scan stitching and the
+spare cells, the floorplan, scan and spare check of that placement and
+``signoff run --early`` on it (``make ci-release3``). It ends with a line
+``ci: N passed, M failed`` of the two steps. The older releases' function
+checks, their flows, the own checks with their bad inputs, the clock trees,
+routing and every sign-off check of a layout are left to ``make signoff``.
+Earlier CI runs, of releases 1.0 to 2.1: 12 minutes 14 seconds on commit
+bf2d07e, 32 minutes 24 seconds on commit ab75722 beside a release run.
 
 ``make signoff`` first checks the prerequisites of the README and cleans
-the build. It then runs two chains side by side, each with its own log in
+the build. It then runs three chains side by side, each with its own log in
 ``build/logs``. The release 1.x chain (``signoff-releases-1``) rebuilds
 release 1.0 to GDS, runs ECO 1 on its routed database (``make eco``) and
 ECO 2 on that of release 1.1 (``make eco2``),
@@ -596,11 +632,23 @@ check with their bad inputs of both (``make r2-own-checks r2-handoff
 r2-test-handoff r2-spare-checks``, ``make r21-own-checks r21-handoff
 r21-test-handoff r21-spare-checks``), the two-switch hold runs and the ECO
 3 mutants (``make two-switch-hold test-two-switch-hold eco3-mutants
-test-eco3-mutants``). Once both chains have ended, the release 2.0 views
-are compared with release 1.0's and its port timing with release 1.2's,
-and the release 2.1 views with release 2.0's in full and its port timing
-with release 2.0's (``make r2-compare-releases r2-port-changes
-test-port-changes r21-compare-releases r21-port-changes``). ``make release`` does the same with the release
+test-eco3-mutants``). The release 3.0 chain (``signoff-release-3``) copies its
+sources, builds its layout to GDS (``make r3-gds``, 6 threads), generates
+its supply feeds, runs the sign-off command on ``signoff/fsw3.toml``, its
+own checks, hand-off views and spare checks with their bad inputs (``make
+r3-own-checks r3-handoff r3-test-handoff r3-spare-checks
+test-scan-enable``), its mutants for the own benches (``make r3-mutants``)
+and the power with both links up and idle (``make r3-idle-power``). Once
+all chains have ended, the release 2.0 views are compared with release
+1.0's and its port timing with release 1.2's, the release 2.1 views with
+release 2.0's in full and its port timing with release 2.0's, and the
+release 3.0 views with release 2.1's and its port timing with release
+2.1's; the release 3.0 netlist is proved against release 2.1's with its
+gates read as load enables and the two-switch hold runs are made on the
+release 3.0 sources (``make r2-compare-releases r2-port-changes
+test-port-changes r21-compare-releases r21-port-changes
+r3-compare-releases r3-port-changes r3-gate-proof test-r3-gate-proof
+r3-two-switch-hold``). ``make release`` does the same with the release
 bars. Run 16, for two releases, took 88 minutes 27 seconds on 8 threads,
 run 19, for three, 2 hours 7 minutes 33 seconds, and run 21, for four with
 release 2.0 on 6 threads beside the others on 8, 2 hours 20 minutes 55
@@ -615,7 +663,11 @@ the same threads), ``make spare-table``, ``make test-spare-check`` and
 last with the list that ``SPARE_USED`` names or a stand-in), ``make
 picture``, ``make pin-table`` (the pin table of the integration notes),
 ``make power-feeds``, ``make model`` (the Murphi models, outside CI,
-needing Debian's ``rumur``).
+needing Debian's ``rumur``), ``make r3-src r3-synth r3-place r3-gds``
+(release 3.0, ``R3_THREADS`` threads), ``make census power-budget
+census-tables`` (the register census and its document, after ``make
+signoff``), ``make path-classes`` (worst path of each class at the stages
+that ``PATH_STAGES`` names, in ``FLOW_DIR``), ``make r21-idle-power``.
 
 10 Folders of the repository
 ============================
@@ -627,6 +679,8 @@ rtl/                Verilog, one module per file (release 1.0)
 eco/                patches of ECO 1 (release 1.1), ECO 2 (release 1.2) and ECO 3
                     (release 2.1): RTL, testbench and reference model; the first
                     two applied for release 2.0, all three for release 2.1
+release3/           clock-gating patch of release 3.0, applied after the three ECO
+                    patches
 tb/, model/         self-checking testbench and transaction-level reference model
 formal/             Murphi models of the link protocol and the replay loop
 constraints/        SDC for the modes func and shift, pin order
@@ -639,6 +693,7 @@ doc/                specification, interface, unit interfaces, integration notes
                     hand-off views, design review, releases
 runs/               table of runs and records
 tests/two_switch/   testbench of two switches joined link to link
+tests/power/        testbench of the routed netlist with both links up and idle
 tests/cases/        bad inputs of the own checks
 tools/              command lines and versions of the synthesis, layout, simulation
                     and equivalence tools
