@@ -598,3 +598,46 @@ whose every load ECO 3 took, since an unloaded net has no wire to annotate.
 It now counts a tie cell without a load with the open outputs of the unused
 spares, and ``make r21-test-handoff`` shows it still failing on a SPEF
 without the net of one cell output.
+
+11 Release 3.0
+==============
+
+The views of release 3.0 are written by ``make r3-handoff`` into
+``build/release3/handoff`` from the new layout in ``build/release3/flow``,
+with the same commands and checks as those of release 2.0 (section 9), and
+``make r3-test-handoff`` runs the bad inputs of ``make test-handoff`` on
+them with the same listed hold allowance of ``loc_in_valid``. ``make
+r3-compare-releases`` holds the outline, the pins, the SRAM places, the
+supply grid, the handed-off SDC and pin-order files and the abstract, but
+for its pins' antenna figures, to those of release 2.1, and ``make
+r3-port-changes`` compares every routed port figure with that of release
+2.1. The views are listed below against release 2.1.
+
+===============  ================================================================
+View             Release 3.0 against release 2.1
+===============  ================================================================
+GDS              new layout with 270 clock gates and 1,617 spare cells in 77
+                 groups
+LEF abstract     the same pins, obstructions and outline; the antenna figures
+                 of 266 of the 311 pins differ, as the new nets behind them
+Liberty          written from the new layout, every port arc held to its
+                 routed timing within 0.015 ns. All 3,528 routed port figures
+                 differ from release 2.1, 3,521 by more than 1 ps, by up to
+                 1,202 ps in functional mode (``tx_data0[15]``, output), 1,248
+                 ps in shift mode (``rx_data2[7]``, setup) and 525 ps on
+                 ``scan_out[6]``
+Netlist          new: 8 chains of 1,605 to 1,607 flops
+SPEF             extracted from the new layout
+SDC              the same files
+Pin order        the same files, and every pin in the same place
+Gray-bus report  from the new layout, 12 buses, all met
+Spare table      ``spare_table.csv``, 1,617 spares, none used
+===============  ================================================================
+
+The figures are those of ``make r3-handoff``, ``make r3-compare-releases``
+and ``make r3-port-changes`` on the working build of run 25, and every
+check passed. The transmit outputs move most, because ``tx_clk`` reaches
+its registers about 0.58 ns later behind the gates of the transmit FIFOs'
+read side, and the lane inputs, whose capture branches follow the mean
+insertion of their lane trees, which the gated entries lengthen
+(``rx_clk2`` about 0.5 ns later at the tree stage).
