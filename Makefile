@@ -124,6 +124,11 @@ test-gds: gds
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := $(BUILD)/logs
 
+# The sign-off runs of the release 1.x and 3.0 chains take turns on one
+# lock, so that no more than two run at once: three at once ran out of
+# the machine's 47 GB.
+SIGNOFF_LOCK  := $(SIGNOFF_LOGS)/signoff.lock
+
 signoff: prerequisites
 	$(MAKE) clean
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -153,9 +158,9 @@ signoff-releases-1:
 	$(MAKE) eco2
 	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw_eco2.feeds.toml LAYOUT_DEF=$(ECO2_DIR)/flow/final.def
 	status=0; \
-	signoff run signoff/fsw.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw || status=1; \
-	signoff run signoff/fsw_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw_eco1 || status=1; \
-	signoff run signoff/fsw_eco2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw_eco2 || status=1; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/fsw.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw || status=1; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/fsw_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw_eco1 || status=1; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/fsw_eco2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw_eco2 || status=1; \
 	$(MAKE) -k own-checks test-own-checks handoff test-handoff || status=1; \
 	$(MAKE) -k eco-own-checks eco-handoff test-compare-releases || status=1; \
 	$(MAKE) -k eco2-own-checks eco2-handoff test-eco-rectify test-eco-proof || status=1; \
@@ -185,7 +190,7 @@ signoff-release-3:
 	$(MAKE) r3-gds
 	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw3.feeds.toml LAYOUT_DEF=$(R3_FLOW_DIR)/final.def
 	status=0; \
-	signoff run signoff/fsw3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw3 || status=1; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/fsw3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw3 || status=1; \
 	$(MAKE) -k r3-own-checks r3-handoff r3-test-handoff r3-spare-checks || status=1; \
 	$(MAKE) --no-print-directory $(R3_BUILD) CHECK_SPARES=1 test-scan-enable || status=1; \
 	$(MAKE) -k r3-mutants r3-idle-power || status=1; \
@@ -201,7 +206,7 @@ release: prerequisites
 # ------------------------------------------------------------------
 
 PREREQUISITES  = --command signoff --command openroad --command sta --command verilator --command yosys \
-                 --command klayout --command tclsh \
+                 --command klayout --command tclsh --command flock \
                  $(foreach tool,$(TOOL_COMMANDS),--command $(tool)) \
                  --module python3:gdstk --module $(PYTHON_EXE):klayout.db \
                  --folder $(PDK_ROOT)/ihp-sg13g2 --folder $(PLATFORM_DIR)
@@ -941,7 +946,7 @@ ci: r3-src
 	@BUILD=$(BUILD) scripts/ci_steps.sh ci-release3 > $(BUILD)/ci/steps_release3.txt 2>&1 & flow=$$!; \
 	BUILD=$(BUILD) scripts/ci_steps.sh ci-function3 > $(BUILD)/ci/steps_function3.txt 2>&1; function=$$?; \
 	wait $$flow; flow=$$?; \
-	cat $(BUILD)/ci/steps_release3.txt $(BUILD)/ci/steps_function3.txt; \
+	grep -hv '^ci: ' $(BUILD)/ci/steps_release3.txt $(BUILD)/ci/steps_function3.txt; \
 	passed=$$(( (flow == 0) + (function == 0) )); \
 	echo "ci: $$passed passed, $$(( 2 - passed )) failed"; \
 	test $$flow -eq 0 -a $$function -eq 0
