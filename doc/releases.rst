@@ -297,8 +297,28 @@ Coverage, lines and branches                 99.8%, 99.5%     99.8%, 94.3%
 Mutants, all and control                     26/30, 19/20     27/30, 18/20
 ===========================================  ===============  ===============
 
+Run 26, ``make release`` from a clean checkout of commit 4bdeee9, rebuilt
+the six layouts to the routed DEF of the earlier runs (release 3.0:
+1b97592f, as run 25) and ended in ``SIGNOFF PASS`` for all six with the
+release bars, ``fsw3`` with ``record`` 49 of 49 and ``power_mw`` 60.056,
+and with exit 0 after 1 hour 43 minutes 44 seconds
+(runs/17_release_3_0.rst). A first start (run 26a) ran three sign-off runs
+and CI at once and ran out of memory; the sign-off runs of the release 1.x
+and 3.0 chains now take turns on a lock.
+
 7 Closed items
 ==============
+
+Closed in release 3.0 (runs 24 to 26): the workload power at most 80 mW
+(60.06 mW against 100.2 mW) with every other target and goal kept, by
+clock gates on the groups that the register census picks; the review cases
+J1 to J3 of its plan (design review, section 7), each covered by the
+census, the locked testbench, the gate proof or the mutant check; the
+check of the first replayed header after a release in the two-switch hold
+runs, with a bad input that replays from ``next``; the spares that ran
+short near the configuration registers in ECO 3, stated in specification
+section 11.6.5; and the scan enable tree check, which now reaches every
+enable pin through delay cells.
 
 Closed in release 2.1 (runs 22 and 23): a link can be held down by
 ``LINK_HOLD`` while the other carries traffic (ECO 3, metal-only), with the
@@ -609,7 +629,9 @@ Earlier CI runs, of releases 1.0 to 2.1: 12 minutes 14 seconds on commit
 bf2d07e, 32 minutes 24 seconds on commit ab75722 beside a release run.
 
 ``make signoff`` first checks the prerequisites of the README and cleans
-the build. It then runs three chains side by side, each with its own log in
+the build. It then runs three chains side by side, whose sign-off runs of
+the release 1.x and 3.0 chains take turns on a lock, so that at most two
+sign-off runs overlap, each with its own log in
 ``build/logs``. The release 1.x chain (``signoff-releases-1``) rebuilds
 release 1.0 to GDS, runs ECO 1 on its routed database (``make eco``) and
 ECO 2 on that of release 1.1 (``make eco2``),

@@ -205,3 +205,62 @@ follow; the scan enable tree check had passed that layout counting one
 enable pin. Both now follow delay cells, and the tree check requires every
 scan enable pin to be reached (13,118 of 13,118 in release 3.0), with a bad
 input (``make test-scan-enable``).
+
+Run 26: release run
+===================
+
+Run 26 is ``make release`` from a clean checkout of commit 4bdeee9, the
+release 1.x chain on 8 threads beside the release 2.x and 3.0 chains on 6
+each. A first start from commit ec7d5b9 (run 26a) ran three sign-off runs
+and a CI run at once, ran out of the machine's 47 GB and lost a process of
+the sign-off runs of ``fsw``, ``fsw2`` and ``fsw3``, and was stopped. In
+run 26 the sign-off runs of the release 1.x and 3.0 chains take turns on
+a lock, so at most two overlap. It ended with exit 0
+after 6,224 s (1 hour 43 minutes 44 seconds).
+
+.. code-block:: text
+
+   SIGNOFF PASS fsw: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS fsw_eco1: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS fsw_eco2: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS fsw2: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS fsw_eco3: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS fsw3: 31 passed; not applicable: frozen, levels, faults
+
+``fsw3`` passed with the release bars, ``record`` 49 of 49 against run 25
+and ``goals`` 17 of 17, with the figures of run 25: 60.056 mW, setup
++1.454 ns, hold +0.0386 ns. The six routed DEF files that it rebuilt are
+those of the earlier runs:
+
+=========  ==========  ==================
+Release    DEF         Earlier run
+=========  ==========  ==================
+1.0        cbff0397    16, 19, 21, 23
+1.1        a75c902f    16, 19, 21, 23
+1.2        0a4b1bd8    17e, 19, 21, 23
+2.0        4c8a4acc    20, 21, 23
+2.1        d61a9fcd    22, 23
+3.0        1b97592f    25 (working build)
+=========  ==========  ==================
+
+The workload power of the five earlier releases came out at 103.33,
+103.18, 104.43, 100.14 and 100.17 mW. After the sign-off runs, the release
+3.0 chain passed its own checks, hand-off views with their bad inputs,
+spare checks with their bad inputs, ``make test-scan-enable``, its
+mutants for the own benches (the select of link B's replay counter stuck
+at 0 killed by the hold runs, the widened gate enable surviving) and the
+power with both links up and idle (23.442 mW, a VCD of another scope
+caught). The other chains passed their own checks, hand-off views,
+spare checks, two-switch runs and ECO 3 mutants as in run 23. Once all
+chains had ended, the comparison of release 3.0 with release 2.1 found the
+abstract (pin antenna figures aside), outline, pins, SRAM places, supply
+grid, SDC and pin order equal, and of 3,528 port figures 3,521 moved by
+more than 1 ps, by up to 1,202.3 ps in function mode (``tx_data0[15]``
+output) and 1,248.1 ps in shift mode (``rx_data2[7]`` setup), as on the
+working build; the gate proof passed at 41,089 register inputs with its
+moved-enable bad input caught, and the two-switch hold runs on release 3.0
+passed (1,541 and 1,469 frames delivered once) with all three bad inputs
+caught.
+
+Not run: the kit's extra DRC and density rules and metal fill, as for the
+earlier releases.

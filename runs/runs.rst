@@ -55,6 +55,10 @@ Run   Change                      Stage reached   WNS      TNS     Hold    Overf
 21    make release, four          SIGNOFF PASS    +1.366   0       +0.041  0            0      66,407      15
 22    ECO 3, --record             SIGNOFF PASS    +1.366   0       +0.041  0            0      66,407      16
 23    make release, five          SIGNOFF PASS    +1.366   0       +0.041  0            0      66,407      16
+24    release 3.0 RTL, mutants    mutants         --       --      --      --           --     --          17
+25    release 3.0, --record       SIGNOFF PASS    +1.454   0       +0.039  0            0      69,452      17
+26a   make release, no memory     sign-off        --       --      --      --           --     --          17
+26    make release, six           SIGNOFF PASS    +1.454   0       +0.039  0            0      69,452      17
 ====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
 
 Run 01 slack is the synthesis estimate with ideal clocks and wires by
@@ -86,4 +90,11 @@ commit 9ad18ff for all four releases (record 15); their figures are those
 of release 2.0. Run 22 is the whole sign-off of release 2.1, the metal-only
 ECO 3 on the release 2.0 layout, with ``--record`` on the working build of
 commit c584477, and run 23 is ``make release`` of commit ab75722 for all
-five releases (record 16); their figures are those of release 2.1.
+five releases (record 16); their figures are those of release 2.1. Run 24
+is the sign-off command's function checks on the release 3.0 RTL, run 25
+the whole sign-off of release 3.0, the release 2.1 function with clock
+gates on a new layout, with ``--record`` on the working build of commit
+cea9b86, and run 26 is ``make release`` of commit 4bdeee9 for all six
+releases (record 17); their figures are those of release 3.0. Run 26a,
+``make release`` of commit ec7d5b9 with three sign-off runs and CI at
+once, ran out of memory and was stopped.
