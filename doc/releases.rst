@@ -625,8 +625,12 @@ spare cells, the floorplan, scan and spare check of that placement and
 ``ci: N passed, M failed`` of the two steps. The older releases' function
 checks, their flows, the own checks with their bad inputs, the clock trees,
 routing and every sign-off check of a layout are left to ``make signoff``.
-Earlier CI runs, of releases 1.0 to 2.1: 12 minutes 14 seconds on commit
-bf2d07e, 32 minutes 24 seconds on commit ab75722 beside a release run.
+It took 12 minutes 45 seconds on a clean checkout of commit 4bdeee9 on a
+quiet machine (``ci: 2 passed, 0 failed``; the function step 765 s), and 25
+minutes 9 seconds on commit ec7d5b9 beside the first start of the release
+run. Earlier CI runs, of releases 1.0 to 2.1: 12 minutes 14 seconds on
+commit bf2d07e, 32 minutes 24 seconds on commit ab75722 beside a release
+run.
 
 ``make signoff`` first checks the prerequisites of the README and cleans
 the build. It then runs three chains side by side, whose sign-off runs of
