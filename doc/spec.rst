@@ -130,6 +130,18 @@ words and between frames only. In release 1.2 a side that is up also answers
 a far end that is down or initializing, and writes no two ALIGN words less
 than 128 cycles apart (section 3.7).
 
+A lane that slips by one lane word while the link is aligned (a lane word
+lost on the line) is found only when the far end's next ALIGN word meets a data
+entry. The slipped lane is then one entry ahead, so its ALIGN pair is read
+beside a data entry of the other lane. A far end that is up sends an ALIGN
+word after 3,072 link words, between frames. With frames on the line that
+takes about 7,100 cycles. On an idle line, where the far end sends an IDLE
+every 258 cycles, it takes up to 792,600 cycles (6.89 ms). Meanwhile every
+frame from the far end fails its CRC-32 and is not committed, and its control
+words fail their CRC-8. After the loss the link aligns again and comes up
+within the bounds of section 3.9, and the far end replays its unacknowledged
+frames, so none is lost.
+
 Release 1.1 (ECO 1) adds one more loss condition, described in section 3.6.
 Release 1.0 does not have it, and there a far end that sends only SKIP words
 keeps the link up, because SKIP words are dropped before the buffers and none
@@ -821,7 +833,8 @@ passes.
 4.4 Control words
 -----------------
 
-Every control word has the layout below. The CRC-8 protects it against line
+Every control word has the layout below. Bits not listed (31:25) are sent as 0
+and ignored on receipt, as in the header. The CRC-8 protects it against line
 errors, since the lanes deliver no code-error flag. A control word whose CRC-8
 fails is dropped whole and counted.
 
@@ -855,9 +868,37 @@ ACK       8'h5C    When the ack to send has changed and no frame can be started
 CREDIT    8'hF7    When only the credit to send has changed and no frame can be started
 NACK      8'h7C    At once on a receive error (section 5.3), also inside a frame
 INIT      8'h9C    While initializing, every 32 core cycles after an ALIGN word
-INIT_ACK  8'hDC    Once in reply to each INIT received, between frames (section 5.5)
+INIT_ACK  8'hDC    In reply to each INIT received, between frames (section 5.5).
+                   INITs received while an INIT_ACK waits for the frame's end
+                   share it
 ABORT     8'hFC    To cut the frame being sent, before a replay
 ========  =======  ==============================================================
+
+An ACK or CREDIT word waits while a frame is being sent or can start, since
+the frame's header carries the same fields. On a link that is up with no frame
+being sent or able to start, and no frame word in the transmit FIFO, an ACK
+word leaves the transmit pins at most 24 core cycles after the trailer that
+advances ``expected`` is captured at the receive pins. A CREDIT word leaves at
+most 13 cycles after the queue read that raises the link's credit (14 from
+``loc_out_ready`` when the egress buffer is full). The stages are listed below,
+with a lane clock period taken as 0.92 core cycle.
+
+==============================================================  =====  ======
+Stage, core cycles                                              ACK    CREDIT
+==============================================================  =====  ======
+Trailer captured to its elastic buffer entry, 2 lane clocks     1.84
+Entry to the end of its pair read, synchronizer and phase       4.00
+Pair read to the ``lane_align`` output                          1.00
+``link_rx`` decision at the trailer                             3.00
+Decision to ``expected``                                        2.00
+Queue read to ``credit_out``                                            1.00
+A word already picked, then an ALIGN that its write made due    4.00   4.00
+Control word built a cycle ahead                                1.00   1.00
+Write register and transmit FIFO entry                          2.00   2.00
+Transmit synchronizer and fetch, 2 lane clocks and phase        3.68   3.68
+Output register to the first lane word                          0.92   0.92
+Total                                                           23.44  12.60
+==============================================================  =====  ======
 
 4.5 CRCs
 --------
@@ -933,8 +974,9 @@ out of sequence     bad       NACK(expected) sent unless ``nack_pending``,
                               then ``nack_pending`` set
 ==================  ========  =================================================
 
-A frame is behind when ``(expected - seq) mod 256`` lies in 1 to 128, and ahead
-otherwise. A credit violation is treated as an in-sequence frame with a bad
+Only a frame in sequence with a good CRC has its header's ack and credit
+applied. Those of a duplicate or of a frame ahead are not. A frame is behind
+when ``(expected - seq) mod 256`` lies in 1 to 128, and ahead otherwise. A credit violation is treated as an in-sequence frame with a bad
 CRC. An ABORT word ends the frame in progress without a NACK and frees its
 slot. A received INIT or INIT_ACK ends the frame in progress in the same way,
 because the far end has then lost its frame position. No other control word
@@ -950,14 +992,16 @@ has been written. A NACK(n) is first taken as an ack of ``n``. If ``send`` is th
 past ``n``, the frame being sent is cut, and ``send = n``. Every replay, whether
 started by a NACK, a time-out or an INIT or INIT_ACK, is preceded by an ABORT
 word, even between frames, so that the receiver restarts its word count
-whatever words were lost. A new
-frame that is cut is sent again later from its queue, under the same number. A
-replayed frame is read from the replay SRAM with its header's ack and credit
+whatever words were lost. A new frame that is cut takes no number. It stays
+in its queue and is sent again later as a new frame, so a frame of another VC
+may take the number first. A replayed frame is read from the replay SRAM with its header's ack and credit
 fields refreshed, and its CRC is generated again.
 
 A replay time-out starts a replay from ``base`` when frames are outstanding and
 ``base`` has not moved for ``TIMEOUT`` core cycles (register 0x50, 2,048 after
-reset). The timer restarts when ``base`` moves or a replay starts.
+reset). The timer restarts when ``base`` moves or a replay starts. A time-out
+that falls while the frame being sent is ``base`` itself starts no replay, and
+the timer restarts.
 
 5.5 Initialization
 ------------------
@@ -972,8 +1016,8 @@ and up after the handshake below. A core reset sets ``expected``, ``base``,
   core cycles, and no frames. INIT waits for alignment, because the far end
   replays only for the first INIT of a run (below), and only an aligned
   receiver can take that replay.
-* Every INIT received is answered by one INIT_ACK, in any state. The INIT_ACK
-  follows the ABORT when the INIT starts a replay, and otherwise waits until
+* Every INIT received is answered, in any state. INITs received while an
+  INIT_ACK waits for the frame's end share it. The INIT_ACK follows the ABORT when the INIT starts a replay, and otherwise waits until
   the frame being sent has ended, because the receiver ends its frame on it.
 * An INIT_ACK received while initializing makes the link up.
 * An INIT received while up does not change the state.
@@ -1180,8 +1224,9 @@ with the highest priority value, then the largest bandwidth credit, then the
 lowest number. It never preempts a frame. Each VC of each link output has a
 priority (0 to 7) and a weight (0 to 255). When a new frame is started, every
 VC with a committed frame adds its weight to its bandwidth credit, and the
-chosen VC subtracts 256. Bandwidth credits are signed 12-bit values that
-saturate, and are 0 after a core reset.
+chosen VC subtracts 256. Bandwidth credits are signed 12-bit values, and are 0 after a
+core reset. The credit, the weights added and the 256 charged are summed and
+saturated once, not at each step.
 
 7 Local port
 ============
@@ -1197,7 +1242,8 @@ reset. A transfer happens in each cycle in which ``loc_in_valid`` and
 
 The ingress is one stream, taken in order. Each header is held until its
 route is known, which takes at most three cycles. A frame whose route is none,
-local, or out of range is then accepted at full rate and discarded. A frame
+local, or out of range, or whose ``vc`` is ``NUM_VC`` or more, is then accepted
+at full rate, discarded and counted at 8'hA1. A frame
 for link A or link B takes a free slot of the local share of its destination
 region (section 6.4) and is written at full rate. While that share is full,
 the header waits with ``loc_in_ready`` low, and every frame behind it waits
@@ -1266,7 +1312,8 @@ waits at most three cycles, the egress finishes at most one queue L frame
 30 words then take about 92 cycles, one command every three cycles. Frames
 ahead of the packet add their own time from section 7.1. While a link is down,
 a packet that follows n frames to that link is therefore answered within
-34 n + 160 cycles.
+34 n + 160 cycles, counted from the first cycle in which the first of those n
+frames is offered.
 
 8 Registers
 ===========
@@ -1304,7 +1351,7 @@ Offset   Count
 =======  ==================================================================
 0        Frames received in sequence with a good CRC
 1        Frames committed into a queue
-2        Frames with a bad CRC
+2        Frames with a bad CRC, in sequence or not, received while up
 3        Control words dropped (CRC-8 or flag pattern)
 4        NACKs sent
 5        NACKs received and accepted
@@ -1314,13 +1361,14 @@ Offset   Count
 9        Duplicate frames received
 10       New frames sent
 11       Alignment losses
-12       Credit violations
+12       Credit violations, not counted at offset 2
 =======  ==================================================================
 
 The local port counters are: 8'hA0 frames accepted into a queue, 8'hA1 frames
-discarded for their route, 8'hA2 frames of any kind whose length is not 31
+discarded for their route or VC, 8'hA2 frames of any kind whose length is not 31
 words, 8'hA3 queue L frames delivered at the egress (responses not counted),
-8'hA4 configuration packets, 8'hA5 frames discarded at a full share because
+8'hA4 configuration packets (a packet is counted as it starts, so a read in a
+packet counts that packet), 8'hA5 frames discarded at a full share because
 their output link was not up, 8'hA6 frames discarded after waiting
 ``TIMEOUT`` cycles.
 
