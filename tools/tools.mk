@@ -47,6 +47,9 @@ EQUIV_REFERENCE_COMMAND = $(SYNTHESIS) ref --top fsw --lib $(PLATFORM_DIR)/lib/s
     --remove-port scan_out --ignore-assertions -o $(EQUIV_DIR)/work/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
 # The checker refuses paths through a link, and build/ is one.
 EQUIV_COMMAND = ( cd "$$(realpath $(EQUIV_DIR))" && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 )
+# Exit status of a proof that found a difference. Any other non-zero
+# status is no answer, which fails as well.
+EQUIV_DIFFERS := 1
 
 # ==================================================================
 # Simulation and timing reports
