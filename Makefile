@@ -40,7 +40,7 @@ define stage
 endef
 
 .PHONY: synth floorplan pdn place spares shift cts global-route route gds test-gds signoff release eco pins pin-table test-pin-table readme-picture picture \
-        check-floorplan test-check-floorplan early equivalence ci-flow ci clean \
+        check-floorplan test-check-floorplan early equivalence test-equivalence ci-flow ci clean \
         ci-function ci-eco ci-own ci-release2 ci-function3 ci-release3 model
 
 SRAM_VIEW      := $(FLOW_DIR)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -864,14 +864,36 @@ test-check-floorplan: place
 early: place
 	signoff run signoff/fsw.toml --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/fsw.early
 
-equivalence: place
-	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/work
-	$(EQUIV_REFERENCE_COMMAND)
-	tclsh scripts/drop_scan_out.tcl $(FLOW_DIR)/place.v $(EQUIV_DIR)/work/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/work/stages
-	sed 's#@PLATFORM_DIR@#$(PLATFORM_DIR)#g' tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
-	@$(EQUIV_COMMAND); status=$$?; tail -5 $(EQUIV_DIR)/equivalence.log; \
-	test $$status -eq 0 || { echo "equivalence: FAILED (exit $$status)"; exit 1; }
+# The proof takes the last netlist through placement, the one that the
+# clock tree starts from: with SPARES=1 that holds the spare cells too.
+EQUIV_NETLIST = $(FLOW_DIR)/$(CTS_START).v
+
+# equivalence_proof NETLIST: the reference, a copy of NETLIST without the
+# scan outputs, the job and the proof, then one result line
+equivalence_proof = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/work && \
+    $(EQUIV_REFERENCE_COMMAND) && \
+    tclsh scripts/drop_scan_out.tcl $(1) $(EQUIV_DIR)/work/netlist.v && \
+    cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/work/stages && \
+    sed -e 's|@PLATFORM_DIR@|$(PLATFORM_DIR)|g' -e 's|@THREADS@|$(THREADS)|g' tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml \
+    || { echo "FAIL  equivalence: no reference or job for $(notdir $(1)), see $(EQUIV_DIR)"; exit 1; }; \
+    $(EQUIV_COMMAND); status=$$?; \
+    tail -5 $(EQUIV_DIR)/equivalence.log 2>/dev/null; \
+    if [ $$status -eq 0 ]; then echo "PASS  equivalence: $(notdir $(1)) equals the RTL"; \
+    elif [ $$status -eq $(EQUIV_DIFFERS) ]; then echo "FAIL  equivalence: $(notdir $(1)) differs from the RTL"; \
+    else echo "FAIL  equivalence: no proof for $(notdir $(1)) (exit $$status), see $(EQUIV_DIR)"; fi; \
+    test $$status -eq 0
+
+equivalence: $(CTS_START)
+	@$(call equivalence_proof,$(EQUIV_NETLIST))
+
+# One gate of a copy of the netlist with another function must fail the
+# proof with a difference, not for want of an answer.
+test-equivalence: EQUIV_DIR := $(EQUIV_DIR)_swapped_gate
+test-equivalence: $(CTS_START)
+	@mkdir -p $(CHECK_DIR)
+	python3 tests/cases/swapped_gate.py $(EQUIV_NETLIST) $(CHECK_DIR)/swapped_gate.v
+	@( $(call equivalence_proof,$(CHECK_DIR)/swapped_gate.v) ) > $(CHECK_DIR)/swapped_gate.txt 2>&1; \
+	status=$$?; $(call caught,test-equivalence,$(CHECK_DIR)/swapped_gate.txt,^FAIL  equivalence: swapped_gate.v differs)
 
 # ==================================================================
 # CI
@@ -930,16 +952,22 @@ ci-release2: r2-place
 	signoff run signoff/fsw2.toml --early $(R2_FLOW_DIR)/spares.def --out $(BUILD)/signoff/fsw2.early
 
 # Release 3.0, the current release: its function checks, coverage and
-# mutants beside its flow through placement with the spares, the
-# floorplan, scan and spare check of that placement and its early
+# mutants beside its flow through placement with the spares. Once placed,
+# the proof of that netlist against the RTL and its bad input run beside
+# the floorplan, scan and spare check of the placement and its early
 # sign-off. The sources are copied once, before both start.
 ci-function3:
 	signoff run signoff/fsw3.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/fsw3.function
 
 ci-release3:
 	@$(MAKE) --no-print-directory $(R3_BUILD) spares
-	@$(MAKE) --no-print-directory $(R3_BUILD) CHECK_SPARES=1 LAYOUT_DEF=$(R3_FLOW_DIR)/spares.def floorplan-check
-	signoff run signoff/fsw3.toml --early $(R3_FLOW_DIR)/spares.def --out $(BUILD)/signoff/fsw3.early
+	@$(MAKE) --no-print-directory -k $(R3_BUILD) equivalence test-equivalence > $(R3_DIR)/proof.log 2>&1 & proof=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory $(R3_BUILD) CHECK_SPARES=1 LAYOUT_DEF=$(R3_FLOW_DIR)/spares.def floorplan-check || status=1; \
+	signoff run signoff/fsw3.toml --early $(R3_FLOW_DIR)/spares.def --out $(BUILD)/signoff/fsw3.early || status=1; \
+	wait $$proof || status=1; \
+	grep -E '^(PASS|FAIL|swapped_gate|test-equivalence)' $(R3_DIR)/proof.log; \
+	exit $$status
 
 ci: r3-src
 	@mkdir -p $(BUILD)/ci

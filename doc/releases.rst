@@ -621,7 +621,12 @@ command's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``
 checks on ``signoff/fsw3.toml`` (``make ci-function3``), and release 3.0
 through synthesis, floorplan, grid, placement with scan stitching and the
 spare cells, the floorplan, scan and spare check of that placement and
-``signoff run --early`` on it (``make ci-release3``). It ends with a line
+``signoff run --early`` on it (``make ci-release3``). Beside the check and
+the early run, the equivalence checker proves the placed netlist with its
+spare cells (``spares.v``, the netlist that the clock tree starts from)
+equal to the RTL, with ``scan_en`` held low and the scan outputs taken off,
+and ``make test-equivalence`` shows the proof failing on a copy in which
+one gate that feeds a port register has the dual function. It ends with a line
 ``ci: N passed, M failed`` of the two steps. The older releases' function
 checks, their flows, the own checks with their bad inputs, the clock trees,
 routing and every sign-off check of a layout are left to ``make signoff``.

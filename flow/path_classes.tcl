@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../scripts/slow_parasitics.tcl
 set stage $::env(PATH_STAGE)
 load_stage $stage
 if {$stage ni {place spares}} {
@@ -10,8 +11,10 @@ if {$stage ni {place spares}} {
 }
 source [file dirname [info script]]/scenes.tcl
 
+# Only the slow functional scene is reported, so every scene takes the
+# slow corner's parasitics.
 if {$stage eq "final"} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    read_slow_parasitics [file rootname $::env(PATH_REPORT)]_slow.spef
 } elseif {$stage eq "groute"} {
     estimate_parasitics -global_routing
 } else {

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source [file dirname [info script]]/../flow/setup.tcl
+source [file dirname [info script]]/slow_parasitics.tcl
 set report_file $::env(REPORT)
 
 # clock, insertion limit, skew limit
@@ -22,7 +23,7 @@ set clocks [list \
 # written after clock tree synthesis.
 if {[file exists $flow_dir/final.odb]} {
     set stage  final
-    set source "final.odb, extracted parasitics (nominal rules)"
+    set source "final.odb, extracted parasitics at slow-corner RC (nominal rules, capacitance x $slow_capacitance)"
 } elseif {[file exists $flow_dir/cts.odb]} {
     set stage  cts
     set source "cts.odb, parasitics estimated from placement"
@@ -34,13 +35,16 @@ load_stage $stage
 set ::clock_tree_built 1
 read_constraints $constraint
 
+# The bad inputs' ECO leaves its new nets without wires.
+set extract_options {}
 if {[info exists ::env(ECO)] && $::env(ECO) ne ""} {
     source $::env(ECO)
     set source "$source, ECO [file tail $::env(ECO)]"
+    lappend extract_options -allow_connection_faults
 }
 
 if {$stage eq "final"} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    read_slow_parasitics [file rootname $report_file]_slow.spef $extract_options
 } else {
     estimate_parasitics -placement
 }

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source [file dirname [info script]]/../flow/setup.tcl
+source [file dirname [info script]]/slow_parasitics.tcl
 set report_file  $::env(REPORT)
 set spread_limit $::env(GRAY_SPREAD_NS)
 set launch_limit $::env(GRAY_LAUNCH_NS)
@@ -16,7 +17,7 @@ set launch_limit $::env(GRAY_LAUNCH_NS)
 # the report says so.
 if {[file exists $flow_dir/final.odb]} {
     set stage  final
-    set source "final.odb, extracted parasitics (nominal rules), propagated clocks"
+    set source "final.odb, extracted parasitics at slow-corner RC (nominal rules, capacitance x $slow_capacitance), propagated clocks"
     set ::clock_tree_built 1
 } elseif {[file exists $flow_dir/cts.odb]} {
     set stage  cts
@@ -33,13 +34,16 @@ if {[file exists $flow_dir/final.odb]} {
 load_stage $stage
 read_constraints $constraint
 
+# The bad inputs' ECO leaves its new nets without wires.
+set extract_options {}
 if {[info exists ::env(ECO)] && $::env(ECO) ne ""} {
     source $::env(ECO)
     set source "$source, ECO [file tail $::env(ECO)]"
+    lappend extract_options -allow_connection_faults
 }
 
 if {$stage eq "final"} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    read_slow_parasitics [file rootname $report_file]_slow.spef $extract_options
 } else {
     estimate_parasitics -placement
 }

@@ -183,9 +183,12 @@ The test command, which CI runs, is:
 
 It copies the release 3.0 sources and runs, side by side, the sign-off
 command's lock, design, bench, coverage and mutants checks of release 3.0
-and its flow through placement with the spare cells, the floorplan, scan
-and spare check of that placement and its early sign-off, and ends in `ci:
-N passed, M failed` (`ci: 2 passed, 0 failed` in 12 minutes 45 seconds
+and its flow through placement with the spare cells. On that placement it
+then runs the floorplan, scan and spare check and the early sign-off, and
+beside them the equivalence proof of the placed netlist, spare cells
+included, against the RTL, with a copy of the netlist that has one gate
+swapped and must fail the proof (`make equivalence test-equivalence`).
+It ends in `ci: N passed, M failed` (`ci: 2 passed, 0 failed` in 12 minutes 45 seconds
 on a clean checkout of commit 4bdeee9 on a quiet machine, and 25 minutes
 9 seconds on commit ec7d5b9 beside the first start of the release run). It leaves to `make signoff` the older
 releases' function checks and flows, the clock trees, routing, every
