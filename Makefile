@@ -111,45 +111,42 @@ test-gds: gds
 	elif grep -q "ports without a label" $(CHECK_DIR)/unlabelled_pin.txt; then echo "test-gds: unlabelled port caught"; \
 	else echo "test-gds: FAILED, check failed for another reason"; exit 1; fi
 
-# Everything from a clean build, in three chains side by side: release
-# 1.0 to GDS with ECO 1 on its routed database and ECO 2 on ECO 1's,
-# release 2.0 from synthesis to GDS with ECO 3 on its routed database,
-# and release 3.0 from synthesis to GDS. Then the sign-off command on all
-# six, the project's own checks on the six layouts and the hand-off views
-# of the six releases. The own checks and views run even when the sign-off command
-# fails, and any failure fails the target. The supply feeds are
-# generated again from each layout, and the sign-off command fails if
-# they differ from the committed ones. Each chain writes its own log,
-# printed when both have ended.
+# Everything from a clean build, in two chains side by side: release 3.1
+# from synthesis to GDS, then the sign-off command, the project's own
+# checks, spare checks, hand-off views and mutants on it, and release 3.0
+# from synthesis to GDS with its views, for the comparison, and the new
+# testbench runs on its RTL, which must fail. The own checks and views
+# run even when the sign-off command fails, and any failure fails the
+# target. The supply feeds are generated again from the layout, and the
+# sign-off command fails if they differ from the committed ones. Each
+# chain writes its own log, printed when both have ended.
+#
+# The earlier releases and their ECO stages (signoff-releases-1 and
+# signoff-release-2 below) are outside this target. They were built and
+# signed off together by make release at commit 4bdeee9.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := $(BUILD)/logs
-
-# The sign-off runs of the release 1.x and 3.0 chains take turns on one
-# lock, so that no more than two run at once: three at once ran out of
-# the machine's 47 GB.
-SIGNOFF_LOCK  := $(SIGNOFF_LOGS)/signoff.lock
 
 signoff: prerequisites
 	$(MAKE) clean
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: release 1.x, 2.x and 3.0 chains side by side, logs in $(SIGNOFF_LOGS)"
+	@echo "signoff: release 3.1, and release 3.0 for the comparison, side by side, logs in $(SIGNOFF_LOGS)"
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-releases-1 > $(SIGNOFF_LOGS)/releases_1.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory signoff-release-2 > $(SIGNOFF_LOGS)/release_2.log 2>&1 & second=$$!; \
-	$(MAKE) --no-print-directory signoff-release-3 > $(SIGNOFF_LOGS)/release_3.log 2>&1 & third=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
-	wait $$third || status=1; \
-	$(MAKE) --no-print-directory -k r2-compare-releases r2-port-changes test-port-changes r21-compare-releases r21-port-changes \
-	    r3-compare-releases r3-port-changes r3-gate-proof test-r3-gate-proof r3-two-switch-hold \
+	$(MAKE) --no-print-directory signoff-release-3 > $(SIGNOFF_LOGS)/release_3.log 2>&1 & current=$$!; \
+	$(MAKE) --no-print-directory release-30-views > $(SIGNOFF_LOGS)/release_30.log 2>&1 & earlier=$$!; \
+	wait $$current || status=1; \
+	wait $$earlier || status=1; \
+	$(MAKE) --no-print-directory -k r3-compare-releases r3-port-changes r2-src r3-two-switch-hold \
 	    > $(SIGNOFF_LOGS)/compare.log 2>&1 || status=1; \
-	cat $(SIGNOFF_LOGS)/releases_1.log $(SIGNOFF_LOGS)/release_2.log $(SIGNOFF_LOGS)/release_3.log $(SIGNOFF_LOGS)/compare.log; \
+	cat $(SIGNOFF_LOGS)/release_3.log $(SIGNOFF_LOGS)/release_30.log $(SIGNOFF_LOGS)/compare.log; \
 	echo "signoff: verdicts"; \
-	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/releases_1.log $(SIGNOFF_LOGS)/release_2.log $(SIGNOFF_LOGS)/release_3.log; \
+	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/release_3.log; \
 	exit $$status
 
-.PHONY: signoff-releases-1 signoff-release-2 signoff-release-3
+.PHONY: signoff-releases-1 signoff-release-2 signoff-release-3 release-30-views
 
+# Release 1.0 to GDS with ECO 1 on its routed database and ECO 2 on ECO
+# 1's, as make release built them at commit 4bdeee9
 signoff-releases-1:
 	$(MAKE) gds
 	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw.feeds.toml
@@ -158,17 +155,17 @@ signoff-releases-1:
 	$(MAKE) eco2
 	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw_eco2.feeds.toml LAYOUT_DEF=$(ECO2_DIR)/flow/final.def
 	status=0; \
-	flock $(SIGNOFF_LOCK) signoff run signoff/fsw.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw || status=1; \
-	flock $(SIGNOFF_LOCK) signoff run signoff/fsw_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw_eco1 || status=1; \
-	flock $(SIGNOFF_LOCK) signoff run signoff/fsw_eco2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw_eco2 || status=1; \
+	signoff run signoff/fsw.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw || status=1; \
+	signoff run signoff/fsw_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw_eco1 || status=1; \
+	signoff run signoff/fsw_eco2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw_eco2 || status=1; \
 	$(MAKE) -k own-checks test-own-checks handoff test-handoff || status=1; \
 	$(MAKE) -k eco-own-checks eco-handoff test-compare-releases || status=1; \
 	$(MAKE) -k eco2-own-checks eco2-handoff test-eco-rectify test-eco-proof || status=1; \
 	$(MAKE) -k two-switch two-switch-before test-two-switch || status=1; \
 	exit $$status
 
-# Release 2.0's views are compared with release 1.0's once both chains
-# have ended.
+# Release 2.0 from synthesis to GDS with ECO 3 on its routed database, as
+# make release built them at commit 4bdeee9
 signoff-release-2:
 	$(MAKE) r2-gds
 	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw2.feeds.toml LAYOUT_DEF=$(R2_FLOW_DIR)/final.def
@@ -182,18 +179,25 @@ signoff-release-2:
 	$(MAKE) -k two-switch-hold test-two-switch-hold test-two-switch-hold-next eco3-mutants test-eco3-mutants || status=1; \
 	exit $$status
 
-# Release 3.0 from its own copy of the sources. Its views are compared
-# with release 2.1's, its netlist proved against release 2.1's and its
-# two-switch hold runs made once all chains have ended, since those read
-# the release 2.x copies.
+# Release 3.1 from its own copy of the sources. Its views are compared
+# with release 3.0's and its two-switch hold runs made once both chains
+# have ended.
 signoff-release-3:
 	$(MAKE) r3-gds
 	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw3.feeds.toml LAYOUT_DEF=$(R3_FLOW_DIR)/final.def
 	status=0; \
-	flock $(SIGNOFF_LOCK) signoff run signoff/fsw3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw3 || status=1; \
+	signoff run signoff/fsw3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw3 || status=1; \
 	$(MAKE) -k r3-own-checks r3-handoff r3-test-handoff r3-spare-checks || status=1; \
 	$(MAKE) --no-print-directory $(R3_BUILD) CHECK_SPARES=1 test-scan-enable || status=1; \
-	$(MAKE) -k r3-mutants r3-idle-power || status=1; \
+	$(MAKE) -k r3-mutants r3-idle-power r31-runs reset-edge || status=1; \
+	exit $$status
+
+# Release 3.0 from synthesis to GDS and its views, and the testbench runs
+# of release 3.1 on its RTL
+release-30-views:
+	$(MAKE) r30-gds
+	status=0; \
+	$(MAKE) -k r30-handoff r31-before test-reset-edge || status=1; \
 	exit $$status
 
 # The release run: the same, with the sign-off command's release bars, so
@@ -206,7 +210,7 @@ release: prerequisites
 # ------------------------------------------------------------------
 
 PREREQUISITES  = --command signoff --command openroad --command sta --command verilator --command yosys \
-                 --command klayout --command tclsh --command flock \
+                 --command klayout --command tclsh \
                  $(foreach tool,$(TOOL_COMMANDS),--command $(tool)) \
                  --module python3:gdstk --module $(PYTHON_EXE):klayout.db \
                  --folder $(PDK_ROOT)/ihp-sg13g2 --folder $(PLATFORM_DIR)
@@ -564,20 +568,23 @@ r21-port-changes:
 	status=$$?; $(call verdict,$(R21_DIR)/port_changes.txt,port changes)
 
 # ==================================================================
-# Release 3.0: release 2.1 with clock gates, on a new layout
+# Release 3.1: release 3.0 with its fixes, on a new layout
 # ==================================================================
 
-# The release 3.0 sources are release 2.1's with the clock-gating patch.
-# The copy is made from the committed files here, not from release 2.1's
-# copy, so that the release 3.0 chain can run beside the release 2.x
-# chain. It is laid out anew from synthesis, with the outline, pins,
-# grid, constraints and spare cells of release 2.0.
+# The release 3.1 sources are release 2.1's with the clock-gating patch
+# of release 3.0 and the fix patches of release 3.1, one for the RTL and
+# one for the testbench and reference model. It is laid out anew from
+# synthesis, with the outline, pins, grid, constraints and spare cells
+# of release 2.0. The folder keeps the name release3 for the release 3
+# line.
 R3_DIR        ?= $(BUILD)/release3
 R3_SRC        := $(R3_DIR)/src
 R3_SYNTH_DIR  := $(R3_DIR)/synth
 R3_FLOW_DIR   := $(R3_DIR)/flow
 R3_NETLIST    := $(R3_SYNTH_DIR)/fsw.v
 R3_PATCH      := release3/fsw_r3.patch
+R31_RTL_PATCH   := release3/fsw_r31_rtl.patch
+R31_BENCH_PATCH := release3/fsw_r31_bench.patch
 R3_THREADS    ?= 6
 R3_BUILD       = BUILD=$(R3_DIR) SYNTH_DIR=$(R3_SYNTH_DIR) FLOW_DIR=$(R3_FLOW_DIR) SOURCE_ROOT=$(R3_SRC) \
                  RTL_FILES='$$(sort $$(wildcard $(R3_SRC)/rtl/*.v))' THREADS=$(R3_THREADS) SPARES=1
@@ -593,6 +600,8 @@ r3-src:
 	@python3 scripts/eco_design.py $(R3_SRC)/design.json $(R3_SRC) $(R3_SRC)/design.json $(ECO_SRC)
 	patch -p1 -s -d $(R3_SRC) < $(ECO3_PATCH)
 	patch -p1 -s -d $(R3_SRC) < $(R3_PATCH)
+	patch -p1 -s -d $(R3_SRC) < $(R31_RTL_PATCH)
+	patch -p1 -s -d $(R3_SRC) < $(R31_BENCH_PATCH)
 
 r3-synth: r3-src
 	@$(MAKE) --no-print-directory $(R3_BUILD) synth
@@ -603,19 +612,57 @@ r3-place: r3-synth
 r3-gds: r3-synth
 	@$(MAKE) --no-print-directory $(R3_BUILD) gds
 
-# Own checks, spare checks and hand-off views of the release 3.0 layout
+# Release 3.0, laid out again for the comparison of the views. Its
+# sources also take the testbench patch of release 3.1 alone, so that
+# the new runs meet the RTL that they were written against.
+R30_DIR        ?= $(BUILD)/release30
+R30_SRC        := $(R30_DIR)/src
+R30_BENCH_SRC  := $(R30_DIR)/bench_src
+R30_SYNTH_DIR  := $(R30_DIR)/synth
+R30_FLOW_DIR   := $(R30_DIR)/flow
+R30_NETLIST    := $(R30_SYNTH_DIR)/fsw.v
+R30_BUILD       = BUILD=$(R30_DIR) SYNTH_DIR=$(R30_SYNTH_DIR) FLOW_DIR=$(R30_FLOW_DIR) SOURCE_ROOT=$(R30_SRC) \
+                  RTL_FILES='$$(sort $$(wildcard $(R30_SRC)/rtl/*.v))' THREADS=$(R3_THREADS) SPARES=1
+
+.PHONY: r30-src r30-synth r30-gds r30-handoff r31-before
+
+r30-src:
+	@rm -rf $(R30_SRC) $(R30_BENCH_SRC) && mkdir -p $(R30_SRC)
+	@cp -r rtl tb model tests design.json $(R30_SRC)/
+	patch -p1 -s -d $(R30_SRC) < $(ECO_PATCH)
+	@python3 scripts/eco_design.py $(R30_SRC)/design.json $(ECO_SRC) $(R30_SRC)/design.json
+	patch -p1 -s -d $(R30_SRC) < $(ECO2_PATCH)
+	@python3 scripts/eco_design.py $(R30_SRC)/design.json $(R30_SRC) $(R30_SRC)/design.json $(ECO_SRC)
+	patch -p1 -s -d $(R30_SRC) < $(ECO3_PATCH)
+	patch -p1 -s -d $(R30_SRC) < $(R3_PATCH)
+	@cp -r $(R30_SRC) $(R30_BENCH_SRC)
+	patch -p1 -s -d $(R30_BENCH_SRC) < $(R31_BENCH_PATCH)
+
+r30-synth: r30-src
+	@$(MAKE) --no-print-directory $(R30_BUILD) synth
+
+r30-gds: r30-synth
+	@$(MAKE) --no-print-directory $(R30_BUILD) gds
+
+r30-handoff:
+	@test -s $(R30_FLOW_DIR)/final.def || { echo "FAIL  release 3.0 handoff: no layout, run make r30-gds"; exit 1; }
+	@$(MAKE) --no-print-directory $(R30_BUILD) spare-table
+	@$(MAKE) --no-print-directory $(R30_BUILD) HANDOFF_EXTRA='$(R30_DIR)/report/spare_table.csv' \
+	    HANDOFF_PESSIMISTIC='$(R2_PESSIMISTIC)' handoff
+
+# Own checks, spare checks and hand-off views of the release 3.1 layout
 .PHONY: r3-own-checks r3-spare-checks r3-handoff r3-test-handoff r3-compare-releases r3-port-changes
 
 r3-own-checks:
-	@test -s $(R3_FLOW_DIR)/final.def || { echo "FAIL  release 3.0 own checks: no layout, run make r3-gds"; exit 1; }
+	@test -s $(R3_FLOW_DIR)/final.def || { echo "FAIL  release 3.1 own checks: no layout, run make r3-gds"; exit 1; }
 	@$(MAKE) --no-print-directory -k $(R3_BUILD) CHECK_SPARES=1 views own-checks
 
 r3-spare-checks:
-	@test -s $(R3_FLOW_DIR)/final.def || { echo "FAIL  release 3.0 spare checks: no layout, run make r3-gds"; exit 1; }
+	@test -s $(R3_FLOW_DIR)/final.def || { echo "FAIL  release 3.1 spare checks: no layout, run make r3-gds"; exit 1; }
 	@$(MAKE) --no-print-directory -k $(R3_BUILD) CHECK_SPARES=1 spare-table test-spare-check test-spare-used
 
 r3-handoff:
-	@test -s $(R3_FLOW_DIR)/final.def || { echo "FAIL  release 3.0 handoff: no layout, run make r3-gds"; exit 1; }
+	@test -s $(R3_FLOW_DIR)/final.def || { echo "FAIL  release 3.1 handoff: no layout, run make r3-gds"; exit 1; }
 	@$(MAKE) --no-print-directory $(R3_BUILD) spare-table
 	@$(MAKE) --no-print-directory $(R3_BUILD) HANDOFF_EXTRA='$(R3_DIR)/report/spare_table.csv' \
 	    HANDOFF_PESSIMISTIC='$(R2_PESSIMISTIC)' handoff
@@ -623,46 +670,114 @@ r3-handoff:
 r3-test-handoff:
 	@$(call handoff_cases,$(R3_BUILD),$(R2_PESSIMISTIC))
 
-# Release 3.0 keeps release 2.1's abstract, pin order and constraints on
+# Testbench runs of release 3.1, each with the line that it prints on the
+# release 3.0 RTL. In the sign-off bench each follows a run of the same
+# kind (+then), since the bench takes at most 12 runs.
+R31_RUNS := nack_in_replay:offsets_follow_numbers \
+            timeout_count:replay.time-outs.against.ABORT.words.is \
+            hold_at_nack:assert_replay_bound \
+            restart_ack:without.restart.carries.ack \
+            idle_cut:transmitter.rule.violations.at.the.switch \
+            init_mark:INIT.written.away.from.the.ALIGN \
+            silent_align:first.ALIGN.*cycles.after.the.loss.of.an.up.link \
+            lane_reset:rx_rst_n.*alignment.losses.is.[0-9]*,.expected.1 \
+            lane_slip:slip.on.lane.*alignment.losses.is.[0-9]*,.expected.1
+R31_RUN_DIR := $(R3_DIR)/runs
+R31_RUN_JOBS ?= 5
+
+# r31_bench_list SOURCE, LIST: the RTL, the kit's models and the bench
+r31_bench_list = printf '%s\n' $(1)/rtl/*.v $(KIT_MODELS) $(addprefix $(1)/,model/fsw_model.sv model/link_peer.sv \
+    tb/tb_clock.sv tb/tx_monitor.sv tb/far_end.sv tb/fsw_tb.sv) > $(2)
+
+# r31_run_all SOURCE, FOLDER: every run in the simulator, a line each
+r31_run_all = mkdir -p $(2) && $(call r31_bench_list,$(1),$(2)/bench.f) && \
+    printf '%s\n' $(foreach run,$(R31_RUNS),$(firstword $(subst :, ,$(run)))) | \
+    xargs -P $(R31_RUN_JOBS) -I RUN sh -c '$(call sim_timed_command,$(2)/bench.f,fsw_tb,$(2)/RUN.log,+test=RUN +period_ns=8.695,900); \
+        echo "RUN $$?"' > $(2)/status.txt
+
+.PHONY: r31-runs r31-before reset-edge test-reset-edge
+
+# Each run passes on the release 3.1 RTL.
+r31-runs:
+	@$(call r31_run_all,$(R3_SRC),$(R31_RUN_DIR)/after)
+	@failed=0; for entry in $(R31_RUNS); do run=$${entry%%:*}; \
+	    if grep -q "^$$run 0$$" $(R31_RUN_DIR)/after/status.txt && grep -q '^BENCH PASS' $(R31_RUN_DIR)/after/$$run.log; then \
+	        echo "PASS  release 3.1 run $$run"; \
+	    else echo "FAIL  release 3.1 run $$run, see $(R31_RUN_DIR)/after/$$run.log"; failed=1; fi; \
+	done; exit $$failed
+
+# Each run fails on the release 3.0 RTL with the line of its fault.
+r31-before:
+	@$(call r31_run_all,$(R30_BENCH_SRC),$(R31_RUN_DIR)/before)
+	@failed=0; for entry in $(R31_RUNS); do run=$${entry%%:*}; line=$${entry#*:}; \
+	    if grep -q "^$$run 0$$" $(R31_RUN_DIR)/before/status.txt && grep -q '^BENCH PASS' $(R31_RUN_DIR)/before/$$run.log; then \
+	        echo "FAIL  release 3.0 run $$run passed"; failed=1; \
+	    elif grep -q "$$line" $(R31_RUN_DIR)/before/$$run.log; then \
+	        echo "PASS  release 3.0 run $$run fails: $$(grep -m1 "$$line" $(R31_RUN_DIR)/before/$$run.log | sed 's/^ *//' | cut -c1-120)"; \
+	    else echo "FAIL  release 3.0 run $$run failed for another reason, see $(R31_RUN_DIR)/before/$$run.log"; failed=1; fi; \
+	done; exit $$failed
+
+# The core side of every lane and transmit reset changes only on a
+# core_clk edge. Release 3.0, whose core side takes the assertion at
+# once, is the bad input.
+RESET_EDGE_DIR := $(R3_DIR)/reset_edge
+
+# reset_edge_run SOURCE, NAME
+reset_edge_run = mkdir -p $(RESET_EDGE_DIR) && \
+    printf '%s\n' $(1)/rtl/*.v $(KIT_MODELS) $(1)/tests/reset/reset_edge_tb.sv > $(RESET_EDGE_DIR)/$(2).f && \
+    $(call sim_command,$(RESET_EDGE_DIR)/$(2).f,reset_edge_tb,$(RESET_EDGE_DIR)/$(2).log,)
+
+reset-edge:
+	@$(call reset_edge_run,$(R3_SRC),release31); \
+	status=$$?; $(call verdict,$(RESET_EDGE_DIR)/release31.log,reset edges)
+
+test-reset-edge:
+	@$(call reset_edge_run,$(R30_BENCH_SRC),release30); \
+	status=$$?; $(call caught,test-reset-edge,$(RESET_EDGE_DIR)/release30.log,^FAIL  reset edges: [1-9][0-9]* of)
+
+# Release 3.1 keeps release 3.0's abstract, pin order and constraints on
 # a new layout, whose nets behind the pins give their own antenna figures.
 r3-compare-releases:
-	@$(MAKE) --no-print-directory compare-releases BUILD=$(R21_DIR) FLOW_DIR=$(R21_FLOW_DIR) RELEASE_DIR=$(R3_DIR) \
+	@$(MAKE) --no-print-directory compare-releases BUILD=$(R30_DIR) FLOW_DIR=$(R30_FLOW_DIR) RELEASE_DIR=$(R3_DIR) \
 	    RELEASE_OPTIONS=--new-layout
 
 r3-port-changes:
-	@python3 scripts/port_changes.py $(R21_DIR)/handoff_work/ports $(R3_DIR)/handoff_work/ports > $(R3_DIR)/port_changes.txt 2>&1; \
+	@python3 scripts/port_changes.py $(R30_DIR)/handoff_work/ports $(R3_DIR)/handoff_work/ports > $(R3_DIR)/port_changes.txt 2>&1; \
 	status=$$?; $(call verdict,$(R3_DIR)/port_changes.txt,port changes)
 
 # Release 3.0 netlist, with each new clock gate read as the load enable
-# that it replaces, against the release 2.1 netlist at every register input
-R3_GATE_DIR    := $(R3_DIR)/gate_proof
-R3_GATE_INPUTS := $(R3_NETLIST) $(R21_NETLIST) $(ECO_LIBERTY) scripts/gate_proof.py scripts/eco_distinguish.py \
+# that it replaces, against the release 2.1 netlist at every register
+# input. Release 3.1 changes the function, so the proof stays with
+# release 3.0 and is outside make signoff (make r30-synth eco3-synth
+# r3-gate-proof).
+R30_GATE_DIR    := $(R30_DIR)/gate_proof
+R30_GATE_INPUTS := $(R30_NETLIST) $(R21_NETLIST) $(ECO_LIBERTY) scripts/gate_proof.py scripts/eco_distinguish.py \
                   scripts/eco_cone.py scripts/eco_rectify.py scripts/scan_chains.py
-R3_GATE_PROOF   = python3 scripts/gate_proof.py $(R21_NETLIST) $(R3_NETLIST) $(ECO_LIBERTY) $(R3_GATE_DIR) $(ECO_LEFS)
+R30_GATE_PROOF   = python3 scripts/gate_proof.py $(R21_NETLIST) $(R30_NETLIST) $(ECO_LIBERTY) $(R30_GATE_DIR) $(ECO_LEFS)
 
 .PHONY: r3-gate-proof test-r3-gate-proof r3-two-switch-hold r3-mutants
 
 r3-gate-proof:
-	@test -s $(R3_NETLIST) || { echo "FAIL  gate proof: no release 3.0 netlist, run make r3-synth"; exit 1; }
+	@test -s $(R30_NETLIST) || { echo "FAIL  gate proof: no release 3.0 netlist, run make r30-synth"; exit 1; }
 	@test -s $(R21_NETLIST) || { echo "FAIL  gate proof: no release 2.1 netlist, run make eco3-synth"; exit 1; }
-	@mkdir -p $(R3_GATE_DIR)
-	$(call stage,$(R3_GATE_DIR)/proof.stamp,$(R3_GATE_INPUTS),$(R3_GATE_PROOF) > $(R3_GATE_DIR)/proof.log 2>&1)
-	@grep -E '^(FIGURE|FAIL|PASS)' $(R3_GATE_DIR)/proof.log
+	@mkdir -p $(R30_GATE_DIR)
+	$(call stage,$(R30_GATE_DIR)/proof.stamp,$(R30_GATE_INPUTS),$(R30_GATE_PROOF) > $(R30_GATE_DIR)/proof.log 2>&1)
+	@grep -E '^(FIGURE|FAIL|PASS)' $(R30_GATE_DIR)/proof.log
 
 # A new gate moved onto another gate's enable must fail the proof.
 test-r3-gate-proof:
-	@mkdir -p $(R3_GATE_DIR)/moved
-	@python3 tests/cases/moved_gate_enable.py $(R21_NETLIST) $(R3_NETLIST) $(R3_GATE_DIR)/moved/fsw.v
-	@python3 scripts/gate_proof.py $(R21_NETLIST) $(R3_GATE_DIR)/moved/fsw.v $(ECO_LIBERTY) $(R3_GATE_DIR)/moved $(ECO_LEFS) \
-	    > $(R3_GATE_DIR)/moved/proof.log 2>&1; \
-	status=$$?; $(call caught,test-r3-gate-proof,$(R3_GATE_DIR)/moved/proof.log,^FAIL  gate proof: .* register inputs differ)
+	@mkdir -p $(R30_GATE_DIR)/moved
+	@python3 tests/cases/moved_gate_enable.py $(R21_NETLIST) $(R30_NETLIST) $(R30_GATE_DIR)/moved/fsw.v
+	@python3 scripts/gate_proof.py $(R21_NETLIST) $(R30_GATE_DIR)/moved/fsw.v $(ECO_LIBERTY) $(R30_GATE_DIR)/moved $(ECO_LEFS) \
+	    > $(R30_GATE_DIR)/moved/proof.log 2>&1; \
+	status=$$?; $(call caught,test-r3-gate-proof,$(R30_GATE_DIR)/moved/proof.log,^FAIL  gate proof: .* register inputs differ)
 
-# The two-switch hold runs and their bad inputs on the release 3.0 sources
+# The two-switch hold runs and their bad inputs on the release 3.1 sources
 r3-two-switch-hold:
 	@$(MAKE) --no-print-directory -k two-switch-hold test-two-switch-hold test-two-switch-hold-next \
 	    TWO_SWITCH_HOLD_SRC=$(R3_SRC) TWO_SWITCH_HOLD_DIR=$(R3_DIR)/two_switch_hold
 
-# Mutants of release 3.0 for the project's own benches, each applied alone
+# Mutants of release 3.1 for the project's own benches, each applied alone
 # to a copy of its RTL and simulated in the testbench runs and the
 # two-switch hold runs. The select of link B's replay counter stuck at 0
 # on every bit must fall to the hold runs' replay counters, and a gate
@@ -1312,7 +1427,7 @@ test-power-feeds:
 	status=$$?; $(call caught,test-power-feeds,$(REPORT_DIR)/no_top_strap.log,^FAIL  power feeds: .* no TopMetal1 strap of VSS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR) $(ECO_DIR) $(ECO2_DIR) $(R2_DIR) $(R21_DIR) $(R3_DIR) $(CENSUS_DIR) $(TWO_SWITCH_HOLD_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR) $(ECO_DIR) $(ECO2_DIR) $(R2_DIR) $(R21_DIR) $(R3_DIR) $(R30_DIR) $(CENSUS_DIR) $(TWO_SWITCH_HOLD_DIR)
 
 # ==================================================================
 # Hand-off views

@@ -1,13 +1,14 @@
 # ------------------------------------------------------------------
-# fsw3.toml  Sign-off configuration of release 3.0
+# fsw3.toml  Sign-off configuration of release 3.1
 # ------------------------------------------------------------------
 
 include = ["signoff/fsw.limits.toml", "signoff/fsw.feeds.toml"]
 design  = "build/release3/src/design.json"
 
-# The release 2.1 sources with clock gates, synthesized and laid out
-# anew with the place, abstract and spare cells of release 2.0. The
-# bench is release 2.1's.
+# The release 2.1 sources with the clock gates of release 3.0 and the
+# fixes of release 3.1, synthesized and laid out anew with the place,
+# abstract and spare cells of release 2.0. The bench is release 2.1's
+# with the runs of release 3.1.
 [files]
 synth = "build/release3/synth/fsw.v"
 def   = "build/release3/flow/final.def"
@@ -63,11 +64,33 @@ from   = ["u_lane_rx*.mem_entry*", "u_tx_fifo_*.mem_entry*"]
 to     = ["u_lane_rx*.rd_word", "u_tx_fifo_*.rd_word"]
 reason = "FIFO entries, read only once the synchronized write pointer shows them"
 
+# The core reset clears the control registers of every domain at once,
+# so its asynchronous assertion leaves no two of them disagreeing.
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
-from   = ["core_rst_n", "rx_rst_n*", "tx_rst_n"]
-reason = "asynchronous resets, released through a two-stage synchronizer in every domain they clear"
+from   = ["core_rst_n"]
+reason = "asynchronous reset of every domain, released through a synchronizer in each"
+
+# A lane or transmit reset is asserted asynchronously only into its own
+# domain, whose control registers it clears at once.
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rx_rst_n*", "tx_rst_n"]
+to     = ["u_rst_lane_rx*.stage*", "u_rst_tx.stage*"]
+reason = "lane and transmit resets, asserted asynchronously in their own domain and released through a two-stage synchronizer there"
+
+# In core_clk the same resets clear only the first stage of a three-stage
+# synchronizer, so the core side of each crossing takes both edges on a
+# core_clk edge, in the same cycle for every core register.
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rx_rst_n*", "tx_rst_n"]
+to     = ["u_rst_lane_core*.stage*", "u_rst_tx_core.stage*"]
+stages = 3
+reason = "lane and transmit resets into core_clk, asserted and released through a three-stage synchronizer of which they clear only the first stage"
 
 # ------------------------------------------------------------------
 # Scan
@@ -111,9 +134,9 @@ extra_rules = false
 # Power
 # ------------------------------------------------------------------
 
-# Release 3.0 keeps the grid and supply pins of releases 1.0 and 2.0, so
+# Release 3.1 keeps the grid and supply pins of releases 1.0 and 2.0, so
 # the supply feeds of release 1.0 hold. make signoff generates them again
-# from the release 3.0 layout, and they must equal the committed ones.
+# from the release 3.1 layout, and they must equal the committed ones.
 [power]
 workload = "test=workload"
 
