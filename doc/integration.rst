@@ -194,10 +194,11 @@ tx_clk       282     1.288     1.324     0.036
 ----------
 
 Every reset is asynchronous and active low, and is released inside the block
-through a two-stage synchronizer in each domain that it clears, so the chip
-needs no reset sequencing and no reset timing beyond a bound on the reset
-nets. The resets are listed below (Funafuti-FSW frame switch: specification,
-section 9.2).
+through a synchronizer in each domain that it clears, so the chip needs no
+reset sequencing. The reset nets need a delay bound, and from release 3.1
+``rx_rst_n0..3`` and ``tx_rst_n`` must each stay asserted for at least three
+``core_clk`` cycles (26.1 ns). The resets are listed below (Funafuti-FSW frame
+switch: specification, section 9.2).
 
 ============  ===========  ======================================================
 Reset         Domain       A reset of this port alone
@@ -213,9 +214,11 @@ tx_rst_n      tx_clk       Clears both transmit FIFOs. Both links initialize
                            again without the restart flag and lose no frame.
 ============  ===========  ======================================================
 
-A reset takes effect as soon as it is asserted, and its release reaches the
-logic two clock edges later through the synchronizer. No port accepts a
-transfer while the logic behind it is in reset.
+A reset takes effect in its own domain as soon as it is asserted, and its
+release reaches that domain's logic two clock edges later. In release 3.1 the
+core side of a lane or of the transmit FIFOs follows two or three ``core_clk``
+edges after the assertion and three or four after the release. No port
+accepts a transfer while the logic behind it is in reset.
 
 4.2 Test ports
 --------------

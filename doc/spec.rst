@@ -115,11 +115,34 @@ states.
   entry at the head is an ALIGN pair. A lane that holds an ALIGN pair waits for
   the other. When both heads are ALIGN pairs, both are read in the same cycle and
   the link is aligned. This absorbs up to 12 lane words (6 entries) of skew.
-  A lane that waits with an ALIGN pair at its head drops that pair once 12
-  entries stand behind it, because its partner's ALIGN pair was lost (for
-  example in the partner's reset) and the next one must be found.
+  A waiting ALIGN pair is dropped once 12 entries stand behind it, or, in
+  release 3.1, once it has waited ``WAIT_LIMIT`` = 16 core cycles in which
+  the other lane's buffer was empty. Its partner was then lost (in the
+  partner's reset, or by a slip on the partner's line), and the pair must not
+  be paired with the partner's next ALIGN pair. Cycles in which the other
+  buffer holds an entry are not counted, since that lane is then still
+  discarding entries ahead of its own ALIGN pair.
 * Aligned: both buffers are read in the same cycle whenever both hold an entry,
   and the two entries form one link word (first lane in bits 31:0).
+
+Two ALIGN pairs that the far end sent in the same word time reach the heads
+of their buffers at most 12 lane words apart, 11.04 core cycles at the
+slowest lane clock, and the two write-pointer synchronizers add up to one
+core cycle between them. A pair whose partner is on its way therefore waits
+at most 12.04 counted cycles, and ``WAIT_LIMIT`` leaves 3.96 cycles of margin.
+A far end that is up writes its ALIGN words at least ``ALIGN_GUARD`` apart,
+and they are read at least 82.83 cycles apart (section 3.8). Entries reach a
+buffer at most once in 1.84 cycles and each is discarded in its first cycle at
+the head, so the other buffer is empty in at least 46% of the cycles and a
+stale pair is gone within 35 cycles, 22 on a busy line, well before the next
+ALIGN pair. A far end that is down or initializing writes ALIGN every 32
+cycles, read as little as 17.88 cycles apart. There a stale pair can still
+meet the other lane's next ALIGN pair when that lane leads by more than the
+spacing less 16 cycles, and the link then loses alignment at the following
+ALIGN word and aligns on the next. In releases 1.0 to 3.0 only the 12-entry
+rule drops a waiting pair, and a quiet line, which brings fewer than 12
+entries between two ALIGN words, paired a stale pair with the partner's next
+one and lost alignment at every later ALIGN word until frames arrived.
 
 Alignment is lost, and searching starts again, when an ALIGN pair is read from
 one lane together with a non-ALIGN entry from the other, when either lane
@@ -231,6 +254,11 @@ launched at the transmit pins                           clock periods (38.8 cycl
 Loss of a link that was initializing, likewise          3 core cycles and 3 lane
                                                         clock periods (5.8 cycles)
 ======================================================  ==========================
+
+The second row holds in release 3.1 in every case. In releases 1.0 to 3.0 an
+ALIGN request left as the link came up on its 32-cycle mark survived the up
+period, and the first ALIGN then left 5 to 8 cycles after the loss, which made
+the pin figure up to 31 cycles low.
 
 3.7 ALIGN answer (release 1.2)
 ------------------------------
@@ -989,7 +1017,9 @@ A transmitter sends replayed frames before new ones. A new frame is started
 only when fewer than 16 frames are outstanding and its VC has credit (section
 6.4). A new frame takes number ``next``, and ``next`` advances when its last word
 has been written. A NACK(n) is first taken as an ack of ``n``. If ``send`` is then
-past ``n``, the frame being sent is cut, and ``send = n``. Every replay, whether
+past ``n``, the frame being sent is cut, and ``send = n``. Otherwise the frame
+being sent goes on and frame ``n`` follows it, also when the NACK arrives while
+frame ``n - 1`` of a replay is sent or names ``next``. Every replay, whether
 started by a NACK, a time-out or an INIT or INIT_ACK, is preceded by an ABORT
 word, even between frames, so that the receiver restarts its word count
 whatever words were lost. A new frame that is cut takes no number. It stays
@@ -1015,7 +1045,9 @@ and up after the handshake below. A core reset sets ``expected``, ``base``,
 * Initializing: the transmitter sends an ALIGN word and an INIT word every 32
   core cycles, and no frames. INIT waits for alignment, because the far end
   replays only for the first INIT of a run (below), and only an aligned
-  receiver can take that replay.
+  receiver can take that replay. In release 3.1 the INIT request of a
+  32-cycle mark is withdrawn when the link leaves the initializing state, and
+  the ALIGN request of a mark when the link comes up.
 * Every INIT received is answered, in any state. INITs received while an
   INIT_ACK waits for the frame's end share it. The INIT_ACK follows the ABORT when the INIT starts a replay, and otherwise waits until
   the frame being sent has ended, because the receiver ends its frame on it.
@@ -1039,7 +1071,10 @@ On every INIT or INIT_ACK received, its fields (``p_ack``, ``p_seq``,
 
 1. If the own restart flag is set, only an INIT_ACK is applied: unless
    ``p_restart`` is set, ``expected = p_seq`` and ``base = next = send = p_ack``.
-   The own restart flag is then cleared. An INIT is answered but its fields
+   The own restart flag is cleared at the same clock edge as ``expected`` is
+   loaded, so every word written without ``restart`` carries that ack or a
+   later one (release 3.1; in releases 1.0 to 3.0 ``expected`` was loaded a
+   cycle later, and the words built in between carried ack 0). An INIT is answered but its fields
    are not applied, because frames that this side sent before its reset may
    still be on the line behind it, and only a reply to this side's own INIT
    counts them.
@@ -1356,7 +1391,8 @@ Offset   Count
 4        NACKs sent
 5        NACKs received and accepted
 6        Replays started (NACK, time-out or initialization)
-7        Replay time-outs
+7        Replay time-outs that start a replay (release 3.1; earlier releases
+         also count a time-out that falls while ``base`` is being sent)
 8        Frames discarded for their route or VC
 9        Duplicate frames received
 10       New frames sent
@@ -1387,11 +1423,28 @@ asynchronous to each other. Each passes a test-clock mux that selects
 9.2 Resets
 ----------
 
-Each domain has an active-low reset, asserted asynchronously and released
-through a two-stage synchronizer in its domain. A domain's reset is also
-synchronized into each domain that it crosses to, where it clears that side of
-the crossing. ``test_mode`` holds every internal reset inactive. The table below
-states what each reset alone does.
+Each domain has an active-low reset, asserted asynchronously in its own domain
+and released there through a two-stage synchronizer. A lane or transmit reset
+also clears the core side of its crossing, through a three-stage synchronizer
+in ``core_clk`` of which only the first stage is cleared at once. The core side
+therefore enters reset at the second or third ``core_clk`` edge after the
+assertion and leaves it at the third or fourth edge after the release, and
+every core register sees both changes in the same cycle. ``core_rst_n`` clears
+the control registers of every domain at once, the other domains' sides of
+every crossing included. ``test_mode`` holds every internal reset inactive.
+
+Each of ``rx_rst_n0`` to ``rx_rst_n3`` and ``tx_rst_n`` must stay asserted for
+at least three ``core_clk`` cycles (26.1 ns), so that the core side is in reset
+before the own side is released and both sides of the crossing restart from
+their first entry together. The core side is in reset at most two core cycles
+(17.4 ns) after the reset reaches its first stage, which may be up to 6.0 ns
+after it reaches the own domain (the reset ports' delay bound in the
+constraints), 23.4 ns in all. The own side is released no sooner than one lane
+clock period (8.0 ns) after the port rises, so a pulse longer than 15.4 ns
+overlaps, and three core cycles leave 10.7 ns of margin. In releases 1.0 to
+3.0 the core side took the assertion at once, without a clock edge, and core
+registers that only ``core_rst_n`` clears could see it in different cycles. The
+table below states what each reset alone does.
 
 ==============  ================================================================
 Reset           Effect
@@ -1447,13 +1500,18 @@ Cycle    Stage
 link_tx stops writing frame words, and control words other than ABORT, while
 fewer than three tx_fifo entries are free, so the ABORT word and the first
 replayed word always have room. From the cut until it is written, the first
-replayed word goes ahead of every control word but the ABORT. An ALIGN word
+replayed word goes ahead of every control word but the ABORT. In release 3.1
+a control word picked in the cycle of the cut is not kept. Its request stays
+set and picks it again in the next cycle, so that no control word stands
+between the ABORT and the first replayed word. An ALIGN word
 that is due waits until the first replayed word has been written. A replay
 started by an INIT or INIT_ACK is the exception: the INIT_ACK reply and a due
 ALIGN go first, because the far end counts frame words only after the
 INIT_ACK, and a far end restarted by a core reset sends INIT every 32 cycles,
 each of which starts a replay, so a waiting ALIGN would never be sent. The
-8-cycle bound applies to NACK replays. An assertion checks the bound. In
+8-cycle bound applies to NACK replays, except while the link's ``LINK_HOLD``
+bit is set, since the hold stops every write at once. An assertion checks the
+bound. In
 release 1.2 an owed answer counts as a due ALIGN only once its guard has
 passed (section 3.7).
 
@@ -2205,6 +2263,53 @@ and 2,000 cycles and during initialization, loaded, in both line-delay
 cases, and check the drain, the release to up, the far end's detection of
 the silence and that every frame is delivered once.
 
+The checks of release 3.1 are listed below. Each is a run of its own name
+(``+test=NAME``), which the bench of release 3.1 adds to the run of its kind
+(``+then=NAME``) or calls inside it, since the bench allows twelve runs. Each
+fails on the RTL of release 3.0 and passes on that of release 3.1 in the
+simulator (``make r31-before r31-runs``). The figures are those of seed 1.
+
+==========  =====================================================  =========  ============
+Run         Check                                                  Figure     Limits
+==========  =====================================================  =========  ============
+errors      NACK(n) while frame n - 1 of a replay is sent, and     0 errors   exact
+            NACK(next), over 24 trials of damaged first copies
+            and duplicates (``nack_in_replay``): every frame
+            once with its payload, headers in order, assertions
+            on (section 5.4)
+timeout     ``TIMEOUT`` of 20 to 90 cycles on lines of 5 cycles:   83, 83    equal
+            offset 7 against offset 6 and the ABORT words at
+            far end A (``timeout_count``, sections 5.4, 8)
+timeout     Transmitter rule violations at the pins with an IDLE   0         0
+            due as a time-out replay cuts, over ``TIMEOUT`` of
+            286 to 316 (``idle_cut``, sections 4.4, 10)
+reset       Acks of words without ``restart`` after a core reset   0         0
+            with the far end initializing near the end of the
+            guard, outside the adopted number to the far end's
+            ``next`` (``restart_ack``, section 5.5)
+directed    INITs not right behind the ALIGN of their 32-cycle     0         0
+            mark, over 20 lane resets of an initializing link
+            (``init_mark``, section 5.5)
+directed    First ALIGN after the silent-far-end loss of an up     38.90     at least
+            link, in cycles, over 8 phases (``silent_align``,               37.76
+            section 3.6)
+directed    ``LINK_HOLD`` set from 20 cycles before to 40 after a  0         0
+            NACK at the receive pins, 162 trials: frames lost or
+            doubled, assertions on (``hold_at_nack``, section 10)
+config      32 resets of one lane of 1 to 1,000 cycles on a quiet  1, 152,   1, 292,
+            line (R = 80): losses per reset, cycles to aligned     251       492
+            and to up (``lane_reset``, section 3.5)
+config      20 slips of one lane word on a quiet line: losses per  1, 156,   1, 292,
+            slip, cycles to aligned and to up (``lane_slip``)      255       492
+==========  =====================================================  =========  ============
+
+A zero-delay simulation cannot show the fault of section 9.2 in releases 1.0
+to 3.0, since every register samples the reset at the same edge there. The
+crossing check of sign-off fails on their reset synchronizers, and
+``make reset-edge`` asserts and releases each lane and transmit reset at eight
+offsets from a ``core_clk`` edge and checks that the core side changes only on
+the edge (80 changes, release 3.0 as the bad input with 40 off the edge).
+
 A far end that loses its acknowledgments on the line (runs timeout and
 directed) sends them with a failing CRC-8, which the switch drops and counts
 (offset 3). In release 1.1 a line that delivers no link word at all is a
@@ -2290,8 +2395,8 @@ link_rx       ``stage1_data``, ``crc_state``, ``wr_data``     core_clk  3      3
 link_rx       ``frame_ack`` and ``frame_credit``,             core_clk  5      0.7% to 1.8%
               ``expected``, ``expected_next``, ``peer_ack``
               and ``peer_credit``, ``peer_seq``
-link_retry    ``base_seq``, ``credit``, ``send_seq``,         core_clk  6      0.01% to 13%
-              ``next_seq``, ``guard_count``, ``load_value``
+link_retry    ``base_seq``, ``credit``, ``send_seq``,         core_clk  5      0.01% to 13%
+              ``next_seq``, ``guard_count``
 link_tx       ``crc_reg``, ``align_count``, ``bw_credit``,    core_clk  4      1.1% to 37%
               ``last_ack`` and ``last_credit``
 tx_fifo       16 entries of 72 bits                           core_clk  16     2.2% to 2.3%
@@ -2305,8 +2410,11 @@ cfg_regs      VC settings of each link and VC, ``TIMEOUT``,   core_clk  6      0
               ``reg_rdata``
 ============  ==============================================  ========  =====  =============
 
-Each lane has 18 gates, each transmit FIFO 18, each link 20 and each queue
-2, which with the 72 of ``cfg_regs`` and the local port's 2 makes 228. The
+Each lane has 18 gates, each transmit FIFO 18, each link 19 and each queue
+2, which with the 72 of ``cfg_regs`` and the local port's 2 makes 226. Release
+3.0 had 228, with one more in each link for ``load_value``, the register that
+delayed the load of ``expected`` by a cycle, which release 3.1 removes (section
+5.5). The
 census could not read the enable of ``entry_tag``, which is written in two
 halves and by a flag, and its gate opens on ``enqueue | mark_newest``, the
 union of its writes.
