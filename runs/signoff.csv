@@ -65,7 +65,7 @@ fsw2,timed_endpoints,69462
 fsw2,wire_length_um,6.18264e+06
 fsw3,bench_answers_to_up_pairs,0
 fsw3,bench_backpressure_other_vc_frames_per_us,1.6
-fsw3,bench_far_realign_cycles,742.5
+fsw3,bench_far_realign_cycles,717.65
 fsw3,bench_frame_cycles,58.97
 fsw3,bench_healthy_gap_cycles,256.7
 fsw3,bench_hold_blocked_vc_frames,0
@@ -76,40 +76,46 @@ fsw3,bench_hold_frame_cycles_first,58.96
 fsw3,bench_hold_frames_lost,0
 fsw3,bench_hold_other_vc_share,0.58
 fsw3,bench_hold_periodic_wait_cycles,8989.67
-fsw3,bench_hold_up_cycles,1452
+fsw3,bench_hold_up_cycles,1485
 fsw3,bench_hold_up_cycles_r11,1320
 fsw3,bench_idle_link_a_in_cycles,58.97
 fsw3,bench_idle_link_local_frames_per_us,1.65
 fsw3,bench_ingress_down_link_b_out_share,0.97
 fsw3,bench_ingress_no_credit_link_b_out_share,0.44
 fsw3,bench_ingress_silent_a_link_b_out_share,1.1
-fsw3,bench_ingress_silent_b_link_a_out_share,1.04
+fsw3,bench_ingress_silent_b_link_a_out_share,1
 fsw3,bench_local_egress_frames_per_us,2.53
 fsw3,bench_local_egress_words_per_cycle_vc0,0.78
 fsw3,bench_local_egress_words_per_cycle_vc1,0.75
 fsw3,bench_old_far_end_realign_cycles,1024
-fsw3,bench_realign_cycles,797.68
+fsw3,bench_quiet_reset_aligned_cycles,152
+fsw3,bench_quiet_reset_extra_losses,0
+fsw3,bench_quiet_reset_up_cycles,308
+fsw3,bench_quiet_slip_aligned_cycles,156
+fsw3,bench_quiet_slip_extra_losses,0
+fsw3,bench_quiet_slip_up_cycles,255
+fsw3,bench_realign_cycles,797.22
 fsw3,bench_realign_to_far_end_cycles,1440.85
 fsw3,bench_realign_to_switch_cycles,766.64
 fsw3,bench_reinit_to_far_end_cycles,764.33
 fsw3,bench_reinit_to_switch_cycles,781.27
-fsw3,bench_silent_detect_bound_cycles,1024.5
+fsw3,bench_silent_detect_bound_cycles,1023.58
 fsw3,bench_silent_detect_cycles,1024
 fsw3,bench_single_vc_share_of_line,0.59
 fsw3,bench_tx_rule_violations,0
-fsw3,cell_area_um2,1.35886e+06
+fsw3,cell_area_um2,1.34958e+06
 fsw3,core_area_um2,4.22335e+06
 fsw3,die_area_um2,4.32843e+06
-fsw3,excepted_endpoints,780
+fsw3,excepted_endpoints,790
 fsw3,exceptions,22
-fsw3,hold_slack_ns,0.038608
+fsw3,hold_slack_ns,0.043402
 fsw3,max_delays_ns,6
 fsw3,period_ns,8.695
-fsw3,power_mw,60.0562
-fsw3,setup_slack_ns,1.45397
-fsw3,synth_cells,53645
-fsw3,timed_endpoints,70158
-fsw3,wire_length_um,6.30268e+06
+fsw3,power_mw,61.2038
+fsw3,setup_slack_ns,1.33745
+fsw3,synth_cells,53532
+fsw3,timed_endpoints,70134
+fsw3,wire_length_um,6.4107e+06
 fsw_eco1,bench_backpressure_other_vc_frames_per_us,1.6
 fsw_eco1,bench_frame_cycles,58.99
 fsw_eco1,bench_healthy_gap_cycles,256.7
