@@ -306,8 +306,101 @@ and with exit 0 after 1 hour 43 minutes 44 seconds
 and CI at once and ran out of memory; the sign-off runs of the release 1.x
 and 3.0 chains now take turns on a lock.
 
-7 Closed items
+7 Release 3.1
+=============
+
+Release 3.1 is release 3.0 with the fixes of eight faults that were found
+at its ports, laid out anew with the same place, abstract, constraints and
+spare plan. Its sources are release 3.0's with ``release3/fsw_r31_rtl.patch``
+and ``release3/fsw_r31_bench.patch``, which ``make r3-src`` applies after
+the clock-gate patch. The faults and their fixes are listed below.
+
+==  ===================================================  ===============================================
+#   Fault in release 3.0                                 Fix in release 3.1 (specification section)
+==  ===================================================  ===============================================
+1   A NACK taken without a replay left ``send_offset``   ``send_offset`` moves by the NACK's offset, like
+    behind, so a frame was skipped and a wrong payload   ``outstanding`` (5.4)
+    delivered
+2   The word built in the cycle after the adopting       ``expected`` is loaded in the adopting cycle,
+    INIT_ACK carried ``restart`` 0 with ack 0            as ``restart`` clears; ``load_value`` and its
+                                                         gate are gone (5.5, 13.2)
+3   A waiting ALIGN pair was paired with the partner's   A waiting pair is also dropped after
+    next one on a quiet line, so the link lost           ``WAIT_LIMIT`` = 16 cycles with the other buffer
+    alignment again and again                            empty (3.5)
+4   ``tx_rst_n`` and ``rx_rst_n*`` reached core          Core side through a three-stage synchronizer of
+    registers at once, without a clock edge              which only the first stage is cleared at once;
+                                                         minimum assertion of three core cycles (9.2)
+5   Time-outs that started no replay were counted        Offset 7 counts only time-outs that start a
+    at offset 7                                          replay (5.4, 8)
+6   A control word picked in the cycle of a cut was      A pick in the cut's cycle is dropped and made
+    written behind the ABORT (an IDLE broke its rule)    again (10)
+7   The 32-cycle ALIGN and INIT requests outlived the    Each request clears with its state (3.6, 5.5)
+    state that made them
+8   The replay-bound assertion fired when                The count and the check end on the hold
+    ``LINK_HOLD`` was set as a NACK replay started       (10)
+==  ===================================================  ===============================================
+
+Each fault has a testbench run that fails on the release 3.0 RTL and passes
+on release 3.1 (specification section 12), and fault 4 has the sign-off
+command's crossing check, whose reset entries in ``signoff/fsw3.toml`` now
+name the synchronizer stages that each reset may reach, with three stages
+into ``core_clk``. The bench takes at most twelve runs, so each new run
+follows a run of its kind (``+then``) or is called inside it. ``make
+r31-before`` runs the nine cases in the simulator on the release 3.0 RTL
+with the release 3.1 testbench and requires each to fail with the line of
+its fault, ``make r31-runs`` requires each to pass on release 3.1, and
+``make reset-edge test-reset-edge`` checks that the core side of every lane
+and transmit reset changes only on a ``core_clk`` edge, with release 3.0 as
+the bad input (40 of 80 changes off the edge).
+
+Release 3.1 has 268 clock gates (226 of release 3.0's 228 and the 42 of
+release 2.1) and 5 more flops than release 3.0. Its LEF, pin order and SDC
+are release 3.0's. The flow's clock-tree, Gray-bus and path-class reports
+now extract the routed database at the sign-off's slow-corner RC (the via
+resistances of the technology LEF, capacitance scaled by 1.12), where they
+had used the kit's nominal rules with a tenth of the via resistance, and
+CI proves the placed netlist with its spare cells equal to the RTL again
+(section 10).
+
+Run 27, the whole sign-off of ``signoff/fsw3.toml`` with ``--record`` on
+the working build of commit 9d49ea1, passed every layout check and failed
+the bench, coverage, mutants and gatesim checks on one run: placed after
+the ``errors`` run, ``nack_in_replay`` no longer brought a NACK(next)
+without a replay. It follows the ``ingress`` run since commit c4c6319, and
+run 27b, the sign-off command's function checks with ``--record`` on that
+bench, passed them. Figures of runs 27 and 27b against release 3.0 are
+given below.
+
+===========================================  ===============  ===============
+Figure                                       Release 3.0      Release 3.1
+===========================================  ===============  ===============
+Power on the workload, typical corner        60.06 mW         61.20 mW
+Setup slack, slow corner                     +1.454 ns        +1.337 ns
+Hold slack, every corner and mode            +0.039 ns        +0.043 ns
+Shift-mode setup slack                       +16.656 ns       +17.090 ns
+IR drop, worst rail                          0.169%           0.232%
+Synthesized cells, placed cells              53,645, 69,452   53,532, 67,918
+Clock gates                                  270              268
+core_clk insertion and skew, slow RC         2.171, 0.549 ns  2.132, 0.510 ns
+Coverage, lines and branches                 99.8%, 94.3%     99.8%, 94.3%
+Mutants, all and control                     27/30, 18/20     26/30, 18/20
+===========================================  ===============  ===============
+
+The release 3.0 clock figures are those of its layout measured again at
+the slow-corner RC. Run 28, ``make release`` from a clean checkout of
+commit RELEASE, is described in runs/18_release_3_1.rst.
+
+8 Closed items
 ==============
+
+Closed in release 3.1 (runs 27 and 28): the eight faults of release 3.0
+listed in section 7, each with a testbench case that fails on release 3.0
+and passes on release 3.1, and for the transmit and lane resets the
+crossing check, whose reset entries now name the synchronizer stages; the
+specification's rules of lane alignment, resets, replay and control words
+stated as built; the clock-tree and Gray-bus figures measured at the
+sign-off's slow-corner RC; and CI's proof of its placed netlist against the
+RTL, with a bad input.
 
 Closed in release 3.0 (runs 24 to 26): the workload power at most 80 mW
 (60.06 mW against 100.2 mW) with every other target and goal kept, by
@@ -356,10 +449,10 @@ every register, capture registers included; bench checks for the mutant
 survivors of run 04 (runs/06_mutants.rst); and the hand-off views with their
 checks.
 
-8 Open items
+9 Open items
 ============
 
-8.1 Release runs 18 and 19
+9.1 Release runs 18 and 19
 --------------------------
 
 A first release run (run 18) was stopped during the sign-off of release
@@ -371,7 +464,7 @@ commit 02f7619). Run 19 rebuilt the three layouts to the routed DEF of runs
 17e are those of the layout that the release run signed off, and its
 figures equal them (runs/14_release_1_2.rst, runs 18 and 19).
 
-8.2 Far ends of releases 1.0 and 1.1
+9.2 Far ends of releases 1.0 and 1.1
 ------------------------------------
 
 Against a far end of release 1.0 or 1.1, which answers nothing, a side of
@@ -385,7 +478,7 @@ and every IDLE word is written twice, two cycles apart, and a replayed
 header read right behind its INIT_ACK is dropped, about one realignment in
 six, which costs a NACK round trip (specification section 3.10).
 
-8.3 Size of the ECOs
+9.3 Size of the ECOs
 --------------------
 
 ECO 2 adds 4,117 cells and removes 2,781 against the plan's estimate of
@@ -405,7 +498,7 @@ copied gates, 56 read only existing registers but were mapped by synthesis
 to gates that release 1.0 does not hold; matching them by function rather
 than by structure was not done (runs/11_eco1_layout.rst).
 
-8.4 Port timing of the hand-off
+9.4 Port timing of the hand-off
 -------------------------------
 
 Of the 3,528 port timing figures of the hand-off, 3,049 differ between
@@ -426,7 +519,7 @@ section 7).
 The hand-off comparison's raised-hold case fails only part of the shifted
 hold figures (doc/handoff.rst, sections 4 and 6).
 
-8.5 Testbenches
+9.5 Testbenches
 ---------------
 
 The two-switch testbench reads internal state that both releases have
@@ -448,7 +541,7 @@ just over 34 and failed, and the testbench of release 1.1 rounds it. The
 release 1.0 testbench keeps the unrounded measure; sign-off runs seed 1,
 and other seeds were not run on it.
 
-8.6 What was not run
+9.6 What was not run
 --------------------
 
 The kit's extra DRC rules and its density rules were not run (``[decks]
@@ -457,7 +550,7 @@ metal fill is drawn. The IR drop assumes the chip's TopMetal2 grid of the
 integration notes; the chip's own share was not computed
 (doc/integration.rst, section 6.1).
 
-8.7 Surviving mutants
+9.7 Surviving mutants
 ---------------------
 
 Five mutants of the sign-off's draw survive in all three releases, each
@@ -470,7 +563,7 @@ decides whether a time-out is counted in the cycle an INIT starts a replay,
 where the specification allows either. The draw on the release 1.2 RTL put
 only two mutants into ECO 2 logic, and no other seed was run.
 
-8.8 Throughput margin
+9.8 Throughput margin
 ---------------------
 
 The throughput margin is 0.01 cycle in releases 1.0 and 1.1 (58.99 against
@@ -478,7 +571,7 @@ The throughput margin is 0.01 cycle in releases 1.0 and 1.1 (58.99 against
 reads about 0.78 words a cycle while both links write queue L, as the bank
 schedule gives (specification section 6.3).
 
-8.9 Release 2.0
+9.9 Release 2.0
 ---------------
 
 Run 20 signed off a working build with ``--record``, which the release
@@ -493,7 +586,7 @@ four of the six units (``u_align_b``, ``u_tx_b``, ``u_rx_a``, ``u_rx_b``)
 the spares within 200 um hold exactly the 12 flops required, so a fix that
 needs more flops at one of them must reach further.
 
-The first metal-only ECO, ECO 3, was made in release 2.1 (section 8.10),
+The first metal-only ECO, ECO 3, was made in release 2.1 (section 9.10),
 and the check ran on its layout with the ECO's ``SPARE_USED`` list.
 
 The abstract of release 2.0 equals release 1.0's but for the antenna
@@ -513,7 +606,7 @@ registers fell from 1.807 ns (release 1.0) to 1.590 ns at the slow corner
 figures of release 2.0. The hold slack of +0.041 ns (fast corner, a queue
 SRAM's data input) is the smallest of the four releases.
 
-8.10 Release 2.1
+9.10 Release 2.1
 ----------------
 
 The other link keeps a frame on every VC within 59 cycles a frame while one
@@ -568,7 +661,7 @@ CI took 32 minutes 24 seconds on a clean checkout of commit ab75722 beside
 the release run (``ci: 4 passed, 0 failed``), above the 20 minutes aimed
 at; the bench check of release 2.1, 1,253 s, is its longest step.
 
-8.11 Release 3.0
+9.11 Release 3.0
 ----------------
 
 Five mutants of the draw on the release 3.0 RTL survive (27 of 30 over all
@@ -612,13 +705,62 @@ from 0.111% to 0.169% on VDD, within the block's 1.0%. The spare plan's
 rules placed 77 groups (1,617 spares) in the new layout against 74 in
 release 2.0.
 
-9 Running
-=========
+9.12 Release 3.1
+----------------
 
-The test command, which CI runs, is ``make ci``. It copies the release 3.0
+A new mutant of the draw survives: ``u_tx_b.state[0]`` stuck at 0 in the
+compare that makes ``up_next`` for link B's receiver, so that link B drops
+a replayed header right behind the INIT_ACK that makes it up and takes the
+frame a NACK round trip later. The same fault written as link B's
+``up_next`` held low survived every testbench run and both two-switch hold
+runs, because no run measures the first frame after a realignment of link
+B (the ``handshake`` run realigns link A). A case that realigns link B
+under traffic and bounds its first frame by R + 120 would catch it. The
+other five survivors are those of release 3.0, and branch coverage stays at
+94.3%.
+
+The testbench cases of release 3.1 depend on timing phases, and each sweeps
+them. They were shown to fail on release 3.0 with seed 1 only.
+``hold_at_nack`` breaks the old assertion in one or two of its 162 trials,
+``restart_ack`` needs the far end's INIT two cycles behind its INIT_ACK,
+which the link word timing gives in most cases, and ``nack_in_replay``
+brought no NACK(next) without a replay after the ``errors`` run, so it
+follows the ``ingress`` run. The INIT_ACK form of fault 2 is mended by the
+same line but has no case of its own. The restart ack check is armed only
+in its own case, and the INIT pairing count only over ``init_mark``.
+
+A lane or transmit reset must now stay asserted for at least three
+``core_clk`` cycles (26.1 ns). No testbench case checks a shorter pulse,
+which can release the lane's own side before the core side has taken the
+reset. For up to two core cycles after an assertion the own side is in
+reset and the core side is not; every core register samples the crossing
+on the same edge, which was argued from the RTL and not simulated with
+delays. A lane that holds a stale ALIGN pair while the far end is down or
+initializing (ALIGN words read 17.88 cycles apart) can still be paired one
+ALIGN word off, at the cost of one more loss, and no case covers that. By
+reasoning only, the 3,072-word ALIGN count of a side that is down can call
+an ALIGN right after a loss, below the 36-cycle least latency, which no run
+reaches.
+
+A one-word slip of a lane on an up link is found only at the far end's
+next ALIGN word, after up to 792,600 cycles on an idle line (specification
+section 3.5). Meanwhile a garbled control word passes its CRC-8 about once
+in 256, and its credit is then applied, which can stall a VC or draw credit
+violations that are replayed, none lost. A latency probe of the ACK and
+CREDIT bounds of specification section 4.4 saw the ``local`` run fail on
+seeds 5 to 7 (local egress at 0.88 and 0.82 of the 0.95 limit, and no VC 0
+frame to link B after back-pressure on seed 7); the sign-off bench runs
+seed 1, and these seeds were not examined. IR drop rose to 0.232% on VDD,
+within the block's 1.0%. The runs took 101 s in the sign-off bench, over
+its 40 s guide, which slows coverage, mutants and CI.
+
+10 Running
+==========
+
+The test command, which CI runs, is ``make ci``. It copies the release 3.1
 sources (``make r3-src``) and then runs two steps side by side: the sign-off
 command's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``
-checks on ``signoff/fsw3.toml`` (``make ci-function3``), and release 3.0
+checks on ``signoff/fsw3.toml`` (``make ci-function3``), and release 3.1
 through synthesis, floorplan, grid, placement with scan stitching and the
 spare cells, the floorplan, scan and spare check of that placement and
 ``signoff run --early`` on it (``make ci-release3``). Beside the check and
@@ -626,64 +768,41 @@ the early run, the equivalence checker proves the placed netlist with its
 spare cells (``spares.v``, the netlist that the clock tree starts from)
 equal to the RTL, with ``scan_en`` held low and the scan outputs taken off,
 and ``make test-equivalence`` shows the proof failing on a copy in which
-one gate that feeds a port register has the dual function. It ends with a line
-``ci: N passed, M failed`` of the two steps. The older releases' function
-checks, their flows, the own checks with their bad inputs, the clock trees,
-routing and every sign-off check of a layout are left to ``make signoff``.
-It took 12 minutes 45 seconds on a clean checkout of commit 4bdeee9 on a
-quiet machine (``ci: 2 passed, 0 failed``; the function step 765 s), and 25
-minutes 9 seconds on commit ec7d5b9 beside the first start of the release
-run. Earlier CI runs, of releases 1.0 to 2.1: 12 minutes 14 seconds on
-commit bf2d07e, 32 minutes 24 seconds on commit ab75722 beside a release
-run.
+one gate that feeds a port register has the dual function. It ends with a
+line ``ci: N passed, M failed`` of the two steps. Clock trees, routing,
+every sign-off check of a layout and the own checks with their bad inputs
+are left to ``make signoff``. CI of release 3.1 is given in
+runs/18_release_3_1.rst. Earlier CI runs: 12 minutes 45 seconds on a clean
+checkout of commit 4bdeee9 (release 3.0, quiet machine), 12 minutes 14
+seconds on commit bf2d07e, 32 minutes 24 seconds on commit ab75722 beside a
+release run.
 
 ``make signoff`` first checks the prerequisites of the README and cleans
-the build. It then runs three chains side by side, whose sign-off runs of
-the release 1.x and 3.0 chains take turns on a lock, so that at most two
-sign-off runs overlap, each with its own log in
-``build/logs``. The release 1.x chain (``signoff-releases-1``) rebuilds
-release 1.0 to GDS, runs ECO 1 on its routed database (``make eco``) and
-ECO 2 on that of release 1.1 (``make eco2``),
-generates the supply feeds of the three layouts again, and runs the
-sign-off command on ``signoff/fsw.toml``, ``signoff/fsw_eco1.toml`` and
-``signoff/fsw_eco2.toml``. It then runs the project's own checks on the
-three layouts (``make own-checks``, ``make eco-own-checks``, ``make
-eco2-own-checks``, with ``make test-own-checks`` showing each fail on a bad
-input), the hand-off views of the three releases with their checks
-(``make handoff test-handoff``, ``make eco-handoff
-test-compare-releases``, ``make eco2-handoff``), the bad inputs of the
-ECO 2 proof (``make test-eco-proof``, ``make test-eco-rectify``) and the
-two-switch testbench (``make two-switch two-switch-before
-test-two-switch``). The release 2.x chain (``signoff-release-2``) builds
-release 2.0 to GDS (``make r2-gds``) and release 2.1 on it (``make
-eco3``), generates the supply feeds of both, runs the sign-off command on
-``signoff/fsw2.toml`` and ``signoff/fsw_eco3.toml``, and then the own
-checks, the hand-off views with their bad inputs and the spare table and
-check with their bad inputs of both (``make r2-own-checks r2-handoff
-r2-test-handoff r2-spare-checks``, ``make r21-own-checks r21-handoff
-r21-test-handoff r21-spare-checks``), the two-switch hold runs and the ECO
-3 mutants (``make two-switch-hold test-two-switch-hold eco3-mutants
-test-eco3-mutants``). The release 3.0 chain (``signoff-release-3``) copies its
+the build. It then runs two chains side by side, each with its own log in
+``build/logs``. The release 3.1 chain (``signoff-release-3``) copies its
 sources, builds its layout to GDS (``make r3-gds``, 6 threads), generates
 its supply feeds, runs the sign-off command on ``signoff/fsw3.toml``, its
 own checks, hand-off views and spare checks with their bad inputs (``make
 r3-own-checks r3-handoff r3-test-handoff r3-spare-checks
-test-scan-enable``), its mutants for the own benches (``make r3-mutants``)
-and the power with both links up and idle (``make r3-idle-power``). Once
-all chains have ended, the release 2.0 views are compared with release
-1.0's and its port timing with release 1.2's, the release 2.1 views with
-release 2.0's in full and its port timing with release 2.0's, and the
-release 3.0 views with release 2.1's and its port timing with release
-2.1's; the release 3.0 netlist is proved against release 2.1's with its
-gates read as load enables and the two-switch hold runs are made on the
-release 3.0 sources (``make r2-compare-releases r2-port-changes
-test-port-changes r21-compare-releases r21-port-changes
-r3-compare-releases r3-port-changes r3-gate-proof test-r3-gate-proof
+test-scan-enable``), its mutants for the own benches (``make r3-mutants``),
+the power with both links up and idle (``make r3-idle-power``), the
+testbench cases of release 3.1 (``make r31-runs``) and the reset-edge check
+(``make reset-edge``). The release 3.0 chain (``release-30-views``) lays
+out release 3.0 again (``make r30-gds``) and writes its views (``make
+r30-handoff``), and runs the release 3.1 cases on the release 3.0 RTL,
+which must fail (``make r31-before test-reset-edge``). Once both have
+ended, the release 3.1 views are compared with release 3.0's and its port
+timing with release 3.0's, and the two-switch hold runs are made on the
+release 3.1 sources (``make r3-compare-releases r3-port-changes
 r3-two-switch-hold``). ``make release`` does the same with the release
-bars. Run 16, for two releases, took 88 minutes 27 seconds on 8 threads,
-run 19, for three, 2 hours 7 minutes 33 seconds, and run 21, for four with
-release 2.0 on 6 threads beside the others on 8, 2 hours 20 minutes 55
-seconds.
+bars.
+
+Releases 1.0 to 2.1 are outside ``make signoff`` and CI, with the ECO
+stages (``flow/eco.tcl``, ``flow/eco_spares.tcl``, ``scripts/eco_*.py``),
+their chains (``signoff-releases-1``, ``signoff-release-2``), their own
+checks, the two-switch runs of release 1.2 and the gate proof of release
+3.0 (``make r30-synth eco3-synth r3-gate-proof``). ``make release`` at
+commit 4bdeee9 built and signed off all six releases 1.0 to 3.0 (run 26).
 
 Other targets: ``make synth floorplan pdn place cts global-route route
 gds``, ``make eco`` and ``make eco2`` (stages rerun only when the content
@@ -695,12 +814,13 @@ last with the list that ``SPARE_USED`` names or a stand-in), ``make
 picture``, ``make pin-table`` (the pin table of the integration notes),
 ``make power-feeds``, ``make model`` (the Murphi models, outside CI,
 needing Debian's ``rumur``), ``make r3-src r3-synth r3-place r3-gds``
-(release 3.0, ``R3_THREADS`` threads), ``make census power-budget
+(release 3.1, ``R3_THREADS`` threads), ``make r30-src r30-synth r30-gds``
+(release 3.0), ``make census power-budget
 census-tables`` (the register census and its document, after ``make
 signoff``), ``make path-classes`` (worst path of each class at the stages
 that ``PATH_STAGES`` names, in ``FLOW_DIR``), ``make r21-idle-power``.
 
-10 Folders of the repository
+11 Folders of the repository
 ============================
 
 ==================  ================================================================
@@ -711,7 +831,7 @@ eco/                patches of ECO 1 (release 1.1), ECO 2 (release 1.2) and ECO 
                     (release 2.1): RTL, testbench and reference model; the first
                     two applied for release 2.0, all three for release 2.1
 release3/           clock-gating patch of release 3.0, applied after the three ECO
-                    patches
+                    patches, and the RTL and testbench patches of release 3.1
 tb/, model/         self-checking testbench and transaction-level reference model
 formal/             Murphi models of the link protocol and the replay loop
 constraints/        SDC for the modes func and shift, pin order

@@ -2277,30 +2277,30 @@ errors      NACK(n) while frame n - 1 of a replay is sent, and     0 errors   ex
             and duplicates (``nack_in_replay``): every frame
             once with its payload, headers in order, assertions
             on (section 5.4)
-timeout     ``TIMEOUT`` of 20 to 90 cycles on lines of 5 cycles:   83, 83    equal
+timeout     ``TIMEOUT`` of 20 to 90 cycles on lines of 5 cycles:   83, 83     equal
             offset 7 against offset 6 and the ABORT words at
             far end A (``timeout_count``, sections 5.4, 8)
-timeout     Transmitter rule violations at the pins with an IDLE   0         0
+timeout     Transmitter rule violations at the pins with an IDLE   0          0
             due as a time-out replay cuts, over ``TIMEOUT`` of
             286 to 316 (``idle_cut``, sections 4.4, 10)
-reset       Acks of words without ``restart`` after a core reset   0         0
+reset       Acks of words without ``restart`` after a core reset   0          0
             with the far end initializing near the end of the
             guard, outside the adopted number to the far end's
             ``next`` (``restart_ack``, section 5.5)
-directed    INITs not right behind the ALIGN of their 32-cycle     0         0
+directed    INITs not right behind the ALIGN of their 32-cycle     0          0
             mark, over 20 lane resets of an initializing link
             (``init_mark``, section 5.5)
-directed    First ALIGN after the silent-far-end loss of an up     38.90     at least
-            link, in cycles, over 8 phases (``silent_align``,               37.76
+directed    First ALIGN after the silent-far-end loss of an up     38.90      at least
+            link, in cycles, over 8 phases (``silent_align``,                 37.76
             section 3.6)
-directed    ``LINK_HOLD`` set from 20 cycles before to 40 after a  0         0
+directed    ``LINK_HOLD`` set from 20 cycles before to 40 after a  0          0
             NACK at the receive pins, 162 trials: frames lost or
             doubled, assertions on (``hold_at_nack``, section 10)
-config      32 resets of one lane of 1 to 1,000 cycles on a quiet  1, 152,   1, 292,
-            line (R = 80): losses per reset, cycles to aligned     251       492
+config      32 resets of one lane of 1 to 1,000 cycles on a quiet  1, 152,    1, 292,
+            line (R = 80): losses per reset, cycles to aligned     251        492
             and to up (``lane_reset``, section 3.5)
-config      20 slips of one lane word on a quiet line: losses per  1, 156,   1, 292,
-            slip, cycles to aligned and to up (``lane_slip``)      255       492
+config      20 slips of one lane word on a quiet line: losses per  1, 156,    1, 292,
+            slip, cycles to aligned and to up (``lane_slip``)      255        492
 ==========  =====================================================  =========  ============
 
 A zero-delay simulation cannot show the fault of section 9.2 in releases 1.0
