@@ -43,9 +43,12 @@ foreach corner $corners {
     }
 
     # An output left open, as on an unused spare cell, has no wire to
-    # annotate, nor has a tie cell whose loads a metal-only ECO took.
+    # annotate, nor has a tie cell whose loads a metal-only ECO took, nor a
+    # cell that timing repair left without a load. The last are counted
+    # apart, since the spare table lists them too.
     set missing 0
     set open 0
+    set unloaded 0
     set inside 0
     foreach line [split $text "\n"] {
         if {[string match "Found * unannotated drivers*" $line]} {
@@ -66,16 +69,19 @@ foreach corner $corners {
                   && ![llength [get_ports -quiet -of_objects [$pin net]]]
                   && [string match sg13g2_tie* [get_property [get_cells -of_objects $pin] ref_name]]} {
             incr open
+        } elseif {[llength [get_pins -quiet -of_objects [$pin net]]] == 1
+                  && ![llength [get_ports -quiet -of_objects [$pin net]]]} {
+            incr unloaded
         } else {
             incr missing
         }
     }
-    if {$missing + $open != $listed} {
-        fail "$name: $listed unannotated drivers reported, [expr {$missing + $open}] read"
+    if {$missing + $open + $unloaded != $listed} {
+        fail "$name: $listed unannotated drivers reported, [expr {$missing + $open + $unloaded}] read"
     } elseif {$missing || $partial} {
         fail "$name: $missing drivers unannotated, $partial partly"
     } else {
-        puts "INFO  $name: every driver annotated, $open open outputs or unloaded tie cells"
+        puts "INFO  $name: every driver annotated, $open open outputs or unloaded tie cells, $unloaded other cells without a load"
     }
 }
 
