@@ -42,7 +42,7 @@ proc source_of {net} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate[0-9a-z]*)_} $master]} {
             set net [[$inst findITerm A] getNet]
         } elseif {[string match sg13g2_slgcp_* $master]} {
             set net [[$inst findITerm CLK] getNet]
@@ -82,11 +82,28 @@ proc roomy {net} {
 }
 
 set core_mux [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
+# The reset root is the first gate behind the synchronizer's second
+# stage, past any buffers that timing repair put in front of it.
 set reset_gate {}
-foreach iterm [[$block findNet u_rst_core.stage2] getITerms] {
-    if {[$iterm isInputSignal] && ![regexp {df} [[[$iterm getInst] getMaster] getName]]} {
-        set reset_gate [$iterm getInst]
+set reset_nets [list [$block findNet u_rst_core.stage2]]
+while {$reset_gate eq "" && [llength $reset_nets]} {
+    set next_nets {}
+    foreach net $reset_nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv|dlygate[0-9a-z]*)_} $master]} {
+                set output [[$iterm getInst] findITerm X]
+                if {$output eq "NULL"} {
+                    set output [[$iterm getInst] findITerm Y]
+                }
+                lappend next_nets [$output getNet]
+            } elseif {![regexp {df} $master]} {
+                set reset_gate [$iterm getInst]
+            }
+        }
     }
+    set reset_nets $next_nets
 }
 
 set flops {}
