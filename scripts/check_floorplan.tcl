@@ -1129,22 +1129,38 @@ if {$checking_used} {
         lappend wiring_errors "no core_clk port"
     }
 
-    # The core reset leaves its synchronizer through the scan-mode gate.
+    # The core reset leaves its synchronizer through the scan-mode gate,
+    # which timing repair may have put behind buffers.
     set reset_sync u_rst_core.stage2
     set reset_roots {}
     set sync_net [$block findNet $reset_sync]
+    set pending_nets {}
     if {$sync_net ne "NULL"} {
-        foreach iterm [$sync_net getITerms] {
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[$iterm isInputSignal] && ![regexp {df|dl|lgcp} $master]} {
-                lappend reset_roots [[[$iterm getInst] getFirstOutput] getNet]
+        set pending_nets [list $sync_net]
+    }
+    set walked 0
+    while {[llength $pending_nets] && $walked < 64} {
+        incr walked
+        set next_nets {}
+        foreach net $pending_nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set master [[[$iterm getInst] getMaster] getName]
+                set output [[$iterm getInst] getFirstOutput]
+                if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+                if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                    lappend next_nets [$output getNet]
+                } elseif {![regexp {df|dl|lgcp} $master]} {
+                    lappend reset_roots [$output getNet]
+                }
             }
         }
+        set pending_nets $next_nets
     }
     if {![llength $reset_roots]} {
         lappend wiring_errors "no core reset behind $reset_sync"
     }
-    set reset_tree [reach $reset_roots {^sg13g2_(buf|inv)_}]
+    set reset_tree [reach $reset_roots {^sg13g2_(buf|inv|dlygate)}]
 
     set scan_enable [$block findBTerm scan_en]
     set enable_tree [reach [list [$scan_enable getNet]] {^sg13g2_(buf|inv|dlygate)}]
