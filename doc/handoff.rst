@@ -641,3 +641,45 @@ its registers about 0.58 ns later behind the gates of the transmit FIFOs'
 read side, and the lane inputs, whose capture branches follow the mean
 insertion of their lane trees, which the gated entries lengthen
 (``rx_clk2`` about 0.5 ns later at the tree stage).
+
+12 Release 3.1
+==============
+
+The views of release 3.1 are written by ``make r3-handoff`` into
+``build/release3/handoff`` from its layout in ``build/release3/flow``, with
+the commands and checks of release 3.0 (section 11), and ``make
+r3-test-handoff`` runs the bad inputs on them. ``make r3-compare-releases``
+holds the outline, the pins, the SRAM places, the supply grid, the
+handed-off SDC and pin-order files and the abstract, but for its pins'
+antenna figures, to those of release 3.0, which ``make r30-gds
+r30-handoff`` lays out and writes again, and ``make r3-port-changes``
+compares every routed port figure with release 3.0's. The views are listed
+below against release 3.0.
+
+===============  ================================================================
+View             Release 3.1 against release 3.0
+===============  ================================================================
+GDS              new layout with 268 clock gates and 1,617 spare cells in 77
+                 groups
+LEF abstract     the same pins, obstructions and outline; the antenna figures
+                 of 250 of the 311 pins differ, as the new nets behind them
+Liberty          written from the new layout, every port arc held to its
+                 routed timing within 0.015 ns. All 3,528 routed port figures
+                 differ from release 3.0, 3,509 by more than 1 ps, by up to
+                 867 ps in functional mode (``rx_data3[0]``, setup), 714 ps
+                 in shift mode (``loc_out_data[29]``, output) and 409 ps on
+                 ``scan_out[5]``
+Netlist          new: 8 chains of 1,605 to 1,607 flops
+SPEF             extracted from the new layout
+SDC              the same files
+Pin order        the same files, and every pin in the same place
+Gray-bus report  from the new layout, 12 buses, all met
+Spare table      ``spare_table.csv``, 1,617 spares, none used
+===============  ================================================================
+
+The figures are those of run 28. The hand-off parasitics check of that
+run failed four inverters that timing repair left without a load, which
+have no wire to annotate. The check now counts such a driver apart, and
+run on run 28's views it passed, as did the bad inputs of ``make
+r3-test-handoff``.
+

@@ -731,6 +731,7 @@ Release  Workload     Current per rail  Run
 2.0      100.1 mW     83.4 mA           20
 2.1      100.2 mW     83.5 mA           22
 3.0      60.1 mW      50.0 mA           25
+3.1      61.2 mW      51.0 mA           27
 =======  ===========  ================  ===========
 
 With both links up and idle (no frame, only the link layer's SKIP, IDLE,
@@ -770,3 +771,41 @@ IR drop                0.169% VDD, 0.111% VSS (run 25)
 =====================  ======================================================
 
 The views of release 3.0 are written by ``make r3-handoff``.
+
+12 Release 3.1
+==============
+
+Release 3.1 is release 3.0 with eight faults mended (Funafuti-FSW frame
+switch: releases, section 7), laid out anew with the same outline, pins and
+their order, SRAM places, supply grid and feeds, constraints and spare-cell
+plan. The LEF, the pin-order file and the SDC of both modes are release
+3.0's. The items below differ from release 3.0 for chip integration.
+
+=====================  ======================================================
+Item                   Release 3.1
+=====================  ======================================================
+Resets                 ``rx_rst_n0..3`` and ``tx_rst_n`` must each stay
+                       asserted for at least three ``core_clk`` cycles
+                       (26.1 ns); the core side of each takes the reset two
+                       or three ``core_clk`` edges after it falls (section
+                       4.1)
+Counters               offset 7 counts only time-outs that start a replay,
+                       so it never exceeds offset 6
+GDS and netlist        new layout, 67,918 placed cells with 268 clock gates
+                       and 1,617 spare cells in 77 groups (run 27)
+Timing                 setup slack +1.337 ns and hold +0.043 ns at sign-off
+                       (run 27)
+Clock trees            at the slow corner's RC: ``core_clk`` 2.132 ns
+                       insertion with 0.510 ns of skew, ``tx_clk`` 1.810 ns
+                       with 0.092 ns, the lanes at most 2.103 ns with
+                       0.458 ns (run 28)
+Liberty and SPEF       written from the new layout; 3,509 of the 3,528 port
+                       figures differ from release 3.0 by more than 1 ps, by
+                       up to 0.87 ns (``rx_data3[0]`` setup), and every
+                       port budget of the interface still holds (run 28)
+Power                  61.2 mW on the workload (run 27), 51.0 mA a rail
+IR drop                0.232% VDD, 0.119% VSS (run 27)
+=====================  ======================================================
+
+The views of release 3.1 are written by ``make r3-handoff``.
+

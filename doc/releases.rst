@@ -388,7 +388,14 @@ Mutants, all and control                     27/30, 18/20     26/30, 18/20
 
 The release 3.0 clock figures are those of its layout measured again at
 the slow-corner RC. Run 28, ``make release`` from a clean checkout of
-commit RELEASE, is described in runs/18_release_3_1.rst.
+commit 096751f, rebuilt the release 3.1 layout to the routed DEF of run 27
+and release 3.0's to that of run 26, and ended in ``SIGNOFF PASS fsw3: 30
+passed`` with the release bars and ``record`` 55 of 55. Three of the own
+checks failed on the new layout and ended it with exit 2: the hand-off
+parasitics check on four inverters left without a load, and the used-spare
+stand-in and the spare check, which did not find the core reset behind the
+buffers that timing repair put in front of its scan-mode gate. Mended, they
+passed on run 28's build (runs/18_release_3_1.rst).
 
 8 Closed items
 ==============
@@ -750,7 +757,10 @@ violations that are replayed, none lost. A latency probe of the ACK and
 CREDIT bounds of specification section 4.4 saw the ``local`` run fail on
 seeds 5 to 7 (local egress at 0.88 and 0.82 of the 0.95 limit, and no VC 0
 frame to link B after back-pressure on seed 7); the sign-off bench runs
-seed 1, and these seeds were not examined. IR drop rose to 0.232% on VDD,
+seed 1, and these seeds were not examined. The layout holds four
+inverters that timing repair left without a load (listed in the spare
+table), which draw only leakage; the flow does not remove such cells. IR
+drop rose to 0.232% on VDD,
 within the block's 1.0%. The runs took 101 s in the sign-off bench, over
 its 40 s guide, which slows coverage, mutants and CI.
 

@@ -153,3 +153,50 @@ equal to the RTL again, beside the floorplan check and the early sign-off,
 and a copy with one NOR gate turned into a NAND on the input of
 ``u_local.loc_in_ready`` must fail the proof (``make test-equivalence``).
 On the release 3.1 build both took 89 s on 4 threads.
+
+Run 28: release run
+===================
+
+Run 28 is ``make release`` from a clean checkout of commit 096751f, the
+release 3.1 chain beside the release 3.0 chain (6 threads each), with a CI
+run of the same commit beside it. It rebuilt the release 3.1 layout to the
+routed DEF of run 27 (SHA-256 5aeb22f8) and release 3.0's to that of run
+26 (1b97592f), and ended with exit 2 after 73 minutes 37 seconds.
+
+.. code-block:: text
+
+   SIGNOFF PASS fsw3: 30 passed; not applicable: lock, frozen, levels, faults
+
+``record`` passed 55 of 55 against runs 27 and 27b. ``lock`` had nothing to
+compare in a checkout outside the work folder, and passed in runs 27 and
+27b. The own checks (scan shift of 8 chains of 1,605 to 1,607 flops, reset
+in RTL and netlist, the replay loop at 8 cycles over 55 replays, clock
+trees and Gray buses as above, utilization 52.4%, floorplan and spares),
+the scan enable tree check, the mutants of the own benches, the idle power
+(24.50 mW, 100% of the pins annotated), the nine cases on release 3.1 and
+on release 3.0 (``make r31-runs r31-before``), the reset-edge check and its
+bad input, the comparison of the views with release 3.0 and the two-switch
+hold runs with their bad inputs passed. Three of the project's own checks
+failed on the new layout:
+
+* The hand-off parasitics check failed the three SPEF files on 4 drivers
+  without annotation. They are four inverters (``rebuffer174``,
+  ``rebuffer6150``, ``rebuffer6171``, ``rebuffer14575``) that timing repair
+  left without a load, which the spare table lists too. The check now
+  counts a driver whose net has no other pin apart (commit b169e05). Its
+  bad inputs still fail, the dropped net with loads among them.
+* The used-spare stand-in found no core reset leaf, and the spare check
+  refused the stand-in's flop on the core reset. Both took the scan-mode
+  gate behind the reset synchronizer as the first load of its second stage,
+  and timing repair has put two buffers there in this layout. Both now walk
+  past buffers (commits 75636b5 and 6bd5eb0).
+
+With those commits, ``make check-handoff-timing test-handoff``, the spare
+check of the layout with its bad inputs and ``make test-spare-used`` passed
+on run 28's build. No whole release run was made after them.
+
+CI of commit 096751f beside run 28 ended in ``ci: 2 passed, 0 failed`` after
+30 minutes 21 seconds (function step 1,821 s, flow step 99 s with the
+proof and its bad input), above the 20 minutes aimed at, since the bench
+runs take 101 s and the release run shared the machine.
+

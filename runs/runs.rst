@@ -59,6 +59,11 @@ Run   Change                      Stage reached   WNS      TNS     Hold    Overf
 25    release 3.0, --record       SIGNOFF PASS    +1.454   0       +0.039  0            0      69,452      17
 26a   make release, no memory     sign-off        --       --      --      --           --     --          17
 26    make release, six           SIGNOFF PASS    +1.454   0       +0.039  0            0      69,452      17
+27    release 3.1, --record       SIGNOFF FAIL    +1.337   0       +0.043  0            0      67,918      18
+27b   3.1 bench, --record         function pass   --       --      --      --           --     --          18
+27c   3.1 bench on 3.0 RTL        bench fails     --       --      --      --           --     --          18
+27d   3.1 crossings on 3.0        crossings fail  --       --      --      --           --     --          18
+28    make release, 3.1           SIGNOFF PASS    +1.337   0       +0.043  0            0      67,918      18
 ====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
 
 Run 01 slack is the synthesis estimate with ideal clocks and wires by
@@ -98,3 +103,13 @@ cea9b86, and run 26 is ``make release`` of commit 4bdeee9 for all six
 releases (record 17); their figures are those of release 3.0. Run 26a,
 ``make release`` of commit ec7d5b9 with three sign-off runs and CI at
 once, ran out of memory and was stopped.
+Run 27 is the whole sign-off of release 3.1, release 3.0 with eight faults
+mended on a new layout, with ``--record`` on the working build of commit
+9d49ea1; its bench, coverage, mutants and gatesim checks failed on one
+testbench run, and run 27b renewed them with ``--record`` on the testbench
+of commit c4c6319. Runs 27c and 27d are the testbench and the crossing
+check of release 3.1 on the release 3.0 RTL and layout, which fail as they
+must. Run 28 is ``make release`` of commit 096751f (record 18); it ended
+with exit 2 on three own checks, mended after it. Their figures are those of
+release 3.1.
+
