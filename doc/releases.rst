@@ -744,10 +744,7 @@ reset and the core side is not; every core register samples the crossing
 on the same edge, which was argued from the RTL and not simulated with
 delays. A lane that holds a stale ALIGN pair while the far end is down or
 initializing (ALIGN words read 17.88 cycles apart) can still be paired one
-ALIGN word off, at the cost of one more loss, and no case covers that. By
-reasoning only, the 3,072-word ALIGN count of a side that is down can call
-an ALIGN right after a loss, below the 36-cycle least latency, which no run
-reaches.
+ALIGN word off, at the cost of one more loss, and no case covers that.
 
 A one-word slip of a lane on an up link is found only at the far end's
 next ALIGN word, after up to 792,600 cycles on an idle line (specification

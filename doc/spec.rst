@@ -255,7 +255,9 @@ Loss of a link that was initializing, likewise          3 core cycles and 3 lane
                                                         clock periods (5.8 cycles)
 ======================================================  ==========================
 
-The second row holds in release 3.1 in every case. In releases 1.0 to 3.0 an
+The second row holds unless the periodic ALIGN of section 3.5 is due when
+the link is lost. That ALIGN then leaves right behind the ABORT of the cut,
+before the first 32-cycle ALIGN (section 3.8). In releases 1.0 to 3.0 an
 ALIGN request left as the link came up on its 32-cycle mark survived the up
 period, and the first ALIGN then left 5 to 8 cycles after the loss, which made
 the pin figure up to 31 cycles low.
@@ -348,6 +350,33 @@ Two ALIGN words of a side that is down or initializing are therefore read
 ``ALIGN_PAIR`` and the shortest 9.88 cycles above the lower bound of 8, so
 every such pair draws an answer from a side that is up.
 
+An ALIGN that was due when the link was lost (section 3.6) is written right
+behind the ABORT of the cut and can be read closer to the first 32-cycle
+ALIGN. Frame words leave three of the 16 FIFO entries free, and the core sees
+the read pointer two cycles late, so at least two entries that the choice of
+the last frame word still counted have left when the ABORT is written. At
+most 12 entries and a SKIP pair, or 13 entries, are then fetched ahead of
+the early ALIGN.
+The time line below counts from the cycle that cuts the frame.
+
+=========================================================  ========
+Event                                                      Cycle
+=========================================================  ========
+ABORT of the cut written                                   2.00
+Early ALIGN fetched, at most 14 link word times later      27.76
+First 32-cycle ALIGN written                               36.00
+First 32-cycle ALIGN fetched, at the soonest               37.84
+=========================================================  ========
+
+The two leave the transmit pins at least 10.08 cycles apart. Less the read
+side's synchronizer phase and one lane word of skew change, they are read at
+least 8.16 cycles apart, and the far end answers them as a pair. A replay
+started just before the loss puts its ABORT and first replayed word into the
+free entries, which moves the early ALIGN one entry later and its read
+spacing down to 6.32 cycles. The far end then takes the two for a doubled
+ALIGN word and answers the first two 32-cycle ALIGN words, as it does when
+no ALIGN was due.
+
 A side that is up writes its ALIGN words at least ``ALIGN_GUARD`` apart. The
 most by which the first of two can be read late against the second is
 derived below. It takes the whole transmit FIFO and the whole 12-word skew
@@ -387,7 +416,7 @@ Total                                                      6.52
 =========================================================  ========
 
 The doubled ALIGN word is therefore read at most 6 cycles after the first,
-below the lower bound of 8, and draws no answer. The three spacings leave
+below the lower bound of 8, and draws no answer. The spacings leave
 the margins listed below.
 
 ======================================================  ==========  ==========
@@ -395,6 +424,8 @@ Condition                                               Spacing     Margin
 ======================================================  ==========  ==========
 Down or initializing, longest, within ``ALIGN_PAIR``    46.12       17.88
 Down or initializing, shortest, at least 8              17.88       9.88
+ALIGN due at a loss, then 32-cycle ALIGN, at least 8    8.16        0.16
+The same after a replay start, shortest                 6.32        none
 Up, shortest, beyond ``ALIGN_PAIR``                     82.83       18.83
 Doubled ALIGN of release 1.0 or 1.1, below 8            6.52        1.48
 ======================================================  ==========  ==========
