@@ -677,9 +677,8 @@ Gray-bus report  from the new layout, 12 buses, all met
 Spare table      ``spare_table.csv``, 1,617 spares, none used
 ===============  ================================================================
 
-The figures are those of run 28. The hand-off parasitics check of that
-run failed four inverters that timing repair left without a load, which
-have no wire to annotate. The check now counts such a driver apart, and
-run on run 28's views it passed, as did the bad inputs of ``make
-r3-test-handoff``.
+The figures are those of runs 28 and 29, which wrote the same views. Four
+inverters that timing repair left without a load have no wire to annotate,
+and the hand-off parasitics check counts such a driver apart. In run 29
+the hand-off checks and the bad inputs of ``make r3-test-handoff`` passed.
 

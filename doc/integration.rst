@@ -798,11 +798,11 @@ Timing                 setup slack +1.337 ns and hold +0.043 ns at sign-off
 Clock trees            at the slow corner's RC: ``core_clk`` 2.132 ns
                        insertion with 0.510 ns of skew, ``tx_clk`` 1.810 ns
                        with 0.092 ns, the lanes at most 2.103 ns with
-                       0.458 ns (run 28)
+                       0.458 ns (runs 28 and 29)
 Liberty and SPEF       written from the new layout; 3,509 of the 3,528 port
                        figures differ from release 3.0 by more than 1 ps, by
                        up to 0.87 ns (``rx_data3[0]`` setup), and every
-                       port budget of the interface still holds (run 28)
+                       port budget of the interface still holds (runs 28, 29)
 Power                  61.2 mW on the workload (run 27), 51.0 mA a rail
 IR drop                0.232% VDD, 0.119% VSS (run 27)
 =====================  ======================================================

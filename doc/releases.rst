@@ -390,17 +390,19 @@ The release 3.0 clock figures are those of its layout measured again at
 the slow-corner RC. Run 28, ``make release`` from a clean checkout of
 commit 096751f, rebuilt the release 3.1 layout to the routed DEF of run 27
 and release 3.0's to that of run 26, and ended in ``SIGNOFF PASS fsw3: 30
-passed`` with the release bars and ``record`` 55 of 55. Three of the own
-checks failed on the new layout and ended it with exit 2: the hand-off
-parasitics check on four inverters left without a load, and the used-spare
-stand-in and the spare check, which did not find the core reset behind the
-buffers that timing repair put in front of its scan-mode gate. Mended, they
-passed on run 28's build (runs/18_release_3_1.rst).
+passed`` with the release bars and ``record`` 55 of 55, but with exit 2 on
+three own checks of the new layout: the hand-off parasitics check on four
+inverters left without a load, and the used-spare stand-in and the spare
+check, which did not find the core reset behind the buffers that timing
+repair put in front of its scan-mode gate. Run 29, ``make release`` from a
+clean checkout of commit b78c320 with those checks mended, rebuilt both
+layouts to the same DEFs, gave the same verdict and passed every own check
+with its bad inputs, exit 0 (runs/18_release_3_1.rst).
 
 8 Closed items
 ==============
 
-Closed in release 3.1 (runs 27 and 28): the eight faults of release 3.0
+Closed in release 3.1 (runs 27 to 29): the eight faults of release 3.0
 listed in section 7, each with a testbench case that fails on release 3.0
 and passes on release 3.1, and for the transmit and lane resets the
 crossing check, whose reset entries now name the synchronizer stages; the

@@ -3,7 +3,7 @@
 .. ------------------------------------------------------------------
 
 =====================================================
-Runs 27 and 28: release 3.1, the fixes of release 3.0
+Runs 27 to 29: release 3.1, the fixes of release 3.0
 =====================================================
 
 Release 3.1 mends eight faults that were found at the ports of the release
@@ -11,7 +11,7 @@ Release 3.1 mends eight faults that were found at the ports of the release
 the whole sign-off of the new layout with ``--record``, run 27b the
 sign-off command's function checks with ``--record`` on the final
 testbench, runs 27c and 27d the same testbench and the crossing check on
-release 3.0, and run 28 ``make release`` from a clean checkout.
+release 3.0, and runs 28 and 29 ``make release`` from clean checkouts.
 
 Faults and tests
 ================
@@ -200,3 +200,34 @@ CI of commit 096751f beside run 28 ended in ``ci: 2 passed, 0 failed`` after
 proof and its bad input), above the 20 minutes aimed at, since the bench
 runs take 101 s and the release run shared the machine.
 
+Run 29: release run at the final commit
+=======================================
+
+Run 29 is ``make release`` from a clean checkout of commit b78c320, which
+holds the three mended checks, on a quiet machine. It rebuilt the release
+3.1 layout to the routed DEF of runs 27 and 28 (SHA-256 5aeb22f8) and
+release 3.0's to 1b97592f, and ended with exit 0 after 3,720 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS fsw3: 30 passed; not applicable: lock, frozen, levels, faults
+   PASS  record       55 of 55 items passed, 0 s
+   PASS  handoff port timing: 6 models within 0.015 ns
+   PASS  spare table: 1617 spares in 77 groups, 0 used, 4 cells without a load
+   PASS  spare used wiring: 1 gates and 1 flops, inputs driven and off the ties,
+         outputs loaded, flops on core_clk leaves, core reset, scan_en and chains
+   PASS  reset edges: 80 core-side reset changes, all on core_clk edges
+   PASS  release views: abstract (pin antenna figures aside), outline, pins,
+         SRAM places, supply grid and handed-off files of both releases equal
+
+Every sign-off figure equals run 27's (setup +1.337 ns, hold +0.043 ns,
+61.204 mW, 70,134 timed endpoints), and the own figures equal run 28's:
+scan chains of 1,605 to 1,607 flops, replay loop 8 cycles over 55 replays,
+``core_clk`` 2.132 ns insertion and 0.510 ns skew at slow-corner RC, Gray
+spread 0.360 ns, idle power 24.502 mW, 3,509 port figures moved by more
+than 1 ps against release 3.0, at most 866.6 ps. All bad inputs of the
+hand-off, spare, used-spare, scan enable, idle power, reset-edge and
+two-switch checks were caught, the nine cases failed on release 3.0 and
+passed on release 3.1, and the own mutants left ``last_gate_wide`` as the
+one listed survivor. The mutant draw of the sign-off command left the six
+survivors named above.

@@ -64,6 +64,7 @@ Run   Change                      Stage reached   WNS      TNS     Hold    Overf
 27c   3.1 bench on 3.0 RTL        bench fails     --       --      --      --           --     --          18
 27d   3.1 crossings on 3.0        crossings fail  --       --      --      --           --     --          18
 28    make release, 3.1           SIGNOFF PASS    +1.337   0       +0.043  0            0      67,918      18
+29    make release, 3.1 again     SIGNOFF PASS    +1.337   0       +0.043  0            0      67,918      18
 ====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
 
 Run 01 slack is the synthesis estimate with ideal clocks and wires by
@@ -110,6 +111,7 @@ testbench run, and run 27b renewed them with ``--record`` on the testbench
 of commit c4c6319. Runs 27c and 27d are the testbench and the crossing
 check of release 3.1 on the release 3.0 RTL and layout, which fail as they
 must. Run 28 is ``make release`` of commit 096751f (record 18); it ended
-with exit 2 on three own checks, mended after it. Their figures are those of
-release 3.1.
+with exit 2 on three own checks, mended after it. Run 29 is ``make release``
+of commit b78c320 with those checks mended, exit 0. Their figures are those
+of release 3.1.
 

@@ -12,28 +12,21 @@ link.
 ![Routed layout of release 3.1](doc/layout.png)
 
 **Status: release 3.1 signed off.** `make release`, from a clean checkout
-of commit 096751f (run 28), rebuilt the release 3.1 layout (routed DEF as in
-run 27) and release 3.0's (as in run 26) for the comparison, and ended in
+of commit b78c320 (run 29), rebuilt the release 3.1 layout (routed DEF as in
+runs 27 and 28) and release 3.0's (as in run 26) for the comparison, ended in
 `SIGNOFF PASS fsw3: 30 passed` with the release bars (`record` 55 of 55,
 `lock` not applicable in a checkout outside the work folder; it passed in
-runs 27 and 27b). Its own checks passed but for three of the project's own
-checks on this layout, which ended the run with exit 2 after 73 minutes: the
-hand-off parasitics check failed four inverters that timing repair left
-without a load, and the used-spare stand-in and the spare check did not
-find the core reset behind the buffers now in front of its scan-mode gate.
-The checks were mended in commits b169e05, 75636b5 and 6bd5eb0,
-and the hand-off check, its bad inputs, the spare check and the used-spare
-check with its bad inputs then passed on run 28's build
-(`runs/18_release_3_1.rst`). The nine release 3.1 testbench cases failed on
-release 3.0 and passed on 3.1 in the same run. Later commits change only
-documents and those checks. Releases 1.0 to 3.0 were
+runs 27 and 27b), and passed every own check with its bad inputs, exit 0
+after 62 minutes (`runs/18_release_3_1.rst`). The nine release 3.1
+testbench cases failed on release 3.0 and passed on 3.1 in the same run.
+Later commits change only documents. Releases 1.0 to 3.0 were
 built and signed off together by `make release` at commit 4bdeee9 (run 26);
 their chains and ECO stages stay in the tree, outside `make signoff` and
 CI, and run at that commit. The open items are listed below.
 
 ## Releases (how each was made and what it closed: `doc/releases.rst`, 1 to 7)
 
-- **3.1** (current, release commit 096751f, run 28; figures of runs 27 and
+- **3.1** (current, release commit b78c320, run 29; figures of runs 27 and
   27b on the same layout): release 3.0 with eight faults mended and laid
   out anew with the same place, abstract, constraints and spare plan. A
   NACK taken without a replay no longer skips a frame, the word after the
@@ -110,8 +103,8 @@ with the figures of run 16 (commit 1783be2) for 1.0 and 1.1, of run 17e
 equal in run 21) for 2.0, of run 22 (working build of commit c584477,
 the layout of run 23) for 2.1, of run 25 (working build of commit
 cea9b86, the layout of run 26) for 3.0 and of runs 27 and 27b (working
-build of commits 9d49ea1 and c4c6319, the layout of run 28) and the own
-checks of run 28 for 3.1: the sign-off command on each routed layout (slow
+build of commits 9d49ea1 and c4c6319, the layout of run 29) and the own
+checks of run 29 for 3.1: the sign-off command on each routed layout (slow
 corner 1.08 V 125 C, fast corner 1.32 V -40 C, 5% OCV) and the own checks
 that `make signoff` runs on the same layout after it. The clock-tree and
 Gray-bus figures of 3.1 are taken at the sign-off's slow-corner RC, those of
@@ -213,11 +206,9 @@ run on the release 1.1 sources (`runs/14_release_1_2.rst`).
   one-word lane slip on an idle line is found only after up to 792,600
   cycles, while a garbled control word passes its CRC-8 about once in 256;
   the `local` run failed on seeds 5 to 7 under a latency probe, not
-  examined; four inverters that timing repair left without a load; run 28
-  ended with exit 2 on three own checks, mended after it and passed on its
-  build, with no whole release run after them; IR drop 0.232%; the bench
-  runs take 101 s against the sign-off's 40 s guide, so CI took 30 minutes
-  beside the release run (9.12).
+  examined; four inverters that timing repair left without a load; IR drop
+  0.232%; the bench runs take 101 s against the sign-off's 40 s guide, so
+  CI takes 25 minutes on a quiet machine, above its 20-minute aim (9.12).
 
 ## Running
 
@@ -232,7 +223,7 @@ then runs the floorplan, scan and spare check and the early sign-off, and
 beside them the equivalence proof of the placed netlist, spare cells
 included, against the RTL, with a copy of the netlist that has one gate
 swapped and must fail the proof (`make equivalence test-equivalence`). It
-ends in `ci: N passed, M failed` (`ci: 2 passed, 0 failed` in 30 minutes 21 seconds on a clean checkout of commit 096751f beside the release run; release 3.0 took 12 minutes 45 seconds on a quiet machine). It leaves to `make signoff`
+ends in `ci: N passed, M failed` (`ci: 2 passed, 0 failed` in 25 minutes on a clean checkout of commit b78c320 on a quiet machine, the function step 1,500 s and the flow step with the proof 89 s; release 3.0 took 12 minutes 45 seconds). It leaves to `make signoff`
 the clock trees, routing, every sign-off check of a layout, the own checks
 with their bad inputs, the hand-off views and the two-switch runs.
 
