@@ -199,6 +199,9 @@ CI of commit 096751f beside run 28 ended in ``ci: 2 passed, 0 failed`` after
 30 minutes 21 seconds (function step 1,821 s, flow step 99 s with the
 proof and its bad input), above the 20 minutes aimed at, since the bench
 runs take 101 s and the release run shared the machine.
+CI of commit b78c320, the commit of run 29, on a quiet machine ended in
+``ci: 2 passed, 0 failed`` after 25 minutes (function step 1,500 s, flow
+step 89 s), so the bench runs alone keep CI above its aim.
 
 Run 29: release run at the final commit
 =======================================
