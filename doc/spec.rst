@@ -255,12 +255,12 @@ Loss of a link that was initializing, likewise          3 core cycles and 3 lane
                                                         clock periods (5.8 cycles)
 ======================================================  ==========================
 
-The second row holds unless the periodic ALIGN of section 3.5 is due when
-the link is lost. That ALIGN then leaves right behind the ABORT of the cut,
-before the first 32-cycle ALIGN (section 3.8). In releases 1.0 to 3.0 an
-ALIGN request left as the link came up on its 32-cycle mark survived the up
-period, and the first ALIGN then left 5 to 8 cycles after the loss, which made
-the pin figure up to 31 cycles low.
+The second row holds unless the periodic ALIGN of section 3.5 is due when the
+link is lost or falls due with the ABORT of the cut. That ALIGN then leaves
+right behind the ABORT, before the first 32-cycle ALIGN (section 3.8). In
+releases 1.0 to 3.0 an ALIGN request left as the link came up on its 32-cycle
+mark survived the up period, and the first ALIGN then left 5 to 8 cycles after
+the loss, which made the pin figure up to 31 cycles low.
 
 3.7 ALIGN answer (release 1.2)
 ------------------------------
@@ -350,14 +350,14 @@ Two ALIGN words of a side that is down or initializing are therefore read
 ``ALIGN_PAIR`` and the shortest 9.88 cycles above the lower bound of 8, so
 every such pair draws an answer from a side that is up.
 
-An ALIGN that was due when the link was lost (section 3.6) is written right
-behind the ABORT of the cut and can be read closer to the first 32-cycle
-ALIGN. Frame words leave three of the 16 FIFO entries free, and the core sees
-the read pointer two cycles late, so at least two entries that the choice of
-the last frame word still counted have left when the ABORT is written. At
-most 12 entries and a SKIP pair, or 13 entries, are then fetched ahead of
-the early ALIGN.
-The time line below counts from the cycle that cuts the frame.
+An ALIGN that was due when the link was lost, or fell due with the ABORT of
+the cut (section 3.6), is written right behind that ABORT and can be read
+closer to the first 32-cycle ALIGN. Frame words leave three of the 16 FIFO
+entries free, and the core sees the read pointer two cycles late, so at least
+two entries that the choice of the last frame word still counted have left
+when the ABORT is written. At most 12 entries and a SKIP pair, or 13 entries,
+are then fetched ahead of the early ALIGN. The time line below counts from the
+cycle that cuts the frame.
 
 =========================================================  ========
 Event                                                      Cycle
