@@ -210,21 +210,43 @@ release: prerequisites
 # ------------------------------------------------------------------
 
 PREREQUISITES  = --command signoff --command openroad --command sta --command verilator --command yosys \
-                 --command klayout --command tclsh \
+                 --command klayout --command tclsh --command flock \
                  $(foreach tool,$(TOOL_COMMANDS),--command $(tool)) \
                  --module python3:gdstk --module $(PYTHON_EXE):klayout.db \
                  --folder $(PDK_ROOT)/ihp-sg13g2 --folder $(PLATFORM_DIR)
 
-.PHONY: prerequisites test-prerequisites
+# The Python packages that the project's scripts import and a machine may
+# lack (gdstk, for the hand-off GDS check) are pinned in
+# python-requirements.txt and installed by pip from PyPI into a folder of
+# the build, one for each python3; the scripts that import them, and the
+# prerequisites check, find them there through PYTHONPATH. The folder is
+# kept by make clean and filled again when the pinned list changes.
+PY_REQUIREMENTS := python-requirements.txt
+ifndef PY_PACKAGES
+PY_PACKAGES := $(abspath $(BUILD))/python/$(or $(shell python3 -c 'import sys; print(sys.implementation.cache_tag)' 2>/dev/null),no-python3)
+endif
+export PY_PACKAGES
+WITH_PY_PACKAGES = PYTHONPATH=$(PY_PACKAGES)$(if $(PYTHONPATH),:$(PYTHONPATH))
 
-prerequisites:
-	@scripts/prerequisites.sh $(PREREQUISITES)
+.PHONY: prerequisites test-prerequisites python-packages test-python-packages
+
+python-packages:
+	@scripts/python_packages.sh $(PY_REQUIREMENTS) $(PY_PACKAGES)
+
+prerequisites: python-packages
+	@$(WITH_PY_PACKAGES) scripts/prerequisites.sh $(PREREQUISITES)
 
 # A module that no machine has must stop the check by name.
-test-prerequisites:
+test-prerequisites: python-packages
 	@mkdir -p $(CHECK_DIR)
-	@scripts/prerequisites.sh $(PREREQUISITES) --module python3:no_such_module > $(CHECK_DIR)/prerequisites.txt 2>&1; \
+	@$(WITH_PY_PACKAGES) scripts/prerequisites.sh $(PREREQUISITES) --module python3:no_such_module > $(CHECK_DIR)/prerequisites.txt 2>&1; \
 	status=$$?; $(call caught,test-prerequisites,$(CHECK_DIR)/prerequisites.txt,^FAIL  prerequisites: Python module no_such_module)
+
+# A package without its version must stop the install before pip runs.
+test-python-packages:
+	@mkdir -p $(CHECK_DIR)
+	@scripts/python_packages.sh tests/cases/unpinned_requirements.txt $(CHECK_DIR)/python_unpinned > $(CHECK_DIR)/python_packages.txt 2>&1; \
+	status=$$?; $(call caught,test-python-packages,$(CHECK_DIR)/python_packages.txt,^FAIL  python-packages: tests/cases/unpinned_requirements.txt: .gdstk. is not pinned)
 
 # ==================================================================
 # ECO 1
@@ -1529,8 +1551,8 @@ check-handoff-layout:
 	@$(HANDOFF_ENV) timeout 600 openroad -no_init -exit scripts/check_handoff_layout.tcl > $(HANDOFF_WORK)/check_layout.log 2>&1; \
 	status=$$?; $(call verdict,$(HANDOFF_WORK)/check_layout.log,handoff layout)
 
-check-handoff-gds:
-	@timeout 600 python3 scripts/check_handoff_gds.py $(HANDOFF_DIR)/fsw.gds $(HANDOFF_DIR)/fsw.lef \
+check-handoff-gds: python-packages
+	@$(WITH_PY_PACKAGES) timeout 600 python3 scripts/check_handoff_gds.py $(HANDOFF_DIR)/fsw.gds $(HANDOFF_DIR)/fsw.lef \
 	    $(PLATFORM_DIR)/sg13g2.map > $(HANDOFF_WORK)/check_gds.log 2>&1; \
 	status=$$?; $(call verdict,$(HANDOFF_WORK)/check_gds.log,handoff gds)
 

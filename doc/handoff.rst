@@ -411,8 +411,9 @@ file that the sign-off DRC and LVS of the run read (the same SHA-256 in
 ``fsw_source.txt``), but neither DRC nor LVS runs on the hand-off itself.
 The kit's extra DRC rules and its density rules were not run. The Gray-bus
 report is taken as ``make gray-bus`` writes it, from the layout tool's own
-extraction, not from the hand-off parasitics. The GDS check needs the Python
-package ``gdstk``.
+extraction, not from the hand-off parasitics. The GDS check imports the
+Python package ``gdstk``, which ``make python-packages`` installs at the
+version pinned in ``python-requirements.txt``.
 
 7 Release 1.1
 =============

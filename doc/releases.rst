@@ -857,4 +857,6 @@ tests/power/        testbench of the routed netlist with both links up and idle
 tests/cases/        bad inputs of the own checks
 tools/              command lines and versions of the synthesis, layout, simulation
                     and equivalence tools
+(top)               Makefile, README, design settings (``design.json``) and the
+                    pinned Python packages (``python-requirements.txt``)
 ==================  ================================================================

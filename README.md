@@ -244,8 +244,13 @@ release` at commit 4bdeee9 runs them all.
 Needed on the machine: the `signoff` command, the project's sign-off tool
 (only a run that ends in `SIGNOFF PASS` is signed off), the tools listed in
 [tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys with ABC
-(`yosys-abc`, for the ECO 2 proofs), KLayout, the Python package gdstk
-(`pip install gdstk`, for the hand-off GDS check) and the IHP SG13G2 PDK in
-`$PDK_ROOT` with OpenROAD flow scripts in `$FLOW_HOME`. Sources are in
+(`yosys-abc`, for the ECO 2 proofs), KLayout, `flock`, `python3` with pip
+and access to PyPI, and the IHP SG13G2 PDK in `$PDK_ROOT` with OpenROAD
+flow scripts in `$FLOW_HOME`. The Python packages that the project's
+scripts import and a machine may lack (gdstk 1.0.2 with numpy 2.4.6, for
+the hand-off GDS check) are pinned in `python-requirements.txt`; `make
+python-packages`, which `make signoff` and `make release` run first,
+installs them with pip into `build/python/<interpreter>` and imports each
+at its pinned version from there, and `make clean` keeps that folder. Sources are in
 `rtl/`, `eco/` and `release3/`, documents in `doc/`, run records in
 `runs/`; every folder is listed in `doc/releases.rst`, section 11.
