@@ -111,42 +111,51 @@ test-gds: gds
 	elif grep -q "ports without a label" $(CHECK_DIR)/unlabelled_pin.txt; then echo "test-gds: unlabelled port caught"; \
 	else echo "test-gds: FAILED, check failed for another reason"; exit 1; fi
 
-# Everything from a clean build, in two chains side by side: release 3.1
-# from synthesis to GDS, then the sign-off command, the project's own
-# checks, spare checks, hand-off views and mutants on it, and release 3.0
-# from synthesis to GDS with its views, for the comparison, and the new
-# testbench runs on its RTL, which must fail. The own checks and views
-# run even when the sign-off command fails, and any failure fails the
-# target. The supply feeds are generated again from the layout, and the
-# sign-off command fails if they differ from the committed ones. Each
-# chain writes its own log, printed when both have ended.
-#
-# The earlier releases and their ECO stages (signoff-releases-1 and
-# signoff-release-2 below) are outside this target. They were built and
-# signed off together by make release at commit 4bdeee9.
+# Everything from a clean build, in three chains side by side: release
+# 1.0 to GDS with ECO 1 on its routed database and ECO 2 on ECO 1's;
+# release 2.0 to GDS with ECO 3 on its routed database, then release 3.0
+# to GDS with its views for the comparison and the release 3.1 testbench
+# runs on its RTL, which must fail; release 3.1 to GDS. Each chain runs
+# the sign-off command on its layouts, the project's own checks, spare
+# checks, hand-off views and mutants. The own checks and views run even
+# when the sign-off command fails, and any failure fails the target. The
+# supply feeds are generated again from each layout, and the sign-off
+# command fails if they differ from the committed ones. Each chain writes
+# its own log, printed when all have ended, followed by the comparisons
+# of each release's views with those of the release before it.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := $(BUILD)/logs
+
+# The sign-off runs of the release 1.x and 3.1 chains take turns on one
+# lock, so that no more than two run at once: three at once ran out of
+# the machine's 47 GB.
+SIGNOFF_LOCK  := $(SIGNOFF_LOGS)/signoff.lock
 
 signoff: prerequisites
 	$(MAKE) clean
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: release 3.1, and release 3.0 for the comparison, side by side, logs in $(SIGNOFF_LOGS)"
+	@echo "signoff: release 1.x, 2.x with 3.0, and 3.1 chains side by side, logs in $(SIGNOFF_LOGS)"
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-release-3 > $(SIGNOFF_LOGS)/release_3.log 2>&1 & current=$$!; \
-	$(MAKE) --no-print-directory release-30-views > $(SIGNOFF_LOGS)/release_30.log 2>&1 & earlier=$$!; \
-	wait $$current || status=1; \
-	wait $$earlier || status=1; \
-	$(MAKE) --no-print-directory -k r3-compare-releases r3-port-changes r2-src r3-two-switch-hold \
+	$(MAKE) --no-print-directory signoff-releases-1 > $(SIGNOFF_LOGS)/releases_1.log 2>&1 & first=$$!; \
+	{ $(MAKE) --no-print-directory signoff-release-2 > $(SIGNOFF_LOGS)/release_2.log 2>&1; second=$$?; \
+	  $(MAKE) --no-print-directory release-30-views > $(SIGNOFF_LOGS)/release_30.log 2>&1 && exit $$second; } & second=$$!; \
+	$(MAKE) --no-print-directory signoff-release-3 > $(SIGNOFF_LOGS)/release_3.log 2>&1 & third=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	wait $$third || status=1; \
+	$(MAKE) --no-print-directory -k r2-compare-releases r2-port-changes test-port-changes r21-compare-releases r21-port-changes \
+	    r3-compare-releases r3-port-changes r3-two-switch-hold test-prerequisites test-python-packages \
 	    > $(SIGNOFF_LOGS)/compare.log 2>&1 || status=1; \
-	cat $(SIGNOFF_LOGS)/release_3.log $(SIGNOFF_LOGS)/release_30.log $(SIGNOFF_LOGS)/compare.log; \
+	cat $(SIGNOFF_LOGS)/releases_1.log $(SIGNOFF_LOGS)/release_2.log $(SIGNOFF_LOGS)/release_30.log \
+	    $(SIGNOFF_LOGS)/release_3.log $(SIGNOFF_LOGS)/compare.log; \
 	echo "signoff: verdicts"; \
-	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/release_3.log; \
+	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/releases_1.log $(SIGNOFF_LOGS)/release_2.log $(SIGNOFF_LOGS)/release_3.log; \
 	exit $$status
 
 .PHONY: signoff-releases-1 signoff-release-2 signoff-release-3 release-30-views
 
 # Release 1.0 to GDS with ECO 1 on its routed database and ECO 2 on ECO
-# 1's, as make release built them at commit 4bdeee9
+# 1's
 signoff-releases-1:
 	$(MAKE) gds
 	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw.feeds.toml
@@ -155,17 +164,17 @@ signoff-releases-1:
 	$(MAKE) eco2
 	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw_eco2.feeds.toml LAYOUT_DEF=$(ECO2_DIR)/flow/final.def
 	status=0; \
-	signoff run signoff/fsw.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw || status=1; \
-	signoff run signoff/fsw_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw_eco1 || status=1; \
-	signoff run signoff/fsw_eco2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw_eco2 || status=1; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/fsw.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw || status=1; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/fsw_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw_eco1 || status=1; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/fsw_eco2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw_eco2 || status=1; \
 	$(MAKE) -k own-checks test-own-checks handoff test-handoff || status=1; \
 	$(MAKE) -k eco-own-checks eco-handoff test-compare-releases || status=1; \
 	$(MAKE) -k eco2-own-checks eco2-handoff test-eco-rectify test-eco-proof || status=1; \
 	$(MAKE) -k two-switch two-switch-before test-two-switch || status=1; \
 	exit $$status
 
-# Release 2.0 from synthesis to GDS with ECO 3 on its routed database, as
-# make release built them at commit 4bdeee9
+# Release 2.0 from synthesis to GDS with ECO 3 on its routed database. Its
+# views are compared with release 1.0's once all chains have ended.
 signoff-release-2:
 	$(MAKE) r2-gds
 	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw2.feeds.toml LAYOUT_DEF=$(R2_FLOW_DIR)/final.def
@@ -180,13 +189,13 @@ signoff-release-2:
 	exit $$status
 
 # Release 3.1 from its own copy of the sources. Its views are compared
-# with release 3.0's and its two-switch hold runs made once both chains
+# with release 3.0's and its two-switch hold runs made once all chains
 # have ended.
 signoff-release-3:
 	$(MAKE) r3-gds
 	$(MAKE) power-feeds FEEDS_FILE=$(BUILD)/power/fsw3.feeds.toml LAYOUT_DEF=$(R3_FLOW_DIR)/final.def
 	status=0; \
-	signoff run signoff/fsw3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw3 || status=1; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/fsw3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw3 || status=1; \
 	$(MAKE) -k r3-own-checks r3-handoff r3-test-handoff r3-spare-checks || status=1; \
 	$(MAKE) --no-print-directory $(R3_BUILD) CHECK_SPARES=1 test-scan-enable || status=1; \
 	$(MAKE) -k r3-mutants r3-idle-power r31-runs reset-edge || status=1; \
