@@ -763,6 +763,14 @@ drop rose to 0.232% on VDD,
 within the block's 1.0%. The runs took 101 s in the sign-off bench, over
 its 40 s guide, which slows coverage, mutants and CI.
 
+``make signoff`` now builds and signs off all six releases and lays out
+release 3.0 for the comparison. Run 30 took 13,366 s (3 hours 43 minutes),
+since the release 2.x chain lays out release 3.0 only after its own
+sign-off runs and the 1.x and 3.1 chains' four sign-off runs take turns on
+one lock. Run 30 ran without the release bars; ``make release`` of the
+present tree was not run. The earlier releases' own open items above stand
+as they were written; run 30 changed no layout and no figure of theirs.
+
 10 Running
 ==========
 
@@ -786,32 +794,45 @@ checkout of commit 4bdeee9 (release 3.0, quiet machine), 12 minutes 14
 seconds on commit bf2d07e, 32 minutes 24 seconds on commit ab75722 beside a
 release run.
 
-``make signoff`` first checks the prerequisites of the README and cleans
-the build. It then runs two chains side by side, each with its own log in
-``build/logs``. The release 3.1 chain (``signoff-release-3``) copies its
-sources, builds its layout to GDS (``make r3-gds``, 6 threads), generates
-its supply feeds, runs the sign-off command on ``signoff/fsw3.toml``, its
-own checks, hand-off views and spare checks with their bad inputs (``make
-r3-own-checks r3-handoff r3-test-handoff r3-spare-checks
-test-scan-enable``), its mutants for the own benches (``make r3-mutants``),
-the power with both links up and idle (``make r3-idle-power``), the
-testbench cases of release 3.1 (``make r31-runs``) and the reset-edge check
-(``make reset-edge``). The release 3.0 chain (``release-30-views``) lays
-out release 3.0 again (``make r30-gds``) and writes its views (``make
-r30-handoff``), and runs the release 3.1 cases on the release 3.0 RTL,
-which must fail (``make r31-before test-reset-edge``). Once both have
-ended, the release 3.1 views are compared with release 3.0's and its port
-timing with release 3.0's, and the two-switch hold runs are made on the
-release 3.1 sources (``make r3-compare-releases r3-port-changes
-r3-two-switch-hold``). ``make release`` does the same with the release
-bars.
+``make signoff`` first installs the pinned Python packages (``make
+python-packages``, section 11), checks the prerequisites of the README and
+cleans the build. It then runs three chains side by side, each with its
+own log in ``build/logs``. The release 1.x chain (``signoff-releases-1``,
+8 threads) builds release 1.0 to GDS, ECO 1 on its routed database and ECO
+2 on ECO 1's (``make gds eco eco2``), generates the supply feeds of each
+and runs the sign-off command on ``signoff/fsw.toml``,
+``signoff/fsw_eco1.toml`` and ``signoff/fsw_eco2.toml``, then the own
+checks, hand-off views and their bad inputs of the three layouts, the ECO
+proofs with their bad inputs and the two-switch runs of release 1.2. The
+release 2.x chain (``signoff-release-2``, 6 threads) builds release 2.0 to
+GDS and ECO 3 on its routed database (``make r2-gds eco3``), runs the
+sign-off command on ``signoff/fsw2.toml`` and ``signoff/fsw_eco3.toml``,
+the own checks, hand-off views and spare checks of both, the two-switch
+hold runs and the ECO 3 mutants; it then lays out release 3.0 again
+(``release-30-views``: ``make r30-gds r30-handoff``) and runs the release
+3.1 cases on the release 3.0 RTL, which must fail (``make r31-before
+test-reset-edge``). The release 3.1 chain (``signoff-release-3``, 6
+threads) copies its sources, builds its layout to GDS (``make r3-gds``),
+generates its supply feeds, runs the sign-off command on
+``signoff/fsw3.toml``, its own checks, hand-off views and spare checks with
+their bad inputs (``make r3-own-checks r3-handoff r3-test-handoff
+r3-spare-checks test-scan-enable``), its mutants for the own benches
+(``make r3-mutants``), the power with both links up and idle (``make
+r3-idle-power``), the testbench cases of release 3.1 (``make r31-runs``)
+and the reset-edge check (``make reset-edge``). The sign-off runs of the
+1.x and 3.1 chains take turns on a lock, so that no more than two run at
+once. Once all chains have ended, each release's views are compared with
+those of the release before it (``make r2-compare-releases r2-port-changes
+test-port-changes r21-compare-releases r21-port-changes
+r3-compare-releases r3-port-changes``), the two-switch hold runs are made
+on the release 3.1 sources (``make r3-two-switch-hold``) and the
+prerequisites and package steps are given their bad inputs (``make
+test-prerequisites test-python-packages``). ``make release`` does the same
+with the release bars.
 
-Releases 1.0 to 2.1 are outside ``make signoff`` and CI, with the ECO
-stages (``flow/eco.tcl``, ``flow/eco_spares.tcl``, ``scripts/eco_*.py``),
-their chains (``signoff-releases-1``, ``signoff-release-2``), their own
-checks, the two-switch runs of release 1.2 and the gate proof of release
-3.0 (``make r30-synth eco3-synth r3-gate-proof``). ``make release`` at
-commit 4bdeee9 built and signed off all six releases 1.0 to 3.0 (run 26).
+The gate proof of release 3.0 against release 2.1 (``make r30-synth
+eco3-synth r3-gate-proof``) stays outside ``make signoff`` and CI; ``make
+release`` at commit 4bdeee9 ran it (run 26).
 
 Other targets: ``make synth floorplan pdn place cts global-route route
 gds``, ``make eco`` and ``make eco2`` (stages rerun only when the content
@@ -858,5 +879,8 @@ tests/cases/        bad inputs of the own checks
 tools/              command lines and versions of the synthesis, layout, simulation
                     and equivalence tools
 (top)               Makefile, README, design settings (``design.json``) and the
-                    pinned Python packages (``python-requirements.txt``)
+                    Python packages pinned for the project's scripts
+                    (``python-requirements.txt``; ``make python-packages``
+                    installs them with pip from PyPI into
+                    ``build/python/<interpreter>``, which ``make clean`` keeps)
 ==================  ================================================================

@@ -65,6 +65,7 @@ Run   Change                      Stage reached   WNS      TNS     Hold    Overf
 27d   3.1 crossings on 3.0        crossings fail  --       --      --      --           --     --          18
 28    make release, 3.1           SIGNOFF PASS    +1.337   0       +0.043  0            0      67,918      18
 29    make release, 3.1 again     SIGNOFF PASS    +1.337   0       +0.043  0            0      67,918      18
+30    make signoff, all six       SIGNOFF PASS    +1.337   0       +0.043  0            0      67,918      19
 ====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
 
 Run 01 slack is the synthesis estimate with ideal clocks and wires by
@@ -113,5 +114,8 @@ check of release 3.1 on the release 3.0 RTL and layout, which fail as they
 must. Run 28 is ``make release`` of commit 096751f (record 18); it ended
 with exit 2 on three own checks, mended after it. Run 29 is ``make release``
 of commit b78c320 with those checks mended, exit 0. Their figures are those
-of release 3.1.
+of release 3.1. Run 30 is ``make signoff`` of commit b49fa9f for all six
+releases and release 3.0's layout, without the release bars (record 19);
+its figures are those of release 3.1, and the other five releases' equal
+those of their earlier runs.
 

@@ -11,18 +11,20 @@ link.
 
 ![Routed layout of release 3.1](doc/layout.png)
 
-**Status: release 3.1 signed off.** `make release`, from a clean checkout
-of commit b78c320 (run 29), rebuilt the release 3.1 layout (routed DEF as in
-runs 27 and 28) and release 3.0's (as in run 26) for the comparison, ended in
-`SIGNOFF PASS fsw3: 30 passed` with the release bars (`record` 55 of 55,
-`lock` not applicable in a checkout outside the work folder; it passed in
-runs 27 and 27b), and passed every own check with its bad inputs, exit 0
-after 62 minutes (`runs/18_release_3_1.rst`). The nine release 3.1
-testbench cases failed on release 3.0 and passed on 3.1 in the same run.
-Later commits change only documents. Releases 1.0 to 3.0 were
-built and signed off together by `make release` at commit 4bdeee9 (run 26);
-their chains and ECO stages stay in the tree, outside `make signoff` and
-CI, and run at that commit. The open items are listed below.
+**Status: release 3.1 signed off, and releases 1.0 to 2.1 with it.**
+`make signoff`, from a clean checkout of commit b49fa9f on a machine
+without gdstk (run 30), installed the pinned Python packages, rebuilt all
+seven layouts (routed DEFs as in runs 26 and 29) and ended in `SIGNOFF
+PASS` for each of the six sign-off configurations: `fsw` 30, `fsw_eco1`
+31, `fsw_eco2` 31, `fsw2` 30, `fsw_eco3` 31 and `fsw3` 30 passed (`record`
+passed on each; `lock` not applicable in a checkout outside the work
+folder), and passed every own check with its bad inputs, exit 0 after 3
+hours 43 minutes (`runs/19_signoff_all.rst`). The release bars were last
+applied by `make release` of commit b78c320 to release 3.1 (run 29, `SIGNOFF
+PASS fsw3: 30 passed`, exit 0 after 62 minutes, `runs/18_release_3_1.rst`)
+and of commit 4bdeee9 to releases 1.0 to 3.0 (run 26); `make release` of
+the present tree, which runs all chains with those bars, was not run.
+Later commits change only documents. The open items are listed below.
 
 ## Releases (how each was made and what it closed: `doc/releases.rst`, 1 to 7)
 
@@ -208,7 +210,9 @@ run on the release 1.1 sources (`runs/14_release_1_2.rst`).
   the `local` run failed on seeds 5 to 7 under a latency probe, not
   examined; four inverters that timing repair left without a load; IR drop
   0.232%; the bench runs take 101 s against the sign-off's 40 s guide, so
-  CI takes 25 minutes on a quiet machine, above its 20-minute aim (9.12).
+  CI takes 25 minutes on a quiet machine, above its 20-minute aim; `make
+  signoff` of all releases takes 3 hours 43 minutes and `make release` of
+  the present tree was not run (9.12).
 
 ## Running
 
@@ -227,19 +231,22 @@ ends in `ci: N passed, M failed` (`ci: 2 passed, 0 failed` in 25 minutes on a cl
 the clock trees, routing, every sign-off check of a layout, the own checks
 with their bad inputs, the hand-off views and the two-switch runs.
 
-`make signoff` checks the prerequisites and then runs two chains side by
-side: release 3.1 to GDS (`make r3-gds`, 6 threads) with the sign-off
-command on `signoff/fsw3.toml`, its own checks, hand-off views, spare
-checks, mutants, idle power and the testbench cases of release 3.1; and
-release 3.0 to GDS with its views, and the release 3.1 cases on the release
-3.0 RTL, which must fail (`make r31-before`). At the end the release 3.1
-views are compared with release 3.0's and the two-switch hold runs are made
-on release 3.1. `make release` does the same with the release bars. Steps
-and other targets: `doc/releases.rst`, 10. The earlier releases' chains
-(`signoff-releases-1`, `signoff-release-2`), the ECO stages
-(`flow/eco.tcl`, `flow/eco_spares.tcl`, `scripts/eco_*.py`) and the gate
-proof of release 3.0 stay in the tree outside `make signoff` and CI; `make
-release` at commit 4bdeee9 runs them all.
+`make signoff` installs the pinned Python packages, checks the
+prerequisites and then runs three chains side by side: release 1.0 to GDS
+with ECO 1 and ECO 2 on its routed database (8 threads) and the sign-off
+command on `signoff/fsw.toml`, `fsw_eco1.toml` and `fsw_eco2.toml`;
+release 2.0 to GDS with ECO 3 (6 threads) and the sign-off command on
+`signoff/fsw2.toml` and `fsw_eco3.toml`, followed by release 3.0 to GDS
+with its views and the release 3.1 cases on the release 3.0 RTL, which
+must fail (`make r31-before`); and release 3.1 to GDS (`make r3-gds`, 6
+threads) with the sign-off command on `signoff/fsw3.toml`, its mutants,
+idle power and testbench cases. Each layout gets its own checks, hand-off
+views and, from release 2.0 on, spare checks, each with its bad inputs. At
+the end each release's views are compared with the release before it and
+the two-switch hold runs are made on release 3.1. `make release` does the
+same with the release bars. Steps and other targets: `doc/releases.rst`,
+10. The gate proof of release 3.0 stays in the tree outside `make signoff`
+and CI; `make release` at commit 4bdeee9 ran it.
 
 Needed on the machine: the `signoff` command, the project's sign-off tool
 (only a run that ends in `SIGNOFF PASS` is signed off), the tools listed in
