@@ -767,7 +767,9 @@ its 40 s guide, which slows coverage, mutants and CI.
 release 3.0 for the comparison. Run 30 took 13,366 s (3 hours 43 minutes),
 since the release 2.x chain lays out release 3.0 only after its own
 sign-off runs and the 1.x and 3.1 chains' four sign-off runs take turns on
-one lock. Run 30 ran without the release bars; ``make release`` of the
+one lock. CI of commit dbc86d0 on that machine, quiet, took 2,780 s (the
+bench check 2,338 s, its runs 183 s), against about 1,650 s on the machine
+before it; the cause was not examined. Run 30 ran without the release bars; ``make release`` of the
 present tree was not run. The earlier releases' own open items above stand
 as they were written; run 30 changed no layout and no figure of theirs.
 

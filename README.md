@@ -209,8 +209,9 @@ run on the release 1.1 sources (`runs/14_release_1_2.rst`).
   cycles, while a garbled control word passes its CRC-8 about once in 256;
   the `local` run failed on seeds 5 to 7 under a latency probe, not
   examined; four inverters that timing repair left without a load; IR drop
-  0.232%; the bench runs take 101 s against the sign-off's 40 s guide, so
-  CI takes 25 minutes on a quiet machine, above its 20-minute aim; `make
+  0.232%; the bench runs take 101 s against the sign-off's 40 s guide (183 s on
+  the machine of run 30), so CI takes 25 to 46 minutes on a quiet machine,
+  above its 20-minute aim; `make
   signoff` of all releases takes 3 hours 43 minutes and `make release` of
   the present tree was not run (9.12).
 
@@ -227,7 +228,7 @@ then runs the floorplan, scan and spare check and the early sign-off, and
 beside them the equivalence proof of the placed netlist, spare cells
 included, against the RTL, with a copy of the netlist that has one gate
 swapped and must fail the proof (`make equivalence test-equivalence`). It
-ends in `ci: N passed, M failed` (`ci: 2 passed, 0 failed` in 25 minutes on a clean checkout of commit b78c320 on a quiet machine, the function step 1,500 s and the flow step with the proof 89 s; release 3.0 took 12 minutes 45 seconds). It leaves to `make signoff`
+ends in `ci: N passed, M failed` (`ci: 2 passed, 0 failed` in 46 minutes, 2,780 s, on a clean checkout of commit dbc86d0 on a quiet machine, the bench check alone 2,338 s, not examined further; 25 minutes on a clean checkout of commit b78c320 on the machine before it, the function step 1,500 s and the flow step with the proof 89 s; release 3.0 took 12 minutes 45 seconds). It leaves to `make signoff`
 the clock trees, routing, every sign-off check of a layout, the own checks
 with their bad inputs, the hand-off views and the two-switch runs.
 
