@@ -198,7 +198,7 @@ signoff-release-3:
 	flock $(SIGNOFF_LOCK) signoff run signoff/fsw3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fsw3 || status=1; \
 	$(MAKE) -k r3-own-checks r3-handoff r3-test-handoff r3-spare-checks || status=1; \
 	$(MAKE) --no-print-directory $(R3_BUILD) CHECK_SPARES=1 test-scan-enable || status=1; \
-	$(MAKE) -k r3-mutants r3-idle-power r31-runs reset-edge || status=1; \
+	$(MAKE) -k r3-mutants r3-idle-power r31-runs r31-pairing-before reset-edge || status=1; \
 	exit $$status
 
 # Release 3.0 from synthesis to GDS and its views, and the testbench runs
@@ -712,7 +712,8 @@ R31_RUNS := nack_in_replay:offsets_follow_numbers \
             init_mark:INIT.written.away.from.the.ALIGN \
             silent_align:first.ALIGN.*cycles.after.the.loss.of.an.up.link \
             lane_reset:rx_rst_n.*alignment.losses.is.[0-9]*,.expected.1 \
-            lane_slip:slip.on.lane.*alignment.losses.is.[0-9]*,.expected.1
+            lane_slip:slip.on.lane.*alignment.losses.is.[0-9]*,.expected.1 \
+            align_release:inside.an.ALIGN.link.word.*alignment.losses.is.[0-9]*,.expected.1
 R31_RUN_DIR := $(R3_DIR)/runs
 R31_RUN_JOBS ?= 5
 
@@ -747,6 +748,29 @@ r31-before:
 	        echo "PASS  release 3.0 run $$run fails: $$(grep -m1 "$$line" $(R31_RUN_DIR)/before/$$run.log | sed 's/^ *//' | cut -c1-120)"; \
 	    else echo "FAIL  release 3.0 run $$run failed for another reason, see $(R31_RUN_DIR)/before/$$run.log"; failed=1; fi; \
 	done; exit $$failed
+
+# The align_release run fails on the release 3.1 sources with the lane
+# pairing of release 3.0 (a held ALIGN word pairs with any later ALIGN
+# word), which drops the far end's control words on a clean line.
+R31_PAIRING_CASE := tests/cases/unmended_pairing.patch
+R31_PAIRING_DIR  := $(R3_DIR)/pairing_before
+R31_PAIRING_LINE := control.words.dropped..offset.3..is.[1-9]
+
+.PHONY: r31-pairing-before
+r31-pairing-before:
+	@test -d $(R3_SRC)/rtl || { echo "FAIL  release 3.1 pairing bad input: no sources, run make r3-src"; exit 1; }
+	@rm -rf $(R31_PAIRING_DIR) && mkdir -p $(R31_PAIRING_DIR) && cp -r $(R3_SRC) $(R31_PAIRING_DIR)/src
+	@patch -p1 -s -d $(R31_PAIRING_DIR)/src < $(R31_PAIRING_CASE)
+	@$(call r31_bench_list,$(R31_PAIRING_DIR)/src,$(R31_PAIRING_DIR)/bench.f)
+	@$(call sim_timed_command,$(R31_PAIRING_DIR)/bench.f,fsw_tb,$(R31_PAIRING_DIR)/align_release.log,+test=align_release +period_ns=8.695,900); \
+	status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(R31_PAIRING_DIR)/align_release.log; then \
+	    echo "FAIL  release 3.1 run align_release passed with the unmended pairing"; exit 1; \
+	elif grep -q '$(R31_PAIRING_LINE)' $(R31_PAIRING_DIR)/align_release.log; then \
+	    echo "PASS  release 3.1 run align_release fails with the unmended pairing: $$(grep -c '$(R31_PAIRING_LINE)' \
+	        $(R31_PAIRING_DIR)/align_release.log) releases, $$(grep -m1 '$(R31_PAIRING_LINE)' $(R31_PAIRING_DIR)/align_release.log | \
+	        sed 's/^ *[0-9]* *//' | cut -c1-140)"; \
+	else echo "FAIL  release 3.1 run align_release failed for another reason, see $(R31_PAIRING_DIR)/align_release.log"; exit 1; fi
 
 # The core side of every lane and transmit reset changes only on a
 # core_clk edge. Release 3.0, whose core side takes the assertion at

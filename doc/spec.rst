@@ -96,9 +96,15 @@ data words of both lanes stay in step.
 
 ``lane_rx`` captures each lane word in a register at the pins, drops SKIP words
 and pairs the remaining words into 36-bit entries ``{k[3:0], data[31:0]}``, the
-first word in bits 15:0. An ALIGN word always starts a pair. An ALIGN word found
-in the second position, after a word that is not ALIGN, drops that word, so
-that the pairing phase follows the transmitter's.
+first word in bits 15:0. A pair is two ALIGN words or two words that are not
+ALIGN: a word of the other kind than the held word drops the held word and
+starts a new pair, so that the pairing phase follows the transmitter's. A lone
+ALIGN word, left by a lane reset released inside an ALIGN link word, pairs with
+the first word of the next ALIGN link word, and the next word that is not ALIGN
+drops that link word's second word, so the entries are those of the right
+phase. In releases 1.0 to 3.0 only an ALIGN word drops a held word, and a lone
+ALIGN word can leave the lane one word out of phase until a later ALIGN link
+word.
 
 Each lane has an elastic buffer of 16 entries (32 lane words), written on the
 recovered clock and read on ``core_clk``, with Gray-coded 5-bit write and read
