@@ -63,6 +63,8 @@ fsw2,setup_slack_ns,1.36562
 fsw2,synth_cells,53214
 fsw2,timed_endpoints,69462
 fsw2,wire_length_um,6.18264e+06
+fsw3,bench_align_release_control_drops,0
+fsw3,bench_align_release_up_cycles,247.37
 fsw3,bench_answers_to_up_pairs,0
 fsw3,bench_backpressure_other_vc_frames_per_us,1.6
 fsw3,bench_far_realign_cycles,717.65
@@ -90,7 +92,7 @@ fsw3,bench_local_egress_words_per_cycle_vc1,0.75
 fsw3,bench_old_far_end_realign_cycles,1024
 fsw3,bench_quiet_reset_aligned_cycles,152
 fsw3,bench_quiet_reset_extra_losses,0
-fsw3,bench_quiet_reset_up_cycles,308
+fsw3,bench_quiet_reset_up_cycles,251
 fsw3,bench_quiet_slip_aligned_cycles,156
 fsw3,bench_quiet_slip_extra_losses,0
 fsw3,bench_quiet_slip_up_cycles,255
@@ -103,19 +105,19 @@ fsw3,bench_silent_detect_bound_cycles,1023.58
 fsw3,bench_silent_detect_cycles,1024
 fsw3,bench_single_vc_share_of_line,0.59
 fsw3,bench_tx_rule_violations,0
-fsw3,cell_area_um2,1.34958e+06
+fsw3,cell_area_um2,1.3483e+06
 fsw3,core_area_um2,4.22335e+06
 fsw3,die_area_um2,4.32843e+06
 fsw3,excepted_endpoints,790
 fsw3,exceptions,22
-fsw3,hold_slack_ns,0.043402
+fsw3,hold_slack_ns,0.012663
 fsw3,max_delays_ns,6
 fsw3,period_ns,8.695
-fsw3,power_mw,61.2038
-fsw3,setup_slack_ns,1.33745
-fsw3,synth_cells,53532
+fsw3,power_mw,60.6722
+fsw3,setup_slack_ns,1.23934
+fsw3,synth_cells,53524
 fsw3,timed_endpoints,70134
-fsw3,wire_length_um,6.4107e+06
+fsw3,wire_length_um,6.42006e+06
 fsw_eco1,bench_backpressure_other_vc_frames_per_us,1.6
 fsw_eco1,bench_frame_cycles,58.99
 fsw_eco1,bench_healthy_gap_cycles,256.7
