@@ -660,26 +660,27 @@ below against release 3.0.
 ===============  ================================================================
 View             Release 3.1 against release 3.0
 ===============  ================================================================
-GDS              new layout with 268 clock gates and 1,617 spare cells in 77
+GDS              new layout with 268 clock gates and 1,554 spare cells in 74
                  groups
 LEF abstract     the same pins, obstructions and outline; the antenna figures
-                 of 250 of the 311 pins differ, as the new nets behind them
+                 of 241 of the 311 pins differ, as the new nets behind them
 Liberty          written from the new layout, every port arc held to its
-                 routed timing within 0.015 ns. All 3,528 routed port figures
-                 differ from release 3.0, 3,509 by more than 1 ps, by up to
-                 867 ps in functional mode (``rx_data3[0]``, setup), 714 ps
-                 in shift mode (``loc_out_data[29]``, output) and 409 ps on
-                 ``scan_out[5]``
+                 routed timing within 0.015 ns. 3,526 of the 3,528 routed
+                 port figures differ from release 3.0, 3,510 by more than
+                 1 ps, by up to 1,017 ps in functional mode (``rx_data3[0]``,
+                 setup), 846 ps in shift mode (``rx_data3[0]``, setup) and
+                 480 ps on ``scan_out[4]``
 Netlist          new: 8 chains of 1,605 to 1,607 flops
 SPEF             extracted from the new layout
 SDC              the same files
 Pin order        the same files, and every pin in the same place
 Gray-bus report  from the new layout, 12 buses, all met
-Spare table      ``spare_table.csv``, 1,617 spares, none used
+Spare table      ``spare_table.csv``, 1,554 spares, none used
 ===============  ================================================================
 
-The figures are those of runs 28 and 29, which wrote the same views. Four
-inverters that timing repair left without a load have no wire to annotate,
-and the hand-off parasitics check counts such a driver apart. In run 29
-the hand-off checks and the bad inputs of ``make r3-test-handoff`` passed.
+The figures are those of run 32 (working build of commit 1471260), whose
+layout run 33 rebuilt. One inverter that timing repair left without a load
+has no wire to annotate, and the hand-off parasitics check counts such a
+driver apart. In runs 32 and 33 the hand-off checks and the bad inputs of
+``make r3-test-handoff`` passed.
 

@@ -731,7 +731,7 @@ Release  Workload     Current per rail  Run
 2.0      100.1 mW     83.4 mA           20
 2.1      100.2 mW     83.5 mA           22
 3.0      60.1 mW      50.0 mA           25
-3.1      61.2 mW      51.0 mA           27
+3.1      60.7 mW      50.6 mA           32
 =======  ===========  ================  ===========
 
 With both links up and idle (no frame, only the link layer's SKIP, IDLE,
@@ -791,20 +791,23 @@ Resets                 ``rx_rst_n0..3`` and ``tx_rst_n`` must each stay
                        4.1)
 Counters               offset 7 counts only time-outs that start a replay,
                        so it never exceeds offset 6
-GDS and netlist        new layout, 67,918 placed cells with 268 clock gates
-                       and 1,617 spare cells in 77 groups (run 27)
-Timing                 setup slack +1.337 ns and hold +0.043 ns at sign-off
-                       (run 27)
-Clock trees            at the slow corner's RC: ``core_clk`` 2.132 ns
-                       insertion with 0.510 ns of skew, ``tx_clk`` 1.810 ns
-                       with 0.092 ns, the lanes at most 2.103 ns with
-                       0.458 ns (runs 28 and 29)
-Liberty and SPEF       written from the new layout; 3,509 of the 3,528 port
+Lane pairing           a lane reset released inside an ALIGN link word
+                       drops no control word of the far end (offset 3
+                       stays 0 on a clean line; specification section 3.4)
+GDS and netlist        new layout, 67,500 placed cells with 268 clock gates
+                       and 1,554 spare cells in 74 groups (run 32)
+Timing                 setup slack +1.239 ns and hold +0.013 ns at sign-off
+                       (run 32)
+Clock trees            at the slow corner's RC: ``core_clk`` 2.074 ns
+                       insertion with 0.580 ns of skew, ``tx_clk`` 1.599 ns
+                       with 0.097 ns, the lanes at most 2.172 ns with
+                       0.453 ns (run 32)
+Liberty and SPEF       written from the new layout; 3,510 of the 3,528 port
                        figures differ from release 3.0 by more than 1 ps, by
-                       up to 0.87 ns (``rx_data3[0]`` setup), and every
-                       port budget of the interface still holds (runs 28, 29)
-Power                  61.2 mW on the workload (run 27), 51.0 mA a rail
-IR drop                0.232% VDD, 0.119% VSS (run 27)
+                       up to 1.02 ns (``rx_data3[0]`` setup), and every
+                       port budget of the interface still holds (run 32)
+Power                  60.7 mW on the workload (run 32), 50.6 mA a rail
+IR drop                0.138% VDD, 0.119% VSS (run 32)
 =====================  ======================================================
 
 The views of release 3.1 are written by ``make r3-handoff``.

@@ -2304,7 +2304,10 @@ The checks of release 3.1 are listed below. Each is a run of its own name
 (``+test=NAME``), which the bench of release 3.1 adds to the run of its kind
 (``+then=NAME``) or calls inside it, since the bench allows twelve runs. Each
 fails on the RTL of release 3.0 and passes on that of release 3.1 in the
-simulator (``make r31-before r31-runs``). The figures are those of seed 1.
+simulator (``make r31-before r31-runs``); ``align_release`` fails there on
+its loss count, and on offset 3 with the pairing of release 3.0 on the
+release 3.1 sources (``make r31-pairing-before``). The figures are those of
+seed 1.
 
 ==========  =====================================================  =========  ============
 Run         Check                                                  Figure     Limits
@@ -2338,6 +2341,10 @@ config      32 resets of one lane of 1 to 1,000 cycles on a quiet  1, 152,    1,
             and to up (``lane_reset``, section 3.5)
 config      20 slips of one lane word on a quiet line: losses per  1, 156,    1, 292,
             slip, cycles to aligned and to up (``lane_slip``)      255        492
+config      16 lane resets released in the word time before the    0, 1,      0, 1,
+            first ALIGN word of an ALIGN link word on a quiet      248.2      492
+            line: control words dropped (offset 3), losses per
+            release, cycles to up (``align_release``, 3.4)
 ==========  =====================================================  =========  ============
 
 A zero-delay simulation cannot show the fault of section 9.2 in releases 1.0
