@@ -309,9 +309,9 @@ and 3.0 chains now take turns on a lock.
 7 Release 3.1
 =============
 
-Release 3.1 is release 3.0 with the fixes of eight faults that were found
-at its ports, laid out anew with the same place, abstract, constraints and
-spare plan. Its sources are release 3.0's with ``release3/fsw_r31_rtl.patch``
+Release 3.1 is release 3.0 with the fixes of nine faults, eight found at
+its ports and one in the lane pairing, laid out anew with the same place,
+abstract, constraints and spare plan. Its sources are release 3.0's with ``release3/fsw_r31_rtl.patch``
 and ``release3/fsw_r31_bench.patch``, which ``make r3-src`` applies after
 the clock-gate patch. The faults and their fixes are listed below.
 
@@ -338,6 +338,11 @@ the clock-gate patch. The faults and their fixes are listed below.
     state that made them
 8   The replay-bound assertion fired when                The count and the check end on the hold
     ``LINK_HOLD`` was set as a NACK replay started       (10)
+9   A lane reset released inside an ALIGN link word      A pair is two ALIGN words or two other words:
+    left a lone ALIGN word, which paired with the next   a word of the other kind drops the held word
+    ALIGN link word's first; the lane ran a word out     (3.4)
+    of phase and the far end's control words failed
+    CRC-8 (offset 3) on a clean line
 ==  ===================================================  ===============================================
 
 Each fault has a testbench run that fails on the release 3.0 RTL and passes
@@ -346,12 +351,24 @@ command's crossing check, whose reset entries in ``signoff/fsw3.toml`` now
 name the synchronizer stages that each reset may reach, with three stages
 into ``core_clk``. The bench takes at most twelve runs, so each new run
 follows a run of its kind (``+then``) or is called inside it. ``make
-r31-before`` runs the nine cases in the simulator on the release 3.0 RTL
+r31-before`` runs the ten cases in the simulator on the release 3.0 RTL
 with the release 3.1 testbench and requires each to fail with the line of
 its fault, ``make r31-runs`` requires each to pass on release 3.1, and
 ``make reset-edge test-reset-edge`` checks that the core side of every lane
 and transmit reset changes only on a ``core_clk`` edge, with release 3.0 as
 the bad input (40 of 80 changes off the edge).
+
+Fault 9 is in releases 1.0 to 3.0 as well. Its case, ``align_release``,
+releases a lane reset 16 times, in turn on each lane of a quiet line, in
+the word time before the first ALIGN word of the far end's next ALIGN link
+word reaches the pins, so that the second ALIGN word is the first word the
+lane takes, and requires offset 3 unchanged, one alignment loss and the
+link up within 2R + 332 cycles. On the release 3.0 RTL it fails on the
+second alignment loss that fault 3 brings to each release, which hides
+fault 9 there. ``make r31-pairing-before`` therefore also runs it on the
+release 3.1 sources with the old pairing
+(``tests/cases/unmended_pairing.patch``) and requires it to fail with
+offset 3 above 0.
 
 Release 3.1 has 268 clock gates (226 of release 3.0's 228 and the 42 of
 release 2.1) and 5 more flops than release 3.0. Its LEF, pin order and SDC
@@ -362,49 +379,41 @@ had used the kit's nominal rules with a tenth of the via resistance, and
 CI proves the placed netlist with its spare cells equal to the RTL again
 (section 10).
 
-Run 27, the whole sign-off of ``signoff/fsw3.toml`` with ``--record`` on
-the working build of commit 9d49ea1, passed every layout check and failed
-the bench, coverage, mutants and gatesim checks on one run: placed after
-the ``errors`` run, ``nack_in_replay`` no longer brought a NACK(next)
-without a replay. It follows the ``ingress`` run since commit c4c6319, and
-run 27b, the sign-off command's function checks with ``--record`` on that
-bench, passed them. Figures of runs 27 and 27b against release 3.0 are
-given below.
+Runs 27 to 30 signed off the first layout of release 3.1 (routed DEF
+5aeb22f8), made before fault 9 was mended (runs/18_release_3_1.rst,
+runs/19_signoff_all.rst). The present layout (ad96064d) carries the mend:
+run 32, the whole sign-off of ``signoff/fsw3.toml`` with ``--record`` on
+the working build of commit 1471260, passed every check, and run 33,
+``make signoff`` from a clean checkout of commit 10d5f9d, rebuilt it; its
+``fsw3`` coverage check timed out while CI ran beside it, and the sign-off
+command run again in that checkout passed (run 33b,
+runs/20_lane_pairing.rst). Its figures against release 3.0:
 
 ===========================================  ===============  ===============
 Figure                                       Release 3.0      Release 3.1
 ===========================================  ===============  ===============
-Power on the workload, typical corner        60.06 mW         61.20 mW
-Setup slack, slow corner                     +1.454 ns        +1.337 ns
-Hold slack, every corner and mode            +0.039 ns        +0.043 ns
-Shift-mode setup slack                       +16.656 ns       +17.090 ns
-IR drop, worst rail                          0.169%           0.232%
-Synthesized cells, placed cells              53,645, 69,452   53,532, 67,918
+Power on the workload, typical corner        60.06 mW         60.67 mW
+Setup slack, slow corner                     +1.454 ns        +1.239 ns
+Hold slack, every corner and mode            +0.039 ns        +0.013 ns
+Shift-mode setup slack                       +16.656 ns       +16.688 ns
+IR drop, worst rail                          0.169%           0.138%
+Synthesized cells, placed cells              53,645, 69,452   53,524, 67,500
 Clock gates                                  270              268
-core_clk insertion and skew, slow RC         2.171, 0.549 ns  2.132, 0.510 ns
+core_clk insertion and skew, slow RC         2.171, 0.549 ns  2.074, 0.580 ns
 Coverage, lines and branches                 99.8%, 94.3%     99.8%, 94.3%
 Mutants, all and control                     27/30, 18/20     26/30, 18/20
 ===========================================  ===============  ===============
 
 The release 3.0 clock figures are those of its layout measured again at
-the slow-corner RC. Run 28, ``make release`` from a clean checkout of
-commit 096751f, rebuilt the release 3.1 layout to the routed DEF of run 27
-and release 3.0's to that of run 26, and ended in ``SIGNOFF PASS fsw3: 30
-passed`` with the release bars and ``record`` 55 of 55, but with exit 2 on
-three own checks of the new layout: the hand-off parasitics check on four
-inverters left without a load, and the used-spare stand-in and the spare
-check, which did not find the core reset behind the buffers that timing
-repair put in front of its scan-mode gate. Run 29, ``make release`` from a
-clean checkout of commit b78c320 with those checks mended, rebuilt both
-layouts to the same DEFs, gave the same verdict and passed every own check
-with its bad inputs, exit 0 (runs/18_release_3_1.rst).
+the slow-corner RC. The worst hold path of release 3.1 runs from a write
+data register of queue B into its bank 1 SRAM at the fast corner.
 
 8 Closed items
 ==============
 
-Closed in release 3.1 (runs 27 to 29): the eight faults of release 3.0
-listed in section 7, each with a testbench case that fails on release 3.0
-and passes on release 3.1, and for the transmit and lane resets the
+Closed in release 3.1 (runs 27 to 29, and runs 32 and 33 for fault 9): the
+nine faults listed in section 7, each with a testbench case that fails
+before its mend and passes on release 3.1, and for the transmit and lane resets the
 crossing check, whose reset entries now name the synchronizer stages; the
 specification's rules of lane alignment, resets, replay and control words
 stated as built; the clock-tree and Gray-bus figures measured at the
@@ -756,15 +765,37 @@ violations that are replayed, none lost. A latency probe of the ACK and
 CREDIT bounds of specification section 4.4 saw the ``local`` run fail on
 seeds 5 to 7 (local egress at 0.88 and 0.82 of the 0.95 limit, and no VC 0
 frame to link B after back-pressure on seed 7); the sign-off bench runs
-seed 1, and these seeds were not examined. The layout holds four
-inverters that timing repair left without a load (listed in the spare
-table), which draw only leakage; the flow does not remove such cells. IR
-drop rose to 0.232% on VDD,
-within the block's 1.0%. The runs took 101 s in the sign-off bench, over
-its 40 s guide, which slows coverage, mutants and CI.
+seed 1, and these seeds were not examined. The layout holds one
+inverter that timing repair left without a load (listed in the spare
+table), which draws only leakage; the flow does not remove such cells. IR
+drop is 0.138% on VDD, within the block's 1.0%. Hold slack is +0.013 ns
+(run 32), on a write data register of queue B into its SRAM at the fast
+corner, against +0.043 ns on the first layout of release 3.1; it meets the
+limit, with the 50 ps uncertainty, and leaves little margin. The runs took
+175 s in the sign-off bench of run 32, over its 40 s guide, which slows
+coverage, mutants and CI.
+
+Fault 9 (lane pairing) stays in releases 1.0 to 3.0. There a lane reset
+released inside an ALIGN link word drops the far end's control words
+(counted at offset 3) until an ALIGN link word of the far end follows one of
+them, and the link comes up later; no frame is lost. The case ``align_release`` releases
+each reset at one point only, 1.5 ns after the lane clock edge before the
+held-back first ALIGN word, on a quiet line; a release inside an ALIGN link
+word that a frame follows at once is not run. Since fault 9's mend, a line
+error in the second ALIGN word of an ALIGN link word drops the first
+instead of writing a non-ALIGN entry, so the loss of alignment that it
+brings comes with the lane's next entry, up to 256 cycles later on an idle
+line, instead of at once; this follows from the RTL and was not
+simulated.
 
 ``make signoff`` now builds and signs off all six releases and lays out
-release 3.0 for the comparison. Run 30 took 13,366 s (3 hours 43 minutes),
+release 3.0 for the comparison. In run 33 the sign-off command's coverage
+check of ``fsw3`` timed out (its build had not finished after 60 minutes)
+while CI ran beside the chains; a CI run beside ``make signoff`` can so
+fail a sign-off check, and the check passed when the command ran again in
+the same checkout (runs/20_lane_pairing.rst). Run 33 took 16,790 s (4
+hours 40 minutes) with CI of commit 1471260 beside it for 3,181 s. Run 30
+took 13,366 s (3 hours 43 minutes),
 since the release 2.x chain lays out release 3.0 only after its own
 sign-off runs and the 1.x and 3.1 chains' four sign-off runs take turns on
 one lock. CI of commit dbc86d0 on that machine, quiet, took 2,780 s (the
@@ -820,8 +851,10 @@ generates its supply feeds, runs the sign-off command on
 their bad inputs (``make r3-own-checks r3-handoff r3-test-handoff
 r3-spare-checks test-scan-enable``), its mutants for the own benches
 (``make r3-mutants``), the power with both links up and idle (``make
-r3-idle-power``), the testbench cases of release 3.1 (``make r31-runs``)
-and the reset-edge check (``make reset-edge``). The sign-off runs of the
+r3-idle-power``), the testbench cases of release 3.1 (``make r31-runs``),
+the ``align_release`` case on its sources with the pairing of release 3.0,
+which must fail (``make r31-pairing-before``), and the reset-edge check
+(``make reset-edge``). The sign-off runs of the
 1.x and 3.1 chains take turns on a lock, so that no more than two run at
 once. Once all chains have ended, each release's views are compared with
 those of the release before it (``make r2-compare-releases r2-port-changes

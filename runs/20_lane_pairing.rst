@@ -109,4 +109,49 @@ with their lines; ``align_release`` failed with the release 3.0 pairing
 antenna figures differ), and 3,526 of the 3,528 routed port figures differ
 from release 3.0, up to 1,017 ps (``rx_data3[0]``, setup).
 
-Run 33 is ``make signoff`` from a clean checkout of commit 10d5f9d.
+Run 33 is ``make signoff`` from a clean checkout of commit 10d5f9d, with
+signoff 1.6d, started at 04:32 UTC. CI of commit 1471260 ran beside it for
+its first 53 minutes ("ci: 2 passed, 0 failed", 3,181 s). Every routed DEF
+is as named: 1.0 cbff0397, 1.1 a75c902f, 1.2 0a4b1bd8, 2.0 4c8a4acc, 2.1
+d61a9fcd and 3.0 1b97592f as in runs 26 to 30, and 3.1 ad96064d as in run
+32. The verdicts as the target printed them:
+
+.. code-block:: text
+
+   SIGNOFF PASS fsw: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS fsw_eco1: 31 passed; not applicable: lock, levels, faults
+   SIGNOFF PASS fsw_eco2: 31 passed; not applicable: lock, levels, faults
+   SIGNOFF PASS fsw2: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS fsw_eco3: 31 passed; not applicable: lock, levels, faults
+   SIGNOFF FAIL fsw3 (not signed off): 29 passed; failed: coverage; not applicable: lock, frozen, levels, faults
+   make signoff rc 2 after 16790 s
+
+   ERROR coverage     1 of 2 items passed, 3625 s
+           error run: make had not finished after 60 minutes (patience = 3
+           triples every time-out); see .../signoff/fsw3/coverage/line0/compile.log
+
+The coverage build of ``fsw3`` started at 04:37, while CI built its own
+bench, coverage and mutant models and ``fsw2`` was signed off, and had not
+finished by the time-out; in run 32 the same check passed. ``record``
+passed on every design (29, 34, 39, 39, 49 and 57 items). Every own check,
+hand-off check and spare check of the seven layouts passed, each bad input
+was caught, the ten release 3.1 cases passed on release 3.1 and failed on
+the release 3.0 RTL with their lines, ``align_release`` failed with the
+release 3.0 pairing, the reset-edge check found all 80 changes on
+``core_clk`` edges, the comparisons of 2.0 with 1.0, 2.1 with 2.0 and 3.1
+with 3.0 passed, and the two-switch hold runs passed. The target ended with
+exit 2 on the ``fsw3`` verdict alone.
+
+Run 33b is the sign-off command on ``signoff/fsw3.toml`` run again in the
+same checkout and build (``--out build/signoff/fsw3.again``), started at
+06:56 beside the rest of run 33's release 1.x chain, after CI had ended:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 4641 s
+   PASS  record       57 of 57 items passed, 0 s
+   SIGNOFF PASS fsw3: 30 passed; not applicable: lock, frozen, levels, faults
+   signoff rc 0 after 7375 s
+
+Its figures equal run 32's (setup +1.239344 ns, hold +0.012663 ns,
+60.672 mW, IR 0.138%, coverage 99.8% and 94.3%, mutants 26 of 30).

@@ -66,6 +66,10 @@ Run   Change                      Stage reached   WNS      TNS     Hold    Overf
 28    make release, 3.1           SIGNOFF PASS    +1.337   0       +0.043  0            0      67,918      18
 29    make release, 3.1 again     SIGNOFF PASS    +1.337   0       +0.043  0            0      67,918      18
 30    make signoff, all six       SIGNOFF PASS    +1.337   0       +0.043  0            0      67,918      19
+31    make signoff, stopped       stopped         --       --      --      --           --     --          20
+32    3.1 pairing mend, --record  SIGNOFF PASS    +1.239   0       +0.013  0            0      67,500      20
+33    make signoff, all six       fsw3 time-out   +1.239   0       +0.013  0            0      67,500      20
+33b   fsw3 sign-off again         SIGNOFF PASS    +1.239   0       +0.013  0            0      67,500      20
 ====  ==========================  ==============  =======  ======  ======  ===========  =====  ==========  ======
 
 Run 01 slack is the synthesis estimate with ideal clocks and wires by
@@ -114,8 +118,16 @@ check of release 3.1 on the release 3.0 RTL and layout, which fail as they
 must. Run 28 is ``make release`` of commit 096751f (record 18); it ended
 with exit 2 on three own checks, mended after it. Run 29 is ``make release``
 of commit b78c320 with those checks mended, exit 0. Their figures are those
-of release 3.1. Run 30 is ``make signoff`` of commit b49fa9f for all six
-releases and release 3.0's layout, without the release bars (record 19);
-its figures are those of release 3.1, and the other five releases' equal
-those of their earlier runs.
-
+of the first layout of release 3.1. Run 30 is ``make signoff`` of commit
+b49fa9f for all six releases and release 3.0's layout, without the release
+bars (record 19); its figures are those of that layout, and the other five
+releases' equal those of their earlier runs.
+Run 31, ``make signoff`` of commit 1471260 (release 3.1 with the lane
+pairing mend, fault 9), was stopped in its first minute, since its record
+check would have held the new layout to the first one's figures. Run 32 is
+the release 3.1 chain on the working build of that commit, with the whole
+sign-off of the new layout with ``--record``, and run 33 is ``make
+signoff`` of commit 10d5f9d for all six releases (record 20), in which the
+coverage check of ``fsw3`` timed out beside CI; run 33b is the sign-off
+command on ``signoff/fsw3.toml`` again in that checkout and build. Their
+figures are those of release 3.1.
